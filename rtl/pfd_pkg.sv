@@ -1,0 +1,32 @@
+// Cluster-wide constants
+package pfd_pkg;
+
+  // Beat and lane sizing
+  localparam int BEAT_BYTES   = 32;
+  localparam int HEADER_SLOTS = 2;
+  localparam int LANES        = 4;
+  localparam int SLOTS        = 4;
+  localparam int FLOWS        = 256;
+  localparam int LEVELS       = 8;
+
+  // Encoding codes of the flow program
+  localparam logic [2:0] ENC_NONE    = 3'd0;
+  localparam logic [2:0] ENC_CHUNKED = 3'd1;
+  localparam logic [2:0] ENC_HTTP2   = 3'd2;
+  localparam logic [2:0] ENC_TLS     = 3'd3;
+
+  // Lane descriptor slot: offset, length, encoding, level, continuation
+  localparam int LANE_DESC_BITS = 17;
+
+  // Credit depths of the registered links
+  localparam int LANE_IN_CREDITS  = 8;
+  localparam int EXT_BEAT_CREDITS = 128;
+  localparam int EXT_DESC_CREDITS = 16;
+
+  // Scan chains of each level
+  localparam int LANE_CHAINS      = 12;
+  localparam int EXTRACTOR_CHAINS = 20;
+  localparam int TOP_CHAINS       = 16;
+  localparam int CLUSTER_CHAINS   = TOP_CHAINS + LANES * LANE_CHAINS + EXTRACTOR_CHAINS;
+
+endpackage
