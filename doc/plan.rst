@@ -10,9 +10,11 @@ window slots. It is built in ASAP7 and runs at 800 MHz (1.25 ns) at SS, 0.63 V,
 100 C. The chip carries two clusters, so each carries half of 1.6 Tb/s: four
 lanes of one 32-byte beat a cycle, 204.8 Gb/s each.
 
-This document is the specification. The ports and registers of
-``pfd_cluster`` are given in the interface document (*PFD interface*), and the
-findings of the plan review in *PFD design review*.
+This document is the specification, with the floorplan and clocking. The
+ports and registers of ``pfd_cluster`` are given in the interface document
+(*PFD interface*), and the findings of the plan review in *PFD design review*.
+Where this document cites a figure that only a run can give (cell counts,
+slack, IR drop), it is left to the runs and marked so.
 
 Levels
 ======
@@ -27,6 +29,151 @@ Level              Instances                   Planned cells    Macros inside
 ``pfd_extractor``  ``u_extractor``             22,000           8 x fakeram7_64x256
 ``pfd_cluster``    top                         10,000 own       8 x fakeram7_64x256 and the five blocks
 =================  ==========================  ===============  =============================================
+
+That is 116,000 cells and 28 macros in all. The cell counts are the plan's
+estimates and are replaced by the synthesis figures when they exist.
+
+The lane is sized by ``HEADER_SLOTS``, the number of unit boundaries its state
+loop takes in one beat (``pfd_pkg::HEADER_SLOTS``, planned 2, accepted 1 to
+3). Each slot adds a subtract, a zero detect and a pop in series to the loop,
+so the value moves the lane's size and its critical path more than anything
+else. After the first synthesis we take the value whose lane comes nearest
+21,000 cells among the values whose loop closes at placement. A value of 3 is
+taken only after its loop has been placed and timed, since three slots in
+series come to about 1.6 ns of logic against a 1.25 ns period. Full rate
+holds for units of at least ``32/HEADER_SLOTS`` bytes, which is 16 bytes at
+the planned value.
+
+Units and pipeline
+==================
+
+Data flows from west to east: the ingress streams enter the top, the top
+hands each segment to one lane, the lanes decode and send beats and field
+descriptors to the extractor, and the extractor cuts the windows and sends
+them to the matchers.
+
+Top
+---
+
+Each ingress stream ends in a two-entry skid buffer at the west pins, so
+``ing{k}_ready`` comes straight from a register. The distributor reads a
+segment's handle on its first beat and picks the lane from ``handle[1:0]``. A
+4x4 switch moves one beat a cycle into each lane's ingress FIFO. It holds a
+lane for the whole of a segment, and a round-robin arbiter picks among the
+streams that want the same lane.
+
+Each ingress FIFO is a pair of fakeram7_64x256 used as one 64-entry, 512-bit
+memory. A gather register pairs any two consecutive beats, across segment
+boundaries too. A full pair is written as soon as it is complete and read on a
+later cycle without a write, so in steady traffic writes and reads alternate
+with no fixed phase and one beat a cycle passes in and out. A lone beat is
+written as a half word only when no beat follows on the next cycle (each
+macro has its own enable). The beat sideband (first and last for each half,
+valid bytes, handle and program) stays in a small flop FIFO beside the data.
+
+The AXI4-Lite slave and the register file run on ``axi_clk``. The
+configuration they hold is registered again on ``core_clk`` before it fans out
+to the partitions, and the status pulses of the partitions are registered on
+``core_clk`` before the counters take them.
+
+Lane
+----
+
+A beat passes four stages in the lane:
+
+1. Input register, with the read of the flow's context and stack SRAMs on a
+   segment's first beat.
+2. Scanner A classifies every byte (hex digit and its value, CR, LF,
+   semicolon).
+3. Scanner B forms the header candidates at every byte offset: the chunk size
+   line, the 9-byte HTTP/2 header with its 24-bit length and the 5-byte TLS
+   header with its 16-bit length.
+4. The state loop takes up to ``HEADER_SLOTS`` unit boundaries of the beat,
+   subtracts the consumed bytes from every open level, detects the zeros,
+   pops the ended levels and pushes the new ones, and emits a descriptor for
+   every window that starts in the beat.
+
+The loop is one cycle by the architecture and runs on flops only. The SRAM
+read data is captured in flops beside the macros, and on a segment's first
+beat those flops feed the loop's input mux, so the SRAM access time (0.218 ns
+typical) is not in the loop. A context is read once a segment, when its first
+beat enters stage 1, and written back once, at its end.
+
+A segment of the same flow can still be in stages 2 to 4 when the next one is
+read (review R1). Each first beat's flow slot is therefore compared with the
+segments in flight, and on a match the loop takes its own next state instead
+of the read data. The select is decoded a stage early into a flop, so the loop
+gains only a 2:1 mux. Final states go into a write-back queue at the loop
+edge. The queue is searched at the capture edge, and an entry stays until
+every read issued before its write has passed the loop. The stack is handled
+the same way.
+
+The lane keeps a valid bit for each of its 256 flow slots in flops, because a
+core reset must clear them all at once and an SRAM cannot do that.
+
+Extractor
+---------
+
+The extractor stages each lane's beats in a pair of fakeram7_64x256, used as
+in the ingress FIFO, so 128 beats a lane are held. The descriptors of each lane
+wait in a 16-entry queue. Words are read in order, and the last valid beat of
+the previous word is held, whichever half it was written in (a lone beat is a
+half word). The crossbar therefore sees a 96-byte span, and every 16-byte
+window lies inside it (reviews R6 and S4).
+
+Every cycle up to four windows are cut, round-robin across the lanes, through
+a byte crossbar in two pipeline stages (lane select, then a shift of the span
+into 16 bytes). The cut limits each window to its segment: the valid length
+is the smaller of the descriptor's length and the bytes left in the segment,
+and the cut flag is set when bytes remain owed. Each matcher slot has a credit
+counter, and a window is sent only on a slot with a credit. A lane's later
+windows wait while an earlier one waits for a credit, so a flow's windows
+leave in stream order (review S6).
+
+A full staging memory or descriptor queue stalls its lane, which stalls its
+ingress FIFO, which lowers ``ing{k}_ready``.
+
+Memories and context layout
+===========================
+
+Every macro is single-port and is used only through its wrapper in ``rtl/``.
+The kit's views are typical only, so their timing carries a 10% derate and
+figures that rest on them are estimates.
+
+=================  ==================  ======  ================================================
+Wrapper            Macro               Count   Use
+=================  ==================  ======  ================================================
+pfd_sram_64x256    fakeram7_64x256     8       ingress FIFO, two per lane (top)
+pfd_sram_64x256    fakeram7_64x256     8       staging memory, two per lane (extractor)
+pfd_sram_256x128   fakeram_256x128     8       flow stacks, two per lane
+pfd_sram_256x64    fakeram_256x64      4       flow contexts, one per lane
+=================  ==================  ======  ================================================
+
+A flow's state takes 293 bits in the three macros of its lane, at the flow
+slot's address, and its valid bit lives in flops. The stack macros hold four
+levels each, 29 bits a level (``remaining`` in the low 24 bits, ``owed``
+above it).
+
+===============  =========  ==================================================
+Macro            Bits       Fields
+===============  =========  ==================================================
+context 256x64   [23:0]     program
+                 [27:24]    depth
+                 [59:28]    header
+                 [60]       skip
+                 [63:61]    unused
+stack 0          [115:0]    levels 0 to 3, level ``i`` at [29i+28:29i]
+stack 1          [115:0]    levels 4 to 7, level ``i`` at [29(i-4)+28:29(i-4)]
+===============  =========  ==================================================
+
+The 32 header bits hold either a TLS or HTTP/2 header (position in [3:0],
+length bytes gathered in [27:4]) or a chunk size line (phase in [1:0], digit
+count in [4:2], size in [28:5]).
+
+The three macros need one read and one write of a flow's state per segment.
+That is why a lane runs at half rate on back-to-back one-beat segments of
+different flows (see Throughput). Banking would not help, because 256 flows of
+320 bits fill the three macros.
 
 Segments and beats
 ==================
@@ -147,6 +294,32 @@ A segment of a flow slot whose context is not valid, and without ``open``, is
 dropped: its beats are discarded, no window is cut and the drop counter of
 the lane counts it.
 
+Corner cases
+------------
+
+The rules above leave a few cases open. They are settled as follows, and the
+reference model follows them.
+
+* A header is in progress when a TLS or HTTP/2 header has taken at least one
+  byte, or a chunk size line is past ``LEAD``. CR and LF bytes passed over in
+  ``LEAD`` end the previous chunk and are not a header, so a level that
+  closes just after a chunk's closing CR LF counts no error.
+* Every size digit counts towards the limit of six, leading zeros too, so
+  ``0000001`` is an overflow. An overflow is counted as an overflow only,
+  not as a malformed line.
+* A header that completes with ``L`` above zero when its enclosing level has
+  no bytes left is a length error and opens no unit.
+* ``owed[i]`` ranges from 0 to 16. It is 16 when a window's payload starts
+  exactly at a segment's end, and the whole window then comes as a
+  continuation.
+* A segment with ``open`` discards whatever the slot's previous flow still
+  owed. The program of a segment without ``open`` is ignored.
+* Bits [15:10] of the handle do not select a context. Two handles that differ
+  only there share one flow slot, and each window carries the handle of its
+  own segment.
+* The segment counter counts the segments that are decoded, those with
+  ``open`` included. A dropped segment counts only as a drop.
+
 Windows and descriptors
 -----------------------
 
@@ -172,6 +345,147 @@ A flow's windows leave in stream order: by segment, then offset, then level.
 Windows that leave in one cycle come from different lanes, and so from
 different flows.
 
+An example
+----------
+
+Take a flow with handle 0x0015 (lane 1, slot 5), the program TLS then HTTP/2
+(``program`` = 0x13) and ``cfg_extract`` = 0x0E. Its byte stream is a TLS
+record of 48 bytes holding an HTTP/2 frame of 30 bytes and an empty HTTP/2
+frame, then a TLS record of 20 bytes holding an HTTP/2 frame of 11 bytes. It
+arrives in three segments of 24, 46 and 8 bytes.
+
+In the first segment, bytes 0 to 4 are the TLS header. Level 0 opens with 48
+bytes and its window starts at byte 5. Bytes 5 to 13 are the HTTP/2 header,
+level 1 opens with 30 bytes and its window starts at byte 14, but only 10
+bytes are left in the segment, so that window is cut and 6 bytes stay owed.
+
+In the second segment the lane first sends the continuation of level 1 (6
+bytes at offset 0). The frame ends at byte 19. Bytes 20 to 28 are an HTTP/2
+header of length 0, which opens nothing, and the TLS record ends on the same
+byte, so level 0 closes too. Bytes 29 to 33 are the next TLS header, and both
+new windows are cut by the segment's end. The third segment starts with two
+continuations, outermost first.
+
+=======  ======  ======  ========  =====  =====  ===  ===================
+Segment  Offset  Length  Encoding  Level  Cont.  Cut  Descriptor
+=======  ======  ======  ========  =====  =====  ===  ===================
+0        5       16      TLS       0      0      0    0x0103_8005_0015
+0        14      10      HTTP/2    1      0      1    0x018a_500e_0015
+1        0       6       HTTP/2    1      1      0    0x014a_3000_0015
+1        34      12      TLS       0      0      1    0x0183_6022_0015
+1        43      3       HTTP/2    1      0      1    0x018a_182b_0015
+2        0       4       TLS       0      1      0    0x0143_2000_0015
+2        0       8       HTTP/2    1      1      0    0x014a_4000_0015
+=======  ======  ======  ========  =====  =====  ===  ===================
+
+The descriptors are shown with the sequence field at 0. The lane sends the
+window at offset 34 of the second segment with beat 1, as offset 2 and length
+16, and the extractor cuts it to 12.
+
+Throughput
+==========
+
+A lane takes one 32-byte beat a cycle, which is 204.8 Gb/s at 800 MHz. It
+keeps that rate while all of the following hold:
+
+* Units are at least ``32/HEADER_SLOTS`` bytes long (16 bytes at the planned
+  value), so no beat holds more unit boundaries than the loop takes in one
+  cycle. A beat with more is held for extra cycles.
+* Segments average at least two beats. A segment needs one read and one write
+  of its flow's state in single-port macros, so back-to-back one-beat
+  segments of different flows need two accesses a beat and run at half rate,
+  102.4 Gb/s (review R9).
+* Enabled fields average at most one window a lane beat. The extractor cuts
+  four windows a cycle for four lanes, and its staging memory (128 beats a
+  lane) and descriptor queue (16 entries a lane) absorb bursts above that.
+* A beat's descriptors fit the lane's ``HEADER_SLOTS + 1`` descriptor slots.
+  A first beat that also carries continuations for several levels is held
+  for extra cycles until all its descriptors have left (review S1).
+* Each lane is fed by one stream at a time. Streams that share a lane share
+  its beat a cycle.
+* The matchers return credits as fast as windows arrive.
+
+The workload run holds every lane to these conditions at full input rate.
+Each stream feeds its own lane with no idle cycle. Flows alternate between TLS
+flows, whose fields are extracted, and HTTP/2 flows, whose fields are not
+(``EXTRACT`` = 0x08). Every unit is exactly 16 bytes with its header (5 + 11
+bytes for TLS, 9 + 7 for HTTP/2), so a TLS beat carries two windows and an
+HTTP/2 beat none. TLS segments are 2, 3 or 5 beats long and HTTP/2 segments 2,
+3, 5 or 45 beats, and a TLS segment is always followed by an HTTP/2 segment,
+so a burst is at most 10 windows. The case has 3,084 beats in 386 segments
+(8.0 beats a segment on average). TLS beats are 634 of them, which gives 1,268
+windows, or 0.41 windows a lane beat (0.37 to 0.46 for single lanes).
+
+Latency
+=======
+
+Latency is counted from a segment's first beat at the west pins to its first
+window at the east pins, without contention. The count below is the plan's and
+must be recounted from the RTL. The latency run measures it, and the limit is
+20 cycles.
+
+==============================================================  ======
+Step                                                            Cycles
+==============================================================  ======
+Ingress skid register                                           1
+Switch into the FIFO gather register, wait for the pair         2
+FIFO write, FIFO read, read register                            3
+Lane input, scanner A, scanner B, state loop, output register   5
+Extractor input register, wait for the pair                     2
+Staging write, staging read, read register                      3
+Crossbar (two stages) and output register                       3
+Total                                                           19
+==============================================================  ======
+
+Writes follow the data rather than a fixed phase, so no slot wait is added. A
+fixed write phase would add a cycle in each memory and give 21 (review R14).
+
+Clocks, modes and resets
+========================
+
+``core_clk`` has a period of 1.25 ns and ``axi_clk`` of 2.5 ns. Both enter at
+the south edge. ``axi_clk`` is divided by two from ``core_clk`` in the chip's
+clock generator, with its rising edges on every other rising edge of
+``core_clk``. The constraints define both clocks from time zero and time the
+paths between them as synchronous. Only the top has ``axi_clk``, and the
+partitions have ``core_clk`` alone.
+
+======  ================================  ===========  =============  ==================
+Mode    Clock periods                     ``scan_en``  ``test_mode``  Checked
+======  ================================  ===========  =============  ==================
+func    core_clk 1.25 ns, axi_clk 2.5 ns  0            0              setup SS, hold FF
+shift   both clock ports 10 ns            1            1              setup SS, hold FF
+======  ================================  ===========  =============  ==================
+
+In ``shift`` every chain shifts. SS is 0.63 V and 100 C. Clock uncertainty is
+38 ps for setup and 8 ps for hold, with 5% OCV.
+
+Each reset input passes a three-flop synchronizer (``pfd_sync``) in its own
+clock domain, for assertion as well as release. The ready outputs of the
+domain are forced low from the second stage, and the logic is reset from the
+third, so no port accepts a transfer while the logic behind it is in reset
+(reviews R4 and S3). Every flop takes the synchronized reset as
+a synchronous input, because ASAP7 has no scan flop with an asynchronous
+reset and a synchronous assertion lets all flops of a domain enter reset on
+the same edge. The partitions receive the synchronized core reset one
+register later, as a synchronous input. Wide data registers have no reset.
+
+A core reset alone resets all ``core_clk`` logic, the counters included. It
+lowers the ingress ready outputs and ``mat_active``, zeroes the credit
+counters and clears the valid bit of every flow slot. The register file keeps
+its values. After the reset each ingress stream accepts and drops beats until
+a beat with ``first``, and a segment of a slot that has not seen ``open``
+since the reset is dropped and counted (review S2). Beats accepted
+before the reset are lost with it.
+
+An AXI reset alone returns the AXI slave and the register file (``EXTRACT``,
+``IRQ_STATUS``, ``IRQ_ENABLE``) to their reset values and lowers ``irq``.
+Traffic goes on, the counters keep counting, and the core side sees
+``EXTRACT`` at its reset value once the reset has reached it.
+
+The cycle-by-cycle behaviour of the ports around a reset is given in *PFD
+interface*, section "Resets".
+
 Partition ports
 ===============
 
@@ -183,37 +497,37 @@ receiver fills (review R2).
 
 ``pfd_lane`` (parameter ``HEADER_SLOTS``, default ``pfd_pkg::HEADER_SLOTS``):
 
-=====================================  =====  =======================================================
-Port                                   Dir    Meaning
-=====================================  =====  =======================================================
-``core_clk``                           in     core clock
-``core_rst_n``                         in     synchronized core reset, active low, synchronous
-``scan_en``, ``test_mode``             in     scan shift enable, test mode
-``scan_in[11:0]``, ``scan_out[11:0]``  in/out scan chains
-``in_valid``                           in     a beat from the ingress FIFO
-``in_data[255:0]``                     in     beat bytes
-``in_bytes[4:0]``                      in     valid bytes minus one, on a last beat
-``in_first``, ``in_last``              in     segment boundaries
-``in_handle[15:0]``                    in     flow handle (first beat)
-``in_open``                            in     start of a new flow (first beat)
-``in_program[23:0]``                   in     encoding program (first beat with ``open``)
-``in_credit``                          out    one input buffer entry freed (8 credits)
-``out_valid``                          out    a beat to the extractor
-``out_data[255:0]``                    out    beat bytes
-``out_bytes[4:0]``                     out    valid bytes minus one, on a last beat
-``out_first``, ``out_last``            out    segment boundaries
-``out_handle[15:0]``                   out    flow handle, on every beat
-``out_desc_valid[HS:0]``               out    descriptor slots of the beat (slot ``HS`` for continuations)
-``out_desc[17*(HS+1)-1:0]``            out    descriptor slots, 17 bits each
-``out_credit``                         in     one staging beat freed (128 credits)
-``out_desc_credit``                    in     one descriptor queue entry freed (16 credits)
-``cfg_extract[7:0]``                   in     extraction enable for each encoding code
-``stat_segment``                       out    a segment was decoded (pulse)
-``stat_drop``                          out    a segment was dropped (pulse)
-``stat_err_chunk[1:0]``                out    malformed chunk size lines this cycle
-``stat_err_length[1:0]``               out    length errors this cycle
-``stat_err_overflow[1:0]``             out    chunk size overflows this cycle
-=====================================  =====  =======================================================
+=====================================  ======  =======================================================
+Port                                   Dir     Meaning
+=====================================  ======  =======================================================
+``core_clk``                           in      core clock
+``core_rst_n``                         in      synchronized core reset, active low, synchronous
+``scan_en``, ``test_mode``             in      scan shift enable, test mode
+``scan_in[11:0]``, ``scan_out[11:0]``  in/out  scan chains
+``in_valid``                           in      a beat from the ingress FIFO
+``in_data[255:0]``                     in      beat bytes
+``in_bytes[4:0]``                      in      valid bytes minus one, on a last beat
+``in_first``, ``in_last``              in      segment boundaries
+``in_handle[15:0]``                    in      flow handle (first beat)
+``in_open``                            in      start of a new flow (first beat)
+``in_program[23:0]``                   in      encoding program (first beat with ``open``)
+``in_credit``                          out     one input buffer entry freed (8 credits)
+``out_valid``                          out     a beat to the extractor
+``out_data[255:0]``                    out     beat bytes
+``out_bytes[4:0]``                     out     valid bytes minus one, on a last beat
+``out_first``, ``out_last``            out     segment boundaries
+``out_handle[15:0]``                   out     flow handle, on every beat
+``out_desc_valid[HS:0]``               out     descriptor slots of the beat (slot ``HS`` for continuations)
+``out_desc[17*(HS+1)-1:0]``            out     descriptor slots, 17 bits each
+``out_credit``                         in      one staging beat freed (128 credits)
+``out_desc_credit``                    in      one descriptor queue entry freed (16 credits)
+``cfg_extract[7:0]``                   in      extraction enable for each encoding code
+``stat_segment``                       out     a segment was decoded (pulse)
+``stat_drop``                          out     a segment was dropped (pulse)
+``stat_err_chunk[1:0]``                out     malformed chunk size lines this cycle
+``stat_err_length[1:0]``               out     length errors this cycle
+``stat_err_overflow[1:0]``             out     chunk size overflows this cycle
+=====================================  ======  =======================================================
 
 ``HS`` is ``HEADER_SLOTS``. A 17-bit lane descriptor slot holds the window's
 byte offset within the beat (bits [4:0]), its length before any cut at the
@@ -230,3 +544,302 @@ matcher side is the cluster's: ``mat{j}_valid``, ``mat{j}_window[127:0]``,
 ``mat{j}_desc[47:0]``, ``mat{j}_credit`` and ``mat_active``. It has
 ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[19:0]``
 and ``scan_out[19:0]``.
+
+Port budgets
+------------
+
+The constraints of a partition keep 25% of the period (0.3125 ns) on its own
+side of every port, with a register at or near the pin. Its input and output
+delays are therefore 0.9375 ns at its pins, and the top owns the rest for its
+wires. On a link between two partitions the top has
+
+  1.25 - 2 x 0.3125 - 0.038 = 0.587 ns
+
+for the wire. The longest such wire runs from lane 0's east edge to the
+extractor's west edge, about 300 um across plus up to 100 um up or down, on
+M6 and M7 with repeaters in the channels between the lanes, which are about
+100 um apart. The figure is an estimate until the top is placed.
+
+The cluster's own ports leave these margins between pin and flop:
+
+==================  =================================  ============
+Interface           Derivation                         Margin (ns)
+==================  =================================  ============
+Ingress input       1.25 - 0.56 - 0.038                0.652
+Ingress ready       1.25 - 0.56 - 0.038                0.652
+Matcher link out    1.25 - 0.815 - 0.038               0.397
+Matcher link in     1.25 - 0.815 - 0.038               0.397
+AXI4-Lite, irq      2.5 - 1.25 - 0.038 (axi_clk)       1.212
+==================  =================================  ============
+
+The matcher outputs come from the extractor's output registers, which sit in
+its east column against the die's east edge. The extractor spends 0.3125 ns of
+the 0.397 ns at its pins, and the remaining 0.085 ns covers the 5 um between
+its east edge and the die's. The ingress skid buffers sit at the west end of
+the top region. Pins beside lane 0 reach them over about 110 um of M6, well
+within 0.652 ns.
+
+Floorplan
+=========
+
+The die is a rectangle about twice as wide as tall, with the lanes in a row
+along the south edge and data flowing west to east. The first cut below uses
+estimated cell areas after scan, clock tree and repair (0.14 um2 a cell in the
+lanes, more in the register-heavy extractor). It is redone from the first
+synthesis.
+
+===========  ==============  ==========================================================
+Region       Size (um)       Place
+===========  ==============  ==========================================================
+Die          550 x 270       origin at the south-west corner
+Lane k       87.5 x 151      x = 5 + 97.5k, y = 5 (channels of 10 um between lanes)
+Extractor    150 x 260       x = 395, y = 5, full height of the east side
+Top region   380 x 99        x = 5 to 385, y = 166 to 265, above the lanes
+===========  ==============  ==========================================================
+
+The sizes add up across and along the die: 5 + 4 x 87.5 + 3 x 10 + 10 + 150
++ 5 = 550 um, and 5 + 151 + 10 + 99 + 5 = 270 um. Channels are 10 um, within
+the 12 um limit, and hold the top's repeaters.
+
+Utilization is standard cells, taps and macros over the core, as sign-off
+computes it for one block.
+
+==================  ============================================================  ===========
+Level               Derivation                                                    Utilization
+==================  ============================================================  ===========
+Lane                (21,000 x 0.14 x 1.15 + 2 x 1,404.5 + 702.2) / (87.5 x 151)   52.2%
+Extractor           (3,940 x 1.15 + 8 x 1,556.1) / (150 x 260)                     43.5%
+Extractor, rev. 2   44 x 260 / 249.2                                               45.9%
+==================  ============================================================  ===========
+
+The macro areas are those of the kit's views: fakeram_256x128 is 16.72 x 84
+um, fakeram_256x64 16.72 x 42 um and fakeram7_64x256 33.25 x 46.8 um. The
+extractor holds at least 7,000 flops of its own (input, gather, read, held
+beat, crossbar and output registers), so its cells are taken at 3,940 um2
+rather than at the lane's density (review R11). The second revision is
+checked against the 44% target scaled by the lost height, which stays below
+the 48% limit and below the 47% we aim for. The same count puts the top above
+5,500 flops. The top's utilization comes from its placement run.
+
+The extractor runs the full height of the east side because the strip comes
+out of it. A band of the extractor along the north edge would have to be at
+least 48% of the die's height to stay under the limit after the strip.
+
+Placement
+---------
+
+Each lane's ingress FIFO pair is placed directly above its lane in the top
+region, the two macros mirrored so that their pins face a shared logic column
+(33.25 + 20 + 33.25 = 86.5 um, within a lane's width). The column holds the
+hold buffers and beat selects at the macro pins. The gather and read
+registers sit beside the pair, outside the column, to keep its density down
+(review R13). The distributor is at the west end of the top region, and the
+AXI register file in its north-west corner under the north pins.
+
+Lanes take their beats on the north edge and send beats and descriptors from
+the east edge. The top routes them east on M6 and M7 over the lanes into the
+extractor's west edge. In the extractor the four staging pairs (86.5 x 46.8
+um each, 187.2 um stacked) fill the west part, and the crossbar and the window
+output registers fill the 63.5 um east column. Macros keep R0 or MY in every
+level, because their pins are on M4 along one edge.
+
+Pins
+----
+
+============  ============  ======  ==========================  ===================================
+Edge          Interface     Pins    Span                        Layers
+============  ============  ======  ==========================  ===================================
+West          ingress       1,224   y = 60 to 254               M4 and M6 beside the top region,
+                                                                M6 beside lane 0
+East          matcher link  713     y = 20 to 254               M4 and M6
+North         AXI4-Lite     107     above the register file     M5 and M7
+South         clocks, test  174     under their partitions      M5 and M7
+============  ============  ======  ==========================  ===================================
+
+Each ingress stream has 306 pins and each matcher slot 178, plus
+``mat_active``. On the west edge from y = 60 to 254, M6 alone has about 3,000
+tracks and M4 about 1,800 beside the top region, so 1,224 pins fit with room
+to spare (review R12). Lane 0 routes only up to M5, so the pins beside it use
+M6. Each partition's scan pins are on its own south edge.
+
+Second revision
+---------------
+
+The second revision gives up a full-width strip of 4% of the height (10.8 um)
+along the north edge, and the die becomes 550 x 259.2 um. The lanes keep their
+outlines and routed databases. The extractor and the top are placed and
+routed again from the frozen netlist: the extractor becomes 150 x 249.2 um and
+the top region 380 x 88.2 um, which still holds the FIFO pairs (46.8 um tall).
+
+West, south and east pins keep their positions and layers. North pins keep
+their order and x offsets on the lowered edge. For the pins to stay put,
+every west and east pin of the first revision already lies at y of at most
+0.96 H - 5 um (254.2 um for H = 270), at least 5 um below the second
+revision's edge, and no object that the second revision keeps lies in the
+strip.
+
+Layers and power
+================
+
+Signals use M1 to M5 in the lanes, M1 to M6 in the extractor and M1 to M7 at
+the top. M8 and M9 carry only power.
+
+Each partition has its own grid: M1 and M2 followpins, M5 straps, and M6
+straps in the extractor, with its power pins on its top layer. The top adds
+M6 and M7 straps over the lanes, M7 straps over the extractor, and an M8/M9
+mesh over the die. The supply enters at the chip's power bumps, VDD and VSS
+each on a 50 um grid, offset 25 um from each other, taken as points on the M9
+straps under a 16 um bump.
+
+Static IR drop is limited to 3% of the supply for a rail. The drops of the
+levels add, so the top is allowed 2% (12.6 mV) and each partition 1% (6.3
+mV). The analysis counts 5 mW for every fakeram_256x128 and fakeram7_64x256
+and 3 mW for every fakeram_256x64: 13 mW in a lane, 40 mW in the extractor
+and 40 mW in the top's FIFOs. The drops themselves come from the runs.
+
+Clock tree and scan
+===================
+
+The clock enters at the south edge. The partitions are built first, so their
+insertion delay from the clock pin is known, and the top tree is balanced
+against it so that every register of the cluster sees ``core_clk`` within
+one skew budget. SRAM clock pins join the register tree of their own level.
+``axi_clk`` has a small tree of its own in the north-west corner.
+
+Clock gates are the kit's ICG cells behind ``pfd_clock_gate``, with the test
+enable tied to ``scan_en``. Every level has full scan. Flops are swapped to
+scan flops (SDFH) by a script on the database, and chains are stitched by
+location. The kit's SDFH has only a QN output, so the chains invert, and a
+shift test must expect the inversions. A chain holds at most about 500 flops,
+which sets the number of chains from the flop counts.
+
+===============  ======  ===============  ==================  ================
+Level            Chains  Capacity         Planned flops       Scan pins
+===============  ======  ===============  ==================  ================
+Top              16      8,000 flops      above 5,500         [15:0]
+Lane k           12      6,000 flops      from synthesis      [16+12k+11:16+12k]
+Extractor        20      10,000 flops     above 7,000         [83:64]
+Cluster          84                                           84 in, 84 out
+===============  ======  ===============  ==================  ================
+
+At 100 MHz a full chain loads in 5 us.
+
+Verification
+============
+
+The reference model (``model/pfd_model.py``) implements the decoding rules of
+this document byte by byte, in plain Python with no outside package. It keeps
+its flow contexts between calls, returns the windows and the counters of
+every lane, and gives the lane's own descriptors before the extractor's cut
+for the lane's author. ``model/gen_cases.py`` writes the testbench's cases
+into ``tests/cases/`` with fixed seeds, so ``python3 model/gen_cases.py``
+rebuilds them all identically.
+
+The self-checking testbench drives ``pfd_cluster`` and checks every window,
+descriptor, ready and credit against the cases and its own scoreboard. The
+lanes and the extractor are tested where they stand, inside the cluster.
+
+Case format
+-----------
+
+A case is a folder of four files read by ``$readmemh``, one hex word a line.
+The first line of every file is a comment saying that ``model/gen_cases.py``
+generated it.
+
+===============  ===========  ================================================================
+File             Line width   Contents
+===============  ===========  ================================================================
+``meta.hex``     8 digits     beats, expected windows, value for ``EXTRACT``, streams used
+``beats.hex``    79 digits    one ingress beat a line, in the order the bench offers them
+``windows.hex``  44 digits    one expected window a line: ``desc[47:0]`` then ``window[127:0]``
+``counts.hex``   8 digits     SEGMENTS, DROPS, ERR_CHUNK, ERR_LENGTH, ERR_OVERFLOW for lanes
+                              0 to 3 in turn, then the total number of windows
+===============  ===========  ================================================================
+
+A beat line holds 316 bits, from the most significant end:
+
+============  =====  ===============================================================
+Field         Bits   Meaning
+============  =====  ===============================================================
+zero          2
+stream        2      ingress stream
+idle          8      cycles the bench waits on that stream before offering the beat
+first         1
+last          1
+open          1      set on the first beat of a segment with ``open`` only
+bytes         5      valid bytes minus one (31 on every beat but a segment's last)
+handle        16     on every beat of the segment
+program       24     on the first beat only, zero elsewhere
+data          256    byte 0 in bits [7:0]
+============  =====  ===============================================================
+
+Bytes above the valid count of a last beat hold nonzero filler, which the
+design must ignore. Segments without ``open`` may carry a nonzero program,
+which must be ignored too. The streams used are always 0 to N-1, and every
+flow stays on one stream.
+
+Expected windows are listed flow by flow, each flow in its stream order. The
+bench matches windows per handle in order and ignores the order between
+flows. The lane field of a descriptor is ``handle[1:0]`` and its sequence
+field is written as 0. The bench checks the sequence on its own: per lane it
+counts up by one for each window, modulo 64. A case has at most 16,384 beats
+and 16,384 windows.
+
+Cases and runs
+--------------
+
+The testbench has twelve runs. The first nine replay the case of the same
+name, the reset runs replay ``reset_flows``, and the register run replays
+``deep`` to make its counters count.
+
+===============  ========================================================================
+Run              What it drives
+===============  ========================================================================
+workload         four streams to four lanes at full rate (see Throughput), and
+                 prints ``FIGURE lane_gbps``, the slowest lane's accepted bits per ns
+latency          isolated one- to three-beat segments with 60 idle cycles before each, one
+                 flow each, and prints ``FIGURE window_latency_cycles``, the largest
+short            256 back-to-back one-beat segments of 16 flows on one stream and lane,
+                 each with two 16-byte TLS records, and prints their rate
+same_flow        back-to-back segments of one flow of one, two and three beats, and one
+                 flow around another on the same lane (A-B-A)
+split_headers    TLS headers cut at positions 1 to 4, HTTP/2 at 1 to 8, chunk size lines
+                 cut at every byte, extensions of up to 26 bytes, nested headers cut
+cut_windows      windows cut at every offset from 0 to 16, three levels owing together,
+                 continuations cut again by short segments
+deep             eight levels with up to five owing at once, length errors, malformed
+                 and overflowing chunk lines, abandoned headers, an empty program, a
+                 reserved code, drops, a reopen
+contention       four streams to one lane, with some traffic to another, and drops,
+                 with credits withheld until the memories fill
+span             windows starting at every offset of a staging word, idle cycles between
+                 the beats of a segment, one-beat segments between long ones
+core_reset       ``reset_flows`` with ``core_rst_n`` pulsed in mid-traffic with credits
+                 outstanding, then an access in the first cycle after the reset
+axi_reset        ``reset_flows`` with ``axi_rst_n`` pulsed in mid-traffic, then an access
+registers        every register, unmapped addresses, byte strobes, and accesses that
+                 meet on one register
+===============  ========================================================================
+
+The cases as generated, with the errors the model counts over all lanes:
+
+==============  ======  ========  =========  ======  ======  =======  =========
+Case            Beats   Windows   Segments   Drops   Chunk   Length   Overflow
+==============  ======  ========  =========  ======  ======  =======  =========
+workload        3084    1268      386        0       0       0        0
+latency         20      12        12         0       0       0        0
+short           256     512       256        0       0       0        0
+same_flow       160     134       87         0       0       0        0
+split_headers   667     458       437        0       0       0        0
+cut_windows     376     648       274        0       0       0        0
+deep            126     313       49         3       5       14       3
+contention      613     601       180        4       0       0        0
+span            1062    1236      128        0       0       0        0
+reset_flows     445     474       160        0       0       0        0
+==============  ======  ========  =========  ======  ======  =======  =========
+
+Besides the bench, the flow runs cover the floorplan: the utilization script
+at base and for the second revision's outline, the CI floorplan check (pin
+sides, layers, the 0.96 H rule, macro orientation, chains), placement timing
+of the state loop at the chosen ``HEADER_SLOTS``, and the congestion map at
+global route.
