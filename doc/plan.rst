@@ -41,8 +41,24 @@ else. After the first synthesis we take the value whose lane comes nearest
 21,000 cells among the values whose loop closes at placement. A value of 3 is
 taken only after its loop has been placed and timed, since three slots in
 series come to about 1.6 ns of logic against a 1.25 ns period. Full rate
-holds for units of at least ``32/HEADER_SLOTS`` bytes, which is 16 bytes at
-the planned value.
+holds for units of at least ``32/HEADER_SLOTS`` bytes.
+
+The first synthesis set the value to 1. A quick synthesis of the lane at the
+slow corner with LVT cells and an ideal clock (before the flow existed, so an
+estimate) gave:
+
+============  ======  =====  ==========================
+HEADER_SLOTS  Cells   Flops  State loop, flop to flop
+============  ======  =====  ==========================
+1             38,985  7,766  1.71 ns
+2             43,855  7,785  2.43 ns
+3             49,012  7,802  about 3.3 ns
+============  ======  =====  ==========================
+
+No value closes the loop yet, and 1 is both the nearest to closing and the
+nearest to 21,000 cells, so the lane takes one unit boundary a beat and runs
+at full rate for units of 32 bytes or more. The loop's remaining gap is listed
+in signoff/pending and in the runs.
 
 Units and pipeline
 ==================
@@ -120,6 +136,13 @@ wait in a 16-entry queue. Words are read in order, and the last valid beat of
 the previous word is held, whichever half it was written in (a lone beat is a
 half word). The crossbar therefore sees a 96-byte span, and every 16-byte
 window lies inside it (reviews R6 and S4).
+
+The lane's beat credits count staging words, because a lone beat takes a
+whole word. The lane starts with 64 credits. The extractor returns one
+credit when it writes a pair, since the second beat of the pair used no new
+word, and one when it frees a word after reading it. A lane can therefore
+still fill all 128 beat places when its beats pair, and a run of lone beats
+never overruns the memory.
 
 Every cycle up to four windows are cut, round-robin across the lanes, through
 a byte crossbar in two pipeline stages (lane select, then a shift of the span
@@ -388,9 +411,9 @@ Throughput
 A lane takes one 32-byte beat a cycle, which is 204.8 Gb/s at 800 MHz. It
 keeps that rate while all of the following hold:
 
-* Units are at least ``32/HEADER_SLOTS`` bytes long (16 bytes at the planned
-  value), so no beat holds more unit boundaries than the loop takes in one
-  cycle. A beat with more is held for extra cycles.
+* Units are at least ``32/HEADER_SLOTS`` bytes long (32 bytes with
+  ``HEADER_SLOTS`` = 1), so no beat holds more unit boundaries than the loop
+  takes in one cycle. A beat with more is held for extra cycles.
 * Segments average at least two beats. A segment needs one read and one write
   of its flow's state in single-port macros, so back-to-back one-beat
   segments of different flows need two accesses a beat and run at half rate,
@@ -405,16 +428,14 @@ keeps that rate while all of the following hold:
   its beat a cycle.
 * The matchers return credits as fast as windows arrive.
 
-The workload run holds every lane to these conditions at full input rate.
-Each stream feeds its own lane with no idle cycle. Flows alternate between TLS
-flows, whose fields are extracted, and HTTP/2 flows, whose fields are not
-(``EXTRACT`` = 0x08). Every unit is exactly 16 bytes with its header (5 + 11
-bytes for TLS, 9 + 7 for HTTP/2), so a TLS beat carries two windows and an
-HTTP/2 beat none. TLS segments are 2, 3 or 5 beats long and HTTP/2 segments 2,
-3, 5 or 45 beats, and a TLS segment is always followed by an HTTP/2 segment,
-so a burst is at most 10 windows. The case has 3,084 beats in 386 segments
-(8.0 beats a segment on average). TLS beats are 634 of them, which gives 1,268
-windows, or 0.41 windows a lane beat (0.37 to 0.46 for single lanes).
+The workload run holds every lane to these conditions at full input rate,
+and at the edge of each. Each stream feeds its own lane with no idle cycle.
+Flows alternate between TLS and HTTP/2, both extracted (``EXTRACT`` = 0x0C).
+Every unit is exactly ``32/HEADER_SLOTS`` bytes with its header (32 bytes: 5
++ 27 for TLS, 9 + 23 for HTTP/2), so every beat holds one unit boundary and
+one window, which is the most the extractor takes from a lane. TLS segments
+are 2, 3 or 5 beats long and HTTP/2 segments 2, 3, 5 or 45 beats. The case
+has 3,061 beats in 453 segments and gives 3,061 windows.
 
 Latency
 =======
@@ -468,7 +489,11 @@ third, so no port accepts a transfer while the logic behind it is in reset
 a synchronous input, because ASAP7 has no scan flop with an asynchronous
 reset and a synchronous assertion lets all flops of a domain enter reset on
 the same edge. The partitions receive the synchronized core reset one
-register later, as a synchronous input. Wide data registers have no reset.
+register later, as a synchronous input, and register it once more at their
+pin so that it has a whole cycle to reach their flops. Both partitions do
+this, so the lanes and the extractor leave reset on the same edge, one cycle
+after the top's own FIFO credit counters, which wait for the lanes. Wide data
+registers have no reset.
 
 A core reset alone resets all ``core_clk`` logic, the counters included. It
 lowers the ingress ready outputs and ``mat_active``, zeroes the credit
@@ -519,7 +544,7 @@ Port                                   Dir     Meaning
 ``out_handle[15:0]``                   out     flow handle, on every beat
 ``out_desc_valid[HS:0]``               out     descriptor slots of the beat (slot ``HS`` for continuations)
 ``out_desc[17*(HS+1)-1:0]``            out     descriptor slots, 17 bits each
-``out_credit``                         in      one staging beat freed (128 credits)
+``out_credit``                         in      room for one more beat in staging (64 credits)
 ``out_desc_credit``                    in      one descriptor queue entry freed (16 credits)
 ``cfg_extract[7:0]``                   in      extraction enable for each encoding code
 ``stat_segment``                       out     a segment was decoded (pulse)
@@ -533,8 +558,12 @@ Port                                   Dir     Meaning
 byte offset within the beat (bits [4:0]), its length before any cut at the
 segment's end (bits [9:5], 1 to 16), the encoding (bits [12:10]), the level
 (bits [15:13]) and the continuation flag (bit 16). A descriptor travels with
-the beat in which its window starts. A beat is sent only with one beat credit
-and as many descriptor credits as it has descriptors.
+the beat in which its window starts. A beat is sent only with one beat
+credit and ``HEADER_SLOTS + 1`` descriptor credits, enough for any beat, so
+the loop need not count its descriptors before it sends. Descriptors of a
+beat that is held for extra cycles go out in cycles without ``out_valid`` and
+belong to the next beat sent, and within a beat slot ``HS`` comes first in
+stream order.
 
 ``pfd_extractor`` has, for each lane ``k``, the ports ``ln{k}_valid``,
 ``ln{k}_data``, ``ln{k}_bytes``, ``ln{k}_first``, ``ln{k}_last``,

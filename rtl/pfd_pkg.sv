@@ -3,7 +3,7 @@ package pfd_pkg;
 
   // Beat and lane sizing
   localparam int BEAT_BYTES   = 32;
-  localparam int HEADER_SLOTS = 2;
+  localparam int HEADER_SLOTS = 1;
   localparam int LANES        = 4;
   localparam int SLOTS        = 4;
   localparam int FLOWS        = 256;
@@ -20,7 +20,7 @@ package pfd_pkg;
 
   // Credit depths of the registered links
   localparam int LANE_IN_CREDITS  = 8;
-  localparam int EXT_BEAT_CREDITS = 128;
+  localparam int EXT_BEAT_CREDITS = 64;
   localparam int EXT_DESC_CREDITS = 16;
 
   // Scan chains of each level

@@ -1,0 +1,877 @@
+// Lane partition: decodes the nested encodings of 256 flows, one 32-byte beat a cycle.
+// Beats leave the input buffer through two scanner stages, which classify bytes and form header
+// candidates at every offset, into the state loop, which emits a field descriptor for every opened
+// unit. A flow's context is read from the SRAMs on a segment's first beat into a context register.
+// A segment's final state is written back through a small queue that also answers later reads.
+module pfd_lane #(
+  parameter int HEADER_SLOTS = pfd_pkg::HEADER_SLOTS
+) (
+  input  logic                                                 core_clk,
+  input  logic                                                 core_rst_n,
+  input  logic                                                 scan_en,
+  input  logic                                                 test_mode,
+  input  logic [pfd_pkg::LANE_CHAINS-1:0]                      scan_in,
+  output logic [pfd_pkg::LANE_CHAINS-1:0]                      scan_out,
+
+  input  logic                                                 in_valid,
+  input  logic [255:0]                                         in_data,
+  input  logic [4:0]                                           in_bytes,
+  input  logic                                                 in_first,
+  input  logic                                                 in_last,
+  input  logic [15:0]                                          in_handle,
+  input  logic                                                 in_open,
+  input  logic [23:0]                                          in_program,
+  output logic                                                 in_credit,
+
+  output logic                                                 out_valid,
+  output logic [255:0]                                         out_data,
+  output logic [4:0]                                           out_bytes,
+  output logic                                                 out_first,
+  output logic                                                 out_last,
+  output logic [15:0]                                          out_handle,
+  output logic [HEADER_SLOTS:0]                                out_desc_valid,
+  output logic [pfd_pkg::LANE_DESC_BITS*(HEADER_SLOTS+1)-1:0]  out_desc,
+  input  logic                                                 out_credit,
+  input  logic                                                 out_desc_credit,
+
+  input  logic [7:0]                                           cfg_extract,
+  output logic                                                 stat_segment,
+  output logic                                                 stat_drop,
+  output logic [1:0]                                           stat_err_chunk,
+  output logic [1:0]                                           stat_err_length,
+  output logic [1:0]                                           stat_err_overflow
+);
+
+  localparam int HS = HEADER_SLOTS;
+  localparam int BUFFER_DEPTH = pfd_pkg::LANE_IN_CREDITS;
+  localparam int QUEUE_DEPTH = 2;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+
+  // The reset is registered once at the pin and then has a whole cycle to reach
+  // every flop. The extractor does the same, so both partitions stay in step.
+  logic reset;
+
+  always_ff @(posedge core_clk) begin
+    reset <= !core_rst_n;
+  end
+
+  // Scan chains are stitched after synthesis
+  assign scan_out = '0;
+
+  function automatic logic [3:0] program_levels(input logic [23:0] word);
+    logic [3:0] levels;
+    logic       going;
+    levels = 4'd0;
+    going = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      going = going && word[3*i +: 3] >= 3'd1 && word[3*i +: 3] <= 3'd3;
+      if (going) begin
+        levels = 4'(i + 1);
+      end
+    end
+    return levels;
+  endfunction
+
+  // Input buffer
+  logic [BUFFER_DEPTH-1:0][255:0] buffer_data;
+  logic [BUFFER_DEPTH-1:0][4:0]   buffer_bytes;
+  logic [BUFFER_DEPTH-1:0]        buffer_first;
+  logic [BUFFER_DEPTH-1:0]        buffer_last;
+  logic [BUFFER_DEPTH-1:0][15:0]  buffer_handle;
+  logic [BUFFER_DEPTH-1:0]        buffer_open;
+  logic [BUFFER_DEPTH-1:0][23:0]  buffer_program;
+  logic [2:0]                     write_pointer;
+  logic [2:0]                     read_pointer;
+  logic [3:0]                     buffer_used;
+
+  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_buffer
+    logic         entry_clk;
+    logic [255:0] data_q;
+    logic [4:0]   bytes_q;
+    logic         first_q;
+    logic         last_q;
+    logic [15:0]  handle_q;
+    logic         open_q;
+    logic [23:0]  program_q;
+
+    pfd_clock_gate u_gate (
+      .clk        (core_clk),
+      .enable     (in_valid && write_pointer == 3'(entry)),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= in_data;
+      bytes_q <= in_bytes;
+      first_q <= in_first;
+      last_q <= in_last;
+      handle_q <= in_handle;
+      open_q <= in_open;
+      program_q <= in_program;
+    end
+
+    assign buffer_data[entry] = data_q;
+    assign buffer_bytes[entry] = bytes_q;
+    assign buffer_first[entry] = first_q;
+    assign buffer_last[entry] = last_q;
+    assign buffer_handle[entry] = handle_q;
+    assign buffer_open[entry] = open_q;
+    assign buffer_program[entry] = program_q;
+  end
+
+  // Buffer head, the first stage: segments of a flow slot without context are dropped here
+  logic         head_valid;
+  logic         head_first;
+  logic         head_last;
+  logic         head_open;
+  logic [15:0]  head_handle;
+  logic [23:0]  head_program;
+  logic [255:0] head_data;
+  logic [5:0]   head_count;
+  logic [7:0]   head_flow;
+  logic         head_known;
+  logic         head_discard;
+  logic         head_read;
+  logic         pop;
+  logic         in_segment;
+  logic         dropping;
+  logic [255:0] flow_valid;
+  logic         r2_take;
+  logic         r2_valid;
+  logic         r2_first;
+  logic         r2_open;
+  logic [15:0]  r2_handle;
+
+  assign head_valid = buffer_used != 4'd0;
+  assign head_first = buffer_first[read_pointer];
+  assign head_last = buffer_last[read_pointer];
+  assign head_open = buffer_open[read_pointer];
+  assign head_handle = buffer_handle[read_pointer];
+  assign head_program = buffer_program[read_pointer];
+  assign head_data = buffer_data[read_pointer];
+  assign head_count = head_last ? {1'b0, buffer_bytes[read_pointer]} + 6'd1 : 6'd32;
+  assign head_flow = head_handle[9:2];
+
+  // A flow opened by the beat in the next stage counts as valid before its bit is set
+  assign head_known = flow_valid[head_flow] || (r2_valid && r2_first && r2_open && r2_handle[9:2] == head_flow);
+
+  always_comb begin
+    if (head_first) begin
+      head_discard = !head_known && !head_open;
+    end else begin
+      head_discard = dropping || !in_segment;
+    end
+  end
+
+  assign pop = head_valid && (head_discard || r2_take);
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      buffer_used <= '0;
+      in_segment <= 1'b0;
+      dropping <= 1'b0;
+      in_credit <= 1'b0;
+      stat_drop <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + 3'(in_valid);
+      read_pointer <= read_pointer + 3'(pop);
+      buffer_used <= buffer_used + 4'(in_valid) - 4'(pop);
+      in_credit <= pop;
+      stat_drop <= pop && head_first && head_discard;
+      if (pop) begin
+        if (head_first) begin
+          in_segment <= !head_last;
+          dropping <= head_discard && !head_last;
+        end else if (head_last) begin
+          in_segment <= 1'b0;
+          dropping <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      flow_valid <= '0;
+    end else if (r2_valid && r2_first && r2_open) begin
+      flow_valid[r2_handle[9:2]] <= 1'b1;
+    end
+  end
+
+  // Pipeline control
+  logic r3_valid;
+  logic r3_take;
+  logic loop_go;
+  logic loop_done;
+  logic loop_first_cycle;
+
+  assign r3_take = !r3_valid || (loop_go && loop_done);
+  assign r2_take = !r2_valid || r3_take;
+
+  // Context reads, oldest unread first beat first
+  logic        r2_read;
+  logic        r3_read;
+  logic        r3_first;
+  logic        r3_open;
+  logic [15:0] r3_handle;
+  logic [23:0] r2_program;
+  logic [23:0] r3_program;
+  logic        read_from_head;
+  logic        read_from_r2;
+  logic        read_from_r3;
+  logic        read_issue;
+  logic [7:0]  read_flow;
+  logic        read_open;
+  logic [23:0] read_program;
+  logic        context_busy;
+  logic        context_ready;
+  logic        capture;
+  logic        context_free;
+
+  assign context_free = !context_busy || (loop_go && loop_first_cycle);
+  assign read_from_r3 = r3_valid && r3_first && !r3_read;
+  assign read_from_r2 = !read_from_r3 && r2_valid && r2_first && !r2_read;
+  assign read_from_head = !read_from_r3 && !read_from_r2 && head_valid && head_first && !head_discard && !head_read;
+  assign read_issue = context_free && (read_from_head || read_from_r2 || read_from_r3);
+
+  always_comb begin
+    if (read_from_r3) begin
+      read_flow = r3_handle[9:2];
+      read_open = r3_open;
+      read_program = r3_program;
+    end else if (read_from_r2) begin
+      read_flow = r2_handle[9:2];
+      read_open = r2_open;
+      read_program = r2_program;
+    end else begin
+      read_flow = head_flow;
+      read_open = head_open;
+      read_program = head_program;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      head_read <= 1'b0;
+    end else if (pop) begin
+      head_read <= 1'b0;
+    end else if (read_issue && read_from_head) begin
+      head_read <= 1'b1;
+    end
+  end
+
+  // Stage 2: byte classes
+  logic [31:0]       a_hex;
+  logic [31:0][3:0]  a_nibble;
+  logic [31:0]       a_cr;
+  logic [31:0]       a_lf;
+  logic [31:0]       a_semicolon;
+  logic [31:0][2:0]  a_run;
+  logic [32:0][1:0]  a_ext_kind;
+  logic [32:0][5:0]  a_ext_end;
+
+  pfd_lane_scan_a u_scan_a (
+    .data     (head_data),
+    .count    (head_count),
+    .hex      (a_hex),
+    .nibble   (a_nibble),
+    .cr       (a_cr),
+    .lf       (a_lf),
+    .semicolon(a_semicolon),
+    .run      (a_run),
+    .ext_kind (a_ext_kind),
+    .ext_end  (a_ext_end)
+  );
+
+  logic              r2_clk;
+  logic [255:0]      r2_data;
+  logic [5:0]        r2_count;
+  logic              r2_last;
+  logic [31:0]       r2_hex;
+  logic [31:0][3:0]  r2_nibble;
+  logic [31:0]       r2_cr;
+  logic [31:0]       r2_lf;
+  logic [31:0]       r2_semicolon;
+  logic [31:0][2:0]  r2_run;
+  logic [32:0][1:0]  r2_ext_kind;
+  logic [32:0][5:0]  r2_ext_end;
+
+  pfd_clock_gate u_r2_gate (
+    .clk        (core_clk),
+    .enable     (r2_take && head_valid && !head_discard),
+    .test_enable(scan_en),
+    .gated_clk  (r2_clk)
+  );
+
+  always_ff @(posedge r2_clk) begin
+    r2_data <= head_data;
+    r2_count <= head_count;
+    r2_first <= head_first;
+    r2_last <= head_last;
+    r2_handle <= head_handle;
+    r2_open <= head_open;
+    r2_program <= head_program;
+    r2_hex <= a_hex;
+    r2_nibble <= a_nibble;
+    r2_cr <= a_cr;
+    r2_lf <= a_lf;
+    r2_semicolon <= a_semicolon;
+    r2_run <= a_run;
+    r2_ext_kind <= a_ext_kind;
+    r2_ext_end <= a_ext_end;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      r2_valid <= 1'b0;
+      r2_read <= 1'b0;
+    end else if (r2_take) begin
+      r2_valid <= head_valid && !head_discard;
+      r2_read <= head_read || (read_issue && read_from_head);
+    end else if (read_issue && read_from_r2) begin
+      r2_read <= 1'b1;
+    end
+  end
+
+  // Stage 3: header candidates
+  logic [31:0]       b_tls_open;
+  logic [31:0][6:0]  b_tls_reach;
+  logic [31:0]       b_tls_zero;
+  logic [31:0]       b_http2_open;
+  logic [31:0][6:0]  b_http2_reach;
+  logic [31:0]       b_http2_zero;
+  logic [31:0][2:0]  b_chunk_kind;
+  logic [31:0][5:0]  b_chunk_end;
+  logic [31:0][6:0]  b_chunk_reach;
+  logic [31:0]       b_chunk_zero;
+  logic [31:0][5:0]  b_chunk_start;
+  logic [31:0][23:0] b_chunk_size;
+  logic [31:0][1:0]  b_chunk_phase;
+  logic [31:0][2:0]  b_chunk_digits;
+  logic [2:0]        b_size_kind;
+  logic [5:0]        b_size_end;
+  logic [23:0]       b_size_value;
+  logic [2:0]        b_size_digits;
+  logic [1:0]        b_size_phase;
+  logic [1:0]        b_extension_kind;
+  logic [5:0]        b_extension_end;
+  logic              b_line_feed;
+
+  pfd_lane_scan_b u_scan_b (
+    .data          (r2_data),
+    .count         (r2_count),
+    .hex           (r2_hex),
+    .nibble        (r2_nibble),
+    .cr            (r2_cr),
+    .lf            (r2_lf),
+    .semicolon     (r2_semicolon),
+    .run           (r2_run),
+    .ext_kind      (r2_ext_kind),
+    .ext_end       (r2_ext_end),
+    .tls_open      (b_tls_open),
+    .tls_reach     (b_tls_reach),
+    .tls_zero      (b_tls_zero),
+    .http2_open    (b_http2_open),
+    .http2_reach   (b_http2_reach),
+    .http2_zero    (b_http2_zero),
+    .chunk_kind    (b_chunk_kind),
+    .chunk_end     (b_chunk_end),
+    .chunk_reach   (b_chunk_reach),
+    .chunk_zero    (b_chunk_zero),
+    .chunk_start   (b_chunk_start),
+    .chunk_size    (b_chunk_size),
+    .chunk_phase   (b_chunk_phase),
+    .chunk_digits  (b_chunk_digits),
+    .size_kind     (b_size_kind),
+    .size_end      (b_size_end),
+    .size_value    (b_size_value),
+    .size_digits   (b_size_digits),
+    .size_phase    (b_size_phase),
+    .extension_kind(b_extension_kind),
+    .extension_end (b_extension_end),
+    .line_feed     (b_line_feed)
+  );
+
+  logic              r3_clk;
+  logic [255:0]      r3_data;
+  logic [5:0]        r3_count;
+  logic [4:0]        r3_bytes;
+  logic              r3_last;
+  logic [31:0]       r3_tls_open;
+  logic [31:0][6:0]  r3_tls_reach;
+  logic [31:0]       r3_tls_zero;
+  logic [31:0]       r3_http2_open;
+  logic [31:0][6:0]  r3_http2_reach;
+  logic [31:0]       r3_http2_zero;
+  logic [31:0][2:0]  r3_chunk_kind;
+  logic [31:0][5:0]  r3_chunk_end;
+  logic [31:0][6:0]  r3_chunk_reach;
+  logic [31:0]       r3_chunk_zero;
+  logic [31:0][5:0]  r3_chunk_start;
+  logic [31:0][23:0] r3_chunk_size;
+  logic [31:0][1:0]  r3_chunk_phase;
+  logic [31:0][2:0]  r3_chunk_digits;
+  logic [2:0]        r3_size_kind;
+  logic [5:0]        r3_size_end;
+  logic [23:0]       r3_size_value;
+  logic [2:0]        r3_size_digits;
+  logic [1:0]        r3_size_phase;
+  logic [1:0]        r3_extension_kind;
+  logic [5:0]        r3_extension_end;
+  logic              r3_line_feed;
+
+  pfd_clock_gate u_r3_gate (
+    .clk        (core_clk),
+    .enable     (r3_take && r2_valid),
+    .test_enable(scan_en),
+    .gated_clk  (r3_clk)
+  );
+
+  always_ff @(posedge r3_clk) begin
+    r3_data <= r2_data;
+    r3_count <= r2_count;
+    r3_bytes <= 5'(r2_count - 6'd1);
+    r3_first <= r2_first;
+    r3_last <= r2_last;
+    r3_handle <= r2_handle;
+    r3_open <= r2_open;
+    r3_program <= r2_program;
+    r3_tls_open <= b_tls_open;
+    r3_tls_reach <= b_tls_reach;
+    r3_tls_zero <= b_tls_zero;
+    r3_http2_open <= b_http2_open;
+    r3_http2_reach <= b_http2_reach;
+    r3_http2_zero <= b_http2_zero;
+    r3_chunk_kind <= b_chunk_kind;
+    r3_chunk_end <= b_chunk_end;
+    r3_chunk_reach <= b_chunk_reach;
+    r3_chunk_zero <= b_chunk_zero;
+    r3_chunk_start <= b_chunk_start;
+    r3_chunk_size <= b_chunk_size;
+    r3_chunk_phase <= b_chunk_phase;
+    r3_chunk_digits <= b_chunk_digits;
+    r3_size_kind <= b_size_kind;
+    r3_size_end <= b_size_end;
+    r3_size_value <= b_size_value;
+    r3_size_digits <= b_size_digits;
+    r3_size_phase <= b_size_phase;
+    r3_extension_kind <= b_extension_kind;
+    r3_extension_end <= b_extension_end;
+    r3_line_feed <= b_line_feed;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      r3_valid <= 1'b0;
+      r3_read <= 1'b0;
+    end else if (r3_take) begin
+      r3_valid <= r2_valid;
+      r3_read <= r2_read || (read_issue && read_from_r2);
+    end else if (read_issue && read_from_r3) begin
+      r3_read <= 1'b1;
+    end
+  end
+
+  // Own state for a segment of the flow that the loop has just finished. The first-cycle selects
+  // are registered here because they steer every input of the loop.
+  logic [7:0] last_flow;
+  logic       own_next;
+  logic       use_saved;
+  logic       same_as_r3;
+  logic       r2_after_last;
+
+  assign same_as_r3 = r2_handle[9:2] == r3_handle[9:2];
+  assign r2_after_last = r2_handle[9:2] == last_flow;
+  assign own_next = (r3_valid ? same_as_r3 : r2_after_last) && !r2_open;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      last_flow <= '0;
+      loop_first_cycle <= 1'b0;
+      use_saved <= 1'b0;
+    end else begin
+      if (loop_go) begin
+        last_flow <= r3_handle[9:2];
+      end
+      if (r3_take) begin
+        loop_first_cycle <= r2_valid && r2_first;
+        use_saved <= r2_valid && r2_first && !own_next;
+      end else if (loop_go) begin
+        loop_first_cycle <= 1'b0;
+        use_saved <= 1'b0;
+      end
+    end
+  end
+
+  // Context and stack SRAMs, shared by reads and queued write-backs
+  logic [QUEUE_DEPTH-1:0]          queue_valid;
+  logic [QUEUE_DEPTH-1:0][7:0]     queue_flow;
+  logic [QUEUE_DEPTH-1:0][319:0]   queue_context;
+  logic                            queue_write;
+  logic [QUEUE_BITS-1:0]           queue_head;
+  logic [63:0]                     sram_context;
+  logic [255:0]                    sram_stack;
+
+  always_comb begin
+    queue_head = '0;
+    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+      if (queue_valid[i]) begin
+        queue_head = QUEUE_BITS'(i);
+      end
+    end
+  end
+
+  assign queue_write = !read_issue && |queue_valid;
+
+  logic         sram_enable;
+  logic [7:0]   sram_address;
+  logic [319:0] sram_write_data;
+
+  assign sram_enable = read_issue || queue_write;
+  assign sram_address = read_issue ? read_flow : queue_flow[queue_head];
+  assign sram_write_data = queue_context[queue_head];
+
+  pfd_sram_256x64 u_context_sram (
+    .clk       (core_clk),
+    .enable    (sram_enable),
+    .write     (queue_write),
+    .address   (sram_address),
+    .write_data(sram_write_data[63:0]),
+    .read_data (sram_context)
+  );
+
+  pfd_sram_256x128 u_stack_low_sram (
+    .clk       (core_clk),
+    .enable    (sram_enable),
+    .write     (queue_write),
+    .address   (sram_address),
+    .write_data(sram_write_data[191:64]),
+    .read_data (sram_stack[127:0])
+  );
+
+  pfd_sram_256x128 u_stack_high_sram (
+    .clk       (core_clk),
+    .enable    (sram_enable),
+    .write     (queue_write),
+    .address   (sram_address),
+    .write_data(sram_write_data[319:192]),
+    .read_data (sram_stack[255:128])
+  );
+
+  // Write-back of a finished segment, one cycle after its last beat
+  logic             write_back;
+  logic [7:0]       write_back_flow;
+  logic [23:0]      final_program;
+  logic [3:0]       final_levels;
+  logic [3:0]       final_depth;
+  logic             final_skip;
+  logic [29:0]      final_header;
+  logic [7:0][23:0] final_remaining;
+  logic [7:0][6:0]  final_reach;
+  logic [7:0][4:0]  final_owed;
+  logic [319:0]     final_context;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      write_back <= 1'b0;
+    end else begin
+      write_back <= loop_go && loop_done && r3_last;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (loop_go) begin
+      write_back_flow <= r3_handle[9:2];
+    end
+  end
+
+  always_comb begin
+    final_context[23:0] = final_program;
+    final_context[27:24] = final_depth;
+    final_context[28] = final_skip;
+    final_context[58:29] = final_header;
+    final_context[63:59] = '0;
+    for (int i = 0; i < 8; i++) begin
+      final_context[64+32*i +: 32] = {3'd0, final_owed[i], final_remaining[i]};
+    end
+  end
+
+  // Context register
+  logic             context_clk;
+  logic [7:0]       context_flow;
+  logic             context_open;
+  logic [23:0]      context_program;
+  logic             snoop;
+  logic [319:0]     stored;
+  logic [23:0]      saved_program;
+  logic [3:0]       saved_levels;
+  logic [3:0]       saved_depth;
+  logic             saved_skip;
+  logic [29:0]      saved_header;
+  logic [7:0][23:0] saved_remaining;
+  logic [7:0][6:0]  saved_reach;
+  logic [7:0][4:0]  saved_owed;
+
+  assign snoop = write_back && context_busy && !context_open && write_back_flow == context_flow;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      context_busy <= 1'b0;
+      context_ready <= 1'b0;
+      capture <= 1'b0;
+    end else begin
+      capture <= read_issue;
+      if (read_issue) begin
+        context_busy <= 1'b1;
+        context_ready <= 1'b0;
+      end else if (loop_go && loop_first_cycle) begin
+        context_busy <= 1'b0;
+      end
+      if (capture) begin
+        context_ready <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_issue) begin
+      context_flow <= read_flow;
+      context_open <= read_open;
+      context_program <= read_program;
+    end
+  end
+
+  // Newest copy of the flow: the queue's, else the SRAMs'
+  always_comb begin
+    stored = {sram_stack, sram_context};
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_valid[i] && queue_flow[i] == context_flow) begin
+        stored = queue_context[i];
+      end
+    end
+    if (context_open) begin
+      stored = {296'd0, context_program};
+    end
+  end
+
+  pfd_clock_gate u_context_gate (
+    .clk        (core_clk),
+    .enable     (capture || snoop),
+    .test_enable(scan_en),
+    .gated_clk  (context_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
+    if (snoop) begin
+      saved_program <= final_program;
+      saved_levels <= final_levels;
+      saved_depth <= final_depth;
+      saved_skip <= final_skip;
+      saved_header <= final_header;
+      saved_remaining <= final_remaining;
+      saved_reach <= final_reach;
+      saved_owed <= final_owed;
+    end else begin
+      saved_program <= stored[23:0];
+      saved_levels <= program_levels(stored[23:0]);
+      saved_depth <= stored[27:24];
+      saved_skip <= stored[28];
+      saved_header <= stored[58:29];
+      for (int i = 0; i < 8; i++) begin
+        saved_remaining[i] <= stored[64+32*i +: 24];
+        saved_owed[i] <= stored[88+32*i +: 5];
+        saved_reach[i] <= (stored[64+32*i +: 24] >= 24'd95) ? 7'd127 : stored[64+32*i +: 7];
+      end
+    end
+  end
+
+  // State loop
+  logic [HS:0]        loop_desc_valid;
+  logic [HS:0][16:0]  loop_desc;
+  logic [1:0]         loop_error_chunk;
+  logic [1:0]         loop_error_length;
+  logic [1:0]         loop_error_overflow;
+  logic [7:0]         beat_credits;
+  logic [4:0]         desc_credits;
+  logic               credits_ok;
+  logic               queue_room;
+
+  assign credits_ok = beat_credits != 8'd0 && desc_credits >= 5'(HS + 1);
+  // Room for a write-back of this cycle after one that may be under way
+  always_comb begin
+    logic [QUEUE_BITS:0] used;
+    used = (QUEUE_BITS+1)'(write_back);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      used = used + (QUEUE_BITS+1)'(queue_valid[i]);
+    end
+    queue_room = used < (QUEUE_BITS+1)'(QUEUE_DEPTH);
+  end
+  assign loop_go = r3_valid && credits_ok && (queue_room || !r3_last) && (!loop_first_cycle || context_ready);
+
+  pfd_lane_loop #(
+    .HEADER_SLOTS(HS)
+  ) u_loop (
+    .clk              (core_clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .go               (loop_go),
+    .extract          (cfg_extract),
+    .beat_last        (r3_last),
+    .count            (r3_count),
+    .data             (r3_data),
+    .first_cycle      (loop_first_cycle),
+    .use_saved        (use_saved),
+    .tls_open         (r3_tls_open),
+    .tls_reach        (r3_tls_reach),
+    .tls_zero         (r3_tls_zero),
+    .http2_open       (r3_http2_open),
+    .http2_reach      (r3_http2_reach),
+    .http2_zero       (r3_http2_zero),
+    .chunk_kind       (r3_chunk_kind),
+    .chunk_end        (r3_chunk_end),
+    .chunk_reach      (r3_chunk_reach),
+    .chunk_zero       (r3_chunk_zero),
+    .chunk_start      (r3_chunk_start),
+    .chunk_size       (r3_chunk_size),
+    .chunk_phase      (r3_chunk_phase),
+    .chunk_digits     (r3_chunk_digits),
+    .size_kind        (r3_size_kind),
+    .size_end         (r3_size_end),
+    .size_value       (r3_size_value),
+    .size_digits      (r3_size_digits),
+    .size_phase       (r3_size_phase),
+    .extension_kind   (r3_extension_kind),
+    .extension_end    (r3_extension_end),
+    .line_feed        (r3_line_feed),
+    .saved_program    (saved_program),
+    .saved_levels     (saved_levels),
+    .saved_depth      (saved_depth),
+    .saved_skip       (saved_skip),
+    .saved_header     (saved_header),
+    .saved_remaining  (saved_remaining),
+    .saved_reach      (saved_reach),
+    .saved_owed       (saved_owed),
+    .done             (loop_done),
+    .desc_valid       (loop_desc_valid),
+    .desc             (loop_desc),
+    .error_chunk      (loop_error_chunk),
+    .error_length     (loop_error_length),
+    .error_overflow   (loop_error_overflow),
+    .context_program  (final_program),
+    .context_levels   (final_levels),
+    .context_depth    (final_depth),
+    .context_skip     (final_skip),
+    .context_header   (final_header),
+    .context_remaining(final_remaining),
+    .context_reach    (final_reach),
+    .context_owed     (final_owed)
+  );
+
+  // Write-back queue: one entry a flow
+  logic [QUEUE_DEPTH-1:0] queue_match;
+  logic [QUEUE_DEPTH-1:0] queue_fill;
+
+  always_comb begin
+    logic taken;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_match[i] = queue_valid[i] && queue_flow[i] == write_back_flow;
+    end
+    queue_fill = '0;
+    taken = |queue_match;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_match[i]) begin
+        queue_fill[i] = write_back;
+      end else if (!taken && !queue_valid[i]) begin
+        queue_fill[i] = write_back;
+        taken = 1'b1;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic         entry_clk;
+    logic [7:0]   flow_q;
+    logic [319:0] context_q;
+
+    pfd_clock_gate u_gate (
+      .clk        (core_clk),
+      .enable     (queue_fill[entry]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      flow_q <= write_back_flow;
+      context_q <= final_context;
+    end
+
+    assign queue_flow[entry] = flow_q;
+    assign queue_context[entry] = context_q;
+
+    always_ff @(posedge core_clk) begin
+      if (reset) begin
+        queue_valid[entry] <= 1'b0;
+      end else if (queue_fill[entry]) begin
+        queue_valid[entry] <= 1'b1;
+      end else if (queue_write && queue_head == QUEUE_BITS'(entry)) begin
+        queue_valid[entry] <= 1'b0;
+      end
+    end
+  end
+
+  // Output register and credits. A beat held for several cycles sends its earlier descriptors in
+  // cycles without out_valid, and the extractor gives them to the next beat it receives.
+  logic       out_clk;
+  logic [2:0] desc_spent;
+
+  always_comb begin
+    desc_spent = '0;
+    for (int k = 0; k <= HS; k++) begin
+      desc_spent = desc_spent + 3'(loop_desc_valid[k]);
+    end
+  end
+
+  pfd_clock_gate u_out_gate (
+    .clk        (core_clk),
+    .enable     (loop_go),
+    .test_enable(scan_en),
+    .gated_clk  (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= r3_data;
+    out_bytes <= r3_bytes;
+    out_first <= r3_first;
+    out_last <= r3_last;
+    out_handle <= r3_handle;
+    for (int k = 0; k <= HS; k++) begin
+      out_desc[pfd_pkg::LANE_DESC_BITS*k +: pfd_pkg::LANE_DESC_BITS] <= loop_desc[k];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      out_desc_valid <= '0;
+      beat_credits <= 8'(pfd_pkg::EXT_BEAT_CREDITS);
+      desc_credits <= 5'(pfd_pkg::EXT_DESC_CREDITS);
+      stat_segment <= 1'b0;
+      stat_err_chunk <= '0;
+      stat_err_length <= '0;
+      stat_err_overflow <= '0;
+    end else begin
+      out_valid <= loop_go && loop_done;
+      out_desc_valid <= loop_desc_valid;
+      beat_credits <= beat_credits - 8'(loop_go && loop_done) + 8'(out_credit);
+      desc_credits <= desc_credits - 5'(desc_spent) + 5'(out_desc_credit);
+      stat_segment <= loop_go && loop_first_cycle;
+      stat_err_chunk <= loop_error_chunk;
+      stat_err_length <= loop_error_length;
+      stat_err_overflow <= loop_error_overflow;
+    end
+  end
+
+endmodule

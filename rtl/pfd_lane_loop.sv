@@ -1,0 +1,800 @@
+// State loop of the lane. Each cycle it advances one flow over the beat in the last scanner
+// register: continuations of owed windows first, one a cycle, then up to HEADER_SLOTS header slots
+// in series, each taking one header to its end with the closes around it. A beat that needs more
+// slots stays and resumes where it stopped. The slots work on small reach values only, and full
+// lengths are kept as a base and an offset that are added at the start of the next cycle.
+module pfd_lane_loop #(
+  parameter int HEADER_SLOTS = 2
+) (
+  input  logic                        clk,
+  input  logic                        reset,
+  input  logic                        scan_en,
+  input  logic                        go,
+  input  logic [7:0]                  extract,
+
+  input  logic                        beat_last,
+  input  logic [5:0]                  count,
+  input  logic [255:0]                data,
+  input  logic                        first_cycle,
+  input  logic                        use_saved,
+
+  input  logic [31:0]                 tls_open,
+  input  logic [31:0][6:0]            tls_reach,
+  input  logic [31:0]                 tls_zero,
+  input  logic [31:0]                 http2_open,
+  input  logic [31:0][6:0]            http2_reach,
+  input  logic [31:0]                 http2_zero,
+  input  logic [31:0][2:0]            chunk_kind,
+  input  logic [31:0][5:0]            chunk_end,
+  input  logic [31:0][6:0]            chunk_reach,
+  input  logic [31:0]                 chunk_zero,
+  input  logic [31:0][5:0]            chunk_start,
+  input  logic [31:0][23:0]           chunk_size,
+  input  logic [31:0][1:0]            chunk_phase,
+  input  logic [31:0][2:0]            chunk_digits,
+  input  logic [2:0]                  size_kind,
+  input  logic [5:0]                  size_end,
+  input  logic [23:0]                 size_value,
+  input  logic [2:0]                  size_digits,
+  input  logic [1:0]                  size_phase,
+  input  logic [1:0]                  extension_kind,
+  input  logic [5:0]                  extension_end,
+  input  logic                        line_feed,
+
+  input  logic [23:0]                 saved_program,
+  input  logic [3:0]                  saved_levels,
+  input  logic [3:0]                  saved_depth,
+  input  logic                        saved_skip,
+  input  logic [29:0]                 saved_header,
+  input  logic [7:0][23:0]            saved_remaining,
+  input  logic [7:0][6:0]             saved_reach,
+  input  logic [7:0][4:0]             saved_owed,
+
+  output logic                        done,
+  output logic [HEADER_SLOTS:0]       desc_valid,
+  output logic [HEADER_SLOTS:0][16:0] desc,
+  output logic [1:0]                  error_chunk,
+  output logic [1:0]                  error_length,
+  output logic [1:0]                  error_overflow,
+
+  output logic [23:0]                 context_program,
+  output logic [3:0]                  context_levels,
+  output logic [3:0]                  context_depth,
+  output logic                        context_skip,
+  output logic [29:0]                 context_header,
+  output logic [7:0][23:0]            context_remaining,
+  output logic [7:0][6:0]             context_reach,
+  output logic [7:0][4:0]             context_owed
+);
+
+  localparam int HS = HEADER_SLOTS;
+
+  localparam logic [2:0] KIND_DONE = 3'd0;
+  localparam logic [2:0] KIND_BAD = 3'd1;
+  localparam logic [2:0] KIND_OVER = 3'd2;
+  localparam logic [2:0] KIND_OPEN = 3'd3;
+
+  localparam logic [1:0] PHASE_SIZE = 2'd1;
+  localparam logic [1:0] PHASE_EXT = 2'd2;
+  localparam logic [1:0] PHASE_CR = 2'd3;
+
+  localparam logic [2:0] ENC_HTTP2 = 3'd2;
+  localparam logic [2:0] ENC_TLS = 3'd3;
+
+  localparam logic [6:0] FAR = 7'd127;
+  localparam logic [6:0] EXACT_LIMIT = 7'd95;
+
+  function automatic logic [6:0] reach_of(input logic [5:0] header_end, input logic [23:0] length);
+    logic [7:0] sum;
+    if (length[23:7] != '0) begin
+      return FAR;
+    end
+    sum = {2'd0, header_end} + {1'b0, length[6:0]};
+    if (sum >= 8'd127) begin
+      return FAR;
+    end
+    return sum[6:0];
+  endfunction
+
+  function automatic logic [6:0] near_reach(input logic [24:0] length);
+    if (length >= 25'(EXACT_LIMIT)) begin
+      return FAR;
+    end
+    return length[6:0];
+  endfunction
+
+  function automatic logic [7:0] byte_at(input logic [255:0] beat, input int index);
+    if (index < 32) begin
+      return beat[8*index +: 8];
+    end
+    return 8'd0;
+  endfunction
+
+  // Loop state
+  logic [23:0]        program_q;
+  logic [3:0]         levels_q;
+  logic [3:0]         depth_q;
+  logic               skip_q;
+  logic [29:0]        header_q;
+  logic [7:0][24:0]   base_q;
+  logic [7:0][6:0]    offset_q;
+  logic               pending_q;
+  logic [2:0]         pending_level_q;
+  logic [7:0][6:0]    reach_q;
+  logic [7:0][5:0]    owed_q;
+  logic [5:0]         position_q;
+  logic [7:0]         continuation_q;
+  logic               window_q;
+  logic [16:0]        window_desc_q;
+  logic               started_q;
+
+  // Full lengths of the previous cycle, with an undecided cut settled
+  logic [7:0][24:0]   settled;
+  logic               settled_cut;
+
+  always_comb begin
+    logic [7:0][24:0] summed;
+    logic [24:0]      parent;
+    logic [6:0]       offset;
+    for (int i = 0; i < 8; i++) begin
+      offset = offset_q[i];
+      summed[i] = base_q[i] + {{18{offset[6]}}, offset};
+    end
+    parent = summed[pending_level_q-3'd1];
+    settled = summed;
+    settled_cut = pending_q && summed[pending_level_q] > parent;
+    if (settled_cut) begin
+      settled[pending_level_q] = parent;
+    end
+  end
+
+  always_comb begin
+    context_program = program_q;
+    context_levels = levels_q;
+    context_depth = depth_q;
+    context_skip = skip_q;
+    context_header = header_q;
+    context_reach = reach_q;
+    for (int i = 0; i < 8; i++) begin
+      context_remaining[i] = 24'(settled[i]);
+      context_owed[i] = 5'(owed_q[i]);
+    end
+  end
+
+  // Loop input: the context register on the first cycle of a segment of another flow
+  logic [23:0]        program_in;
+  logic [3:0]         levels_in;
+  logic [3:0]         depth_in;
+  logic               skip_in;
+  logic [29:0]        header_in;
+  logic [7:0][24:0]   full_in;
+  logic [7:0][6:0]    reach_in;
+  logic [7:0][5:0]    owed_in;
+  logic [7:0]         continuation_in;
+  logic [7:0][2:0]    codes;
+
+  always_comb begin
+    if (use_saved) begin
+      program_in = saved_program;
+      levels_in = saved_levels;
+      depth_in = saved_depth;
+      skip_in = saved_skip;
+      header_in = saved_header;
+      reach_in = saved_reach;
+      for (int i = 0; i < 8; i++) begin
+        full_in[i] = {1'b0, saved_remaining[i]};
+        owed_in[i] = {1'b0, saved_owed[i]};
+      end
+    end else begin
+      program_in = program_q;
+      levels_in = levels_q;
+      depth_in = depth_q;
+      skip_in = skip_q;
+      header_in = header_q;
+      reach_in = reach_q;
+      full_in = settled;
+      owed_in = owed_q;
+    end
+    for (int i = 0; i < 8; i++) begin
+      codes[i] = program_in[3*i +: 3];
+    end
+  end
+
+  // Start of the cycle, formed for both sources before the select to keep the select off the slots
+  logic [7:0]      own_continuation;
+  logic            own_continuation_more;
+  logic            own_payload;
+  logic [5:0]      own_start_position;
+  logic [3:0]      own_start_depth;
+  logic [2:0]      own_start_encoding;
+  logic [6:0]      own_start_outer;
+  logic            own_start_active;
+  logic            own_start_closed;
+  logic [7:0]      saved_continuation;
+  logic            saved_continuation_more;
+  logic            saved_payload;
+  logic [5:0]      saved_start_position;
+  logic [3:0]      saved_start_depth;
+  logic [2:0]      saved_start_encoding;
+  logic [6:0]      saved_start_outer;
+  logic            saved_start_active;
+  logic            saved_start_closed;
+  logic [7:0][5:0] saved_owed_wide;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      saved_owed_wide[i] = {1'b0, saved_owed[i]};
+    end
+  end
+
+  pfd_lane_start u_own_start (
+    .first_cycle      (first_cycle),
+    .position         (position_q),
+    .count            (count),
+    .program_word     (program_q),
+    .levels           (levels_q),
+    .depth            (depth_q),
+    .skip             (skip_q),
+    .reach            (reach_q),
+    .owed             (owed_q),
+    .continuation_left(continuation_q),
+    .continuation     (own_continuation),
+    .continuation_more(own_continuation_more),
+    .payload          (own_payload),
+    .start_position   (own_start_position),
+    .start_depth      (own_start_depth),
+    .start_encoding   (own_start_encoding),
+    .start_outer      (own_start_outer),
+    .start_active     (own_start_active),
+    .start_closed     (own_start_closed)
+  );
+
+  pfd_lane_start u_saved_start (
+    .first_cycle      (1'b1),
+    .position         (6'd0),
+    .count            (count),
+    .program_word     (saved_program),
+    .levels           (saved_levels),
+    .depth            (saved_depth),
+    .skip             (saved_skip),
+    .reach            (saved_reach),
+    .owed             (saved_owed_wide),
+    .continuation_left(8'd0),
+    .continuation     (saved_continuation),
+    .continuation_more(saved_continuation_more),
+    .payload          (saved_payload),
+    .start_position   (saved_start_position),
+    .start_depth      (saved_start_depth),
+    .start_encoding   (saved_start_encoding),
+    .start_outer      (saved_start_outer),
+    .start_active     (saved_start_active),
+    .start_closed     (saved_start_closed)
+  );
+
+  logic       continuation_now;
+  logic       continuation_more;
+  logic [2:0] continuation_level;
+  logic [7:0] continuation_rest;
+  logic       payload;
+  logic [5:0] start_position;
+  logic [3:0] start_depth;
+  logic [2:0] start_encoding;
+  logic [6:0] start_outer;
+  logic       start_active;
+  logic       start_closed;
+
+  assign continuation_in = use_saved ? saved_continuation : own_continuation;
+  assign continuation_more = use_saved ? saved_continuation_more : own_continuation_more;
+  assign payload = use_saved ? saved_payload : own_payload;
+  assign start_position = use_saved ? saved_start_position : own_start_position;
+  assign start_depth = use_saved ? saved_start_depth : own_start_depth;
+  assign start_encoding = use_saved ? saved_start_encoding : own_start_encoding;
+  assign start_outer = use_saved ? saved_start_outer : own_start_outer;
+  assign start_active = use_saved ? saved_start_active : own_start_active;
+  assign start_closed = use_saved ? saved_start_closed : own_start_closed;
+
+  always_comb begin
+    continuation_level = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (continuation_in[i]) begin
+        continuation_level = 3'(i);
+      end
+    end
+    continuation_now = |continuation_in;
+    continuation_rest = continuation_in;
+    continuation_rest[continuation_level] = 1'b0;
+  end
+
+  // Header cut at the end of the previous beat or segment
+  logic        resume;
+  logic [2:0]  resume_kind;
+  logic [5:0]  resume_end;
+  logic [23:0] resume_value;
+  logic [29:0] resume_header;
+
+  always_comb begin
+    logic [2:0]  code;
+    logic [3:0]  place;
+    logic [2:0]  digits;
+    logic [23:0] gathered;
+    logic [4:0]  total;
+    code = codes[depth_in[2:0]];
+    place = header_in[27:24];
+    digits = header_in[26:24];
+    gathered = header_in[23:0];
+    total = {2'd0, digits} + {2'd0, size_digits};
+    resume = header_in != '0 && !payload;
+    resume_kind = KIND_DONE;
+    resume_end = 6'd1;
+    resume_value = gathered;
+    resume_header = '0;
+    if (code == ENC_TLS) begin
+      resume_end = 6'd5 - {2'd0, place};
+      case (place)
+        4'd4: resume_value = {8'd0, gathered[7:0], byte_at(data, 0)};
+        4'd3: resume_value = {8'd0, byte_at(data, 0), byte_at(data, 1)};
+        4'd2: resume_value = {8'd0, byte_at(data, 1), byte_at(data, 2)};
+        default: resume_value = {8'd0, byte_at(data, 2), byte_at(data, 3)};
+      endcase
+      if (resume_end > count) begin
+        resume_kind = KIND_OPEN;
+        resume_header[27:24] = place + count[3:0];
+        if (place + count[3:0] == 4'd4) begin
+          resume_header[7:0] = byte_at(data, 3 - int'(place));
+        end
+      end
+    end else if (code == ENC_HTTP2) begin
+      resume_end = 6'd9 - {2'd0, place};
+      case (place)
+        4'd1: resume_value = {gathered[7:0], byte_at(data, 0), byte_at(data, 1)};
+        4'd2: resume_value = {gathered[15:0], byte_at(data, 0)};
+        default: resume_value = gathered;
+      endcase
+      if (resume_end > count) begin
+        resume_kind = KIND_OPEN;
+        resume_header[27:24] = place + count[3:0];
+        if (place == 4'd1 && count == 6'd1) begin
+          resume_header[23:0] = {8'd0, gathered[7:0], byte_at(data, 0)};
+        end else if (place < 4'd3) begin
+          resume_header[23:0] = resume_value;
+        end else begin
+          resume_header[23:0] = gathered;
+        end
+      end
+    end else begin
+      case (header_in[29:28])
+        PHASE_SIZE: begin
+          resume_value = (gathered << (4 * int'(size_digits))) | size_value;
+          if (total >= 5'd7) begin
+            resume_kind = KIND_OVER;
+            resume_end = 6'd7 - {3'd0, digits};
+          end else begin
+            resume_kind = size_kind;
+            resume_end = size_end;
+            resume_header[29:28] = size_phase;
+            resume_header[26:24] = total[2:0];
+            resume_header[23:0] = resume_value;
+          end
+        end
+        PHASE_EXT: begin
+          resume_header = header_in;
+          case (extension_kind)
+            2'd0: resume_kind = KIND_OPEN;
+            2'd1: begin
+              resume_kind = KIND_OPEN;
+              resume_header[29:28] = PHASE_CR;
+            end
+            2'd2: resume_kind = KIND_DONE;
+            default: resume_kind = KIND_BAD;
+          endcase
+          resume_end = extension_end;
+        end
+        default: begin
+          resume_kind = line_feed ? KIND_DONE : KIND_BAD;
+          resume_end = 6'd1;
+        end
+      endcase
+    end
+  end
+
+  // Header slots in series
+  logic [HS:0]           slot_active;
+  logic [HS:0][5:0]      slot_position;
+  logic [HS:0][3:0]      slot_depth;
+  logic [HS-1:0][2:0]    slot_encoding_in;
+  logic [HS-1:0][6:0]    slot_outer;
+  logic [HS-1:0][2:0]    hop_encoding;
+  logic [HS-1:0][6:0]    hop_outer;
+  logic [HS-1:0][7:0][6:0] slot_reach;
+  logic [HS-1:0]         slot_undecided_before;
+  logic [HS-1:0]         hop_active;
+  logic [HS-1:0][5:0]    hop_position;
+  logic [HS-1:0][3:0]    hop_depth;
+  logic [HS-1:0][7:0][6:0] hop_reach;
+  logic [HS-1:0][2:0]    slot_encoding;
+  logic [HS-1:0][5:0]    slot_end;
+  logic [HS-1:0]         slot_opened;
+  logic [HS-1:0]         slot_undecided;
+  logic [HS-1:0]         slot_cut;
+  logic [HS-1:0][6:0]    slot_unit_reach;
+  logic [HS-1:0]         slot_stopped;
+  logic [HS-1:0]         slot_skip;
+  logic [HS-1:0]         slot_error_chunk;
+  logic [HS-1:0]         slot_error_overflow;
+  logic [HS-1:0]         slot_error_length;
+  logic [HS-1:0]         slot_blocked;
+
+  assign slot_active[0] = start_active;
+  assign slot_position[0] = start_position;
+  assign slot_depth[0] = start_depth;
+  assign slot_encoding_in[0] = start_encoding;
+  assign slot_outer[0] = start_outer;
+  assign slot_reach[0] = reach_in;
+  assign slot_undecided_before[0] = 1'b0;
+
+  logic [HS-1:0] slot_resume;
+  logic [6:0]    resume_reach;
+  logic          resume_zero;
+
+  assign slot_resume = HS'(resume);
+  assign resume_reach = reach_of(resume_end, resume_value);
+  assign resume_zero = resume_value == '0;
+
+  for (genvar slot = 0; slot < HS; slot++) begin : g_slot
+    logic            active_out_k;
+    logic [5:0]      position_out_k;
+    logic [3:0]      depth_out_k;
+    logic [2:0]      encoding_out_k;
+    logic [6:0]      outer_out_k;
+    logic [7:0][6:0] reach_out_k;
+    logic [2:0]      encoding_k;
+    logic [5:0]      header_end_k;
+    logic            opened_k;
+    logic            undecided_k;
+    logic            cut_k;
+    logic [6:0]      unit_reach_k;
+    logic            stopped_in_header_k;
+    logic            skip_out_k;
+    logic            error_chunk_k;
+    logic            error_overflow_k;
+    logic            error_length_k;
+
+    pfd_lane_hop u_hop (
+      .active_in        (slot_active[slot]),
+      .position_in      (slot_position[slot]),
+      .depth_in         (slot_depth[slot]),
+      .encoding_in      (slot_encoding_in[slot]),
+      .outer_in         (slot_outer[slot]),
+      .reach_in         (slot_reach[slot]),
+      .codes            (codes),
+      .levels           (levels_in),
+      .count            (count),
+      .tls_open         (tls_open),
+      .tls_reach        (tls_reach),
+      .tls_zero         (tls_zero),
+      .http2_open       (http2_open),
+      .http2_reach      (http2_reach),
+      .http2_zero       (http2_zero),
+      .chunk_kind       (chunk_kind),
+      .chunk_end        (chunk_end),
+      .chunk_reach      (chunk_reach),
+      .chunk_zero       (chunk_zero),
+      .chunk_start      (chunk_start),
+      .resume           (slot_resume[slot]),
+      .resume_kind      (resume_kind),
+      .resume_end       (resume_end),
+      .resume_reach     (resume_reach),
+      .resume_zero      (resume_zero),
+      .active_out       (active_out_k),
+      .position_out     (position_out_k),
+      .depth_out        (depth_out_k),
+      .encoding_out     (encoding_out_k),
+      .outer_out        (outer_out_k),
+      .reach_out        (reach_out_k),
+      .encoding         (encoding_k),
+      .header_end       (header_end_k),
+      .opened           (opened_k),
+      .undecided        (undecided_k),
+      .cut              (cut_k),
+      .unit_reach       (unit_reach_k),
+      .stopped_in_header(stopped_in_header_k),
+      .skip_out         (skip_out_k),
+      .error_chunk      (error_chunk_k),
+      .error_overflow   (error_overflow_k),
+      .error_length     (error_length_k)
+    );
+
+    assign hop_active[slot] = active_out_k;
+    assign hop_position[slot] = position_out_k;
+    assign hop_depth[slot] = depth_out_k;
+    assign hop_encoding[slot] = encoding_out_k;
+    assign hop_outer[slot] = outer_out_k;
+    assign hop_reach[slot] = reach_out_k;
+    assign slot_encoding[slot] = encoding_k;
+    assign slot_end[slot] = header_end_k;
+    assign slot_opened[slot] = opened_k;
+    assign slot_undecided[slot] = undecided_k;
+    assign slot_cut[slot] = cut_k;
+    assign slot_unit_reach[slot] = unit_reach_k;
+    assign slot_stopped[slot] = stopped_in_header_k;
+    assign slot_skip[slot] = skip_out_k;
+    assign slot_error_chunk[slot] = error_chunk_k;
+    assign slot_error_overflow[slot] = error_overflow_k;
+    assign slot_error_length[slot] = error_length_k;
+
+    // A second undecided cut in one cycle waits for the next cycle, so that one cut is settled at a time
+    assign slot_blocked[slot] = slot_active[slot] && slot_undecided[slot] && slot_undecided_before[slot];
+    assign slot_active[slot+1] = hop_active[slot] && !slot_blocked[slot];
+    assign slot_position[slot+1] = slot_blocked[slot] ? slot_position[slot] : hop_position[slot];
+    assign slot_depth[slot+1] = slot_blocked[slot] ? slot_depth[slot] : hop_depth[slot];
+
+    if (slot + 1 < HS) begin : g_chain
+      assign slot_undecided_before[slot+1] = slot_undecided_before[slot] || (slot_active[slot] && slot_undecided[slot]);
+      assign slot_reach[slot+1] = slot_blocked[slot] ? slot_reach[slot] : hop_reach[slot];
+      assign slot_encoding_in[slot+1] = slot_blocked[slot] ? slot_encoding_in[slot] : hop_encoding[slot];
+      assign slot_outer[slot+1] = slot_blocked[slot] ? slot_outer[slot] : hop_outer[slot];
+    end
+  end
+
+  // Opened units: lengths, windows and the partial header at the end of the beat
+  logic [HS-1:0]         slot_done;
+  logic [HS-1:0]         slot_window;
+  logic [HS-1:0][4:0]    slot_window_length;
+  logic [HS-1:0][5:0]    slot_window_end;
+  logic [HS-1:0][23:0]   slot_length;
+  logic [29:0]           stop_header;
+
+  always_comb begin
+    stop_header = '0;
+    for (int k = 0; k < HS; k++) begin
+      logic [4:0]  index;
+      logic [6:0]  kept;
+      logic [6:0]  window_reach;
+      logic [23:0] length;
+      index = 5'(slot_position[k]);
+      slot_done[k] = slot_active[k] && !slot_blocked[k];
+      case (slot_encoding[k])
+        ENC_TLS: length = {8'd0, byte_at(data, int'(index) + 3), byte_at(data, int'(index) + 4)};
+        ENC_HTTP2: length = {byte_at(data, int'(index)), byte_at(data, int'(index) + 1), byte_at(data, int'(index) + 2)};
+        default: length = chunk_size[index];
+      endcase
+      if (k == 0 && resume) begin
+        length = resume_value;
+      end
+      slot_length[k] = length;
+      kept = slot_unit_reach[k] - {1'b0, slot_end[k]};
+      slot_window_length[k] = (slot_unit_reach[k] == FAR || kept > 7'd16) ? 5'd16 : kept[4:0];
+      window_reach = {1'b0, slot_end[k]} + 7'd16;
+      if (slot_unit_reach[k] < window_reach) begin
+        window_reach = slot_unit_reach[k];
+      end
+      slot_window[k] = slot_done[k] && slot_opened[k] && extract[slot_encoding[k]];
+      slot_window_end[k] = slot_window[k] ? 6'(window_reach) : 6'd0;
+
+      if (slot_done[k] && slot_stopped[k]) begin
+        if (k == 0 && resume) begin
+          stop_header = resume_header;
+        end else if (slot_encoding[k] == ENC_TLS) begin
+          stop_header[27:24] = 4'(count - slot_position[k]);
+          if (count - slot_position[k] == 6'd4) begin
+            stop_header[7:0] = length[15:8];
+          end
+        end else if (slot_encoding[k] == ENC_HTTP2) begin
+          stop_header[27:24] = 4'(count - slot_position[k]);
+          case (count - slot_position[k])
+            6'd1: stop_header[23:0] = {16'd0, length[23:16]};
+            6'd2: stop_header[23:0] = {8'd0, length[23:8]};
+            default: stop_header[23:0] = length;
+          endcase
+        end else begin
+          stop_header[29:28] = chunk_phase[index];
+          stop_header[26:24] = chunk_digits[index];
+          stop_header[23:0] = chunk_size[index];
+        end
+      end
+    end
+  end
+
+  // Counts of this cycle; a settled cut counts in the cycle after its header
+  always_comb begin
+    error_chunk = '0;
+    error_length = 2'(settled_cut);
+    error_overflow = '0;
+    for (int k = 0; k < HS; k++) begin
+      if (go && slot_done[k]) begin
+        error_chunk = error_chunk + 2'(slot_error_chunk[k]);
+        error_overflow = error_overflow + 2'(slot_error_overflow[k]);
+        error_length = error_length + 2'(slot_error_length[k] || (slot_opened[k] && slot_cut[k]));
+      end
+    end
+  end
+
+  // Descriptors: header slots, then the continuation slot
+  always_comb begin
+    for (int k = 0; k < HS; k++) begin
+      desc_valid[k] = go && slot_window[k] && slot_end[k] < count;
+      desc[k] = {1'b0, 3'(slot_depth[k]), slot_encoding[k], slot_window_length[k], 5'(slot_end[k])};
+    end
+    desc_valid[HS] = 1'b0;
+    desc[HS] = window_desc_q;
+    if (continuation_now) begin
+      desc_valid[HS] = go;
+      desc[HS] = {1'b1, continuation_level, codes[continuation_level], 5'(owed_in[continuation_level]), 5'd0};
+    end else if (!first_cycle && !started_q && window_q) begin
+      desc_valid[HS] = go;
+    end
+  end
+
+  // Next state
+  logic               stalled;
+  logic               last_skip;
+  logic               window_next_beat;
+  logic [16:0]        window_next_desc;
+  logic [23:0]        next_program;
+  logic [3:0]         next_levels;
+  logic [3:0]         next_depth;
+  logic               next_skip;
+  logic [29:0]        next_header;
+  logic [5:0]         next_position;
+  logic [7:0][24:0]   next_base;
+  logic [7:0][6:0]    next_offset;
+  logic [7:0][6:0]    next_reach;
+  logic [7:0][5:0]    next_owed;
+  logic               next_pending;
+  logic [2:0]         next_pending_level;
+
+  always_comb begin
+    stalled = |slot_blocked;
+    last_skip = skip_in && !start_closed;
+    window_next_beat = 1'b0;
+    window_next_desc = '0;
+    for (int k = 0; k < HS; k++) begin
+      if (slot_done[k] && slot_skip[k]) begin
+        last_skip = 1'b1;
+      end
+      if (slot_window[k] && slot_end[k] == count) begin
+        window_next_beat = 1'b1;
+        window_next_desc = {1'b0, 3'(slot_depth[k]), slot_encoding[k], slot_window_length[k], 5'd0};
+      end
+    end
+    done = !continuation_more && !slot_active[HS] && !stalled;
+  end
+
+  // Values after the beat are formed beside those within it, and the end of the slots picks one
+  always_comb begin
+    logic [2:0] level;
+    logic [5:0] window_end;
+    logic [5:0] after;
+    level = '0;
+    window_end = '0;
+    after = '0;
+    next_program = program_in;
+    next_levels = levels_in;
+    next_depth = slot_depth[HS];
+    next_skip = last_skip;
+    next_header = '0;
+    next_position = done ? 6'd0 : slot_position[HS];
+    next_pending = 1'b0;
+    next_pending_level = '0;
+
+    // Levels open before this cycle
+    for (int i = 0; i < 8; i++) begin
+      next_base[i] = full_in[i];
+      next_offset[i] = done ? -{1'b0, count} : 7'd0;
+      after = (owed_in[i] > count) ? owed_in[i] - count : 6'd0;
+      next_owed[i] = done ? after : owed_in[i];
+      if (reach_in[i] == FAR) begin
+        next_reach[i] = done ? near_reach(full_in[i] - {19'd0, count}) : FAR;
+      end else begin
+        next_reach[i] = done ? reach_in[i] - {1'b0, count} : reach_in[i];
+      end
+    end
+
+    // Levels opened in this cycle, the later slot last
+    for (int k = 0; k < HS; k++) begin
+      if (slot_done[k] && slot_opened[k]) begin
+        level = 3'(slot_depth[k]);
+        window_end = slot_window_end[k];
+        if (slot_cut[k]) begin
+          next_base[level] = {18'd0, slot_unit_reach[k]};
+          next_offset[level] = done ? -{1'b0, count} : 7'd0;
+        end else begin
+          next_base[level] = {1'b0, slot_length[k]};
+          next_offset[level] = done ? {1'b0, slot_end[k]} - {1'b0, count} : {1'b0, slot_end[k]};
+        end
+        if (slot_unit_reach[k] == FAR) begin
+          next_reach[level] = FAR;
+        end else begin
+          next_reach[level] = done ? slot_unit_reach[k] - {1'b0, count} : slot_unit_reach[k];
+        end
+        after = (window_end > count) ? window_end - count : 6'd0;
+        next_owed[level] = done ? after : window_end;
+        if (slot_undecided[k]) begin
+          next_pending = 1'b1;
+          next_pending_level = level;
+        end
+      end
+    end
+
+    if (continuation_more) begin
+      next_depth = depth_in;
+      next_skip = skip_in;
+      next_header = header_in;
+    end else if (|(slot_done & slot_stopped)) begin
+      next_header = stop_header;
+    end else if (!start_active && !start_closed) begin
+      next_header = header_in;
+    end
+    if (done && beat_last && next_depth == 4'd0) begin
+      next_skip = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      started_q <= 1'b0;
+      window_q <= 1'b0;
+      continuation_q <= '0;
+    end else if (go) begin
+      started_q <= !done;
+      continuation_q <= continuation_rest;
+      if (!started_q) begin
+        window_q <= 1'b0;
+      end
+      if (done) begin
+        window_q <= window_next_beat && !beat_last;
+        continuation_q <= '0;
+      end
+    end
+  end
+
+  logic state_clk;
+  logic length_clk;
+
+  pfd_clock_gate u_state_gate (
+    .clk        (clk),
+    .enable     (go),
+    .test_enable(scan_en),
+    .gated_clk  (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    program_q <= next_program;
+    levels_q <= next_levels;
+    depth_q <= next_depth;
+    skip_q <= next_skip;
+    header_q <= next_header;
+    position_q <= next_position;
+    reach_q <= next_reach;
+    owed_q <= next_owed;
+    window_desc_q <= window_next_desc;
+  end
+
+  // Full lengths also take a settled cut in cycles without a beat
+  pfd_clock_gate u_length_gate (
+    .clk        (clk),
+    .enable     (go || pending_q),
+    .test_enable(scan_en),
+    .gated_clk  (length_clk)
+  );
+
+  always_ff @(posedge length_clk) begin
+    if (go) begin
+      base_q <= next_base;
+      offset_q <= next_offset;
+      pending_level_q <= next_pending_level;
+    end else begin
+      base_q <= settled;
+      offset_q <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_q <= 1'b0;
+    end else begin
+      pending_q <= go && next_pending;
+    end
+  end
+
+endmodule

@@ -1,0 +1,190 @@
+// Header candidates at every byte offset of a beat, for each encoding
+module pfd_lane_scan_b (
+  input  logic [255:0]      data,
+  input  logic [5:0]        count,
+  input  logic [31:0]       hex,
+  input  logic [31:0][3:0]  nibble,
+  input  logic [31:0]       cr,
+  input  logic [31:0]       lf,
+  input  logic [31:0]       semicolon,
+  input  logic [31:0][2:0]  run,
+  input  logic [32:0][1:0]  ext_kind,
+  input  logic [32:0][5:0]  ext_end,
+
+  output logic [31:0]       tls_open,
+  output logic [31:0][6:0]  tls_reach,
+  output logic [31:0]       tls_zero,
+  output logic [31:0]       http2_open,
+  output logic [31:0][6:0]  http2_reach,
+  output logic [31:0]       http2_zero,
+
+  output logic [31:0][2:0]  chunk_kind,
+  output logic [31:0][5:0]  chunk_end,
+  output logic [31:0][6:0]  chunk_reach,
+  output logic [31:0]       chunk_zero,
+  output logic [31:0][5:0]  chunk_start,
+  output logic [31:0][23:0] chunk_size,
+  output logic [31:0][1:0]  chunk_phase,
+  output logic [31:0][2:0]  chunk_digits,
+
+  output logic [2:0]        size_kind,
+  output logic [5:0]        size_end,
+  output logic [23:0]       size_value,
+  output logic [2:0]        size_digits,
+  output logic [1:0]        size_phase,
+  output logic [1:0]        extension_kind,
+  output logic [5:0]        extension_end,
+  output logic              line_feed
+);
+
+  localparam logic [2:0] KIND_DONE = 3'd0;
+  localparam logic [2:0] KIND_BAD = 3'd1;
+  localparam logic [2:0] KIND_OVER = 3'd2;
+  localparam logic [2:0] KIND_OPEN = 3'd3;
+  localparam logic [2:0] KIND_MOVE = 3'd4;
+
+  localparam logic [1:0] PHASE_LEAD = 2'd0;
+  localparam logic [1:0] PHASE_SIZE = 2'd1;
+  localparam logic [1:0] PHASE_EXT = 2'd2;
+  localparam logic [1:0] PHASE_CR = 2'd3;
+
+  function automatic logic [7:0] byte_at(input logic [255:0] beat, input int index);
+    if (index < 32) begin
+      return beat[8*index +: 8];
+    end
+    return 8'd0;
+  endfunction
+
+  function automatic logic [6:0] reach_of(input logic [5:0] header_end, input logic [23:0] length);
+    logic [7:0] sum;
+    if (length[23:7] != '0) begin
+      return 7'd127;
+    end
+    sum = {2'd0, header_end} + {1'b0, length[6:0]};
+    if (sum >= 8'd127) begin
+      return 7'd127;
+    end
+    return sum[6:0];
+  endfunction
+
+  // Fixed headers
+  always_comb begin
+    for (int q = 0; q < 32; q++) begin
+      logic [23:0] length;
+      length = {8'd0, byte_at(data, q + 3), byte_at(data, q + 4)};
+      tls_open[q] = 7'(q + 5) > {1'b0, count};
+      tls_reach[q] = reach_of(6'(q + 5), length);
+      tls_zero[q] = length == '0;
+
+      length = {byte_at(data, q), byte_at(data, q + 1), byte_at(data, q + 2)};
+      http2_open[q] = 7'(q + 9) > {1'b0, count};
+      http2_reach[q] = reach_of(6'(q + 9), length);
+      http2_zero[q] = length == '0;
+    end
+  end
+
+  // Size line from each byte in the SIZE phase with no digit yet
+  logic [32:0][2:0]  run_kind;
+  logic [32:0][5:0]  run_end;
+  logic [32:0][23:0] run_value;
+  logic [32:0][2:0]  run_digits;
+  logic [32:0][1:0]  run_phase;
+
+  always_comb begin
+    for (int x = 0; x < 33; x++) begin
+      logic [2:0]  digits;
+      logic [5:0]  stop;
+      logic [23:0] window;
+      digits = (x < 32) ? run[x] : 3'd0;
+      stop = 6'(x) + 6'(digits);
+      for (int j = 0; j < 6; j++) begin
+        window[23-4*j -: 4] = (x + j < 32) ? nibble[x+j] : 4'd0;
+      end
+      run_value[x] = (digits == 3'd7) ? window : window >> (4 * (6 - int'(digits)));
+      run_digits[x] = digits;
+      run_phase[x] = PHASE_SIZE;
+      run_kind[x] = KIND_BAD;
+      run_end[x] = stop + 6'd1;
+      if (digits == 3'd7) begin
+        run_kind[x] = KIND_OVER;
+        run_end[x] = 6'(x + 7);
+      end else if (stop >= count) begin
+        run_kind[x] = KIND_OPEN;
+      end else if (cr[stop[4:0]]) begin
+        run_end[x] = stop + 6'd2;
+        if (stop + 6'd1 >= count) begin
+          run_kind[x] = KIND_OPEN;
+          run_phase[x] = PHASE_CR;
+        end else if (lf[stop[4:0]+5'd1]) begin
+          run_kind[x] = KIND_DONE;
+        end else begin
+          run_kind[x] = KIND_BAD;
+        end
+      end else if (semicolon[stop[4:0]]) begin
+        run_end[x] = ext_end[stop+6'd1];
+        case (ext_kind[stop+6'd1])
+          2'd0: begin
+            run_kind[x] = KIND_OPEN;
+            run_phase[x] = PHASE_EXT;
+          end
+          2'd1: begin
+            run_kind[x] = KIND_OPEN;
+            run_phase[x] = PHASE_CR;
+          end
+          2'd2: run_kind[x] = KIND_DONE;
+          default: run_kind[x] = KIND_BAD;
+        endcase
+      end
+    end
+  end
+
+  // Fresh size line from each byte: up to two line ends are passed over in place
+  always_comb begin
+    for (int q = 0; q < 32; q++) begin
+      logic [2:0] lead;
+      int         first;
+      logic [2:0] line_end;
+      for (int j = 0; j < 3; j++) begin
+        line_end[j] = (q + j < 32) ? (cr[q+j] || lf[q+j]) : 1'b0;
+      end
+      lead = !line_end[0] ? 3'd0 : (!line_end[1] ? 3'd1 : 3'd2);
+      first = q + int'(lead);
+
+      chunk_size[q] = '0;
+      chunk_digits[q] = '0;
+      chunk_phase[q] = PHASE_LEAD;
+      chunk_start[q] = 6'(first);
+      if (&line_end) begin
+        chunk_kind[q] = KIND_MOVE;
+        chunk_end[q] = 6'(q + 3);
+        chunk_start[q] = 6'd63;
+      end else if (6'(first) >= count) begin
+        chunk_kind[q] = KIND_OPEN;
+        chunk_end[q] = count + 6'd1;
+        chunk_start[q] = 6'd63;
+      end else if (!hex[first]) begin
+        chunk_kind[q] = KIND_BAD;
+        chunk_end[q] = 6'(first + 1);
+      end else begin
+        chunk_kind[q] = run_kind[first];
+        chunk_end[q] = (run_kind[first] == KIND_OPEN) ? count + 6'd1 : run_end[first];
+        chunk_size[q] = run_value[first];
+        chunk_digits[q] = run_digits[first];
+        chunk_phase[q] = run_phase[first];
+      end
+      chunk_zero[q] = chunk_size[q] == '0;
+      chunk_reach[q] = reach_of(chunk_end[q], chunk_size[q]);
+    end
+  end
+
+  // Continuations of a size line cut at the previous beat
+  assign size_kind = run_kind[0];
+  assign size_end = run_end[0];
+  assign size_value = run_value[0];
+  assign size_digits = run_digits[0];
+  assign size_phase = run_phase[0];
+  assign extension_kind = ext_kind[0];
+  assign extension_end = ext_end[0];
+  assign line_feed = lf[0];
+
+endmodule
