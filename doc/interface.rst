@@ -81,12 +81,12 @@ Port                 Dir  Width  Meaning
 ``axi_rst_n``        in   1      AXI reset, active low, asynchronous to the cluster
 ``scan_en``          in   1      scan shift enable, 0 in function
 ``test_mode``        in   1      1 during scan test, 0 in function
-``scan_in``          in   84     scan chain inputs
-``scan_out``         out  84     scan chain outputs
+``scan_in``          in   120    scan chain inputs
+``scan_out``         out  120    scan chain outputs
 ===================  ===  =====  =========================================================
 
-Scan bits [15:0] are the top's 16 chains, bits [16+12k+11:16+12k] the 12
-chains of lane ``k`` and bits [83:64] the extractor's 20 chains. The chains
+Scan bits [21:0] are the top's 22 chains, bits [22+18k+17:22+18k] the 18
+chains of lane ``k`` and bits [119:94] the extractor's 26 chains. The chains
 invert, because the kit's scan flop has only an inverting output.
 
 Ingress streams
@@ -226,11 +226,11 @@ Edge   Core reset (``core_clk`` edges)
 =====  =============================================================================================
 E3     last edge at which an ingress beat can be taken, ``ing{k}_ready`` is 0 after it
 E4     the top's core logic takes its reset state: counters 0, buffers empty
-E5     the lanes and the extractor take their reset state: flow valid bits and credits cleared,
+E6     the lanes and the extractor take their reset state: flow valid bits and credits cleared,
        ``mat_active`` and every ``mat{j}_valid`` are 0 after it
 R3     the top's core logic has left reset, ``ing{k}_ready`` may be 1 after it
 R4     first edge at which an ingress beat can be taken
-R5     the lanes and the extractor have left reset, ``mat_active`` is 1 after it
+R6     the lanes and the extractor have left reset, ``mat_active`` is 1 after it
 =====  =============================================================================================
 
 =====  =============================================================================================

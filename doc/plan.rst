@@ -528,7 +528,7 @@ Port                                   Dir     Meaning
 ``core_clk``                           in      core clock
 ``core_rst_n``                         in      synchronized core reset, active low, synchronous
 ``scan_en``, ``test_mode``             in      scan shift enable, test mode
-``scan_in[11:0]``, ``scan_out[11:0]``  in/out  scan chains
+``scan_in[17:0]``, ``scan_out[17:0]``  in/out  scan chains
 ``in_valid``                           in      a beat from the ingress FIFO
 ``in_data[255:0]``                     in      beat bytes
 ``in_bytes[4:0]``                      in      valid bytes minus one, on a last beat
@@ -571,8 +571,8 @@ stream order.
 ``out_`` ports), and ``ln{k}_credit`` and ``ln{k}_desc_credit`` (outputs). Its
 matcher side is the cluster's: ``mat{j}_valid``, ``mat{j}_window[127:0]``,
 ``mat{j}_desc[47:0]``, ``mat{j}_credit`` and ``mat_active``. It has
-``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[19:0]``
-and ``scan_out[19:0]``.
+``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[25:0]``
+and ``scan_out[25:0]``.
 
 Port budgets
 ------------
@@ -740,15 +740,17 @@ enable tied to ``scan_en``. Every level has full scan. Flops are swapped to
 scan flops (SDFH) by a script on the database, and chains are stitched by
 location. The kit's SDFH has only a QN output, so the chains invert, and a
 shift test must expect the inversions. A chain holds at most about 500 flops,
-which sets the number of chains from the flop counts.
+which sets the number of chains from the flop counts. The first synthesis
+gave the flop counts in the table (the lane's from its first placement), and
+the chain counts leave some room above them.
 
 ===============  ======  ===============  ==================  ================
-Level            Chains  Capacity         Planned flops       Scan pins
+Level            Chains  Capacity         Flops               Scan pins
 ===============  ======  ===============  ==================  ================
-Top              16      8,000 flops      above 5,500         [15:0]
-Lane k           12      6,000 flops      from synthesis      [16+12k+11:16+12k]
-Extractor        20      10,000 flops     above 7,000         [83:64]
-Cluster          84                                           84 in, 84 out
+Top              22      11,000 flops     10,101              [21:0]
+Lane k           18      9,000 flops      7,853               [22+18k+17:22+18k]
+Extractor        26      13,000 flops     12,191              [119:94]
+Cluster          120                                          120 in, 120 out
 ===============  ======  ===============  ==================  ================
 
 At 100 MHz a full chain loads in 5 us.

@@ -24,9 +24,9 @@ package pfd_pkg;
   localparam int EXT_DESC_CREDITS = 16;
 
   // Scan chains of each level
-  localparam int LANE_CHAINS      = 12;
-  localparam int EXTRACTOR_CHAINS = 20;
-  localparam int TOP_CHAINS       = 16;
+  localparam int LANE_CHAINS      = 18;
+  localparam int EXTRACTOR_CHAINS = 26;
+  localparam int TOP_CHAINS       = 22;
   localparam int CLUSTER_CHAINS   = TOP_CHAINS + LANES * LANE_CHAINS + EXTRACTOR_CHAINS;
 
 endpackage

@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Checks that every landing must pass, run from a clean checkout
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff-ci
+results=build/flow/results/asap7
+python=${PYTHON_EXE:-python3}
+passed=0
+failed=0
+mkdir -p "$out"
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: passed"
+  else
+    failed=$((failed + 1))
+    echo "== $name: FAILED"
+  fi
+}
+
+bad_floorplan_fails() {
+  local case=tests/cases/floorplan_bad
+  local log=$out/floorplan_bad.log
+  if "$python" scripts/check_floorplan.py --level pfd_lane --def "$case/pfd_lane.def" --config "$case/config.mk" --no-pending > "$log"; then
+    echo "the bad floorplan passed"
+    return 1
+  fi
+  local item
+  for item in $(cat "$case/expected"); do
+    if ! grep -q "^FAIL  $item " "$log"; then
+      echo "the bad floorplan did not fail $item"
+      cat "$log"
+      return 1
+    fi
+  done
+  grep "^FAIL" "$log"
+}
+
+# Sources, bench and lock at every level
+for level in pfd_lane pfd_extractor pfd_cluster; do
+  step "$level: lock, design, bench" timeout 20m signoff run -j 4 "signoff/$level.toml" --only lock,design,bench --out "$out/$level"
+done
+
+# The lane through global placement, and the other levels' netlists
+step "pfd_lane: flow to global placement" timeout 90m make ci-flow
+step "pfd_extractor: synthesis" timeout 60m make pfd_extractor-synth
+step "pfd_cluster: synthesis" timeout 90m make pfd_cluster-synth
+
+# Constraints against the limits, before routing
+step "pfd_lane: early" timeout 20m signoff run -j 4 signoff/pfd_lane.toml --early "$results/pfd_lane/base/3_3_place_gp.odb" --out "$out/pfd_lane.early"
+step "pfd_extractor: early" timeout 20m signoff run -j 4 signoff/pfd_extractor.toml --early "$results/pfd_extractor/base/1_2_yosys.v" --out "$out/pfd_extractor.early"
+step "pfd_cluster: early" timeout 30m signoff run -j 4 signoff/pfd_cluster.toml --early "$results/pfd_cluster/base/1_2_yosys.v" --out "$out/pfd_cluster.early"
+
+# Floorplan and scan targets of the placed lane, and a bad input that must fail them
+step "pfd_lane: floorplan" timeout 10m openroad -python -no_splash -exit scripts/check_floorplan.py --level pfd_lane --odb "$results/pfd_lane/base/3_3_place_gp.odb"
+step "floorplan check on a bad input" bad_floorplan_fails
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
