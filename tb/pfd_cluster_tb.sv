@@ -1,0 +1,1506 @@
+// Self-checking testbench of pfd_cluster
+module pfd_cluster_tb;
+
+  import pfd_pkg::*;
+
+  localparam int STREAMS       = 4;
+  localparam int MAX_BEATS     = 16384;
+  localparam int MAX_WINDOWS   = 16384;
+  localparam int MATCHER_DEPTH = 8;
+  localparam int LANE_COUNTS   = 20;
+  localparam int COUNT_WORDS   = 21;
+  localparam int ERROR_LIMIT   = 10;
+
+  // Register map
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_EXTRACT    = 12'h004;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h008;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h00C;
+  localparam logic [11:0] REG_LANE_BASE  = 12'h100;
+  localparam logic [11:0] REG_WINDOWS    = 12'h200;
+  localparam logic [31:0] ID_VALUE       = 32'h5046_4443;
+  localparam logic [31:0] EXTRACT_RESET  = 32'h0000_000E;
+  localparam logic [1:0]  RESP_OKAY      = 2'b00;
+
+  // IRQ_STATUS bits
+  localparam int IRQ_CHUNK    = 0;
+  localparam int IRQ_LENGTH   = 1;
+  localparam int IRQ_OVERFLOW = 2;
+  localparam int IRQ_DROP     = 3;
+
+  // Matcher drain patterns
+  typedef enum int {
+    DRAIN_NOW,
+    DRAIN_EVERY,
+    DRAIN_BURST,
+    DRAIN_HOLD
+  } drain_t;
+
+  // Clocks, resets and test pins
+  logic core_clk;
+  logic axi_clk;
+  logic core_rst_n;
+  logic axi_rst_n;
+  logic scan_en;
+  logic test_mode;
+  logic [CLUSTER_CHAINS-1:0] scan_in;
+  logic [CLUSTER_CHAINS-1:0] scan_out;
+
+  // Ingress streams
+  logic         ing_valid   [STREAMS];
+  logic         ing_ready   [STREAMS];
+  logic [255:0] ing_data    [STREAMS];
+  logic         ing_first   [STREAMS];
+  logic         ing_last    [STREAMS];
+  logic [4:0]   ing_bytes   [STREAMS];
+  logic [15:0]  ing_handle  [STREAMS];
+  logic         ing_open    [STREAMS];
+  logic [23:0]  ing_program [STREAMS];
+
+  // Matcher link
+  logic         mat_valid  [SLOTS];
+  logic [127:0] mat_window [SLOTS];
+  logic [47:0]  mat_desc   [SLOTS];
+  logic         mat_credit [SLOTS];
+  logic         mat_active;
+
+  // AXI4-Lite
+  logic [11:0] axi_awaddr;
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [31:0] axi_wdata;
+  logic [3:0]  axi_wstrb;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [1:0]  axi_bresp;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [11:0] axi_araddr;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic        irq;
+
+  pfd_cluster dut (
+    .core_clk    (core_clk),
+    .axi_clk     (axi_clk),
+    .core_rst_n  (core_rst_n),
+    .axi_rst_n   (axi_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .ing0_valid  (ing_valid[0]),
+    .ing0_ready  (ing_ready[0]),
+    .ing0_data   (ing_data[0]),
+    .ing0_first  (ing_first[0]),
+    .ing0_last   (ing_last[0]),
+    .ing0_bytes  (ing_bytes[0]),
+    .ing0_handle (ing_handle[0]),
+    .ing0_open   (ing_open[0]),
+    .ing0_program(ing_program[0]),
+    .ing1_valid  (ing_valid[1]),
+    .ing1_ready  (ing_ready[1]),
+    .ing1_data   (ing_data[1]),
+    .ing1_first  (ing_first[1]),
+    .ing1_last   (ing_last[1]),
+    .ing1_bytes  (ing_bytes[1]),
+    .ing1_handle (ing_handle[1]),
+    .ing1_open   (ing_open[1]),
+    .ing1_program(ing_program[1]),
+    .ing2_valid  (ing_valid[2]),
+    .ing2_ready  (ing_ready[2]),
+    .ing2_data   (ing_data[2]),
+    .ing2_first  (ing_first[2]),
+    .ing2_last   (ing_last[2]),
+    .ing2_bytes  (ing_bytes[2]),
+    .ing2_handle (ing_handle[2]),
+    .ing2_open   (ing_open[2]),
+    .ing2_program(ing_program[2]),
+    .ing3_valid  (ing_valid[3]),
+    .ing3_ready  (ing_ready[3]),
+    .ing3_data   (ing_data[3]),
+    .ing3_first  (ing_first[3]),
+    .ing3_last   (ing_last[3]),
+    .ing3_bytes  (ing_bytes[3]),
+    .ing3_handle (ing_handle[3]),
+    .ing3_open   (ing_open[3]),
+    .ing3_program(ing_program[3]),
+    .mat0_valid  (mat_valid[0]),
+    .mat0_window (mat_window[0]),
+    .mat0_desc   (mat_desc[0]),
+    .mat0_credit (mat_credit[0]),
+    .mat1_valid  (mat_valid[1]),
+    .mat1_window (mat_window[1]),
+    .mat1_desc   (mat_desc[1]),
+    .mat1_credit (mat_credit[1]),
+    .mat2_valid  (mat_valid[2]),
+    .mat2_window (mat_window[2]),
+    .mat2_desc   (mat_desc[2]),
+    .mat2_credit (mat_credit[2]),
+    .mat3_valid  (mat_valid[3]),
+    .mat3_window (mat_window[3]),
+    .mat3_desc   (mat_desc[3]),
+    .mat3_credit (mat_credit[3]),
+    .mat_active  (mat_active),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_araddr  (axi_araddr),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .irq         (irq)
+  );
+
+  // Run settings
+  string  test_name;
+  string  case_name;
+  real    period_ns;
+  drain_t drain_mode;
+  int     drain_period;
+
+  // Case contents
+  logic [31:0]  meta       [4];
+  logic [315:0] beat_mem   [MAX_BEATS];
+  logic [175:0] window_mem [MAX_WINDOWS];
+  logic [31:0]  count_mem  [COUNT_WORDS];
+  int           beat_total;
+  int           window_total;
+
+  int stream_beats [STREAMS][MAX_BEATS];
+  int stream_total [STREAMS];
+
+  // Expected windows as one linked list for each flow
+  int window_next [MAX_WINDOWS];
+  int flow_first  [logic [15:0]];
+  int flow_head   [logic [15:0]];
+
+  // Shared state of the processes
+  int cycle;
+  int axi_cycle_count;
+  int errors;
+  bit judge;
+  bit traffic_on;
+  bit hold_first;
+  bit withhold;
+  bit lossy;
+  bit irq_allowed;
+
+  // Stream drivers
+  int position       [STREAMS];
+  int gap            [STREAMS];
+  bit offered        [STREAMS];
+  bit replay_pending [STREAMS];
+  int prelude_end    [STREAMS];
+  int extra_drops    [LANES];
+  int accepted       [STREAMS];
+  int first_accept   [STREAMS];
+  int last_accept    [STREAMS];
+  bit waiting        [STREAMS];
+  int wait_others    [STREAMS];
+  int last_any_accept;
+  int first_any_accept;
+
+  // Matcher models
+  int occupancy     [SLOTS];
+  int outstanding   [SLOTS];
+  int grants        [SLOTS];
+  int slot_received [SLOTS];
+  bit active_seen;
+  int active_rises;
+  int active_falls;
+
+  // Scoreboard
+  int received;
+  int last_window_cycle;
+  int sequence_count [LANES];
+  int latency_start  [logic [15:0]];
+  int latency_max;
+  int latency_count;
+
+  // Reset pulses, in cycles of their own clock
+  int core_reset_cycles;
+  int core_assert_cycle;
+  int core_release_cycle;
+  int axi_assert_cycle;
+  int axi_release_cycle;
+
+  // AXI handshakes, as the axi_clk cycle in which each was seen
+  realtime axi_step_time;
+  int      write_cycle;
+  int      read_address_cycle;
+
+  // Clocks
+  initial begin
+    core_clk = 1'b0;
+    axi_clk = 1'b0;
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      core_clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns * 0.5 * 1ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge axi_clk) begin
+    axi_cycle_count <= axi_cycle_count + 1;
+  end
+
+  // Errors and the end of a run
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // Beat fields
+  function automatic int beat_stream(input int index);
+    return int'(beat_mem[index][313:312]);
+  endfunction
+
+  function automatic int beat_idle(input int index);
+    return int'(beat_mem[index][311:304]);
+  endfunction
+
+  function automatic bit beat_first(input int index);
+    return beat_mem[index][303];
+  endfunction
+
+  function automatic logic [15:0] beat_handle(input int index);
+    return beat_mem[index][295:280];
+  endfunction
+
+  function automatic int beat_lane(input int index);
+    return int'(beat_mem[index][281:280]);
+  endfunction
+
+  // Case loading
+  task automatic load_case();
+    string folder;
+    int last_of_flow [logic [15:0]];
+
+    folder = {"tests/cases/", case_name, "/"};
+    $readmemh({folder, "meta.hex"}, meta);
+    $readmemh({folder, "counts.hex"}, count_mem);
+    beat_total = int'(meta[0]);
+    window_total = int'(meta[1]);
+    if (beat_total < 1 || beat_total > MAX_BEATS || window_total < 0 || window_total > MAX_WINDOWS) begin
+      $display("BENCH FAIL: case %s has %0d beats and %0d windows", case_name, beat_total, window_total);
+      $finish;
+    end
+    $readmemh({folder, "beats.hex"}, beat_mem, 0, beat_total - 1);
+    if (window_total > 0) begin
+      $readmemh({folder, "windows.hex"}, window_mem, 0, window_total - 1);
+    end
+
+    for (int k = 0; k < STREAMS; k++) begin
+      stream_total[k] = 0;
+    end
+    for (int i = 0; i < beat_total; i++) begin
+      int k;
+      k = beat_stream(i);
+      stream_beats[k][stream_total[k]] = i;
+      stream_total[k]++;
+    end
+
+    for (int i = 0; i < window_total; i++) begin
+      logic [15:0] handle;
+      handle = window_mem[i][143:128];
+      window_next[i] = -1;
+      if (last_of_flow.exists(handle)) begin
+        window_next[last_of_flow[handle]] = i;
+      end else begin
+        flow_first[handle] = i;
+      end
+      last_of_flow[handle] = i;
+    end
+    restart_scoreboard();
+
+    $display("case %s: %0d beats, %0d windows, EXTRACT 0x%02h, %0d streams",
+             case_name, beat_total, window_total, meta[2][7:0], meta[3]);
+  endtask
+
+  task automatic restart_scoreboard();
+    flow_head.delete();
+    foreach (flow_first[handle]) begin
+      flow_head[handle] = flow_first[handle];
+    end
+    received = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      sequence_count[lane] = 0;
+    end
+    for (int j = 0; j < SLOTS; j++) begin
+      slot_received[j] = 0;
+    end
+  endtask
+
+  task automatic restart_streams();
+    for (int k = 0; k < STREAMS; k++) begin
+      position[k] = 0;
+      gap[k] = stream_total[k] > 0 ? beat_idle(stream_beats[k][0]) : 0;
+    end
+  endtask
+
+  // Window checks
+  task automatic take_window(input int slot, input logic [47:0] desc, input logic [127:0] window);
+    logic [15:0] handle;
+    int lane;
+    int length;
+    int index;
+
+    handle = desc[15:0];
+    lane = int'(desc[41:40]);
+    length = int'(desc[31:27]);
+    slot_received[slot]++;
+
+    if (desc[41:40] != handle[1:0]) begin
+      fail($sformatf("slot %0d: window of flow 0x%04h carries lane %0d", slot, handle, lane));
+    end
+    if (int'(desc[47:42]) != sequence_count[lane] % 64) begin
+      fail($sformatf("slot %0d: lane %0d window sequence %0d, expected %0d", slot, lane,
+                     desc[47:42], sequence_count[lane] % 64));
+    end
+    sequence_count[lane]++;
+    if (length < 1 || length > 16) begin
+      fail($sformatf("slot %0d: window of flow 0x%04h has length %0d", slot, handle, length));
+    end
+    for (int b = length; b < 16; b++) begin
+      if (window[8*b +: 8] != 8'h00) begin
+        fail($sformatf("slot %0d: window of flow 0x%04h, byte %0d beyond length %0d is 0x%02h",
+                       slot, handle, b, length, window[8*b +: 8]));
+        break;
+      end
+    end
+
+    if (!flow_head.exists(handle) || flow_head[handle] < 0) begin
+      fail($sformatf("slot %0d: extra window of flow 0x%04h, desc %012h", slot, handle, desc));
+      return;
+    end
+    index = flow_head[handle];
+    flow_head[handle] = window_next[index];
+    received++;
+    last_window_cycle = cycle;
+    if (desc[41:0] != window_mem[index][169:128] || window != window_mem[index][127:0]) begin
+      fail($sformatf("slot %0d: window %0d of flow 0x%04h is desc %012h data %032h, expected desc %012h data %032h",
+                     slot, index, handle, desc, window, window_mem[index][175:128], window_mem[index][127:0]));
+    end
+
+    if (latency_start.exists(handle)) begin
+      int latency;
+      latency = cycle - latency_start[handle];
+      latency_start.delete(handle);
+      latency_count++;
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+    end
+  endtask
+
+  task automatic check_missing();
+    foreach (flow_head[handle]) begin
+      int count;
+      count = 0;
+      for (int index = flow_head[handle]; index >= 0; index = window_next[index]) begin
+        count++;
+      end
+      if (count > 0) begin
+        fail($sformatf("flow 0x%04h: %0d windows missing, next expected desc %012h",
+                       handle, count, window_mem[flow_head[handle]][175:128]));
+      end
+    end
+    $display("windows received %0d of %0d (slots %0d %0d %0d %0d)", received, window_total,
+             slot_received[0], slot_received[1], slot_received[2], slot_received[3]);
+  endtask
+
+  // Beat acceptance
+  task automatic accept_beat(input int k);
+    int index;
+    index = stream_beats[k][position[k]];
+
+    accepted[k]++;
+    if (accepted[k] == 1) begin
+      first_accept[k] = cycle;
+    end
+    last_accept[k] = cycle;
+    if (first_any_accept < 0) begin
+      first_any_accept = cycle;
+    end
+
+    // Latency counts only segments that enter an empty pipeline
+    if (beat_first(index)) begin
+      if (cycle - last_any_accept >= 40) begin
+        latency_start[beat_handle(index)] = cycle;
+      end else if (latency_start.exists(beat_handle(index))) begin
+        latency_start.delete(beat_handle(index));
+      end
+      for (int other = 0; other < STREAMS; other++) begin
+        if (other != k && waiting[other] && beat_lane(stream_beats[other][position[other]]) == beat_lane(index)) begin
+          wait_others[other]++;
+        end
+      end
+    end
+    last_any_accept = cycle;
+
+    offered[k] = 1'b0;
+    waiting[k] = 1'b0;
+    position[k]++;
+    gap[k] = position[k] < stream_total[k] ? beat_idle(stream_beats[k][position[k]]) : 0;
+    if (prelude_end[k] >= 0 && position[k] > prelude_end[k]) begin
+      prelude_end[k] = -1;
+      position[k] = 0;
+      gap[k] = 0;
+    end
+  endtask
+
+  // One step a core cycle: drive on the falling edge, sample a little later
+  always @(negedge core_clk) begin
+    drive_core_reset();
+    drive_streams();
+
+    #(period_ns * 0.2 * 1ns);
+
+    if (judge) begin
+      sample_streams();
+      sample_matchers();
+      check_core_reset();
+    end
+    drive_credits();
+  end
+
+  task automatic drive_core_reset();
+    if (core_reset_cycles > 0 && core_rst_n) begin
+      core_rst_n = 1'b0;
+      core_assert_cycle = cycle;
+      core_release_cycle = -1;
+    end else if (!core_rst_n && core_reset_cycles > 0) begin
+      core_reset_cycles--;
+      if (core_reset_cycles == 0) begin
+        core_rst_n = 1'b1;
+        core_release_cycle = cycle;
+      end
+    end
+  endtask
+
+  // The replay after a core reset begins with a segment whose flow has not
+  // been opened since the reset. The cluster must drop it and count it.
+  task automatic start_replay(input int k);
+    replay_pending[k] = 1'b0;
+    position[k] = 0;
+    gap[k] = 0;
+    for (int i = 0; i < stream_total[k]; i++) begin
+      int index;
+      index = stream_beats[k][i];
+      if (beat_first(index) && !beat_mem[index][301]) begin
+        position[k] = i;
+        prelude_end[k] = i;
+        while (!beat_mem[stream_beats[k][prelude_end[k]]][302]) begin
+          prelude_end[k]++;
+        end
+        extra_drops[beat_lane(index)]++;
+        break;
+      end
+    end
+  endtask
+
+  task automatic drive_streams();
+    for (int k = 0; k < STREAMS; k++) begin
+      if (replay_pending[k] && !offered[k]
+          && (position[k] >= stream_total[k] || beat_first(stream_beats[k][position[k]]))) begin
+        start_replay(k);
+      end
+      if (!offered[k] && traffic_on && position[k] < stream_total[k]) begin
+        int index;
+        index = stream_beats[k][position[k]];
+        if (gap[k] > 0) begin
+          gap[k]--;
+        end else if (!(hold_first && beat_first(index))) begin
+          offered[k] = 1'b1;
+          ing_data[k] = beat_mem[index][255:0];
+          ing_program[k] = beat_mem[index][279:256];
+          ing_handle[k] = beat_mem[index][295:280];
+          ing_bytes[k] = beat_mem[index][300:296];
+          ing_open[k] = beat_mem[index][301];
+          ing_last[k] = beat_mem[index][302];
+          ing_first[k] = beat_mem[index][303];
+        end
+      end
+      ing_valid[k] = offered[k];
+    end
+  endtask
+
+  // A stream that waits with a first beat sees each other stream pass at
+  // most a few segments to its lane: the one holding the lane, the next in
+  // the round-robin and what fits in its two-entry skid buffer.
+  task automatic sample_streams();
+    for (int k = 0; k < STREAMS; k++) begin
+      if (offered[k] && ing_ready[k]) begin
+        accept_beat(k);
+      end else if (offered[k] && ing_first[k]) begin
+        if (!waiting[k]) begin
+          waiting[k] = 1'b1;
+          wait_others[k] = 0;
+        end
+        if (wait_others[k] > 16) begin
+          fail($sformatf("stream %0d waits while 16 segments of other streams pass to lane %0d", k,
+                         ing_handle[k][1:0]));
+          wait_others[k] = 0;
+        end
+      end
+    end
+  endtask
+
+  task automatic sample_matchers();
+    bit lane_used [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_used[lane] = 1'b0;
+    end
+
+    // Windows
+    for (int j = 0; j < SLOTS; j++) begin
+      if (mat_valid[j]) begin
+        if (!mat_active) begin
+          fail($sformatf("slot %0d: window while mat_active is low", j));
+        end
+        if (outstanding[j] == 0) begin
+          fail($sformatf("slot %0d: window sent without a credit", j));
+        end else begin
+          outstanding[j]--;
+        end
+        occupancy[j]++;
+        if (occupancy[j] > MATCHER_DEPTH) begin
+          fail($sformatf("slot %0d: matcher buffer overflows (%0d windows)", j, occupancy[j]));
+        end
+        if (lane_used[mat_desc[j][41:40]]) begin
+          fail($sformatf("slot %0d: two windows of lane %0d in one cycle", j, mat_desc[j][41:40]));
+        end
+        lane_used[mat_desc[j][41:40]] = 1'b1;
+        take_window(j, mat_desc[j], mat_window[j]);
+      end
+    end
+
+    // Grants follow mat_active
+    if (mat_active && !active_seen) begin
+      active_rises++;
+      for (int j = 0; j < SLOTS; j++) begin
+        outstanding[j] = 0;
+        grants[j] = MATCHER_DEPTH - occupancy[j];
+      end
+    end else if (!mat_active && active_seen) begin
+      active_falls++;
+      for (int j = 0; j < SLOTS; j++) begin
+        outstanding[j] = 0;
+        grants[j] = 0;
+      end
+      if (lossy) begin
+        restart_scoreboard();
+      end
+    end
+    active_seen = mat_active;
+
+    // Drain
+    for (int j = 0; j < SLOTS; j++) begin
+      int freed;
+      case (drain_mode)
+        DRAIN_EVERY: freed = (cycle % (drain_period + j) == 0 && occupancy[j] > 0) ? 1 : 0;
+        DRAIN_BURST: freed = (cycle % (drain_period + 3 * j) == 0) ? occupancy[j] : 0;
+        DRAIN_HOLD: freed = withhold ? 0 : occupancy[j];
+        default: freed = occupancy[j];
+      endcase
+      occupancy[j] -= freed;
+      if (active_seen) begin
+        grants[j] += freed;
+      end
+    end
+  endtask
+
+  task automatic drive_credits();
+    for (int j = 0; j < SLOTS; j++) begin
+      mat_credit[j] = 1'b0;
+      if (judge && active_seen && grants[j] > 0) begin
+        mat_credit[j] = 1'b1;
+        grants[j]--;
+        outstanding[j]++;
+      end
+    end
+  endtask
+
+  // Core reset edges, with core_rst_n driven low in cycle a and high in
+  // cycle r: ready is 0 from a+3 to r+2 and must be 1 in r+3 for a waiting
+  // beat, mat_active is 0 from a+6 to r+5 and 1 from r+6.
+  task automatic check_core_reset();
+    int a;
+    int r;
+    a = core_assert_cycle;
+    r = core_release_cycle;
+    if (a < 0) begin
+      return;
+    end
+    for (int k = 0; k < STREAMS; k++) begin
+      if (ing_ready[k] && cycle >= a + 3 && (r < 0 || cycle <= r + 2)) begin
+        fail($sformatf("ing%0d_ready is high in cycle %0d of the core reset from cycle %0d", k, cycle, a));
+      end
+      if (offered[k] && !ing_ready[k] && r >= 0 && cycle == r + 3) begin
+        fail($sformatf("ing%0d does not take the beat offered since the core reset ended", k));
+      end
+    end
+    if (mat_active && cycle >= a + 6 && (r < 0 || cycle <= r + 5)) begin
+      fail($sformatf("mat_active is high in cycle %0d of the core reset from cycle %0d", cycle, a));
+    end
+    if (!mat_active && r >= 0 && cycle == r + 6) begin
+      fail($sformatf("mat_active is still low 6 cycles after the core reset ended in cycle %0d", r));
+    end
+  endtask
+
+  // AXI4-Lite master, stepping on the core falling edge before each axi_clk rising edge
+  task automatic axi_step();
+    do begin
+      @(negedge core_clk);
+    end while (axi_clk !== 1'b0);
+    axi_step_time = $realtime;
+  endtask
+
+  task automatic axi_settle();
+    #(period_ns * 0.2 * 1ns);
+  endtask
+
+  // A negative data_delay sends the data first. The cycles of the handshakes
+  // are kept in write_cycle (the later of address and data) and
+  // read_address_cycle.
+  task automatic axi_transfer(input bit do_write,
+                              input bit do_read,
+                              input logic [11:0] write_address,
+                              input logic [31:0] write_data,
+                              input logic [3:0] strobe,
+                              input logic [11:0] read_address,
+                              input int data_delay,
+                              input int response_delay,
+                              output logic [31:0] read_data);
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    bit read_address_done;
+    bit read_done;
+    bit address_fire;
+    bit data_fire;
+    bit response_fire;
+    bit read_address_fire;
+    bit read_fire;
+    int address_delay;
+    int data_wait;
+    int step;
+
+    // A transfer issued right after axi_step starts in this axi_clk cycle
+    if ($realtime != axi_step_time) begin
+      axi_step();
+    end
+
+    address_delay = data_delay < 0 ? -data_delay : 0;
+    data_wait = data_delay > 0 ? data_delay : 0;
+    address_done = !do_write;
+    data_done = !do_write;
+    response_done = !do_write;
+    read_address_done = !do_read;
+    read_done = !do_read;
+    read_data = 'x;
+    step = 0;
+
+    axi_awaddr = write_address;
+    axi_wdata = write_data;
+    axi_wstrb = strobe;
+    axi_araddr = read_address;
+
+    while (!(address_done && data_done && response_done && read_address_done && read_done)) begin
+      axi_awvalid = !address_done && step >= address_delay;
+      axi_wvalid = !data_done && step >= data_wait;
+      axi_bready = !response_done && step >= response_delay;
+      axi_arvalid = !read_address_done;
+      axi_rready = !read_done && step >= response_delay;
+
+      axi_settle();
+      address_fire = axi_awvalid && axi_awready;
+      data_fire = axi_wvalid && axi_wready;
+      response_fire = axi_bready && axi_bvalid;
+      read_address_fire = axi_arvalid && axi_arready;
+      read_fire = axi_rready && axi_rvalid;
+      if (response_fire && !(address_done && data_done)) begin
+        fail("AXI write response before its address and data");
+        response_fire = 1'b0;
+      end
+      if (read_fire && !read_address_done) begin
+        fail("AXI read data before its address");
+        read_fire = 1'b0;
+      end
+      if (response_fire && axi_bresp !== RESP_OKAY) begin
+        fail($sformatf("AXI write of 0x%03h answered %b", write_address, axi_bresp));
+      end
+      if (read_fire && axi_rresp !== RESP_OKAY) begin
+        fail($sformatf("AXI read of 0x%03h answered %b", read_address, axi_rresp));
+      end
+      if (read_fire) begin
+        read_data = axi_rdata;
+      end
+      if ((address_fire && (data_done || data_fire)) || (data_fire && address_done)) begin
+        write_cycle = axi_cycle_count;
+      end
+      if (read_address_fire) begin
+        read_address_cycle = axi_cycle_count;
+      end
+
+      axi_step();
+      address_done |= address_fire;
+      data_done |= data_fire;
+      response_done |= response_fire;
+      read_address_done |= read_address_fire;
+      read_done |= read_fire;
+
+      step++;
+      if (step > 200) begin
+        fail($sformatf("AXI access (write 0x%03h, read 0x%03h) not complete after 200 cycles",
+                       write_address, read_address));
+        break;
+      end
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] unused;
+    axi_transfer(1'b1, 1'b0, address, data, strobe, 12'h000, 0, 0, unused);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    axi_transfer(1'b0, 1'b1, 12'h000, 32'h0, 4'h0, address, 0, 0, data);
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    axi_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s reads 0x%08h, expected 0x%08h", name, data, expected));
+    end
+  endtask
+
+  // Issue a write and a read and leave their responses waiting on the pins
+  task automatic axi_hold_responses(input bit do_write,
+                                    input logic [11:0] write_address,
+                                    input logic [31:0] write_data,
+                                    input bit do_read,
+                                    input logic [11:0] read_address);
+    bit address_fire;
+    bit data_fire;
+    bit read_address_fire;
+    bit waiting_done;
+
+    if ($realtime != axi_step_time) begin
+      axi_step();
+    end
+    axi_awaddr = write_address;
+    axi_wdata = write_data;
+    axi_wstrb = 4'hF;
+    axi_araddr = read_address;
+    axi_awvalid = do_write;
+    axi_wvalid = do_write;
+    axi_arvalid = do_read;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    waiting_done = 1'b0;
+    repeat (50) begin
+      axi_settle();
+      if (!axi_awvalid && !axi_wvalid && !axi_arvalid && (axi_bvalid || !do_write) && (axi_rvalid || !do_read)) begin
+        waiting_done = 1'b1;
+        break;
+      end
+      address_fire = axi_awvalid && axi_awready;
+      data_fire = axi_wvalid && axi_wready;
+      read_address_fire = axi_arvalid && axi_arready;
+      axi_step();
+      axi_awvalid &= !address_fire;
+      axi_wvalid &= !data_fire;
+      axi_arvalid &= !read_address_fire;
+    end
+    if (!waiting_done) begin
+      fail("AXI responses did not arrive while held back");
+    end
+    axi_step();
+  endtask
+
+  // A new address waits until the response of the last access is taken
+  task automatic check_one_in_progress(input bit is_write);
+    bit first_taken;
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    bit address_fire;
+    bit data_fire;
+    bit response_fire;
+    logic [31:0] data;
+
+    if (is_write) begin
+      axi_hold_responses(1'b1, REG_EXTRACT, 32'h21, 1'b0, 12'h000);
+      axi_wdata = 32'h42;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+    end else begin
+      axi_hold_responses(1'b0, 12'h000, 32'h0, 1'b1, REG_ID);
+      axi_araddr = REG_EXTRACT;
+      axi_arvalid = 1'b1;
+    end
+    first_taken = 1'b0;
+    address_done = 1'b0;
+    data_done = !is_write;
+    response_done = 1'b0;
+    for (int step = 0; step < 100 && !response_done; step++) begin
+      if (is_write) begin
+        axi_bready = first_taken ? address_done && data_done : step >= 4;
+      end else begin
+        axi_rready = first_taken ? address_done : step >= 4;
+      end
+      axi_settle();
+      address_fire = is_write ? axi_awvalid && axi_awready : axi_arvalid && axi_arready;
+      data_fire = axi_wvalid && axi_wready;
+      response_fire = is_write ? axi_bready && axi_bvalid : axi_rready && axi_rvalid;
+      if (address_fire && !first_taken) begin
+        fail($sformatf("a second %s address is taken before the first response", is_write ? "write" : "read"));
+      end
+      if (response_fire && !is_write && !first_taken && axi_rdata !== ID_VALUE) begin
+        fail($sformatf("held read of ID gives 0x%08h", axi_rdata));
+      end
+      data = axi_rdata;
+      axi_step();
+      if (address_fire) begin
+        axi_awvalid = 1'b0;
+        axi_arvalid = 1'b0;
+        address_done = 1'b1;
+      end
+      if (data_fire) begin
+        axi_wvalid = 1'b0;
+        data_done = 1'b1;
+      end
+      if (response_fire) begin
+        axi_bready = 1'b0;
+        axi_rready = 1'b0;
+        response_done = first_taken;
+        first_taken = 1'b1;
+      end
+    end
+    if (!response_done) begin
+      fail("second AXI access behind a held response did not complete");
+    end
+    if (is_write) begin
+      read_expect(REG_EXTRACT, 32'h42, "EXTRACT after two writes in a row");
+    end else if (data !== 32'h42) begin
+      fail($sformatf("second read behind a held response gives 0x%08h", data));
+    end
+  endtask
+
+  // AXI reset edges, with axi_rst_n driven low in axi cycle A and high in R:
+  // the ready outputs are 0 from A+3 to R+2, bvalid, rvalid and irq from A+4
+  // to R+3. Outside the registers run irq must stay low.
+  always @(negedge core_clk) begin
+    if (axi_clk == 1'b0) begin
+      #(period_ns * 0.3 * 1ns);
+      if (axi_cycle_count >= axi_assert_cycle + 3
+          && (axi_release_cycle < 0 || axi_cycle_count <= axi_release_cycle + 2)
+          && (axi_awready || axi_wready || axi_arready)) begin
+        fail($sformatf("AXI ready high in axi cycle %0d of the AXI reset from %0d (aw %b, w %b, ar %b)",
+                       axi_cycle_count, axi_assert_cycle, axi_awready, axi_wready, axi_arready));
+      end
+      if (axi_cycle_count >= axi_assert_cycle + 4
+          && (axi_release_cycle < 0 || axi_cycle_count <= axi_release_cycle + 3)
+          && (axi_bvalid || axi_rvalid || irq)) begin
+        fail($sformatf("bvalid %b, rvalid %b, irq %b in axi cycle %0d of the AXI reset from %0d",
+                       axi_bvalid, axi_rvalid, irq, axi_cycle_count, axi_assert_cycle));
+      end
+      if (axi_cycle_count >= 4 && !irq_allowed && irq) begin
+        fail("irq is high with IRQ_ENABLE at 0");
+      end
+    end
+  end
+
+  // Counters and interrupt status
+  function automatic logic [11:0] count_address(input int word);
+    if (word >= LANE_COUNTS) begin
+      return REG_WINDOWS + 12'(4 * (word - LANE_COUNTS));
+    end
+    return REG_LANE_BASE + 12'(32 * (word / 5) + 4 * (word % 5));
+  endfunction
+
+  function automatic string count_name(input int word);
+    string names [5];
+    names = '{"SEGMENTS", "DROPS", "ERR_CHUNK", "ERR_LENGTH", "ERR_OVERFLOW"};
+    if (word >= LANE_COUNTS) begin
+      return $sformatf("WINDOWS_%0d", word - LANE_COUNTS);
+    end
+    return $sformatf("lane %0d %s", word / 5, names[word % 5]);
+  endfunction
+
+  function automatic logic [31:0] expected_count(input int word);
+    if (word < LANE_COUNTS && word % 5 == 1) begin
+      return count_mem[word] + 32'(extra_drops[word / 5]);
+    end
+    return count_mem[word];
+  endfunction
+
+  function automatic logic [31:0] expected_irq_status();
+    logic [31:0] status;
+    status = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      status[IRQ_DROP] |= expected_count(5 * lane + 1) != 0;
+      status[IRQ_CHUNK] |= count_mem[5 * lane + 2] != 0;
+      status[IRQ_LENGTH] |= count_mem[5 * lane + 3] != 0;
+      status[IRQ_OVERFLOW] |= count_mem[5 * lane + 4] != 0;
+    end
+    return status;
+  endfunction
+
+  task automatic check_counters();
+    logic [31:0] value;
+    logic [31:0] windows;
+    windows = 0;
+    for (int word = 0; word < LANE_COUNTS + SLOTS; word++) begin
+      axi_read(count_address(word), value);
+      if (word < LANE_COUNTS && value !== expected_count(word)) begin
+        fail($sformatf("%s counted %0d, expected %0d", count_name(word), value, expected_count(word)));
+      end
+      if (word >= LANE_COUNTS) begin
+        if (value !== slot_received[word - LANE_COUNTS]) begin
+          fail($sformatf("%s counted %0d, the bench saw %0d", count_name(word), value,
+                         slot_received[word - LANE_COUNTS]));
+        end
+        windows += value;
+      end
+    end
+    if (windows !== count_mem[COUNT_WORDS - 1]) begin
+      fail($sformatf("WINDOWS counters add up to %0d, expected %0d", windows, count_mem[COUNT_WORDS - 1]));
+    end
+    read_expect(REG_IRQ_STATUS, expected_irq_status(), "IRQ_STATUS");
+  endtask
+
+  task automatic check_counters_zero(input string when);
+    for (int word = 0; word < LANE_COUNTS + SLOTS; word++) begin
+      read_expect(count_address(word), 32'h0, {count_name(word), " ", when});
+    end
+  endtask
+
+  // Phases of a run
+  task automatic wait_cycles(input int count);
+    repeat (count) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic wait_traffic_done();
+    bit done;
+    do begin
+      @(negedge core_clk);
+      done = 1'b1;
+      for (int k = 0; k < STREAMS; k++) begin
+        if (position[k] < stream_total[k] || replay_pending[k] || prelude_end[k] >= 0) begin
+          done = 1'b0;
+        end
+      end
+    end while (!done);
+  endtask
+
+  // Counters are complete 200 cycles after the last window
+  task automatic wait_windows_done();
+    while (received < window_total && cycle - last_window_cycle < 2000) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(210);
+  endtask
+
+  task automatic program_extract();
+    axi_write(REG_EXTRACT, meta[2], 4'hF);
+    read_expect(REG_EXTRACT, meta[2] & 32'hFF, "EXTRACT");
+  endtask
+
+  // Core reset in mid-traffic, then the whole case again
+  task automatic run_core_reset();
+    int falls;
+    int rises;
+    int streams_inside;
+    bit boundary;
+
+    // No first beat may be on the pins when the reset starts, because its
+    // segment would be cut in two. Streams inside a segment go on offering.
+    wait (received * 3 >= window_total);
+    hold_first = 1'b1;
+    do begin
+      @(negedge core_clk);
+      boundary = 1'b1;
+      for (int k = 0; k < STREAMS; k++) begin
+        if (offered[k] && ing_first[k]) begin
+          boundary = 1'b0;
+        end
+      end
+    end while (!boundary);
+
+    streams_inside = 0;
+    for (int k = 0; k < STREAMS; k++) begin
+      if (position[k] < stream_total[k] && !beat_first(stream_beats[k][position[k]])) begin
+        streams_inside++;
+      end
+    end
+    falls = active_falls;
+    rises = active_rises;
+    lossy = 1'b1;
+    core_reset_cycles = 1000000;
+    wait (!core_rst_n);
+
+    // Replay beats are offered from the cycle in which ready must be low
+    wait_cycles(3);
+    for (int k = 0; k < STREAMS; k++) begin
+      replay_pending[k] = 1'b1;
+    end
+    hold_first = 1'b0;
+
+    // AXI stays up, and the counters are already cleared
+    wait_cycles(4);
+    read_expect(REG_EXTRACT, meta[2] & 32'hFF, "EXTRACT in the core reset");
+    check_counters_zero("in the core reset");
+    core_reset_cycles = 1;
+    wait (core_rst_n);
+    wait_cycles(8);
+    if (active_falls == falls) begin
+      fail("mat_active did not fall in the core reset");
+    end
+    if (active_rises == rises) begin
+      fail("mat_active did not rise after the core reset");
+    end
+    lossy = 1'b0;
+    $display("core reset from cycle %0d to %0d, %0d streams inside a segment, drops added %0d %0d %0d %0d",
+             core_assert_cycle, core_release_cycle, streams_inside, extra_drops[0], extra_drops[1], extra_drops[2],
+             extra_drops[3]);
+  endtask
+
+  // AXI reset in mid-traffic, with a read held on the pins through it
+  task automatic run_axi_reset();
+    logic [31:0] data;
+
+    if (meta[2] != EXTRACT_RESET) begin
+      fail("the AXI reset run needs a case that uses the reset value of EXTRACT");
+    end
+    wait (received * 3 >= window_total);
+
+    // Responses still wait on the pins when the reset comes
+    axi_hold_responses(1'b1, REG_IRQ_ENABLE, 32'h1, 1'b1, REG_ID);
+    axi_rst_n = 1'b0;
+    axi_assert_cycle = axi_cycle_count;
+    axi_release_cycle = -1;
+    repeat (3) begin
+      axi_step();
+    end
+
+    // rready stays low until the reset has cleared the held responses
+    fork
+      begin
+        repeat (6) begin
+          axi_step();
+        end
+        axi_rst_n = 1'b1;
+        axi_release_cycle = axi_cycle_count;
+      end
+      axi_transfer(1'b0, 1'b1, 12'h000, 32'h0, 4'h0, REG_EXTRACT, 0, 2, data);
+    join
+    if (data !== EXTRACT_RESET) begin
+      fail($sformatf("EXTRACT after the AXI reset reads 0x%08h, expected 0x%08h", data, EXTRACT_RESET));
+    end
+    if (read_address_cycle != axi_release_cycle + 3) begin
+      fail($sformatf("read held through the AXI reset taken in axi cycle %0d, expected %0d",
+                     read_address_cycle, axi_release_cycle + 3));
+    end
+    $display("AXI reset from axi cycle %0d to %0d", axi_assert_cycle, axi_release_cycle);
+    read_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after the AXI reset");
+    read_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the AXI reset");
+  endtask
+
+  // Credits are withheld from mid-traffic, after they have been granted and
+  // used for a while, so that a credit lost on the way shows as a slot that
+  // still holds credits when the cluster stops.
+  task automatic run_withheld_credits();
+    int quiet;
+    int count_before;
+    wait (received * 5 >= window_total);
+    withhold = 1'b1;
+    quiet = 0;
+    while (quiet < 400) begin
+      count_before = total_accepted();
+      @(negedge core_clk);
+      quiet = total_accepted() == count_before ? quiet + 1 : 0;
+    end
+    $display("credits withheld: %0d beats taken before the cluster stopped, cycle %0d",
+             total_accepted(), cycle);
+    for (int j = 0; j < SLOTS; j++) begin
+      if (received < window_total && outstanding[j] != 0) begin
+        fail($sformatf("slot %0d keeps %0d credits while windows wait", j, outstanding[j]));
+      end
+    end
+    withhold = 1'b0;
+  endtask
+
+  function automatic int total_accepted();
+    int sum;
+    sum = 0;
+    for (int k = 0; k < STREAMS; k++) begin
+      sum += accepted[k];
+    end
+    return sum;
+  endfunction
+
+  // Registers before traffic
+  task automatic run_registers_idle();
+    logic [11:0] unmapped [6];
+    logic [31:0] data;
+
+    read_expect(REG_ID, ID_VALUE, "ID");
+    read_expect(REG_ID + 12'h3, ID_VALUE, "ID at byte address 0x003");
+    read_expect(REG_EXTRACT, EXTRACT_RESET, "EXTRACT after reset");
+    read_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after reset");
+    read_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after reset");
+    check_counters_zero("after reset");
+
+    // Byte strobes
+    axi_write(REG_EXTRACT, 32'h0000_00A5, 4'h0);
+    read_expect(REG_EXTRACT, EXTRACT_RESET, "EXTRACT after a write without strobes");
+    axi_write(REG_EXTRACT, 32'hFFFF_FF5A, 4'h1);
+    read_expect(REG_EXTRACT, 32'h0000_005A, "EXTRACT after a write of byte 0");
+    axi_write(REG_EXTRACT, 32'hFFFF_FF00, 4'hE);
+    read_expect(REG_EXTRACT, 32'h0000_005A, "EXTRACT after a write of bytes 1 to 3");
+    axi_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 4'hF);
+    read_expect(REG_IRQ_ENABLE, 32'h0000_000F, "IRQ_ENABLE after a write of ones");
+    axi_write(REG_IRQ_ENABLE, 32'h0, 4'hF);
+
+    // Address and data apart by one to three cycles, and slow response handshakes
+    for (int delay = -3; delay <= 3; delay++) begin
+      logic [31:0] value;
+      value = 32'h40 + 32'(delay + 3);
+      axi_transfer(1'b1, 1'b0, REG_EXTRACT, value, 4'hF, 12'h000, delay, 0, data);
+      read_expect(REG_EXTRACT, value, $sformatf("EXTRACT written with the data %0d cycles after the address", delay));
+    end
+    axi_transfer(1'b1, 1'b0, REG_EXTRACT, 32'h3C, 4'hF, 12'h000, 3, 0, data);
+    axi_transfer(1'b1, 1'b0, REG_EXTRACT, 32'h66, 4'hF, 12'h000, -2, 0, data);
+    read_expect(REG_EXTRACT, 32'h66, "EXTRACT written with the address 2 cycles late");
+    axi_transfer(1'b1, 1'b0, REG_EXTRACT + 12'h2, 32'h77, 4'hF, 12'h000, 0, 5, data);
+    axi_transfer(1'b0, 1'b1, 12'h000, 32'h0, 4'h0, REG_EXTRACT, 0, 4, data);
+    if (data !== 32'h77) begin
+      fail($sformatf("EXTRACT written at byte address 0x006 and read with rready late gives 0x%08h", data));
+    end
+
+    // Unmapped addresses read 0 and ignore writes
+    unmapped = '{12'h010, 12'h0FC, 12'h114, 12'h180, 12'h210, 12'hFFC};
+    foreach (unmapped[i]) begin
+      axi_write(unmapped[i], 32'hFFFF_FFFF, 4'hF);
+      read_expect(unmapped[i], 32'h0, $sformatf("unmapped 0x%03h", unmapped[i]));
+    end
+    read_expect(REG_EXTRACT, 32'h77, "EXTRACT after writes to unmapped addresses");
+    read_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after writes to unmapped addresses");
+    check_counters_zero("after writes to unmapped addresses");
+
+    // A read and a write of one register in one cycle
+    axi_transfer(1'b1, 1'b1, REG_EXTRACT, 32'h33, 4'hF, REG_EXTRACT, 0, 0, data);
+    check_meeting("EXTRACT", data, 32'h77);
+    read_expect(REG_EXTRACT, 32'h33, "EXTRACT after the write that met a read");
+
+    check_one_in_progress(1'b1);
+    check_one_in_progress(1'b0);
+  endtask
+
+  task automatic check_meeting(input string name, input logic [31:0] data, input logic [31:0] old_value);
+    if (read_address_cycle != write_cycle) begin
+      fail($sformatf("read and write of %s issued together were taken in axi cycles %0d and %0d", name,
+                     read_address_cycle, write_cycle));
+    end else if (data !== old_value) begin
+      fail($sformatf("read of %s in the cycle of a write gives 0x%08h, expected the old 0x%08h", name, data,
+                     old_value));
+    end
+  endtask
+
+  // Registers after traffic of the deep case
+  task automatic run_registers_traffic();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] segments;
+
+    status = expected_irq_status();
+    if (status[IRQ_LENGTH] !== 1'b1 || status[IRQ_DROP] !== 1'b1) begin
+      fail("the registers run needs a case with length errors and drops");
+    end
+
+    // irq follows IRQ_STATUS AND IRQ_ENABLE
+    irq_allowed = 1'b1;
+    if (irq !== 1'b0) begin
+      fail("irq is high with IRQ_ENABLE at 0");
+    end
+    axi_write(REG_IRQ_ENABLE, 32'h0000_0002, 4'hF);
+    if (irq !== 1'b1) begin
+      fail("irq is low with IRQ_STATUS[1] and IRQ_ENABLE[1] set");
+    end
+    axi_transfer(1'b1, 1'b1, REG_IRQ_STATUS, 32'h0000_0002, 4'hF, REG_IRQ_STATUS, 0, 0, data);
+    check_meeting("IRQ_STATUS", data, status);
+    read_expect(REG_IRQ_STATUS, status & ~32'h2, "IRQ_STATUS after a write of 1 to bit 1");
+    if (irq !== 1'b0) begin
+      fail("irq stays high after IRQ_STATUS[1] is cleared");
+    end
+    axi_write(REG_IRQ_ENABLE, 32'h0000_0008, 4'hF);
+    if (irq !== 1'b1) begin
+      fail("irq is low with IRQ_STATUS[3] and IRQ_ENABLE[3] set");
+    end
+    axi_write(REG_IRQ_STATUS, 32'hFFFF_FFFF, 4'h0);
+    read_expect(REG_IRQ_STATUS, status & ~32'h2, "IRQ_STATUS after a write without strobes");
+    axi_write(REG_IRQ_STATUS, 32'hFFFF_FFFF, 4'hF);
+    read_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after a write of ones");
+    if (irq !== 1'b0) begin
+      fail("irq stays high after IRQ_STATUS is cleared");
+    end
+    axi_write(REG_IRQ_ENABLE, 32'h0, 4'hF);
+
+    // Counter clears: any strobe clears the whole counter, no strobe nothing
+    axi_write(count_address(1 * 5 + 3), 32'h1234_5678, 4'h1);
+    read_expect(count_address(1 * 5 + 3), 32'h0, "lane 1 ERR_LENGTH after a clear");
+    read_expect(count_address(1 * 5 + 2), count_mem[1 * 5 + 2], "lane 1 ERR_CHUNK after a clear of ERR_LENGTH");
+    axi_write(count_address(0), 32'h0, 4'h0);
+    read_expect(count_address(0), count_mem[0], "lane 0 SEGMENTS after a write without strobes");
+    axi_write(count_address(LANE_COUNTS + 2), 32'hFFFF_FFFF, 4'h8);
+    read_expect(count_address(LANE_COUNTS + 2), 32'h0, "WINDOWS_2 after a clear");
+    read_expect(count_address(LANE_COUNTS + 1), slot_received[1], "WINDOWS_1 after a clear of WINDOWS_2");
+
+    // A read and a clear of one counter in one cycle
+    segments = count_mem[0];
+    axi_transfer(1'b1, 1'b1, count_address(0), 32'h0, 4'hF, count_address(0), 0, 0, data);
+    check_meeting("lane 0 SEGMENTS", data, segments);
+    read_expect(count_address(0), 32'h0, "lane 0 SEGMENTS after the clear that met a read");
+  endtask
+
+  // Main sequence
+  initial begin
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    cycle = 0;
+    axi_cycle_count = 0;
+    errors = 0;
+    judge = 1'b0;
+    traffic_on = 1'b0;
+    hold_first = 1'b0;
+    withhold = 1'b0;
+    lossy = 1'b0;
+    irq_allowed = 1'b0;
+    active_seen = 1'b0;
+    active_rises = 0;
+    active_falls = 0;
+    latency_max = 0;
+    latency_count = 0;
+    last_window_cycle = 0;
+    last_any_accept = -1000;
+    first_any_accept = -1;
+    core_reset_cycles = 0;
+    core_assert_cycle = 0;
+    core_release_cycle = -1;
+    axi_assert_cycle = 0;
+    axi_release_cycle = -1;
+    axi_step_time = -1.0;
+    write_cycle = -1;
+    read_address_cycle = -1;
+    for (int k = 0; k < STREAMS; k++) begin
+      ing_valid[k] = 1'b0;
+      ing_data[k] = '0;
+      ing_first[k] = 1'b0;
+      ing_last[k] = 1'b0;
+      ing_bytes[k] = '0;
+      ing_handle[k] = '0;
+      ing_open[k] = 1'b0;
+      ing_program[k] = '0;
+      offered[k] = 1'b0;
+      replay_pending[k] = 1'b0;
+      prelude_end[k] = -1;
+      accepted[k] = 0;
+      first_accept[k] = 0;
+      last_accept[k] = 0;
+      waiting[k] = 1'b0;
+      wait_others[k] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      extra_drops[lane] = 0;
+    end
+    for (int j = 0; j < SLOTS; j++) begin
+      mat_credit[j] = 1'b0;
+      occupancy[j] = 0;
+      outstanding[j] = 0;
+      grants[j] = 0;
+    end
+    axi_awaddr = '0;
+    axi_awvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_araddr = '0;
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+
+    // Run settings
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    case_name = test_name;
+    drain_mode = DRAIN_NOW;
+    drain_period = 1;
+    case (test_name)
+      "workload", "latency", "short", "same_flow": drain_mode = DRAIN_NOW;
+      "split_headers": begin
+        drain_mode = DRAIN_EVERY;
+        drain_period = 2;
+      end
+      "cut_windows": begin
+        drain_mode = DRAIN_EVERY;
+        drain_period = 3;
+      end
+      "deep": begin
+        drain_mode = DRAIN_EVERY;
+        drain_period = 4;
+      end
+      "span": begin
+        drain_mode = DRAIN_BURST;
+        drain_period = 12;
+      end
+      "contention": drain_mode = DRAIN_HOLD;
+      "core_reset": begin
+        case_name = "reset_flows";
+        drain_mode = DRAIN_EVERY;
+        drain_period = 3;
+      end
+      "axi_reset": case_name = "reset_flows";
+      "registers": case_name = "deep";
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    load_case();
+    restart_streams();
+    fork
+      watchdog();
+    join_none
+
+    // Both resets are low from time zero, and outputs are judged once they have acted
+    wait_cycles(6);
+    judge = 1'b1;
+    core_reset_cycles = 10;
+    repeat (8) begin
+      axi_step();
+    end
+    axi_rst_n = 1'b1;
+    axi_release_cycle = axi_cycle_count;
+    wait (core_rst_n);
+    wait_cycles(8);
+
+    if (test_name == "registers") begin
+      run_registers_idle();
+    end
+    program_extract();
+
+    traffic_on = 1'b1;
+    case (test_name)
+      "core_reset": run_core_reset();
+      "axi_reset": run_axi_reset();
+      "contention": run_withheld_credits();
+      default: ;
+    endcase
+    wait_traffic_done();
+    wait_windows_done();
+    check_missing();
+    check_counters();
+    if (test_name == "registers") begin
+      run_registers_traffic();
+    end
+
+    // Figures
+    if (test_name == "workload" || test_name == "short") begin
+      real slowest;
+      slowest = -1.0;
+      for (int k = 0; k < STREAMS; k++) begin
+        if (accepted[k] > 0) begin
+          real rate;
+          rate = 256.0 * accepted[k] / ((last_accept[k] - first_accept[k] + 1) * period_ns);
+          $display("stream %0d: %0d beats in %0d cycles, %0.1f Gb/s", k, accepted[k],
+                   last_accept[k] - first_accept[k] + 1, rate);
+          if (slowest < 0.0 || rate < slowest) begin
+            slowest = rate;
+          end
+        end
+      end
+      // A failing run records no figure, so the lane rate and the latency are
+      // left to the specification's goals at sign-off. Only the short-segment
+      // floor fails the run.
+      if (test_name == "workload") begin
+        $display("FIGURE lane_gbps %0.1f", slowest);
+        $display("FIGURE workload_cycles %0d", last_window_cycle - first_any_accept + 1);
+      end else begin
+        $display("FIGURE short_segment_gbps %0.1f", slowest);
+        if (slowest < 102.35) begin
+          fail($sformatf("one-beat segments pass at %0.1f Gb/s, below 102.4", slowest));
+        end
+      end
+    end
+    if (test_name == "latency") begin
+      $display("segments measured for latency: %0d", latency_count);
+      $display("FIGURE window_latency_cycles %0d", latency_max);
+      if (latency_count == 0) begin
+        fail("no isolated segment gave a window");
+      end
+    end
+    finish_run();
+  end
+
+  task automatic watchdog();
+    int limit;
+    limit = 40 * beat_total + 20000;
+    while (cycle < limit) begin
+      @(negedge core_clk);
+    end
+    $display("BENCH FAIL: watchdog after %0d cycles (beats %0d of %0d, windows %0d of %0d)", cycle,
+             total_accepted(), beat_total, received, window_total);
+    $finish;
+  endtask
+
+endmodule
