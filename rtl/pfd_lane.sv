@@ -177,8 +177,8 @@ module pfd_lane #(
       stat_drop <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 3'(in_valid);
-      read_pointer <= read_pointer + 3'(pop);
-      buffer_used <= buffer_used + 4'(in_valid) - 4'(pop);
+      read_pointer <= pop ? read_pointer + 3'd1 : read_pointer;
+      buffer_used <= pop ? buffer_used + 4'(in_valid) - 4'd1 : buffer_used + 4'(in_valid);
       in_credit <= pop;
       stat_drop <= pop && head_first && head_discard;
       if (pop) begin
@@ -337,10 +337,8 @@ module pfd_lane #(
   end
 
   // Stage 3: header candidates
-  logic [31:0]       b_tls_open;
   logic [31:0][6:0]  b_tls_reach;
   logic [31:0]       b_tls_zero;
-  logic [31:0]       b_http2_open;
   logic [31:0][6:0]  b_http2_reach;
   logic [31:0]       b_http2_zero;
   logic [31:0][2:0]  b_chunk_kind;
@@ -371,10 +369,8 @@ module pfd_lane #(
     .run           (r2_run),
     .ext_kind      (r2_ext_kind),
     .ext_end       (r2_ext_end),
-    .tls_open      (b_tls_open),
     .tls_reach     (b_tls_reach),
     .tls_zero      (b_tls_zero),
-    .http2_open    (b_http2_open),
     .http2_reach   (b_http2_reach),
     .http2_zero    (b_http2_zero),
     .chunk_kind    (b_chunk_kind),
@@ -400,10 +396,8 @@ module pfd_lane #(
   logic [5:0]        r3_count;
   logic [4:0]        r3_bytes;
   logic              r3_last;
-  logic [31:0]       r3_tls_open;
   logic [31:0][6:0]  r3_tls_reach;
   logic [31:0]       r3_tls_zero;
-  logic [31:0]       r3_http2_open;
   logic [31:0][6:0]  r3_http2_reach;
   logic [31:0]       r3_http2_zero;
   logic [31:0][2:0]  r3_chunk_kind;
@@ -439,10 +433,8 @@ module pfd_lane #(
     r3_handle <= r2_handle;
     r3_open <= r2_open;
     r3_program <= r2_program;
-    r3_tls_open <= b_tls_open;
     r3_tls_reach <= b_tls_reach;
     r3_tls_zero <= b_tls_zero;
-    r3_http2_open <= b_http2_open;
     r3_http2_reach <= b_http2_reach;
     r3_http2_zero <= b_http2_zero;
     r3_chunk_kind <= b_chunk_kind;
@@ -571,6 +563,8 @@ module pfd_lane #(
   logic [29:0]      final_header;
   logic [7:0][23:0] final_remaining;
   logic [7:0][6:0]  final_reach;
+  logic [7:0]       final_same;
+  logic [6:0]       final_inner;
   logic [7:0][4:0]  final_owed;
   logic [319:0]     final_context;
 
@@ -613,6 +607,8 @@ module pfd_lane #(
   logic [29:0]      saved_header;
   logic [7:0][23:0] saved_remaining;
   logic [7:0][6:0]  saved_reach;
+  logic [7:0]       saved_same;
+  logic [6:0]       saved_inner;
   logic [7:0][4:0]  saved_owed;
 
   assign snoop = write_back && context_busy && !context_open && write_back_flow == context_flow;
@@ -669,17 +665,29 @@ module pfd_lane #(
       saved_program <= final_program;
       saved_levels <= final_levels;
       saved_depth <= final_depth;
-      saved_skip <= final_skip;
+      saved_skip <= final_skip && final_depth != 4'd0;
       saved_header <= final_header;
       saved_remaining <= final_remaining;
       saved_reach <= final_reach;
+      saved_same <= final_same;
+      saved_inner <= final_inner;
       saved_owed <= final_owed;
     end else begin
       saved_program <= stored[23:0];
       saved_levels <= program_levels(stored[23:0]);
       saved_depth <= stored[27:24];
-      saved_skip <= stored[28];
+      saved_skip <= stored[28] && stored[27:24] != 4'd0;
       saved_header <= stored[58:29];
+      saved_same[0] <= 1'b0;
+      saved_inner <= 7'd127;
+      for (int i = 0; i < 8; i++) begin
+        if (4'(i + 1) == stored[27:24]) begin
+          saved_inner <= (stored[64+32*i +: 24] >= 24'd95) ? 7'd127 : stored[64+32*i +: 7];
+        end
+      end
+      for (int i = 1; i < 8; i++) begin
+        saved_same[i] <= stored[64+32*i +: 24] == stored[32+32*i +: 24];
+      end
       for (int i = 0; i < 8; i++) begin
         saved_remaining[i] <= stored[64+32*i +: 24];
         saved_owed[i] <= stored[88+32*i +: 5];
@@ -699,7 +707,17 @@ module pfd_lane #(
   logic               credits_ok;
   logic               queue_room;
 
-  assign credits_ok = beat_credits != 8'd0 && desc_credits >= 5'(HS + 1);
+  // Credits are charged one cycle after the loop sends, so the send of the last cycle is taken off here
+  logic [2:0] desc_sent;
+
+  always_comb begin
+    desc_sent = '0;
+    for (int k = 0; k <= HS; k++) begin
+      desc_sent = desc_sent + 3'(out_desc_valid[k]);
+    end
+  end
+
+  assign credits_ok = beat_credits > 8'(out_valid) && desc_credits >= 5'(HS + 1) + 5'(desc_sent);
   // Room for a write-back of this cycle after one that may be under way
   always_comb begin
     logic [QUEUE_BITS:0] used;
@@ -724,10 +742,8 @@ module pfd_lane #(
     .data             (r3_data),
     .first_cycle      (loop_first_cycle),
     .use_saved        (use_saved),
-    .tls_open         (r3_tls_open),
     .tls_reach        (r3_tls_reach),
     .tls_zero         (r3_tls_zero),
-    .http2_open       (r3_http2_open),
     .http2_reach      (r3_http2_reach),
     .http2_zero       (r3_http2_zero),
     .chunk_kind       (r3_chunk_kind),
@@ -753,6 +769,8 @@ module pfd_lane #(
     .saved_header     (saved_header),
     .saved_remaining  (saved_remaining),
     .saved_reach      (saved_reach),
+    .saved_same       (saved_same),
+    .saved_inner      (saved_inner),
     .saved_owed       (saved_owed),
     .done             (loop_done),
     .desc_valid       (loop_desc_valid),
@@ -767,6 +785,8 @@ module pfd_lane #(
     .context_header   (final_header),
     .context_remaining(final_remaining),
     .context_reach    (final_reach),
+    .context_same     (final_same),
+    .context_inner    (final_inner),
     .context_owed     (final_owed)
   );
 
@@ -825,14 +845,6 @@ module pfd_lane #(
   // Output register and credits. A beat held for several cycles sends its earlier descriptors in
   // cycles without out_valid, and the extractor gives them to the next beat it receives.
   logic       out_clk;
-  logic [2:0] desc_spent;
-
-  always_comb begin
-    desc_spent = '0;
-    for (int k = 0; k <= HS; k++) begin
-      desc_spent = desc_spent + 3'(loop_desc_valid[k]);
-    end
-  end
 
   pfd_clock_gate u_out_gate (
     .clk        (core_clk),
@@ -865,8 +877,8 @@ module pfd_lane #(
     end else begin
       out_valid <= loop_go && loop_done;
       out_desc_valid <= loop_desc_valid;
-      beat_credits <= beat_credits - 8'(loop_go && loop_done) + 8'(out_credit);
-      desc_credits <= desc_credits - 5'(desc_spent) + 5'(out_desc_credit);
+      beat_credits <= beat_credits - 8'(out_valid) + 8'(out_credit);
+      desc_credits <= desc_credits - 5'(desc_sent) + 5'(out_desc_credit);
       stat_segment <= loop_go && loop_first_cycle;
       stat_err_chunk <= loop_error_chunk;
       stat_err_length <= loop_error_length;

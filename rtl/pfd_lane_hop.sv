@@ -1,22 +1,27 @@
 // One header slot of the state loop: the header at the current level runs to its end or is cut off
 // by the close of the innermost level. Offsets are counted in bytes from the start of the beat, so a
 // level with reach r closes on byte r-1 and the byte after a header ending on byte e is e+1. Level
-// reach is exact below 95, and 127 stands for any level at least 95 bytes away.
+// reach is exact below 95, and 127 stands for any level at least 95 bytes away. The levels that
+// close together come from the cascade inputs, and the values for the next beat are formed here
+// beside the compares.
 module pfd_lane_hop (
   input  logic              active_in,
   input  logic [5:0]        position_in,
+  input  logic [31:0]       pick_select,
   input  logic [3:0]        depth_in,
   input  logic [2:0]        encoding_in,
   input  logic [6:0]        outer_in,
   input  logic [7:0][6:0]   reach_in,
+  input  logic [7:0]        same_in,
+  input  logic [3:0]        closed_depth,
+  input  logic [2:0]        closed_encoding,
+  input  logic [6:0]        closed_outer,
   input  logic [7:0][2:0]   codes,
   input  logic [3:0]        levels,
   input  logic [5:0]        count,
 
-  input  logic [31:0]       tls_open,
   input  logic [31:0][6:0]  tls_reach,
   input  logic [31:0]       tls_zero,
-  input  logic [31:0]       http2_open,
   input  logic [31:0][6:0]  http2_reach,
   input  logic [31:0]       http2_zero,
   input  logic [31:0][2:0]  chunk_kind,
@@ -37,6 +42,7 @@ module pfd_lane_hop (
   output logic [2:0]        encoding_out,
   output logic [6:0]        outer_out,
   output logic [7:0][6:0]   reach_out,
+  output logic [7:0]        same_out,
 
   output logic [2:0]        encoding,
   output logic [5:0]        header_end,
@@ -48,7 +54,12 @@ module pfd_lane_hop (
   output logic              skip_out,
   output logic              error_chunk,
   output logic              error_overflow,
-  output logic              error_length
+  output logic              error_length,
+  output logic              same_new,
+  output logic [6:0]        unit_reach_advanced,
+  output logic [6:0]        header_end_advanced,
+  output logic              window_beyond,
+  output logic [4:0]        window_length
 );
 
   localparam logic [2:0] KIND_DONE = 3'd0;
@@ -60,230 +71,303 @@ module pfd_lane_hop (
   localparam logic [2:0] ENC_CHUNKED = 3'd1;
   localparam logic [2:0] ENC_HTTP2 = 3'd2;
 
-  logic [4:0] index;
-  logic [2:0] kind;
-  logic [5:0] stop;
-  logic [6:0] reach;
-  logic       zero;
-  logic [5:0] progress;
   logic [6:0] outer;
-  logic [3:0] closed_depth;
 
-  assign index = position_in[4:0];
   assign encoding = encoding_in;
   assign outer = outer_in;
 
-  // Candidate at the current offset. The offset is decoded first and the candidates are picked
-  // with AND-OR terms, which keeps the wide fanout of the offset off a binary mux tree.
-  logic [31:0] pick;
+  // Candidate at the offset where the slot starts
+  logic        tls_open_picked;
+  logic        http2_open_picked;
+
+  // A fixed header runs past the beat when it ends beyond the count
+  assign tls_open_picked = {1'b0, position_in} + 7'd5 > {1'b0, count};
+  assign http2_open_picked = {1'b0, position_in} + 7'd9 > {1'b0, count};
+  logic [6:0]  tls_reach_picked;
+  logic        tls_zero_picked;
+  logic [6:0]  http2_reach_picked;
+  logic        http2_zero_picked;
   logic [2:0]  chunk_kind_picked;
   logic [5:0]  chunk_end_picked;
   logic [6:0]  chunk_reach_picked;
   logic        chunk_zero_picked;
   logic [5:0]  chunk_start_picked;
-  logic        tls_open_picked;
-  logic [6:0]  tls_reach_picked;
-  logic        tls_zero_picked;
-  logic        http2_open_picked;
-  logic [6:0]  http2_reach_picked;
-  logic        http2_zero_picked;
 
-  always_comb begin
-    chunk_kind_picked = '0;
-    chunk_end_picked = '0;
-    chunk_reach_picked = '0;
-    chunk_zero_picked = '0;
-    chunk_start_picked = '0;
-    tls_open_picked = '0;
-    tls_reach_picked = '0;
-    tls_zero_picked = '0;
-    http2_open_picked = '0;
-    http2_reach_picked = '0;
-    http2_zero_picked = '0;
-    for (int q = 0; q < 32; q++) begin
-      pick[q] = index == 5'(q);
-      chunk_kind_picked = chunk_kind_picked | ({3{pick[q]}} & chunk_kind[q]);
-      chunk_end_picked = chunk_end_picked | ({6{pick[q]}} & chunk_end[q]);
-      chunk_reach_picked = chunk_reach_picked | ({7{pick[q]}} & chunk_reach[q]);
-      chunk_zero_picked = chunk_zero_picked | (pick[q] & chunk_zero[q]);
-      chunk_start_picked = chunk_start_picked | ({6{pick[q]}} & chunk_start[q]);
-      tls_open_picked = tls_open_picked | (pick[q] & tls_open[q]);
-      tls_reach_picked = tls_reach_picked | ({7{pick[q]}} & tls_reach[q]);
-      tls_zero_picked = tls_zero_picked | (pick[q] & tls_zero[q]);
-      http2_open_picked = http2_open_picked | (pick[q] & http2_open[q]);
-      http2_reach_picked = http2_reach_picked | ({7{pick[q]}} & http2_reach[q]);
-      http2_zero_picked = http2_zero_picked | (pick[q] & http2_zero[q]);
-    end
-  end
+  pfd_lane_pick u_pick (
+    .select             (pick_select),
+    .tls_reach          (tls_reach),
+    .tls_zero           (tls_zero),
+    .http2_reach        (http2_reach),
+    .http2_zero         (http2_zero),
+    .chunk_kind         (chunk_kind),
+    .chunk_end          (chunk_end),
+    .chunk_reach        (chunk_reach),
+    .chunk_zero         (chunk_zero),
+    .chunk_start        (chunk_start),
+    .tls_reach_picked   (tls_reach_picked),
+    .tls_zero_picked    (tls_zero_picked),
+    .http2_reach_picked (http2_reach_picked),
+    .http2_zero_picked  (http2_zero_picked),
+    .chunk_kind_picked  (chunk_kind_picked),
+    .chunk_end_picked   (chunk_end_picked),
+    .chunk_reach_picked (chunk_reach_picked),
+    .chunk_zero_picked  (chunk_zero_picked),
+    .chunk_start_picked (chunk_start_picked)
+  );
 
-  always_comb begin
-    if (encoding == ENC_CHUNKED) begin
-      kind = chunk_kind_picked;
-      stop = chunk_end_picked;
-      reach = chunk_reach_picked;
-      zero = chunk_zero_picked;
-      progress = chunk_start_picked;
-    end else if (encoding == ENC_HTTP2) begin
-      kind = http2_open_picked ? KIND_OPEN : KIND_DONE;
-      stop = position_in + 6'd9;
-      reach = http2_reach_picked;
-      zero = http2_zero_picked;
-      progress = position_in;
-    end else begin
-      kind = tls_open_picked ? KIND_OPEN : KIND_DONE;
-      stop = position_in + 6'd5;
-      reach = tls_reach_picked;
-      zero = tls_zero_picked;
-      progress = position_in;
-    end
-    if (resume) begin
-      kind = resume_kind;
-      stop = resume_end;
-      reach = resume_reach;
-      zero = resume_zero;
-      progress = 6'd0;
-    end
-    if (kind == KIND_OPEN && (encoding != ENC_CHUNKED || resume)) begin
-      stop = count + 6'd1;
-    end
-  end
-
-  // Depth left when the innermost level closes, with the encoding and outer reach that follow
-  logic [2:0] closed_encoding;
-  logic [6:0] closed_outer;
   logic [2:0] nested_encoding;
 
-  always_comb begin
-    closed_depth = 4'd0;
-    for (int i = 0; i < 8; i++) begin
-      if (4'(i + 1) < depth_in && reach_in[i] > outer) begin
-        closed_depth = 4'(i + 1);
-      end
-    end
-    closed_encoding = codes[closed_depth[2:0]];
-    closed_outer = 7'd127;
-    if (closed_depth != 4'd0) begin
-      closed_outer = reach_in[closed_depth[2:0]-3'd1];
-    end
-    nested_encoding = codes[depth_in[2:0]+3'd1];
-  end
+  assign nested_encoding = codes[depth_in[2:0]+3'd1];
 
-  assign header_end = stop;
+  // The header is worked out for TLS, HTTP/2, a chunk size line and a resumed header side by side,
+  // and the encoding picks one result at the end, so that the encoding select stays off the compares.
+  localparam int ALT_TLS = 0;
+  localparam int ALT_HTTP2 = 1;
+  localparam int ALT_CHUNK = 2;
+  localparam int ALT_RESUME = 3;
 
-  // Header end against the close of the innermost level. Fixed headers end at a known offset, so
-  // their compares start before the candidate is selected.
-  logic       close_first;
-  logic       stop_hit;
-  logic       stop_inside;
-  logic       outer_far;
-  logic [6:0] unit_close;
-  logic [6:0] fixed_stop;
-  logic [6:0] chunk_stop;
+  logic [3:0]      alt_active_out;
+  logic [3:0][5:0] alt_position_out;
+  logic [3:0][3:0] alt_depth_out;
+  logic [3:0][2:0] alt_encoding_out;
+  logic [3:0][6:0] alt_outer_out;
+  logic [3:0][5:0] alt_header_end;
+  logic [3:0]      alt_opened;
+  logic [3:0]      alt_undecided;
+  logic [3:0]      alt_cut;
+  logic [3:0][6:0] alt_unit_reach;
+  logic [3:0]      alt_same;
+  logic [3:0]      alt_stopped;
+  logic [3:0]      alt_skip;
+  logic [3:0]      alt_error_chunk;
+  logic [3:0]      alt_error_overflow;
+  logic [3:0]      alt_error_length;
+  logic [3:0][6:0] alt_unit_reach_advanced;
+  logic [3:0][6:0] alt_header_end_advanced;
+  logic [3:0]      alt_window_beyond;
+  logic [3:0][4:0] alt_window_length;
 
-  assign fixed_stop = {1'b0, position_in} + ((encoding == ENC_HTTP2) ? 7'd9 : 7'd5);
-  assign chunk_stop = resume ? ((resume_kind == KIND_OPEN) ? {1'b0, count} + 7'd1 : {1'b0, resume_end}) : {1'b0, chunk_end_picked};
+  for (genvar alt = 0; alt < 4; alt++) begin : g_alt
+    logic [2:0] kind;
+    logic [5:0] stop;
+    logic [6:0] reach;
+    logic       zero;
+    logic [5:0] progress;
+    logic [6:0] header_stop;
+    logic       close_first;
+    logic       stop_hit;
+    logic       stop_inside;
+    logic       outer_far;
+    logic       far_cut;
+    logic [5:0] unit_close;
+    logic       close_within;
+    logic       close_inside;
 
-  always_comb begin
-    if (resume || encoding == ENC_CHUNKED) begin
-      close_first = (kind == KIND_MOVE) ? (outer <= chunk_stop) : (outer < chunk_stop);
-      stop_hit = outer == chunk_stop;
-      stop_inside = chunk_stop < {1'b0, count};
-    end else if (kind == KIND_OPEN) begin
-      close_first = outer <= {1'b0, count};
-      stop_hit = 1'b0;
-      stop_inside = 1'b0;
-    end else begin
-      close_first = outer < fixed_stop;
-      stop_hit = outer == fixed_stop;
-      stop_inside = fixed_stop < {1'b0, count};
-    end
-  end
-
-  assign opened = active_in && !close_first && kind == KIND_DONE && !zero && !stop_hit;
-  assign unit_close = (reach < outer) ? reach : outer;
-
-  // Cut of a new unit at its enclosing level: exact unless both ends are far
-  logic far_cut;
-
-  assign outer_far = outer == 7'd127;
-  assign far_cut = outer_far && depth_in != 4'd0 && reach >= 7'd95;
-  assign undecided = opened && far_cut;
-  assign cut = !outer_far && reach > outer;
-  assign unit_reach = far_cut ? 7'd127 : (cut ? outer : reach);
-
-  always_comb begin
-    active_out = 1'b0;
-    position_out = stop;
-    depth_out = depth_in;
-    encoding_out = encoding_in;
-    outer_out = outer_in;
-    reach_out = reach_in;
-    stopped_in_header = 1'b0;
-    skip_out = 1'b0;
-    error_chunk = 1'b0;
-    error_overflow = 1'b0;
-    error_length = 1'b0;
-
-    if (!active_in) begin
-      position_out = position_in;
-    end else if (close_first) begin
-      error_length = outer > {1'b0, progress};
-      position_out = outer[5:0];
-      depth_out = closed_depth;
-      encoding_out = closed_encoding;
-      outer_out = closed_outer;
-      active_out = outer < {1'b0, count};
-    end else begin
-      case (kind)
-        KIND_OPEN: begin
-          stopped_in_header = 1'b1;
+    always_comb begin
+      case (alt)
+        ALT_TLS: begin
+          kind = tls_open_picked ? KIND_OPEN : KIND_DONE;
+          stop = position_in + 6'd5;
+          reach = tls_reach_picked;
+          zero = tls_zero_picked;
+          progress = position_in;
         end
-        KIND_MOVE: begin
-          active_out = stop_inside;
+        ALT_HTTP2: begin
+          kind = http2_open_picked ? KIND_OPEN : KIND_DONE;
+          stop = position_in + 6'd9;
+          reach = http2_reach_picked;
+          zero = http2_zero_picked;
+          progress = position_in;
         end
-        KIND_BAD, KIND_OVER: begin
-          error_chunk = kind == KIND_BAD;
-          error_overflow = kind == KIND_OVER;
-          if (depth_in != 4'd0 && outer <= {1'b0, count}) begin
-            position_out = outer[5:0];
-            depth_out = closed_depth;
-            encoding_out = closed_encoding;
-            outer_out = closed_outer;
-            active_out = outer < {1'b0, count};
-          end else begin
-            skip_out = 1'b1;
-          end
+        ALT_CHUNK: begin
+          kind = chunk_kind_picked;
+          stop = chunk_end_picked;
+          reach = chunk_reach_picked;
+          zero = chunk_zero_picked;
+          progress = chunk_start_picked;
         end
         default: begin
-          if (zero || stop_hit) begin
-            error_length = !zero;
-            if (stop_hit) begin
-              depth_out = closed_depth;
-              encoding_out = closed_encoding;
-              outer_out = closed_outer;
-            end
-            active_out = stop_inside;
-          end else begin
-            reach_out[depth_in[2:0]] = unit_reach;
-            if (depth_in + 4'd1 < levels) begin
-              depth_out = depth_in + 4'd1;
-              encoding_out = nested_encoding;
-              outer_out = unit_reach;
-              active_out = stop_inside;
-            end else if (unit_close <= {1'b0, count}) begin
-              position_out = unit_close[5:0];
-              if (reach >= outer) begin
-                depth_out = closed_depth;
-                encoding_out = closed_encoding;
-                outer_out = closed_outer;
-              end
-              active_out = unit_close < {1'b0, count};
-            end else begin
-              depth_out = depth_in + 4'd1;
-            end
-          end
+          kind = resume_kind;
+          stop = resume_end;
+          reach = resume_reach;
+          zero = resume_zero;
+          progress = 6'd0;
         end
       endcase
+      header_stop = {1'b0, stop};
+      if (kind == KIND_OPEN && alt != ALT_CHUNK) begin
+        stop = count + 6'd1;
+      end
+    end
+
+    always_comb begin
+      if (alt == ALT_CHUNK || alt == ALT_RESUME) begin
+        close_first = (kind == KIND_MOVE) ? (outer <= {1'b0, stop}) : (outer < {1'b0, stop});
+        stop_hit = outer == {1'b0, stop};
+        stop_inside = stop < count;
+      end else if (kind == KIND_OPEN) begin
+        close_first = outer <= {1'b0, count};
+        stop_hit = 1'b0;
+        stop_inside = 1'b0;
+      end else begin
+        close_first = outer < header_stop;
+        stop_hit = outer == header_stop;
+        stop_inside = header_stop < {1'b0, count};
+      end
+    end
+
+    assign outer_far = outer == 7'd127;
+    assign far_cut = outer_far && depth_in != 4'd0 && reach >= 7'd95;
+    assign unit_close = 6'((reach < outer) ? reach : outer);
+
+    // Compares on the nearer of the two ends, taken on each end so that they run beside the min
+    assign close_within = reach <= {1'b0, count} || outer <= {1'b0, count};
+    assign close_inside = reach < {1'b0, count} || outer < {1'b0, count};
+    assign alt_header_end[alt] = stop;
+    assign alt_opened[alt] = active_in && !close_first && kind == KIND_DONE && !zero && !stop_hit;
+    assign alt_undecided[alt] = alt_opened[alt] && far_cut;
+    assign alt_cut[alt] = !outer_far && reach > outer;
+    assign alt_unit_reach[alt] = far_cut ? 7'd127 : (alt_cut[alt] ? outer : reach);
+    assign alt_same[alt] = !outer_far && reach >= outer;
+
+    // Values for the next beat, formed beside the cut compare
+    logic [6:0] outer_kept;
+    logic [6:0] reach_kept;
+
+    assign outer_kept = outer - {1'b0, stop};
+    assign reach_kept = reach - {1'b0, stop};
+    assign alt_header_end_advanced[alt] = {1'b0, stop} - {1'b0, count};
+
+    always_comb begin
+      if (far_cut || (!alt_cut[alt] && reach == 7'd127)) begin
+        alt_unit_reach_advanced[alt] = 7'd127;
+        alt_window_beyond[alt] = {1'b0, stop} + 7'd16 > {1'b0, count};
+        alt_window_length[alt] = 5'd16;
+      end else if (alt_cut[alt]) begin
+        alt_unit_reach_advanced[alt] = outer - {1'b0, count};
+        alt_window_beyond[alt] = outer > {1'b0, count} && {1'b0, stop} + 7'd16 > {1'b0, count};
+        alt_window_length[alt] = (outer_kept > 7'd16) ? 5'd16 : outer_kept[4:0];
+      end else begin
+        alt_unit_reach_advanced[alt] = reach - {1'b0, count};
+        alt_window_beyond[alt] = reach > {1'b0, count} && {1'b0, stop} + 7'd16 > {1'b0, count};
+        alt_window_length[alt] = (reach_kept > 7'd16) ? 5'd16 : reach_kept[4:0];
+      end
+    end
+
+    always_comb begin
+      alt_active_out[alt] = 1'b0;
+      alt_position_out[alt] = stop;
+      alt_depth_out[alt] = depth_in;
+      alt_encoding_out[alt] = encoding_in;
+      alt_outer_out[alt] = outer_in;
+      alt_stopped[alt] = 1'b0;
+      alt_skip[alt] = 1'b0;
+      alt_error_chunk[alt] = 1'b0;
+      alt_error_overflow[alt] = 1'b0;
+      alt_error_length[alt] = 1'b0;
+
+      if (!active_in) begin
+        alt_position_out[alt] = position_in;
+      end else if (close_first) begin
+        alt_error_length[alt] = outer > {1'b0, progress};
+        alt_position_out[alt] = outer[5:0];
+        alt_depth_out[alt] = closed_depth;
+        alt_encoding_out[alt] = closed_encoding;
+        alt_outer_out[alt] = closed_outer;
+        alt_active_out[alt] = outer < {1'b0, count};
+      end else begin
+        case (kind)
+          KIND_OPEN: begin
+            alt_stopped[alt] = 1'b1;
+          end
+          KIND_MOVE: begin
+            alt_active_out[alt] = stop_inside;
+          end
+          KIND_BAD, KIND_OVER: begin
+            alt_error_chunk[alt] = kind == KIND_BAD;
+            alt_error_overflow[alt] = kind == KIND_OVER;
+            if (depth_in != 4'd0 && outer <= {1'b0, count}) begin
+              alt_position_out[alt] = outer[5:0];
+              alt_depth_out[alt] = closed_depth;
+              alt_encoding_out[alt] = closed_encoding;
+              alt_outer_out[alt] = closed_outer;
+              alt_active_out[alt] = outer < {1'b0, count};
+            end else begin
+              alt_skip[alt] = 1'b1;
+            end
+          end
+          default: begin
+            if (zero || stop_hit) begin
+              alt_error_length[alt] = !zero;
+              if (stop_hit) begin
+                alt_depth_out[alt] = closed_depth;
+                alt_encoding_out[alt] = closed_encoding;
+                alt_outer_out[alt] = closed_outer;
+              end
+              alt_active_out[alt] = stop_inside;
+            end else if (depth_in + 4'd1 < levels) begin
+              alt_depth_out[alt] = depth_in + 4'd1;
+              alt_encoding_out[alt] = nested_encoding;
+              alt_outer_out[alt] = alt_unit_reach[alt];
+              alt_active_out[alt] = stop_inside;
+            end else if (close_within) begin
+              alt_position_out[alt] = unit_close;
+              if (reach >= outer) begin
+                alt_depth_out[alt] = closed_depth;
+                alt_encoding_out[alt] = closed_encoding;
+                alt_outer_out[alt] = closed_outer;
+              end
+              alt_active_out[alt] = close_inside;
+            end else begin
+              alt_depth_out[alt] = depth_in + 4'd1;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  logic [1:0] alt_picked;
+
+  always_comb begin
+    if (resume) begin
+      alt_picked = 2'(ALT_RESUME);
+    end else if (encoding == ENC_CHUNKED) begin
+      alt_picked = 2'(ALT_CHUNK);
+    end else if (encoding == ENC_HTTP2) begin
+      alt_picked = 2'(ALT_HTTP2);
+    end else begin
+      alt_picked = 2'(ALT_TLS);
+    end
+  end
+
+  assign active_out = alt_active_out[alt_picked];
+  assign position_out = alt_position_out[alt_picked];
+  assign depth_out = alt_depth_out[alt_picked];
+  assign encoding_out = alt_encoding_out[alt_picked];
+  assign outer_out = alt_outer_out[alt_picked];
+  assign header_end = alt_header_end[alt_picked];
+  assign opened = alt_opened[alt_picked];
+  assign undecided = alt_undecided[alt_picked];
+  assign cut = alt_cut[alt_picked];
+  assign unit_reach = alt_unit_reach[alt_picked];
+  assign stopped_in_header = alt_stopped[alt_picked];
+  assign skip_out = alt_skip[alt_picked];
+  assign error_chunk = alt_error_chunk[alt_picked];
+  assign error_overflow = alt_error_overflow[alt_picked];
+  assign error_length = alt_error_length[alt_picked];
+  assign same_new = alt_same[alt_picked];
+  assign unit_reach_advanced = alt_unit_reach_advanced[alt_picked];
+  assign header_end_advanced = alt_header_end_advanced[alt_picked];
+  assign window_beyond = alt_window_beyond[alt_picked];
+  assign window_length = alt_window_length[alt_picked];
+
+  always_comb begin
+    reach_out = reach_in;
+    same_out = same_in;
+    if (opened) begin
+      reach_out[depth_in[2:0]] = unit_reach;
+      same_out[depth_in[2:0]] = alt_same[alt_picked];
     end
   end
 

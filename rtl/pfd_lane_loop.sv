@@ -1,8 +1,9 @@
 // State loop of the lane. Each cycle it advances one flow over the beat in the last scanner
 // register: continuations of owed windows first, one a cycle, then up to HEADER_SLOTS header slots
 // in series, each taking one header to its end with the closes around it. A beat that needs more
-// slots stays and resumes where it stopped. The slots work on small reach values only, and full
-// lengths are kept as a base and an offset that are added at the start of the next cycle.
+// slots stays and resumes where it stopped. The first slot is formed both from where the beat
+// stands and from the innermost close, so that only selects follow the start logic. The slots
+// work on small reach values, and full lengths and window ends are settled in the next cycle.
 module pfd_lane_loop #(
   parameter int HEADER_SLOTS = 2
 ) (
@@ -18,10 +19,8 @@ module pfd_lane_loop #(
   input  logic                        first_cycle,
   input  logic                        use_saved,
 
-  input  logic [31:0]                 tls_open,
   input  logic [31:0][6:0]            tls_reach,
   input  logic [31:0]                 tls_zero,
-  input  logic [31:0]                 http2_open,
   input  logic [31:0][6:0]            http2_reach,
   input  logic [31:0]                 http2_zero,
   input  logic [31:0][2:0]            chunk_kind,
@@ -48,6 +47,8 @@ module pfd_lane_loop #(
   input  logic [29:0]                 saved_header,
   input  logic [7:0][23:0]            saved_remaining,
   input  logic [7:0][6:0]             saved_reach,
+  input  logic [7:0]                  saved_same,
+  input  logic [6:0]                  saved_inner,
   input  logic [7:0][4:0]             saved_owed,
 
   output logic                        done,
@@ -64,6 +65,8 @@ module pfd_lane_loop #(
   output logic [29:0]                 context_header,
   output logic [7:0][23:0]            context_remaining,
   output logic [7:0][6:0]             context_reach,
+  output logic [7:0]                  context_same,
+  output logic [6:0]                  context_inner,
   output logic [7:0][4:0]             context_owed
 );
 
@@ -96,11 +99,24 @@ module pfd_lane_loop #(
     return sum[6:0];
   endfunction
 
-  function automatic logic [6:0] near_reach(input logic [24:0] length);
-    if (length >= 25'(EXACT_LIMIT)) begin
+  // Reach after the beat of a level that was far. Its length is compared against the limit plus
+  // the count, so that no full-width subtract comes before the compare.
+  function automatic logic [6:0] near_reach(input logic [24:0] length, input logic [5:0] beat);
+    if (length[24:7] != '0 || {1'b0, length[6:0]} >= {1'b0, EXACT_LIMIT} + {2'd0, beat}) begin
       return FAR;
     end
-    return length[6:0];
+    return length[6:0] - {1'b0, beat};
+  endfunction
+
+  function automatic logic [3:0] cascade(input logic [3:0] open_levels, input logic [7:0] flags);
+    logic [3:0] kept;
+    kept = 4'd0;
+    for (int i = 1; i < 8; i++) begin
+      if (4'(i) < open_levels && !flags[i]) begin
+        kept = 4'(i);
+      end
+    end
+    return kept;
   endfunction
 
   function automatic logic [7:0] byte_at(input logic [255:0] beat, input int index);
@@ -121,7 +137,42 @@ module pfd_lane_loop #(
   logic               pending_q;
   logic [2:0]         pending_level_q;
   logic [7:0][6:0]    reach_q;
+  logic [7:0]         same_q;
+  logic [6:0]         own_inner;
+
+  assign own_inner = (depth_q == 4'd0) ? FAR : reach_q[depth_q[2:0]-3'd1];
   logic [7:0][5:0]    owed_q;
+  logic [HS-1:0]      fresh_q;
+  logic [HS-1:0]      fresh_window_q;
+  logic [HS-1:0][2:0] fresh_level_q;
+  logic [HS-1:0][6:0] fresh_reach_q;
+  logic [HS-1:0][5:0] fresh_end_q;
+  logic [5:0]         fresh_shift_q;
+  logic [7:0][5:0]    owed_now;
+  logic [7:0]         owing_q;
+  logic [7:0]         saved_owing;
+
+  // Window ends of the units opened in the previous cycle are settled here rather than at the end
+  // of that cycle, which keeps their subtract off the slot path.
+  always_comb begin
+    owed_now = owed_q;
+    for (int i = 0; i < 8; i++) begin
+      saved_owing[i] = saved_owed[i] != '0;
+    end
+    for (int k = 0; k < HS; k++) begin
+      logic [6:0] window_reach;
+      logic [5:0] after;
+      window_reach = {1'b0, fresh_end_q[k]} + 7'd16;
+      if (fresh_reach_q[k] < window_reach) begin
+        window_reach = fresh_reach_q[k];
+      end
+      after = (window_reach > {1'b0, fresh_shift_q}) ? 6'(window_reach - {1'b0, fresh_shift_q}) : 6'd0;
+      if (fresh_q[k]) begin
+        owed_now[fresh_level_q[k]] = fresh_window_q[k] ? after : 6'd0;
+      end
+    end
+  end
+
   logic [5:0]         position_q;
   logic [7:0]         continuation_q;
   logic               window_q;
@@ -131,9 +182,10 @@ module pfd_lane_loop #(
   // Full lengths of the previous cycle, with an undecided cut settled
   logic [7:0][24:0]   settled;
   logic               settled_cut;
+  logic [7:0]         settled_same;
+  logic [7:0][24:0]   summed;
 
   always_comb begin
-    logic [7:0][24:0] summed;
     logic [24:0]      parent;
     logic [6:0]       offset;
     for (int i = 0; i < 8; i++) begin
@@ -146,6 +198,10 @@ module pfd_lane_loop #(
     if (settled_cut) begin
       settled[pending_level_q] = parent;
     end
+    settled_same = same_q;
+    if (pending_q) begin
+      settled_same[pending_level_q] = summed[pending_level_q] >= parent;
+    end
   end
 
   always_comb begin
@@ -155,9 +211,11 @@ module pfd_lane_loop #(
     context_skip = skip_q;
     context_header = header_q;
     context_reach = reach_q;
+    context_same = settled_same;
+    context_inner = own_inner;
     for (int i = 0; i < 8; i++) begin
       context_remaining[i] = 24'(settled[i]);
-      context_owed[i] = 5'(owed_q[i]);
+      context_owed[i] = 5'(owed_now[i]);
     end
   end
 
@@ -169,9 +227,17 @@ module pfd_lane_loop #(
   logic [29:0]        header_in;
   logic [7:0][24:0]   full_in;
   logic [7:0][6:0]    reach_in;
+  logic [7:0]         same_in;
+  logic [7:0]         same_kept;
   logic [7:0][5:0]    owed_in;
   logic [7:0]         continuation_in;
   logic [7:0][2:0]    codes;
+
+  // A skip at level 0 ends with its segment. It is cleared when the flow's next segment starts
+  // rather than after the last beat, which keeps the final depth out of the skip flop.
+  logic               own_skip;
+
+  assign own_skip = skip_q && !(first_cycle && depth_q == 4'd0);
 
   always_comb begin
     if (use_saved) begin
@@ -181,6 +247,8 @@ module pfd_lane_loop #(
       skip_in = saved_skip;
       header_in = saved_header;
       reach_in = saved_reach;
+      same_in = saved_same;
+      same_kept = saved_same;
       for (int i = 0; i < 8; i++) begin
         full_in[i] = {1'b0, saved_remaining[i]};
         owed_in[i] = {1'b0, saved_owed[i]};
@@ -189,11 +257,13 @@ module pfd_lane_loop #(
       program_in = program_q;
       levels_in = levels_q;
       depth_in = depth_q;
-      skip_in = skip_q;
+      skip_in = own_skip;
       header_in = header_q;
       reach_in = reach_q;
+      same_in = same_q;
+      same_kept = settled_same;
       full_in = settled;
-      owed_in = owed_q;
+      owed_in = owed_now;
     end
     for (int i = 0; i < 8; i++) begin
       codes[i] = program_in[3*i +: 3];
@@ -201,97 +271,123 @@ module pfd_lane_loop #(
   end
 
   // Start of the cycle, formed for both sources before the select to keep the select off the slots
-  logic [7:0]      own_continuation;
-  logic            own_continuation_more;
-  logic            own_payload;
-  logic [5:0]      own_start_position;
-  logic [3:0]      own_start_depth;
-  logic [2:0]      own_start_encoding;
-  logic [6:0]      own_start_outer;
-  logic            own_start_active;
-  logic            own_start_closed;
-  logic [7:0]      saved_continuation;
-  logic            saved_continuation_more;
-  logic            saved_payload;
-  logic [5:0]      saved_start_position;
-  logic [3:0]      saved_start_depth;
-  logic [2:0]      saved_start_encoding;
-  logic [6:0]      saved_start_outer;
-  logic            saved_start_active;
-  logic            saved_start_closed;
-  logic [7:0][5:0] saved_owed_wide;
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      saved_owed_wide[i] = {1'b0, saved_owed[i]};
-    end
-  end
-
+  logic [7:0]           own_continuation;
+  logic                 own_continuation_more;
+  logic                 own_payload;
+  logic                 own_closing;
+  logic [1:0]           own_side_active;
+  logic [1:0][5:0]      own_side_position;
+  logic [1:0][3:0]      own_side_depth;
+  logic [1:0][2:0]      own_side_encoding;
+  logic [1:0][6:0]      own_side_outer;
+  logic [1:0][3:0]      own_side_closed_depth;
+  logic [1:0][2:0]      own_side_closed_encoding;
+  logic [1:0][6:0]      own_side_closed_outer;
+  logic [7:0]           saved_continuation;
+  logic                 saved_continuation_more;
+  logic                 saved_payload;
+  logic                 saved_closing;
+  logic [1:0]           saved_side_active;
+  logic [1:0][5:0]      saved_side_position;
+  logic [1:0][3:0]      saved_side_depth;
+  logic [1:0][2:0]      saved_side_encoding;
+  logic [1:0][6:0]      saved_side_outer;
+  logic [1:0][3:0]      saved_side_closed_depth;
+  logic [1:0][2:0]      saved_side_closed_encoding;
+  logic [1:0][6:0]      saved_side_closed_outer;
   pfd_lane_start u_own_start (
-    .first_cycle      (first_cycle),
-    .position         (position_q),
-    .count            (count),
-    .program_word     (program_q),
-    .levels           (levels_q),
-    .depth            (depth_q),
-    .skip             (skip_q),
-    .reach            (reach_q),
-    .owed             (owed_q),
-    .continuation_left(continuation_q),
-    .continuation     (own_continuation),
-    .continuation_more(own_continuation_more),
-    .payload          (own_payload),
-    .start_position   (own_start_position),
-    .start_depth      (own_start_depth),
-    .start_encoding   (own_start_encoding),
-    .start_outer      (own_start_outer),
-    .start_active     (own_start_active),
-    .start_closed     (own_start_closed)
+    .first_cycle         (first_cycle),
+    .position            (position_q),
+    .count               (count),
+    .program_word        (program_q),
+    .levels              (levels_q),
+    .depth               (depth_q),
+    .skip                (own_skip),
+    .reach               (reach_q),
+    .inner               (own_inner),
+    .same                (same_q),
+    .owing               (owing_q),
+    .continuation_left   (continuation_q),
+    .continuation        (own_continuation),
+    .continuation_more   (own_continuation_more),
+    .payload             (own_payload),
+    .closing             (own_closing),
+    .side_active         (own_side_active),
+    .side_position       (own_side_position),
+    .side_depth          (own_side_depth),
+    .side_encoding       (own_side_encoding),
+    .side_outer          (own_side_outer),
+    .side_closed_depth   (own_side_closed_depth),
+    .side_closed_encoding(own_side_closed_encoding),
+    .side_closed_outer   (own_side_closed_outer)
   );
 
   pfd_lane_start u_saved_start (
-    .first_cycle      (1'b1),
-    .position         (6'd0),
-    .count            (count),
-    .program_word     (saved_program),
-    .levels           (saved_levels),
-    .depth            (saved_depth),
-    .skip             (saved_skip),
-    .reach            (saved_reach),
-    .owed             (saved_owed_wide),
-    .continuation_left(8'd0),
-    .continuation     (saved_continuation),
-    .continuation_more(saved_continuation_more),
-    .payload          (saved_payload),
-    .start_position   (saved_start_position),
-    .start_depth      (saved_start_depth),
-    .start_encoding   (saved_start_encoding),
-    .start_outer      (saved_start_outer),
-    .start_active     (saved_start_active),
-    .start_closed     (saved_start_closed)
+    .first_cycle         (1'b1),
+    .position            (6'd0),
+    .count               (count),
+    .program_word        (saved_program),
+    .levels              (saved_levels),
+    .depth               (saved_depth),
+    .skip                (saved_skip),
+    .reach               (saved_reach),
+    .inner               (saved_inner),
+    .same                (saved_same),
+    .owing               (saved_owing),
+    .continuation_left   (8'd0),
+    .continuation        (saved_continuation),
+    .continuation_more   (saved_continuation_more),
+    .payload             (saved_payload),
+    .closing             (saved_closing),
+    .side_active         (saved_side_active),
+    .side_position       (saved_side_position),
+    .side_depth          (saved_side_depth),
+    .side_encoding       (saved_side_encoding),
+    .side_outer          (saved_side_outer),
+    .side_closed_depth   (saved_side_closed_depth),
+    .side_closed_encoding(saved_side_closed_encoding),
+    .side_closed_outer   (saved_side_closed_outer)
   );
 
-  logic       continuation_now;
-  logic       continuation_more;
-  logic [2:0] continuation_level;
-  logic [7:0] continuation_rest;
-  logic       payload;
-  logic [5:0] start_position;
-  logic [3:0] start_depth;
-  logic [2:0] start_encoding;
-  logic [6:0] start_outer;
-  logic       start_active;
-  logic       start_closed;
+  logic                 continuation_now;
+  logic                 continuation_more;
+  logic [2:0]           continuation_level;
+  logic [7:0]           continuation_rest;
+  logic                 payload;
+  logic                 start_closed;
+  logic [1:0]           side_active;
+  logic [1:0][5:0]      side_position;
+  logic [1:0][3:0]      side_depth;
+  logic [1:0][2:0]      side_encoding;
+  logic [1:0][6:0]      side_outer;
+  logic [1:0][3:0]      side_closed_depth;
+  logic [1:0][2:0]      side_closed_encoding;
+  logic [1:0][6:0]      side_closed_outer;
+  logic [5:0]           start_position;
+  logic [3:0]           start_depth;
+  logic [2:0]           start_encoding;
+  logic [6:0]           start_outer;
+  logic                 start_active;
 
   assign continuation_in = use_saved ? saved_continuation : own_continuation;
   assign continuation_more = use_saved ? saved_continuation_more : own_continuation_more;
   assign payload = use_saved ? saved_payload : own_payload;
-  assign start_position = use_saved ? saved_start_position : own_start_position;
-  assign start_depth = use_saved ? saved_start_depth : own_start_depth;
-  assign start_encoding = use_saved ? saved_start_encoding : own_start_encoding;
-  assign start_outer = use_saved ? saved_start_outer : own_start_outer;
-  assign start_active = use_saved ? saved_start_active : own_start_active;
-  assign start_closed = use_saved ? saved_start_closed : own_start_closed;
+  assign start_closed = use_saved ? saved_closing : own_closing;
+  assign side_active = use_saved ? saved_side_active : own_side_active;
+  assign side_position = use_saved ? saved_side_position : own_side_position;
+  assign side_depth = use_saved ? saved_side_depth : own_side_depth;
+  assign side_encoding = use_saved ? saved_side_encoding : own_side_encoding;
+  assign side_outer = use_saved ? saved_side_outer : own_side_outer;
+  assign side_closed_depth = use_saved ? saved_side_closed_depth : own_side_closed_depth;
+  assign side_closed_encoding = use_saved ? saved_side_closed_encoding : own_side_closed_encoding;
+  assign side_closed_outer = use_saved ? saved_side_closed_outer : own_side_closed_outer;
+
+  // A payload beat that does not reach the innermost close has no active slot
+  assign start_position = side_position[start_closed];
+  assign start_depth = side_depth[start_closed];
+  assign start_encoding = side_encoding[start_closed];
+  assign start_outer = side_outer[start_closed];
+  assign start_active = start_closed ? side_active[1] : side_active[0];
 
   always_comb begin
     continuation_level = 3'd0;
@@ -397,32 +493,44 @@ module pfd_lane_loop #(
     end
   end
 
-  // Header slots in series
-  logic [HS:0]           slot_active;
-  logic [HS:0][5:0]      slot_position;
-  logic [HS:0][3:0]      slot_depth;
-  logic [HS-1:0][2:0]    slot_encoding_in;
-  logic [HS-1:0][6:0]    slot_outer;
-  logic [HS-1:0][2:0]    hop_encoding;
-  logic [HS-1:0][6:0]    hop_outer;
+  // Header slots in series. The first slot is formed twice, from where the beat stands and from
+  // the innermost close, because both starts come from flops. The close then picks one of them.
+  logic [HS:0]             slot_active;
+  logic [HS:0][5:0]        slot_position;
+  logic [HS:0][3:0]        slot_depth;
+  logic [HS-1:0][2:0]      slot_encoding_in;
+  logic [HS-1:0][6:0]      slot_outer;
   logic [HS-1:0][7:0][6:0] slot_reach;
-  logic [HS-1:0]         slot_undecided_before;
-  logic [HS-1:0]         hop_active;
-  logic [HS-1:0][5:0]    hop_position;
-  logic [HS-1:0][3:0]    hop_depth;
+  logic [HS-1:0][7:0]      slot_same;
+  logic [HS-1:0]           slot_undecided_before;
+  logic [HS-1:0]           slot_blocked;
+  logic [HS-1:0]           slot_same_new;
+  logic [HS-1:0][6:0]      slot_unit_reach_advanced;
+  logic [HS-1:0][6:0]      slot_end_advanced;
+  logic [HS-1:0]           slot_window_beyond;
+  logic [HS-1:0][4:0]      slot_window_length;
+  logic [HS-1:0]           hop_active;
+  logic [HS-1:0][5:0]      hop_position;
+  logic [HS-1:0][3:0]      hop_depth;
+  logic [HS-1:0][2:0]      hop_encoding;
+  logic [HS-1:0][6:0]      hop_outer;
   logic [HS-1:0][7:0][6:0] hop_reach;
-  logic [HS-1:0][2:0]    slot_encoding;
-  logic [HS-1:0][5:0]    slot_end;
-  logic [HS-1:0]         slot_opened;
-  logic [HS-1:0]         slot_undecided;
-  logic [HS-1:0]         slot_cut;
-  logic [HS-1:0][6:0]    slot_unit_reach;
-  logic [HS-1:0]         slot_stopped;
-  logic [HS-1:0]         slot_skip;
-  logic [HS-1:0]         slot_error_chunk;
-  logic [HS-1:0]         slot_error_overflow;
-  logic [HS-1:0]         slot_error_length;
-  logic [HS-1:0]         slot_blocked;
+  logic [HS-1:0][7:0]      hop_same;
+  logic [HS-1:0][2:0]      slot_encoding;
+  logic [HS-1:0][5:0]      slot_end;
+  logic [HS-1:0]           slot_opened;
+  logic [HS-1:0]           slot_undecided;
+  logic [HS-1:0]           slot_cut;
+  logic [HS-1:0][6:0]      slot_unit_reach;
+  logic [HS-1:0]           slot_stopped;
+  logic [HS-1:0]           slot_skip;
+  logic [HS-1:0]           slot_error_chunk;
+  logic [HS-1:0]           slot_error_overflow;
+  logic [HS-1:0]           slot_error_length;
+  logic [HS-1:0][23:0]     slot_header_length;
+  logic [HS-1:0][23:0]     slot_stop_size;
+  logic [HS-1:0][1:0]      slot_stop_phase;
+  logic [HS-1:0][2:0]      slot_stop_digits;
 
   assign slot_active[0] = start_active;
   assign slot_position[0] = start_position;
@@ -430,97 +538,186 @@ module pfd_lane_loop #(
   assign slot_encoding_in[0] = start_encoding;
   assign slot_outer[0] = start_outer;
   assign slot_reach[0] = reach_in;
+  assign slot_same[0] = same_in;
   assign slot_undecided_before[0] = 1'b0;
 
-  logic [HS-1:0] slot_resume;
-  logic [6:0]    resume_reach;
-  logic          resume_zero;
+  logic [6:0] resume_reach;
+  logic       resume_zero;
 
-  assign slot_resume = HS'(resume);
   assign resume_reach = reach_of(resume_end, resume_value);
   assign resume_zero = resume_value == '0;
 
   for (genvar slot = 0; slot < HS; slot++) begin : g_slot
-    logic            active_out_k;
-    logic [5:0]      position_out_k;
-    logic [3:0]      depth_out_k;
-    logic [2:0]      encoding_out_k;
-    logic [6:0]      outer_out_k;
-    logic [7:0][6:0] reach_out_k;
-    logic [2:0]      encoding_k;
-    logic [5:0]      header_end_k;
-    logic            opened_k;
-    logic            undecided_k;
-    logic            cut_k;
-    logic [6:0]      unit_reach_k;
-    logic            stopped_in_header_k;
-    logic            skip_out_k;
-    logic            error_chunk_k;
-    logic            error_overflow_k;
-    logic            error_length_k;
+    localparam int SIDES = (slot == 0) ? 2 : 1;
 
-    pfd_lane_hop u_hop (
-      .active_in        (slot_active[slot]),
-      .position_in      (slot_position[slot]),
-      .depth_in         (slot_depth[slot]),
-      .encoding_in      (slot_encoding_in[slot]),
-      .outer_in         (slot_outer[slot]),
-      .reach_in         (slot_reach[slot]),
-      .codes            (codes),
-      .levels           (levels_in),
-      .count            (count),
-      .tls_open         (tls_open),
-      .tls_reach        (tls_reach),
-      .tls_zero         (tls_zero),
-      .http2_open       (http2_open),
-      .http2_reach      (http2_reach),
-      .http2_zero       (http2_zero),
-      .chunk_kind       (chunk_kind),
-      .chunk_end        (chunk_end),
-      .chunk_reach      (chunk_reach),
-      .chunk_zero       (chunk_zero),
-      .chunk_start      (chunk_start),
-      .resume           (slot_resume[slot]),
-      .resume_kind      (resume_kind),
-      .resume_end       (resume_end),
-      .resume_reach     (resume_reach),
-      .resume_zero      (resume_zero),
-      .active_out       (active_out_k),
-      .position_out     (position_out_k),
-      .depth_out        (depth_out_k),
-      .encoding_out     (encoding_out_k),
-      .outer_out        (outer_out_k),
-      .reach_out        (reach_out_k),
-      .encoding         (encoding_k),
-      .header_end       (header_end_k),
-      .opened           (opened_k),
-      .undecided        (undecided_k),
-      .cut              (cut_k),
-      .unit_reach       (unit_reach_k),
-      .stopped_in_header(stopped_in_header_k),
-      .skip_out         (skip_out_k),
-      .error_chunk      (error_chunk_k),
-      .error_overflow   (error_overflow_k),
-      .error_length     (error_length_k)
+    logic [SIDES-1:0]           in_active;
+    logic [SIDES-1:0][5:0]      in_position;
+    logic [SIDES-1:0][3:0]      in_depth;
+    logic [SIDES-1:0][2:0]      in_encoding;
+    logic [SIDES-1:0][6:0]      in_outer;
+    logic [SIDES-1:0][3:0]      in_closed_depth;
+    logic [SIDES-1:0][2:0]      in_closed_encoding;
+    logic [SIDES-1:0][6:0]      in_closed_outer;
+    logic [SIDES-1:0]           in_resume;
+    logic [SIDES-1:0]           out_active_out;
+    logic [SIDES-1:0][5:0]      out_position_out;
+    logic [SIDES-1:0][3:0]      out_depth_out;
+    logic [SIDES-1:0][2:0]      out_encoding_out;
+    logic [SIDES-1:0][6:0]      out_outer_out;
+    logic [SIDES-1:0][7:0][6:0] out_reach_out;
+    logic [SIDES-1:0][7:0]      out_same_out;
+    logic [SIDES-1:0][2:0]      out_encoding;
+    logic [SIDES-1:0][5:0]      out_header_end;
+    logic [SIDES-1:0]           out_opened;
+    logic [SIDES-1:0]           out_undecided;
+    logic [SIDES-1:0]           out_cut;
+    logic [SIDES-1:0][6:0]      out_unit_reach;
+    logic [SIDES-1:0]           out_stopped_in_header;
+    logic [SIDES-1:0]           out_skip_out;
+    logic [SIDES-1:0]           out_error_chunk;
+    logic [SIDES-1:0]           out_error_overflow;
+    logic [SIDES-1:0]           out_error_length;
+    logic [SIDES-1:0]           out_same_new;
+    logic [SIDES-1:0][6:0]      out_unit_reach_advanced;
+    logic [SIDES-1:0][6:0]      out_header_end_advanced;
+    logic [SIDES-1:0]           out_window_beyond;
+    logic [SIDES-1:0][4:0]      out_window_length;
+    logic                        pick;
+
+    logic [31:0] pick_select;
+
+    if (slot == 0) begin : g_sides
+      assign in_active = side_active;
+      assign in_position = side_position;
+      assign in_depth = side_depth;
+      assign in_encoding = side_encoding;
+      assign in_outer = side_outer;
+      assign in_closed_depth = side_closed_depth;
+      assign in_closed_encoding = side_closed_encoding;
+      assign in_closed_outer = side_closed_outer;
+      assign in_resume = {1'b0, resume};
+      assign pick = start_closed;
+      // Only a payload beat starts at the innermost close, and the first side is idle then, so
+      // one candidate pick serves both sides
+      assign pick_select = payload ? 32'(1) << side_position[1][4:0] : 32'(1) << side_position[0][4:0];
+    end else begin : g_chained
+      assign in_active[0] = slot_active[slot];
+      assign in_position[0] = slot_position[slot];
+      assign in_depth[0] = slot_depth[slot];
+      assign in_encoding[0] = slot_encoding_in[slot];
+      assign in_outer[0] = slot_outer[slot];
+      assign in_closed_depth[0] = cascade(slot_depth[slot], slot_same[slot]);
+      assign in_closed_encoding[0] = codes[in_closed_depth[0][2:0]];
+      assign in_closed_outer[0] = (in_closed_depth[0] == 4'd0) ? FAR : slot_reach[slot][in_closed_depth[0][2:0]-3'd1];
+      assign in_resume[0] = 1'b0;
+      assign pick = 1'b0;
+      assign pick_select = 32'(1) << slot_position[slot][4:0];
+    end
+
+    for (genvar side = 0; side < SIDES; side++) begin : g_side
+      pfd_lane_hop u_hop (
+        .active_in        (in_active[side]),
+        .position_in      (in_position[side]),
+        .pick_select      (pick_select),
+        .depth_in         (in_depth[side]),
+        .encoding_in      (in_encoding[side]),
+        .outer_in         (in_outer[side]),
+        .reach_in         (slot_reach[slot]),
+        .same_in          (slot_same[slot]),
+        .closed_depth     (in_closed_depth[side]),
+        .closed_encoding  (in_closed_encoding[side]),
+        .closed_outer     (in_closed_outer[side]),
+        .codes            (codes),
+        .levels           (levels_in),
+        .count            (count),
+        .tls_reach        (tls_reach),
+        .tls_zero         (tls_zero),
+        .http2_reach      (http2_reach),
+        .http2_zero       (http2_zero),
+        .chunk_kind       (chunk_kind),
+        .chunk_end        (chunk_end),
+        .chunk_reach      (chunk_reach),
+        .chunk_zero       (chunk_zero),
+        .chunk_start      (chunk_start),
+        .resume           (in_resume[side]),
+        .resume_kind      (resume_kind),
+        .resume_end       (resume_end),
+        .resume_reach     (resume_reach),
+        .resume_zero      (resume_zero),
+        .active_out       (out_active_out[side]),
+        .position_out     (out_position_out[side]),
+        .depth_out        (out_depth_out[side]),
+        .encoding_out     (out_encoding_out[side]),
+        .outer_out        (out_outer_out[side]),
+        .reach_out        (out_reach_out[side]),
+        .same_out         (out_same_out[side]),
+        .encoding         (out_encoding[side]),
+        .header_end       (out_header_end[side]),
+        .opened           (out_opened[side]),
+        .undecided        (out_undecided[side]),
+        .cut              (out_cut[side]),
+        .unit_reach       (out_unit_reach[side]),
+        .stopped_in_header(out_stopped_in_header[side]),
+        .skip_out         (out_skip_out[side]),
+        .error_chunk      (out_error_chunk[side]),
+        .error_overflow   (out_error_overflow[side]),
+        .error_length     (out_error_length[side]),
+        .same_new           (out_same_new[side]),
+        .unit_reach_advanced(out_unit_reach_advanced[side]),
+        .header_end_advanced(out_header_end_advanced[side]),
+        .window_beyond      (out_window_beyond[side]),
+        .window_length      (out_window_length[side])
+      );
+    end
+
+    assign hop_active[slot] = out_active_out[pick];
+    assign hop_position[slot] = out_position_out[pick];
+    assign hop_depth[slot] = out_depth_out[pick];
+    assign hop_encoding[slot] = out_encoding_out[pick];
+    assign hop_outer[slot] = out_outer_out[pick];
+    assign hop_reach[slot] = out_reach_out[pick];
+    assign hop_same[slot] = out_same_out[pick];
+    assign slot_encoding[slot] = out_encoding[pick];
+    assign slot_end[slot] = out_header_end[pick];
+    assign slot_opened[slot] = out_opened[pick];
+    assign slot_undecided[slot] = out_undecided[pick];
+    assign slot_cut[slot] = out_cut[pick];
+    assign slot_unit_reach[slot] = out_unit_reach[pick];
+    assign slot_stopped[slot] = out_stopped_in_header[pick];
+    assign slot_skip[slot] = out_skip_out[pick];
+    assign slot_error_chunk[slot] = out_error_chunk[pick];
+    assign slot_error_overflow[slot] = out_error_overflow[pick];
+    assign slot_error_length[slot] = out_error_length[pick];
+    assign slot_same_new[slot] = out_same_new[pick];
+    assign slot_unit_reach_advanced[slot] = out_unit_reach_advanced[pick];
+    assign slot_end_advanced[slot] = out_header_end_advanced[pick];
+    assign slot_window_beyond[slot] = out_window_beyond[pick];
+    assign slot_window_length[slot] = out_window_length[pick];
+
+    // Unit length and partial size line at the offset the slot started from
+    logic [15:0] tls_length_k;
+    logic [23:0] http2_length_k;
+
+    pfd_lane_pick_length u_length_pick (
+      .select      (pick_select),
+      .data        (data),
+      .chunk_size  (chunk_size),
+      .chunk_phase (chunk_phase),
+      .chunk_digits(chunk_digits),
+      .tls_length  (tls_length_k),
+      .http2_length(http2_length_k),
+      .size        (slot_stop_size[slot]),
+      .phase       (slot_stop_phase[slot]),
+      .digits      (slot_stop_digits[slot])
     );
 
-    assign hop_active[slot] = active_out_k;
-    assign hop_position[slot] = position_out_k;
-    assign hop_depth[slot] = depth_out_k;
-    assign hop_encoding[slot] = encoding_out_k;
-    assign hop_outer[slot] = outer_out_k;
-    assign hop_reach[slot] = reach_out_k;
-    assign slot_encoding[slot] = encoding_k;
-    assign slot_end[slot] = header_end_k;
-    assign slot_opened[slot] = opened_k;
-    assign slot_undecided[slot] = undecided_k;
-    assign slot_cut[slot] = cut_k;
-    assign slot_unit_reach[slot] = unit_reach_k;
-    assign slot_stopped[slot] = stopped_in_header_k;
-    assign slot_skip[slot] = skip_out_k;
-    assign slot_error_chunk[slot] = error_chunk_k;
-    assign slot_error_overflow[slot] = error_overflow_k;
-    assign slot_error_length[slot] = error_length_k;
+    always_comb begin
+      case (slot_encoding[slot])
+        ENC_TLS: slot_header_length[slot] = {8'd0, tls_length_k};
+        ENC_HTTP2: slot_header_length[slot] = http2_length_k;
+        default: slot_header_length[slot] = slot_stop_size[slot];
+      endcase
+    end
 
     // A second undecided cut in one cycle waits for the next cycle, so that one cut is settled at a time
     assign slot_blocked[slot] = slot_active[slot] && slot_undecided[slot] && slot_undecided_before[slot];
@@ -531,6 +728,7 @@ module pfd_lane_loop #(
     if (slot + 1 < HS) begin : g_chain
       assign slot_undecided_before[slot+1] = slot_undecided_before[slot] || (slot_active[slot] && slot_undecided[slot]);
       assign slot_reach[slot+1] = slot_blocked[slot] ? slot_reach[slot] : hop_reach[slot];
+      assign slot_same[slot+1] = slot_blocked[slot] ? slot_same[slot] : hop_same[slot];
       assign slot_encoding_in[slot+1] = slot_blocked[slot] ? slot_encoding_in[slot] : hop_encoding[slot];
       assign slot_outer[slot+1] = slot_blocked[slot] ? slot_outer[slot] : hop_outer[slot];
     end
@@ -539,37 +737,20 @@ module pfd_lane_loop #(
   // Opened units: lengths, windows and the partial header at the end of the beat
   logic [HS-1:0]         slot_done;
   logic [HS-1:0]         slot_window;
-  logic [HS-1:0][4:0]    slot_window_length;
-  logic [HS-1:0][5:0]    slot_window_end;
   logic [HS-1:0][23:0]   slot_length;
   logic [29:0]           stop_header;
 
   always_comb begin
     stop_header = '0;
     for (int k = 0; k < HS; k++) begin
-      logic [4:0]  index;
-      logic [6:0]  kept;
-      logic [6:0]  window_reach;
       logic [23:0] length;
-      index = 5'(slot_position[k]);
       slot_done[k] = slot_active[k] && !slot_blocked[k];
-      case (slot_encoding[k])
-        ENC_TLS: length = {8'd0, byte_at(data, int'(index) + 3), byte_at(data, int'(index) + 4)};
-        ENC_HTTP2: length = {byte_at(data, int'(index)), byte_at(data, int'(index) + 1), byte_at(data, int'(index) + 2)};
-        default: length = chunk_size[index];
-      endcase
+      length = slot_header_length[k];
       if (k == 0 && resume) begin
         length = resume_value;
       end
       slot_length[k] = length;
-      kept = slot_unit_reach[k] - {1'b0, slot_end[k]};
-      slot_window_length[k] = (slot_unit_reach[k] == FAR || kept > 7'd16) ? 5'd16 : kept[4:0];
-      window_reach = {1'b0, slot_end[k]} + 7'd16;
-      if (slot_unit_reach[k] < window_reach) begin
-        window_reach = slot_unit_reach[k];
-      end
       slot_window[k] = slot_done[k] && slot_opened[k] && extract[slot_encoding[k]];
-      slot_window_end[k] = slot_window[k] ? 6'(window_reach) : 6'd0;
 
       if (slot_done[k] && slot_stopped[k]) begin
         if (k == 0 && resume) begin
@@ -587,9 +768,9 @@ module pfd_lane_loop #(
             default: stop_header[23:0] = length;
           endcase
         end else begin
-          stop_header[29:28] = chunk_phase[index];
-          stop_header[26:24] = chunk_digits[index];
-          stop_header[23:0] = chunk_size[index];
+          stop_header[29:28] = slot_stop_phase[k];
+          stop_header[26:24] = slot_stop_digits[k];
+          stop_header[23:0] = slot_stop_size[k];
         end
       end
     end
@@ -639,7 +820,9 @@ module pfd_lane_loop #(
   logic [7:0][24:0]   next_base;
   logic [7:0][6:0]    next_offset;
   logic [7:0][6:0]    next_reach;
+  logic [7:0]         next_same;
   logic [7:0][5:0]    next_owed;
+  logic [7:0]         next_owing;
   logic               next_pending;
   logic [2:0]         next_pending_level;
 
@@ -660,13 +843,31 @@ module pfd_lane_loop #(
     done = !continuation_more && !slot_active[HS] && !stalled;
   end
 
+  // Reach after the beat of every far level. A settled cut gives the pending level the length of
+  // its parent, so its reach is taken from the parent after the compare instead of before it.
+  logic [7:0][6:0] far_next;
+
+  always_comb begin
+    logic [7:0][6:0] from_sum;
+    for (int i = 0; i < 8; i++) begin
+      from_sum[i] = near_reach(summed[i], count);
+    end
+    far_next = from_sum;
+    if (settled_cut) begin
+      far_next[pending_level_q] = from_sum[pending_level_q-3'd1];
+    end
+    if (use_saved) begin
+      for (int i = 0; i < 8; i++) begin
+        far_next[i] = near_reach({1'b0, saved_remaining[i]}, count);
+      end
+    end
+  end
+
   // Values after the beat are formed beside those within it, and the end of the slots picks one
   always_comb begin
     logic [2:0] level;
-    logic [5:0] window_end;
     logic [5:0] after;
     level = '0;
-    window_end = '0;
     after = '0;
     next_program = program_in;
     next_levels = levels_in;
@@ -677,42 +878,42 @@ module pfd_lane_loop #(
     next_pending = 1'b0;
     next_pending_level = '0;
 
+    next_same = same_kept;
+
     // Levels open before this cycle
     for (int i = 0; i < 8; i++) begin
       next_base[i] = full_in[i];
       next_offset[i] = done ? -{1'b0, count} : 7'd0;
       after = (owed_in[i] > count) ? owed_in[i] - count : 6'd0;
       next_owed[i] = done ? after : owed_in[i];
+      next_owing[i] = done ? owed_in[i] > count : owed_in[i] != '0;
       if (reach_in[i] == FAR) begin
-        next_reach[i] = done ? near_reach(full_in[i] - {19'd0, count}) : FAR;
+        next_reach[i] = done ? far_next[i] : FAR;
       end else begin
         next_reach[i] = done ? reach_in[i] - {1'b0, count} : reach_in[i];
       end
     end
 
-    // Levels opened in this cycle, the later slot last
+    // Levels opened in this cycle, the later slot last. The level a slot works at is not open
+    // unless the slot opens it, so it is written whether or not a unit opens, which keeps the open
+    // decision out of these selects.
     for (int k = 0; k < HS; k++) begin
-      if (slot_done[k] && slot_opened[k]) begin
-        level = 3'(slot_depth[k]);
-        window_end = slot_window_end[k];
+      level = 3'(slot_depth[k]);
+      if (!slot_depth[k][3]) begin
         if (slot_cut[k]) begin
           next_base[level] = {18'd0, slot_unit_reach[k]};
           next_offset[level] = done ? -{1'b0, count} : 7'd0;
         end else begin
           next_base[level] = {1'b0, slot_length[k]};
-          next_offset[level] = done ? {1'b0, slot_end[k]} - {1'b0, count} : {1'b0, slot_end[k]};
+          next_offset[level] = done ? slot_end_advanced[k] : {1'b0, slot_end[k]};
         end
-        if (slot_unit_reach[k] == FAR) begin
-          next_reach[level] = FAR;
-        end else begin
-          next_reach[level] = done ? slot_unit_reach[k] - {1'b0, count} : slot_unit_reach[k];
-        end
-        after = (window_end > count) ? window_end - count : 6'd0;
-        next_owed[level] = done ? after : window_end;
-        if (slot_undecided[k]) begin
-          next_pending = 1'b1;
-          next_pending_level = level;
-        end
+        next_same[level] = slot_same_new[k];
+        next_owing[level] = extract[slot_encoding[k]] && (!done || slot_window_beyond[k]);
+        next_reach[level] = done ? slot_unit_reach_advanced[k] : slot_unit_reach[k];
+      end
+      if (slot_done[k] && slot_opened[k] && slot_undecided[k]) begin
+        next_pending = 1'b1;
+        next_pending_level = level;
       end
     end
 
@@ -725,18 +926,17 @@ module pfd_lane_loop #(
     end else if (!start_active && !start_closed) begin
       next_header = header_in;
     end
-    if (done && beat_last && next_depth == 4'd0) begin
-      next_skip = 1'b0;
-    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      fresh_q <= '0;
       started_q <= 1'b0;
       window_q <= 1'b0;
       continuation_q <= '0;
     end else if (go) begin
       started_q <= !done;
+      fresh_q <= slot_done & slot_opened;
       continuation_q <= continuation_rest;
       if (!started_q) begin
         window_q <= 1'b0;
@@ -767,6 +967,14 @@ module pfd_lane_loop #(
     position_q <= next_position;
     reach_q <= next_reach;
     owed_q <= next_owed;
+    owing_q <= next_owing;
+    fresh_shift_q <= done ? count : 6'd0;
+    for (int k = 0; k < HS; k++) begin
+      fresh_window_q[k] <= slot_window[k];
+      fresh_level_q[k] <= 3'(slot_depth[k]);
+      fresh_reach_q[k] <= slot_unit_reach[k];
+      fresh_end_q[k] <= slot_end[k];
+    end
     window_desc_q <= window_next_desc;
   end
 
@@ -782,10 +990,12 @@ module pfd_lane_loop #(
     if (go) begin
       base_q <= next_base;
       offset_q <= next_offset;
+      same_q <= next_same;
       pending_level_q <= next_pending_level;
     end else begin
       base_q <= settled;
       offset_q <= '0;
+      same_q <= settled_same;
     end
   end
 

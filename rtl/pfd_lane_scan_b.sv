@@ -11,10 +11,8 @@ module pfd_lane_scan_b (
   input  logic [32:0][1:0]  ext_kind,
   input  logic [32:0][5:0]  ext_end,
 
-  output logic [31:0]       tls_open,
   output logic [31:0][6:0]  tls_reach,
   output logic [31:0]       tls_zero,
-  output logic [31:0]       http2_open,
   output logic [31:0][6:0]  http2_reach,
   output logic [31:0]       http2_zero,
 
@@ -72,12 +70,10 @@ module pfd_lane_scan_b (
     for (int q = 0; q < 32; q++) begin
       logic [23:0] length;
       length = {8'd0, byte_at(data, q + 3), byte_at(data, q + 4)};
-      tls_open[q] = 7'(q + 5) > {1'b0, count};
       tls_reach[q] = reach_of(6'(q + 5), length);
       tls_zero[q] = length == '0;
 
       length = {byte_at(data, q), byte_at(data, q + 1), byte_at(data, q + 2)};
-      http2_open[q] = 7'(q + 9) > {1'b0, count};
       http2_reach[q] = reach_of(6'(q + 9), length);
       http2_zero[q] = length == '0;
     end
