@@ -1,0 +1,137 @@
+# abersoch-pfd implementation flow on ORFS
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK ?= $(CURDIR)/build/flow
+STAMPS := $(WORK)/stamps
+LEVELS := pfd_lane pfd_extractor pfd_cluster
+PARTITIONS := pfd_lane pfd_extractor
+STAGES := synth floorplan globalplace place cts route final
+
+# The platform overwrites DONT_USE_CELLS from the design's config, so it goes on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+# A scratch constraints folder can stand in until constraints/ holds a level's SDC.
+PFD_SDC_DIR ?= $(CURDIR)/constraints
+
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=base \
+  NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE)' PFD_SDC_DIR=$(PFD_SDC_DIR)
+results = $(WORK)/results/asap7/$(1)/base
+reports = $(WORK)/reports/asap7/$(1)/base
+
+.PHONY: all synth floorplan place cts route final ci-flow views clean-flow FORCE
+all: place
+
+synth floorplan place cts route final: %: $(foreach level,$(LEVELS),$(level)-%)
+
+views: $(foreach level,$(PARTITIONS),$(level)-views)
+
+ci-flow: pfd_lane-globalplace
+
+clean-flow:
+	rm -rf $(WORK)
+
+# Stage inputs
+# A stage is redone when the content of its inputs changes, not their dates.
+RTL := $(sort $(wildcard rtl/*.sv))
+CONFIG = flow/common.mk flow/$(1)/config.mk
+SCRIPTS := flow/scripts
+view_files = $(foreach corner,slow fast,$(call results,$(1))/$(1)_$(corner).lib) $(call results,$(1))/$(1).lef
+
+# Synthesis is judged by the values ORFS gives its variables, so layout settings in the same files do not redo it.
+SYNTH_VARS := VERILOG_FILES SDC_FILE SYNTH_HDL_FRONTEND SYNTH_ARGS SYNTH_HIERARCHICAL SYNTH_BLACKBOXES \
+  SYNTH_MEMORY_MAX_BITS ABC_AREA ABC_CLOCK_PERIOD_IN_PS ADDER_MAP_FILE DONT_USE_CELLS LIB_FILES CORNER
+
+define level_inputs
+inputs/$(1)/synth := $(RTL) $(PFD_SDC_DIR)/$(1)_func.sdc
+settings/$(1)/synth = $(call orfs,$(1)) $(addprefix print-,$(SYNTH_VARS))
+inputs/$(1)/floorplan := $(CONFIG) flow/floorplan/derive.py $(SCRIPTS)/floorplan_util.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/tapcell.tcl \
+  $(wildcard $(SCRIPTS)/pdn_*.tcl) $(STAMPS)/$(1)/synth.done
+inputs/$(1)/globalplace := $(CONFIG) $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/flow_checks.tcl $(STAMPS)/$(1)/floorplan.done
+inputs/$(1)/place := $(CONFIG) $(SCRIPTS)/place_report.tcl $(STAMPS)/$(1)/globalplace.done
+inputs/$(1)/cts := $(CONFIG) $(STAMPS)/$(1)/place.done
+inputs/$(1)/route := $(CONFIG) $(STAMPS)/$(1)/cts.done
+inputs/$(1)/final := $(CONFIG) $(STAMPS)/$(1)/route.done
+inputs/$(1)/views := $(CONFIG) $(SCRIPTS)/write_views.tcl $(STAMPS)/$(1)/place.done
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_inputs,$(level))))
+
+# The extractor's height follows the lane's outline, and the top's floorplan takes both partitions as macros.
+inputs/pfd_extractor/floorplan += $(STAMPS)/pfd_lane/synth.done
+inputs/pfd_cluster/floorplan += $(STAMPS)/pfd_lane/views.done $(STAMPS)/pfd_extractor/views.done
+
+# The top's netlist is written with the partitions as black boxes, and its database once their views exist.
+netlist_steps = do-yosys-canonicalize do-yosys $(if $(filter pfd_cluster,$(1)),,do-1_synth)
+inputs/pfd_cluster/floorplan += $(SCRIPTS)/drop_block_parameters.py
+
+$(STAMPS)/%.in: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(inputs/$*); echo "$(call orfs,$(patsubst %/,%,$(dir $*)))"; $(or $(settings/$*),true); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) views,\
+  $(eval $(STAMPS)/$(level)/$(stage).in: $(filter $(STAMPS)/%.done,$(inputs/$(level)/$(stage))))))
+
+# The .done file holds the stage's results by content, for the next stage's inputs.
+done = sha256sum $(1) > $$@
+
+define level_rules
+$(foreach stage,$(STAGES) views,$(eval .PHONY: $(1)-$(stage)
+$(1)-$(stage): $(STAMPS)/$(1)/$(stage).done))
+
+$(STAMPS)/$(1)/synth.done: $(STAMPS)/$(1)/synth.in
+	$(call orfs,$(1)) clean_synth
+	$(call orfs,$(1)) $(call netlist_steps,$(1))
+	grep -E " cells$$$$|Chip area" $(call reports,$(1))/synth_stat.txt
+	$(call done,$(call results,$(1))/1_2_yosys.v $(call results,$(1))/1_2_yosys.sdc)
+
+$(STAMPS)/$(1)/floorplan.done: $(STAMPS)/$(1)/floorplan.in
+	$(call orfs,$(1)) clean_floorplan
+	$(if $(filter pfd_cluster,$(1)),python3 $(SCRIPTS)/drop_block_parameters.py \
+	  $(call results,$(1))/1_2_yosys.v pfd_lane pfd_extractor)
+	$(if $(filter pfd_cluster,$(1)),$(call orfs,$(1)) do-1_synth)
+	$(if $(filter pfd_extractor,$(1)),python3 flow/floorplan/derive.py pfd_lane \
+	  --stat $(call reports,pfd_lane)/synth_stat.txt --out $(WORK)/floorplan/pfd_lane \
+	  --platform $(FLOW_HOME)/platforms/asap7 > /dev/null)
+	python3 flow/floorplan/derive.py $(1) --stat $(call reports,$(1))/synth_stat.txt \
+	  --out $(WORK)/floorplan/$(1) --platform $(FLOW_HOME)/platforms/asap7 \
+	  --lane-outline $(WORK)/floorplan/pfd_lane/outline.json \
+	  --lane-lef $(call results,pfd_lane)/pfd_lane.lef \
+	  --extractor-lef $(call results,pfd_extractor)/pfd_extractor.lef
+	$(call orfs,$(1)) do-floorplan
+	$(call done,$(call results,$(1))/2_floorplan.odb)
+
+$(STAMPS)/$(1)/globalplace.done: $(STAMPS)/$(1)/globalplace.in
+	$(call orfs,$(1)) clean_place
+	$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call done,$(call results,$(1))/3_3_place_gp.odb)
+
+$(STAMPS)/$(1)/place.done: $(STAMPS)/$(1)/place.in
+	$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	head -6 $(call reports,$(1))/3_pfd_summary.rpt
+	$(call done,$(call results,$(1))/3_place.odb)
+
+$(STAMPS)/$(1)/cts.done: $(STAMPS)/$(1)/cts.in
+	$(call orfs,$(1)) do-cts
+	$(call done,$(call results,$(1))/4_cts.odb)
+
+$(STAMPS)/$(1)/route.done: $(STAMPS)/$(1)/route.in
+	$(call orfs,$(1)) do-route
+	$(call done,$(call results,$(1))/5_route.odb)
+
+$(STAMPS)/$(1)/final.done: $(STAMPS)/$(1)/final.in
+	$(call orfs,$(1)) do-finish
+	$(call done,$(call results,$(1))/6_final.odb)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Partition views
+# Each corner is written in a session of its own, since with both loaded the fast view takes the slow clock-to-output.
+define view_rules
+$(STAMPS)/$(1)/views.done: $(STAMPS)/$(1)/views.in
+	for corner in slow fast; do \
+	  $(call orfs,$(1)) CORNERS=$$$$corner PFD_VIEW_CORNER=$$$$corner PFD_VIEW_SOURCE=3_place do-pfd-views || exit 1; \
+	done
+	$(call done,$(call view_files,$(1)))
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))

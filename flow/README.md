@@ -1,0 +1,77 @@
+# Implementation flow
+
+The three levels are built with ORFS on the ASAP7 kit. The lane and the extractor are hardened first. Their placed databases give an abstract LEF and one Liberty view per corner, and the top `pfd_cluster` then places four copies of the lane and one extractor as macros next to its own logic and FIFO SRAMs.
+
+Each level has its own `flow/LEVEL/config.mk`, and all of them include `flow/common.mk`. The root Makefile calls ORFS once per stage with `WORK_HOME=build/flow` and `FLOW_VARIANT=base`, so results land in `build/flow/results/asap7/LEVEL/base/`. Every ORFS run uses four threads.
+
+## Running
+
+| Target | What it builds |
+|---|---|
+| `make LEVEL-synth` | netlist (`1_2_yosys.v`), and `1_synth.odb` for the partitions |
+| `make LEVEL-floorplan` | derived outline, macros, pins, scan flops and power grid (`2_floorplan.odb`) |
+| `make LEVEL-globalplace` | chains stitched, global placement and the flow checks (`3_3_place_gp.odb`) |
+| `make LEVEL-place` | repair and detailed placement (`3_place.odb`) and `3_pfd_summary.rpt` |
+| `make LEVEL-views` | `LEVEL.lef`, `LEVEL_slow.lib` and `LEVEL_fast.lib` of a partition |
+| `make LEVEL-cts`, `-route`, `-final` | the later ORFS stages, not yet tuned |
+| `make synth`, `make place`, ... | the stage at every level |
+| `make ci-flow` | the lane through global placement |
+
+LEVEL is `pfd_lane`, `pfd_extractor` or `pfd_cluster`. The top's floorplan waits for the partitions' views. Independent levels can run side by side with `make -j2`.
+
+A stage is redone only when the content of its inputs changes. For every stage the Makefile writes a hash of its input files and of the ORFS command line to `build/flow/stamps/LEVEL/STAGE.in`, and a hash of its results to `STAGE.done`, which the next stage hashes in turn. Synthesis hashes the RTL, the SDC and the values ORFS gives its synthesis variables, so a change to a placement setting in `common.mk` does not resynthesize. Touching a file without changing it redoes nothing.
+
+## Synthesis
+
+Synthesis reads every file under `rtl/` with `read_slang`, `pfd_pkg.sv` first. It maps at the WC corner with LVT first in `ASAP7_USE_VT`, so flops and clock buffers are LVT, with an empty `ADDER_MAP_FILE` and `SYNTH_ARGS = -noabc`. `DFFHQx4` is excluded on make's command line, because the platform overwrites `DONT_USE_CELLS` from the design's configuration and that flop has no scan twin. The ICG cells stay usable. The top's netlist is written with `pfd_lane` and `pfd_extractor` as black boxes, so it does not wait for the partitions. Yosys writes every parameter of a black-box instance into the netlist, which OpenROAD's reader rejects, so `drop_block_parameters.py` removes them before the top's database is made. The partitions are built with their defaults anyway.
+
+Timing runs at two corners (`slow` with the WC libraries, `fast` with the BC ones), each with the SRAMs' typical views. The flow SDC is `constraints/LEVEL_func.sdc`, with `scan_en` and `test_mode` left free so that the shift paths get hold repair.
+
+## Floorplan
+
+`flow/floorplan/derive.py` runs before each floorplan. It reads the standard cell area from Yosys's report, takes the macros out, and writes `outline.mk`, `macros.tcl`, `pins.tcl` and `derivation.txt` to `build/flow/floorplan/LEVEL/`. The Tcl finds the macros by master name and the ports by pattern, so it follows the netlist rather than a list of names.
+
+The core area of a partition is the cell area, grown by 1.15 for scan, clock tree and repair, plus the macros, divided by the target utilization:
+
+    core = (cells x 1.15 + macros) / utilization
+
+The lane keeps the plan's width of 87.5 um, which matches a FIFO pair above it at the top, and takes its height from the area. The extractor runs the height of the top die less two 5 um margins and takes its width from the area at 44%. It is widened further if the second revision, which removes 4% of the die height from the north edge, would rise above 47%. The core is inset 1.08 um from the die on every side, so the power straps stop short of the signal pins.
+
+| Level | Macros | Placement |
+|---|---|---|
+| `pfd_lane` | two 256x128, one 256x64 | all MY, pins facing east; first stack and context flush with the south-west corner, second stack 14 um east of the first |
+| `pfd_extractor` | eight 64x256 | pair k (lane k) at the west, 14 um in, lower copy MY and upper R0 around a 20 um column, pairs spread up to the north strip |
+| `pfd_cluster` | four lanes, extractor, eight 64x256 | lanes along the south edge with 10 um channels, extractor on the east at full height, FIFO pair k above lane k |
+
+Block origins at the top are rounded to 0.576 um in x and 0.192 um in y, multiples of every signal pitch, so block pins fall on the top's tracks. Rows are cut 1 um wider than the 1 um macro halo, since global placement otherwise lets cells spill into the halo.
+
+| Level | West | North | East | South |
+|---|---|---|---|---|
+| `pfd_lane` | | `in_*`, `cfg_*`, `stat_*` on M5 | `out_*` on M4 | clock, reset, scan, test on M5 |
+| `pfd_extractor` | `ln{k}_*` on M4/M6, band k beside pair k | | `mat*` on M4/M6 | clock, reset, scan, test on M5 |
+| `pfd_cluster` | `ing*` from y = 60 um, M6 beside lane 0, M4/M6 above | `axi_*`, `irq` on M5/M7 | `mat*` on M4/M6 | clocks, resets, scan, test on M5/M7 |
+
+West and east pins stay below 0.96 H - 5 um. The extractor and the top have no rows in the north strip, so no cell lands where the second revision cuts.
+
+## Power
+
+Each partition has its own grid: M1/M2 rails, M5 straps, M6 straps in the extractor, and supply pins on its top layer. The SRAMs' M4 rails join the M5 straps above them. The top adds M5 straps in its own region, M6 and M7 straps over the lanes, M7 over the extractor and an M8/M9 mesh of 1.6 um straps at a 25 um pitch. The M6/M7 and M8/M9 connections use a wider cut pitch (0.078 and 0.114 um), because the default via arrays break the deck's cut spacing.
+
+## Scan
+
+`scan_swap.tcl` replaces every DFFHQN by the SDFH of the same size and Vt after the floorplan and ties SE to `scan_en`. After a rough global placement, `scan_stitch.tcl` takes the scan ports that no partition uses (a free `scan_in` and a `scan_out` held by a tie cell), cuts the flops into one vertical strip per chain and runs each chain north along the west half of its strip and back south along the east half, so both ends are near the south pins. SDFH has only QN, so the chains invert. A chain never ends on the first stage of a `pfd_sync`.
+
+## Flow checks
+
+`flow_checks.tcl` runs at the end of global placement and fails the stage on any of these:
+
+- a warning while the level's SDC is read again (a constraint that matches nothing),
+- unconstrained endpoints, unclocked registers, loops or generated clock faults in `check_setup` (a synchronizer input that a `set_max_delay` from an asynchronous port bounds does not count, although `check_setup` lists it),
+- a macro that is not fixed, not R0 or MY, outside the core, off the manufacturing grid or overlapping another,
+- a supply pin on no net after `global_connect`, or a VDD or VSS grid that `check_power_grid` rejects.
+
+The cells are not yet on their rows at that point, so the grid is checked with `-floorplanning`.
+
+## Views
+
+`make LEVEL-views` loads the placed partition once per corner, in a session of its own, because with both corners loaded the fast view takes the slow clock-to-output. Inputs are set to an ideal drive before `write_timing_model`, since a driving cell on the clock port would be counted into every arc at the top.
