@@ -110,9 +110,12 @@ stream.
 The handle's bits [1:0] select the lane. Each lane takes one beat a cycle from
 one stream at a time. A lane that is free is granted to the next stream that
 wants it in the round-robin order 0, 1, 2, 3 after the last stream granted
-(stream 0 first after a core reset), and the stream keeps the lane until its segment's last beat has passed. A
-stream waiting for a busy lane holds its later segments too, so a stream's
-segments reach their lanes in order.
+that lane (stream 0 first after a core reset), and the stream keeps the lane
+until its segment's last beat has passed. A stream waiting for a busy
+lane holds its later segments too, so a stream's segments reach their lanes
+in order. For example, when streams 0 to 3 all send back-to-back segments to
+lane 2, the lane takes one segment from each in the order 0, 1, 2, 3, 0, 1
+and so on.
 
 Matcher link
 ============
@@ -137,7 +140,14 @@ a core reset of the cluster alone never over-commits a matcher.
 The slot a window leaves on is free. A flow's windows leave in stream order
 (by segment, then offset, then level), across slots and cycles. Windows that
 leave in one cycle come from different lanes. A lane's later windows wait
-while an earlier one waits for a credit. The sequence field of a descriptor
+while an earlier one waits for a credit.
+
+When more lanes have a window ready than slots hold a credit, the lanes are
+served in the round-robin order 0, 1, 2, 3 after the last lane served (lane 0
+first after a core reset). In a cycle that serves several lanes, the last lane
+served is the last of them in that order. With all four lanes holding windows
+and one credit returned at a time, the windows therefore come from lanes 0, 1,
+2, 3, 0 and so on, whatever slot holds the credit. The sequence field of a descriptor
 counts the windows its lane has sent since the core reset, modulo 64.
 
 Registers
@@ -206,6 +216,7 @@ An IRQ_STATUS set and its clear in one cycle      the set wins
 A credit returned and a window sent in one cycle  both take effect, and the count is unchanged
 Two windows of one lane ready in one cycle        the earlier in stream order leaves first
 Windows of different lanes in one cycle           they leave together on different slots, in any slot order
+More lanes with windows than slots with credits   the lanes are served round-robin (see Matcher link)
 A unit opens while ``EXTRACT`` changes            the order is free
 A reset and a transfer                            see Resets
 ================================================  ==============================================================

@@ -22,16 +22,25 @@ Levels
 The cluster has three levels. Each partition is hardened once and placed as
 a block.
 
-=================  ==========================  ===============  =============================================
-Level              Instances                   Planned cells    Macros inside
-=================  ==========================  ===============  =============================================
-``pfd_lane``       ``u_lane0`` to ``u_lane3``  21,000           2 x fakeram_256x128, 1 x fakeram_256x64
-``pfd_extractor``  ``u_extractor``             22,000           8 x fakeram7_64x256
-``pfd_cluster``    top                         10,000 own       8 x fakeram7_64x256 and the five blocks
-=================  ==========================  ===============  =============================================
+=================  ==========================  =============  ===============  ================================================
+Level              Instances                   Planned cells  Synthesis        Macros inside
+=================  ==========================  =============  ===============  ================================================
+``pfd_lane``       ``u_lane0`` to ``u_lane3``  21,000         56,250           2 x fakeram_256x128, 1 x fakeram_256x64
+``pfd_extractor``  ``u_extractor``             22,000         45,763           8 x fakeram7_64x256
+``pfd_cluster``    top                         10,000 own     about 34,600 own 8 x fakeram7_64x256 and the five blocks
+=================  ==========================  =============  ===============  ================================================
 
-That is 116,000 cells and 28 macros in all. The cell counts are the plan's
-estimates and are replaced by the synthesis figures when they exist.
+The plan counted 116,000 cells and 28 macros in all. The synthesis column
+gives the flow's counts (``make LEVEL-synth``, ASAP7 at the slow corner,
+buffers included), which put the cluster near 305,000 cells. Every level is
+well above its plan, and the plan is corrected to these counts. The lane
+holds an 8-entry input buffer and the per-offset header candidates of its
+scanner (about 2,400 and 2,300 flops), the extractor four 16-entry
+descriptor queues and four 96-byte crossbars, and the top 24 32-bit
+counters, four skid buffers and the FIFO read registers. None of this is
+padding, and none of it was cut to reach a figure. The locked ceilings stay
+as they are (42,000, 44,000 and 20,000), and the runs record where a level
+stands against them.
 
 The lane is sized by ``HEADER_SLOTS``, the number of unit boundaries its state
 loop takes in one beat (``pfd_pkg::HEADER_SLOTS``, planned 2, accepted 1 to

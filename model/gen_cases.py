@@ -669,6 +669,333 @@ def case_reset_flows():
     return case
 
 
+def case_rotation():
+    """Four streams with back-to-back segments for one lane, each segment of another flow."""
+    case = Case("rotation", cfg_extract=0x0E, seed=111)
+    rng = case.rng
+    for stream_index in range(4):
+        flows = [handle_of(0, 100 + 4 * stream_index + index, tag=stream_index + 8) for index in range(3)]
+        streams = {handle: Stream(rng) for handle in flows}
+        codes = {handle: (TLS if (stream_index + index) % 2 == 0 else H2,) for index, handle in enumerate(flows)}
+        for turn in range(15):
+            handle = flows[turn % len(flows)]
+            code = codes[handle][0]
+            header = 5 if code == TLS else 9
+            length = rng.randrange(65, 129)
+            stream = streams[handle]
+            start = len(stream.data)
+            stream.unit(code, 0, lambda s: s.raw(length - header))
+            case.add(stream_index, handle, stream.data[start:], open_flow=start == 0, codes=codes[handle])
+    return case
+
+
+def case_slot_order():
+    """One stream for each lane, a window in every beat, for the order among lanes."""
+    case = Case("slot_order", cfg_extract=0x0E, seed=112)
+    rng = case.rng
+    for stream_index in range(4):
+        flows = [handle_of(stream_index, 120 + index, tag=stream_index) for index in range(2)]
+        streams = {handle: Stream(rng) for handle in flows}
+        opened = set()
+        for turn in range(60):
+            handle = flows[turn % 2]
+            code = TLS if turn % 2 == 0 else H2
+            stream = streams[handle]
+            start = len(stream.data)
+            for _ in range(rng.choice((2, 3, 4))):
+                stream.unit(code, 0, lambda s: s.raw(32 - (5 if code == TLS else 9)))
+            case.add(stream_index, handle, stream.data[start:], open_flow=handle not in opened, codes=(code,))
+            opened.add(handle)
+    return case
+
+
+def case_staging_fill():
+    """Windows followed by hundreds of window-free beats on every lane, so that the staging memories fill."""
+    case = Case("staging_fill", cfg_extract=0x0E, seed=113)
+    rng = case.rng
+
+    # A few short units whose windows wait in the descriptor queue, then a
+    # long unit (the largest TLS length on lane 0) with a short one behind it,
+    # so that a window follows the long payload
+    plans = ((TLS, (20, 3, 30, 11, 16, 0xFFFF, 40)),
+             (H2, (17, 8, 25, 0x3000, 24, 30)),
+             (TLS, (9, 14, 2, 0x3000, 1, 33)),
+             (H2, (40, 0x10000, 30)))
+    for lane, (code, lengths) in enumerate(plans):
+        handle = handle_of(lane, 130 + lane)
+        stream = Stream(rng)
+        for length in lengths:
+            stream.unit(code, 0, lambda s: s.raw(length))
+        sizes = []
+        while sum(sizes) < len(stream.data):
+            sizes.append(rng.choice((MAX_SEGMENT_BYTES, MAX_SEGMENT_BYTES, 1000, 37)))
+        for index, data in enumerate(split_lengths(stream.data, sizes)):
+            case.add(lane, handle, data, open_flow=index == 0, codes=(code,))
+    return case
+
+
+class Interleave:
+    """Collects the segments of several flows and offers them in turn, one
+    segment of each flow at a time, so that contexts come from the SRAMs."""
+
+    def __init__(self, case):
+        self.case = case
+        self.queues = {}
+
+    def add(self, stream, handle, data, **options):
+        self.queues.setdefault((stream, handle), []).append((data, options))
+
+    def flush(self):
+        queues = [list(queue) for queue in self.queues.values()]
+        keys = list(self.queues)
+        while any(queues):
+            for (stream, handle), queue in zip(keys, queues):
+                if queue:
+                    data, options = queue.pop(0)
+                    self.case.add(stream, handle, data, **options)
+        self.queues = {}
+
+
+def corner_flows(case, lane):
+    """Decoding corners for one lane, on the stream of the same number."""
+    rng = case.rng
+    digits = "0123456789abcdefABCDEF"
+    slot = 140
+    direct = case
+    case = Interleave(direct)
+    case.rng = rng
+
+    def next_handle():
+        nonlocal slot
+        slot += 1
+        return handle_of(lane, slot, tag=(slot + lane) & 0x3F)
+
+    # Size lines of one to six digits (leading zeros too), seven-digit
+    # overflows, extensions of every length and zero-size chunks, stepping
+    # through every offset of a beat
+    handle = next_handle()
+    data = bytearray()
+    cuts = []
+    for index in range(120):
+        width = 1 + index % 7
+        if width == 7:
+            data += b"".join(rng.choice(digits).encode() for _ in range(7)) + b"\r\n" + b"y" * 3
+            continue
+        size = 0 if index % 11 == 4 else rng.randrange(1, 1 << (4 * min(width, 2)))
+        text = format(size, "x").rjust(width, "0")
+        text = "".join(c.upper() if rng.random() < 0.5 else c for c in text)
+        extension = b";" + b"e" * rng.randrange(0, 34) if index % 3 == 1 else b""
+        line = text.encode() + extension + b"\r\n"
+        start = len(data)
+        data += line
+        if size:
+            data += bytes(rng.randrange(256) for _ in range(size)) + b"\r\n"
+        if index % 4 == 0:
+            cuts.append(start + rng.randrange(1, len(line) + 1))
+        elif rng.random() < 0.3:
+            cuts.append(start + rng.randrange(len(line), len(line) + size + 2))
+    data += b"0\r\n\r\n"
+    for index, piece in enumerate(split_at(data, cuts)):
+        case.add(lane, handle, piece, open_flow=index == 0, codes=(CHUNKED,))
+
+    # Every hex digit in every place of a six-digit size inside a TLS record,
+    # where a size too large for the record is a length error
+    handle = next_handle()
+    stream = Stream(rng)
+    for index in range(16):
+        text = "".join(digits[(index + place * 5) % len(digits)] for place in range(6))
+        body = text.encode() + b"\r\n" + bytes(rng.randrange(256) for _ in range(rng.randrange(4, 40)))
+        stream.unit(TLS, 0, lambda s: s.text(body))
+    for index, piece in enumerate(split_lengths(stream.data, [rng.randrange(3, 90) for _ in range(len(stream.data))])):
+        case.add(lane, handle, piece, open_flow=index == 0, codes=(TLS, CHUNKED))
+
+    # Records that end inside a size line or between chunks, zero-size
+    # chunks inside records, and malformed lines whose skip runs on into the
+    # next segment
+    handle = next_handle()
+    stream = Stream(rng)
+    cuts = []
+    tails = (b"5", b"12", b"a;", b"3;x", b"4\r", b"\r", b"\r\n", b"\n", b"0\r\n", b"00;e\r\n\r\n", b"")
+    for index in range(44):
+        tail = tails[index % len(tails)]
+        body = b""
+        for _ in range(rng.randrange(0, 3)):
+            size = rng.randrange(0, 12)
+            body += format(size, "x").encode() + b"\r\n"
+            if size:
+                body += bytes(rng.randrange(256) for _ in range(size)) + b"\r\n"
+        if index % 4 == 3:
+            bad = len(body)
+            body += b"q7\r\n3\r\nabc\r\n"
+            start = len(stream.data) + 5
+            cuts.append(start + bad + 1 + index % 3)
+        body += tail
+        stream.unit(TLS, 0, lambda s: s.text(body))
+        if rng.random() < 0.3:
+            cuts.append(len(stream.data) - rng.randrange(0, 4))
+    for index, piece in enumerate(split_at(stream.data, cuts)):
+        case.add(lane, handle, piece, open_flow=index == 0, codes=(TLS, CHUNKED))
+
+    # Eight levels opening back to back, cut so that the deepest levels owe
+    # bytes, and continuations cut again by one-byte segments
+    deep_codes = (TLS, H2, TLS, CHUNKED, H2, TLS, H2, TLS)
+    for _ in range(5):
+        handle = next_handle()
+        stream = Stream(rng)
+        for _ in range(6):
+            stream.nested(deep_codes, 0, lambda level: 1 if level < 7 else rng.choice((1, 2)),
+                          lambda level: rng.randrange(1, 40))
+        cuts = []
+        for start, header, code, level in stream.headers:
+            if level >= 2:
+                point = start + header + rng.randrange(0, 17)
+                cuts.append(point)
+                for step in range(rng.randrange(0, 4)):
+                    cuts.append(point + step + 1)
+        # Idle cycles inside and between segments let the lane sit with eight levels open
+        for index, piece in enumerate(split_at(stream.data, cuts)):
+            case.add(lane, handle, piece, open_flow=index == 0, codes=deep_codes, idle=rng.choice((0, 0, 10)),
+                     beat_idle=rng.choice((0, 0, 12)))
+
+    # Random programs and nesting with short segments, oversized inner
+    # lengths and a few malformed lines
+    all_codes = (TLS, H2, CHUNKED)
+    for _ in range(3):
+        handle = next_handle()
+        codes = tuple(rng.choice(all_codes) for _ in range(rng.randrange(1, 9)))
+        stream = Stream(rng)
+        for _ in range(5):
+            stream.nested(codes, 0, lambda level: rng.choice((1, 1, 2, 3)), lambda level: rng.randrange(0, 50))
+        for start, header, code, level in stream.headers:
+            roll = rng.random()
+            if level > 0 and roll < 0.1 and code == TLS:
+                stream.data[start + 3:start + 5] = rng.randrange(0x100, 0x10000).to_bytes(2, "big")
+            elif level > 0 and roll < 0.1 and code == H2:
+                stream.data[start:start + 3] = rng.randrange(0x100, 0x1000000).to_bytes(3, "big")
+            elif roll < 0.03 and code == CHUNKED:
+                stream.data[start] = ord("g")
+        lengths = [rng.choice((1, 2, 5, 9, 17, 31, 32, 33, 64, 100)) for _ in range(len(stream.data))]
+        for index, piece in enumerate(split_lengths(stream.data, lengths)):
+            case.add(lane, handle, piece, open_flow=index == 0, codes=codes)
+    case.flush()
+
+
+def pad_chunk(rng, used):
+    """A chunk that brings a run of used bytes to one byte past a whole number of beats."""
+    for pad in range(1, 64):
+        head = b"%x\r\n" % pad
+        if (used + len(head) + pad + 2) % BEAT_BYTES == 1:
+            return head + bytes(rng.randrange(256) for _ in range(pad)) + b"\r\n"
+    raise ValueError("no padding chunk for %d bytes" % used)
+
+
+def sliding_lines(case, lane, handle):
+    """Size lines of several shapes (zero sizes and extensions too), each at every offset of a beat."""
+    rng = case.rng
+    data = bytearray()
+    shapes = [(width, extension) for width in range(1, 7) for extension in (None, 0, 1, 3, 9)]
+    shapes += [(0, None), (0, 2), (1, 24), (2, 19), (3, 40)]
+    for width, extension in shapes:
+        for _ in range(BEAT_BYTES):
+            size = 0 if width == 0 else rng.randrange(1, 16)
+            text = format(size, "x").rjust(max(width, 1), "0")
+            line = text.encode() + (b"" if extension is None else b";" + b"x" * extension) + b"\r\n"
+            if size:
+                line += bytes(rng.randrange(256) for _ in range(size)) + b"\r\n"
+            data += line + pad_chunk(rng, len(line))
+    data += b"0\r\n\r\n"
+    for index, piece in enumerate(split_lengths(data, [MAX_SEGMENT_BYTES] * len(data))):
+        case.add(lane, handle, piece, open_flow=index == 0, codes=(CHUNKED,))
+
+
+def crossing_overflows(case, lane, handle):
+    """Seven-digit size lines that start four to seven bytes before a beat ends,
+    after two to six line ends, one a segment."""
+    rng = case.rng
+    digits = "0123456789abcdefABCDEF"
+    index = 0
+    for before in (4, 5, 6, 7):
+        for line_ends in (2, 3, 4, 5, 6):
+            # Chunks fill the beat up to the line ends, the last one's CR LF among them
+            fill = BEAT_BYTES - before - (line_ends - 2)
+            lead = bytearray()
+            while fill - len(lead) > 13:
+                lead += b"3\r\n" + bytes(rng.randrange(256) for _ in range(3)) + b"\r\n"
+            size = fill - len(lead) - 5
+            lead += b"%x\r\n" % size + bytes(rng.randrange(256) for _ in range(size)) + b"\r\n"
+            lead += (b"\r\n" * 3)[:line_ends - 2]
+            line = "".join(rng.choice(digits) for _ in range(7)).encode() + b"\r\n"
+            case.add(lane, handle, bytes(lead) + line + b"3\r\nabc\r\n", open_flow=index == 0, codes=(CHUNKED,))
+            index += 1
+
+
+def case_size_lines():
+    """Size lines of every shape at every offset of a beat, and overflows across beats, on every lane."""
+    case = Case("size_lines", cfg_extract=0x0E, seed=117)
+    for lane in range(LANES):
+        sliding_lines(case, lane, handle_of(lane, 180))
+        crossing_overflows(case, lane, handle_of(lane, 181))
+    return case
+
+
+def case_nesting():
+    """Random programs and nesting on every lane, with short segments of interleaved flows."""
+    case = Case("nesting", cfg_extract=0xFE, seed=116)
+    rng = case.rng
+    all_codes = (TLS, H2, CHUNKED)
+    for lane in range(LANES):
+        flows = Interleave(case)
+        for slot in range(170, 176):
+            handle = handle_of(lane, slot, tag=slot & 0x3F)
+            codes = tuple(rng.choice(all_codes) for _ in range(rng.randrange(1, 9)))
+            stream = Stream(rng)
+            for _ in range(5):
+                stream.nested(codes, 0, lambda level: rng.choice((1, 1, 2, 3)), lambda level: rng.randrange(0, 50))
+            for start, header, code, level in stream.headers:
+                roll = rng.random()
+                if level > 0 and roll < 0.1 and code == TLS:
+                    stream.data[start + 3:start + 5] = rng.randrange(0x100, 0x10000).to_bytes(2, "big")
+                elif level > 0 and roll < 0.1 and code == H2:
+                    stream.data[start:start + 3] = rng.randrange(0x100, 0x1000000).to_bytes(3, "big")
+                elif roll < 0.03 and code == CHUNKED:
+                    stream.data[start] = ord("g")
+            lengths = [rng.choice((1, 2, 5, 9, 17, 31, 32, 33, 64, 100)) for _ in range(len(stream.data))]
+            for index, piece in enumerate(split_lengths(stream.data, lengths)):
+                flows.add(lane, handle, piece, open_flow=index == 0, codes=codes)
+        flows.flush()
+    return case
+
+
+def case_owed_rate():
+    """Back-to-back segments of one flow on each of two lanes, each segment
+    starting with a continuation, at full rate."""
+    case = Case("owed_rate", cfg_extract=0x0E, seed=115)
+    rng = case.rng
+    for lane in range(2):
+        handle = handle_of(lane, 160 + lane)
+        stream = Stream(rng)
+
+        # Units of 64 bytes from byte 20 on, so that every window spans
+        # bytes 25 to 40 of a 64-byte stretch and a segment ending at byte
+        # 32 of one cuts it
+        stream.unit(TLS, 0, lambda s: s.raw(15))
+        while len(stream.data) < 2000 * BEAT_BYTES:
+            stream.unit(TLS, 0, lambda s: s.raw(59))
+        lengths = [BEAT_BYTES]
+        while sum(lengths) < len(stream.data):
+            lengths.append(rng.choice((2, 4)) * BEAT_BYTES)
+        for index, data in enumerate(split_lengths(stream.data, lengths)):
+            case.add(lane, handle, data, open_flow=index == 0, codes=(TLS,))
+    return case
+
+
+def case_corners():
+    """Decoding corners on every lane: digit runs, extensions, deep owed bytes, random nesting."""
+    case = Case("corners", cfg_extract=0xFE, seed=114)
+    for lane in range(LANES):
+        corner_flows(case, lane)
+    return case
+
 CASE_BUILDERS = [
     case_workload,
     case_latency,
@@ -680,6 +1007,13 @@ CASE_BUILDERS = [
     case_contention,
     case_span,
     case_reset_flows,
+    case_rotation,
+    case_slot_order,
+    case_staging_fill,
+    case_corners,
+    case_owed_rate,
+    case_nesting,
+    case_size_lines,
 ]
 
 

@@ -54,3 +54,28 @@ and ``dropping``, all waiting on the slot's ``done``. The next step is to
 precompute the compares against the beat's byte count in scanner B, so that
 ``done`` does not wait on them. The placed figure of this version is in the
 runs table.
+
+Second round, not taken
+-----------------------
+
+A second round moved the compares of every header's reach against the beat's
+byte count into scanner B (seven bits per byte offset, registered), and
+selected each level's compare by depth instead of comparing after the depth
+select. Every harness suite, every case and the cluster bench still passed,
+with the same throughput, but the gain did not pay for itself:
+
+=======================  =============  ==============
+Estimate                 Committed      Second round
+=======================  =============  ==============
+Whole lane, flop to flop 1,266 ps       1,250 ps
+Whole lane, cells        39,676         44,685
+Loop alone               1,256 ps       1,294 ps
+=======================  =============  ==============
+
+Small changes to the RTL move this estimate by up to 60 ps, so 16 ps is
+within its noise, and each lane grew by 5,000 cells. The round was left out.
+Two of its ideas are worth keeping for the next attempt: replacing the input
+buffer's up-down count with read and write pointers (Yosys shares the count
+into one adder after the pop, which puts it on the loop), and keeping depth
+decodes in their own flops. The worst endpoints were ``reach_q``,
+``buffer_used``, ``offset_q`` and ``read_pointer``, all behind ``done``.

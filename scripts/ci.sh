@@ -8,6 +8,7 @@ results=build/flow/results/asap7
 python=${PYTHON_EXE:-python3}
 passed=0
 failed=0
+rm -rf "$out"
 mkdir -p "$out"
 
 step() {

@@ -189,8 +189,13 @@ module pfd_cluster_tb;
   int flow_first  [logic [15:0]];
   int flow_head   [logic [15:0]];
 
+  // Stream of every flow, and segments still to reach each lane from each stream
+  int flow_stream   [logic [15:0]];
+  int segments_left [LANES][STREAMS];
+
   // Shared state of the processes
   int cycle;
+  int watchdog_limit;
   int axi_cycle_count;
   int errors;
   bit judge;
@@ -199,6 +204,9 @@ module pfd_cluster_tb;
   bit withhold;
   bit lossy;
   bit irq_allowed;
+  bit               credit_gate;
+  logic [SLOTS-1:0] credit_pass;
+  bit check_rotation;
 
   // Stream drivers
   int position       [STREAMS];
@@ -231,6 +239,13 @@ module pfd_cluster_tb;
   int latency_start  [logic [15:0]];
   int latency_max;
   int latency_count;
+  int window_lanes  [$];
+  int window_cycles [$];
+
+  // Segment order at each lane, as seen from its windows
+  logic [15:0] lane_handle [LANES];
+  int          lane_stream [LANES];
+  bit          lane_started [LANES];
 
   // Reset pulses, in cycles of their own clock
   int core_reset_cycles;
@@ -313,6 +328,8 @@ module pfd_cluster_tb;
     int last_of_flow [logic [15:0]];
 
     folder = {"tests/cases/", case_name, "/"};
+    flow_first.delete();
+    flow_stream.delete();
     $readmemh({folder, "meta.hex"}, meta);
     $readmemh({folder, "counts.hex"}, count_mem);
     beat_total = int'(meta[0]);
@@ -328,12 +345,19 @@ module pfd_cluster_tb;
 
     for (int k = 0; k < STREAMS; k++) begin
       stream_total[k] = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        segments_left[lane][k] = 0;
+      end
     end
     for (int i = 0; i < beat_total; i++) begin
       int k;
       k = beat_stream(i);
       stream_beats[k][stream_total[k]] = i;
       stream_total[k]++;
+      flow_stream[beat_handle(i)] = k;
+      if (beat_first(i)) begin
+        segments_left[beat_lane(i)][k]++;
+      end
     end
 
     for (int i = 0; i < window_total; i++) begin
@@ -365,6 +389,9 @@ module pfd_cluster_tb;
     for (int j = 0; j < SLOTS; j++) begin
       slot_received[j] = 0;
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_started[lane] = 1'b0;
+    end
   endtask
 
   task automatic restart_streams();
@@ -394,6 +421,11 @@ module pfd_cluster_tb;
                      desc[47:42], sequence_count[lane] % 64));
     end
     sequence_count[lane]++;
+    window_lanes.push_back(lane);
+    window_cycles.push_back(cycle);
+    if (check_rotation) begin
+      check_segment_order(lane, handle);
+    end
     if (length < 1 || length > 16) begin
       fail($sformatf("slot %0d: window of flow 0x%04h has length %0d", slot, handle, length));
     end
@@ -427,6 +459,39 @@ module pfd_cluster_tb;
         latency_max = latency;
       end
     end
+  endtask
+
+  // Every segment of the rotation case gives a window and follows a segment
+  // of another flow, so a new handle in a lane's window sequence marks the
+  // next segment that the lane was granted.
+  task automatic check_segment_order(input int lane, input logic [15:0] handle);
+    int stream;
+    int expected;
+    if (lane_started[lane] && handle == lane_handle[lane]) begin
+      return;
+    end
+    if (!flow_stream.exists(handle)) begin
+      return;
+    end
+    stream = flow_stream[handle];
+    expected = -1;
+    for (int step = 1; step <= STREAMS && expected < 0; step++) begin
+      int candidate;
+      candidate = lane_started[lane] ? (lane_stream[lane] + step) % STREAMS : (step - 1);
+      if (segments_left[lane][candidate] > 0) begin
+        expected = candidate;
+      end
+    end
+    if (stream != expected) begin
+      fail($sformatf("lane %0d takes a segment of stream %0d (flow 0x%04h) after stream %0d, expected stream %0d",
+                     lane, stream, handle, lane_started[lane] ? lane_stream[lane] : -1, expected));
+    end
+    if (segments_left[lane][stream] > 0) begin
+      segments_left[lane][stream]--;
+    end
+    lane_handle[lane] = handle;
+    lane_stream[lane] = stream;
+    lane_started[lane] = 1'b1;
   endtask
 
   task automatic check_missing();
@@ -646,13 +711,16 @@ module pfd_cluster_tb;
     end
   endtask
 
+  // With the gate closed, the matchers return only the single credits
+  // marked in credit_pass.
   task automatic drive_credits();
     for (int j = 0; j < SLOTS; j++) begin
       mat_credit[j] = 1'b0;
-      if (judge && active_seen && grants[j] > 0) begin
+      if (judge && active_seen && grants[j] > 0 && (!credit_gate || credit_pass[j])) begin
         mat_credit[j] = 1'b1;
         grants[j]--;
         outstanding[j]++;
+        credit_pass[j] = 1'b0;
       end
     end
   endtask
@@ -951,6 +1019,9 @@ module pfd_cluster_tb;
       if (axi_cycle_count >= 4 && !irq_allowed && irq) begin
         fail("irq is high with IRQ_ENABLE at 0");
       end
+      if (axi_cycle_count >= 4 && (axi_bresp !== RESP_OKAY || axi_rresp !== RESP_OKAY)) begin
+        fail($sformatf("bresp %b, rresp %b in axi cycle %0d", axi_bresp, axi_rresp, axi_cycle_count));
+      end
     end
   end
 
@@ -1176,6 +1247,133 @@ module pfd_cluster_tb;
     withhold = 1'b0;
   endtask
 
+  // Credits held back from the start until every memory of the lanes fills.
+  // A lane's staging memory and its ingress FIFO hold 128 beats each, and
+  // the registers between them hold far fewer than 64 more.
+  task automatic run_staging_fill();
+    wait_quiet(400);
+    $display("staging fill: streams stopped after %0d %0d %0d %0d beats, cycle %0d", accepted[0], accepted[1],
+             accepted[2], accepted[3], cycle);
+    for (int k = 0; k < STREAMS; k++) begin
+      if (accepted[k] < 256 || accepted[k] > 320) begin
+        fail($sformatf("stream %0d stops after %0d beats behind windows without credits, expected 256 to 320",
+                       k, accepted[k]));
+      end
+    end
+    credit_gate = 1'b0;
+  endtask
+
+  // Credits held back until all four lanes stall, then returned one to four
+  // at a time in one cycle. The windows must leave together, from the lanes
+  // next in turn after the last one served.
+  task automatic run_slot_order();
+    int next_lane;
+    int count;
+    int waited;
+
+    wait_quiet(200);
+    next_lane = 0;
+    for (int turn = 0; turn < 40; turn++) begin
+      count = 1 + turn % SLOTS;
+      window_lanes.delete();
+      window_cycles.delete();
+      credit_pass = '0;
+      for (int j = 0; j < count; j++) begin
+        credit_pass[(turn + j) % SLOTS] = 1'b1;
+      end
+      waited = 0;
+      while (window_lanes.size() < count && waited < 60) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      wait_cycles(6);
+      if (window_lanes.size() != count) begin
+        fail($sformatf("%0d credits returned together gave %0d windows", count, window_lanes.size()));
+        break;
+      end
+      for (int i = 0; i < count; i++) begin
+        int place;
+        place = (window_lanes[i] - next_lane + LANES) % LANES;
+        if (place >= count || window_cycles[i] != window_cycles[0]) begin
+          fail($sformatf("%0d credits returned together: window of lane %0d in cycle %0d, expected lanes %0d to %0d in one cycle",
+                         count, window_lanes[i], window_cycles[i], next_lane, (next_lane + count - 1) % LANES));
+        end
+      end
+      next_lane = (next_lane + count) % LANES;
+    end
+    credit_gate = 1'b0;
+  endtask
+
+  task automatic wait_quiet(input int cycles);
+    int quiet;
+    int count_before;
+    quiet = 0;
+    while (quiet < cycles) begin
+      count_before = total_accepted();
+      @(negedge core_clk);
+      quiet = total_accepted() == count_before ? quiet + 1 : 0;
+    end
+  endtask
+
+  // A further case after a core reset with no traffic in flight
+  task automatic run_next_case(input string name);
+    case_name = name;
+    traffic_on = 1'b0;
+    credit_gate = name == "slot_order" || name == "staging_fill";
+    credit_pass = '0;
+    core_reset_cycles = 10;
+    wait (!core_rst_n);
+    wait (core_rst_n);
+    wait_cycles(8);
+    axi_write(REG_IRQ_STATUS, 32'hF, 4'hF);
+
+    load_case();
+    restart_streams();
+    watchdog_limit = cycle + 40 * beat_total + 20000;
+    for (int k = 0; k < STREAMS; k++) begin
+      accepted[k] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      extra_drops[lane] = 0;
+    end
+    check_rotation = name == "rotation";
+    drain_mode = name == "corners" ? DRAIN_EVERY : DRAIN_NOW;
+    drain_period = 2;
+    program_extract();
+
+    traffic_on = 1'b1;
+    case (name)
+      "slot_order": run_slot_order();
+      "staging_fill": run_staging_fill();
+      default: ;
+    endcase
+    wait_traffic_done();
+    wait_windows_done();
+    check_missing();
+    check_counters();
+    check_rotation = 1'b0;
+    if (name == "owed_rate") begin
+      check_full_rate();
+    end
+  endtask
+
+  // Units of 64 bytes, segments of two and four beats and one continuation
+  // a segment keep every condition of full rate, so each stream must pass a
+  // beat a cycle.
+  task automatic check_full_rate();
+    for (int k = 0; k < STREAMS; k++) begin
+      if (accepted[k] > 0) begin
+        int cycles;
+        cycles = last_accept[k] - first_accept[k] + 1;
+        $display("stream %0d: %0d beats in %0d cycles", k, accepted[k], cycles);
+        if (cycles != accepted[k]) begin
+          fail($sformatf("stream %0d takes %0d beats in %0d cycles with one continuation a segment", k,
+                         accepted[k], cycles));
+        end
+      end
+    end
+  endtask
+
   function automatic int total_accepted();
     int sum;
     sum = 0;
@@ -1325,6 +1523,9 @@ module pfd_cluster_tb;
     withhold = 1'b0;
     lossy = 1'b0;
     irq_allowed = 1'b0;
+    credit_gate = 1'b0;
+    credit_pass = '0;
+    check_rotation = 1'b0;
     active_seen = 1'b0;
     active_rises = 0;
     active_falls = 0;
@@ -1418,6 +1619,7 @@ module pfd_cluster_tb;
     endcase
     load_case();
     restart_streams();
+    watchdog_limit = 40 * beat_total + 20000;
     fork
       watchdog();
     join_none
@@ -1453,6 +1655,20 @@ module pfd_cluster_tb;
     if (test_name == "registers") begin
       run_registers_traffic();
     end
+    case (test_name)
+      "deep": run_next_case("corners");
+      "cut_windows": run_next_case("owed_rate");
+      "split_headers": begin
+        run_next_case("size_lines");
+        run_next_case("nesting");
+      end
+      "contention": begin
+        run_next_case("rotation");
+        run_next_case("slot_order");
+        run_next_case("staging_fill");
+      end
+      default: ;
+    endcase
 
     // Figures
     if (test_name == "workload" || test_name == "short") begin
@@ -1493,9 +1709,7 @@ module pfd_cluster_tb;
   end
 
   task automatic watchdog();
-    int limit;
-    limit = 40 * beat_total + 20000;
-    while (cycle < limit) begin
+    while (cycle < watchdog_limit) begin
       @(negedge core_clk);
     end
     $display("BENCH FAIL: watchdog after %0d cycles (beats %0d of %0d, windows %0d of %0d)", cycle,
