@@ -61,6 +61,7 @@ inputs/pfd_extractor/floorplan += $(STAMPS)/pfd_lane/synth.done
 inputs/pfd_cluster/floorplan += $(STAMPS)/pfd_lane/views.done $(STAMPS)/pfd_extractor/views.done
 
 # The top's netlist is written with the partitions as black boxes, and its database once their views exist.
+# Synthesis runs with PFD_BLOCK_VIEWS empty, because Yosys would otherwise read the views of an earlier run.
 netlist_steps = do-yosys-canonicalize do-yosys $(if $(filter pfd_cluster,$(1)),,do-1_synth)
 inputs/pfd_cluster/floorplan += $(SCRIPTS)/drop_block_parameters.py
 
@@ -81,7 +82,9 @@ $(1)-$(stage): $(STAMPS)/$(1)/$(stage).done))
 
 $(STAMPS)/$(1)/synth.done: $(STAMPS)/$(1)/synth.in
 	$(call orfs,$(1)) clean_synth
-	$(call orfs,$(1)) $(call netlist_steps,$(1))
+	$(call orfs,$(1)) PFD_BLOCK_VIEWS= $(call netlist_steps,$(1))
+	$(if $(filter pfd_cluster,$(1)),python3 $(SCRIPTS)/drop_block_parameters.py \
+	  $(call results,$(1))/1_2_yosys.v pfd_lane pfd_extractor)
 	grep -E " cells$$$$|Chip area" $(call reports,$(1))/synth_stat.txt
 	$(call done,$(call results,$(1))/1_2_yosys.v $(call results,$(1))/1_2_yosys.sdc)
 

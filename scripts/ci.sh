@@ -42,15 +42,31 @@ bad_floorplan_fails() {
   grep "^FAIL" "$log"
 }
 
-# Sources, bench and lock at every level
+# Sources, bench and mutants at every level
+# The mutant runs take about half an hour each, so the three levels run beside the flow steps below
+# and are collected after them.
 for level in pfd_lane pfd_extractor pfd_cluster; do
-  step "$level: lock, design, bench" timeout 20m signoff run -j 4 "signoff/$level.toml" --only lock,design,bench --out "$out/$level"
+  timeout 100m signoff run -j 3 "signoff/$level.toml" --only lock,design,bench,mutants --out "$out/$level" \
+    > "$out/$level.log" 2>&1 &
+  echo $! > "$out/$level.pid"
 done
 
 # The lane through global placement, and the other levels' netlists
 step "pfd_lane: flow to global placement" timeout 90m make ci-flow
 step "pfd_extractor: synthesis" timeout 60m make pfd_extractor-synth
 step "pfd_cluster: synthesis" timeout 90m make pfd_cluster-synth
+
+collect() {
+  local level=$1
+  wait "$(cat "$out/$level.pid")"
+  local status=$?
+  cat "$out/$level.log"
+  return $status
+}
+
+for level in pfd_lane pfd_extractor pfd_cluster; do
+  step "$level: lock, design, bench, mutants" collect "$level"
+done
 
 # Constraints against the limits, before routing
 step "pfd_lane: early" timeout 20m signoff run -j 4 signoff/pfd_lane.toml --early "$results/pfd_lane/base/3_3_place_gp.odb" --out "$out/pfd_lane.early"

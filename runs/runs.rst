@@ -1,0 +1,37 @@
+Runs
+====
+
+Every run that reached a stage of the flow or a sign-off verdict, newest
+first. Slack is at the slow corner for setup and the fast corner for hold,
+in ps, before the clock tree (ideal clocks) unless the stage says otherwise.
+Area is the standard cell area from the flow's summary. Overflow and DRC
+count are left empty where the run stopped before global routing.
+
+=====================  =======  ==============  ===========  ======  ========  ======  ========  =====  ===========
+Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC    Area (um2)
+=====================  =======  ==============  ===========  ======  ========  ======  ========  =====  ===========
+second placement       7773934  pfd_extractor   placement    -46.2   -631      -12.0                    7,903
+second placement       7773934  pfd_lane        placement    -129.7  -4,414    -5.3                     7,616
+first placement        none     pfd_cluster     global pl.   -1,119                                     not kept
+first placement        none     pfd_extractor   placement    -209.8  -101,780  -12.4                    8,065
+first placement        none     pfd_lane        placement    -1,100                -4.5                     8,658
+=====================  =======  ==============  ===========  ======  ========  ======  ========  =====  ===========
+
+Sign-off runs with ``--only``, which judge the bench and the sources:
+
+=======  ===========  ==================================  =================================================
+Commit   Level        Checks                              Result
+=======  ===========  ==================================  =================================================
+030b709  pfd_cluster  lock, design, bench, coverage,      PARTIAL, all passed: lane_gbps 204.8, window
+                      goals                               latency 19 cycles, one-beat segments 107.4 Gb/s
+=======  ===========  ==================================  =================================================
+
+Records
+-------
+
+* *First placement of the partitions*: the run that set ``HEADER_SLOTS`` to
+  1, the reset pin registers, the chain counts and the lane's width.
+* *State loop of the lane*: the choice of ``HEADER_SLOTS`` and the loop's
+  restructuring, measured by quick synthesis, and a second round that was
+  not taken.
+* *Second placement*: the partitions on the restructured loop.
