@@ -663,6 +663,30 @@ The extractor runs the full height of the east side because the strip comes
 out of it. A band of the extractor along the north edge would have to be at
 least 48% of the die's height to stay under the limit after the strip.
 
+Outlines from the first synthesis
+---------------------------------
+
+``flow/floorplan/derive.py`` redoes the outlines from each level's synthesized
+area, with the same formula as the first cut:
+``core = (cells x 1.15 + macros) / utilization``. The lane came out at 2.3
+times its planned area, so at the first cut's width of 87.5 um it grew to 262
+um tall and the die to about 530 x 390 um. The lane is therefore 110 um wide,
+which keeps the die about twice as wide as tall and still leaves room for a
+FIFO pair (86.5 um) above each lane.
+
+===========  ==================  =========================================================
+Region       Size (um)           Derivation
+===========  ==================  =========================================================
+Lane         110.00 x 208.17     (6,986 x 1.15 + 3,511) / 0.52 = 22,203 um2 of core
+Extractor    149.36 x 316.98     full height; (6,901 x 1.15 + 12,449) / 0.44 at 314.8 um
+Die          639.36 x 327.24     5 + 4 x 110 + 4 x 10 + 149.4 + 5 across
+===========  ==================  =========================================================
+
+The extractor is at 44.0% at base and 45.9% once the second revision's 13.1 um
+strip (4% of 327.2 um) is taken off its north edge. The channels stay at 10 um
+and the top region above the lanes is 99 um tall. These figures are from the
+second placement of the partitions and the top placement (see the runs).
+
 Placement
 ---------
 

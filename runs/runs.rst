@@ -10,6 +10,7 @@ count are left empty where the run stopped before global routing.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  =====  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC    Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  =====  ===========
+top placement          1b06e7b  pfd_cluster     global pl.   -973.4  -28,596   -1,127                   6,783
 second placement       7773934  pfd_extractor   placement    -46.2   -631      -12.0                    7,903
 second placement       7773934  pfd_lane        placement    -129.7  -4,414    -5.3                     7,616
 first placement        none     pfd_cluster     global pl.   -1,119                                     not kept
@@ -35,3 +36,5 @@ Records
   restructuring, measured by quick synthesis, and a second round that was
   not taken.
 * *Second placement*: the partitions on the restructured loop.
+* *Top placement*: the top on the second placement's partitions, stopped by
+  the flow check after global placement.
