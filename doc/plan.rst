@@ -854,7 +854,10 @@ Cases and runs
 
 The testbench has twelve runs. The first nine replay the case of the same
 name, the reset runs replay ``reset_flows``, and the register run replays
-``deep`` to make its counters count.
+``deep`` to make its counters count. Five runs then pulse the core reset and
+replay more cases: ``deep`` goes on with ``corners``, ``cut_windows`` with
+``owed_rate``, ``split_headers`` with ``size_lines`` and ``nesting``, and
+``contention`` with ``rotation``, ``slot_order`` and ``staging_fill``.
 
 ===============  ========================================================================
 Run              What it drives
@@ -864,7 +867,7 @@ workload         four streams to four lanes at full rate (see Throughput), and
 latency          isolated one- to three-beat segments with 60 idle cycles before each, one
                  flow each, and prints ``FIGURE window_latency_cycles``, the largest
 short            256 back-to-back one-beat segments of 16 flows on one stream and lane,
-                 each with two 16-byte TLS records, and prints their rate
+                 each one 32-byte TLS record, and prints their rate
 same_flow        back-to-back segments of one flow of one, two and three beats, and one
                  flow around another on the same lane (A-B-A)
 split_headers    TLS headers cut at positions 1 to 4, HTTP/2 at 1 to 8, chunk size lines
@@ -890,9 +893,9 @@ The cases as generated, with the errors the model counts over all lanes:
 ==============  ======  ========  =========  ======  ======  =======  =========
 Case            Beats   Windows   Segments   Drops   Chunk   Length   Overflow
 ==============  ======  ========  =========  ======  ======  =======  =========
-workload        3084    1268      386        0       0       0        0
+workload        3061    3061      453        0       0       0        0
 latency         20      12        12         0       0       0        0
-short           256     512       256        0       0       0        0
+short           256     256       256        0       0       0        0
 same_flow       160     134       87         0       0       0        0
 split_headers   667     458       437        0       0       0        0
 cut_windows     376     648       274        0       0       0        0
@@ -900,6 +903,13 @@ deep            126     313       49         3       5       14       3
 contention      613     601       180        4       0       0        0
 span            1062    1236      128        0       0       0        0
 reset_flows     445     474       160        0       0       0        0
+rotation        210     60        60         0       0       0        0
+slot_order      734     734       240        0       0       0        0
+staging_fill    4932    23        126        0       0       0        0
+corners         5104    7175      3126       0       149     241      37
+owed_rate       4002    3334      1334       0       0       0        0
+nesting         6288    8018      4208       0       71      464      0
+size_lines      5655    8978      168        0       0       0        80
 ==============  ======  ========  =========  ======  ======  =======  =========
 
 Besides the bench, the flow runs cover the floorplan: the utilization script

@@ -34,9 +34,9 @@ judged timing, layout, power or the decks.
 | Core clock at placement, lane | WNS at least -62 ps (5%) | -129.7 ps; -64.6 ps register to register | second placement, 7773934 |
 | Core clock at placement, extractor | WNS at least -62 ps | -46.2 ps | second placement, 7773934 |
 | Core clock at placement, top | WNS at least -62 ps | -973.4 ps at global placement, where the flow check stopped it | top placement, 1b06e7b |
-| Cells, lane | 21,000 planned, 42,000 locked | 56,250 after synthesis | second placement, 7773934 |
+| Cells, lane | 21,000 planned, 42,000 locked | 56,250 after synthesis (size check passes, at most 1.5 times the locked count) | second placement, 7773934 |
 | Cells, extractor | 22,000 planned, 44,000 locked | 45,763 after synthesis (size check passes) | second placement, 7773934 |
-| Cells, top's own logic | 10,000 planned, 20,000 locked | 34,630 after synthesis | top placement, 1b06e7b |
+| Cells, top's own logic | 10,000 planned, 20,000 locked | 34,630 after synthesis; the size check could not run, since the partitions have no typical view yet | top placement, 1b06e7b |
 | Utilization, lanes | 52% | 50.5% | second placement, 7773934 |
 | Utilization, extractor | 44%, at most 48% after the strip | 44.3%; 45.9% projected after the strip | second placement, 7773934 |
 | SLVT share | at most 32% | lane 14.0%, extractor 7.9% | second placement, 7773934 |
@@ -64,7 +64,9 @@ Open, each with its figure in `signoff/pending`:
   descriptor bits that the extractor never reads, so its view has no check on
   them. The top's placement slack (-973 ps) has not been analysed.
 * Every level is well above its planned cell count. The plan now gives the
-  synthesized counts. The top's own logic is above the locked 20,000.
+  synthesized counts. The top's own logic is above the locked 20,000, and may
+  be above the 30,000 that the size check allows; that check needs a typical
+  view of each partition, which the flow does not write yet.
 * The mutant draw over all modules is short at the cluster (22 of 30) and the
   lane (25 of 30).
 * Clock trees, routing, GDS, power and IR, DRC and LVS, and a whole `signoff`
