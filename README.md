@@ -77,8 +77,9 @@ Open, each with its figure in `signoff/pending`:
 The test command, run from the repository root, is `scripts/ci.sh`. CI runs it
 through `.ci/run`, which installs any missing system packages first. It ends
 with a line such as `11 passed, 0 failed` and exits non-zero when a step
-fails. A run from a clean copy took about 70 minutes before the mutant runs
-were added; they now run beside the flow.
+fails. A run from a clean copy of commit 1b06e7b took 45 minutes and ended
+`11 passed, 0 failed`. The three mutant runs go beside the flow steps, and the
+cluster's alone takes 26 minutes.
 
 | Step | Command | Passes when |
 |---|---|---|
