@@ -866,8 +866,10 @@ module pfd_lane_loop #(
   // Values after the beat are formed beside those within it, and the end of the slots picks one
   always_comb begin
     logic [2:0] level;
+    logic [3:0] slot_level;
     logic [5:0] after;
     level = '0;
+    slot_level = '0;
     after = '0;
     next_program = program_in;
     next_levels = levels_in;
@@ -898,8 +900,9 @@ module pfd_lane_loop #(
     // unless the slot opens it, so it is written whether or not a unit opens, which keeps the open
     // decision out of these selects.
     for (int k = 0; k < HS; k++) begin
-      level = 3'(slot_depth[k]);
-      if (!slot_depth[k][3]) begin
+      slot_level = slot_depth[k];
+      level = 3'(slot_level);
+      if (!slot_level[3]) begin
         if (slot_cut[k]) begin
           next_base[level] = {18'd0, slot_unit_reach[k]};
           next_offset[level] = done ? -{1'b0, count} : 7'd0;
