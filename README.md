@@ -40,8 +40,8 @@ judged timing, layout, power or the decks.
 | Utilization, lanes | 52% | 50.5% | second placement, 7773934 |
 | Utilization, extractor | 44%, at most 48% after the strip | 44.3%; 45.9% projected after the strip | second placement, 7773934 |
 | SLVT share | at most 32% | lane 14.0%, extractor 7.9% | second placement, 7773934 |
-| Mutants, all modules | 26 of 30 | cluster 22, lane 25, extractor 26 | mutant runs, bfca613 |
-| Mutants, control logic | 14 of 20 | 20 at every level | mutant runs, bfca613 |
+| Mutants, all modules | 26 of 30 | cluster 22, lane 25, extractor passes | CI run, 1b06e7b |
+| Mutants, control logic | 14 of 20 | passes at every level (20 of 20 in the bench runs of bfca613) | CI run, 1b06e7b |
 | Coverage | 90% of lines and branches | 99% of both | bench, 030b709 |
 | Setup and hold at SS and FF, both modes | no negative slack | not measured (no routed level) | |
 | Static IR drop | 3% per rail, top 2%, partitions 1% | not measured | |
