@@ -527,7 +527,10 @@ Partitions are joined by registered links. Every link from a sender to a
 receiver runs on credits: the sender holds a counter that is set to the
 receiver's buffer depth in reset, spends one credit a transfer and gains one
 for each ``credit`` pulse, so no beat is ever lost or repeated when a
-receiver fills (review R2).
+receiver fills (review R2). The lane registers the extractor's two credit
+inputs and ``cfg_extract`` at its pins before it uses them. A returned credit
+therefore counts one cycle later, which only delays the next send, and a new
+``EXTRACT`` value takes effect one core cycle later.
 
 ``pfd_lane`` (parameter ``HEADER_SLOTS``, default ``pfd_pkg::HEADER_SLOTS``):
 
@@ -552,7 +555,7 @@ Port                                   Dir     Meaning
 ``out_first``, ``out_last``            out     segment boundaries
 ``out_handle[15:0]``                   out     flow handle, on every beat
 ``out_desc_valid[HS:0]``               out     descriptor slots of the beat (slot ``HS`` for continuations)
-``out_desc[17*(HS+1)-1:0]``            out     descriptor slots, 17 bits each
+``out_desc[16*HS+11:0]``               out     descriptor slots: ``HS`` header slots, then the continuation slot
 ``out_credit``                         in      room for one more beat in staging (64 credits)
 ``out_desc_credit``                    in      one descriptor queue entry freed (16 credits)
 ``cfg_extract[7:0]``                   in      extraction enable for each encoding code
@@ -563,10 +566,14 @@ Port                                   Dir     Meaning
 ``stat_err_overflow[1:0]``             out     chunk size overflows this cycle
 =====================================  ======  =======================================================
 
-``HS`` is ``HEADER_SLOTS``. A 17-bit lane descriptor slot holds the window's
-byte offset within the beat (bits [4:0]), its length before any cut at the
-segment's end (bits [9:5], 1 to 16), the encoding (bits [12:10]), the level
-(bits [15:13]) and the continuation flag (bit 16). A descriptor travels with
+``HS`` is ``HEADER_SLOTS``. Inside the lane a descriptor slot has 17 bits:
+the window's byte offset within the beat (bits [4:0]), its length before any
+cut at the segment's end (bits [9:5], 1 to 16), the encoding (bits [12:10]),
+the level (bits [15:13]) and the continuation flag (bit 16). A header slot
+never carries a continuation, and the continuation slot's window always
+starts at byte 0, so the port leaves those bits out. Each header slot sends
+bits [15:0] (16 bits), and the continuation slot sends bits [16:5] (12 bits)
+above them. The extractor restores the missing bits as zero. A descriptor travels with
 the beat in which its window starts. A beat is sent only with one beat
 credit and ``HEADER_SLOTS + 1`` descriptor credits, enough for any beat, so
 the loop need not count its descriptors before it sends. Descriptors of a

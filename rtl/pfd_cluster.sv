@@ -94,7 +94,7 @@ module pfd_cluster (
 );
 
   localparam int DESC_SLOTS = pfd_pkg::HEADER_SLOTS + 1;
-  localparam int DESC_BITS  = DESC_SLOTS * pfd_pkg::LANE_DESC_BITS;
+  localparam int DESC_BITS  = pfd_pkg::LANE_DESC_PORT_BITS;
 
   // Resets
   logic core_ready_allowed;

@@ -21,7 +21,7 @@ module pfd_extractor
   input  logic                                       ln0_last,
   input  logic [15:0]                                ln0_handle,
   input  logic [HEADER_SLOTS:0]                      ln0_desc_valid,
-  input  logic [LANE_DESC_BITS*(HEADER_SLOTS+1)-1:0] ln0_desc,
+  input  logic [LANE_DESC_PORT_BITS-1:0]              ln0_desc,
   output logic                                       ln0_credit,
   output logic                                       ln0_desc_credit,
 
@@ -32,7 +32,7 @@ module pfd_extractor
   input  logic                                       ln1_last,
   input  logic [15:0]                                ln1_handle,
   input  logic [HEADER_SLOTS:0]                      ln1_desc_valid,
-  input  logic [LANE_DESC_BITS*(HEADER_SLOTS+1)-1:0] ln1_desc,
+  input  logic [LANE_DESC_PORT_BITS-1:0]              ln1_desc,
   output logic                                       ln1_credit,
   output logic                                       ln1_desc_credit,
 
@@ -43,7 +43,7 @@ module pfd_extractor
   input  logic                                       ln2_last,
   input  logic [15:0]                                ln2_handle,
   input  logic [HEADER_SLOTS:0]                      ln2_desc_valid,
-  input  logic [LANE_DESC_BITS*(HEADER_SLOTS+1)-1:0] ln2_desc,
+  input  logic [LANE_DESC_PORT_BITS-1:0]              ln2_desc,
   output logic                                       ln2_credit,
   output logic                                       ln2_desc_credit,
 
@@ -54,7 +54,7 @@ module pfd_extractor
   input  logic                                       ln3_last,
   input  logic [15:0]                                ln3_handle,
   input  logic [HEADER_SLOTS:0]                      ln3_desc_valid,
-  input  logic [LANE_DESC_BITS*(HEADER_SLOTS+1)-1:0] ln3_desc,
+  input  logic [LANE_DESC_PORT_BITS-1:0]              ln3_desc,
   output logic                                       ln3_credit,
   output logic                                       ln3_desc_credit,
 
@@ -103,7 +103,7 @@ module pfd_extractor
   logic [LANES-1:0]                           lane_last;
   logic [15:0]                                lane_handle [LANES];
   logic [HEADER_SLOTS:0]                      lane_desc_valid [LANES];
-  logic [LANE_DESC_BITS*(HEADER_SLOTS+1)-1:0] lane_desc [LANES];
+  logic [LANE_DESC_PORT_BITS-1:0]              lane_desc [LANES];
   logic [LANES-1:0]                           lane_credit;
   logic [LANES-1:0]                           lane_desc_credit;
 

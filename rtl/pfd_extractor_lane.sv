@@ -19,7 +19,7 @@ module pfd_extractor_lane
   input  logic                                       ln_last,
   input  logic [15:0]                                ln_handle,
   input  logic [HEADER_SLOTS:0]                      ln_desc_valid,
-  input  logic [LANE_DESC_BITS*(HEADER_SLOTS+1)-1:0] ln_desc,
+  input  logic [LANE_DESC_PORT_BITS-1:0]              ln_desc,
   output logic                                       ln_credit,
   output logic                                       ln_desc_credit,
 
@@ -44,7 +44,7 @@ module pfd_extractor_lane
   logic                                       input_last;
   logic [15:0]                                input_handle;
   logic [HEADER_SLOTS:0]                      input_desc_valid;
-  logic [LANE_DESC_BITS*(HEADER_SLOTS+1)-1:0] input_desc;
+  logic [LANE_DESC_PORT_BITS-1:0]              input_desc;
   logic                                       input_clk;
 
   pfd_clock_gate u_input_gate (

@@ -17,7 +17,7 @@ module pfd_extractor_queue
   input  logic [7:0]                                 beat_index,
   input  logic [5:0]                                 beat_in_segment,
   input  logic [HEADER_SLOTS:0]                      desc_valid,
-  input  logic [LANE_DESC_BITS*(HEADER_SLOTS+1)-1:0] desc,
+  input  logic [LANE_DESC_PORT_BITS-1:0]              desc,
 
   input  logic                                       pop,
   output logic                                       head_valid,
@@ -54,10 +54,10 @@ module pfd_extractor_queue
 
   always_comb begin
     port_valid[0] = desc_valid[HEADER_SLOTS];
-    port_desc[0] = desc[LANE_DESC_BITS*HEADER_SLOTS +: LANE_DESC_BITS];
+    port_desc[0] = {desc[LANE_HEAD_SLOT_BITS*HEADER_SLOTS +: LANE_TAIL_SLOT_BITS], 5'd0};
     for (int slot = 0; slot < HEADER_SLOTS; slot++) begin
       port_valid[slot+1] = desc_valid[slot];
-      port_desc[slot+1] = desc[LANE_DESC_BITS*slot +: LANE_DESC_BITS];
+      port_desc[slot+1] = {1'b0, desc[LANE_HEAD_SLOT_BITS*slot +: LANE_HEAD_SLOT_BITS]};
     end
   end
 

@@ -30,7 +30,7 @@ module pfd_lane #(
   output logic                                                 out_last,
   output logic [15:0]                                          out_handle,
   output logic [HEADER_SLOTS:0]                                out_desc_valid,
-  output logic [pfd_pkg::LANE_DESC_BITS*(HEADER_SLOTS+1)-1:0]  out_desc,
+  output logic [pfd_pkg::LANE_DESC_PORT_BITS-1:0]              out_desc,
   input  logic                                                 out_credit,
   input  logic                                                 out_desc_credit,
 
@@ -718,6 +718,26 @@ module pfd_lane #(
   end
 
   assign credits_ok = beat_credits > 8'(out_valid) && desc_credits >= 5'(HS + 1) + 5'(desc_sent);
+
+  // Pin registers of the extractor's credits and the extraction enables
+  logic       credit_q;
+  logic       desc_credit_q;
+  logic [7:0] extract_q;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      credit_q <= 1'b0;
+      desc_credit_q <= 1'b0;
+    end else begin
+      credit_q <= out_credit;
+      desc_credit_q <= out_desc_credit;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    extract_q <= cfg_extract;
+  end
+
   // Room for a write-back of this cycle after one that may be under way
   always_comb begin
     logic [QUEUE_BITS:0] used;
@@ -736,7 +756,7 @@ module pfd_lane #(
     .reset            (reset),
     .scan_en          (scan_en),
     .go               (loop_go),
-    .extract          (cfg_extract),
+    .extract          (extract_q),
     .beat_last        (r3_last),
     .count            (r3_count),
     .data             (r3_data),
@@ -859,9 +879,10 @@ module pfd_lane #(
     out_first <= r3_first;
     out_last <= r3_last;
     out_handle <= r3_handle;
-    for (int k = 0; k <= HS; k++) begin
-      out_desc[pfd_pkg::LANE_DESC_BITS*k +: pfd_pkg::LANE_DESC_BITS] <= loop_desc[k];
+    for (int k = 0; k < HS; k++) begin
+      out_desc[pfd_pkg::LANE_HEAD_SLOT_BITS*k +: pfd_pkg::LANE_HEAD_SLOT_BITS] <= pfd_pkg::LANE_HEAD_SLOT_BITS'(loop_desc[k]);
     end
+    out_desc[pfd_pkg::LANE_HEAD_SLOT_BITS*HS +: pfd_pkg::LANE_TAIL_SLOT_BITS] <= loop_desc[HS][16:5];
   end
 
   always_ff @(posedge core_clk) begin
@@ -877,8 +898,8 @@ module pfd_lane #(
     end else begin
       out_valid <= loop_go && loop_done;
       out_desc_valid <= loop_desc_valid;
-      beat_credits <= beat_credits - 8'(out_valid) + 8'(out_credit);
-      desc_credits <= desc_credits - 5'(desc_sent) + 5'(out_desc_credit);
+      beat_credits <= beat_credits - 8'(out_valid) + 8'(credit_q);
+      desc_credits <= desc_credits - 5'(desc_sent) + 5'(desc_credit_q);
       stat_segment <= loop_go && loop_first_cycle;
       stat_err_chunk <= loop_error_chunk;
       stat_err_length <= loop_error_length;

@@ -18,6 +18,12 @@ package pfd_pkg;
   // Lane descriptor slot: offset, length, encoding, level, continuation
   localparam int LANE_DESC_BITS = 17;
 
+  // Descriptor slots on the lane's port. A header slot never continues a window and the
+  // continuation slot's window starts at byte 0, so those bits stay inside the lane.
+  localparam int LANE_HEAD_SLOT_BITS = 16;
+  localparam int LANE_TAIL_SLOT_BITS = 12;
+  localparam int LANE_DESC_PORT_BITS = HEADER_SLOTS * LANE_HEAD_SLOT_BITS + LANE_TAIL_SLOT_BITS;
+
   // Credit depths of the registered links
   localparam int LANE_IN_CREDITS  = 8;
   localparam int EXT_BEAT_CREDITS = 64;

@@ -1110,10 +1110,47 @@ module pfd_cluster_tb;
     end while (!done);
   endtask
 
-  // Counters are complete 200 cycles after the last window
+  // Segments that the lanes have decoded or dropped so far
+  task automatic read_lane_segments(output logic [31:0] total);
+    logic [31:0] value;
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      axi_read(count_address(5 * lane), value);
+      total += value;
+      axi_read(count_address(5 * lane + 1), value);
+      total += value;
+    end
+  endtask
+
+  // Give up on the missing windows only once nothing visible has moved for
+  // 2000 cycles. Window-free beats can take thousands of cycles to drain
+  // after credits return, so the lanes' segment counters are polled as well
+  // as the windows and the ingress beats. Counters are complete 200 cycles
+  // after the last window.
   task automatic wait_windows_done();
-    while (received < window_total && cycle - last_window_cycle < 2000) begin
-      @(negedge core_clk);
+    int          limit;
+    int          moved;
+    int          windows_seen;
+    int          beats_seen;
+    logic [31:0] segments_seen;
+    logic [31:0] segments_now;
+
+    limit = cycle + 8 * beat_total + 4000;
+    moved = cycle;
+    windows_seen = received;
+    beats_seen = total_accepted();
+    read_lane_segments(segments_seen);
+    while (received < window_total && cycle - moved < 2000 && cycle < limit) begin
+      read_lane_segments(segments_now);
+      if (received != windows_seen || total_accepted() != beats_seen || segments_now != segments_seen) begin
+        moved = cycle;
+      end
+      windows_seen = received;
+      beats_seen = total_accepted();
+      segments_seen = segments_now;
+    end
+    if (received < window_total && cycle >= limit) begin
+      $display("windows still arriving when the wait ended in cycle %0d", cycle);
     end
     wait_cycles(210);
   endtask
