@@ -36,7 +36,13 @@ clean-flow:
 RTL := $(sort $(wildcard rtl/*.sv))
 CONFIG = flow/common.mk flow/$(1)/config.mk
 SCRIPTS := flow/scripts
-view_files = $(foreach corner,slow fast,$(call results,$(1))/$(1)_$(corner).lib) $(call results,$(1))/$(1).lef
+LATE = flow/late.mk $(wildcard $(SCRIPTS)/late_*.tcl)
+view_files = $(foreach corner,$(VIEW_CORNERS),$(call results,$(1))/$(1)_$(corner).lib) $(call results,$(1))/$(1).lef
+
+# Partition views come from the routed database. VIEW_STAGE=cts lets the top start before the partitions are routed.
+VIEW_STAGE ?= final
+VIEW_CORNERS := slow fast typ
+view_source = $(if $(filter cts,$(VIEW_STAGE)),4_cts,$(if $(filter final,$(VIEW_STAGE)),6_final,3_place))
 
 # Synthesis is judged by the values ORFS gives its variables, so layout settings in the same files do not redo it.
 SYNTH_VARS := VERILOG_FILES SDC_FILE SYNTH_HDL_FRONTEND SYNTH_ARGS SYNTH_HIERARCHICAL SYNTH_BLACKBOXES \
@@ -49,10 +55,10 @@ inputs/$(1)/floorplan := $(CONFIG) flow/floorplan/derive.py $(SCRIPTS)/floorplan
   $(wildcard $(SCRIPTS)/pdn_*.tcl) $(STAMPS)/$(1)/synth.done
 inputs/$(1)/globalplace := $(CONFIG) $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/flow_checks.tcl $(STAMPS)/$(1)/floorplan.done
 inputs/$(1)/place := $(CONFIG) $(SCRIPTS)/place_report.tcl $(STAMPS)/$(1)/globalplace.done
-inputs/$(1)/cts := $(CONFIG) $(STAMPS)/$(1)/place.done
-inputs/$(1)/route := $(CONFIG) $(STAMPS)/$(1)/cts.done
-inputs/$(1)/final := $(CONFIG) $(STAMPS)/$(1)/route.done
-inputs/$(1)/views := $(CONFIG) $(SCRIPTS)/write_views.tcl $(STAMPS)/$(1)/place.done
+inputs/$(1)/cts := $(CONFIG) $(LATE) $(STAMPS)/$(1)/place.done
+inputs/$(1)/route := $(CONFIG) $(LATE) $(STAMPS)/$(1)/cts.done
+inputs/$(1)/final := $(CONFIG) $(LATE) $(STAMPS)/$(1)/route.done
+inputs/$(1)/views := $(CONFIG) $(SCRIPTS)/write_views.tcl $(STAMPS)/$(1)/$(VIEW_STAGE).done
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_inputs,$(level))))
 
@@ -129,11 +135,11 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Partition views
-# Each corner is written in a session of its own, since with both loaded the fast view takes the slow clock-to-output.
+# Each corner is written in a session of its own, since with several loaded the fast view takes the slow clock-to-output.
 define view_rules
 $(STAMPS)/$(1)/views.done: $(STAMPS)/$(1)/views.in
-	for corner in slow fast; do \
-	  $(call orfs,$(1)) CORNERS=$$$$corner PFD_VIEW_CORNER=$$$$corner PFD_VIEW_SOURCE=3_place do-pfd-views || exit 1; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(call orfs,$(1)) CORNERS=$$$$corner PFD_VIEW_CORNER=$$$$corner PFD_VIEW_SOURCE=$(view_source) do-pfd-views || exit 1; \
 	done
 	$(call done,$(call view_files,$(1)))
 endef

@@ -36,6 +36,8 @@ export ADDITIONAL_LIBS = $(PFD_SRAM_LIBS) $(PFD_BLOCK_SLOW_LIBS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PFD_SRAM_LIBS) $(PFD_BLOCK_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PFD_SRAM_LIBS) $(PFD_BLOCK_FAST_LIBS)
+# The typical corner is loaded only to write the partitions' typical views (CORNERS=typ).
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PFD_SRAM_LIBS) $(PFD_BLOCK_TYP_LIBS)
 export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 # The floorplan's sizing pass works on the worst 5% of the failing endpoints, so it ends in minutes at this size.
@@ -69,3 +71,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 .PHONY: do-pfd-views
 do-pfd-views:
 	$(OPENROAD_CMD) -no_splash $(PFD_SCRIPTS)/write_views.tcl
+
+# Clock tree, routing and finishing, kept apart so that they redo only those stages
+include $(PFD_FLOW)/late.mk

@@ -8,6 +8,7 @@ PFD_BLOCK_VIEWS = $(foreach block,$(PFD_BLOCKS),$(WORK_HOME)/results/asap7/$(blo
 PFD_BLOCK_LEFS = $(wildcard $(addsuffix .lef,$(PFD_BLOCK_VIEWS)))
 PFD_BLOCK_SLOW_LIBS = $(wildcard $(addsuffix _slow.lib,$(PFD_BLOCK_VIEWS)))
 PFD_BLOCK_FAST_LIBS = $(wildcard $(addsuffix _fast.lib,$(PFD_BLOCK_VIEWS)))
+PFD_BLOCK_TYP_LIBS = $(wildcard $(addsuffix _typ.lib,$(PFD_BLOCK_VIEWS)))
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 

@@ -1,8 +1,20 @@
-# Timing view and abstract of a placed partition, for one corner
+# Timing view and abstract of a partition, for one corner
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(PFD_VIEW_SOURCE).odb $::env(PFD_VIEW_SOURCE).sdc
-estimate_parasitics -placement
+set source $::env(PFD_VIEW_SOURCE)
+load_design $source.odb $source.sdc
+
+# A placed block has ideal clocks. From the clock tree on, the views carry the tree's latency.
+if {$source eq "3_place"} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  if {[file exists $::env(RESULTS_DIR)/$source.spef]} {
+    read_spef $::env(RESULTS_DIR)/$source.spef
+  } else {
+    estimate_parasitics -placement
+  }
+}
 
 # Views come without a driving cell, or every arc carries the clock port's driver into the top.
 set_drive 0 [all_inputs]

@@ -1,0 +1,1 @@
+# Clock tree, routing and finishing settings shared by every level
