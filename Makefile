@@ -144,3 +144,9 @@ $(STAMPS)/$(1)/views.done: $(STAMPS)/$(1)/views.in
 	$(call done,$(call view_files,$(1)))
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+
+# Bump feed points for the top's drop analysis, from its power grid (committed, since sign-off reads them)
+.PHONY: bumps
+bumps: $(STAMPS)/pfd_cluster/floorplan.done
+	PFD_GRID_DB=$(call results,pfd_cluster)/2_floorplan.odb PFD_BUMPS_OUT=signoff/pfd_cluster.bumps.toml \
+	  openroad -no_splash -exit flow/floorplan/bumps.tcl
