@@ -36,7 +36,9 @@ clean-flow:
 RTL := $(sort $(wildcard rtl/*.sv))
 CONFIG = flow/common.mk flow/$(1)/config.mk
 SCRIPTS := flow/scripts
-LATE = flow/late.mk $(wildcard $(SCRIPTS)/late_*.tcl)
+LATE_CTS = flow/late.mk flow/late/cts.mk $(SCRIPTS)/late_pre_cts.tcl $(SCRIPTS)/late_post_cts.tcl $(SCRIPTS)/late_report.tcl
+LATE_ROUTE = flow/late/route.mk $(SCRIPTS)/late_pre_grt.tcl $(SCRIPTS)/late_post_grt.tcl
+LATE_FINAL = flow/late/final.mk $(SCRIPTS)/late_final_report.tcl $(SCRIPTS)/late_top_layers.tcl
 view_files = $(foreach corner,$(VIEW_CORNERS),$(call results,$(1))/$(1)_$(corner).lib) $(call results,$(1))/$(1).lef
 
 # Partition views come from the routed database. VIEW_STAGE=cts lets the top start before the partitions are routed.
@@ -55,9 +57,9 @@ inputs/$(1)/floorplan := $(CONFIG) flow/floorplan/derive.py $(SCRIPTS)/floorplan
   $(wildcard $(SCRIPTS)/pdn_*.tcl) $(STAMPS)/$(1)/synth.done
 inputs/$(1)/globalplace := $(CONFIG) $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/flow_checks.tcl $(STAMPS)/$(1)/floorplan.done
 inputs/$(1)/place := $(CONFIG) $(SCRIPTS)/place_report.tcl $(STAMPS)/$(1)/globalplace.done
-inputs/$(1)/cts := $(CONFIG) $(LATE) $(STAMPS)/$(1)/place.done
-inputs/$(1)/route := $(CONFIG) $(LATE) $(STAMPS)/$(1)/cts.done
-inputs/$(1)/final := $(CONFIG) $(LATE) $(STAMPS)/$(1)/route.done
+inputs/$(1)/cts := $(CONFIG) $(LATE_CTS) $(STAMPS)/$(1)/place.done
+inputs/$(1)/route := $(CONFIG) $(LATE_ROUTE) $(STAMPS)/$(1)/cts.done
+inputs/$(1)/final := $(CONFIG) $(LATE_FINAL) $(STAMPS)/$(1)/route.done
 inputs/$(1)/views := $(CONFIG) $(SCRIPTS)/write_views.tcl $(STAMPS)/$(1)/$(VIEW_STAGE).done
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_inputs,$(level))))
@@ -129,8 +131,8 @@ $(STAMPS)/$(1)/route.done: $(STAMPS)/$(1)/route.in
 	$(call done,$(call results,$(1))/5_route.odb)
 
 $(STAMPS)/$(1)/final.done: $(STAMPS)/$(1)/final.in
-	$(call orfs,$(1)) do-finish
-	$(call done,$(call results,$(1))/6_final.odb)
+	$(call orfs,$(1)) do-finish do-gds
+	$(call done,$(call results,$(1))/6_final.odb $(call results,$(1))/6_final.gds)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

@@ -46,7 +46,7 @@ bad_floorplan_fails() {
 # The mutant runs take about half an hour each, so the three levels run beside the flow steps below
 # and are collected after them.
 for level in pfd_lane pfd_extractor pfd_cluster; do
-  timeout 100m signoff run -j 3 "signoff/$level.toml" --only lock,design,bench,mutants --out "$out/$level" \
+  timeout 100m signoff run -j 3 "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "$out/$level" \
     > "$out/$level.log" 2>&1 &
   echo $! > "$out/$level.pid"
 done
@@ -65,7 +65,7 @@ collect() {
 }
 
 for level in pfd_lane pfd_extractor pfd_cluster; do
-  step "$level: lock, design, bench, mutants" collect "$level"
+  step "$level: lock, design, bench, coverage, mutants" collect "$level"
 done
 
 # Constraints against the limits, before routing

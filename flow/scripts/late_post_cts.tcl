@@ -1,0 +1,105 @@
+# SRAM clocks, timing repair and clock figures, after the tree
+
+# Constraints against the built tree
+# The port delays count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+source $::env(PFD_SDC)
+log_cmd estimate_parasitics -placement
+
+# SRAM clock pins on the register tree
+# Each SRAM gets a clock buffer of its own beside its pin, fed from a net of the buffer tree below its
+# original net, so that it keeps its logical clock. A long wire straight to the 25 fF pin would be far
+# slower than the tree's own stages. We feed the buffer from the net that puts the pin closest to 20 ps
+# ahead of the registers' mean arrival at the slow corner. The buffer and the wire to it take about
+# 55 ps and 0.25 ps/um there (BUFx12 on M5, as measured on the lane). Later clocks cost hold buffers
+# on the SRAM inputs, which need 50 ps of hold, and earlier ones fail setup on the addresses.
+proc pfd_buffer_tree { net } {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+        lappend nets {*}[pfd_buffer_tree [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+set block [ord::get_db_block]
+set corner [lindex $::env(CORNERS) 0]
+set means [dict create]
+foreach clock [all_clocks] {
+  if { [$clock is_virtual] } {
+    continue
+  }
+  lassign [::clock_arrival::measure $clock] name pins corners
+  if { [dict exists $corners $corner] } {
+    dict set means $name [dict get $corners $corner]
+  }
+}
+
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+foreach {inst_name net_name} $::pfd_sram_clocks {
+  set sram [$block findInst $inst_name]
+  set iterm [$sram findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  foreach net [pfd_buffer_tree [$block findNet $net_name]] {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set clock [lindex [dict keys $arrivals] 0]
+    if { ![dict exists $means $clock] } {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set distance [ord::dbu_to_microns [expr { abs($x - $pin_x) + abs($y - $pin_y) }]]
+    set lead [expr { [sta::time_sta_ui [expr { [dict get $means $clock] - [dict get $arrivals $clock $corner] }]] \
+      - 55 - 0.25 * $distance }]
+    if { $best eq "" || abs($lead - 20) < abs($best_lead - 20) } {
+      set best $net
+      set best_distance $distance
+      set best_lead $lead
+    }
+  }
+
+  # Buffer just outside the pin's edge, where detailed placement finds it a site
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_[$sram getId]]
+  set output [odb::dbNet_create $block clknet_sram_[$sram getId]]
+  $output setSigType CLOCK
+  set outline [$sram getBBox]
+  set x [expr { $pin_x + [ord::microns_to_dbu 2.5] }]
+  if { $pin_x - [$outline xMin] < [$outline xMax] - $pin_x } {
+    set x [expr { $pin_x - [ord::microns_to_dbu 2.5] - [$buffer_master getWidth] }]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  puts [format "%s/clk buffered from %s, %.1f um away, about %.1f ps ahead of the mean" $inst_name \
+    [$best getName] $best_distance $best_lead]
+}
+log_cmd detailed_placement
+log_cmd estimate_parasitics -placement
+
+# Setup and hold repair at both corners
+# Setup repair is capped at 100 iterations. Some clock gate enables cannot close once their gate is
+# clocked ahead of its own registers, and on the lane the repairer spent an hour on them after
+# taking most of the gain in its first 100 iterations.
+repair_timing_helper -setup -max_iterations 100
+repair_timing_helper -hold
+log_cmd detailed_placement
+check_placement -verbose
+log_cmd estimate_parasitics -placement
+
+# Clock and slack figures
+source $::env(PFD_SCRIPTS)/late_report.tcl
+pfd_late_report $::env(REPORTS_DIR)/4_pfd_cts.rpt

@@ -1,0 +1,21 @@
+# Clock wire estimate and SRAM clock pins, before the tree
+
+# The platform estimates clock wires at 51 ohm/um, which is far above the M4 and M5 the tree is routed on.
+set_wire_rc -clock -layer M5
+
+# The tree builder would put the SRAMs on a macro tree of their own and clock them well ahead of the
+# registers. We take their clock pins off before the tree and hang them on the register tree afterwards.
+set ::pfd_sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match fakeram* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  lappend ::pfd_sram_clocks [$inst getName] [$net getName]
+  $iterm disconnect
+}
+puts "Disconnected [expr { [llength $::pfd_sram_clocks] / 2 }] SRAM clock pins"
