@@ -862,9 +862,10 @@ Cases and runs
 The testbench has twelve runs. The first nine replay the case of the same
 name, the reset runs replay ``reset_flows``, and the register run replays
 ``deep`` to make its counters count. Five runs then pulse the core reset and
-replay more cases: ``deep`` goes on with ``corners``, ``cut_windows`` with
-``owed_rate``, ``split_headers`` with ``size_lines`` and ``nesting``, and
-``contention`` with ``rotation``, ``slot_order`` and ``staging_fill``.
+replay more cases: ``deep`` goes on with ``corners`` and ``reach_edges``,
+``cut_windows`` with ``owed_rate`` and ``owed_levels``, ``split_headers`` with
+``size_lines``, ``nesting`` and ``cut_lines``, and ``contention`` with
+``rotation``, ``slot_order`` and ``staging_fill``.
 
 ===============  ========================================================================
 Run              What it drives
@@ -917,6 +918,9 @@ corners         5104    7175      3126       0       149     241      37
 owed_rate       4002    3334      1334       0       0       0        0
 nesting         6288    8018      4208       0       71      464      0
 size_lines      5655    8978      168        0       0       0        80
+cut_lines       4324    3234      4324       0       72      0        684
+reach_edges     4970    4544      264        0       0       768      0
+owed_levels     5452    4644      1844       0       0       0        0
 ==============  ======  ========  =========  ======  ======  =======  =========
 
 Besides the bench, the flow runs cover the floorplan: the utilization script

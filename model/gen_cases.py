@@ -12,6 +12,7 @@ from pfd_model import (
     ENC_HTTP2,
     ENC_TLS,
     LANES,
+    LEVELS,
     Model,
     Segment,
     program_word,
@@ -996,6 +997,245 @@ def case_corners():
         corner_flows(case, lane)
     return case
 
+
+def hex_digits(value, width, rng):
+    text = format(value, "x").rjust(width, "0")
+    return "".join(c.upper() if rng.random() < 0.5 else c for c in text).encode()
+
+
+def line_cut_targets(lane, rng):
+    """Places of the cut lines: the slot start in the last beat, the line ends passed over before
+    the line, the shape of the part before the cut, its digit count, its extension and whether
+    the line goes wrong after the cut."""
+    targets = []
+    for start in range(BEAT_BYTES):
+        for digits in range(1, 7):
+            lead = (start + digits + lane) % 3
+            if start + lead + digits <= BEAT_BYTES:
+                targets.append((start, lead, "digits", digits, b"", True))
+                targets.append((start, lead, "digits", digits, b"", False))
+        digits = 1 + (start + lane) % 6
+        lead = (start + lane) % 3
+        for shape in ("extension", "extension_cr", "cr", "lead"):
+            extension = b""
+            if shape.startswith("extension"):
+                extension = b";" + bytes(rng.choice(b"abcxyz=;-\n") for _ in range(rng.randrange(0, 6)))
+            used = start + lead
+            if shape != "lead":
+                used += max(digits, 2) + len(extension) + (shape != "extension")
+            if 0 < used <= BEAT_BYTES:
+                targets.append((start, lead, shape, digits, extension, (start + len(shape)) % 3 == 0))
+    return targets
+
+
+def cut_lines(case, lane, handle):
+    """Size lines cut by a segment end in every phase, from every slot start of the last beat.
+
+    Each target is a segment that starts with the last bytes of a chunk's data (as many as the
+    slot start), then the line ends and the part of a size line before the cut, and a segment
+    with the rest of the line and the next chunk's data. Digit runs go on to a total of at most
+    six (the size) or of seven (an overflow). A malformed or overflowing line skips the rest of
+    its segment, and a short segment then opens a chunk to leave data for the next target."""
+    rng = case.rng
+    targets = line_cut_targets(lane, rng)
+    segments = []
+    in_data = False
+    for index, (start, lead, shape, digits, extension, bad) in enumerate(targets):
+        # Chunk data that the target segment starts with
+        if start and not in_data:
+            size = start + rng.randrange(1, 12)
+            segments.append(b"%x\r\n" % size + bytes(rng.randrange(256) for _ in range(size - start)))
+        target = bytearray(rng.randrange(256) for _ in range(start))
+        target += (b"", rng.choice((b"\r", b"\n")), rng.choice((b"\r\n", b"\n\n", b"\r\r", b"\n\r")))[lead]
+
+        next_start = targets[index + 1][0] if index + 1 < len(targets) else 0
+        size = next_start + rng.randrange(0, 20)
+        width = max(digits, len(format(size, "x")))
+        wrong = bad and shape in ("digits", "extension_cr", "cr")
+        if shape == "digits" and bad:
+            head = hex_digits(rng.randrange(1 << (4 * digits)), digits, rng)
+            tail = hex_digits(rng.randrange(1 << (4 * (7 - digits))), 7 - digits, rng) + b"\r\n3\r\nabc"
+        elif shape == "digits":
+            text = hex_digits(size, max(width, 6 if index % 4 == 1 else 0), rng)
+            head = text[:digits]
+            tail = text[digits:] + (b";e" if index % 5 == 0 else b"") + b"\r\n"
+        elif shape == "extension":
+            head = hex_digits(size, width, rng) + extension
+            tail = bytes(rng.choice(b"pq;=") for _ in range(index % 3)) + b"\r\n"
+        elif shape in ("extension_cr", "cr"):
+            head = hex_digits(size, width, rng) + extension + b"\r"
+            tail = b"Z\r\n" if bad else b"\n"
+        else:
+            head = b""
+            tail = hex_digits(size, 2, rng) + b"\r\n"
+        target += head
+        if len(target) > BEAT_BYTES:
+            raise ValueError("cut line target %d does not fit a beat" % index)
+        segments.append(bytes(target))
+
+        # Rest of the line, then the chunk's data up to the next target
+        if wrong:
+            segments.append(tail)
+            in_data = False
+        else:
+            segments.append(tail + bytes(rng.randrange(256) for _ in range(size - next_start)))
+            in_data = True
+    segments.append(b"\r\n0\r\n\r\n")
+    for index, data in enumerate(segments):
+        case.add(lane, handle, data, open_flow=index == 0, codes=(CHUNKED,))
+
+
+def reach_edges(case, lane):
+    """Units whose end lies 95 to 126 bytes past the start of the beat in which their header
+    completes, inside an enclosing unit opened in the same beat that ends a few bytes later.
+    The inner header starts at every offset of the beat, for each encoding inside each other."""
+    rng = case.rng
+    header = {TLS: 5, H2: 9, CHUNKED: 4}
+    after = {TLS: 0, H2: 0, CHUNKED: 2}
+    codes_all = (TLS, H2, CHUNKED)
+    flows = Interleave(case)
+    for inner in codes_all:
+        for outer in codes_all:
+            handle = handle_of(lane, 200 + 3 * inner + outer, tag=lane + 4 * inner)
+            starts = [q for q in range(1, BEAT_BYTES - header[inner] + 1)
+                      if (q + inner + lane) % 3 == outer - 1]
+            stream = Stream(rng)
+            least = header[outer] + after[outer] + header[inner] + after[inner] + 1
+            segment_start = 0
+            cuts = []
+
+            def filler(size):
+                inside = size - header[outer] - after[outer] - header[inner] - after[inner]
+                stream.unit(outer, 0, lambda s: s.unit(inner, 1, lambda t: t.raw(inside), width=2), width=2)
+
+            for number, q in enumerate(starts):
+                # Complete units that bring the enclosing header's end to offset q of a beat
+                position = len(stream.data)
+                gap = (q - header[outer] - position) % BEAT_BYTES
+                while gap and gap < least:
+                    gap += BEAT_BYTES
+                if gap:
+                    filler(gap)
+
+                tail = header[inner] + 1 + after[inner]
+                highest = 126 - after[inner] - tail
+                reach = 95 + (q * 5 + lane) % (highest - 94)
+                length = reach - q - header[inner]
+                start = len(stream.data)
+                stream.unit(outer, 0, lambda s: (s.unit(inner, 1, lambda t: t.raw(length), width=2),
+                                                 s.unit(inner, 1, lambda t: t.raw(1), width=2)), width=2)
+                outer_reach = q + len(stream.data) - start - header[outer] - after[outer]
+                if (start + header[outer]) % BEAT_BYTES != q or outer_reach > 126:
+                    raise ValueError("reach target at %d misplaced" % q)
+
+                # Segments of whole beats, cut between targets
+                if number % 3 == 2 or len(stream.data) - segment_start > MAX_SEGMENT_BYTES - 300:
+                    gap = -len(stream.data) % BEAT_BYTES
+                    while gap and gap < least:
+                        gap += BEAT_BYTES
+                    if gap:
+                        filler(gap)
+                    segment_start = len(stream.data)
+                    cuts.append(segment_start)
+            for index, data in enumerate(split_at(stream.data, cuts)):
+                flows.add(lane, handle, data, open_flow=index == 0, codes=(outer, inner))
+    flows.flush()
+
+
+def closing_lines(case, lane, flows):
+    """Records that end in the line ends or the first bytes of a size line, with the chunk data
+    before them running in from the previous beat and ending at every offset of a beat. Even
+    offsets are taken inside TLS records and odd ones inside HTTP/2 frames."""
+    rng = case.rng
+    for outer in (TLS, H2):
+        handle = handle_of(lane, 220 + outer, tag=lane + 8)
+        header = 5 if outer == TLS else 9
+        stream = Stream(rng)
+        for end in range(0 if outer == TLS else 1, BEAT_BYTES, 2):
+            for lead in range(3):
+                for taken in range(3):
+                    size = (end - len(stream.data) - header - 4) % BEAT_BYTES + BEAT_BYTES
+                    body = b"%02x\r\n" % size + bytes(rng.randrange(256) for _ in range(size))
+                    body += (b"", rng.choice((b"\r", b"\n")), b"\r\n")[lead]
+                    body += (b"", rng.choice((b"3", b"a", b"F")), rng.choice((b"17", b"3;", b"c\r")))[taken]
+                    stream.unit(outer, 0, lambda s: s.text(body))
+        for index, data in enumerate(split_lengths(stream.data, [MAX_SEGMENT_BYTES] * len(stream.data))):
+            flows.add(lane, handle, data, open_flow=index == 0, codes=(outer, CHUNKED))
+
+
+def far_levels(case, lane, flows):
+    """Flows whose innermost level holds two long units inside an enclosing unit that is longer
+    still, so that each cut against the enclosing unit is settled in the cycle after its
+    header. Segments end inside the second of the two units, so the first one opens and closes
+    within one segment, and idle cycles between the beats let its cut settle in a cycle without
+    a beat while it is open. One flow for each depth from two to eight levels."""
+    rng = case.rng
+    for level in range(1, LEVELS):
+        handle = handle_of(lane, 240 + level, tag=lane)
+        codes = tuple((TLS, H2)[(i + level) % 2] for i in range(level + 1))
+        stream = Stream(rng)
+        for _ in range(3):
+            stream.nested(codes, 0, lambda depth: 2 if depth == level else 1,
+                          lambda depth: rng.randrange(100, 300))
+        inner = [start + header for start, header, code, depth in stream.headers if depth == level]
+        cuts = [payload + rng.randrange(40, 80) for payload in inner[1::2]]
+        for index, data in enumerate(split_at(stream.data, cuts)):
+            flows.add(lane, handle, data, open_flow=index == 0, codes=codes, idle=rng.choice((0, 3)),
+                      beat_idle=12)
+
+
+def case_cut_lines():
+    """Size lines cut by a segment end at every offset of a beat and in every phase, on every lane."""
+    case = Case("cut_lines", cfg_extract=0x0E, seed=118)
+    for lane in range(LANES):
+        cut_lines(case, lane, handle_of(lane, 190, tag=lane))
+    return case
+
+
+def case_reach_edges():
+    """Unit ends near the limits of the loop's reach values and of its close cascade, on every lane."""
+    case = Case("reach_edges", cfg_extract=0x0E, seed=119)
+    for lane in range(LANES):
+        reach_edges(case, lane)
+        flows = Interleave(case)
+        closing_lines(case, lane, flows)
+        far_levels(case, lane, flows)
+        flows.flush()
+    return case
+
+
+def case_owed_levels():
+    """Back-to-back segments of one flow on every lane with a continuation at an inner level
+    in each, at full rate. A flow opens levels 0 to L-1 as single long frames in its first
+    segment, and level L holds TLS records of 64 bytes whose windows every segment end cuts,
+    as in the owed_rate case. The first two segments of each flow wait 100 cycles, so that the
+    opening's headers are behind the lane before the rate counts."""
+    case = Case("owed_levels", cfg_extract=0x0E, seed=120)
+    rng = case.rng
+    for lane in range(LANES):
+        for level in range(1, LEVELS):
+            handle = handle_of(lane, 230 + level, tag=lane)
+            codes = (H2,) * level + (TLS,)
+
+            # A first record that brings the next header to byte 20 of a 64-byte stretch
+            pad = (20 - 9 * level) % 64
+            if pad < 6:
+                pad += 64
+            data = bytes([0x17, 0x03, 0x03]) + (pad - 5).to_bytes(2, "big")
+            data += bytes(rng.randrange(256) for _ in range(pad - 5))
+            for _ in range(96):
+                data += bytes([0x17, 0x03, 0x03, 0, 59]) + bytes(rng.randrange(256) for _ in range(59))
+            for _ in range(level):
+                data = len(data).to_bytes(3, "big") + bytes([0, 0, 0, 0, 0, 1]) + data
+            lengths = [9 * level + pad + 12]
+            while sum(lengths) < len(data):
+                lengths.append(rng.choice((2, 4)) * BEAT_BYTES)
+            for index, piece in enumerate(split_lengths(data, lengths)):
+                case.add(lane, handle, piece, open_flow=index == 0, codes=codes,
+                         idle=100 if index < 2 else 0)
+    return case
+
+
 CASE_BUILDERS = [
     case_workload,
     case_latency,
@@ -1014,6 +1254,9 @@ CASE_BUILDERS = [
     case_owed_rate,
     case_nesting,
     case_size_lines,
+    case_cut_lines,
+    case_reach_edges,
+    case_owed_levels,
 ]
 
 

@@ -216,6 +216,7 @@ module pfd_cluster_tb;
   int prelude_end    [STREAMS];
   int extra_drops    [LANES];
   int accepted       [STREAMS];
+  int late_beats     [STREAMS];
   int first_accept   [STREAMS];
   int last_accept    [STREAMS];
   bit waiting        [STREAMS];
@@ -518,6 +519,8 @@ module pfd_cluster_tb;
     accepted[k]++;
     if (accepted[k] == 1) begin
       first_accept[k] = cycle;
+    end else if (cycle - last_accept[k] != beat_idle(index) + 1) begin
+      late_beats[k]++;
     end
     last_accept[k] = cycle;
     if (first_any_accept < 0) begin
@@ -1369,6 +1372,7 @@ module pfd_cluster_tb;
     watchdog_limit = cycle + 40 * beat_total + 20000;
     for (int k = 0; k < STREAMS; k++) begin
       accepted[k] = 0;
+      late_beats[k] = 0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       extra_drops[lane] = 0;
@@ -1389,23 +1393,22 @@ module pfd_cluster_tb;
     check_missing();
     check_counters();
     check_rotation = 1'b0;
-    if (name == "owed_rate") begin
+    if (name == "owed_rate" || name == "owed_levels") begin
       check_full_rate();
     end
   endtask
 
   // Units of 64 bytes, segments of two and four beats and one continuation
-  // a segment keep every condition of full rate, so each stream must pass a
-  // beat a cycle.
+  // a segment keep every condition of full rate, so each stream must take
+  // every beat in the cycle in which it is offered.
   task automatic check_full_rate();
     for (int k = 0; k < STREAMS; k++) begin
       if (accepted[k] > 0) begin
-        int cycles;
-        cycles = last_accept[k] - first_accept[k] + 1;
-        $display("stream %0d: %0d beats in %0d cycles", k, accepted[k], cycles);
-        if (cycles != accepted[k]) begin
-          fail($sformatf("stream %0d takes %0d beats in %0d cycles with one continuation a segment", k,
-                         accepted[k], cycles));
+        $display("stream %0d: %0d beats in %0d cycles, %0d taken late", k, accepted[k],
+                 last_accept[k] - first_accept[k] + 1, late_beats[k]);
+        if (late_beats[k] != 0) begin
+          fail($sformatf("stream %0d takes %0d of %0d beats late with one continuation a segment", k,
+                         late_beats[k], accepted[k]));
         end
       end
     end
@@ -1592,6 +1595,7 @@ module pfd_cluster_tb;
       replay_pending[k] = 1'b0;
       prelude_end[k] = -1;
       accepted[k] = 0;
+      late_beats[k] = 0;
       first_accept[k] = 0;
       last_accept[k] = 0;
       waiting[k] = 1'b0;
@@ -1693,11 +1697,18 @@ module pfd_cluster_tb;
       run_registers_traffic();
     end
     case (test_name)
-      "deep": run_next_case("corners");
-      "cut_windows": run_next_case("owed_rate");
+      "deep": begin
+        run_next_case("corners");
+        run_next_case("reach_edges");
+      end
+      "cut_windows": begin
+        run_next_case("owed_rate");
+        run_next_case("owed_levels");
+      end
       "split_headers": begin
         run_next_case("size_lines");
         run_next_case("nesting");
+        run_next_case("cut_lines");
       end
       "contention": begin
         run_next_case("rotation");
