@@ -4,6 +4,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL = $(PFD_SCRIPTS)/late_pre_cts.tcl
 export POST_CTS_TCL = $(PFD_SCRIPTS)/late_post_cts.tcl
 
+# Hold margin of the repairs from the tree on. With 25 ps the extractor had 14,911 endpoints to mend
+# and its repair ran out of buffers; sign-off already carries 8 ps of hold uncertainty.
+export HOLD_SLACK_MARGIN = 10
+
 # The stock metrics take minutes a stage here and show the tree before its repair, so our hooks
 # write their own reports instead. Earlier stages keep theirs.
 do-4_1_cts: export SKIP_REPORT_METRICS = 1

@@ -95,7 +95,11 @@ log_cmd estimate_parasitics -placement
 # clocked ahead of its own registers, and on the lane the repairer spent an hour on them after
 # taking most of the gain in its first 100 iterations.
 repair_timing_helper -setup -max_iterations 100
-repair_timing_helper -hold
+# Hold repair may stop at its buffer budget (RSZ-0060) with some endpoints left. We keep what it
+# has inserted and go on, because the misses are then measured at sign-off instead of stopping the run.
+if { [catch { repair_timing_helper -hold -max_buffer_percent 30 } message] } {
+  puts "Hold repair stopped: $message"
+}
 log_cmd detailed_placement
 check_placement -verbose
 log_cmd estimate_parasitics -placement
