@@ -37,6 +37,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 CONFIG = flow/common.mk flow/$(1)/config.mk
 SCRIPTS := flow/scripts
 LATE_CTS = flow/late.mk flow/late/cts.mk $(SCRIPTS)/late_pre_cts.tcl $(SCRIPTS)/late_post_cts.tcl $(SCRIPTS)/late_report.tcl
+# late_report.tcl is part of the clock-tree stage's inputs, so a change to it redoes every later stage too.
 LATE_ROUTE = flow/late/route.mk $(SCRIPTS)/late_pre_grt.tcl $(SCRIPTS)/late_post_grt.tcl
 LATE_FINAL = flow/late/final.mk $(SCRIPTS)/late_final_report.tcl $(SCRIPTS)/late_top_layers.tcl
 view_files = $(foreach corner,$(VIEW_CORNERS),$(call results,$(1))/$(1)_$(corner).lib) $(call results,$(1))/$(1).lef
@@ -67,6 +68,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_inputs,$(level))))
 # The extractor's height follows the lane's outline, and the top's floorplan takes both partitions as macros.
 inputs/pfd_extractor/floorplan += $(STAMPS)/pfd_lane/synth.done
 inputs/pfd_cluster/floorplan += $(STAMPS)/pfd_lane/views.done $(STAMPS)/pfd_extractor/views.done
+# The top's GDS takes in the partitions' own, so it waits for their final stage.
+inputs/pfd_cluster/final += $(STAMPS)/pfd_lane/final.done $(STAMPS)/pfd_extractor/final.done
 
 # The top's netlist is written with the partitions as black boxes, and its database once their views exist.
 # Synthesis runs with PFD_BLOCK_VIEWS empty, because Yosys would otherwise read the views of an earlier run.

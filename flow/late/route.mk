@@ -1,4 +1,11 @@
 # Global route
+# Capacity held back on each layer, as the platform's 0.25 unless a level's congestion report says
+# otherwise. The lane's report showed vertical overflow north-east of its SRAMs and horizontal overflow
+# across the second stack, so M3 to M5 get 0.15 and M2 keeps its margin for pin access.
+export PFD_LAYER_ADJUST = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+ifeq ($(DESIGN_NAME),pfd_lane)
+export PFD_LAYER_ADJUST = M2 0.25 M3 0.15 M4 0.15 M5 0.15
+endif
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PFD_SCRIPTS)/late_pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PFD_SCRIPTS)/late_post_grt.tcl

@@ -15,3 +15,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export SYNTH_BLACKBOXES = $(PFD_BLOCKS)
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(PFD_SCRIPTS)/pdn_top.tcl
+
+# The partitions' layouts go into the top's GDS
+export ADDITIONAL_GDS = $(foreach block,$(PFD_BLOCKS),$(WORK_HOME)/results/asap7/$(block)/base/6_final.gds)
