@@ -7,6 +7,11 @@ ifeq ($(DESIGN_NAME),pfd_lane)
 export PFD_LAYER_ADJUST = M2 0.25 M3 0.15 M4 0.15 M5 0.15
 endif
 export SKIP_ANTENNA_REPAIR = 1
+
+# No timing repair at global route. On the extractor the stock repair spent its first 20 minutes on
+# port hold (in_data against registers clocked 150 ps after the mean), at a few buffers a minute.
+# Those misses come from the tree's skew, which a repair here cannot remove.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PFD_SCRIPTS)/late_pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PFD_SCRIPTS)/late_post_grt.tcl
 
