@@ -11,8 +11,9 @@ log_cmd estimate_parasitics -placement
 # original net, so that it keeps its logical clock. A long wire straight to the 25 fF pin would be far
 # slower than the tree's own stages. We feed the buffer from the net that puts the pin closest to 20 ps
 # ahead of the registers' mean arrival at the slow corner. The buffer and the wire to it take about
-# 55 ps and 0.25 ps/um there (BUFx12 on M5, as measured on the lane). Later clocks cost hold buffers
-# on the SRAM inputs, which need 50 ps of hold, and earlier ones fail setup on the addresses.
+# 55 ps and 0.25 ps/um there (BUFx12 on M5, as measured on the lane), which holds up to 100 um, so
+# nets driven farther away are left out. Later clocks cost hold buffers on the SRAM inputs, which
+# need 50 ps of hold, and earlier ones fail setup on the addresses.
 proc pfd_buffer_tree { net } {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -61,6 +62,9 @@ foreach {inst_name net_name} $::pfd_sram_clocks {
     }
     lassign [$driver getAvgXY] found x y
     set distance [ord::dbu_to_microns [expr { abs($x - $pin_x) + abs($y - $pin_y) }]]
+    if { $distance > 100 } {
+      continue
+    }
     set lead [expr { [sta::time_sta_ui [expr { [dict get $means $clock] - [dict get $arrivals $clock $corner] }]] \
       - 55 - 0.25 * $distance }]
     if { $best eq "" || abs($lead - 20) < abs($best_lead - 20) } {
@@ -68,6 +72,10 @@ foreach {inst_name net_name} $::pfd_sram_clocks {
       set best_distance $distance
       set best_lead $lead
     }
+  }
+
+  if { $best eq "" } {
+    utl::error FLW 1 "No clock net of $net_name is driven within 100 um of $inst_name/clk."
   }
 
   # Buffer just outside the pin's edge, where detailed placement finds it a site
@@ -92,7 +100,7 @@ log_cmd estimate_parasitics -placement
 
 # Setup and hold repair at both corners
 # Setup repair is capped at 100 iterations. Some clock gate enables cannot close once their gate is
-# clocked ahead of its own registers, and on the lane the repairer spent an hour on them after
+# clocked ahead of its own registers. On the lane the repairer spent most of an hour on them after
 # taking most of the gain in its first 100 iterations.
 repair_timing_helper -setup -max_iterations 100
 # Hold repair may stop at its buffer budget (RSZ-0060) with some endpoints left. We keep what it

@@ -1,6 +1,6 @@
 # Clock wire estimate and SRAM clock pins, before the tree
 
-# The platform estimates clock wires at 51 ohm/um, which is far above the M4 and M5 the tree is routed on.
+# The platform estimates clock wires at 51 ohm/um, but the tree is routed on M4 and M5 at about 20.
 set_wire_rc -clock -layer M5
 
 # The tree builder would put the SRAMs on a macro tree of their own and clock them well ahead of the
