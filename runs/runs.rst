@@ -10,6 +10,12 @@ count are left empty where the run stopped before global routing.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  =====  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC    Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  =====  ===========
+first route            d0dcb9d  pfd_cluster     clock tree   -766.9  -316,790  -1,126                   before repair
+first route            d0dcb9d  pfd_extractor   clock tree   -78.6   -323      -112.3                   
+first route            d0dcb9d  pfd_lane        clock tree   -249.4  -45,622   8.0                      
+third placement        d0dcb9d  pfd_cluster     placement    +863.0            15.5                     6,409
+third placement        d0dcb9d  pfd_extractor   placement    -77.0             -12.2                    7,801
+third placement        d0dcb9d  pfd_lane        placement    -196.4            -6.0                     7,686
 top placement          1b06e7b  pfd_cluster     global pl.   -973.4  -28,596   -1,127                   6,783
 second placement       7773934  pfd_extractor   placement    -46.2   -631      -12.0                    7,903
 second placement       7773934  pfd_lane        placement    -129.7  -4,414    -5.3                     7,616
@@ -38,3 +44,9 @@ Records
 * *Second placement*: the partitions on the restructured loop.
 * *Top placement*: the top on the second placement's partitions, stopped by
   the flow check after global placement.
+* *Third placement*: the partitions after the link change (six constant
+  descriptor bits off the port, credits and ``cfg_extract`` registered at the
+  lane's pins).
+* *First clock trees and routing*: the late-stage settings, the clock-gate
+  enables that fail after the tree, the extractor's hold, the lane's
+  overflow over its SRAMs, and the top's tree.

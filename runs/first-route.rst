@@ -1,0 +1,102 @@
+First clock trees and routing
+=============================
+
+The partitions of commit d0dcb9d, placed in the run *third placement*, went
+on to clock trees and routing with the late-stage settings of commits
+bfacce6 to 51ee41e (``make pfd_lane-final pfd_extractor-final``). The top
+followed on the partitions' clock-tree views (``make VIEW_STAGE=cts
+pfd_cluster-route``). Figures come from each level's ``4_pfd_cts.rpt``.
+
+Clock trees
+-----------
+
+The tree is built from LVT BUFx12 and BUFx16f with clock wires estimated on
+M5. The SRAMs' clock pins come off before the tree, and each gets a buffer of
+its own on the tree net that puts it about 20 ps ahead of the registers' mean.
+After the tree the SDC is read again, so that the port budgets count from the
+built tree, and setup (at most 100 iterations) and then hold are repaired.
+
+==========================  ==================  ==================
+After the tree              Lane                Extractor
+==========================  ==================  ==================
+Setup WNS, slow (ps)        -249.4              -78.6
+Setup TNS, slow (ps)        -45,622             -323
+Hold WNS, fast (ps)         8.0                 -112.3
+Hold TNS, fast (ps)         0                   -15,072
+Register arrival, slow (ps) 294.9 to 373.7      347.1 to 517.4
+Register arrival, fast (ps) 187.3 to 239.5      219.7 to 359.9
+Hold buffers                not kept (log lost)  16,610, at the cap
+==========================  ==================  ==================
+
+Both partitions' worst setup endpoints are clock gates. A gate sits above
+its registers in the tree, so its clock pin is reached 200 to 250 ps before
+theirs, and an enable that arrives late in the cycle loses that much::
+
+    Startpoint: saved_depth[0]$_DFF_P_
+    Endpoint: u_r2_gate.u_icg (rising clock gating-check end-point)
+                                -249.4   slack (VIOLATED)
+
+    Startpoint: ln1_valid (input port clocked by core_clk)
+    Endpoint: g_lane[1].u_lane.u_input_gate.u_icg
+                                 -78.6   slack (VIOLATED)
+
+In the lane the enable of the gate in front of the loop comes from the loop's
+depth through about 25 cells, and the input buffer's gates take
+``in_valid`` straight from the pin, which arrives 937.5 ps into the cycle.
+In the extractor each lane's input gate takes ``ln{k}_valid`` from the pin.
+The fix is in the RTL: no gate's enable may depend on the loop's decision in
+the same cycle or on an input pin. A recirculating mux or an enable
+registered a cycle earlier serves instead. It is not made yet.
+
+The extractor's registers spread over 170 ps, against 80 ps in the lane,
+because its gated branches (four staging pairs, sixteen queue entries a lane
+with three gates each, four output slots) are balanced only coarsely against
+the free ones. Scan chains stitched by location then join registers clocked
+up to 230 ps apart, and hold repair with a 25 ps margin found 14,911
+endpoints and ran out of buffers (RSZ-0060). With a 10 ps margin it found
+8,943 and again reached its cap, leaving -112 ps. The lane's hold closed.
+
+Routing
+-------
+
+The extractor's global route needed three extra rounds and then converged.
+The stock timing repair after global route was stopped after 20 minutes on
+port hold at a few buffers a minute and is now skipped, since those misses
+come from the tree's skew. Detailed routing took 20 GB and about 21 minutes
+for each tenth of its first round.
+
+The lane's global route did not converge. After 18 rounds about 3,700
+gcells still overflowed, all with zero horizontal capacity over the SRAMs::
+
+    violation type: Horizontal congestion
+        srcs: net:u_stack_low_sram.read_data\[86\] net:net19615
+        comment: capacity:0 usage:2 overflow:2
+        bbox = (37.6200, 25.6500) - (38.1900, 26.2200) on Layer -
+
+The floorplan puts the two 256x128 SRAMs side by side at x = 1.08 and 31.8
+um, both mirrored, so the first one's pins face a 14 um channel that the
+second closes on the east. With M5 as the lane's top layer nothing crosses
+an SRAM horizontally, so every signal of the first SRAM must leave the
+channel at its north end. The three SRAMs stacked in one column need 210 um
+against the lane's 203 um, so the fix is a taller, narrower lane or the
+second 256x128 on the east edge. Until the floorplan changes, the lane's
+global route goes on after ten rounds with the overflow left to the detailed
+router, capped at 20 rounds.
+
+Top
+---
+
+The top's placement passed the flow checks, so the link change of d0dcb9d
+removed the 24 unconstrained endpoints. Its tree then gave setup -767 ps
+(scan_en into the AXI registers' SE pins) and hold -1,126 ps on 11,943
+endpoints, which the repair cannot mend. The skew between the top's
+registers, its clock gates and the partitions' clock pins has not been
+analysed yet.
+
+What did not run
+----------------
+
+The lane's clock-tree log was overwritten by a second make started on the
+same stamps, which began the stage again before it was stopped, so its
+buffer counts are not recorded. The extractor's tree was built before SRAM
+clock feeds were limited to 100 um and used feeds of up to 197 um.
