@@ -12,7 +12,7 @@ top `pfd_cluster`, with 28 SRAM macros.
 ![The cluster's floorplan](doc/pictures/pfd_cluster.png)
 
 The picture is the top level's floorplan from run *top placement* (commit
-1b06e7b), 639 x 327 um, drawn by `scripts/layout_picture.tcl`: four lanes
+1b06e7b), 639 x 327 um (now 639.7 x 324.5 um), drawn by `scripts/layout_picture.tcl`: four lanes
 along the south edge, each with its ingress FIFO pair above it, and the
 extractor on the east at full height.
 
@@ -22,28 +22,34 @@ in `doc/design_review.rst`. Runs and their records are under `runs/`.
 
 ## Targets and results
 
-Not signed off. No level has a clock tree or routing yet, so every timing
-figure below is from placement with ideal clocks, and no `signoff` run has
-judged timing, layout, power or the decks.
+Not signed off. The partitions have clock trees and are being routed, and
+the top has been placed on their clock-tree views; no level has a GDS or a
+whole `signoff` run yet. Timing figures before the clock tree are at ideal
+clocks.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Lane throughput | 204.8 Gb/s | 204.8 Gb/s (`bench_lane_gbps`) | bench, 030b709 |
-| First beat to first window | at most 20 cycles | 19 cycles | bench, 030b709 |
-| Back-to-back one-beat segments | half rate, 102.4 Gb/s (review R9) | 107.4 Gb/s | bench, 030b709 |
-| Core clock at placement, lane | WNS at least -62 ps (5%) | -129.7 ps; -64.6 ps register to register | second placement, 7773934 |
-| Core clock at placement, extractor | WNS at least -62 ps | -46.2 ps | second placement, 7773934 |
-| Core clock at placement, top | WNS at least -62 ps | -973.4 ps at global placement, where the flow check stopped it | top placement, 1b06e7b |
-| Cells, lane | 21,000 planned, 42,000 locked | 56,250 after synthesis (size check passes, at most 1.5 times the locked count) | second placement, 7773934 |
-| Cells, extractor | 22,000 planned, 44,000 locked | 45,763 after synthesis (size check passes) | second placement, 7773934 |
-| Cells, top's own logic | 10,000 planned, 20,000 locked | 34,630 after synthesis; the size check could not run, since the partitions have no typical view yet | top placement, 1b06e7b |
-| Utilization, lanes | 52% | 50.5% | second placement, 7773934 |
-| Utilization, extractor | 44%, at most 48% after the strip | 44.3%; 45.9% projected after the strip | second placement, 7773934 |
-| SLVT share | at most 32% | lane 14.0%, extractor 7.9% | second placement, 7773934 |
-| Mutants, all modules | 26 of 30 | cluster 22, lane 25, extractor passes | CI run, 1b06e7b |
-| Mutants, control logic | 14 of 20 | passes at every level (20 of 20 in the bench runs of bfca613) | CI run, 1b06e7b |
-| Coverage | 90% of lines and branches | 99% of both | bench, 030b709 |
-| Setup and hold at SS and FF, both modes | no negative slack | not measured (no routed level) | |
+| Lane throughput | 204.8 Gb/s | 204.8 Gb/s (`bench_lane_gbps`) | bench, a0e8f47 |
+| First beat to first window | at most 20 cycles | 19 cycles | bench, a0e8f47 |
+| Back-to-back one-beat segments | half rate, 102.4 Gb/s (review R9) | 107.4 Gb/s | bench, a0e8f47 |
+| Core clock at placement, lane | WNS at least -62 ps (5%) | -196.4 ps, all in the state loop | third placement, d0dcb9d |
+| Core clock at placement, extractor | WNS at least -62 ps | -77.0 ps, the `mat_active` pin | third placement, d0dcb9d |
+| Core clock at placement, top | WNS at least -62 ps | +863.0 ps on the partitions' clock-tree views | third placement, d0dcb9d |
+| Core clock after the tree | no negative slack at sign-off | lane -249.4 ps, extractor -78.6 ps (clock-gate enables), top -767 ps before repair | first route, d0dcb9d |
+| Hold after the tree, FF | no negative slack at sign-off | lane +8.0 ps, extractor -112.3 ps, top -1,126 ps before repair | first route, d0dcb9d |
+| Register arrival spread, SS | not specified (the own check uses 62.5 ps) | lane 78.8 ps, extractor 170.3 ps | first route, d0dcb9d |
+| Cells, lane | 21,000 planned, 42,000 locked | 55,109 after synthesis (the size check allows 1.5 times the locked count) | third placement, d0dcb9d |
+| Cells, extractor | 22,000 planned, 44,000 locked | 45,092 after synthesis | third placement, d0dcb9d |
+| Cells, top's own logic | 10,000 planned, 20,000 locked | 34,643 after synthesis, above the 30,000 that the size check allows | third placement, d0dcb9d |
+| Utilization, lanes | 52% | 51.5% | third placement, d0dcb9d |
+| Utilization, extractor | 44%, at most 48% after the strip | 44.4%; 45.9% projected after the strip | third placement, d0dcb9d |
+| SLVT share | at most 32% | lane 13.1%, extractor 7.4%, top 2.4% | third placement, d0dcb9d |
+| Mutants, all modules | 26 of 30 | lane 28, cluster 24 (six survivors that no specified output shows) | signoff --only mutants, a0e8f47 |
+| Mutants, control logic | 14 of 20 | 20 of 20 at the lane and the cluster | signoff --only mutants, a0e8f47 |
+| Coverage | 90% of lines and branches | lane 99.4% and 98.9%, extractor 100% and 100%, cluster 99.6% and 99.2% | signoff --only coverage, d0dcb9d |
+| Scan shift | every chain shifts | extractor 26 chains of at most 466 flops pass on its clock-tree netlist | scan_shift.py, d0dcb9d |
+| Routing | no overflow, no DRC | the lane keeps about 3,700 gcells of overflow over its SRAMs; the extractor's global route converged | first route, d0dcb9d |
+| Setup and hold at SS and FF, both modes | no negative slack | not measured by sign-off (no routed level) | |
 | Static IR drop | 3% per rail, top 2%, partitions 1% | not measured | |
 | DRC, LVS | clean | not run | |
 
@@ -51,26 +57,30 @@ judged timing, layout, power or the decks.
 
 Closed: the specification, interface and review table; the reference model
 and the bench's cases; the RTL of all three levels, which passes all twelve
-bench runs; constraints for both modes at every level; the flow through
-placement for the partitions and through global placement for the top; CI.
+bench runs; constraints for both modes at every level; the flow through the
+clock tree at every level, with the partitions' views written from the built
+tree in three corners; coverage in CI; CI.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` or `runs/`:
 
-* The lane's state loop is 2.6 ps beyond the 5% placement margin, and its
-  input pins `out_credit`, `out_desc_credit` and `cfg_extract` need a register
-  at the pin (a first try lost a window in the bench, see the record of the
-  second placement).
-* The top stops after global placement on 24 unconstrained endpoints: lane
-  descriptor bits that the extractor never reads, so its view has no check on
-  them. The top's placement slack (-973 ps) has not been analysed.
-* Every level is well above its planned cell count. The plan now gives the
-  synthesized counts. The top's own logic is above the locked 20,000, and may
-  be above the 30,000 that the size check allows; that check needs a typical
-  view of each partition, which the flow does not write yet.
-* The mutant draw over all modules is short at the cluster (22 of 30) and the
-  lane (25 of 30).
-* Clock trees, routing, GDS, power and IR, DRC and LVS, and a whole `signoff`
-  run at each level, have not been done. The RTL is not frozen.
+* The lane's state loop is 196 ps short at placement. A restructured loop
+  (the depth kept one-hot in flops, reach decided a cycle later, the input
+  buffer counted by pointers) measures 105 ps faster alone in the quick
+  estimate and passes the bench, but has not been placed and is not in the
+  design.
+* Clock gates whose enable comes from the loop or straight from an input pin
+  fail setup by up to 250 ps once the tree clocks the gate ahead of its
+  registers. The RTL must register those enables.
+* The lane's floorplan boxes its first SRAM in behind the second, so global
+  route cannot remove the overflow over them. The floorplan must change.
+* The extractor's gated branches spread its registers over 170 ps, and its
+  hold repair runs out of buffers at -112 ps. The top's tree has not been
+  analysed (-767 ps setup, -1.1 ns hold before repair).
+* Every level is well above its planned cell count, and the top's own logic
+  is above what the size check allows.
+* The cluster's mutant draw over all modules catches 24 of 30.
+* Routing, GDS, power and IR, DRC and LVS, the whole `signoff` runs, flat
+  timing and `make signoff` are not done. The RTL is not frozen.
 
 ## Test
 
@@ -83,7 +93,7 @@ cluster's alone takes 26 minutes.
 
 | Step | Command | Passes when |
 |---|---|---|
-| Lock, sources, bench, mutants | `signoff run signoff/LEVEL.toml --only lock,design,bench,mutants --out build/signoff-ci/LEVEL`, for each level | nothing fails outside `signoff/pending` |
+| Lock, sources, bench, coverage, mutants | `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/LEVEL`, for each level | nothing fails outside `signoff/pending` |
 | Lane flow | `make ci-flow` | the lane reaches global placement and the flow's own checks pass |
 | Netlists | `make pfd_extractor-synth`, `make pfd_cluster-synth` | synthesis ends |
 | Early sign-off | `signoff run ... --early` on the lane's `3_3_place_gp.odb` and the other levels' netlists | SIGNOFF PARTIAL |
