@@ -87,11 +87,27 @@ Top
 ---
 
 The top's placement passed the flow checks, so the link change of d0dcb9d
-removed the 24 unconstrained endpoints. Its tree then gave setup -767 ps
-(scan_en into the AXI registers' SE pins) and hold -1,126 ps on 11,943
-endpoints, which the repair cannot mend. The skew between the top's
-registers, its clock gates and the partitions' clock pins has not been
-analysed yet.
+removed the 24 unconstrained endpoints. Its tree is far too slow: the top's
+own registers are reached 1,121 to 1,275 ps after the clock pin at SS, a whole
+period, against 300 to 520 ps inside the partitions. Before repair setup was
+-767 ps (``scan_en`` into the AXI registers' SE pins) and hold -1,126 ps on
+11,943 endpoints, mostly scan paths from core-clock to AXI-clock registers.
+After the repairs:
+
+==========================  ==================
+After the tree              Top
+==========================  ==================
+Setup WNS, slow (ps)        -445.0
+Setup TNS, slow (ps)        -254,013
+Hold WNS, fast (ps)         -704.1
+Hold TNS, fast (ps)         -118,492
+Register arrival, slow (ps) 1,121.5 to 1,275.3
+Register arrival, fast (ps) 707.7 to 806.4
+==========================  ==================
+
+Where the 1.2 ns comes from has not been traced. The top has about 60
+non-register sinks on its macro tree (the partitions' clock pins and its own
+clock gates), and the builder delays the register tree to meet them.
 
 What did not run
 ----------------

@@ -10,7 +10,7 @@ count are left empty where the run stopped before global routing.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  =====  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC    Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  =====  ===========
-first route            d0dcb9d  pfd_cluster     clock tree   -766.9  -316,790  -1,126                   before repair
+first route            d0dcb9d  pfd_cluster     clock tree   -445.0  -254,013  -704.1                   
 first route            d0dcb9d  pfd_extractor   clock tree   -78.6   -323      -112.3                   
 first route            d0dcb9d  pfd_lane        clock tree   -249.4  -45,622   8.0                      
 third placement        d0dcb9d  pfd_cluster     placement    +863.0            15.5                     6,409
