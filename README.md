@@ -35,9 +35,9 @@ clocks.
 | Core clock at placement, lane | WNS at least -62 ps (5%) | -196.4 ps, all in the state loop | third placement, d0dcb9d |
 | Core clock at placement, extractor | WNS at least -62 ps | -77.0 ps, the `mat_active` pin | third placement, d0dcb9d |
 | Core clock at placement, top | WNS at least -62 ps | +863.0 ps on the partitions' clock-tree views | third placement, d0dcb9d |
-| Core clock after the tree | no negative slack at sign-off | lane -249.4 ps, extractor -78.6 ps (clock-gate enables), top -767 ps before repair | first route, d0dcb9d |
-| Hold after the tree, FF | no negative slack at sign-off | lane +8.0 ps, extractor -112.3 ps, top -1,126 ps before repair | first route, d0dcb9d |
-| Register arrival spread, SS | not specified (the own check uses 62.5 ps) | lane 78.8 ps, extractor 170.3 ps | first route, d0dcb9d |
+| Core clock after the tree | no negative slack at sign-off | lane -249.4 ps, extractor -78.6 ps (clock-gate enables), top -445.0 ps | first route, d0dcb9d |
+| Hold after the tree, FF | no negative slack at sign-off | lane +8.0 ps, extractor -112.3 ps, top -704.1 ps | first route, d0dcb9d |
+| Register arrival spread, SS | not specified (the own check uses 62.5 ps) | lane 78.8 ps, extractor 170.3 ps, top 153.8 ps around a mean of 1,213.6 ps | first route, d0dcb9d |
 | Cells, lane | 21,000 planned, 42,000 locked | 55,109 after synthesis (the size check allows 1.5 times the locked count) | third placement, d0dcb9d |
 | Cells, extractor | 22,000 planned, 44,000 locked | 45,092 after synthesis | third placement, d0dcb9d |
 | Cells, top's own logic | 10,000 planned, 20,000 locked | 34,643 after synthesis, above the 30,000 that the size check allows | third placement, d0dcb9d |
@@ -74,8 +74,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 * The lane's floorplan boxes its first SRAM in behind the second, so global
   route cannot remove the overflow over them. The floorplan must change.
 * The extractor's gated branches spread its registers over 170 ps, and its
-  hold repair runs out of buffers at -112 ps. The top's tree has not been
-  analysed (-767 ps setup, -1.1 ns hold before repair).
+  hold repair runs out of buffers at -112 ps. The top's tree reaches its
+  registers 1.2 ns after the clock pin, which leaves -445 ps of setup and
+  -704 ps of hold after repair; its cause has not been traced.
 * Every level is well above its planned cell count, and the top's own logic
   is above what the size check allows.
 * The cluster's mutant draw over all modules catches 24 of 30.
