@@ -705,6 +705,16 @@ registers sit beside the pair, outside the column, to keep its density down
 (review R13). The distributor is at the west end of the top region, and the
 AXI register file in its north-west corner under the north pins.
 
+In each lane the two stack SRAMs (16.72 x 84 um) stand in one column on the
+west edge, mirrored so that their pins face east into the logic, and the
+context SRAM (16.72 x 42 um) stands in the north-east corner in R0, its pins
+facing west. The three do not fit in one column (210 um against the lane's
+203 um). A first placement put the two stacks side by side, and the first
+one's pins then faced a 14 um channel that the second closed. With M5 as the
+lane's top layer no wire crosses an SRAM horizontally, so global route could
+not clear that channel (see the runs). The lane's east pins stay below the
+context SRAM.
+
 Lanes take their beats on the north edge and send beats and descriptors from
 the east edge. The top routes them east on M6 and M7 over the lanes into the
 extractor's west edge. In the extractor the four staging pairs (86.5 x 46.8

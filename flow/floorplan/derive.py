@@ -136,7 +136,7 @@ def lane(args, platform):
 
     core_width = down(PLAN_LANE[0] - 2 * CORE_MARGIN, SITE_WIDTH)
     core_height = up(core_area / core_width, ROW_HEIGHT)
-    column_height = stack[1] + CORE_MARGIN + context[1]
+    column_height = 2 * stack[1] + CORE_MARGIN
     if core_height < column_height + MIN_ROW_LENGTH:
         core_height = up(column_height + MIN_ROW_LENGTH, ROW_HEIGHT)
     plan.outline(core_width, core_height)
@@ -148,16 +148,20 @@ def lane(args, platform):
              f" -> {core_height:.3f} um (die {plan.die[3]:.3f})")
     plan.say(f"  utilization at that outline {need / (core_width * core_height) * 100:.1f}%")
 
-    # Both stacks and the context face east, the first stack and the context flush with the west and south core edges.
+    # The two stacks stand in one column on the west edge, facing east. Side by side, the first one faced
+    # a channel that the second closed, and with M5 as the top layer nothing crosses an SRAM
+    # horizontally. The three SRAMs stacked need more than the lane's height, so the context SRAM
+    # stands in the north-east corner facing west, and the east pins stay below it.
     x0, y0 = plan.core[0], plan.core[1]
-    second = up(x0 + stack[0] + MIN_ROW_LENGTH, SITE_WIDTH)
     plan.macros.append(("fakeram_256x128", 0, x0, y0, "MY", 2))
-    plan.macros.append(("fakeram_256x128", 1, second, y0, "MY", 2))
-    plan.macros.append(("fakeram_256x64", 0, x0, up(y0 + stack[1] + CORE_MARGIN, ROW_HEIGHT), "MY", 1))
+    plan.macros.append(("fakeram_256x128", 1, x0, up(y0 + stack[1] + CORE_MARGIN, ROW_HEIGHT), "MY", 2))
+    context_x = down(plan.core[2] - context[0], SITE_WIDTH)
+    context_y = down(plan.core[3] - context[1], ROW_HEIGHT)
+    plan.macros.append(("fakeram_256x64", 0, context_x, context_y, "R0", 1))
 
     width, height = plan.die[2], plan.die[3]
     plan.bands.append(("north", [(2.0, width - 2.0, ["M5"])], ["in_*", "cfg_*", "stat_*"]))
-    plan.bands.append(("east", [(2.0, height - 2.0, ["M4"])], ["out_*"]))
+    plan.bands.append(("east", [(2.0, context_y - PIN_KEEPOUT, ["M4"])], ["out_*"]))
     plan.bands.append(("south", [(2.0, width - 2.0, ["M5"])],
                        ["scan_in*", "core_rst_n", "core_clk", "scan_en", "test_mode", "scan_out*"]))
     return plan
