@@ -79,9 +79,25 @@ second closes on the east. With M5 as the lane's top layer nothing crosses
 an SRAM horizontally, so every signal of the first SRAM must leave the
 channel at its north end. The three SRAMs stacked in one column need 210 um
 against the lane's 203 um, so the fix is a taller, narrower lane or the
-second 256x128 on the east edge. Until the floorplan changes, the lane's
-global route goes on after ten rounds with the overflow left to the detailed
-router, capped at 20 rounds.
+second 256x128 on the east edge. The lane's route in this run was stopped.
+
+The floorplan now stands both stacks in one column on the west edge and the
+context SRAM in the north-east corner (commit c6b1b05). The same
+lane netlist, floorplanned and globally placed that way in a scratch folder
+and routed globally without a clock tree (same layer adjustments, ten
+rounds), ended with 95 gcells of overflow instead of about 3,700:
+
+===========  ========  ========  =========  ========
+Layer        Resource  Demand    Usage      Overflow
+===========  ========  ========  =========  ========
+M2           480,585   210,492   43.8%      82
+M3           719,096   494,368   68.8%      10
+M4           557,519   151,793   27.2%      3
+M5           541,433   249,758   46.1%      0
+===========  ========  ========  =========  ========
+
+That placement passed the flow checks and ``scripts/check_floorplan.py``,
+and its timing-driven global placement ended at -84.7 ps.
 
 Top
 ---
