@@ -121,9 +121,23 @@ Register arrival, slow (ps) 1,121.5 to 1,275.3
 Register arrival, fast (ps) 707.7 to 806.4
 ==========================  ==================
 
-Where the 1.2 ns comes from has not been traced. The top has about 60
-non-register sinks on its macro tree (the partitions' clock pins and its own
-clock gates), and the builder delays the register tree to meet them.
+The worst hold path shows where the 1.2 ns comes from. The builder put a
+chain of 47 delay buffers (about 950 ps) at the root of the register tree,
+to balance it against its macro tree, which holds the partitions' clock pins
+and the top's clock gates. The AXI clock's tree has no such chain, so a scan
+path from an AXI register into a core-clock register misses hold by a whole
+period::
+
+    161.0 ^ u_axi.axi_rdata[9]$_DFFE_PP_/CLK
+    146.3 ^ delaybuf_234_core_clk/Y (BUFx16f_ASAP7_75t_L)
+   1073.2 ^ delaybuf_280_core_clk/Y (BUFx16f_ASAP7_75t_L)
+   1324.9 ^ u_counters.window_count[64]$_SDFF_PN0_/CLK
+  -1094.1   slack (VIOLATED)
+
+The partitions' pins are reached at 455 ps (the extractor, its own tree
+included) and the top's registers at up to 1,361 ps. The next tree of the
+top must be built without that balancing, against the partitions' own
+insertion delay, which their views give.
 
 What did not run
 ----------------

@@ -76,7 +76,8 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 * The extractor's gated branches spread its registers over 170 ps, and its
   hold repair runs out of buffers at -112 ps. The top's tree reaches its
   registers 1.2 ns after the clock pin, which leaves -445 ps of setup and
-  -704 ps of hold after repair; its cause has not been traced.
+  -704 ps of hold after repair. The tree builder put 950 ps of delay buffers
+  at the root of the register tree to balance it against its macro tree.
 * Every level is well above its planned cell count, and the top's own logic
   is above what the size check allows.
 * The cluster's mutant draw over all modules catches 24 of 30.
