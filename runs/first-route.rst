@@ -139,6 +139,23 @@ included) and the top's registers at up to 1,361 ps. The next tree of the
 top must be built without that balancing, against the partitions' own
 insertion delay, which their views give.
 
+The top's global route was stopped at its sixth extra round, since the
+top cannot be finished before the lanes are. Its congestion report after
+five rounds held 6,057 overflowing gcells, 5,814 of them horizontal, most
+over the lanes between x = 250 and 450 um and y = 50 and 150 um, where the
+lane-to-extractor links run east on M6 with a capacity of 3 a gcell::
+
+    violation type: Horizontal congestion
+        srcs: net:lane_data\[364\] net:lane_data\[379\] net:net22820 net:net23058
+        comment: capacity:3 usage:4 overflow:1
+        bbox = (451.4400, 101.4600) - (452.0100, 102.0300) on Layer -
+
+Lane 0's links cross three lanes on the only horizontal signal layer above
+them, beside the M6 power straps. The plan's estimate of that wire budget
+did not count the straps. Wider channels, fewer M6 straps over the lanes or
+the links taken through the top region are the choices for the next
+floorplan.
+
 What did not run
 ----------------
 
