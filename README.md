@@ -78,6 +78,8 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   registers 1.2 ns after the clock pin, which leaves -445 ps of setup and
   -704 ps of hold after repair. The tree builder put 950 ps of delay buffers
   at the root of the register tree to balance it against its macro tree.
+* The top's global route overflows over the lanes, where the links to the
+  extractor share M6 with the power straps (6,057 gcells after five rounds).
 * Every level is well above its planned cell count, and the top's own logic
   is above what the size check allows.
 * The cluster's mutant draw over all modules catches 24 of 30.
