@@ -91,9 +91,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 The test command, run from the repository root, is `scripts/ci.sh`. CI runs it
 through `.ci/run`, which installs any missing system packages first. It ends
 with a line such as `11 passed, 0 failed` and exits non-zero when a step
-fails. A run from a clean copy of commit 1b06e7b took 45 minutes and ended
-`11 passed, 0 failed`. The three mutant runs go beside the flow steps, and the
-cluster's alone takes 26 minutes.
+fails. A run from a clean copy of commit 1c6d636 took 43 minutes, beside two
+flow runs of our own, and ended `11 passed, 0 failed`. The three signoff runs
+go beside the flow steps, and the cluster's mutants alone take about 25
+minutes.
 
 | Step | Command | Passes when |
 |---|---|---|
