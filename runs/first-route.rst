@@ -99,6 +99,23 @@ M5           541,433   249,758   46.1%      0
 That placement passed the flow checks and ``scripts/check_floorplan.py``,
 and its timing-driven global placement ended at -84.7 ps.
 
+The lane in the flow's own folder was then placed and given a tree on the
+new floorplan (``make pfd_lane-cts`` at c6b1b05, same netlist):
+
+==========================  ==================  ==================
+Lane                        Side by side        One column
+==========================  ==================  ==================
+Setup WNS at placement      -196.4              -176.3
+Setup WNS after the tree    -249.4              -265.5
+Setup TNS after the tree    -45,622             -18,505
+Hold WNS after the tree     8.0                 9.3
+Hold buffers                not recorded        5,755
+Register arrival, SS (ps)   294.9 to 373.7      300.6 to 363.0
+==========================  ==================  ==================
+
+The worst endpoint after the tree is still the clock gate in front of the
+loop (``u_r2_gate``), which waits for the RTL change.
+
 Top
 ---
 

@@ -10,6 +10,8 @@ count are left empty where the run stopped before global routing.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  =====  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC    Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  =====  ===========
+lane floorplan         c6b1b05  pfd_lane        clock tree   -265.5  -18,505   9.3                      
+lane floorplan         c6b1b05  pfd_lane        placement    -176.3            -5.4                     7,678
 first route            d0dcb9d  pfd_cluster     clock tree   -445.0  -254,013  -704.1                   
 first route            d0dcb9d  pfd_extractor   clock tree   -78.6   -323      -112.3                   
 first route            d0dcb9d  pfd_lane        clock tree   -249.4  -45,622   8.0                      
@@ -50,3 +52,5 @@ Records
 * *First clock trees and routing*: the late-stage settings, the clock-gate
   enables that fail after the tree, the extractor's hold, the lane's
   overflow over its SRAMs, and the top's tree.
+* *Lane floorplan*: the lane again on the same netlist with both stacks in
+  one column, through the clock tree (in *First clock trees and routing*).
