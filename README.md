@@ -32,10 +32,10 @@ clocks.
 | Lane throughput | 204.8 Gb/s | 204.8 Gb/s (`bench_lane_gbps`) | bench, a0e8f47 |
 | First beat to first window | at most 20 cycles | 19 cycles | bench, a0e8f47 |
 | Back-to-back one-beat segments | half rate, 102.4 Gb/s (review R9) | 107.4 Gb/s | bench, a0e8f47 |
-| Core clock at placement, lane | WNS at least -62 ps (5%) | -196.4 ps, all in the state loop | third placement, d0dcb9d |
+| Core clock at placement, lane | WNS at least -62 ps (5%) | -176.3 ps on the one-column floorplan (-196.4 ps side by side), all in the state loop | lane floorplan, c6b1b05 |
 | Core clock at placement, extractor | WNS at least -62 ps | -77.0 ps, the `mat_active` pin | third placement, d0dcb9d |
 | Core clock at placement, top | WNS at least -62 ps | +863.0 ps on the partitions' clock-tree views | third placement, d0dcb9d |
-| Core clock after the tree | no negative slack at sign-off | lane -249.4 ps, extractor -78.6 ps (clock-gate enables), top -445.0 ps | first route, d0dcb9d |
+| Core clock after the tree | no negative slack at sign-off | lane -265.5 ps (TNS -18.5 ns, one-column floorplan), extractor -78.6 ps (clock-gate enables), top -445.0 ps | lane floorplan, c6b1b05; first route, d0dcb9d |
 | Hold after the tree, FF | no negative slack at sign-off | lane +8.0 ps, extractor -112.3 ps, top -704.1 ps | first route, d0dcb9d |
 | Register arrival spread, SS | not specified (the own check uses 62.5 ps) | lane 78.8 ps, extractor 170.3 ps, top 153.8 ps around a mean of 1,213.6 ps | first route, d0dcb9d |
 | Cells, lane | 21,000 planned, 42,000 locked | 55,109 after synthesis (the size check allows 1.5 times the locked count) | third placement, d0dcb9d |
