@@ -6,12 +6,6 @@ export PFD_LAYER_ADJUST = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 ifeq ($(DESIGN_NAME),pfd_lane)
 export PFD_LAYER_ADJUST = M2 0.25 M3 0.15 M4 0.15 M5 0.15
 
-# The lane's first SRAM faces a 14 um channel that its neighbour closes on the east, and no layer up
-# to M5 crosses an SRAM horizontally, so global route cannot remove that overflow. We let it go on
-# after ten rounds and leave the rest to the detailed router, which gives up after 20 rounds. The
-# fix is the floorplan's, which stacks the SRAMs side by side.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 20
 endif
 export SKIP_ANTENNA_REPAIR = 1
 
