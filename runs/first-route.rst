@@ -116,6 +116,19 @@ Register arrival, SS (ps)   294.9 to 373.7      300.6 to 363.0
 The worst endpoint after the tree is still the clock gate in front of the
 loop (``u_r2_gate``), which waits for the RTL change.
 
+Global route of that lane with its tree (ten rounds, overflow allowed) ended
+with 13 gcells of overflow, against about 3,700 on the old floorplan::
+
+    M3              719096        498264           69.29%             0 /  1 /  4
+    M4              557519        162212           29.10%             2 /  0 /  8
+    M5              541433        267011           49.32%             0 /  1 /  1
+    Total          2289910       1133923           49.52%             2 /  2 / 13
+
+The stage then stopped in the flow's incremental route after power recovery
+(GRT-0116), which does not take ``-allow_congestion``. The lane's global
+route is back to the stock 30 rounds without that option, which should
+clear the last 13. That run has not been made.
+
 Top
 ---
 

@@ -5,7 +5,6 @@
 export PFD_LAYER_ADJUST = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 ifeq ($(DESIGN_NAME),pfd_lane)
 export PFD_LAYER_ADJUST = M2 0.25 M3 0.15 M4 0.15 M5 0.15
-
 endif
 export SKIP_ANTENNA_REPAIR = 1
 

@@ -48,7 +48,7 @@ clocks.
 | Mutants, control logic | 14 of 20 | 20 of 20 at the lane and the cluster | signoff --only mutants, a0e8f47 |
 | Coverage | 90% of lines and branches | lane 99.4% and 98.9%, extractor 100% and 100%, cluster 99.6% and 99.2% | signoff --only coverage, d0dcb9d |
 | Scan shift | every chain shifts | extractor 26 chains of at most 466 flops pass on its clock-tree netlist | scan_shift.py, d0dcb9d |
-| Routing | no overflow, no DRC | the lane keeps about 3,700 gcells of overflow over its SRAMs; the extractor's global route converged | first route, d0dcb9d |
+| Routing | no overflow, no DRC | lane: 13 gcells of overflow after ten rounds on the one-column floorplan (about 3,700 side by side); extractor: global route converged, detailed route not finished; top: 6,057 after five rounds | lane floorplan, c6b1b05; first route, d0dcb9d |
 | Setup and hold at SS and FF, both modes | no negative slack | not measured by sign-off (no routed level) | |
 | Static IR drop | 3% per rail, top 2%, partitions 1% | not measured | |
 | DRC, LVS | clean | not run | |
@@ -71,8 +71,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 * Clock gates whose enable comes from the loop or straight from an input pin
   fail setup by up to 250 ps once the tree clocks the gate ahead of its
   registers. The RTL must register those enables.
-* The lane's floorplan boxes its first SRAM in behind the second, so global
-  route cannot remove the overflow over them. The floorplan must change.
+* The lane's floorplan boxed its first SRAM in behind the second. The
+  stacks now stand in one column, and global route leaves 13 gcells of
+  overflow instead of about 3,700; no lane has been routed in detail yet.
 * The extractor's gated branches spread its registers over 170 ps, and its
   hold repair runs out of buffers at -112 ps. The top's tree reaches its
   registers 1.2 ns after the clock pin, which leaves -445 ps of setup and
