@@ -62,8 +62,10 @@ Routing
 The extractor's global route needed three extra rounds and then converged.
 The stock timing repair after global route was stopped after 20 minutes on
 port hold at a few buffers a minute and is now skipped, since those misses
-come from the tree's skew. Detailed routing took 20 GB and about 21 minutes
-for each tenth of its first round.
+come from the tree's skew. Detailed routing took 27 GB. Its first round took
+about two hours and ended with 21,259 violations, and the second was at 30%
+with 23,174 after 50 minutes when the run was stopped at the end of the
+working session. No DRC count of a finished route exists.
 
 The lane's global route did not converge. After 18 rounds about 3,700
 gcells still overflowed, all with zero horizontal capacity over the SRAMs::
