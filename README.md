@@ -22,9 +22,10 @@ in `doc/design_review.rst`. Runs and their records are under `runs/`.
 
 ## Targets and results
 
-Not signed off. The partitions have clock trees and are being routed, and
-the top has been placed on their clock-tree views; no level has a GDS or a
-whole `signoff` run yet. Timing figures before the clock tree are at ideal
+Not signed off. Every level has a clock tree (the top's built on the
+partitions' clock-tree views), but no level has finished detailed routing,
+so none has a GDS or a whole `signoff` run yet. Figures are from the runs
+named in the table (records under `runs/`). Timing figures before the clock tree are at ideal
 clocks.
 
 | Target | Specification | Measured | Run, commit |
