@@ -42,6 +42,12 @@ LATE_ROUTE = flow/late/route.mk $(SCRIPTS)/late_pre_grt.tcl $(SCRIPTS)/late_post
 LATE_FINAL = flow/late/final.mk $(SCRIPTS)/late_final_report.tcl $(SCRIPTS)/late_top_layers.tcl
 view_files = $(foreach corner,$(VIEW_CORNERS),$(call results,$(1))/$(1)_$(corner).lib) $(call results,$(1))/$(1).lef
 
+# Detailed routing takes the longest, so the extractor and the top route on eight threads. The count
+# stays fixed, so that a run repeats exactly.
+ROUTE_CORES/pfd_lane := 4
+ROUTE_CORES/pfd_extractor := 8
+ROUTE_CORES/pfd_cluster := 8
+
 # Partition views come from the routed database. VIEW_STAGE=cts lets the top start before the partitions are routed.
 VIEW_STAGE ?= final
 VIEW_CORNERS := slow fast typ
@@ -53,7 +59,7 @@ SYNTH_VARS := VERILOG_FILES SDC_FILE SYNTH_HDL_FRONTEND SYNTH_ARGS SYNTH_HIERARC
 
 define level_inputs
 inputs/$(1)/synth := $(RTL) $(PFD_SDC_DIR)/$(1)_func.sdc
-settings/$(1)/synth = $(call orfs,$(1)) $(addprefix print-,$(SYNTH_VARS))
+settings/$(1)/synth = $(call orfs,$(1)) PFD_BLOCK_VIEWS= $(addprefix print-,$(SYNTH_VARS))
 inputs/$(1)/floorplan := $(CONFIG) flow/floorplan/derive.py $(SCRIPTS)/floorplan_util.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/tapcell.tcl \
   $(wildcard $(SCRIPTS)/pdn_*.tcl) $(STAMPS)/$(1)/synth.done
 inputs/$(1)/globalplace := $(CONFIG) $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/flow_checks.tcl $(STAMPS)/$(1)/floorplan.done
@@ -67,7 +73,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_inputs,$(level))))
 
 # The extractor's height follows the lane's outline, and the top's floorplan takes both partitions as macros.
 inputs/pfd_extractor/floorplan += $(STAMPS)/pfd_lane/synth.done
-inputs/pfd_cluster/floorplan += $(STAMPS)/pfd_lane/views.done $(STAMPS)/pfd_extractor/views.done
+# The top's floorplan and placement take the partitions' abstracts, which are the same from placement on,
+# and its clock tree and later stages take their timing views too.
+inputs/pfd_cluster/floorplan += $(STAMPS)/pfd_lane/abstract.done $(STAMPS)/pfd_extractor/abstract.done
+inputs/pfd_cluster/cts += $(STAMPS)/pfd_lane/views.done $(STAMPS)/pfd_extractor/views.done
 # The top's GDS takes in the partitions' own, so it waits for their final stage.
 inputs/pfd_cluster/final += $(STAMPS)/pfd_lane/final.done $(STAMPS)/pfd_extractor/final.done
 
@@ -75,11 +84,12 @@ inputs/pfd_cluster/final += $(STAMPS)/pfd_lane/final.done $(STAMPS)/pfd_extracto
 # Synthesis runs with PFD_BLOCK_VIEWS empty, because Yosys would otherwise read the views of an earlier run.
 netlist_steps = do-yosys-canonicalize do-yosys $(if $(filter pfd_cluster,$(1)),,do-1_synth)
 inputs/pfd_cluster/floorplan += $(SCRIPTS)/drop_block_parameters.py
+inputs/pfd_cluster/cts += $(SCRIPTS)/top_clock.tcl
 
 $(STAMPS)/%.in: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(inputs/$*); echo "$(call orfs,$(patsubst %/,%,$(dir $*)))"; $(or $(settings/$*),true); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { sha256sum $(inputs/$*); echo "$(call orfs,$(patsubst %/,%,$(dir $*)))"; $(or $(settings/$*),true); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) views,\
   $(eval $(STAMPS)/$(level)/$(stage).in: $(filter $(STAMPS)/%.done,$(inputs/$(level)/$(stage))))))
@@ -130,7 +140,7 @@ $(STAMPS)/$(1)/cts.done: $(STAMPS)/$(1)/cts.in
 	$(call done,$(call results,$(1))/4_cts.odb)
 
 $(STAMPS)/$(1)/route.done: $(STAMPS)/$(1)/route.in
-	$(call orfs,$(1)) do-route
+	$(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES/$(1)) do-route
 	$(call done,$(call results,$(1))/5_route.odb)
 
 $(STAMPS)/$(1)/final.done: $(STAMPS)/$(1)/final.in
@@ -147,6 +157,11 @@ $(STAMPS)/$(1)/views.done: $(STAMPS)/$(1)/views.in
 	  $(call orfs,$(1)) CORNERS=$$$$corner PFD_VIEW_CORNER=$$$$corner PFD_VIEW_SOURCE=$(view_source) do-pfd-views || exit 1; \
 	done
 	$(call done,$(call view_files,$(1)))
+	sha256sum $(call results,$(1))/$(1).lef > $(STAMPS)/$(1)/abstract.new
+	if cmp -s $(STAMPS)/$(1)/abstract.new $(STAMPS)/$(1)/abstract.done; then rm $(STAMPS)/$(1)/abstract.new; \
+	else mv $(STAMPS)/$(1)/abstract.new $(STAMPS)/$(1)/abstract.done; fi
+
+$(STAMPS)/$(1)/abstract.done: $(STAMPS)/$(1)/views.done
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
@@ -155,3 +170,30 @@ $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 bumps: $(STAMPS)/pfd_cluster/floorplan.done
 	PFD_GRID_DB=$(call results,pfd_cluster)/2_floorplan.odb PFD_BUMPS_OUT=signoff/pfd_cluster.bumps.toml \
 	  openroad -no_splash -exit flow/floorplan/bumps.tcl
+
+# Sign-off
+# Every level from its netlist to GDS, the partitions' views from their routed databases, then the
+# signoff command on every level and the project's own checks. A failing step does not stop the rest,
+# and the target fails at the end if any did.
+SIGNOFF_OUT := build/signoff
+OWN_CHECKS := four_state scan_pfd_lane scan_pfd_extractor scan_pfd_cluster flat_timing ir_sum check_targets
+
+.PHONY: signoff
+signoff: final
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	  grep -q "SIGNOFF PASS" $(SIGNOFF_OUT)/$$level.log || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  case $$check in \
+	    four_state) command="python3 scripts/four_state.py" ;; \
+	    scan_*) command="python3 scripts/scan_shift.py --level $${check#scan_}" ;; \
+	    flat_timing) command="sta -no_splash -exit scripts/flat_timing.tcl" ;; \
+	    *) command="python3 scripts/$$check.py" ;; \
+	  esac; \
+	  if $$command > $(SIGNOFF_OUT)/$$check.log 2>&1; then echo "$$check: passed"; \
+	  else echo "$$check: FAILED ($(SIGNOFF_OUT)/$$check.log)"; status=1; fi; \
+	done; \
+	exit $$status

@@ -6,6 +6,11 @@ export PFD_LAYER_ADJUST = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 ifeq ($(DESIGN_NAME),pfd_lane)
 export PFD_LAYER_ADJUST = M2 0.25 M3 0.15 M4 0.15 M5 0.15
 endif
+# The top's first global route overflowed over the lanes, where the links to the extractor run east on M6
+# and up on M7 above the lanes' own layers. Those two layers hold back less there.
+ifeq ($(DESIGN_NAME),pfd_cluster)
+export PFD_LAYER_ADJUST = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10
+endif
 export SKIP_ANTENNA_REPAIR = 1
 
 # No timing repair at global route. On the extractor the stock repair spent its first 20 minutes on

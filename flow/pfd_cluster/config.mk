@@ -18,3 +18,9 @@ export PDN_TCL = $(PFD_SCRIPTS)/pdn_top.tcl
 
 # The partitions' layouts go into the top's GDS
 export ADDITIONAL_GDS = $(foreach block,$(PFD_BLOCKS),$(WORK_HOME)/results/asap7/$(block)/base/6_final.gds)
+
+# Clock tree
+# The partitions' clock pins are fed apart from the top's own tree, which is then delayed to meet their
+# registers (top_clock.tcl).
+export PFD_TOP_CLOCK_TCL = $(PFD_SCRIPTS)/top_clock.tcl
+export PFD_BLOCK_SLOW_LIBS

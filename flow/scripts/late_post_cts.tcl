@@ -6,6 +6,11 @@ set ::clock_tree_built 1
 source $::env(PFD_SDC)
 log_cmd estimate_parasitics -placement
 
+# Partitions' clock pins ahead of the registers by their own insertion delay
+if { [info exists ::env(PFD_TOP_CLOCK_TCL)] } {
+  pfd_balance_partition_clocks
+}
+
 # SRAM clock pins on the register tree
 # Each SRAM gets a clock buffer of its own beside its pin, fed from a net of the buffer tree below its
 # original net, so that it keeps its logical clock. A long wire straight to the 25 fF pin would be far

@@ -19,3 +19,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 puts "Disconnected [expr { [llength $::pfd_sram_clocks] / 2 }] SRAM clock pins"
+
+# Partitions' clock pins at the top, for the balance after the tree
+if { [info exists ::env(PFD_TOP_CLOCK_TCL)] } {
+  source $::env(PFD_TOP_CLOCK_TCL)
+  pfd_find_partition_clocks
+}

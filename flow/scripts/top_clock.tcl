@@ -1,0 +1,198 @@
+# Top clock balance against the partitions' insertion delay
+#
+# The partitions' clock pins come off the net before the tree, so that the builder sees only the
+# top's own registers and clock gates. Afterwards each partition gets a feed of its own from the
+# clock port. Each partition clocks its own registers later than its pin by its
+# insertion delay, which we take from the min_clock_tree_path of its slow view. A chain of clock
+# buffers in front of each register tree then brings the top's registers to the partitions' mean.
+# The view's max_clock_tree_path also counts sinks other than the registers and lies well past
+# their latest arrival (667 against 504 ps in the extractor's clock-tree view), while its min lies
+# within about 15% of their mean (388 against 409 ps in the extractor, 270 against 319 ps in the
+# lane). Left to the builder, with the partitions on its tree, the balance put 47 delay buffers
+# (about 950 ps) in front of the registers.
+
+proc pfd_find_partition_clocks {} {
+  set ::pfd_partition_clocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] || [string match fakeram* [$master getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$iterm getIoType] eq "INPUT" && [string match *clk [[$iterm getMTerm] getName]] } {
+        lappend ::pfd_partition_clocks [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+        $iterm disconnect
+      }
+    }
+  }
+  puts "Disconnected [expr { [llength $::pfd_partition_clocks] / 2 }] partition clock pins"
+}
+
+# Insertion delay of a partition's clock pin in its slow view, in ps
+proc pfd_view_insertion { master pin } {
+  foreach lib $::env(PFD_BLOCK_SLOW_LIBS) {
+    if { [file rootname [file tail $lib]] ne "${master}_slow" } {
+      continue
+    }
+    set text [read [set channel [open $lib]]][close $channel]
+    if { ![regexp {time_unit\s*:\s*"1(\w+)"} $text -> unit] } {
+      utl::error FLW 12 "$lib has no time_unit."
+    }
+    set scale [dict get {ps 1.0 ns 1000.0} $unit]
+    set at [string first "pin($pin)" $text]
+    if { $at < 0 } {
+      set at [string first "pin(\"$pin\")" $text]
+    }
+    set path [string first "min_clock_tree_path" $text $at]
+    if { $at < 0 || $path < 0 } {
+      utl::error FLW 13 "$lib has no min_clock_tree_path on $pin."
+    }
+    set body [string range $text [string first cell_rise $text $path] end]
+    if { ![regexp {values\s*\(\s*"([-0-9.eE+]+)} $body -> value] } {
+      utl::error FLW 14 "$lib: no rising value after min_clock_tree_path on $pin."
+    }
+    return [expr { $value * $scale }]
+  }
+  utl::error FLW 15 "No slow view of $master among PFD_BLOCK_SLOW_LIBS."
+}
+
+# Clock arrival at a pin at the slow corner, in ps
+proc pfd_pin_arrival { pin_name } {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set corner [lindex $::env(CORNERS) 0]
+  dict for {clock corners} $arrivals {
+    return [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  utl::error FLW 16 "No clock reaches $pin_name."
+}
+
+proc pfd_insert_chain { name input loads count } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  for { set index 0 } { $index < $count } { incr index } {
+    set buffer [odb::dbInst_create $block $master clkbuf_balance_${name}_$index]
+    set output [odb::dbNet_create $block clknet_balance_${name}_$index]
+    $output setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    set input $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+}
+
+proc pfd_balance_partition_clocks {} {
+  set block [ord::get_db_block]
+  set corner [lindex $::env(CORNERS) 0]
+
+  # Partitions on feeds of their own from the clock port
+  # Each feed is a line of buffers at most 40 um apart along the south edge, where the port and every
+  # partition's clock pin sit. The builder's own tree for five sinks failed its characterization
+  # (CTS-0065). Feeds that arrive early are then padded at their end to the latest, about 25 ps a
+  # buffer.
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 1]]
+  set feed_ends {}
+  foreach {pin_name net_name} $::pfd_partition_clocks {
+    set net [$block findNet $net_name]
+    set port [lindex [$net getBTerms] 0]
+    lassign [$port getFirstPinLocation] found port_x port_y
+    set iterm [$block findITerm $pin_name]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set trunk_y [expr { ($port_y + $pin_y) / 2 }]
+    set length [ord::dbu_to_microns [expr { abs($pin_x - $port_x) }]]
+    set stages [expr { max(2, int(ceil($length / 40.0)) + 1) }]
+    set input $net
+    set name [string map {/ _} $pin_name]
+    for { set index 0 } { $index < $stages } { incr index } {
+      set x [expr { $port_x + ($pin_x - $port_x) * $index / ($stages - 1) }]
+      set buffer [odb::dbInst_create $block $master clkbuf_feed_${name}_$index]
+      set output [odb::dbNet_create $block clknet_feed_${name}_$index]
+      $output setSigType CLOCK
+      $buffer setLocation $x $trunk_y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      set input $output
+    }
+    $iterm connect $input
+    dict set feed_ends $pin_name $iterm
+  }
+  log_cmd detailed_placement
+  estimate_parasitics -placement
+  # Two rounds, the first with a buffer taken a little slower than it is, so that it never overshoots
+  foreach step {28.0 25.0} {
+    set latest 0
+    foreach {pin_name net_name} $::pfd_partition_clocks {
+      set latest [expr { max($latest, [pfd_pin_arrival $pin_name]) }]
+    }
+    foreach {pin_name net_name} $::pfd_partition_clocks {
+      set count [expr { int(($latest - [pfd_pin_arrival $pin_name]) / $step) }]
+      if { $count > 0 } {
+        set iterm [dict get $feed_ends $pin_name]
+        pfd_insert_chain pad_[string map {/ _} $pin_name]_[incr ::pfd_pad_round] [$iterm getNet] [list $iterm] $count
+      }
+    }
+    estimate_parasitics -placement
+  }
+
+  # Target: the partitions' registers, pin arrival plus insertion
+  set targets {}
+  foreach {pin_name net_name} $::pfd_partition_clocks {
+    set inst [$block findInst [file dirname $pin_name]]
+    set insertion [pfd_view_insertion [[$inst getMaster] getName] [file tail $pin_name]]
+    set arrival [pfd_pin_arrival $pin_name]
+    lappend targets [expr { $arrival + $insertion }]
+    puts [format "%s: pin at %.1f ps, insertion %.1f ps" $pin_name $arrival $insertion]
+  }
+  if { [llength $targets] == 0 } {
+    return
+  }
+  set target [expr { [tcl::mathop::+ {*}$targets] / [llength $targets] }]
+  puts [format "Target for the top's registers: %.1f ps at %s" $target $corner]
+
+  # One chain a clock in front of its register tree, sized from one buffer's delay and corrected once
+  foreach clock [all_clocks] {
+    if { [$clock is_virtual] } {
+      continue
+    }
+    set name [get_name $clock]
+    set port [$block findBTerm [get_name [lindex [get_property $clock sources] 0]]]
+    set net [$port getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { ![string match clkbuf_feed_* [[$iterm getInst] getName]] } {
+        lappend loads $iterm
+      }
+    }
+    set step 20.0
+    set total 0
+    for { set round 0 } { $round < 2 } { incr round } {
+      lassign [::clock_arrival::measure $clock] found pins means
+      set mean [sta::time_sta_ui [dict get $means $corner]]
+      set count [expr { int(round(($target - $mean) / $step)) }]
+      puts [format "%s: registers' mean %.1f ps after %d buffers, %d more" $name $mean $total $count]
+      if { $count <= 0 } {
+        break
+      }
+      pfd_insert_chain ${name}_$round [[lindex $loads 0] getNet] $loads $count
+      incr total $count
+      estimate_parasitics -placement
+      if { $round == 0 } {
+        lassign [::clock_arrival::measure $clock] found pins means
+        set step [expr { ([sta::time_sta_ui [dict get $means $corner]] - $mean) / $count }]
+        puts [format "%s: %.1f ps a buffer" $name $step]
+      }
+    }
+  }
+  log_cmd detailed_placement
+  estimate_parasitics -placement
+  source $::env(PFD_SDC)
+}
