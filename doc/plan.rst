@@ -786,7 +786,13 @@ one skew budget. SRAM clock pins join the register tree of their own level.
 ``axi_clk`` has a small tree of its own in the north-west corner.
 
 Clock gates are the kit's ICG cells behind ``pfd_clock_gate``, with the test
-enable tied to ``scan_en``. Every level has full scan. Flops are swapped to
+enable tied to ``scan_en``. The tree reaches a gate 200 to 250 ps before the
+registers behind it, so a gate's enable must come from flops through a few
+gates at most, never from an input pin or from the state loop's decision.
+Where the load decision comes late, the gate opens on an earlier condition
+and a hold mux picks the load (the lane's r2 and r3 stages), or the register
+takes data that is never read while it is not valid (the lane's input
+buffer, the extractor's upper staging word, the top's skid entries). Every level has full scan. Flops are swapped to
 scan flops (SDFH) by a script on the database, and chains are stitched by
 location. The kit's SDFH has only a QN output, so the chains invert, and a
 shift test must expect the inversions. A chain holds at most about 500 flops,

@@ -35,8 +35,6 @@ module pfd_cluster_skid (
   logic             accept;
   logic             push;
   logic             head_free;
-  logic             head_load;
-  logic             spare_load;
   logic             head_valid_next;
   logic             spare_valid_next;
   logic             head_clock;
@@ -57,9 +55,7 @@ module pfd_cluster_skid (
   end
 
   // Head and spare entries
-  assign head_free  = ~head_valid | head_take;
-  assign head_load  = head_free & (spare_valid | push);
-  assign spare_load = push & ~(head_free & ~spare_valid);
+  assign head_free = ~head_valid | head_take;
 
   always_comb begin
     head_valid_next  = head_valid;
@@ -82,16 +78,19 @@ module pfd_cluster_skid (
     end
   end
 
+  // The gates open without in_valid, which arrives from the pin too late. A head that frees with
+  // nothing arriving, or an empty spare, takes junk that is never valid. No beat is pushed while
+  // both are full, because in_ready is low then.
   pfd_clock_gate u_head_gate (
     .clk        (clk),
-    .enable     (head_load),
+    .enable     (head_free),
     .test_enable(scan_en),
     .gated_clk  (head_clock)
   );
 
   pfd_clock_gate u_spare_gate (
     .clk        (clk),
-    .enable     (spare_load),
+    .enable     (~spare_valid),
     .test_enable(scan_en),
     .gated_clk  (spare_clock)
   );

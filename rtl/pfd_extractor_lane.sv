@@ -45,20 +45,10 @@ module pfd_extractor_lane
   logic [15:0]                                input_handle;
   logic [HEADER_SLOTS:0]                      input_desc_valid;
   logic [LANE_DESC_PORT_BITS-1:0]              input_desc;
-  logic                                       input_clk;
 
-  pfd_clock_gate u_input_gate (
-    .clk        (core_clk),
-    .enable     (ln_valid),
-    .test_enable(scan_en),
-    .gated_clk  (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
-    input_data <= ln_data;
-  end
-
+  // Not gated, because ln_valid arrives from the pin too late for a gate enable
   always_ff @(posedge core_clk) begin
+    input_data <= ln_data;
     input_bytes <= ln_bytes;
     input_first <= ln_first;
     input_last <= ln_last;
@@ -225,7 +215,6 @@ module pfd_extractor_lane
   logic [7:0]   beat_high;
   logic [7:0]   beat_next;
   logic         capture_clk;
-  logic         upper_clk;
   logic         at_held;
   logic         at_low;
   logic         at_high;
@@ -254,22 +243,13 @@ module pfd_extractor_lane
     .gated_clk  (capture_clk)
   );
 
-  pfd_clock_gate u_upper_gate (
-    .clk        (core_clk),
-    .enable     (capture && word_pair[read_address]),
-    .test_enable(scan_en),
-    .gated_clk  (upper_clk)
-  );
-
   // The held beat is steered by an inverted copy of the pair flag, which keeps the 256-bit select
-  // off the flag that the control paths use.
+  // off the flag that the control paths use. A lone word loads junk into word_upper, which no
+  // window reads, since none reaches past a lone word's beat.
   always_ff @(posedge capture_clk) begin
     word_lower <= lower_read;
-    held <= word_is_lone ? word_lower : word_upper;
-  end
-
-  always_ff @(posedge upper_clk) begin
     word_upper <= upper_read;
+    held <= word_is_lone ? word_lower : word_upper;
   end
 
   always_ff @(posedge core_clk) begin

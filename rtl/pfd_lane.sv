@@ -94,9 +94,11 @@ module pfd_lane #(
     logic         open_q;
     logic [23:0]  program_q;
 
+    // The gate opens from flops alone, so that no pin reaches it. An entry may take junk while
+    // in_valid is low, and the pointer does not move past it.
     pfd_clock_gate u_gate (
       .clk        (core_clk),
-      .enable     (in_valid && write_pointer == 3'(entry)),
+      .enable     (write_pointer == 3'(entry) && !buffer_used[3]),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
@@ -299,29 +301,33 @@ module pfd_lane #(
   logic [32:0][1:0]  r2_ext_kind;
   logic [32:0][5:0]  r2_ext_end;
 
+  // r2_take waits on the loop's done, too late for a gate, so it selects the load instead.
+  // A discarded beat is loaded too and never read, as r2_valid stays low.
   pfd_clock_gate u_r2_gate (
     .clk        (core_clk),
-    .enable     (r2_take && head_valid && !head_discard),
+    .enable     (head_valid),
     .test_enable(scan_en),
     .gated_clk  (r2_clk)
   );
 
   always_ff @(posedge r2_clk) begin
-    r2_data <= head_data;
-    r2_count <= head_count;
-    r2_first <= head_first;
-    r2_last <= head_last;
-    r2_handle <= head_handle;
-    r2_open <= head_open;
-    r2_program <= head_program;
-    r2_hex <= a_hex;
-    r2_nibble <= a_nibble;
-    r2_cr <= a_cr;
-    r2_lf <= a_lf;
-    r2_semicolon <= a_semicolon;
-    r2_run <= a_run;
-    r2_ext_kind <= a_ext_kind;
-    r2_ext_end <= a_ext_end;
+    if (r2_take) begin
+      r2_data <= head_data;
+      r2_count <= head_count;
+      r2_first <= head_first;
+      r2_last <= head_last;
+      r2_handle <= head_handle;
+      r2_open <= head_open;
+      r2_program <= head_program;
+      r2_hex <= a_hex;
+      r2_nibble <= a_nibble;
+      r2_cr <= a_cr;
+      r2_lf <= a_lf;
+      r2_semicolon <= a_semicolon;
+      r2_run <= a_run;
+      r2_ext_kind <= a_ext_kind;
+      r2_ext_end <= a_ext_end;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -417,42 +423,45 @@ module pfd_lane #(
   logic [5:0]        r3_extension_end;
   logic              r3_line_feed;
 
+  // Same as stage 2: the gate opens on r2_valid and r3_take selects the load
   pfd_clock_gate u_r3_gate (
     .clk        (core_clk),
-    .enable     (r3_take && r2_valid),
+    .enable     (r2_valid),
     .test_enable(scan_en),
     .gated_clk  (r3_clk)
   );
 
   always_ff @(posedge r3_clk) begin
-    r3_data <= r2_data;
-    r3_count <= r2_count;
-    r3_bytes <= 5'(r2_count - 6'd1);
-    r3_first <= r2_first;
-    r3_last <= r2_last;
-    r3_handle <= r2_handle;
-    r3_open <= r2_open;
-    r3_program <= r2_program;
-    r3_tls_reach <= b_tls_reach;
-    r3_tls_zero <= b_tls_zero;
-    r3_http2_reach <= b_http2_reach;
-    r3_http2_zero <= b_http2_zero;
-    r3_chunk_kind <= b_chunk_kind;
-    r3_chunk_end <= b_chunk_end;
-    r3_chunk_reach <= b_chunk_reach;
-    r3_chunk_zero <= b_chunk_zero;
-    r3_chunk_start <= b_chunk_start;
-    r3_chunk_size <= b_chunk_size;
-    r3_chunk_phase <= b_chunk_phase;
-    r3_chunk_digits <= b_chunk_digits;
-    r3_size_kind <= b_size_kind;
-    r3_size_end <= b_size_end;
-    r3_size_value <= b_size_value;
-    r3_size_digits <= b_size_digits;
-    r3_size_phase <= b_size_phase;
-    r3_extension_kind <= b_extension_kind;
-    r3_extension_end <= b_extension_end;
-    r3_line_feed <= b_line_feed;
+    if (r3_take) begin
+      r3_data <= r2_data;
+      r3_count <= r2_count;
+      r3_bytes <= 5'(r2_count - 6'd1);
+      r3_first <= r2_first;
+      r3_last <= r2_last;
+      r3_handle <= r2_handle;
+      r3_open <= r2_open;
+      r3_program <= r2_program;
+      r3_tls_reach <= b_tls_reach;
+      r3_tls_zero <= b_tls_zero;
+      r3_http2_reach <= b_http2_reach;
+      r3_http2_zero <= b_http2_zero;
+      r3_chunk_kind <= b_chunk_kind;
+      r3_chunk_end <= b_chunk_end;
+      r3_chunk_reach <= b_chunk_reach;
+      r3_chunk_zero <= b_chunk_zero;
+      r3_chunk_start <= b_chunk_start;
+      r3_chunk_size <= b_chunk_size;
+      r3_chunk_phase <= b_chunk_phase;
+      r3_chunk_digits <= b_chunk_digits;
+      r3_size_kind <= b_size_kind;
+      r3_size_end <= b_size_end;
+      r3_size_value <= b_size_value;
+      r3_size_digits <= b_size_digits;
+      r3_size_phase <= b_size_phase;
+      r3_extension_kind <= b_extension_kind;
+      r3_extension_end <= b_extension_end;
+      r3_line_feed <= b_line_feed;
+    end
   end
 
   always_ff @(posedge core_clk) begin

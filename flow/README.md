@@ -13,13 +13,14 @@ Each level has its own `flow/LEVEL/config.mk`, and all of them include `flow/com
 | `make LEVEL-globalplace` | chains stitched, global placement and the flow checks (`3_3_place_gp.odb`) |
 | `make LEVEL-place` | repair and detailed placement (`3_place.odb`) and `3_pfd_summary.rpt` |
 | `make LEVEL-views` | `LEVEL.lef`, `LEVEL_slow.lib` and `LEVEL_fast.lib` of a partition |
-| `make LEVEL-cts`, `-route`, `-final` | the later ORFS stages, not yet tuned |
+| `make LEVEL-cts`, `-route`, `-final` | clock tree, routing, and fill with GDS (`6_final.odb`, `6_final.gds`) |
 | `make synth`, `make place`, ... | the stage at every level |
 | `make ci-flow` | the lane through global placement |
+| `make signoff` | every level to GDS, the partitions' views from their routed databases, `signoff run` on each level and the project's own checks |
 
 LEVEL is `pfd_lane`, `pfd_extractor` or `pfd_cluster`. The top's floorplan waits for the partitions' views. Independent levels can run side by side with `make -j2`.
 
-A stage is redone only when the content of its inputs changes. For every stage the Makefile writes a hash of its input files and of the ORFS command line to `build/flow/stamps/LEVEL/STAGE.in`, and a hash of its results to `STAGE.done`, which the next stage hashes in turn. Synthesis hashes the RTL, the SDC and the values ORFS gives its synthesis variables, so a change to a placement setting in `common.mk` does not resynthesize. Touching a file without changing it redoes nothing.
+A stage is redone only when the content of its inputs changes. For every stage the Makefile writes a hash of its input files and of the ORFS command line to `build/flow/stamps/LEVEL/STAGE.in`, and a hash of its results to `STAGE.done`, which the next stage hashes in turn. Synthesis hashes the RTL, the SDC and the values ORFS gives its synthesis variables, so a change to a placement setting in `common.mk` does not resynthesize. Touching a file without changing it redoes nothing. The top's floorplan and placement take only the partitions' abstracts, which are the same from placement on, and its clock tree and later stages take their timing views as well. `make VIEW_STAGE=place pfd_cluster-place` followed by `make VIEW_STAGE=cts pfd_cluster-route` therefore places the top while the partitions build their trees. Two makes that work on the same level at once must not both find a stage out of date, because both would then run it.
 
 ## Synthesis
 
@@ -74,4 +75,14 @@ The cells are not yet on their rows at that point, so the grid is checked with `
 
 ## Views
 
-`make LEVEL-views` loads the placed partition once per corner, in a session of its own, because with both corners loaded the fast view takes the slow clock-to-output. Inputs are set to an ideal drive before `write_timing_model`, since a driving cell on the clock port would be counted into every arc at the top.
+`make LEVEL-views` loads the partition once per corner, in a session of its own, because with both corners loaded the fast view takes the slow clock-to-output. `VIEW_STAGE` picks the database (`place`, `cts` or the default `final`, with its SPEF). Inputs are set to an ideal drive before `write_timing_model`, since a driving cell on the clock port would be counted into every arc at the top.
+
+## Clock trees
+
+Trees are built from LVT BUFx12, BUFx12f and BUFx16f, with clock wires estimated on M5. The SRAMs' clock pins come off the net before the tree and each gets a buffer of its own on a tree net that puts it about 20 ps ahead of the registers' mean (`late_post_cts.tcl`). After the tree the SDC is read again, so that the port budgets count from the built tree, and setup and then hold are repaired at both corners.
+
+At the top the partitions' clock pins also come off before the tree (`top_clock.tcl`). Each then gets a feed of its own, a line of buffers from the port along the south edge, and early feeds are padded to the latest. A chain of clock buffers in front of each of the top's register trees brings the top's registers to the partitions' registers, whose arrival is taken as the pin's arrival plus the `min_clock_tree_path` of the partition's slow view.
+
+## Routing
+
+Global route holds back 25% of each layer, with these exceptions: the lane's M3 to M5 hold back 15%, and the top's M6 and M7 10%, because the links from the lanes to the extractor cross the lanes on those layers. The timing repair after global route is skipped, and antennas are repaired after global route by `late_post_grt.tcl`. Detailed routing runs on eight threads for the extractor and the top, four for the lane.
