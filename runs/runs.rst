@@ -5,26 +5,35 @@ Every run that reached a stage of the flow or a sign-off verdict, newest
 first. Slack is at the slow corner for setup and the fast corner for hold,
 in ps, before the clock tree (ideal clocks) unless the stage says otherwise.
 Area is the standard cell area from the flow's summary. Overflow and DRC
-count are left empty where the run stopped before global routing.
+count are left empty where the run stopped before global routing. A DRC
+count from a detailed route that did not finish is that of its first round.
 
-=====================  =======  ==============  ===========  ======  ========  ======  ========  =====  ===========
-Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC    Area (um2)
-=====================  =======  ==============  ===========  ======  ========  ======  ========  =====  ===========
-lane floorplan         c6b1b05  pfd_lane        clock tree   -265.5  -18,505   9.3                      
-lane floorplan         c6b1b05  pfd_lane        placement    -176.3            -5.4                     7,678
-first route            d0dcb9d  pfd_cluster     clock tree   -445.0  -254,013  -704.1                   
-first route            d0dcb9d  pfd_extractor   clock tree   -78.6   -323      -112.3                   
-first route            d0dcb9d  pfd_lane        clock tree   -249.4  -45,622   8.0                      
-third placement        d0dcb9d  pfd_cluster     placement    +863.0            15.5                     6,409
-third placement        d0dcb9d  pfd_extractor   placement    -77.0             -12.2                    7,801
-third placement        d0dcb9d  pfd_lane        placement    -196.4            -6.0                     7,686
-top placement          1b06e7b  pfd_cluster     global pl.   -973.4  -28,596   -1,127                   6,783
-second placement       7773934  pfd_extractor   placement    -46.2   -631      -12.0                    7,903
-second placement       7773934  pfd_lane        placement    -129.7  -4,414    -5.3                     7,616
-first placement        none     pfd_cluster     global pl.   -1,119                                     not kept
-first placement        none     pfd_extractor   placement    -209.8  -101,780  -12.4                    8,065
-first placement        none     pfd_lane        placement    -1,100                -4.5                     8,658
-=====================  =======  ==============  ===========  ======  ========  ======  ========  =====  ===========
+=====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
+=====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+second route           87ab761  pfd_cluster     clock tree   -94.0   -16,635   2.2
+second route           87ab761  pfd_cluster     placement    +875.3            15.3                      6,400
+second route           87ab761  pfd_extractor   det. route                             0         28,200
+second route           87ab761  pfd_extractor   clock tree   -78.6   -271      -102.8
+second route           87ab761  pfd_extractor   placement    -77.0             -12.2                     7,801
+second route           87ab761  pfd_lane        det. route                             0         33,306
+second route           87ab761  pfd_lane        clock tree   -265.5  -18,505   9.3
+second route           87ab761  pfd_lane        placement    -176.3            -5.4                      7,678
+lane floorplan         c6b1b05  pfd_lane        clock tree   -265.5  -18,505   9.3
+lane floorplan         c6b1b05  pfd_lane        placement    -176.3            -5.4                      7,678
+first route            d0dcb9d  pfd_cluster     clock tree   -445.0  -254,013  -704.1
+first route            d0dcb9d  pfd_extractor   clock tree   -78.6   -323      -112.3
+first route            d0dcb9d  pfd_lane        clock tree   -249.4  -45,622   8.0
+third placement        d0dcb9d  pfd_cluster     placement    +863.0            15.5                      6,409
+third placement        d0dcb9d  pfd_extractor   placement    -77.0             -12.2                     7,801
+third placement        d0dcb9d  pfd_lane        placement    -196.4            -6.0                      7,686
+top placement          1b06e7b  pfd_cluster     global pl.   -973.4  -28,596   -1,127                    6,783
+second placement       7773934  pfd_extractor   placement    -46.2   -631      -12.0                     7,903
+second placement       7773934  pfd_lane        placement    -129.7  -4,414    -5.3                      7,616
+first placement        none     pfd_cluster     global pl.   -1,119                                      not kept
+first placement        none     pfd_extractor   placement    -209.8  -101,780  -12.4                     8,065
+first placement        none     pfd_lane        placement    -1,100            -4.5                      8,658
+=====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 
 Sign-off runs with ``--only``, which judge the bench and the sources:
 
@@ -54,3 +63,7 @@ Records
   overflow over its SRAMs, and the top's tree.
 * *Lane floorplan*: the lane again on the same netlist with both stacks in
   one column, through the clock tree (in *First clock trees and routing*).
+* *Second route*: every level again on a new machine, the top's tree
+  balanced against the partitions' insertion delay, the extractor's tree
+  trials, the top's congestion over lane 3, and the partitions' first rounds
+  of detailed routing.

@@ -11,10 +11,10 @@ top `pfd_cluster`, with 28 SRAM macros.
 
 ![The cluster's floorplan](doc/pictures/pfd_cluster.png)
 
-The picture is the top level's floorplan from run *top placement* (commit
-1b06e7b), 639 x 327 um (now 639.7 x 324.5 um), drawn by `scripts/layout_picture.tcl`: four lanes
-along the south edge, each with its ingress FIFO pair above it, and the
-extractor on the east at full height.
+The picture is the top level after its clock tree, from run *second route*
+(commit 87ab761), 639.7 x 324.5 um, drawn by `scripts/layout_picture.tcl`:
+four lanes along the south edge, each with its ingress FIFO pair above it,
+and the extractor on the east at full height.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the findings of the plan reviews with their tests are
@@ -22,34 +22,35 @@ in `doc/design_review.rst`. Runs and their records are under `runs/`.
 
 ## Targets and results
 
-Not signed off. Every level has a clock tree (the top's built on the
-partitions' clock-tree views), but no level has finished detailed routing,
-so none has a GDS or a whole `signoff` run yet. Figures are from the runs
-named in the table (records under `runs/`). Timing figures before the clock tree are at ideal
-clocks.
+Not signed off. Every level has a clock tree and a global route, but no level
+has finished detailed routing, so none has a GDS or a whole `signoff` run yet.
+The RTL is frozen at commit 283fe6f (see below), while the layout figures of
+run *second route* come from the RTL of d0dcb9d, the last before the freeze.
+Figures are from the runs named in the table (records under `runs/`). Timing
+figures before the clock tree are at ideal clocks.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Lane throughput | 204.8 Gb/s | 204.8 Gb/s (`bench_lane_gbps`) | bench, a0e8f47 |
-| First beat to first window | at most 20 cycles | 19 cycles | bench, a0e8f47 |
-| Back-to-back one-beat segments | half rate, 102.4 Gb/s (review R9) | 107.4 Gb/s | bench, a0e8f47 |
-| Core clock at placement, lane | WNS at least -62 ps (5%) | -176.3 ps on the one-column floorplan (-196.4 ps side by side), all in the state loop | lane floorplan, c6b1b05 |
-| Core clock at placement, extractor | WNS at least -62 ps | -77.0 ps, the `mat_active` pin | third placement, d0dcb9d |
-| Core clock at placement, top | WNS at least -62 ps | +863.0 ps on the partitions' clock-tree views | third placement, d0dcb9d |
-| Core clock after the tree | no negative slack at sign-off | lane -265.5 ps (TNS -18.5 ns, one-column floorplan), extractor -78.6 ps (clock-gate enables), top -445.0 ps | lane floorplan, c6b1b05; first route, d0dcb9d |
-| Hold after the tree, FF | no negative slack at sign-off | lane +8.0 ps, extractor -112.3 ps, top -704.1 ps | first route, d0dcb9d |
-| Register arrival spread, SS | not specified (the own check uses 62.5 ps) | lane 78.8 ps, extractor 170.3 ps, top 153.8 ps around a mean of 1,213.6 ps | first route, d0dcb9d |
-| Cells, lane | 21,000 planned, 42,000 locked | 55,109 after synthesis (the size check allows 1.5 times the locked count) | third placement, d0dcb9d |
-| Cells, extractor | 22,000 planned, 44,000 locked | 45,092 after synthesis | third placement, d0dcb9d |
-| Cells, top's own logic | 10,000 planned, 20,000 locked | 34,643 after synthesis, above the 30,000 that the size check allows | third placement, d0dcb9d |
-| Utilization, lanes | 52% | 51.5% | third placement, d0dcb9d |
-| Utilization, extractor | 44%, at most 48% after the strip | 44.4%; 45.9% projected after the strip | third placement, d0dcb9d |
-| SLVT share | at most 32% | lane 13.1%, extractor 7.4%, top 2.4% | third placement, d0dcb9d |
-| Mutants, all modules | 26 of 30 | lane 28, cluster 24 (six survivors that no specified output shows) | signoff --only mutants, a0e8f47 |
-| Mutants, control logic | 14 of 20 | 20 of 20 at the lane and the cluster | signoff --only mutants, a0e8f47 |
-| Coverage | 90% of lines and branches | lane 99.4% and 98.9%, extractor 100% and 100%, cluster 99.6% and 99.2% | signoff --only coverage, d0dcb9d |
-| Scan shift | every chain shifts | extractor 26 chains of at most 466 flops pass on its clock-tree netlist | scan_shift.py, d0dcb9d |
-| Routing | no overflow, no DRC | lane: 13 gcells of overflow after ten rounds on the one-column floorplan (about 3,700 side by side); extractor: global route converged, detailed route not finished; top: 6,057 after five rounds | lane floorplan, c6b1b05; first route, d0dcb9d |
+| Lane throughput | 204.8 Gb/s | 204.8 Gb/s (`bench_lane_gbps`) | bench, 283fe6f |
+| First beat to first window | at most 20 cycles | 19 cycles | bench, 283fe6f |
+| Back-to-back one-beat segments | half rate, 102.4 Gb/s (review R9) | 107.4 Gb/s | bench, 283fe6f |
+| Core clock at placement, lane | WNS at least -62 ps (5%) | -176.3 ps, all in the state loop | second route, 87ab761 |
+| Core clock at placement, extractor | WNS at least -62 ps | -77.0 ps, the `mat_active` pin | second route, 87ab761 |
+| Core clock at placement, top | WNS at least -62 ps | +875.3 ps on the partitions' clock-tree views | second route, 87ab761 |
+| Core clock after the tree | no negative slack at sign-off | lane -265.5 ps (a clock gate that 283fe6f removes), extractor -78.6 ps, top -94.0 ps | second route, 87ab761 |
+| Hold after the tree, FF | no negative slack at sign-off | lane +9.3 ps, extractor -102.8 ps, top +2.2 ps | second route, 87ab761 |
+| Register arrival spread, SS | not specified (the own check uses 62.5 ps) | lane 62.4 ps, extractor 156.7 ps, top 139.4 ps around 552.5 ps | second route, 87ab761 |
+| Cells, lane | 21,000 planned, 42,000 locked | 55,109 after synthesis (the size check allows 1.5 times the locked count); about 61,000 expected with the hold muxes of 283fe6f | second route, 87ab761 |
+| Cells, extractor | 22,000 planned, 44,000 locked | 45,092 after synthesis | second route, 87ab761 |
+| Cells, top's own logic | 10,000 planned, 20,000 locked | 34,643 after synthesis, above the 30,000 that the size check allows | second route, 87ab761 |
+| Utilization, lanes | 52% | 51.4% placed, 54.5% after the tree | second route, 87ab761 |
+| Utilization, extractor | 44%, at most 48% after the strip | 44.4% placed, 48.3% after the tree (16,610 hold buffers) | second route, 87ab761 |
+| SLVT share | at most 32% | lane 13.1%, extractor 7.4%, top 2.4% placed | second route, 87ab761 |
+| Mutants, all modules | 26 of 30 | lane 28, extractor 25, cluster 24 | signoff --only mutants, 283fe6f |
+| Mutants, control logic | 14 of 20 | 20 of 20 at every level | signoff --only mutants, 283fe6f |
+| Coverage | 90% of lines and branches | lane 99.4% and 98.9%, extractor 100% and 100%, cluster 99.6% and 99.2% | signoff --only coverage, 283fe6f |
+| Scan shift | every chain shifts | lane 20 chains, extractor 26 and the cluster's 120 (through the partitions) pass on the clock-tree netlists | scan_shift.py, 87ab761 |
+| Routing | no overflow, no DRC | global route: lane 0 overflow after 16 rounds, extractor converged; detailed route, first round: lane 33,306 and extractor 28,200 violations, not finished | second route, 87ab761 |
 | Setup and hold at SS and FF, both modes | no negative slack | not measured by sign-off (no routed level) | |
 | Static IR drop | 3% per rail, top 2%, partitions 1% | not measured | |
 | DRC, LVS | clean | not run | |
@@ -57,36 +58,36 @@ clocks.
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference model
-and the bench's cases; the RTL of all three levels, which passes all twelve
-bench runs; constraints for both modes at every level; the flow through the
-clock tree at every level, with the partitions' views written from the built
-tree in three corners; coverage in CI; CI.
+and the bench's cases; the RTL of all three levels, which passes every bench
+run; constraints for both modes at every level; the flow through the clock
+tree and global route at every level, with the top's tree balanced against
+the partitions' insertion delay; coverage in CI; CI.
+
+RTL freeze: the RTL is frozen at commit 283fe6f, in which no clock gate's
+enable comes from an input pin or from the state loop. From here on an RTL
+change needs a reason from a report, a review or a failing test, and the
+runs record names it.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-* The lane's state loop is 196 ps short at placement. A restructured loop
-  (the depth kept one-hot in flops, reach decided a cycle later, the input
-  buffer counted by pointers) measures 105 ps faster alone in the quick
-  estimate and passes the bench, but has not been placed and is not in the
-  design.
-* Clock gates whose enable comes from the loop or straight from an input pin
-  fail setup by up to 250 ps once the tree clocks the gate ahead of its
-  registers. The RTL must register those enables.
-* The lane's floorplan boxed its first SRAM in behind the second. The
-  stacks now stand in one column, and global route leaves 13 gcells of
-  overflow instead of about 3,700; no lane has been routed in detail yet.
-* The extractor's gated branches spread its registers over 170 ps, and its
-  hold repair runs out of buffers at -112 ps. The top's tree reaches its
-  registers 1.2 ns after the clock pin, which leaves -445 ps of setup and
-  -704 ps of hold after repair. The tree builder put 950 ps of delay buffers
-  at the root of the register tree to balance it against its macro tree.
-* The top's global route overflows over the lanes, where the links to the
-  extractor share M6 with the power straps (6,057 gcells after five rounds).
+* No level has been built from the frozen RTL yet. The lane grows by about
+  5,800 cells for the hold muxes of its r2 and r3 stages.
+* The lane's state loop is 176 ps short at placement.
+* Detailed routing is slow on M2 in both partitions. The first round took
+  an hour and left 33,306 violations in the lane and 28,200 in the
+  extractor, and neither route was finished.
+* The extractor's gated branches spread its registers over 157 ps, and its
+  hold repair stops at its buffer cap with -102.8 ps left. The trees' and
+  hold buffers push utilization past its target at both partitions.
+* The top's global route overflowed over lane 3, where the links from the
+  other lanes to the extractor cross on M6, in a trial without a clock tree
+  (528 gcells after 15 rounds).
 * Every level is well above its planned cell count, and the top's own logic
   is above what the size check allows.
-* The cluster's mutant draw over all modules catches 24 of 30.
+* The extractor's mutant draw catches 25 of 30 since the clock-gate change,
+  and the cluster's 24 of 30.
 * Routing, GDS, power and IR, DRC and LVS, the whole `signoff` runs, flat
-  timing and `make signoff` are not done. The RTL is not frozen.
+  timing and `make signoff` are not done.
 
 ## Test
 
