@@ -1,6 +1,7 @@
 # abersoch-pfd implementation flow on ORFS
 
-FLOW_HOME ?= /opt/orfs/flow
+# The levels' configurations find the platform through it, also where the environment does not set it.
+export FLOW_HOME ?= /opt/orfs/flow
 WORK ?= $(CURDIR)/build/flow
 STAMPS := $(WORK)/stamps
 LEVELS := pfd_lane pfd_extractor pfd_cluster

@@ -101,11 +101,30 @@ Stock, with ``-balance_levels``  73               347.1 to 503.8  -138.8 (TNS -7
 
 ``-balance_levels`` and ``-delay_buffer_derate`` change nothing here, and
 without the balance the gated branches come out late instead of early and
-the spread grows. The spread follows from branches of very different size
-(an entry's 5 end flops against a slot's 176), which the builder balances
-only at the gates' inputs. The extractor keeps ``-balance_levels`` in this
-run, which is inert. A tree per gate size, or fewer and larger gates in the
-queues, is left for the next round.
+the spread grows. The extractor keeps ``-balance_levels`` in this run, which
+is inert.
+
+Grouped by the clock gate above them, the registers of the flow's tree show
+where the spread lies. This is a separate STA of ``4_cts.odb`` at SS with
+the platform's RC estimate and the SDC's derates, so its times run about
+50 ps later than the flow's report:
+
+=============================  =========  ==============  =====
+Registers under                Registers  Arrival (ps)    Mean
+=============================  =========  ==============  =====
+``u_stage1_gate``              920        402.0 to 504.1  441.9
+``u_capture_gate``             2,048      412.7 to 495.5  456.1
+``u_input_gate``               1,024      414.0 to 498.3  452.8
+queue ``u_fixed_gate``         2,048      428.6 to 509.9  469.5
+queue ``u_handle_gate``        1,024      435.5 to 514.2  471.6
+``g_slot[k].u_output_gate``    704        439.9 to 475.4  457.5
+no gate                        1,248      427.3 to 641.0  488.9
+=============================  =========  ==============  =====
+
+Every gated group lies within 402 to 514 ps. The tail is in the free
+registers' own tree, behind the builder's delay buffers, and reaches 641 ps.
+Fixing that tree, rather than the gates, is the next step for the
+extractor's hold.
 
 Top congestion
 --------------
