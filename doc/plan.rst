@@ -446,13 +446,22 @@ one window, which is the most the extractor takes from a lane. TLS segments
 are 2, 3 or 5 beats long and HTTP/2 segments 2, 3, 5 or 45 beats. The case
 has 3,061 beats in 453 segments and gives 3,061 windows.
 
+The ``owed_rate``, ``owed_levels`` and ``held_rate`` cases keep the same
+conditions, and the bench fails them if a stream takes any beat later than
+it is offered. In ``held_rate`` the headers sit at byte 16 of a word's upper
+beat and at byte 20 of the next word's lower beat (units of 36 and 92
+bytes). Each span then holds two windows, one from the held beat and one
+from the lower beat, and both must leave before the next word is read in.
+
 Latency
 =======
 
 Latency is counted from a segment's first beat at the west pins to its first
 window at the east pins, without contention. The count below is the plan's and
 must be recounted from the RTL. The latency run measures it, and the limit is
-20 cycles.
+20 cycles. The limit holds for a window in a segment's first beat even when
+the next beat comes much later, so the run also holds back the second beat of
+some segments by 60 cycles.
 
 ==============================================================  ======
 Step                                                            Cycles
@@ -879,9 +888,9 @@ The testbench has twelve runs. The first nine replay the case of the same
 name, the reset runs replay ``reset_flows``, and the register run replays
 ``deep`` to make its counters count. Five runs then pulse the core reset and
 replay more cases: ``deep`` goes on with ``corners`` and ``reach_edges``,
-``cut_windows`` with ``owed_rate`` and ``owed_levels``, ``split_headers`` with
-``size_lines``, ``nesting`` and ``cut_lines``, and ``contention`` with
-``rotation``, ``slot_order`` and ``staging_fill``.
+``cut_windows`` with ``owed_rate``, ``owed_levels`` and ``held_rate``,
+``split_headers`` with ``size_lines``, ``nesting`` and ``cut_lines``, and
+``contention`` with ``rotation``, ``slot_order`` and ``staging_fill``.
 
 ===============  ========================================================================
 Run              What it drives
@@ -889,7 +898,9 @@ Run              What it drives
 workload         four streams to four lanes at full rate (see Throughput), and
                  prints ``FIGURE lane_gbps``, the slowest lane's accepted bits per ns
 latency          isolated one- to three-beat segments with 60 idle cycles before each, one
-                 flow each, and prints ``FIGURE window_latency_cycles``, the largest
+                 flow each, then 16 two-beat segments a lane whose second beat comes 60
+                 cycles after the first, and prints ``FIGURE window_latency_cycles``, the
+                 largest, failing above 20
 short            256 back-to-back one-beat segments of 16 flows on one stream and lane,
                  each one 32-byte TLS record, and prints their rate
 same_flow        back-to-back segments of one flow of one, two and three beats, and one
@@ -918,7 +929,7 @@ The cases as generated, with the errors the model counts over all lanes:
 Case            Beats   Windows   Segments   Drops   Chunk   Length   Overflow
 ==============  ======  ========  =========  ======  ======  =======  =========
 workload        3061    3061      453        0       0       0        0
-latency         20      12        12         0       0       0        0
+latency         148     76        76         0       0       0        0
 short           256     256       256        0       0       0        0
 same_flow       160     134       87         0       0       0        0
 split_headers   667     458       437        0       0       0        0
@@ -932,6 +943,7 @@ slot_order      734     734       240        0       0       0        0
 staging_fill    4932    23        126        0       0       0        0
 corners         5104    7175      3126       0       149     241      37
 owed_rate       4002    3334      1334       0       0       0        0
+held_rate       3208    1604      540        0       0       0        0
 nesting         6288    8018      4208       0       71      464      0
 size_lines      5655    8978      168        0       0       0        80
 cut_lines       4324    3234      4324       0       72      0        684

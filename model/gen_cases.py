@@ -283,6 +283,16 @@ def case_latency():
         payload = length - overhead[code]
         stream.unit(code, 0, lambda s: s.raw(payload), width=2)
         case.add(0, handle, stream.data, open_flow=True, codes=(code,), idle=60)
+
+    # Two-beat units whose window lies in the first beat, with the second beat
+    # 60 cycles behind it, so that the window must leave without it. Sixteen a
+    # lane put one in every entry of the lane's descriptor queue.
+    for index in range(16 * LANES):
+        handle = handle_of(index % LANES, 40 + index // LANES)
+        code = TLS if (index // LANES) % 2 == 0 else H2
+        stream = Stream(rng)
+        stream.unit(code, 0, lambda s: s.raw(2 * BEAT_BYTES - overhead[code]))
+        case.add(0, handle, stream.data, open_flow=True, codes=(code,), idle=60, beat_idle=60)
     return case
 
 
@@ -990,6 +1000,33 @@ def case_owed_rate():
     return case
 
 
+def case_held_rate():
+    """Back-to-back segments of one flow on every lane at full rate, with two
+    windows to cut from each span before the next staging word can be taken.
+    Headers sit at byte 16 of the upper beat of one word and at byte 20 of the
+    lower beat of the next, so units alternate between 36 and 92 bytes. The
+    first window runs from the held beat into the lower beat, and the second
+    starts in the lower beat. Segments of four and eight beats end on a word
+    boundary and cut no window."""
+    case = Case("held_rate", cfg_extract=0x0E, seed=121)
+    rng = case.rng
+    for lane in range(LANES):
+        handle = handle_of(lane, 170 + lane)
+        code = TLS if lane % 2 == 0 else H2
+        header = 5 if code == TLS else 9
+        stream = Stream(rng)
+        stream.unit(code, 0, lambda s: s.raw(48 - header))
+        while len(stream.data) < 800 * BEAT_BYTES:
+            stream.unit(code, 0, lambda s: s.raw(36 - header))
+            stream.unit(code, 0, lambda s: s.raw(92 - header))
+        lengths = []
+        while sum(lengths) < len(stream.data):
+            lengths.append(rng.choice((4, 8)) * BEAT_BYTES)
+        for index, data in enumerate(split_lengths(stream.data, lengths)):
+            case.add(lane, handle, data, open_flow=index == 0, codes=(code,))
+    return case
+
+
 def case_corners():
     """Decoding corners on every lane: digit runs, extensions, deep owed bytes, random nesting."""
     case = Case("corners", cfg_extract=0xFE, seed=114)
@@ -1252,6 +1289,7 @@ CASE_BUILDERS = [
     case_staging_fill,
     case_corners,
     case_owed_rate,
+    case_held_rate,
     case_nesting,
     case_size_lines,
     case_cut_lines,

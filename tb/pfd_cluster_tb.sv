@@ -1393,21 +1393,22 @@ module pfd_cluster_tb;
     check_missing();
     check_counters();
     check_rotation = 1'b0;
-    if (name == "owed_rate" || name == "owed_levels") begin
+    if (name == "owed_rate" || name == "owed_levels" || name == "held_rate") begin
       check_full_rate();
     end
   endtask
 
-  // Units of 64 bytes, segments of two and four beats and one continuation
-  // a segment keep every condition of full rate, so each stream must take
-  // every beat in the cycle in which it is offered.
+  // The owed and held cases keep every condition of full rate (units of at
+  // least 32 bytes, segments of two beats or more, at most one window a
+  // beat), so each stream must take every beat in the cycle in which it is
+  // offered.
   task automatic check_full_rate();
     for (int k = 0; k < STREAMS; k++) begin
       if (accepted[k] > 0) begin
         $display("stream %0d: %0d beats in %0d cycles, %0d taken late", k, accepted[k],
                  last_accept[k] - first_accept[k] + 1, late_beats[k]);
         if (late_beats[k] != 0) begin
-          fail($sformatf("stream %0d takes %0d of %0d beats late with one continuation a segment", k,
+          fail($sformatf("stream %0d takes %0d of %0d beats late in a case held to full rate", k,
                          late_beats[k], accepted[k]));
         end
       end
@@ -1704,6 +1705,7 @@ module pfd_cluster_tb;
       "cut_windows": begin
         run_next_case("owed_rate");
         run_next_case("owed_levels");
+        run_next_case("held_rate");
       end
       "split_headers": begin
         run_next_case("size_lines");
@@ -1733,9 +1735,9 @@ module pfd_cluster_tb;
           end
         end
       end
-      // A failing run records no figure, so the lane rate and the latency are
-      // left to the specification's goals at sign-off. Only the short-segment
-      // floor fails the run.
+      // A failing run records no figure, so the lane rate is left to the
+      // specification's goal at sign-off. The short-segment floor and the
+      // latency limit fail their runs.
       if (test_name == "workload") begin
         $display("FIGURE lane_gbps %0.1f", slowest);
         $display("FIGURE workload_cycles %0d", last_window_cycle - first_any_accept + 1);
@@ -1751,6 +1753,9 @@ module pfd_cluster_tb;
       $display("FIGURE window_latency_cycles %0d", latency_max);
       if (latency_count == 0) begin
         fail("no isolated segment gave a window");
+      end
+      if (latency_max > 20) begin
+        fail($sformatf("first window %0d cycles after its segment's first beat, above 20", latency_max));
       end
     end
     finish_run();

@@ -40,13 +40,13 @@ figures before the clock tree are at ideal clocks.
 | Core clock after the tree | no negative slack at sign-off | lane -265.5 ps (a clock gate that 283fe6f removes), extractor -78.6 ps, top -94.0 ps | second route, 87ab761 |
 | Hold after the tree, FF | no negative slack at sign-off | lane +9.3 ps, extractor -102.8 ps, top +2.2 ps | second route, 87ab761 |
 | Register arrival spread, SS | not specified (the own check uses 62.5 ps) | lane 62.4 ps, extractor 156.7 ps, top 139.4 ps around 552.5 ps | second route, 87ab761 |
-| Cells, lane | 21,000 planned, 42,000 locked | 55,109 after synthesis (the size check allows 1.5 times the locked count); about 61,000 expected with the hold muxes of 283fe6f | second route, 87ab761 |
+| Cells, lane | 21,000 planned, 42,000 locked | 55,109 after synthesis (the size check allows 1.5 times the locked count); 61,503 with the hold muxes of the frozen RTL | second route, 87ab761; CI's synthesis, 870db90 |
 | Cells, extractor | 22,000 planned, 44,000 locked | 45,092 after synthesis | second route, 87ab761 |
 | Cells, top's own logic | 10,000 planned, 20,000 locked | 34,643 after synthesis, above the 30,000 that the size check allows | second route, 87ab761 |
 | Utilization, lanes | 52% | 51.4% placed, 54.5% after the tree | second route, 87ab761 |
 | Utilization, extractor | 44%, at most 48% after the strip | 44.4% placed, 48.3% after the tree (16,610 hold buffers) | second route, 87ab761 |
 | SLVT share | at most 32% | lane 13.1%, extractor 7.4%, top 2.4% placed | second route, 87ab761 |
-| Mutants, all modules | 26 of 30 | lane 28, extractor 25, cluster 24 | signoff --only mutants, 283fe6f |
+| Mutants, all modules | 26 of 30 | lane 28, extractor 27, cluster 24 | signoff --only mutants, 283fe6f with the bench of this landing |
 | Mutants, control logic | 14 of 20 | 20 of 20 at every level | signoff --only mutants, 283fe6f |
 | Coverage | 90% of lines and branches | lane 99.4% and 98.9%, extractor 100% and 100%, cluster 99.6% and 99.2% | signoff --only coverage, 283fe6f |
 | Scan shift | every chain shifts | lane 20 chains, extractor 26 and the cluster's 120 (through the partitions) pass on the clock-tree netlists | scan_shift.py, 87ab761 |
@@ -70,8 +70,9 @@ runs record names it.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-* No level has been built from the frozen RTL yet. The lane grows by about
-  5,800 cells for the hold muxes of its r2 and r3 stages.
+* No level has been placed from the frozen RTL yet. The lane grows to
+  61,503 cells after synthesis (from 55,109) for the hold muxes of its r2
+  and r3 stages.
 * The lane's state loop is 176 ps short at placement.
 * Detailed routing is slow on M2 in both partitions. The first round took
   an hour and left 33,306 violations in the lane and 28,200 in the
@@ -84,8 +85,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   (528 gcells after 15 rounds).
 * Every level is well above its planned cell count, and the top's own logic
   is above what the size check allows.
-* The extractor's mutant draw catches 25 of 30 since the clock-gate change,
-  and the cluster's 24 of 30.
+* The cluster's mutant draw catches 24 of 30. The extractor's draw changed
+  with the clock-gate change and caught 25 of 30, and two new bench cases
+  bring it to 27.
 * Routing, GDS, power and IR, DRC and LVS, the whole `signoff` runs, flat
   timing and `make signoff` are not done.
 
