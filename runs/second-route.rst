@@ -146,6 +146,32 @@ The overflow lies over lane 3 (x = 365 to 475 um), horizontal, with a
 capacity of 3 a gcell on M6 and the lanes' links (``lane_data``,
 ``lane_desc``, ``lane_handle``) in nearly every entry.
 
+The flow's own global route of the top, with its clock tree, went the same
+way for fifteen rounds and then rose again, and it was stopped in its 21st:
+
+==================  ==================  ==================  ==================
+Overflowing gcells  All                 Over the extractor  Over the lanes
+==================  ==================  ==================  ==================
+After 5 rounds      3,108
+After 10 rounds     1,081
+After 15 rounds     582                 524                 56
+After 20 rounds     1,380               524                 852
+==================  ==================  ==================  ==================
+
+Over the extractor the top has M7 alone, which runs north and south, so no
+net can cross it east to west. Two nets try. The extractor's ``mat1_valid``
+and ``mat2_valid`` leave its east edge for the output ports and also run
+back west into the top's logic (by the RTL, the window counters), and the
+resizer buffered each at both ends::
+
+    net24305  wire24328/Y (x = 638.0 um)  ->  wire24327/A (x = 481.7 um)
+    net24148  wire24171/Y (x = 638.2 um)  ->  wire24170/A (x = 480.7 um)
+
+Those two nets give 524 gcells of overflow that no number of rounds can
+remove. The counters need the matcher link's valid bits on the west side of
+the extractor, as a pin of the extractor there, or a path through the 5 um
+margins above and below it.
+
 Partition routes
 ----------------
 
@@ -154,7 +180,7 @@ on its one-column floorplan and ended with no overflow, where the first route
 had stopped with 13 gcells after ten. Detailed routing then ran on four
 threads in the lane and eight in the extractor. The first round of each took
 an hour and left far more violations than the router clears in a working
-session, nearly all of them on M2 at the cells' pins::
+session, most of them on M2 at the cells' pins::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
     Metal Spacing       81    724      0   2969      0    238      0    153
@@ -174,8 +200,8 @@ Of them on M2              18,074           16,048
 
 The two routes together used 45 of the machine's 47 GB, so the extractor's
 route was stopped at the start of its second round to keep the lane's. The
-lane's route went on into the next rounds and had not finished when this
-record was written. Both partitions carry thousands of hold buffers from
+lane's route went on: its second round took 85 minutes and left 8,444
+violations, and the third had not finished when this record was written. Both partitions carry thousands of hold buffers from
 their trees (5,755 in the lane, 16,610 in the extractor), which crowd M2
 where the scan flops sit.
 
@@ -183,9 +209,8 @@ What did not run
 ----------------
 
 No level reached its GDS, so no whole ``signoff`` run, flat timing run, IR
-sum or ``make signoff`` exists. The top's global route with its clock tree
-(``make VIEW_STAGE=cts pfd_cluster-route``) was stopped at the start of
-detailed routing. The new RTL of 283fe6f (clock-gate enables from flops) was
+sum or ``make signoff`` exists. The top's global route was stopped in its
+21st round. The new RTL of 283fe6f (clock-gate enables from flops) was
 checked by its benches, four-state run, coverage and mutants, but not
 synthesized in the flow.
 

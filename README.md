@@ -22,8 +22,8 @@ in `doc/design_review.rst`. Runs and their records are under `runs/`.
 
 ## Targets and results
 
-Not signed off. Every level has a clock tree and a global route, but no level
-has finished detailed routing, so none has a GDS or a whole `signoff` run yet.
+Not signed off. Every level has a clock tree and a global route (the top's
+does not converge), but no level has finished detailed routing, so none has a GDS or a whole `signoff` run yet.
 The RTL is frozen at commit 283fe6f (see below), while the layout figures of
 run *second route* come from the RTL of d0dcb9d, the last before the freeze.
 Figures are from the runs named in the table (records under `runs/`). Timing
@@ -50,7 +50,7 @@ figures before the clock tree are at ideal clocks.
 | Mutants, control logic | 14 of 20 | 20 of 20 at every level | signoff --only mutants, 283fe6f |
 | Coverage | 90% of lines and branches | lane 99.4% and 98.9%, extractor 100% and 100%, cluster 99.6% and 99.2% | signoff --only coverage, 283fe6f |
 | Scan shift | every chain shifts | lane 20 chains, extractor 26 and the cluster's 120 (through the partitions) pass on the clock-tree netlists | scan_shift.py, 87ab761 |
-| Routing | no overflow, no DRC | global route: lane 0 overflow after 16 rounds, extractor converged; detailed route, first round: lane 33,306 and extractor 28,200 violations, not finished | second route, 87ab761 |
+| Routing | no overflow, no DRC | global route: lane 0 overflow after 16 rounds, extractor converged, top 582 gcells after 15 rounds and not converging; detailed route: lane 33,306 violations after the first round and 8,444 after the second, extractor 28,200 after the first, neither finished | second route, 87ab761 |
 | Setup and hold at SS and FF, both modes | no negative slack | not measured by sign-off (no routed level) | |
 | Static IR drop | 3% per rail, top 2%, partitions 1% | not measured | |
 | DRC, LVS | clean | not run | |
@@ -80,9 +80,11 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 * The extractor's gated branches spread its registers over 157 ps, and its
   hold repair stops at its buffer cap with -102.8 ps left. The trees' and
   hold buffers push utilization past its target at both partitions.
-* The top's global route overflowed over lane 3, where the links from the
-  other lanes to the extractor cross on M6, in a trial without a clock tree
-  (528 gcells after 15 rounds).
+* The top's global route does not converge (582 gcells after 15 rounds,
+  1,380 after 20). The matcher link's valid bits leave the extractor's east
+  edge and run back west across it to the window counters, where the top
+  has no east-west layer (524 gcells), and the lanes' links to the
+  extractor crowd M6 over the lanes.
 * Every level is well above its planned cell count, and the top's own logic
   is above what the size check allows.
 * The cluster's mutant draw catches 24 of 30. The extractor's draw changed
@@ -96,10 +98,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 The test command, run from the repository root, is `scripts/ci.sh`. CI runs it
 through `.ci/run`, which installs any missing system packages first. It ends
 with a line such as `11 passed, 0 failed` and exits non-zero when a step
-fails. A run from a clean copy of commit 1c6d636 took 43 minutes, beside two
-flow runs of our own, and ended `11 passed, 0 failed`. The three signoff runs
-go beside the flow steps, and the cluster's mutants alone take about 25
-minutes.
+fails. A run from a clean copy of commit 870db90, with FLOW_HOME unset and an
+empty HOME, took 45 minutes beside a detailed route and a global route of our
+own, and ended `11 passed, 0 failed`. The three signoff runs go beside the
+flow steps, and the cluster's mutants alone take about 15 minutes.
 
 | Step | Command | Passes when |
 |---|---|---|
