@@ -101,8 +101,8 @@ Stock, with ``-balance_levels``  73               347.1 to 503.8  -138.8 (TNS -7
 
 ``-balance_levels`` and ``-delay_buffer_derate`` change nothing here, and
 without the balance the gated branches come out late instead of early and
-the spread grows. The extractor keeps ``-balance_levels`` in this run, which
-is inert.
+the spread grows. The extractor kept ``-balance_levels`` in this run, which
+is inert, and it is taken out of the flow after it.
 
 Grouped by the clock gate above them, the registers of the flow's tree show
 where the spread lies. This is a separate STA of ``4_cts.odb`` at SS with

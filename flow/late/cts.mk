@@ -1,11 +1,6 @@
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-# The extractor's gated branches (staging pairs, queue entries, output slots) sat up to 170 ps apart in
-# its first tree, so the builder keeps the same number of levels below and above its clock gates.
-ifeq ($(DESIGN_NAME),pfd_extractor)
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -balance_levels
-endif
 export PRE_CTS_TCL = $(PFD_SCRIPTS)/late_pre_cts.tcl
 export POST_CTS_TCL = $(PFD_SCRIPTS)/late_post_cts.tcl
 
