@@ -23,7 +23,8 @@ in `doc/design_review.rst`. Runs and their records are under `runs/`.
 ## Targets and results
 
 Not signed off. Every level has a clock tree and a global route (the top's
-does not converge), but no level has finished detailed routing, so none has a GDS or a whole `signoff` run yet.
+does not converge), but no level has finished detailed routing, so none has
+a GDS or a whole `signoff` run yet.
 The RTL is frozen at commit 283fe6f (see below), while the layout figures of
 run *second route* come from the RTL of d0dcb9d, the last before the freeze.
 Figures are from the runs named in the table (records under `runs/`). Timing
@@ -77,8 +78,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 * Detailed routing is slow on M2 in both partitions. The first round took
   an hour and left 33,306 violations in the lane and 28,200 in the
   extractor, and neither route was finished.
-* The extractor's gated branches spread its registers over 157 ps, and its
-  hold repair stops at its buffer cap with -102.8 ps left. The trees' and
+* The extractor's registers spread over 157 ps, most of it in the tree of
+  its free registers behind the builder's delay buffers, and its hold
+  repair stops at its buffer cap with -102.8 ps left. The trees' and
   hold buffers push utilization past its target at both partitions.
 * The top's global route does not converge (582 gcells after 15 rounds,
   1,380 after 20). The matcher link's valid bits leave the extractor's east
