@@ -166,6 +166,15 @@ $(STAMPS)/$(1)/abstract.done: $(STAMPS)/$(1)/views.done
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
+# The top's own cells by unit, from a synthesis of its own that keeps the units apart. ABC then maps each
+# unit alone, so the totals come out some 6% above the flat netlist's, but the flops are the same.
+.PHONY: units
+units:
+	$(call orfs,pfd_cluster) FLOW_VARIANT=units PFD_BLOCK_VIEWS= clean_synth
+	$(call orfs,pfd_cluster) FLOW_VARIANT=units PFD_BLOCK_VIEWS= \
+	  SYNTH_CANONICALIZE_TCL=$(CURDIR)/$(SCRIPTS)/keep_units.tcl do-yosys-canonicalize do-yosys
+	python3 scripts/unit_breakdown.py $(WORK)/reports/asap7/pfd_cluster/units/synth_stat.txt
+
 # Bump feed points for the top's drop analysis, from its power grid (committed, since sign-off reads them)
 .PHONY: bumps
 bumps: $(STAMPS)/pfd_cluster/floorplan.done
@@ -174,16 +183,22 @@ bumps: $(STAMPS)/pfd_cluster/floorplan.done
 
 # Sign-off
 # Every level from its netlist to GDS, the partitions' views from their routed databases, then the
-# signoff command on every level and the project's own checks. A failing step does not stop the rest,
+# signoff command on every level and the project's own checks. The three levels' runs go side by side,
+# each with SIGNOFF_JOBS jobs, since no level's run reads another's results; the own checks follow,
+# because flat timing and the IR sum read the levels' results. A failing step does not stop the rest,
 # and the target fails at the end if any did.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS := 4
 OWN_CHECKS := four_state scan_pfd_lane scan_pfd_extractor scan_pfd_cluster flat_timing ir_sum check_targets
 
 .PHONY: signoff
 signoff: final
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  signoff run -j $(SIGNOFF_JOBS) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 & \
+	done; \
+	wait; \
+	for level in $(LEVELS); do \
 	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	  grep -q "SIGNOFF PASS" $(SIGNOFF_OUT)/$$level.log || status=1; \
 	done; \

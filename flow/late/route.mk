@@ -33,4 +33,9 @@ export DETAILED_ROUTE_END_ITERATION = 1
 ifeq ($(DESIGN_NAME),pfd_lane)
 export DETAILED_ROUTE_END_ITERATION = 2
 endif
+# The top's own logic is a third of a partition and its global route ends without overflow, so its
+# detailed route runs until it is clean, bounded at 20 rounds so that a stuck run still ends.
+ifeq ($(DESIGN_NAME),pfd_cluster)
+export DETAILED_ROUTE_END_ITERATION = 19
+endif
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1

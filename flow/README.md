@@ -16,7 +16,8 @@ Each level has its own `flow/LEVEL/config.mk`, and all of them include `flow/com
 | `make LEVEL-cts`, `-route`, `-final` | clock tree, routing, and fill with GDS (`6_final.odb`, `6_final.gds`) |
 | `make synth`, `make place`, ... | the stage at every level |
 | `make ci-flow` | the lane through global placement |
-| `make signoff` | every level to GDS, the partitions' views from their routed databases, `signoff run` on each level and the project's own checks |
+| `make signoff` | every level to GDS, the partitions' views from their routed databases, `signoff run` on each level (the three side by side, four jobs each) and the project's own checks |
+| `make units` | the top's own cells, flops and clock gates by unit, from a synthesis that keeps the units apart (`FLOW_VARIANT=units`) |
 
 LEVEL is `pfd_lane`, `pfd_extractor` or `pfd_cluster`. The top's floorplan waits for the partitions' views. Independent levels can run side by side with `make -j2`.
 
@@ -85,4 +86,6 @@ At the top the partitions' clock pins also come off before the tree (`top_clock.
 
 ## Routing
 
-Global route holds back 25% of each layer, with these exceptions: the lane's M3 to M5 hold back 15%, the top's M7 10% and its M6 nothing, because the links from the lanes to the extractor cross the lanes on those layers. Global route already halves M6 wherever it lies over an M5 obstruction, as over the lanes, because the M6-M7 via is wider than 0.8 of the M6 pitch. That leaves 4 of the 9 tracks in a gcell, and 10% of them would take one more. The timing repair after global route is skipped, and antennas are repaired after global route by `late_post_grt.tcl`. Detailed routing runs on eight threads, one level at a time, since two partitions' routes together came close to the machine's 47 GB.
+Global route holds back 25% of each layer, with these exceptions: the lane's M3 to M5 hold back 15%, the top's M7 10% and its M6 nothing, because the links from the lanes to the extractor cross the lanes on those layers. Global route already halves M6 wherever it lies over an M5 obstruction, as over the lanes, because the M6-M7 via is wider than 0.8 of the M6 pitch. That leaves 4 of the 9 tracks in a gcell, and 10% of them would take one more. The timing repair after global route is skipped, and antennas are repaired after global route by `late_post_grt.tcl`. Detailed routing runs on eight threads, one level at a time, since two partitions' routes together came close to the machine's 47 GB. The partitions' detailed routes stop after three rounds (lane) and two (extractor), since each round before the fourth takes about half an hour there, and the violations left are listed as open. The top's route runs until it is clean, bounded at 20 rounds.
+
+Larger adjustments did not move the lane's wire from M2 and M3 to M4 and M5. We tried them outside the flow, on the lane's database after the third route's tree, where the flow's own adjustments end with no overflow in 37 s. With M2 at 0.5 and M3 at 0.45, the gcells at the lane's north pins kept no M2 track, and global route was still over after 17 extra rounds when we stopped it. M3 alone at 0.45 ended 61 gcells over after 30 extra rounds, and M2 at 0.3 with M3 at 0.35 one gcell over, with M3 at 66% of what was left.
