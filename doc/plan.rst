@@ -35,10 +35,15 @@ gives the flow's counts (``make LEVEL-synth``, ASAP7 at the slow corner,
 buffers included), which put the cluster near 305,000 cells. Every level is
 well above its plan, and the plan is corrected to these counts. The lane
 holds an 8-entry input buffer and the per-offset header candidates of its
-scanner (about 2,400 and 2,300 flops), the extractor four 16-entry
-descriptor queues and four 96-byte crossbars, and the top 24 32-bit
-counters, four skid buffers and the FIFO read registers. None of this is
-padding, and none of it was cut to reach a figure. The locked ceilings stay
+scanner (about 2,400 and 2,300 flops), and the extractor four 16-entry
+descriptor queues and four 96-byte crossbars. At the top, the four ingress
+FIFOs hold 56% of the own cells (1,680 flops each: the gather, hold and
+output registers, an eight-entry segment queue and per-word last flags), the
+skid buffers 17.5%, the 24 32-bit counters 11.6% and the distributor's
+switch 9.8% (``make units``, record *Top size by unit*). About one cell in
+seven at the top is an inverter behind a flop's QN, most of them in front of
+the SRAMs' write data and the lanes' input pins. None of this is padding,
+and none of it was cut to reach a figure. The locked ceilings stay
 as they are (42,000, 44,000 and 20,000), and the runs record where a level
 stands against them.
 

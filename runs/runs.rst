@@ -83,3 +83,6 @@ Records
   pins moved north so that the top's global route converges, hold repair
   with delay cells, bounded detailed routing, and the first whole sign-off
   runs of the partitions.
+* *Top size by unit*: where the top's own 34,589 cells are, from a
+  synthesis that keeps its units apart, and FIFO changes tried on the bench
+  only.
