@@ -43,11 +43,11 @@ LATE_ROUTE = flow/late/route.mk $(SCRIPTS)/late_pre_grt.tcl $(SCRIPTS)/late_post
 LATE_FINAL = flow/late/final.mk $(SCRIPTS)/late_final_report.tcl $(SCRIPTS)/late_top_layers.tcl
 view_files = $(foreach corner,$(VIEW_CORNERS),$(call results,$(1))/$(1)_$(corner).lib) $(call results,$(1))/$(1).lef
 
-# Detailed routing takes the longest and runs one level at a time, on eight threads. The count
-# stays fixed, so that a run repeats exactly.
+# Detailed routing takes the longest and runs one level at a time, on eight threads at the partitions
+# and twelve at the top, whose rounds take longer. The counts stay fixed, so that a run repeats exactly.
 ROUTE_CORES/pfd_lane := 8
 ROUTE_CORES/pfd_extractor := 8
-ROUTE_CORES/pfd_cluster := 8
+ROUTE_CORES/pfd_cluster := 12
 
 # Partition views come from the routed database. VIEW_STAGE=cts lets the top start before the partitions are routed.
 VIEW_STAGE ?= final

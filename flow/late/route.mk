@@ -33,9 +33,9 @@ export DETAILED_ROUTE_END_ITERATION = 1
 ifeq ($(DESIGN_NAME),pfd_lane)
 export DETAILED_ROUTE_END_ITERATION = 2
 endif
-# The top's own logic is a third of a partition and its global route ends without overflow, so its
-# detailed route runs until it is clean, bounded at 20 rounds so that a stuck run still ends.
+# The top's first round took 66 minutes on eight threads and left 24,890 violations, and its second
+# was on course for 90, so in this pass the top stops after one round.
 ifeq ($(DESIGN_NAME),pfd_cluster)
-export DETAILED_ROUTE_END_ITERATION = 19
+export DETAILED_ROUTE_END_ITERATION = 0
 endif
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1

@@ -86,6 +86,6 @@ At the top the partitions' clock pins also come off before the tree (`top_clock.
 
 ## Routing
 
-Global route holds back 25% of each layer, with these exceptions: the lane's M3 to M5 hold back 15%, the top's M7 10% and its M6 nothing, because the links from the lanes to the extractor cross the lanes on those layers. Global route already halves M6 wherever it lies over an M5 obstruction, as over the lanes, because the M6-M7 via is wider than 0.8 of the M6 pitch. That leaves 4 of the 9 tracks in a gcell, and 10% of them would take one more. The timing repair after global route is skipped, and antennas are repaired after global route by `late_post_grt.tcl`. Detailed routing runs on eight threads, one level at a time, since two partitions' routes together came close to the machine's 47 GB. The partitions' detailed routes stop after three rounds (lane) and two (extractor), since each round before the fourth takes about half an hour there, and the violations left are listed as open. The top's route runs until it is clean, bounded at 20 rounds.
+Global route holds back 25% of each layer, with these exceptions: the lane's M3 to M5 hold back 15%, the top's M7 10% and its M6 nothing, because the links from the lanes to the extractor cross the lanes on those layers. Global route already halves M6 wherever it lies over an M5 obstruction, as over the lanes, because the M6-M7 via is wider than 0.8 of the M6 pitch. That leaves 4 of the 9 tracks in a gcell, and 10% of them would take one more. The timing repair after global route is skipped, and antennas are repaired after global route by `late_post_grt.tcl`. Detailed routing runs one level at a time, on eight threads at the partitions, since two partitions' routes together came close to the machine's 47 GB. The partitions' detailed routes stop after three rounds (lane) and two (extractor), since each round before the fourth takes about half an hour there, and the violations left are listed as open. The top's stops after one round on twelve threads: its first round took 66 minutes on eight and its second was on course for 90.
 
 Larger adjustments did not move the lane's wire from M2 and M3 to M4 and M5. We tried them outside the flow, on the lane's database after the third route's tree, where the flow's own adjustments end with no overflow in 37 s. With M2 at 0.5 and M3 at 0.45, the gcells at the lane's north pins kept no M2 track, and global route was still over after 17 extra rounds when we stopped it. M3 alone at 0.45 ended 61 gcells over after 30 extra rounds, and M2 at 0.3 with M3 at 0.35 one gcell over, with M3 at 66% of what was left.
