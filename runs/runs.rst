@@ -12,6 +12,10 @@ and from a bounded one that of its last round.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+top route              ff42478  pfd_cluster     final        -305.4  -56,522   -140.0            24,890  7,453
+top route              ff42478  pfd_cluster     det. route                             0         24,890
+top route              ff42478  pfd_cluster     global rt.   -225.7  -25,032   -139.6  0
+top route              ff42478  pfd_cluster     clock tree   -50.9   -151      +5.5
 third route            4f36917  pfd_cluster     clock tree   -50.9   -201      -12.6
 third route            4f36917  pfd_cluster     placement    +886.7            15.4                      6,383
 third route            4f36917  pfd_extractor   det. route                             0         3,650
@@ -83,6 +87,10 @@ Records
   pins moved north so that the top's global route converges, hold repair
   with delay cells, bounded detailed routing, and the first whole sign-off
   runs of the partitions.
+* *Top route*: the top from its clock tree on the partitions' routed views
+  through one round of detailed routing to GDS and its first whole sign-off
+  run, with the clock tree trials that found why its tree spreads after
+  global route.
 * *Top size by unit*: where the top's own 34,589 cells are, from a
   synthesis that keeps its units apart, and FIFO changes tried on the bench
   only.

@@ -42,6 +42,25 @@ from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into the first two flops of its own domain's three-flop synchronizer"
 
+# The lanes' stat_err_chunk[1] and stat_err_overflow[1] are tied off inside the lane, so its view gives them no clock
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.stat_err_chunk", "u_lane*.stat_err_overflow"]
+modes = ["func"]
+reason = "bit 1 of each is constant in the lane, since with HEADER_SLOTS = 1 no cycle counts two header slots; bit 0 is timed as a core_clk output of the lane's view"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
+reason = "every access ends with an OKAY response, unmapped addresses too, as the interface's register section specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
+         "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "registers sit at word addresses with address bits [1:0] ignored, and every writable field lies in bits [7:0], since counters clear on any write"
+
 # SRAMs: the ingress FIFOs' 64x256 ships no model, and the lanes' SRAMs sit inside the hardened lanes
 [[macro]]
 name = "fakeram7_64x256"
