@@ -179,21 +179,28 @@ mutants     24 of 30 caught, as before
 The hold misses are the skids' late gated branches seen in global route, and
 the setup misses are the distributor's beat_ready select and switch, whose
 loads lie up to 350 um apart. Neither was repaired after global route, since
-that repair is skipped in this flow. The drop is worst at lane 0's supply
-pins, which the top reaches from M6 straps at a 10.8 um pitch. The path from
-the bumps down to those pins has not been analysed yet.
+that repair is skipped in this flow.
+
+Every lane reads the same worst voltage, 0.659 V of 0.7 at its one reported
+node, wherever it sits, while the extractor reads 0.679 V with 81 mW against
+a lane's 32. The drop therefore follows each lane's own connection, M6
+straps at a 10.8 um pitch onto the lane's M5 pins through M5-M6 vias only,
+rather than the distance to the bumps. The extractor joins the grid on M6
+and M7. This was read from the run's voltage and current reports only.
 
 Flat timing (``scripts/flat_timing.tcl``) links the routed netlists of all
 levels, 379,488 instances, with each level's SPEF from its whole run. In the
 functional mode at SS it reads setup -0.305 ns (TNS -1,805.6 ns, the four
-lanes' own misses included) and hold -0.150 ns (TNS -29.2 ns). From its
-latency report, ``check_targets.py`` finds core_clk's skew across the
-cluster's 53,585 clock pins at 275.5 ps at SS, against 62.5. The lanes'
-registers sit 27 to 61 ps before the top's and the extractor's 5 ps before,
-so the partitions' feeds balance their means. The top's own clock pins
-spread from 401.6 to 677.1 ps, SRAMs included, which is the whole of the
-skew. The sessions at FF and in the
-shift mode had not ended when this record was written.
+lanes' own misses included) and hold -0.150 ns (TNS -29.2 ns). At FF, hold
+reads -0.169 ns (TNS -97.6 ns), 29 ps worse than the top's own run. Setup
+passes in the shift mode and at FF. The four sessions took 46 minutes.
+
+From its latency reports, ``check_targets.py`` finds core_clk's skew across
+the cluster's 53,585 clock pins at 275.5 ps at SS and 228.3 ps at FF,
+against 62.5. The partitions' means sit 5 to 61 ps before the top's at SS
+(lane 2 68.6 ps at FF, against 62.5), so the feeds nearly balance them. The
+top's own clock pins spread from 401.6 to 677.1 ps at SS, SRAMs included,
+which is the whole of the skew.
 
 With those entries, ``signoff run --only structure,crossings`` passes both
 (7 and 4 items). A second whole run against the new rows was not made, nor

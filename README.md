@@ -130,9 +130,10 @@ after reset, Icarus), `python3 scripts/scan_shift.py --level LEVEL` (a shift
 through every chain), `sta -no_splash -exit scripts/flat_timing.tcl`,
 `python3 scripts/ir_sum.py` and `python3 scripts/check_targets.py`. The last
 three read the levels' whole `signoff` runs. Flat timing of the routed
-cluster (run *top route*) reads setup -0.305 ns and hold -0.150 ns in the
-functional mode at SS, and `check_targets.py` then finds core_clk's skew
-across the cluster's 53,585 clock pins at 275.5 ps, against 62.5.
+cluster (run *top route*, 46 minutes for its four sessions) reads setup
+-0.305 ns at SS and hold -0.169 ns at FF (TNS -97.6 ns), and
+`check_targets.py` then finds core_clk's skew across the cluster's 53,585
+clock pins at 275.5 ps at SS and 228.3 ps at FF, against 62.5.
 
 ## Tools
 
