@@ -146,7 +146,8 @@ so keeping each entry together in placement is the next step.
 Whole sign-off run
 ------------------
 
-``signoff run -j 8 signoff/pfd_cluster.toml`` read the routed top with the
+``signoff run -j 8 signoff/pfd_cluster.toml`` took 2 h 37 min, most of it
+the DRC deck on its 436 windows. It read the routed top with the
 partitions' routed views and GDS. It ran against the pending rows of the
 third route, which had a row for every check since the top had no layout, so
 every check that passed failed on its stale row. These passed on their own
@@ -165,8 +166,8 @@ clocks      port skew 127.7 ps at SS on 658 of 2,476 port registers; clock
 electrical  991 pins over the slew limit at SS, worst 0.707 ns
 ir          5.84% on VDD and 6.95% on VSS from the bumps, at lane 0's pins
 routing     39 of 43 rule items fail, from the one round's violations
-drc         not in when this record was written, with the deck on its 436
-            windows
+drc         2,249 errors in 18 rules that stock blocks pass (M4.AUX.3 624,
+            M4.S.2 518, M4.S.1 516), in 436 sampled windows of 2,176
 lvs         1,260 shorts, VDD to VSS among them
 structure   four constant AXI response bits and 28 unread AXI address and
             data bits, since listed under [[allow]]
@@ -187,6 +188,8 @@ a lane's 32. The drop therefore follows each lane's own connection, M6
 straps at a 10.8 um pitch onto the lane's M5 pins through M5-M6 vias only,
 rather than the distance to the bumps. The extractor joins the grid on M6
 and M7. This was read from the run's voltage and current reports only.
+``scripts/ir_sum.py`` adds each partition's own drop to the top's at its
+pins: 6.0 to 7.1% at the lanes and 3.5 to 3.7% at the extractor, against 3%.
 
 Flat timing (``scripts/flat_timing.tcl``) links the routed netlists of all
 levels, 379,488 instances, with each level's SPEF from its whole run. In the

@@ -60,8 +60,8 @@ clocks.
 | Scan shift | every chain shifts | lane 20 items, extractor 28 and cluster 122 (every chain of every level) on the routed netlists | scan_shift.py, third route and top route |
 | Global route | no overflow | lane 0, extractor 0, top 0 after 11 extra rounds | third route, 4f36917; top route, ff42478 |
 | Detailed route | no violations | lane 4,005 after three rounds, extractor 3,650 after two, top 24,890 after one | third route, 4f36917; top route, ff42478 |
-| Static IR drop | 3% per rail, top 2%, partitions 1% | lane 0.24% VDD, 0.29% VSS; extractor 0.71% VDD, 0.92% VSS (static, supplies ideal at each partition's pins); top 5.84% VDD, 6.95% VSS at lane 0's pins, from the bumps | signoff, third route and top route; ir_sum.py |
-| DRC, LVS | clean | lane: 27 errors in 4 judged rules of the sampled windows, 205 shorts; extractor: 126 errors in 7 judged rules, 168 shorts; top: 1,260 shorts, DRC count not in yet (the deck was on its 436 windows at this commit) | signoff, third route and top route |
+| Static IR drop | 3% per rail, top 2%, partitions 1% | lane 0.24% VDD, 0.29% VSS; extractor 0.71% VDD, 0.92% VSS (static, supplies ideal at each partition's pins); top 5.84% VDD, 6.95% VSS at lane 0's pins, from the bumps; across the hierarchy up to 7.12% (VSS, lane 0) and 3.68% at the extractor | signoff, third route and top route; ir_sum.py |
+| DRC, LVS | clean | lane: 27 errors in 4 judged rules of the sampled windows, 205 shorts; extractor: 126 errors in 7 judged rules, 168 shorts; top: 2,249 errors in 18 judged rules of 436 sampled windows, 1,260 shorts | signoff, third route and top route |
 
 ## What is closed and what is open
 
@@ -97,7 +97,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   the spread to 123 ps and hold to -46.9 ps. Setup misses by 305.4 ps on the
   distributor's paths from one lane's skid to another lane's FIFO.
 * The top's static drop is 5.84% on VDD and 6.95% on VSS at lane 0's pins,
-  against 2%.
+  against 2%, and 7.12% with the lane's own drop, against 3%. Every lane
+  reads the same, wherever it sits, so the lanes' connection to the top's
+  grid is the first suspect.
 * The extractor's utilization after the tree is above its target, and every
   level is well above its planned cell count; the top's own logic is above
   what the size check allows.
