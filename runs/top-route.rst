@@ -153,7 +153,15 @@ third route, which had a row for every check since the top had no layout, so
 every check that passed failed on its stale row. These passed on their own
 items: lock, design, bench, coverage, placement, grid, equiv, rtl,
 parasitics, corners, gatesim, power, macros, exceptions, constrained and
-sdc. The failures, which stand as pending rows now:
+sdc. The run ended::
+
+    SIGNOFF FAIL pfd_cluster (not signed off): 5 passed; failed: gatesim, equiv,
+    rtl, placement, macros, grid, antenna, power, corners, parasitics, sdc,
+    constrained, exceptions; open: mutants, size, structure, crossings, routing,
+    ir, drc, lvs, slack, clocks, electrical, levels, record
+
+Every check in the failed list failed only on its stale row. The open
+items, which stand as pending rows now:
 
 ==========  ==================================================================
 Check       Result
@@ -175,6 +183,7 @@ crossings   the lanes' constant stat_err_chunk[1] and stat_err_overflow[1],
             since listed as static
 size        32,495 cells, buffers and ties aside, against 30,000
 mutants     24 of 30 caught, as before
+levels      the lane's and the extractor's runs end OPEN, not PASS
 ==========  ==================================================================
 
 The hold misses are the skids' late gated branches seen in global route, and
