@@ -111,9 +111,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 The test command, run from the repository root, is `scripts/ci.sh`. CI runs it
 through `.ci/run`, which installs any missing system packages first. It ends
 with a line such as `11 passed, 0 failed` and exits non-zero when a step
-fails. A run from a clean copy of commit a1dd6c8, with FLOW_HOME unset and an
-empty HOME, took 46 minutes at low priority beside the top's detailed route,
-and ended `11 passed, 0 failed`. The three signoff runs go beside the
+fails. A run from a clean copy of commit b277800, with FLOW_HOME unset and an
+empty HOME, took 51 minutes alone on the machine, and ended
+`11 passed, 0 failed`. The three signoff runs go beside the
 flow steps, and the cluster's mutants alone take about 15 minutes.
 
 | Step | Command | Passes when |
