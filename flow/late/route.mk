@@ -44,3 +44,10 @@ do-5_1_grt: export SKIP_REPORT_METRICS = 1
 # (DRT-1231) at the lane. One antenna repair follows, with its own reroute.
 export DETAILED_ROUTE_END_ITERATION = 15
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# At the top, 14 of the M6 supply stubs east of the extractor lie level with its output pins, and the
+# route stalled with 28 violations there after 15 rounds. The stubs within 0.1 um of a block pin's
+# track and 0.2 um of its edge are removed before detailed routing (late_pre_drt.tcl).
+ifeq ($(DESIGN_NAME),pfd_cluster)
+export PFD_STUB_CLEARANCE = 0.1
+export PRE_DETAIL_ROUTE_TCL = $(PFD_SCRIPTS)/late_pre_drt.tcl
+endif
