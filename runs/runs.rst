@@ -116,3 +116,6 @@ Records
 * *Top IR drop*: why every lane reads some 41 mV at the top's pins, the grid
   options measured with our own analysis on a copy of the top route's
   database, and the M8 pitch taken from them.
+* *Top link repeaters*: which of the top's long links need repeaters, and a
+  clock-tree stage that buffers only those, after which the top's global
+  route converges in 14 extra rounds instead of 31 (not yet routed in detail).

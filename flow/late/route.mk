@@ -25,12 +25,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 ifeq ($(DESIGN_NAME),pfd_cluster)
 export PFD_GRT_REPAIR = 1
 endif
-# With the link repeaters of the clock-tree stage, the top's global route stopped after the stock 30 extra
-# rounds with 1,985 of overflow (M5 1,605, M7 377), while its congestion reports listed 1,110 gcells over
-# at round 5 and 3 at round 30. It gets 60 rounds while the cause is found.
-ifeq ($(DESIGN_NAME),pfd_cluster)
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
-endif
 export PRE_GLOBAL_ROUTE_TCL = $(PFD_SCRIPTS)/late_pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PFD_SCRIPTS)/late_post_grt.tcl
 

@@ -116,8 +116,52 @@ log_cmd estimate_parasitics -placement
 # repair cannot mend them either, since it buffers only nets with more than one load. Since the partition
 # feeds put the extractor's registers level with the lanes' (top_clock.tcl), these links no longer get the
 # 47 ps by which the extractor used to clock later, and they led the misses after the tree (-115.8 ps).
+# Buffering every wire over 200 um put 2,602 repeaters on 1,127 nets, most of them in the 10 um channels
+# between the lanes, and global route then needed 31 extra rounds. Most links do not need them, because over
+# the lanes they run on M6 and M7 at about a third of the resistance that the placement estimate takes.
+# Without repeaters the links of lanes 1 to 3 kept more than 200 ps at global route, but global route
+# pushed some of lane 0's links (370 to 470 um) off M6 into the channels and along the south edge on M2
+# and M3, where ln0_data[240] missed by 331 ps. We therefore buffer only the signal nets that are longer
+# than 350 um or within 100 ps of failing on the placement estimate, and hold the rest with dont-touch.
+# Slew and capacitance are repaired on every net first, so that no held net keeps a violation.
 if { [info exists ::env(PFD_TOP_CLOCK_TCL)] } {
+  log_cmd repair_design
+
+  # Nets held back from the repeaters
+  set held {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver != "NULL" } {
+      set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    } elseif { [llength [$net getBTerms]] > 0 } {
+      set pin [sta::find_pin [[lindex [$net getBTerms] 0] getName]]
+    } else {
+      continue
+    }
+    if { $pin eq "NULL" } {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if { [string is double -strict $slack] && $slack < 100.0 } {
+      continue
+    }
+    set bbox [$net getTermBBox]
+    if { [ord::dbu_to_microns [expr { [$bbox dx] + [$bbox dy] }]] > 350 } {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  puts "Long links: [llength $held] nets held, the rest may be buffered"
+
   log_cmd repair_design -max_wire_length 200
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+
   log_cmd detailed_placement
   log_cmd estimate_parasitics -placement
 }
