@@ -129,6 +129,19 @@ beat those flops feed the loop's input mux, so the SRAM access time (0.218 ns
 typical) is not in the loop. A context is read once a segment, when its first
 beat enters stage 1, and written back once, at its end.
 
+The loop keeps a beat for extra cycles when the beat holds more unit
+boundaries than the loop takes in one cycle (see Throughput). Its decision
+that a beat is finished settles at the end of the cycle, too late to steer
+the loads of stages 2 and 3, which hold about 3,300 flops. These stages
+therefore move on whenever the loop runs from stage 3, as if the beat were
+finished, and the loop's beat is copied into a held register (about 2,400
+flops) in the same cycle. If the loop keeps the beat, it runs from the held
+copy in the following cycles while stages 2 and 3 keep the two beats behind
+it, and it returns to stage 3 once the held beat is finished. The decision
+reaches only the held flag and a few control flops. A held beat costs only
+its own extra cycles, so a beat with two unit boundaries takes two cycles
+whether or not traffic follows it.
+
 A segment of the same flow can still be in stages 2 to 4 when the next one is
 read (review R1). Each first beat's flow slot is therefore compared with the
 segments in flight, and on a match the loop takes its own next state instead
@@ -821,9 +834,10 @@ Clock gates are the kit's ICG cells behind ``pfd_clock_gate``, with the test
 enable tied to ``scan_en``. The tree reaches a gate 200 to 250 ps before the
 registers behind it, so a gate's enable must come from flops through a few
 gates at most, never from an input pin or from the state loop's decision.
-Where the load decision comes late, the gate opens on an earlier condition
-and a hold mux picks the load (the lane's r2 and r3 stages), or the register
-takes data that is never read while it is not valid (the lane's input
+Where the load decision comes late, the register loads on an earlier
+condition and a copy covers the late case (the lane's stages 2 and 3 with
+its held beat), or the register takes data that is never read while it is
+not valid (the lane's input
 buffer, the extractor's upper staging word, the top's skid entries). Every level has full scan. Flops are swapped to
 scan flops (SDFH) by a script on the database, and chains are stitched by
 location. The kit's SDFH has only a QN output, so the chains invert, and a

@@ -203,14 +203,19 @@ module pfd_lane #(
     end
   end
 
-  // Pipeline control
+  // Pipeline control. Stages 2 and 3 move on whenever the loop runs from r3, as if it finishes its
+  // beat, and the beat is copied into the held register. A beat that the loop keeps is run from the
+  // copy, so the loop's done reaches a few control flops and never the wide stage loads.
   logic r3_valid;
   logic r3_take;
   logic loop_go;
   logic loop_done;
   logic loop_first_cycle;
+  logic loop_held;
+  logic loop_fresh;
+  logic loop_next;
 
-  assign r3_take = !r3_valid || (loop_go && loop_done);
+  assign r3_take = !r3_valid || (loop_go && !loop_held);
   assign r2_take = !r2_valid || r3_take;
 
   // Context reads, oldest unread first beat first
@@ -301,33 +306,30 @@ module pfd_lane #(
   logic [32:0][1:0]  r2_ext_kind;
   logic [32:0][5:0]  r2_ext_end;
 
-  // r2_take waits on the loop's done, too late for a gate, so it selects the load instead.
-  // A discarded beat is loaded too and never read, as r2_valid stays low.
+  // A discarded beat is loaded too and never read, as r2_valid stays low
   pfd_clock_gate u_r2_gate (
     .clk        (core_clk),
-    .enable     (head_valid),
+    .enable     (head_valid && r2_take),
     .test_enable(scan_en),
     .gated_clk  (r2_clk)
   );
 
   always_ff @(posedge r2_clk) begin
-    if (r2_take) begin
-      r2_data <= head_data;
-      r2_count <= head_count;
-      r2_first <= head_first;
-      r2_last <= head_last;
-      r2_handle <= head_handle;
-      r2_open <= head_open;
-      r2_program <= head_program;
-      r2_hex <= a_hex;
-      r2_nibble <= a_nibble;
-      r2_cr <= a_cr;
-      r2_lf <= a_lf;
-      r2_semicolon <= a_semicolon;
-      r2_run <= a_run;
-      r2_ext_kind <= a_ext_kind;
-      r2_ext_end <= a_ext_end;
-    end
+    r2_data <= head_data;
+    r2_count <= head_count;
+    r2_first <= head_first;
+    r2_last <= head_last;
+    r2_handle <= head_handle;
+    r2_open <= head_open;
+    r2_program <= head_program;
+    r2_hex <= a_hex;
+    r2_nibble <= a_nibble;
+    r2_cr <= a_cr;
+    r2_lf <= a_lf;
+    r2_semicolon <= a_semicolon;
+    r2_run <= a_run;
+    r2_ext_kind <= a_ext_kind;
+    r2_ext_end <= a_ext_end;
   end
 
   always_ff @(posedge core_clk) begin
@@ -423,45 +425,42 @@ module pfd_lane #(
   logic [5:0]        r3_extension_end;
   logic              r3_line_feed;
 
-  // Same as stage 2: the gate opens on r2_valid and r3_take selects the load
   pfd_clock_gate u_r3_gate (
     .clk        (core_clk),
-    .enable     (r2_valid),
+    .enable     (r2_valid && r3_take),
     .test_enable(scan_en),
     .gated_clk  (r3_clk)
   );
 
   always_ff @(posedge r3_clk) begin
-    if (r3_take) begin
-      r3_data <= r2_data;
-      r3_count <= r2_count;
-      r3_bytes <= 5'(r2_count - 6'd1);
-      r3_first <= r2_first;
-      r3_last <= r2_last;
-      r3_handle <= r2_handle;
-      r3_open <= r2_open;
-      r3_program <= r2_program;
-      r3_tls_reach <= b_tls_reach;
-      r3_tls_zero <= b_tls_zero;
-      r3_http2_reach <= b_http2_reach;
-      r3_http2_zero <= b_http2_zero;
-      r3_chunk_kind <= b_chunk_kind;
-      r3_chunk_end <= b_chunk_end;
-      r3_chunk_reach <= b_chunk_reach;
-      r3_chunk_zero <= b_chunk_zero;
-      r3_chunk_start <= b_chunk_start;
-      r3_chunk_size <= b_chunk_size;
-      r3_chunk_phase <= b_chunk_phase;
-      r3_chunk_digits <= b_chunk_digits;
-      r3_size_kind <= b_size_kind;
-      r3_size_end <= b_size_end;
-      r3_size_value <= b_size_value;
-      r3_size_digits <= b_size_digits;
-      r3_size_phase <= b_size_phase;
-      r3_extension_kind <= b_extension_kind;
-      r3_extension_end <= b_extension_end;
-      r3_line_feed <= b_line_feed;
-    end
+    r3_data <= r2_data;
+    r3_count <= r2_count;
+    r3_bytes <= 5'(r2_count - 6'd1);
+    r3_first <= r2_first;
+    r3_last <= r2_last;
+    r3_handle <= r2_handle;
+    r3_open <= r2_open;
+    r3_program <= r2_program;
+    r3_tls_reach <= b_tls_reach;
+    r3_tls_zero <= b_tls_zero;
+    r3_http2_reach <= b_http2_reach;
+    r3_http2_zero <= b_http2_zero;
+    r3_chunk_kind <= b_chunk_kind;
+    r3_chunk_end <= b_chunk_end;
+    r3_chunk_reach <= b_chunk_reach;
+    r3_chunk_zero <= b_chunk_zero;
+    r3_chunk_start <= b_chunk_start;
+    r3_chunk_size <= b_chunk_size;
+    r3_chunk_phase <= b_chunk_phase;
+    r3_chunk_digits <= b_chunk_digits;
+    r3_size_kind <= b_size_kind;
+    r3_size_end <= b_size_end;
+    r3_size_value <= b_size_value;
+    r3_size_digits <= b_size_digits;
+    r3_size_phase <= b_size_phase;
+    r3_extension_kind <= b_extension_kind;
+    r3_extension_end <= b_extension_end;
+    r3_line_feed <= b_line_feed;
   end
 
   always_ff @(posedge core_clk) begin
@@ -476,17 +475,153 @@ module pfd_lane #(
     end
   end
 
+  // Held beat
+  logic              held_clk;
+  logic [255:0]      held_data;
+  logic [5:0]        held_count;
+  logic [4:0]        held_bytes;
+  logic              held_first;
+  logic              held_last;
+  logic [15:0]       held_handle;
+  logic [31:0][6:0]  held_tls_reach;
+  logic [31:0]       held_tls_zero;
+  logic [31:0][6:0]  held_http2_reach;
+  logic [31:0]       held_http2_zero;
+  logic [31:0][2:0]  held_chunk_kind;
+  logic [31:0][5:0]  held_chunk_end;
+  logic [31:0][6:0]  held_chunk_reach;
+  logic [31:0]       held_chunk_zero;
+  logic [31:0][5:0]  held_chunk_start;
+  logic [31:0][23:0] held_chunk_size;
+  logic [31:0][1:0]  held_chunk_phase;
+  logic [31:0][2:0]  held_chunk_digits;
+  logic [2:0]        held_size_kind;
+  logic [5:0]        held_size_end;
+  logic [23:0]       held_size_value;
+  logic [2:0]        held_size_digits;
+  logic [1:0]        held_size_phase;
+  logic [1:0]        held_extension_kind;
+  logic [5:0]        held_extension_end;
+  logic              held_line_feed;
+  logic [255:0]      beat_data;
+  logic [5:0]        beat_count;
+  logic [4:0]        beat_bytes;
+  logic              beat_first;
+  logic              beat_last;
+  logic [15:0]       beat_handle;
+  logic [31:0][6:0]  beat_tls_reach;
+  logic [31:0]       beat_tls_zero;
+  logic [31:0][6:0]  beat_http2_reach;
+  logic [31:0]       beat_http2_zero;
+  logic [31:0][2:0]  beat_chunk_kind;
+  logic [31:0][5:0]  beat_chunk_end;
+  logic [31:0][6:0]  beat_chunk_reach;
+  logic [31:0]       beat_chunk_zero;
+  logic [31:0][5:0]  beat_chunk_start;
+  logic [31:0][23:0] beat_chunk_size;
+  logic [31:0][1:0]  beat_chunk_phase;
+  logic [31:0][2:0]  beat_chunk_digits;
+  logic [2:0]        beat_size_kind;
+  logic [5:0]        beat_size_end;
+  logic [23:0]       beat_size_value;
+  logic [2:0]        beat_size_digits;
+  logic [1:0]        beat_size_phase;
+  logic [1:0]        beat_extension_kind;
+  logic [5:0]        beat_extension_end;
+  logic              beat_line_feed;
+
+  pfd_clock_gate u_held_gate (
+    .clk        (core_clk),
+    .enable     (loop_go && !loop_held),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data <= r3_data;
+    held_count <= r3_count;
+    held_bytes <= r3_bytes;
+    held_first <= r3_first;
+    held_last <= r3_last;
+    held_handle <= r3_handle;
+    held_tls_reach <= r3_tls_reach;
+    held_tls_zero <= r3_tls_zero;
+    held_http2_reach <= r3_http2_reach;
+    held_http2_zero <= r3_http2_zero;
+    held_chunk_kind <= r3_chunk_kind;
+    held_chunk_end <= r3_chunk_end;
+    held_chunk_reach <= r3_chunk_reach;
+    held_chunk_zero <= r3_chunk_zero;
+    held_chunk_start <= r3_chunk_start;
+    held_chunk_size <= r3_chunk_size;
+    held_chunk_phase <= r3_chunk_phase;
+    held_chunk_digits <= r3_chunk_digits;
+    held_size_kind <= r3_size_kind;
+    held_size_end <= r3_size_end;
+    held_size_value <= r3_size_value;
+    held_size_digits <= r3_size_digits;
+    held_size_phase <= r3_size_phase;
+    held_extension_kind <= r3_extension_kind;
+    held_extension_end <= r3_extension_end;
+    held_line_feed <= r3_line_feed;
+  end
+
+  // loop_fresh is the inverse of loop_held in a flop of its own, which synthesis does not merge
+  // with it. It selects the narrow fields on the loop's start path, away from the wide select's tree.
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      loop_held <= 1'b0;
+      loop_fresh <= 1'b1;
+    end else if (loop_go) begin
+      loop_held <= !loop_done;
+      loop_fresh <= loop_done;
+    end
+  end
+
+  // Loop beat
+  assign beat_data = loop_held ? held_data : r3_data;
+  assign beat_count = loop_fresh ? r3_count : held_count;
+  assign beat_bytes = loop_fresh ? r3_bytes : held_bytes;
+  assign beat_first = loop_fresh ? r3_first : held_first;
+  assign beat_last = loop_fresh ? r3_last : held_last;
+  assign beat_handle = loop_held ? held_handle : r3_handle;
+  assign beat_tls_reach = loop_held ? held_tls_reach : r3_tls_reach;
+  assign beat_tls_zero = loop_held ? held_tls_zero : r3_tls_zero;
+  assign beat_http2_reach = loop_held ? held_http2_reach : r3_http2_reach;
+  assign beat_http2_zero = loop_held ? held_http2_zero : r3_http2_zero;
+  assign beat_chunk_kind = loop_held ? held_chunk_kind : r3_chunk_kind;
+  assign beat_chunk_end = loop_held ? held_chunk_end : r3_chunk_end;
+  assign beat_chunk_reach = loop_held ? held_chunk_reach : r3_chunk_reach;
+  assign beat_chunk_zero = loop_held ? held_chunk_zero : r3_chunk_zero;
+  assign beat_chunk_start = loop_held ? held_chunk_start : r3_chunk_start;
+  assign beat_chunk_size = loop_held ? held_chunk_size : r3_chunk_size;
+  assign beat_chunk_phase = loop_held ? held_chunk_phase : r3_chunk_phase;
+  assign beat_chunk_digits = loop_held ? held_chunk_digits : r3_chunk_digits;
+  assign beat_size_kind = loop_fresh ? r3_size_kind : held_size_kind;
+  assign beat_size_end = loop_fresh ? r3_size_end : held_size_end;
+  assign beat_size_value = loop_fresh ? r3_size_value : held_size_value;
+  assign beat_size_digits = loop_fresh ? r3_size_digits : held_size_digits;
+  assign beat_size_phase = loop_fresh ? r3_size_phase : held_size_phase;
+  assign beat_extension_kind = loop_fresh ? r3_extension_kind : held_extension_kind;
+  assign beat_extension_end = loop_fresh ? r3_extension_end : held_extension_end;
+  assign beat_line_feed = loop_fresh ? r3_line_feed : held_line_feed;
+
   // Own state for a segment of the flow that the loop has just finished. The first-cycle selects
   // are registered here because they steer every input of the loop.
   logic [7:0] last_flow;
-  logic       own_next;
+  logic [7:0] beat_flow;
+  logic [7:0] before_r2;
+  logic       own_r2;
+  logic       own_r3;
   logic       use_saved;
-  logic       same_as_r3;
-  logic       r2_after_last;
 
-  assign same_as_r3 = r2_handle[9:2] == r3_handle[9:2];
-  assign r2_after_last = r2_handle[9:2] == last_flow;
-  assign own_next = (r3_valid ? same_as_r3 : r2_after_last) && !r2_open;
+  assign beat_flow = beat_handle[9:2];
+  assign before_r2 = (loop_held || r3_valid) ? beat_flow : last_flow;
+  assign own_r2 = r2_handle[9:2] == before_r2 && !r2_open;
+  assign own_r3 = r3_handle[9:2] == held_handle[9:2] && !r3_open;
+
+  // The loop takes its next beat: r3's after a held beat, else r2's through r3
+  assign loop_next = loop_held ? loop_go && loop_done : !r3_valid || (loop_go && loop_done);
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
@@ -495,11 +630,14 @@ module pfd_lane #(
       use_saved <= 1'b0;
     end else begin
       if (loop_go) begin
-        last_flow <= r3_handle[9:2];
+        last_flow <= beat_flow;
       end
-      if (r3_take) begin
+      if (loop_next && loop_held && r3_valid) begin
+        loop_first_cycle <= r3_first;
+        use_saved <= r3_first && !own_r3;
+      end else if (loop_next) begin
         loop_first_cycle <= r2_valid && r2_first;
-        use_saved <= r2_valid && r2_first && !own_next;
+        use_saved <= r2_valid && r2_first && !own_r2;
       end else if (loop_go) begin
         loop_first_cycle <= 1'b0;
         use_saved <= 1'b0;
@@ -581,13 +719,13 @@ module pfd_lane #(
     if (reset) begin
       write_back <= 1'b0;
     end else begin
-      write_back <= loop_go && loop_done && r3_last;
+      write_back <= loop_go && loop_done && beat_last;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (loop_go) begin
-      write_back_flow <= r3_handle[9:2];
+      write_back_flow <= beat_flow;
     end
   end
 
@@ -756,7 +894,7 @@ module pfd_lane #(
     end
     queue_room = used < (QUEUE_BITS+1)'(QUEUE_DEPTH);
   end
-  assign loop_go = r3_valid && credits_ok && (queue_room || !r3_last) && (!loop_first_cycle || context_ready);
+  assign loop_go = (loop_held || r3_valid) && credits_ok && (queue_room || !beat_last) && (!loop_first_cycle || context_ready);
 
   pfd_lane_loop #(
     .HEADER_SLOTS(HS)
@@ -766,31 +904,31 @@ module pfd_lane #(
     .scan_en          (scan_en),
     .go               (loop_go),
     .extract          (extract_q),
-    .beat_last        (r3_last),
-    .count            (r3_count),
-    .data             (r3_data),
+    .beat_last        (beat_last),
+    .count            (beat_count),
+    .data             (beat_data),
     .first_cycle      (loop_first_cycle),
     .use_saved        (use_saved),
-    .tls_reach        (r3_tls_reach),
-    .tls_zero         (r3_tls_zero),
-    .http2_reach      (r3_http2_reach),
-    .http2_zero       (r3_http2_zero),
-    .chunk_kind       (r3_chunk_kind),
-    .chunk_end        (r3_chunk_end),
-    .chunk_reach      (r3_chunk_reach),
-    .chunk_zero       (r3_chunk_zero),
-    .chunk_start      (r3_chunk_start),
-    .chunk_size       (r3_chunk_size),
-    .chunk_phase      (r3_chunk_phase),
-    .chunk_digits     (r3_chunk_digits),
-    .size_kind        (r3_size_kind),
-    .size_end         (r3_size_end),
-    .size_value       (r3_size_value),
-    .size_digits      (r3_size_digits),
-    .size_phase       (r3_size_phase),
-    .extension_kind   (r3_extension_kind),
-    .extension_end    (r3_extension_end),
-    .line_feed        (r3_line_feed),
+    .tls_reach        (beat_tls_reach),
+    .tls_zero         (beat_tls_zero),
+    .http2_reach      (beat_http2_reach),
+    .http2_zero       (beat_http2_zero),
+    .chunk_kind       (beat_chunk_kind),
+    .chunk_end        (beat_chunk_end),
+    .chunk_reach      (beat_chunk_reach),
+    .chunk_zero       (beat_chunk_zero),
+    .chunk_start      (beat_chunk_start),
+    .chunk_size       (beat_chunk_size),
+    .chunk_phase      (beat_chunk_phase),
+    .chunk_digits     (beat_chunk_digits),
+    .size_kind        (beat_size_kind),
+    .size_end         (beat_size_end),
+    .size_value       (beat_size_value),
+    .size_digits      (beat_size_digits),
+    .size_phase       (beat_size_phase),
+    .extension_kind   (beat_extension_kind),
+    .extension_end    (beat_extension_end),
+    .line_feed        (beat_line_feed),
     .saved_program    (saved_program),
     .saved_levels     (saved_levels),
     .saved_depth      (saved_depth),
@@ -883,11 +1021,11 @@ module pfd_lane #(
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= r3_data;
-    out_bytes <= r3_bytes;
-    out_first <= r3_first;
-    out_last <= r3_last;
-    out_handle <= r3_handle;
+    out_data <= beat_data;
+    out_bytes <= beat_bytes;
+    out_first <= beat_first;
+    out_last <= beat_last;
+    out_handle <= beat_handle;
     for (int k = 0; k < HS; k++) begin
       out_desc[pfd_pkg::LANE_HEAD_SLOT_BITS*k +: pfd_pkg::LANE_HEAD_SLOT_BITS] <= pfd_pkg::LANE_HEAD_SLOT_BITS'(loop_desc[k]);
     end
