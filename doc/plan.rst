@@ -632,6 +632,14 @@ extractor's west edge, about 300 um across plus up to 100 um up or down, on
 M6 and M7 with repeaters in the channels between the lanes, which are about
 100 um apart. The figure is an estimate until the top is placed.
 
+The lane's status outputs (``stat_*``) are registered twice. The loop's error
+counts settle at the end of its cycle, so the registers that take them are
+placed beside the loop, up to about 240 um from the north pins, and the wire
+from there does not fit in the lane's 0.3125 ns. The second register has only
+a wire at its input, with a whole cycle for it, and can be placed towards the
+pins. Each status pulse therefore reaches the top's counters one cycle later,
+which changes no count.
+
 The cluster's own ports leave these margins between pin and flop:
 
 ==================  =================================  ============

@@ -139,6 +139,7 @@ module pfd_lane #(
   logic         in_segment;
   logic         dropping;
   logic [255:0] flow_valid;
+  logic         drop_event;
   logic         r2_take;
   logic         r2_valid;
   logic         r2_first;
@@ -176,13 +177,13 @@ module pfd_lane #(
       in_segment <= 1'b0;
       dropping <= 1'b0;
       in_credit <= 1'b0;
-      stat_drop <= 1'b0;
+      drop_event <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 3'(in_valid);
       read_pointer <= pop ? read_pointer + 3'd1 : read_pointer;
       buffer_used <= pop ? buffer_used + 4'(in_valid) - 4'd1 : buffer_used + 4'(in_valid);
       in_credit <= pop;
-      stat_drop <= pop && head_first && head_discard;
+      drop_event <= pop && head_first && head_discard;
       if (pop) begin
         if (head_first) begin
           in_segment <= !head_last;
@@ -1012,6 +1013,10 @@ module pfd_lane #(
   // Output register and credits. A beat held for several cycles sends its earlier descriptors in
   // cycles without out_valid, and the extractor gives them to the next beat it receives.
   logic       out_clk;
+  logic       segment_event;
+  logic [1:0] chunk_event;
+  logic [1:0] length_event;
+  logic [1:0] overflow_event;
 
   pfd_clock_gate u_out_gate (
     .clk        (core_clk),
@@ -1038,19 +1043,39 @@ module pfd_lane #(
       out_desc_valid <= '0;
       beat_credits <= 8'(pfd_pkg::EXT_BEAT_CREDITS);
       desc_credits <= 5'(pfd_pkg::EXT_DESC_CREDITS);
-      stat_segment <= 1'b0;
-      stat_err_chunk <= '0;
-      stat_err_length <= '0;
-      stat_err_overflow <= '0;
+      segment_event <= 1'b0;
+      chunk_event <= '0;
+      length_event <= '0;
+      overflow_event <= '0;
     end else begin
       out_valid <= loop_go && loop_done;
       out_desc_valid <= loop_desc_valid;
       beat_credits <= beat_credits - 8'(out_valid) + 8'(credit_q);
       desc_credits <= desc_credits - 5'(desc_sent) + 5'(desc_credit_q);
-      stat_segment <= loop_go && loop_first_cycle;
-      stat_err_chunk <= loop_error_chunk;
-      stat_err_length <= loop_error_length;
-      stat_err_overflow <= loop_error_overflow;
+      segment_event <= loop_go && loop_first_cycle;
+      chunk_event <= loop_error_chunk;
+      length_event <= loop_error_length;
+      overflow_event <= loop_error_overflow;
+    end
+  end
+
+  // Statistics port registers. The loop's error flags settle at the end of the cycle, and the
+  // registers that take them are placed beside the loop, far from the north pins. These copies have
+  // only a wire on their inputs and can be placed nearer the pins. The counters see every pulse a
+  // cycle later.
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      stat_segment <= 1'b0;
+      stat_drop <= 1'b0;
+      stat_err_chunk <= '0;
+      stat_err_length <= '0;
+      stat_err_overflow <= '0;
+    end else begin
+      stat_segment <= segment_event;
+      stat_drop <= drop_event;
+      stat_err_chunk <= chunk_event;
+      stat_err_length <= length_event;
+      stat_err_overflow <= overflow_event;
     end
   end
 
