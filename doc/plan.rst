@@ -567,7 +567,7 @@ Port                                   Dir     Meaning
 ``core_clk``                           in      core clock
 ``core_rst_n``                         in      synchronized core reset, active low, synchronous
 ``scan_en``, ``test_mode``             in      scan shift enable, test mode
-``scan_in[17:0]``, ``scan_out[17:0]``  in/out  scan chains
+``scan_in[20:0]``, ``scan_out[20:0]``  in/out  scan chains
 ``in_valid``                           in      a beat from the ingress FIFO
 ``in_data[255:0]``                     in      beat bytes
 ``in_bytes[4:0]``                      in      valid bytes minus one, on a last beat
@@ -767,7 +767,7 @@ West          ingress       1,224   y = 60 to 254               M4 and M6 beside
                                                                 M6 beside lane 0
 East          matcher link  713     y = 20 to 254               M4 and M6
 North         AXI4-Lite     107     above the register file     M5 and M7
-South         clocks, test  174     under their partitions      M5 and M7
+South         clocks, test  270     under their partitions      M5 and M7
 ============  ============  ======  ==========================  ===================================
 
 Each ingress stream has 306 pins and each matcher slot 178, plus
@@ -850,17 +850,19 @@ buffer, the extractor's upper staging word, the top's skid entries). Every level
 scan flops (SDFH) by a script on the database, and chains are stitched by
 location. The kit's SDFH has only a QN output, so the chains invert, and a
 shift test must expect the inversions. A chain holds at most about 500 flops,
-which sets the number of chains from the flop counts. The first synthesis
-gave the flop counts in the table (the lane's from its first placement), and
-the chain counts leave some room above them.
+which sets the number of chains from the flop counts. The top's and the
+extractor's counts in the table are from the first synthesis, and their chain
+counts leave some room above them. The lane's count is from its latest
+placement, with the held beat. At that count 18 chains held 571 flops each,
+so the lane has 21 chains of at most 489.
 
 ===============  ======  ===============  ==================  ================
 Level            Chains  Capacity         Flops               Scan pins
 ===============  ======  ===============  ==================  ================
 Top              22      11,000 flops     10,101              [21:0]
-Lane k           18      9,000 flops      7,853               [22+18k+17:22+18k]
-Extractor        26      13,000 flops     12,191              [119:94]
-Cluster          120                                          120 in, 120 out
+Lane k           21      10,500 flops     10,263              [22+21k+20:22+21k]
+Extractor        26      13,000 flops     12,191              [131:106]
+Cluster          132                                          132 in, 132 out
 ===============  ======  ===============  ==================  ================
 
 At 100 MHz a full chain loads in 5 us.
