@@ -129,6 +129,19 @@ beat those flops feed the loop's input mux, so the SRAM access time (0.218 ns
 typical) is not in the loop. A context is read once a segment, when its first
 beat enters stage 1, and written back once, at its end.
 
+The loop keeps a beat for extra cycles when the beat holds more unit
+boundaries than the loop takes in one cycle (see Throughput). Its decision
+that a beat is finished settles at the end of the cycle, too late to steer
+the loads of stages 2 and 3, which hold about 3,300 flops. These stages
+therefore move on whenever the loop runs from stage 3, as if the beat were
+finished, and the loop's beat is copied into a held register (about 2,400
+flops) in the same cycle. If the loop keeps the beat, it runs from the held
+copy in the following cycles while stages 2 and 3 keep the two beats behind
+it, and it returns to stage 3 once the held beat is finished. The decision
+reaches only the held flag and a few control flops. A held beat costs only
+its own extra cycles, so a beat with two unit boundaries takes two cycles
+whether or not traffic follows it.
+
 A segment of the same flow can still be in stages 2 to 4 when the next one is
 read (review R1). Each first beat's flow slot is therefore compared with the
 segments in flight, and on a match the loop takes its own next state instead
@@ -554,7 +567,7 @@ Port                                   Dir     Meaning
 ``core_clk``                           in      core clock
 ``core_rst_n``                         in      synchronized core reset, active low, synchronous
 ``scan_en``, ``test_mode``             in      scan shift enable, test mode
-``scan_in[17:0]``, ``scan_out[17:0]``  in/out  scan chains
+``scan_in[20:0]``, ``scan_out[20:0]``  in/out  scan chains
 ``in_valid``                           in      a beat from the ingress FIFO
 ``in_data[255:0]``                     in      beat bytes
 ``in_bytes[4:0]``                      in      valid bytes minus one, on a last beat
@@ -618,6 +631,14 @@ for the wire. The longest such wire runs from lane 0's east edge to the
 extractor's west edge, about 300 um across plus up to 100 um up or down, on
 M6 and M7 with repeaters in the channels between the lanes, which are about
 100 um apart. The figure is an estimate until the top is placed.
+
+The lane's status outputs (``stat_*``) are registered twice. The loop's error
+counts settle at the end of its cycle, so the registers that take them are
+placed beside the loop, up to about 240 um from the north pins, and the wire
+from there does not fit in the lane's 0.3125 ns. The second register has only
+a wire at its input, with a whole cycle for it, and can be placed towards the
+pins. Each status pulse therefore reaches the top's counters one cycle later,
+which changes no count.
 
 The cluster's own ports leave these margins between pin and flop:
 
@@ -746,7 +767,7 @@ West          ingress       1,224   y = 60 to 254               M4 and M6 beside
                                                                 M6 beside lane 0
 East          matcher link  713     y = 20 to 254               M4 and M6
 North         AXI4-Lite     107     above the register file     M5 and M7
-South         clocks, test  174     under their partitions      M5 and M7
+South         clocks, test  270     under their partitions      M5 and M7
 ============  ============  ======  ==========================  ===================================
 
 Each ingress stream has 306 pins and each matcher slot 178, plus
@@ -821,24 +842,27 @@ Clock gates are the kit's ICG cells behind ``pfd_clock_gate``, with the test
 enable tied to ``scan_en``. The tree reaches a gate 200 to 250 ps before the
 registers behind it, so a gate's enable must come from flops through a few
 gates at most, never from an input pin or from the state loop's decision.
-Where the load decision comes late, the gate opens on an earlier condition
-and a hold mux picks the load (the lane's r2 and r3 stages), or the register
-takes data that is never read while it is not valid (the lane's input
+Where the load decision comes late, the register loads on an earlier
+condition and a copy covers the late case (the lane's stages 2 and 3 with
+its held beat), or the register takes data that is never read while it is
+not valid (the lane's input
 buffer, the extractor's upper staging word, the top's skid entries). Every level has full scan. Flops are swapped to
 scan flops (SDFH) by a script on the database, and chains are stitched by
 location. The kit's SDFH has only a QN output, so the chains invert, and a
 shift test must expect the inversions. A chain holds at most about 500 flops,
-which sets the number of chains from the flop counts. The first synthesis
-gave the flop counts in the table (the lane's from its first placement), and
-the chain counts leave some room above them.
+which sets the number of chains from the flop counts. The top's and the
+extractor's counts in the table are from the first synthesis, and their chain
+counts leave some room above them. The lane's count is from its latest
+placement, with the held beat. At that count 18 chains held 571 flops each,
+so the lane has 21 chains of at most 489.
 
 ===============  ======  ===============  ==================  ================
 Level            Chains  Capacity         Flops               Scan pins
 ===============  ======  ===============  ==================  ================
 Top              22      11,000 flops     10,101              [21:0]
-Lane k           18      9,000 flops      7,853               [22+18k+17:22+18k]
-Extractor        26      13,000 flops     12,191              [119:94]
-Cluster          120                                          120 in, 120 out
+Lane k           21      10,500 flops     10,263              [22+21k+20:22+21k]
+Extractor        26      13,000 flops     12,191              [131:106]
+Cluster          132                                          132 in, 132 out
 ===============  ======  ===============  ==================  ================
 
 At 100 MHz a full chain loads in 5 us.
