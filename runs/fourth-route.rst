@@ -230,20 +230,118 @@ no sign-off mode times (the functional mode holds scan_en at 0 and the
 shift mode runs at 100 MHz). The functional setup after the hold repair
 and the incremental route was not measured. Against the top route at the
 same stage, hold at FF went from -139.6 to -10.6 ps and the registers'
-spread at SS from 217.9 to 120.4 ps. The top's detailed route started on
-twelve threads and left 28,031 violations after its first round (25
-minutes), against 24,890 in the top route, and 5,426 after its second (30
-minutes). It had not reached the later rounds when this record was
-written.
+spread at SS from 217.9 to 120.4 ps. The functional setup after the whole stage, measured later on its
+``5_1_grt.odb``, is -138.2 ps (record *Top link repeaters*).
+
+Top detailed route
+------------------
+
+The top's detailed route ran to its end in the next session, from the same
+global route, on twelve threads. It repeated the first rounds to the digit
+(28,031 and 5,426 violations) and went on to 4,368, 514, 107, 66, 31 and
+30, then held at 28 from the eighth round to the fifteenth (71 minutes in
+all). All 28 lay at the extractor's pins, 26 of them at its M6 output pins
+on the east edge, against VSS::
+
+    Short  net:net1968 net:VSS  (628.682, 217.728) - (628.739, 217.737) on M6
+    net1968 ( output1969 A ) ( u_extractor mat2_window[86] )
+      NEW M6 ( 628560 217744 0 ) ( 628716 * )
+    VSS M6 stub 628.682 217.449 631.704 217.737
+
+Every M6 VSS strap of the top's grid ends in a 3 um stub between the
+extractor's edge (x = 628.578 um) and the core's, from the M7 strap that
+straddles that edge to the M5 strap at x = 631.6 um. Half of those stubs
+lie level with an output pin, whose only way out runs along the stub, so
+no round can clear them. The other two violations lay between two link
+nets at the extractor's west edge.
+
+A script that removed the named stubs after the route and rerouted only the
+16 nets in violation stopped after six minutes on DRT-1231, a scan-enable
+pin of a FIFO flop without an access point, on a net that it had not
+touched. The stubs are now removed before detailed routing instead
+(``late_pre_drt.tcl``, commit 86e748e): every supply shape under 5 um that
+lies within 0.1 um of a block pin's track and 0.2 um of its end goes, with
+its vias. At the top that takes 16 VSS stubs and 32 vias, and
+``check_power_grid`` still finds VDD and VSS in one piece, since the 13
+stubs in between join the M5 strap to M7. From the same global route the
+detailed route then ended clean::
+
+    round        0       1      2     3    4    5    6    7    8
+    violations   27,994  5,382  4,321 478  71   38   26   26   0
+
+It took 71 minutes on twelve threads with a peak of 24.6 GB, and the
+antenna check after it found no violation.
+
+The top's final stage took six minutes, and its whole run started from
+it. A ``--only slack,clocks,electrical,ir`` run on the route before the
+stub change, started while the later route ran, gave the same figures
+within 1 ps and 9 slew pins, and set the top's rows of ``signoff/pending``
+before the whole run.
+
+Top's whole run and the own checks
+----------------------------------
+
+============================  =====================================================
+Check                         Top, fourth route (86e748e)
+============================  =====================================================
+routing, LVS                  pass (the top route had 24,890 violations, 1,260 shorts)
+DRC                           still running when this was written
+setup at SS                   -176.0 ps, 152 endpoints, TNS -6.1 ns (was -305.4)
+outputs at SS                 -58.8 ps, u_lane0/scan_out[9] to scan_out[31]
+hold at FF / SS               -11.5 ps, 26 endpoints / -30.2 ps, 24 endpoints (was -140.0 / -145.0)
+slew at SS                    1,829 pins over 0.32 ns, worst 1.899 ns (was 991, 0.707)
+port skew                     62.9 ps at TT and 64.1 at FF on one of 2,476 registers (was 127.7 on 658)
+clock slew                    pass (was 143.9 ps on 22 registers)
+static drop, VDD / VSS        5.69% / 6.10% at lane 0's pins (was 5.84 / 6.95)
+verdict                       none yet
+============================  =====================================================
+
+The worst setup path comes in on ``ing1_data[132]`` and passes two hold
+buffers before the skid's ``head_word``; the second drives 21 fF at a
+0.51 ns slew. The worst slews are on link repeaters between lane 3 and the
+extractor, each fed by a repeater 159 um away in the channel between lanes
+2 and 3 (``wire23224`` to ``wire23223``). A straight 159 um of M6 would
+not give that slew to a BUFx16f, so those routes are likely detoured, as the
+trials of the record *Top link repeaters* saw; their routed length was not
+measured. The hold misses at SS are scan inputs that go straight to a
+lane's scan pins. The drop at the lanes' pins is the pattern of the record
+*Top IR drop*, and M8 at 12.5 um took 1 to 6 mV off it.
+
+Flat timing (``scripts/flat_timing.tcl``, 24 minutes for its four sessions,
+on the three levels' netlists and SPEF of their whole runs) reads setup
+-0.268 ns at SS, TNS -1,737.7 ns, on the lanes' own path from use_saved to
+``r3_chunk_reach``, hold -0.033 ns at SS and -0.016 ns at FF (TNS -0.44 ns),
+and setup +0.140 ns at FF; the shift mode passes setup. ``check_targets.py``
+then finds core_clk's skew across the 53,585 clock pins of the cluster at
+170.0 ps at SS and 105.2 ps at FF (top route: 275.5 and 228.3), with the
+registers of lanes 0 to 2 65.8 to 72.6 ps after the top's own at SS and 7 to
+18 ps after them at FF. Why the lanes' registers sit later at SS than the
+top's tree allowed for was not traced. Utilization, channel
+widths (9.81 to 10.39 um) and the SLVT shares (lane 17.4%, extractor 7.0%,
+top 2.0%) are as in the README's table.
+
+``ir_sum.py`` adds the top's drop at each partition's pins to its own:
+
+===========  ==========================  ==========================
+Instance     VDD                         VSS
+===========  ==========================  ==========================
+u_lane0      5.674 + 0.238 = 5.913%      6.061 + 0.290 = 6.351%
+u_lane1      5.585 + 0.238 = 5.824%      5.478 + 0.290 = 5.768%
+u_lane2      5.626 + 0.238 = 5.865%      5.638 + 0.290 = 5.929%
+u_lane3      5.651 + 0.238 = 5.890%      5.640 + 0.290 = 5.930%
+u_extractor  2.323 + 0.470 = 2.793%      1.786 + 0.444 = 2.230%
+===========  ==========================  ==========================
+
+The scan shift passed on every chain of the three routed levels: the lane's
+18 chains (20 items), the extractor's 26 (28) and the cluster's 120 chains
+through the hardened blocks (122 items, 53,645 flops, the longest 466).
 
 What did not run
 ----------------
 
-The top's detailed route did not end, and its final stage and whole run,
-flat timing, the IR sum and the own checks of the cluster did not run, so the
-top's routed figures in the README are still those of the top route.
 ``make signoff`` did not run as one command. The stages ran as make targets
-of the same Makefile in a clean clone, and the lane's and the extractor's
-stamps were held over the guarded changes listed above rather than redone.
-The scan shift was not run on the rebuilt netlists, whose synthesis and
-placement figures equal the third route's.
+of the same Makefile in a clean clone over two sessions, the lane's and the
+extractor's stamps were held over the guarded changes listed above rather
+than redone, and the top's detailed route was started by ORFS's own
+targets from the held global route (same settings), with its stamp
+written as the Makefile writes it.

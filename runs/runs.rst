@@ -112,7 +112,9 @@ Records
   machine, the partitions' detailed routes to no violations once they run
   past their third round, the extractor's tree that clocks its port
   registers near the mean, whole sign-off runs of both partitions with DRC
-  and LVS passing, and the top through its tree on the routed views.
+  and LVS passing, and the top through its tree on the routed views, its
+  detailed route to no violations once the supply stubs at the extractor's
+  pins go, and its whole run, flat timing and the IR sum.
 * *Top IR drop*: why every lane reads some 41 mV at the top's pins, the grid
   options measured with our own analysis on a copy of the top route's
   database, and the M8 pitch taken from them.

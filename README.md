@@ -11,8 +11,9 @@ top `pfd_cluster`, with 28 SRAM macros.
 
 ![The cluster's floorplan](doc/pictures/pfd_cluster.png)
 
-The picture is the routed top level from run *top route* (commit ff42478),
-633.6 x 338.0 um, drawn by `scripts/layout_picture.tcl`: four lanes along
+The picture is the routed top level from run *fourth route* (flow of commit
+86e748e), 633.6 x 338.0 um, drawn by `scripts/layout_picture.tcl` and reduced
+to 600 pixels wide with ImageMagick: four lanes along
 the south edge, the eight FIFO SRAMs above them, and the extractor on the
 east at full height, with the top's links to the extractor on M6 over the
 lanes. The routed lane and extractor of run *fourth route* are in
@@ -26,17 +27,15 @@ in `doc/design_review.rst`. Runs and their records are under `runs/`.
 ## Targets and results
 
 Not signed off. Run *fourth route* built every level again from a clean
-clone on a new machine (flow of commit 27607ee, RTL frozen at 283fe6f). Both
-partitions now route with no violations and pass routing, DRC and LVS in
-their whole `signoff` runs, which end SIGNOFF OPEN on timing and slew, and
-at the lane on one register's clock slew. The
-top was taken through its clock tree, balanced against the partitions'
-routed views, and global route in that run (functional setup -43.1 ps
-after the setup repair, hold at FF -10.6 ps), but not yet detailed routing,
-so the top's routed figures are still those of run *top route* (flow of
-ff42478), which stopped after one round of detailed routing. Figures are
-from the runs named in the table (records under `runs/`). Timing figures
-before the clock tree are at ideal clocks.
+clone on a new machine (RTL 283fe6f; flow of commit 27607ee for the
+partitions and 86e748e for the top's detailed route) and ran a whole
+`signoff` on each. All three levels route with no violations and pass
+routing and LVS; the partitions pass DRC too, and the top's run ends
+without a verdict yet, since its DRC was still running when this was written. Every level ends SIGNOFF OPEN on timing and slew, with the
+top's static drop at the lanes' pins above its limit. Figures are from the
+runs named in the table (records under `runs/`). Timing figures before the
+clock tree are at ideal clocks. The RTL on main has since moved on to the
+held-beat lane (commit 3b678af), which no level has been routed with yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -48,24 +47,24 @@ before the clock tree are at ideal clocks.
 | Core clock at placement, top | WNS at least -62 ps | +882.7 ps on the partitions' placement views | fourth route, 326c5a1 |
 | Core clock after the tree | no negative slack at sign-off | lane -77.8 ps (TNS -110.8 ns), extractor -25.4 ps, top -51.5 ps on the partitions' routed views | fourth route: lane bac72e1, extractor 445a0c6, top 27607ee |
 | Hold after the tree, FF | no negative slack at sign-off | lane -8.7 ps, extractor -22.0 ps (TNS -3.0 ns), top +6.8 ps | fourth route, as above |
-| Register arrival spread, SS | not specified (the own check uses 62.5 ps) | after the tree: lane 71.7 ps, extractor 82.8 ps, top 91.3 ps; routed: lane 79.6 ps, extractor 91.6 ps, top 219.5 ps | fourth route; top routed from top route, ff42478 |
-| Setup, SS, routed | no negative slack | lane -268.1 ps (TNS -445.8 ns); extractor -46.5 ps on 54 inputs, -69.1 ps at the mat0_window outputs; top -305.4 ps (TNS -56.1 ns), skid to FIFO across the distributor | signoff, fourth route (partitions) and top route |
-| Hold, FF, routed | no negative slack | lane -7.0 ps on 16 inputs; extractor -32.4 ps on 630 endpoints (TNS -5.9 ns), at the lanes' input registers; top -140.0 ps on 1,499 endpoints (TNS -53.8 ns), at the skids' late gated clocks | signoff, fourth route (partitions) and top route |
+| Register arrival spread, SS | not specified (the own check uses 62.5 ps) | after the tree: lane 71.7 ps, extractor 82.8 ps, top 91.3 ps; routed: lane 79.6 ps, extractor 91.6 ps, top 113.1 ps | fourth route |
+| Setup, SS, routed | no negative slack | lane -268.1 ps (TNS -445.8 ns); extractor -46.5 ps on 54 inputs, -69.1 ps at the mat0_window outputs; top -176.0 ps (152 endpoints, TNS -6.1 ns), an ingress input into its skid through two hold buffers; flat cluster -268 ps (TNS -1,737.7 ns), the lanes' own path | signoff, fourth route; flat_timing.tcl on the same run |
+| Hold, FF, routed | no negative slack | lane -7.0 ps on 16 inputs; extractor -32.4 ps on 630 endpoints (TNS -5.9 ns), at the lanes' input registers; top -11.5 ps on 26 endpoints (TNS -0.12 ns), ingress inputs into the skids, and -30.2 ps at SS on a scan input into lane 1; flat cluster -16 ps at FF, -33 ps at SS | signoff, fourth route; flat_timing.tcl on the same run |
 | Cells, lane | 21,000 planned, 42,000 locked | 61,503 after synthesis (the size check allows 1.5 times the locked count), 64,447 placed, 68,910 routed | third route, 4f36917 |
 | Cells, extractor | 22,000 planned, 44,000 locked | 44,628 after synthesis, 46,046 placed, 55,939 routed (hold repair's delay cells) | third route, 4f36917 |
-| Cells, top's own logic | 10,000 planned, 20,000 locked | 34,589 after synthesis, above the 30,000 that the size check allows (the four ingress FIFOs hold 56%); 39,384 placed, 47,876 routed | third route, 4f36917; top route, ff42478 (`make units`) |
+| Cells, top's own logic | 10,000 planned, 20,000 locked | 34,589 after synthesis, above the 30,000 that the size check allows (the four ingress FIFOs hold 56%); 52,184 routed, link repeaters and hold buffers included, 32,495 by the size check's count | third route, 4f36917 (`make units`); fourth route |
 | Utilization, lanes | 52% | 51.4% placed, 54.0% routed | third route, 4f36917 (`check_targets.py`) |
-| Utilization, extractor | 44%, at most 48% after the strip | 44.4% placed, 47.3% routed, 49.4% projected after the strip | third route, 4f36917 (`check_targets.py`) |
-| Channels | at most 12 um | 9.8 to 10.4 um | third route, 4f36917 (`check_targets.py`) |
-| SLVT share | at most 32% | lane 17.4% and extractor 6.9% routed, top 6.0% in synthesis | third route, 4f36917 (`check_targets.py`) |
+| Utilization, extractor | 44%, at most 48% after the strip | 44.4% placed, 47.3% routed, 49.3% projected after the strip | third route, 4f36917; routed from the fourth route (`check_targets.py`) |
+| Channels | at most 12 um | 9.8 to 10.4 um | fourth route (`check_targets.py`) |
+| SLVT share | at most 32% | lane 17.4%, extractor 7.0% and top 2.0% routed | fourth route (`check_targets.py`) |
 | Mutants, all modules | 26 of 30 | lane 28, extractor 27, cluster 24 | signoff --only mutants, 283fe6f |
 | Mutants, control logic | 14 of 20 | 20 of 20 at every level | signoff --only mutants, 283fe6f |
 | Coverage | 90% of lines and branches | lane 99.4% and 98.9%, extractor 100% and 100%, cluster 99.6% and 99.2% | signoff --only coverage, 283fe6f |
-| Scan shift | every chain shifts | lane 20 items, extractor 28 and cluster 122 (every chain of every level) on the routed netlists | scan_shift.py, third route and top route |
-| Global route | no overflow | lane 0, extractor 0; top 0 after 31 extra rounds with the link repeaters (1,985 after the stock 30), 0 after 11 before them | fourth route (top 791803c); top route, ff42478 |
-| Detailed route | no violations | lane 0 after seven rounds, extractor 0 after six; top 24,890 after one | fourth route; top route, ff42478 |
-| Static IR drop | 3% per rail, top 2%, partitions 1% | lane 0.24% VDD, 0.29% VSS; extractor 0.47% VDD, 0.44% VSS (static, supplies ideal at each partition's pins); top 5.84% VDD, 6.95% VSS at lane 0's pins, from the bumps; across the hierarchy up to 7.12% (VSS, lane 0) and 3.68% at the extractor | signoff, fourth route (partitions) and top route; ir_sum.py on the top route |
-| DRC, LVS | clean | lane and extractor: DRC passes on 49 of 242 and 99 of 495 sampled windows, LVS passes (metal and vias traced to the cells' pins, since the kit has no LVS deck); top: 2,249 errors in 18 judged rules of 436 sampled windows, 1,260 shorts | signoff, fourth route (partitions) and top route |
+| Scan shift | every chain shifts | lane 20 items, extractor 28 and cluster 122 (120 chains, 53,645 flops) on the routed netlists | scan_shift.py, fourth route |
+| Global route | no overflow | lane 0, extractor 0; top 0 after 31 extra rounds with the link repeaters (1,985 after the stock 30); 0 after 14 with only the long or critical links buffered | fourth route (top 791803c); top link repeaters, 281c7f7 (trial) |
+| Detailed route | no violations | lane 0 after seven rounds, extractor 0 after six, top 0 after nine (with the supply stubs at the extractor's pins removed; 28 left without) | fourth route, top 86e748e |
+| Static IR drop | 3% per rail, top 2%, partitions 1% | lane 0.24% VDD, 0.29% VSS; extractor 0.47% VDD, 0.44% VSS (static, supplies ideal at each partition's pins); top 5.69% VDD, 6.10% VSS at lane 0's pins, from the bumps; across the hierarchy 5.77 to 6.35% at the lanes and 2.79% at the extractor | signoff, fourth route; ir_sum.py on the same run |
+| DRC, LVS | clean | lane and extractor: DRC passes on 49 of 242 and 99 of 495 sampled windows; top: DRC still running when this was written; LVS passes at every level (metal and vias traced to the cells' pins, since the kit has no LVS deck) | signoff, fourth route |
 
 ## What is closed and what is open
 
@@ -73,62 +72,66 @@ Closed: the specification, interface and review table; the reference model
 and the bench's cases; the RTL of all three levels, which passes every bench
 run; constraints for both modes at every level; the flow from the netlist to
 GDS at every level, with the top's tree balanced against the partitions'
-routed insertion delay; both partitions routed with no violations and
-passing routing, DRC and LVS in their whole `signoff` runs; a whole `signoff`
-run of the top (top route); scan shift through every chain of every routed
-level of the third route and top route; coverage in CI; CI.
+routed insertion delay; every level routed with no violations, and a whole
+`signoff` run of each on the same run (*fourth route*) that passes routing
+and LVS everywhere and DRC at the partitions; scan shift through every chain
+of every routed level; flat timing of the routed cluster; coverage in CI;
+CI.
 
-RTL freeze: the RTL is frozen at commit 283fe6f, in which no clock gate's
-enable comes from an input pin or from the state loop. From here on an RTL
-change needs a reason from a report, a review or a failing test, and the
-runs record names it.
+RTL freeze: the RTL was frozen at commit 283fe6f, in which no clock gate's
+enable comes from an input pin or from the state loop, and every routed
+figure above comes from it. The one change since then is the held-beat lane
+(merge 3b678af), made for the lane's setup miss of 268.1 ps in its whole
+run (row `pfd_lane:slack`); it moves the lane's status outputs onto port
+registers and gives the lane 21 scan chains for its 10,263 flops. The RTL is
+frozen again at 3b678af. From here on an RTL change needs a reason from a
+report, a review or a failing test, and the runs record names it.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-* The top has not been detailed-routed with the present flow. In run
-  *fourth route* its tree and link buffering gave -51.5 ps of setup and
-  +6.8 ps of hold after the tree, and global route needed 31 extra rounds,
-  since the link repeaters crowd the channels between the lanes. After
-  global route the functional setup is -43.1 ps and hold at FF -10.6 ps.
-  Its routed figures (top route) came from
-  one round of detailed routing, with 24,890 violations, so routing, DRC,
-  LVS and the top's whole run are open there. The partitions' detailed
-  routes end clean once they run past the third round (about 70 and 110
-  minutes on eight threads).
-* The lane misses setup by 268.1 ps routed. The state loop's done selects
-  the load of the 256-bit stage registers, some 500 flops. A candidate
-  (branch `lane-held`) copies the loop's beat into a held register instead,
-  reads -80.4 ps at placement with the bench's figures unchanged, and makes
-  the lane 13.2 um taller, so it waits for a run that rebuilds every level.
-  An earlier one (branch `lane-replay`) cost throughput on held beats.
+* No level has been built with the RTL of 3b678af. On its own build the
+  lane read -31.9 ps at placement (was -203.7), with the bench's figures
+  unchanged; it is 14.3 um taller, so every level's floorplan moves.
+* The lane misses setup by 268.1 ps routed (RTL 283fe6f), from the state
+  loop's done into the load select of the 256-bit stage registers, and the
+  flat cluster by 268 ps on the same path.
+* The top misses setup by 176.0 ps at SS on ingress inputs behind hold
+  buffers, with 1,829 pins over the slew limit, the worst on link repeaters
+  fed over long routes between the lanes. The clock-tree stage now buffers
+  only the long or critical links (record *Top link repeaters*), which
+  global route took in 14 extra rounds instead of 31, but no detailed route
+  has run with it.
 * The extractor's port inputs still miss hold at FF by 32.4 ps (630
   endpoints) and setup at SS by 46.5 ps (54 inputs), and its mat0_window
-  outputs setup by 69.1 ps. Its port registers now sit within the port skew
-  limit.
+  outputs setup by 69.1 ps.
 * Slew over 0.32 ns on 172 lane pins and 292 extractor pins at SS, and one
-  lane register's clock slew at TT.
-* The top's static drop is 5.84% on VDD and 6.95% on VSS at lane 0's pins
-  (top route), against 2%. The analysis takes each lane's whole current in
-  at the middle row of its M5 supply stripes (record *Top IR drop*). M8 now
-  has twice the straps, which our own analysis puts at 39.9 and 42.7 mV at
-  the lanes and 16.7 and 21.0 mV at the top's worst cell, not yet in a
-  routed run.
+  lane register's clock slew at TT; one of the top's port registers is
+  0.4 ps over the port skew limit at TT and 1.6 ps at FF.
+* The top's static drop is 5.69% on VDD and 6.10% on VSS at lane 0's pins,
+  against 2%, and 5.8 to 6.4% across the hierarchy at the lanes, against 3%.
+  The analysis takes each lane's whole current in at the middle row of its
+  M5 supply stripes (record *Top IR drop*). The extractor now reads 2.8%
+  across the hierarchy, within the 3%.
+* Across the flat cluster, core_clk's skew is 170.0 ps at SS and 105.2 ps
+  at FF, and the lanes' registers sit 59 to 73 ps after the top's at SS.
 * The extractor's utilization after the tree is above its target, and every
   level is well above its planned cell count; the top's own logic is above
   what the size check allows.
 * The cluster's mutant draw catches 24 of 30.
 * `make signoff` has not run as one command from a clean checkout. Run
-  *fourth route* built every level from a clean clone with the same make
-  targets, over about six hours of this machine, and did not reach the
-  top's detailed route.
+  *fourth route* used the same make targets in a clean clone, over two
+  sessions, with the partitions' stamps held over flow changes that only
+  the top sees; one full pass takes longer than a session here (about 67
+  and 111 minutes of detailed routing at the partitions, 71 at the top, and
+  some two hours for the top's sign-off).
 
 ## Test
 
 The test command, run from the repository root, is `scripts/ci.sh`. CI runs it
 through `.ci/run`, which installs any missing system packages first. It ends
 with a line such as `11 passed, 0 failed` and exits non-zero when a step
-fails. A run of `.ci/run` from a clean copy of commit b1850ab, with only PATH set
-and an empty HOME, took 30 minutes beside other runs on the machine, and
+fails. A run of `.ci/run` from a clean copy of commit 3b678af, with only PATH set
+and an empty HOME, took 24 minutes beside other runs on the machine, and
 ended `11 passed, 0 failed`. The three signoff runs go beside the
 flow steps, and the cluster's mutants alone take about 15 minutes.
 
@@ -148,10 +151,11 @@ after reset, Icarus), `python3 scripts/scan_shift.py --level LEVEL` (a shift
 through every chain), `sta -no_splash -exit scripts/flat_timing.tcl`,
 `python3 scripts/ir_sum.py` and `python3 scripts/check_targets.py`. The last
 three read the levels' whole `signoff` runs. Flat timing of the routed
-cluster (run *top route*, 46 minutes for its four sessions) reads setup
--0.305 ns at SS and hold -0.169 ns at FF (TNS -97.6 ns), and
-`check_targets.py` then finds core_clk's skew across the cluster's 53,585
-clock pins at 275.5 ps at SS and 228.3 ps at FF, against 62.5.
+cluster (run *fourth route*, 24 minutes for its four sessions) reads setup
+-0.268 ns at SS (the lanes' own path) and hold -0.033 ns at SS and -0.016 ns
+at FF, and `check_targets.py` then finds core_clk's skew across the
+cluster's 53,585 clock pins at 170.0 ps at SS and 105.2 ps at FF, against
+62.5.
 
 ## Tools
 
