@@ -285,7 +285,7 @@ Top's whole run and the own checks
 Check                         Top, fourth route (86e748e)
 ============================  =====================================================
 routing, LVS                  pass (the top route had 24,890 violations, 1,260 shorts)
-DRC                           still running when this was written
+DRC                           pass, 436 of 2,176 sampled windows (was 2,249 errors in 18 rules)
 setup at SS                   -176.0 ps, 152 endpoints, TNS -6.1 ns (was -305.4)
 outputs at SS                 -58.8 ps, u_lane0/scan_out[9] to scan_out[31]
 hold at FF / SS               -11.5 ps, 26 endpoints / -30.2 ps, 24 endpoints (was -140.0 / -145.0)
@@ -293,8 +293,14 @@ slew at SS                    1,829 pins over 0.32 ns, worst 1.899 ns (was 991, 
 port skew                     62.9 ps at TT and 64.1 at FF on one of 2,476 registers (was 127.7 on 658)
 clock slew                    pass (was 143.9 ps on 22 registers)
 static drop, VDD / VSS        5.69% / 6.10% at lane 0's pins (was 5.84 / 6.95)
-verdict                       none yet
+verdict                       SIGNOFF OPEN, 22 passed (57 min at -j 10)
 ============================  =====================================================
+
+The run's last line::
+
+    SIGNOFF OPEN pfd_cluster (not signed off): 22 passed; open: mutants, size,
+    ir, slack, clocks, electrical, levels, record; not applicable: frozen,
+    antenna, rebuilt, faults
 
 The worst setup path comes in on ``ing1_data[132]`` and passes two hold
 buffers before the skid's ``head_word``; the second drives 21 fF at a

@@ -30,11 +30,12 @@ Not signed off. Run *fourth route* built every level again from a clean
 clone on a new machine (RTL 283fe6f; flow of commit 27607ee for the
 partitions and 86e748e for the top's detailed route) and ran a whole
 `signoff` on each. All three levels route with no violations and pass
-routing and LVS; the partitions pass DRC too, and the top's run ends
-without a verdict yet, since its DRC was still running when this was written. Every level ends SIGNOFF OPEN on timing and slew, with the
-top's static drop at the lanes' pins above its limit. Figures are from the
-runs named in the table (records under `runs/`). Timing figures before the
-clock tree are at ideal clocks. The RTL on main has since moved on to the
+routing, DRC and LVS, and every level's run ends SIGNOFF OPEN, with its
+misses in `signoff/pending`: timing and slew at every level, the top's
+static drop at the lanes' pins, and at the top the partitions' open runs,
+the size check and the cluster's mutant draw. Figures are from the runs
+named in the table (records under `runs/`). Timing figures before the clock
+tree are at ideal clocks. The RTL on main has since moved on to the
 held-beat lane (commit 3b678af), which no level has been routed with yet.
 
 | Target | Specification | Measured | Run, commit |
@@ -64,7 +65,7 @@ held-beat lane (commit 3b678af), which no level has been routed with yet.
 | Global route | no overflow | lane 0, extractor 0; top 0 after 31 extra rounds with the link repeaters (1,985 after the stock 30); 0 after 14 with only the long or critical links buffered | fourth route (top 791803c); top link repeaters, 281c7f7 (trial) |
 | Detailed route | no violations | lane 0 after seven rounds, extractor 0 after six, top 0 after nine (with the supply stubs at the extractor's pins removed; 28 left without) | fourth route, top 86e748e |
 | Static IR drop | 3% per rail, top 2%, partitions 1% | lane 0.24% VDD, 0.29% VSS; extractor 0.47% VDD, 0.44% VSS (static, supplies ideal at each partition's pins); top 5.69% VDD, 6.10% VSS at lane 0's pins, from the bumps; across the hierarchy 5.77 to 6.35% at the lanes and 2.79% at the extractor | signoff, fourth route; ir_sum.py on the same run |
-| DRC, LVS | clean | lane and extractor: DRC passes on 49 of 242 and 99 of 495 sampled windows; top: DRC still running when this was written; LVS passes at every level (metal and vias traced to the cells' pins, since the kit has no LVS deck) | signoff, fourth route |
+| DRC, LVS | clean | lane and extractor: DRC passes on 49 of 242 and 99 of 495 sampled windows; top: DRC passes on 436 of 2,176 sampled windows; LVS passes at every level (metal and vias traced to the cells' pins, since the kit has no LVS deck) | signoff, fourth route |
 
 ## What is closed and what is open
 
