@@ -119,12 +119,17 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   level is well above its planned cell count; the top's own logic is above
   what the size check allows.
 * The cluster's mutant draw catches 24 of 30.
-* `make signoff` has not run as one command from a clean checkout. Run
-  *fourth route* used the same make targets in a clean clone, over two
-  sessions, with the partitions' stamps held over flow changes that only
-  the top sees; one full pass takes longer than a session here (about 67
-  and 111 minutes of detailed routing at the partitions, 71 at the top, and
-  some two hours for the top's sign-off).
+* `make signoff` has not yet run to its end as one command from a clean
+  checkout. Run *fourth route* used the same make targets in a clean clone,
+  over two sessions, with the partitions' stamps held over flow changes that
+  only the top sees; one full pass takes longer than a session here (about
+  67 and 111 minutes of detailed routing at the partitions, 71 at the top,
+  and about an hour for the top's sign-off). Run *fifth route*, `make
+  signoff` from a clean clone of 3b678af, started at 01:05 UTC on
+  2026-12-22; the stamps let the same command go on where a stop leaves it.
+  Its lane reads -46.6 ps at placement and, after the tree, -15.2 ps of
+  setup and -25.0 ps (SS) and -20.9 ps (FF) of hold, both worst on in_data
+  inputs into the input buffer's registers (g_buffer).
 
 ## Test
 
