@@ -121,3 +121,5 @@ Records
 * *Top link repeaters*: which of the top's long links need repeaters, and a
   clock-tree stage that buffers only those, after which the top's global
   route converges in 14 extra rounds instead of 31 (not yet routed in detail).
+* *Fifth route*: ``make signoff`` from a clean checkout of the held-beat
+  lane's RTL, as far as it has run.

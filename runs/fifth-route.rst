@@ -1,0 +1,36 @@
+Fifth route
+===========
+
+The fifth route is ``make signoff`` from a clean clone of commit 3b678af,
+the first run of the held-beat lane with 21 scan chains, the top's link
+repeaters of the record *Top link repeaters* and the supply stubs removed
+before the top's detailed route. It started at 01:05 UTC on 2026-12-22 with
+an empty build folder, on the Makefile's fixed thread counts. One pass takes
+longer than a session on this machine, so a stop ends it part way and the
+same command goes on from the last finished stage, since every stage's
+stamp holds the content of its inputs.
+
+Lane
+----
+
+Synthesis gave 65,551 cells, and placement 65,634 with 10,263 flops at
+50.7% utilization. The placement report reads::
+
+    slow: setup WNS -46.6 ps, hold WNS 19.1 ps
+    fast: setup WNS 98.8 ps, hold WNS -1.2 ps
+
+which meets the placement target of -62 ps (the fourth route's lane read
+-203.7). The worst path is the ``out_desc_valid[0]`` output. After the tree
+the stage report reads::
+
+    slow: setup WNS -15.2 ps TNS -3264.8 ps, hold WNS -25.0 ps TNS -5815.3 ps
+    fast: setup WNS 82.0 ps TNS 0.0 ps, hold WNS -20.9 ps TNS -5184.9 ps
+    core_clk at slow: 10263 registers, arrival 317.0 to 382.9 ps, mean 344.9 ps
+
+against -77.8 ps of setup and -8.7 ps of hold at FF in the fourth route.
+Hold repair began with 7,843 endpoints below its 10 ps margin and stopped
+after 909 seconds with RSZ-0064. Its last 1,000 iterations went by without
+a change in slack on ``g_buffer[0].data_q[99]``, and the worst setup and
+hold paths both come in on ``in_data`` ports into the input buffer's
+registers (g_buffer). The cause was not traced before the lane's detailed
+route started.
