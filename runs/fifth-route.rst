@@ -29,8 +29,10 @@ the stage report reads::
 
 against -77.8 ps of setup and -8.7 ps of hold at FF in the fourth route.
 Hold repair began with 7,843 endpoints below its 10 ps margin and stopped
-after 909 seconds with RSZ-0064. Its last 1,000 iterations went by without
-a change in slack on ``g_buffer[0].data_q[99]``, and the worst setup and
+after 909 seconds with RSZ-0064. From iteration 4,220 to its last, 8,410,
+neither the worst slack (-24.96 ps on ``g_buffer[0].data_q[99]``) nor the
+total changed, while the area it had added grew from 1.7% to 4.3%, and it
+kept 51 hold buffers in the end. The worst setup and
 hold paths both come in on ``in_data`` ports into the input buffer's
 registers (g_buffer). The cause was not traced before the lane's detailed
 route started.
