@@ -34,5 +34,23 @@ neither the worst slack (-24.96 ps on ``g_buffer[0].data_q[99]``) nor the
 total changed, while the area it had added grew from 1.7% to 4.3%, and it
 kept 51 hold buffers in the end. The worst setup and
 hold paths both come in on ``in_data`` ports into the input buffer's
-registers (g_buffer). The cause was not traced before the lane's detailed
-route started.
+registers (g_buffer).
+
+A look at the tree's database (a copy, timed with the lane's SDC and
+placement parasitics) shows the pattern. The port budgets count from the
+clock of a reference register, ``r3_chunk_end[85]``, at 246.4 ps at FF,
+while entry 0's registers are clocked at 285.7 ps, behind the tree's two
+delay buffers ahead of the entry's clock gate::
+
+    in_data[99] (in)                                   247.2
+    input376/Y (BUFx2, fanout 8)                       264.8
+    g_buffer[0].data_q[99]/D                           270.8  arrival
+    g_buffer[0].data_q[99]/CLK                         285.7
+    hold slack at FF                                   -26.3
+
+Its setup slack at SS is +114.0 ps, but ``in_data[99]`` feeds all eight
+entries through the one port buffer, and ``g_buffer[7].data_q[150]`` misses
+setup by 15.2 ps, so the entries' clocks spread wider than the input window
+allows. Clocking the input buffer's registers near the reference, as the
+extractor's ports are (``extractor_clock.tcl``), is the likely remedy; it
+was not tried in this run, which went on to the lane's detailed route.
