@@ -54,3 +54,19 @@ setup by 15.2 ps, so the entries' clocks spread wider than the input window
 allows. Clocking the input buffer's registers near the reference, as the
 extractor's ports are (``extractor_clock.tcl``), is the likely remedy; it
 was not tried in this run, which went on to the lane's detailed route.
+
+The lane's global route ended without overflow, and its detailed route
+ended clean after round 5 (31,872, 5,864, 4,781, 185, 4 and 0 violations)
+in 49 minutes on eight threads. The final stage's own report reads::
+
+    slow: setup WNS -145.2 ps TNS -59459.3 ps, hold WNS -15.6 ps TNS -1126.9 ps
+    fast: setup WNS 76.8 ps TNS 0.0 ps, hold WNS -14.8 ps TNS -2119.0 ps
+    core_clk at slow: 10263 registers, arrival 288.0 to 365.3 ps, mean 324.6 ps
+
+against -268.0 ps (TNS -442.7 ns) for the fourth route's lane in the same
+report. The worst setup path now runs inside the state loop, from
+``u_loop.started_q`` to ``u_loop.base_q[90]``, and it lost 130 ps from the
+tree to the routed database (-15.2 after the tree, -107.6 at global route).
+The lane's whole sign-off run had not started when this was written; the
+run went on to the extractor's placement.
+

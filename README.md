@@ -90,9 +90,9 @@ report, a review or a failing test, and the runs record names it.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-* No level has been built with the RTL of 3b678af. On its own build the
-  lane read -31.9 ps at placement (was -203.7), with the bench's figures
-  unchanged; it is 14.3 um taller, so every level's floorplan moves.
+* No level has a whole sign-off run with the RTL of 3b678af yet. Run
+  *fifth route* has routed its lane (below); the lane is 14.3 um taller,
+  so every level's floorplan moves.
 * The lane misses setup by 268.1 ps routed (RTL 283fe6f), from the state
   loop's done into the load select of the 256-bit stage registers, and the
   flat cluster by 268 ps on the same path.
@@ -129,7 +129,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   2026-12-22; the stamps let the same command go on where a stop leaves it.
   Its lane reads -46.6 ps at placement and, after the tree, -15.2 ps of
   setup and -25.0 ps (SS) and -20.9 ps (FF) of hold, both worst on in_data
-  inputs into the input buffer's registers (g_buffer).
+  inputs into the input buffer's registers (g_buffer). Routed clean in 49
+  minutes, the lane's final report reads -145.2 ps of setup at SS (TNS
+  -59.5 ns, inside the state loop; the fourth route's lane -268.0 ps, TNS
+  -442.7 ns) and -14.8 ps of hold at FF.
 
 ## Test
 
