@@ -67,6 +67,22 @@ against -268.0 ps (TNS -442.7 ns) for the fourth route's lane in the same
 report. The worst setup path now runs inside the state loop, from
 ``u_loop.started_q`` to ``u_loop.base_q[90]``, and it lost 130 ps from the
 tree to the routed database (-15.2 after the tree, -107.6 at global route).
-The lane's whole sign-off run had not started when this was written; the
-run went on to the extractor's placement.
+While the run went on to the extractor, a whole sign-off run of the lane
+was started by hand on the same database (``--out`` of its own, with the
+fourth route's pending rows). Placement, routing, DRC, LVS, equiv, bench,
+gatesim, coverage and IR pass. Its misses:
 
+* setup at SS -145.2 ps (944 of 20,809 endpoints, 54.8 ns in all), inside
+  the state loop; outputs -21.1 ps on 3 endpoints; hold -24.1 ps at SS (396
+  endpoints, scan inputs) and -20.2 ps at FF (442, in_data into g_buffer);
+* 52 pins over the slew limit at SS (worst 0.360 ns), and one clock pin's
+  slew at TT of 76.8 ps (``queue_valid[0]``, 3 pins over);
+* the ``rtl`` check fails: 9,007 of 10,511 registers' next states and 30
+  of 353 SRAM inputs differ from the RTL, and 229 registers of the RTL have
+  no partner in the netlist (``r3_chunk_start`` and ``held_chunk_start``,
+  68 bits each, the ``r3_`` and ``held_`` reach and zero bits, and a few
+  bits of ``buffer_used``, ``read_pointer`` and the status event
+  registers). The check passed on the fourth route's lane. Bench, gatesim
+  and equiv pass on the same netlist, so the cause may lie in how the
+  registers are matched rather than in the logic, but it was not traced
+  when this was written.
