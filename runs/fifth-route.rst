@@ -83,6 +83,12 @@ gatesim, coverage and IR pass. Its misses:
   68 bits each, the ``r3_`` and ``held_`` reach and zero bits, and a few
   bits of ``buffer_used``, ``read_pointer`` and the status event
   registers). The check passed on the fourth route's lane. Bench, gatesim
-  and equiv pass on the same netlist, so the cause may lie in how the
-  registers are matched rather than in the logic, but it was not traced
-  when this was written.
+  and equiv pass on the same netlist. The 68 missing bits of
+  ``r3_chunk_start`` (for example bit 189) are already absent from the
+  synthesized netlist, where the bits that remain are flops with a
+  synchronous set (``$_SDFF_PP1_``), so synthesis took them for constants.
+  A register that holds a constant only from reset on would make its
+  readers' next states differ where the check takes registers as free, and
+  that would spread through the loop. This is a lead, not a finding: it was
+  not confirmed when this was written. The fourth route's lane left 51
+  undecided registers in the same check and none unmatched.
