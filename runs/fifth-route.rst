@@ -83,12 +83,17 @@ gatesim, coverage and IR pass. Its misses:
   68 bits each, the ``r3_`` and ``held_`` reach and zero bits, and a few
   bits of ``buffer_used``, ``read_pointer`` and the status event
   registers). The check passed on the fourth route's lane. Bench, gatesim
-  and equiv pass on the same netlist. The 68 missing bits of
-  ``r3_chunk_start`` (for example bit 189) are already absent from the
-  synthesized netlist, where the bits that remain are flops with a
-  synchronous set (``$_SDFF_PP1_``), so synthesis took them for constants.
-  A register that holds a constant only from reset on would make its
-  readers' next states differ where the check takes registers as free, and
-  that would spread through the loop. This is a lead, not a finding: it was
-  not confirmed when this was written. The fourth route's lane left 51
-  undecided registers in the same check and none unmatched.
+  and equiv pass on the same netlist. The missing bits are merged
+  registers. Each element of ``chunk_start`` takes one of four values (its
+  byte position, one or two more, or 63), so several of its six bits have
+  the same function (for element 31 the values 31, 32 and 63 make bits 0 to
+  4 equal). In the fourth route's RTL every stage register kept its value
+  through a hold mux on its own output, so no two had the same input. Now
+  that stages 2 and 3 load through clock gates, synthesis merges the equal
+  bits into one flop (bits 187 to 189 and 182 to 183 are gone from the
+  synthesized netlist, their neighbours remain), and the check finds no
+  partner for them. That the unmatched readers then spread through the loop
+  is likely but was not shown. Storing each element in the few bits that
+  differ would remove the duplicates and about a third of those flops. The
+  fourth route's lane left 51 undecided registers in the same check and
+  none unmatched.

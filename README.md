@@ -95,8 +95,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   so every level's floorplan moves. A whole run by hand on that routed lane
   fails the `rtl` check (9,007 of 10,511 registers' next states differ, and
   229 RTL registers, the held beat's among them, have no partner), while
-  bench, gatesim and equiv pass on the same netlist; the cause is not
-  traced yet (row `pfd_lane:rtl`).
+  bench, gatesim and equiv pass on the same netlist. Synthesis merges
+  stage-register bits with equal inputs, such as bits of ``chunk_start``,
+  now that stages 2 and 3 load through clock gates (row `pfd_lane:rtl`).
 * The lane misses setup by 268.1 ps routed (RTL 283fe6f), from the state
   loop's done into the load select of the 256-bit stage registers, and the
   flat cluster by 268 ps on the same path.
