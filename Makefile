@@ -45,6 +45,8 @@ view_files = $(foreach corner,$(VIEW_CORNERS),$(call results,$(1))/$(1)_$(corner
 
 # Detailed routing takes the longest and runs one level at a time, on eight threads at the partitions
 # and twelve at the top, whose rounds take longer. The counts stay fixed, so that a run repeats exactly.
+# A lock holds the route stages apart under make -j: the lane's and the extractor's detailed routes
+# each took 20 to 27 GB, and side by side the kernel killed one (sixth route).
 ROUTE_CORES/pfd_lane := 8
 ROUTE_CORES/pfd_extractor := 8
 ROUTE_CORES/pfd_cluster := 12
@@ -142,7 +144,7 @@ $(STAMPS)/$(1)/cts.done: $(STAMPS)/$(1)/cts.in
 	$(call done,$(call results,$(1))/4_cts.odb)
 
 $(STAMPS)/$(1)/route.done: $(STAMPS)/$(1)/route.in
-	$(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES/$(1)) do-route
+	flock $(WORK)/route.lock $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES/$(1)) do-route
 	$(call done,$(call results,$(1))/5_route.odb)
 
 $(STAMPS)/$(1)/final.done: $(STAMPS)/$(1)/final.in
@@ -187,10 +189,12 @@ bumps: $(STAMPS)/pfd_cluster/floorplan.done
 # signoff command on every level and the project's own checks. The three levels' runs go side by side,
 # each with SIGNOFF_JOBS jobs, since no level's run reads another's results; the own checks follow,
 # because flat timing and the IR sum read the levels' results. A failing step does not stop the rest,
-# and the target fails at the end if any did.
+# and the target fails at the end if any did. The lane's rtl check runs once more on its synthesized
+# netlist, since on the final database it cannot pair this RTL's registers once the chains are stitched;
+# signoff's equiv check carries the final netlist back to the synthesized one (row pfd_lane:rtl).
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS := 4
-OWN_CHECKS := four_state scan_pfd_lane scan_pfd_extractor scan_pfd_cluster flat_timing ir_sum check_targets
+OWN_CHECKS := lane_rtl_synth four_state scan_pfd_lane scan_pfd_extractor scan_pfd_cluster flat_timing ir_sum check_targets
 
 .PHONY: signoff
 signoff: final
@@ -205,6 +209,7 @@ signoff: final
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  case $$check in \
+	    lane_rtl_synth) command="signoff run -j $(SIGNOFF_JOBS) signoff/pfd_lane_synth.toml --only rtl -D netlist=1_synth --out build/standin/pfd_lane-rtl-synth" ;; \
 	    four_state) command="python3 scripts/four_state.py" ;; \
 	    scan_*) command="python3 scripts/scan_shift.py --level $${check#scan_}" ;; \
 	    flat_timing) command="sta -no_splash -exit scripts/flat_timing.tcl" ;; \

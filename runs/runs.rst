@@ -123,3 +123,9 @@ Records
   route converges in 14 extra rounds instead of 31 (not yet routed in detail).
 * *Fifth route*: ``make signoff`` from a clean checkout of the held-beat
   lane's RTL, as far as it has run.
+* *Lane rtl check*: the held-beat lane's rtl check followed stage by stage,
+  which passes on the synthesized netlist and fails from the moment the scan
+  chains are stitched, and the stand-in that ``make signoff`` now runs.
+* *Sixth route*: ``make signoff`` from a clean checkout again on a new
+  machine, as far as it has run, and the detailed route that the kernel
+  stopped when two levels routed side by side.

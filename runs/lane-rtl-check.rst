@@ -1,0 +1,83 @@
+Lane rtl check
+==============
+
+The fifth route's whole lane run (RTL 3b678af) failed the ``rtl`` check
+(record *Fifth route*), and that record put it down to synthesis merging
+stage-register bits. Here we follow the failure stage by stage on a
+build of the same RTL and flow, on 2026-12-22, with
+``signoff run signoff/pfd_lane.toml --only rtl`` pointed at each stage's
+database in turn (scratch copies of the configuration, outside the
+repository). Each run took 10 to 29 minutes.
+
+Synthesis is not the cause
+--------------------------
+
+The synthesized netlist of 3b678af lacks 456 of the RTL's 10,599 register
+bits by name: 68 bits each of ``r3_chunk_start`` and ``held_chunk_start``,
+the top bits of the ``r3_`` and ``held_`` reach fields, ``loop_held``
+(merged with its inverse ``loop_fresh``), and the ``final_*`` registers,
+which synthesis renames into the state loop. The synthesized netlist of
+283fe6f, whose routed lane passed the check in the fourth route, lacks 68
+bits of ``r3_chunk_start`` and the same reach bits too. The check handles
+merged and renamed registers, and on the synthesized netlist of 3b678af it
+passes::
+
+    PASS  rtl          7 of 7 items passed, 687 s
+    note: not a full proof: 101 of 31968 compare points rest on 20000 random cycles
+
+A trial synthesis that kept the stage registers from merging (a keep
+attribute on their cells) also passed, with 125 more flops; it was not
+adopted, since nothing needs it.
+
+Where it fails
+--------------
+
+=====================================  ===============================================  ==================
+Database                               What it changes                                  rtl check
+=====================================  ===============================================  ==================
+``1_synth.odb``                        synthesized netlist                              PASS
+``2_floorplan.odb``                    flops swapped to scan flops, SI pins open        PASS
+``3_1_place_gp_skip_io.odb``           chains stitched, scan_out on each chain's last   FAIL
+``3_2_place_iop.odb``                  pins placed                                      FAIL
+``3_3_place_gp.odb``                   timing-driven placement, scan_en buffered        FAIL
+3_3, every SI pin disconnected         chains cut, scan_en behind the placer's buffers  FAIL
+3_3, every SE pin on the scan_en port  chains in place                                  FAIL
+3_1, scan_out tied low again           SI connections alone                             FAIL
+3_1, SI open and scan_out tied low     the floorplan's netlist, placed                  PASS (1,732 s)
+=====================================  ===============================================  ==================
+
+Every FAIL reads the same::
+
+    fail registers: 9007 of 10511 registers' next states differ from the RTL
+    fail macros: 30 of 353 macro inputs differ from the RTL
+    note: 229 registers of the RTL have no partner: overflow_event[0], length_event[0], chunk_event[0], ...
+    note: 11 registers of the final netlist have no partner: buffer_used[0], buffer_used[1], buffer_used[2], buffer_used[3], chunk_event[0] and 6 more
+
+The eleven netlist registers (``buffer_used[0]`` to ``[3]``,
+``read_pointer[0]`` to ``[2]``, ``chunk_event[0]``, ``length_event[0]``
+and ``[1]``, ``overflow_event[0]``) appear on both sides by name, and the
+check lists each name as only in the RTL and only in the netlist. The
+database between the floorplan and the skip-io placement changes in
+nothing but the stitch: 10,263 SI connections, 21 scan_out ports moved
+from their tie cells to the chains' last flops, and 21 tie cells and
+buffers removed (a diff of every instance's pin connections). The check
+holds scan_en at 0 (``[[inserted]]``), and ASAP7's scan flop then loads its
+D alone: the Liberty next state of SDFHx1 to SDFHx4 is
+``(!D * !SE) + (!D * !SI) + (SE * !SI)``, which is ``!D`` when SE is 0. So
+the stitched chains change no function that the check compares, and the
+failure is the check's, on this design: the fourth route's lane, with the
+same stitch script, passed. Which feature of the held-beat RTL sets it off
+was not looked for, since that would mean reading the check's internals.
+
+What stands
+-----------
+
+* Row ``pfd_lane:rtl`` in ``signoff/pending`` now starts with ``tool:``.
+* ``make signoff`` runs the rtl check a second time on the lane's
+  synthesized netlist (``signoff/pfd_lane_synth.toml`` with
+  ``-D netlist=1_synth``, step ``lane_rtl_synth``),
+  and the whole run's ``equiv`` check proves the final netlist equal to
+  the synthesized one, register by register. Together they stand in for the
+  rtl check on the final netlist. Neither says anything about the chains,
+  which ``scripts/scan_shift.py`` shifts.
+* The RTL and the flow are unchanged by this record.
