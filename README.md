@@ -91,13 +91,17 @@ report, a review or a failing test, and the runs record names it.
 Open, each with its figure in `signoff/pending` or `runs/`:
 
 * No level has a whole sign-off run with the RTL of 3b678af yet. Run
-  *fifth route* has routed its lane (below); the lane is 14.3 um taller,
-  so every level's floorplan moves. A whole run by hand on that routed lane
-  fails the `rtl` check (9,007 of 10,511 registers' next states differ, and
-  229 RTL registers, the held beat's among them, have no partner), while
-  bench, gatesim and equiv pass on the same netlist. Synthesis merges
-  stage-register bits with equal inputs, such as bits of ``chunk_start``,
-  now that stages 2 and 3 load through clock gates (row `pfd_lane:rtl`).
+  *fifth route* routed its lane, and a whole run by hand on that lane failed
+  the `rtl` check (9,007 of 10,511 registers' next states differ, 229 RTL
+  registers without a partner), while bench, gatesim and equiv passed. The
+  record *Lane rtl check* follows it stage by stage: the check passes on
+  the synthesized netlist and on the floorplan's database, and fails from
+  the database where the scan chains are stitched, while the same placed
+  database with the chains cut passes. With scan_en held at 0 the chains
+  change nothing that the check compares, so row `pfd_lane:rtl` is a
+  `tool:` row. `make signoff` runs the rtl check on the lane's synthesized
+  netlist in its place (`signoff/pfd_lane_synth.toml`), and the whole
+  run's equiv check carries the final netlist back to that one.
 * The lane misses setup by 268.1 ps routed (RTL 283fe6f), from the state
   loop's done into the load select of the 256-bit stage registers, and the
   flat cluster by 268 ps on the same path.
