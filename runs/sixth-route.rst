@@ -42,3 +42,41 @@ The fourth route's records give 31.1 GB for the extractor's route alone.
 The Makefile now runs the route stages under a lock (commit e08f497), so
 that ``make -j`` never routes two levels at once. The lane's route went on,
 and the extractor's route was started again after it.
+
+Lane routed
+-----------
+
+The lane's detailed route ended clean after the same five rounds as in the
+fifth route (31,872, 5,864, 4,781, 185, 4 and 0 violations), but took
+2 hours 16 minutes (26.6 GB) instead of 49 minutes, since for its first
+hour it shared the cores with the extractor's route. The final report is
+the fifth route's to the digit::
+
+    slow: setup WNS -145.2 ps TNS -59459.3 ps, hold WNS -15.6 ps TNS -1126.9 ps
+    fast: setup WNS 76.8 ps TNS 0.0 ps, hold WNS -14.8 ps TNS -2119.0 ps
+    core_clk at slow: 10263 registers, arrival 288.0 to 365.3 ps, mean 324.6 ps
+
+The lane's views (one session a corner), LEF and GDS were written, and the
+picture ``doc/pictures/pfd_lane.png`` is drawn from this database. The
+Makefile's second start (``make -j2 signoff`` again, at 08:21 with commit
+42dee90 pulled in, whose changes touch no stage's inputs) took the lane
+through its final stage and views and started the extractor's detailed
+route again, alone under the new lock.
+
+A whole ``signoff`` run of the routed lane was started by hand at 08:40
+(``-j 4``, beside the extractor's route). By 09:13 these had finished::
+
+    PASS  placement, size, design, structure, grid, crossings, lvs, equiv,
+          parasitics, corners, macros, power, coverage, bench
+    OPEN  electrical   7 of 13 items passed
+    OPEN  slack        28 of 36 items passed
+
+The rtl, drc, gatesim, mutants and clocks checks were still running at the
+time of this record.
+
+CI
+--
+
+A dry run of ``.ci/run`` from a clean clone of 42dee90, with only PATH set
+and an empty HOME, ended ``11 passed, 0 failed`` in about 52 minutes under
+nice, beside the extractor's route and the lane's whole run.
