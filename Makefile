@@ -87,6 +87,7 @@ netlist_steps = do-yosys-canonicalize do-yosys $(if $(filter pfd_cluster,$(1)),,
 inputs/pfd_cluster/floorplan += $(SCRIPTS)/drop_block_parameters.py
 inputs/pfd_cluster/cts += $(SCRIPTS)/top_clock.tcl
 inputs/pfd_extractor/cts += $(SCRIPTS)/extractor_clock.tcl
+inputs/pfd_lane/cts += $(SCRIPTS)/lane_clock.tcl
 
 $(STAMPS)/%.in: FORCE
 	@mkdir -p $(@D)

@@ -22,6 +22,11 @@ if { $::env(DESIGN_NAME) eq "pfd_extractor" } {
   source $::env(PFD_SCRIPTS)/extractor_clock.tcl
 }
 
+# Lane's input buffer ahead of the mean
+if { $::env(DESIGN_NAME) eq "pfd_lane" } {
+  source $::env(PFD_SCRIPTS)/lane_clock.tcl
+}
+
 # Constraints against the built tree
 # The port delays count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1

@@ -88,6 +88,8 @@ The top's clock gates are sized to ICGx4 before the tree, its sinks are clustere
 
 In the extractor the builder puts the free registers, the lanes' input registers among them, on a register tree of their own behind a chain of delay buffers, and leaves its last branch buffers at their H-tree points. After the tree `extractor_clock.tcl` moves those branch buffers onto their leaves, drops delay buffers from the chain until the free registers' mean is nearest the mean of all registers, and puts port registers still 25 ps early behind one more buffer, so that the port registers are clocked near the mean that the port budgets count from.
 
+In the lane the `in_*` ports feed the input buffer's eight entries through one port buffer each, about 24 ps at FF. Their hold check runs from the reference register's early clock to the entry's late one, about 33 ps apart at FF when both have the same mean arrival, so the entries must be clocked well ahead of the reference. The builder puts them near the mean, behind two delay buffers in front of their clock gates, and hold repair cannot add the missing 20 to 35 ps, because its hold buffer takes 155 ps at SS. After the tree `lane_clock.tcl` drops those delay buffers and the root buffer below each gate, and sizes the gates to ICGx4 so that they drive their entries' two branch buffers directly. That clocks the entries about 28 ps ahead of the mean at FF and 46 ps at SS.
+
 ## Routing
 
 Global route holds back 25% of each layer, with these exceptions: the lane's M3 to M5 hold back 15%, the top's M7 10% and its M6 nothing, because the links from the lanes to the extractor cross the lanes on those layers. Global route already halves M6 wherever it lies over an M5 obstruction, as over the lanes, because the M6-M7 via is wider than 0.8 of the M6 pitch. That leaves 4 of the 9 tracks in a gcell, and 10% of them would take one more. The stock timing repair after global route is skipped. The top repairs setup, with scan_en and test_mode held at 0, and then hold in `late_post_grt.tcl`, and antennas are repaired there at every level. Detailed routing runs one level at a time, on eight threads at the partitions and twelve at the top, since two partitions' routes together would need some 55 GB. Before the top's detailed route, `late_pre_drt.tcl` removes the short supply stubs that lie level with a hardened block's pin within 0.2 um of its end (16 VSS stubs at the extractor's east edge), since no pin access clears them. Every level's detailed route goes on to round 15. The first three rounds reroute the whole block, and the fourth, which reworks only the areas round the violations, took the lane from 4,005 violations to 70 and the extractor from 2,782 to 120. Both ended clean (lane after seven rounds in 67 minutes, extractor after six in 111).
