@@ -16,7 +16,7 @@ The picture is the routed top level from run *fourth route* (flow of commit
 to 600 pixels wide with ImageMagick: four lanes along
 the south edge, the eight FIFO SRAMs above them, and the extractor on the
 east at full height, with the top's links to the extractor on M6 over the
-lanes. The routed lane and extractor of run *fourth route* are in
+lanes. The routed extractor of run *fourth route* and the routed held-beat lane of run *sixth route* (RTL 3b678af) are in
 `doc/pictures/pfd_lane.png` and `doc/pictures/pfd_extractor.png`, drawn the
 same way and reduced to 360 pixels wide with ImageMagick.
 
@@ -129,27 +129,28 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   what the size check allows.
 * The cluster's mutant draw catches 24 of 30.
 * `make signoff` has not yet run to its end as one command from a clean
-  checkout. Run *fourth route* used the same make targets in a clean clone,
-  over two sessions, with the partitions' stamps held over flow changes that
-  only the top sees; one full pass takes longer than a session here (about
-  67 and 111 minutes of detailed routing at the partitions, 71 at the top,
-  and about an hour for the top's sign-off). Run *fifth route*, `make
-  signoff` from a clean clone of 3b678af, started at 01:05 UTC on
-  2026-12-22; the stamps let the same command go on where a stop leaves it.
-  Its lane reads -46.6 ps at placement and, after the tree, -15.2 ps of
-  setup and -25.0 ps (SS) and -20.9 ps (FF) of hold, both worst on in_data
-  inputs into the input buffer's registers (g_buffer). Routed clean in 49
-  minutes, the lane's final report reads -145.2 ps of setup at SS (TNS
-  -59.5 ns, inside the state loop; the fourth route's lane -268.0 ps, TNS
-  -442.7 ns) and -14.8 ps of hold at FF.
+  checkout; one full pass takes longer than a session here. Run *sixth
+  route*, `make -j2 signoff` from a clean clone of eae7c20 (RTL 3b678af),
+  routed the lane clean (final report -145.2 ps of setup at SS, TNS
+  -59.5 ns, and -14.8 ps of hold at FF, the fifth route's figures) and
+  started the extractor's detailed route again after the kernel killed it
+  beside the lane's (the route stages now run under a lock). A whole run of
+  the routed lane was under way at the last landing. The extractor reads
+  -103.5 ps at placement, against the target of -62. The stamps let the same
+  command go on where a stop leaves it.
+* Commit 39d805b clocks the lane's input buffer entries ahead of the mean
+  after the tree (`flow/scripts/lane_clock.tcl`), which took the lane's hold
+  after the tree from -25.0 to +8.8 ps at SS and from -20.9 to -3.1 ps at
+  FF; no level has been routed with it yet, and the sixth route's clone
+  runs without it.
 
 ## Test
 
 The test command, run from the repository root, is `scripts/ci.sh`. CI runs it
 through `.ci/run`, which installs any missing system packages first. It ends
 with a line such as `11 passed, 0 failed` and exits non-zero when a step
-fails. A run of `.ci/run` from a clean copy of commit 3b678af, with only PATH set
-and an empty HOME, took 24 minutes beside other runs on the machine, and
+fails. A run of `.ci/run` from a clean copy of commit 42dee90, with only PATH set
+and an empty HOME, took about 52 minutes under nice beside two flow runs, and
 ended `11 passed, 0 failed`. The three signoff runs go beside the
 flow steps, and the cluster's mutants alone take about 15 minutes.
 
