@@ -64,15 +64,29 @@ through its final stage and views and started the extractor's detailed
 route again, alone under the new lock.
 
 A whole ``signoff`` run of the routed lane was started by hand at 08:40
-(``-j 4``, beside the extractor's route). By 09:13 these had finished::
+(``-j 4``, beside the extractor's route) and ended after 55 minutes::
 
-    PASS  placement, size, design, structure, grid, crossings, lvs, equiv,
-          parasitics, corners, macros, power, coverage, bench
-    OPEN  electrical   7 of 13 items passed
-    OPEN  slack        28 of 36 items passed
+    SIGNOFF OPEN pfd_lane (not signed off): 23 passed; open: rtl, slack, clocks, electrical, record
 
-The rtl, drc, gatesim, mutants and clocks checks were still running at the
-time of this record.
+DRC (3 of 3 items), LVS, equiv, gatesim, bench, coverage and mutants pass.
+The open items, each with its row in ``signoff/pending``:
+
+============  ==============================================================
+Check         Worst figure
+============  ==============================================================
+slack         setup at SS -145.2 ps, ``u_loop.started_q`` to ``base_q[90]``
+              (944 endpoints, TNS -54.8 ns); hold at FF -20.2 ps on
+              ``in_data`` into ``g_buffer`` (442 endpoints), at SS -24.1 ps
+              from ``scan_in[17]``
+electrical    52 pins over the slew limit at SS, worst 0.360 ns
+clocks        clock slew 76.8 ps at TT on ``queue_valid[0]`` (3 pins)
+rtl           9,007 of 10,511 registers differ (record *Lane rtl check*,
+              a ``tool:`` row)
+record        no signed-off figures yet
+============  ==============================================================
+
+The input hold miss is the one that commit 39d805b (``lane_clock.tcl``)
+addresses at the tree; this run does not have it.
 
 CI
 --
