@@ -49,8 +49,8 @@ held-beat lane (commit 3b678af), which no level has been routed with yet.
 | Core clock after the tree | no negative slack at sign-off | lane -77.8 ps (TNS -110.8 ns), extractor -25.4 ps, top -51.5 ps on the partitions' routed views | fourth route: lane bac72e1, extractor 445a0c6, top 27607ee |
 | Hold after the tree, FF | no negative slack at sign-off | lane -8.7 ps, extractor -22.0 ps (TNS -3.0 ns), top +6.8 ps | fourth route, as above |
 | Register arrival spread, SS | not specified (the own check uses 62.5 ps) | after the tree: lane 71.7 ps, extractor 82.8 ps, top 91.3 ps; routed: lane 79.6 ps, extractor 91.6 ps, top 113.1 ps | fourth route |
-| Setup, SS, routed | no negative slack | lane -268.1 ps (TNS -445.8 ns); extractor -46.5 ps on 54 inputs, -69.1 ps at the mat0_window outputs; top -176.0 ps (152 endpoints, TNS -6.1 ns), an ingress input into its skid through two hold buffers; flat cluster -268 ps (TNS -1,737.7 ns), the lanes' own path | signoff, fourth route; flat_timing.tcl on the same run |
-| Hold, FF, routed | no negative slack | lane -7.0 ps on 16 inputs; extractor -32.4 ps on 630 endpoints (TNS -5.9 ns), at the lanes' input registers; top -11.5 ps on 26 endpoints (TNS -0.12 ns), ingress inputs into the skids, and -30.2 ps at SS on a scan input into lane 1; flat cluster -16 ps at FF, -33 ps at SS | signoff, fourth route; flat_timing.tcl on the same run |
+| Setup, SS, routed | no negative slack | lane -145.2 ps (TNS -54.8 ns; sixth route, RTL 3b678af); extractor -46.5 ps on 54 inputs, -69.1 ps at the mat0_window outputs; top -176.0 ps (152 endpoints, TNS -6.1 ns), an ingress input into its skid through two hold buffers; flat cluster -268 ps (TNS -1,737.7 ns), the lanes' own path | signoff, fourth route; flat_timing.tcl on the same run |
+| Hold, FF, routed | no negative slack | lane -20.2 ps on 442 endpoints, in_data into the input buffer (sixth route, RTL 3b678af); extractor -32.4 ps on 630 endpoints (TNS -5.9 ns), at the lanes' input registers; top -11.5 ps on 26 endpoints (TNS -0.12 ns), ingress inputs into the skids, and -30.2 ps at SS on a scan input into lane 1; flat cluster -16 ps at FF, -33 ps at SS | signoff, fourth route; flat_timing.tcl on the same run |
 | Cells, lane | 21,000 planned, 42,000 locked | 61,503 after synthesis (the size check allows 1.5 times the locked count), 64,447 placed, 68,910 routed | third route, 4f36917 |
 | Cells, extractor | 22,000 planned, 44,000 locked | 44,628 after synthesis, 46,046 placed, 55,939 routed (hold repair's delay cells) | third route, 4f36917 |
 | Cells, top's own logic | 10,000 planned, 20,000 locked | 34,589 after synthesis, above the 30,000 that the size check allows (the four ingress FIFOs hold 56%); 52,184 routed, link repeaters and hold buffers included, 32,495 by the size check's count | third route, 4f36917 (`make units`); fourth route |
@@ -135,7 +135,8 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   -59.5 ns, and -14.8 ps of hold at FF, the fifth route's figures) and
   started the extractor's detailed route again after the kernel killed it
   beside the lane's (the route stages now run under a lock). A whole run of
-  the routed lane was under way at the last landing. The extractor reads
+  the routed lane ends SIGNOFF OPEN with 23 passed (open: rtl, slack,
+  clocks, electrical, record), and DRC and LVS pass. The extractor reads
   -103.5 ps at placement, against the target of -62. The stamps let the same
   command go on where a stop leaves it.
 * Commit 39d805b clocks the lane's input buffer entries ahead of the mean
