@@ -85,6 +85,12 @@ rtl           9,007 of 10,511 registers differ (record *Lane rtl check*,
 record        no signed-off figures yet
 ============  ==============================================================
 
+The stand-in for the rtl check, run on this build's synthesized netlist
+(``signoff/pfd_lane_synth.toml --only rtl -D netlist=1_synth``), passes::
+
+    PASS  rtl          7 of 7 items passed, 728 s
+    note: not a full proof: 101 of 31968 compare points rest on 20000 random cycles
+
 The input hold miss is the one that commit 39d805b (``lane_clock.tcl``)
 addresses at the tree; this run does not have it.
 
