@@ -45,8 +45,9 @@ view_files = $(foreach corner,$(VIEW_CORNERS),$(call results,$(1))/$(1)_$(corner
 
 # Detailed routing takes the longest and runs one level at a time, on eight threads at the partitions
 # and twelve at the top, whose rounds take longer. The counts stay fixed, so that a run repeats exactly.
-# A lock holds the route stages apart under make -j: the lane's and the extractor's detailed routes
-# each took 20 to 27 GB, and side by side the kernel killed one (sixth route).
+# A lock holds the detailed routes apart under make -j: the lane's and the extractor's each took 20 to
+# 27 GB, and side by side the kernel killed one (sixth route). Global route, with its repairs, runs
+# outside the lock, so that one level's global route can go on while another's detailed route runs.
 ROUTE_CORES/pfd_lane := 8
 ROUTE_CORES/pfd_extractor := 8
 ROUTE_CORES/pfd_cluster := 12
@@ -145,7 +146,10 @@ $(STAMPS)/$(1)/cts.done: $(STAMPS)/$(1)/cts.in
 	$(call done,$(call results,$(1))/4_cts.odb)
 
 $(STAMPS)/$(1)/route.done: $(STAMPS)/$(1)/route.in
-	flock $(WORK)/route.lock $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES/$(1)) do-route
+	$(call orfs,$(1)) clean_route
+	$(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES/$(1)) do-5_1_grt
+	flock $(WORK)/route.lock $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES/$(1)) do-5_2_route
+	$(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES/$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call done,$(call results,$(1))/5_route.odb)
 
 $(STAMPS)/$(1)/final.done: $(STAMPS)/$(1)/final.in

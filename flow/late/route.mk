@@ -22,7 +22,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The top repairs setup and then hold in its own hook instead (late_post_grt.tcl). Its misses there lie on
 # links of 300 to 500 um between the lanes, the FIFOs and the extractor, whose wires only the global routes
 # show as they are.
-ifeq ($(DESIGN_NAME),pfd_cluster)
+# The lane repairs there too: its setup went from -15.2 ps after the tree to -107.6 ps on the global
+# routes and -145.2 ps routed (sixth route), on the state loop's started_q fanout into the stage
+# registers' load select, which only the routes' parasitics show.
+ifneq ($(filter pfd_cluster pfd_lane,$(DESIGN_NAME)),)
 export PFD_GRT_REPAIR = 1
 endif
 export PRE_GLOBAL_ROUTE_TCL = $(PFD_SCRIPTS)/late_pre_grt.tcl

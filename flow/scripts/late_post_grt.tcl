@@ -1,11 +1,11 @@
 # Timing repair and antennas after global route
 
-# Setup and hold on the global routes, at the top only
+# Setup and hold on the global routes, at the top and the lane
 if { [info exists ::env(PFD_GRT_REPAIR)] } {
   # scan_en and test_mode are held at 0 while setup is repaired, as in sign-off's functional mode, and the
   # shift mode runs at 100 MHz. Left free, scan_en failed setup at 800 MHz on 485 SE pins (worst -43.4 ps),
   # paths that no mode times, and the repair would have buffered them.
-  # Every failing endpoint is taken instead of the stock 5%, since only about 200 fail here. Buffer removal
+  # Every failing endpoint is taken instead of the stock 5%, since only about 200 fail at the top. Buffer removal
   # stays off because it took out a repeater of a lane's link to the extractor (u_extractor/ln1_bytes[2]
   # fell from -84 to -211 ps). The worst slack settled within 160 iterations, so 400 bound the time.
   set straps [get_ports {scan_en test_mode}]
