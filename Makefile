@@ -72,14 +72,16 @@ inputs/$(1)/cts := $(CONFIG) $(LATE_CTS) $(STAMPS)/$(1)/place.done
 inputs/$(1)/route := $(CONFIG) $(LATE_ROUTE) $(STAMPS)/$(1)/cts.done
 inputs/$(1)/final := $(CONFIG) $(LATE_FINAL) $(STAMPS)/$(1)/route.done
 inputs/$(1)/views := $(CONFIG) $(SCRIPTS)/write_views.tcl $(STAMPS)/$(1)/$(VIEW_STAGE).done
+inputs/$(1)/placeviews := $(CONFIG) $(SCRIPTS)/write_views.tcl $(STAMPS)/$(1)/place.done
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_inputs,$(level))))
 
 # The extractor's height follows the lane's outline, and the top's floorplan takes both partitions as macros.
 inputs/pfd_extractor/floorplan += $(STAMPS)/pfd_lane/synth.done
-# The top's floorplan and placement take the partitions' abstracts, which are the same from placement on,
-# and its clock tree and later stages take their timing views too.
-inputs/pfd_cluster/floorplan += $(STAMPS)/pfd_lane/abstract.done $(STAMPS)/pfd_extractor/abstract.done
+# The top's floorplan and placement take the partitions' views from their placed databases, so that
+# they run while the partitions are routed; its clock tree and later stages take the routed views. The
+# abstracts are the same from placement on, which the routed views' stage checks.
+inputs/pfd_cluster/floorplan += $(STAMPS)/pfd_lane/placeviews.done $(STAMPS)/pfd_extractor/placeviews.done
 inputs/pfd_cluster/cts += $(STAMPS)/pfd_lane/views.done $(STAMPS)/pfd_extractor/views.done
 # The top's GDS takes in the partitions' own, so it waits for their final stage.
 inputs/pfd_cluster/final += $(STAMPS)/pfd_lane/final.done $(STAMPS)/pfd_extractor/final.done
@@ -97,11 +99,14 @@ $(STAMPS)/%.in: FORCE
 	@new=$@.$$$$; { sha256sum $(inputs/$*); echo "$(call orfs,$(patsubst %/,%,$(dir $*)))"; $(or $(settings/$*),true); } > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) views,\
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) views placeviews,\
   $(eval $(STAMPS)/$(level)/$(stage).in: $(filter $(STAMPS)/%.done,$(inputs/$(level)/$(stage))))))
 
 # The .done file holds the stage's results by content, for the next stage's inputs.
 done = sha256sum $(1) > $$@
+# The top's floorplan and placement stages read the partitions' placement views (flow/pfd_cluster/config.mk).
+early = $(if $(filter pfd_cluster,$(1)),PFD_BLOCK_VIEW_STAGE=place)
+placeviews = $(call results,$(1))/placeviews
 
 define level_rules
 $(foreach stage,$(STAGES) views,$(eval .PHONY: $(1)-$(stage)
@@ -119,25 +124,25 @@ $(STAMPS)/$(1)/floorplan.done: $(STAMPS)/$(1)/floorplan.in
 	$(call orfs,$(1)) clean_floorplan
 	$(if $(filter pfd_cluster,$(1)),python3 $(SCRIPTS)/drop_block_parameters.py \
 	  $(call results,$(1))/1_2_yosys.v pfd_lane pfd_extractor)
-	$(if $(filter pfd_cluster,$(1)),$(call orfs,$(1)) do-1_synth)
+	$(if $(filter pfd_cluster,$(1)),$(call orfs,$(1)) $(call early,$(1)) do-1_synth)
 	$(if $(filter pfd_extractor,$(1)),python3 flow/floorplan/derive.py pfd_lane \
 	  --stat $(call reports,pfd_lane)/synth_stat.txt --out $(WORK)/floorplan/pfd_lane \
 	  --platform $(FLOW_HOME)/platforms/asap7 > /dev/null)
 	python3 flow/floorplan/derive.py $(1) --stat $(call reports,$(1))/synth_stat.txt \
 	  --out $(WORK)/floorplan/$(1) --platform $(FLOW_HOME)/platforms/asap7 \
 	  --lane-outline $(WORK)/floorplan/pfd_lane/outline.json \
-	  --lane-lef $(call results,pfd_lane)/pfd_lane.lef \
-	  --extractor-lef $(call results,pfd_extractor)/pfd_extractor.lef
-	$(call orfs,$(1)) do-floorplan
+	  --lane-lef $(call placeviews,pfd_lane)/pfd_lane.lef \
+	  --extractor-lef $(call placeviews,pfd_extractor)/pfd_extractor.lef
+	$(call orfs,$(1)) $(call early,$(1)) do-floorplan
 	$(call done,$(call results,$(1))/2_floorplan.odb)
 
 $(STAMPS)/$(1)/globalplace.done: $(STAMPS)/$(1)/globalplace.in
 	$(call orfs,$(1)) clean_place
-	$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call orfs,$(1)) $(call early,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call done,$(call results,$(1))/3_3_place_gp.odb)
 
 $(STAMPS)/$(1)/place.done: $(STAMPS)/$(1)/place.in
-	$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call orfs,$(1)) $(call early,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	head -6 $(call reports,$(1))/3_pfd_summary.rpt
 	$(call done,$(call results,$(1))/3_place.odb)
 
@@ -165,12 +170,18 @@ $(STAMPS)/$(1)/views.done: $(STAMPS)/$(1)/views.in
 	for corner in $(VIEW_CORNERS); do \
 	  $(call orfs,$(1)) CORNERS=$$$$corner PFD_VIEW_CORNER=$$$$corner PFD_VIEW_SOURCE=$(view_source) do-pfd-views || exit 1; \
 	done
+	@cmp $(call results,$(1))/$(1).lef $(call placeviews,$(1))/$(1).lef || { echo "$(1): the routed abstract differs \
+	  from the placed one that the top's floorplan took; the top must be placed again from the routed views"; exit 1; }
 	$(call done,$(call view_files,$(1)))
-	sha256sum $(call results,$(1))/$(1).lef > $(STAMPS)/$(1)/abstract.new
-	if cmp -s $(STAMPS)/$(1)/abstract.new $(STAMPS)/$(1)/abstract.done; then rm $(STAMPS)/$(1)/abstract.new; \
-	else mv $(STAMPS)/$(1)/abstract.new $(STAMPS)/$(1)/abstract.done; fi
 
-$(STAMPS)/$(1)/abstract.done: $(STAMPS)/$(1)/views.done
+# The placement views, slow and fast, for the top's floorplan and placement
+$(STAMPS)/$(1)/placeviews.done: $(STAMPS)/$(1)/placeviews.in
+	mkdir -p $(call placeviews,$(1))
+	for corner in slow fast; do \
+	  $(call orfs,$(1)) CORNERS=$$$$corner PFD_VIEW_CORNER=$$$$corner PFD_VIEW_SOURCE=3_place \
+	    PFD_VIEW_DIR=$(call placeviews,$(1)) do-pfd-views || exit 1; \
+	done
+	$(call done,$(call placeviews,$(1))/$(1)_slow.lib $(call placeviews,$(1))/$(1)_fast.lib $(call placeviews,$(1))/$(1).lef)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 

@@ -3,7 +3,10 @@ export DESIGN_NAME = pfd_cluster
 # The lane's SRAMs are loaded too, because the front end checks every wrapper under rtl/.
 PFD_SRAMS = fakeram7_64x256 fakeram_256x128 fakeram_256x64
 PFD_BLOCKS = pfd_lane pfd_extractor
-PFD_BLOCK_VIEWS = $(foreach block,$(PFD_BLOCKS),$(WORK_HOME)/results/asap7/$(block)/base/$(block))
+# The floorplan and placement stages take the views of the partitions' placed databases
+# (PFD_BLOCK_VIEW_STAGE=place, from the Makefile), the later stages those of their routed ones.
+PFD_BLOCK_VIEW_STAGE ?= final
+PFD_BLOCK_VIEWS = $(foreach block,$(PFD_BLOCKS),$(WORK_HOME)/results/asap7/$(block)/base/$(if $(filter place,$(PFD_BLOCK_VIEW_STAGE)),placeviews/)$(block))
 # The netlist is written before the partitions are placed, so their views count only once they exist.
 PFD_BLOCK_LEFS = $(wildcard $(addsuffix .lef,$(PFD_BLOCK_VIEWS)))
 PFD_BLOCK_SLOW_LIBS = $(wildcard $(addsuffix _slow.lib,$(PFD_BLOCK_VIEWS)))

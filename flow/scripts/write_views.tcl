@@ -22,5 +22,8 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(PFD_VIEW_CORNER)
 set name $::env(DESIGN_NAME)
-write_timing_model -library_name ${name}_$corner $::env(RESULTS_DIR)/${name}_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
+# The placement views go to a folder of their own (PFD_VIEW_DIR), for the top's floorplan and placement.
+set dir $::env(RESULTS_DIR)
+if {[info exists ::env(PFD_VIEW_DIR)]} { set dir $::env(PFD_VIEW_DIR) }
+write_timing_model -library_name ${name}_$corner $dir/${name}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $dir/$name.lef
