@@ -81,3 +81,17 @@ What stands
   rtl check on the final netlist. Neither says anything about the chains,
   which ``scripts/scan_shift.py`` shifts.
 * The RTL and the flow are unchanged by this record.
+
+Tried again
+-----------
+
+The check was run once more with the same signoff 1.6d on the next pass's
+placed lane (run *seventh route*, ``3_place.odb`` of commit c9cf4b9, with
+``-D netlist=3_place``, 655 s). It fails as before::
+
+    FAIL  rtl          4 of 6 items passed, 655 s
+        fail registers: 9007 of 10511 registers' next states differ from the RTL
+        fail macros: 30 of 353 macro inputs differ from the RTL
+        note: 229 registers of the RTL have no partner
+
+The row stays a ``tool:`` row with the same stand-in.

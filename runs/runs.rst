@@ -12,6 +12,15 @@ and from a bounded one that of its last round.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+sixth route            eae7c20  pfd_extractor   det. route                                       3,575
+sixth route            eae7c20  pfd_extractor   global rt.   -54.8   -1,800    -32.8   0
+sixth route            eae7c20  pfd_extractor   clock tree   -19.2   -30       -35.4
+sixth route            eae7c20  pfd_extractor   placement    -103.5
+sixth route            eae7c20  pfd_lane        final        -145.2  -59,459   -14.8             0
+sixth route            eae7c20  pfd_lane        det. route                             0         0
+sixth route            eae7c20  pfd_lane        global rt.   -107.6  -38,400   -25.2   0
+sixth route            eae7c20  pfd_lane        clock tree   -15.2   -3,260    -20.9
+sixth route            eae7c20  pfd_lane        placement    -46.6
 fourth route           791803c  pfd_cluster     global rt.   -43.1             -10.6   0
 fourth route           27607ee  pfd_cluster     global rt.                             GRT-0116
 fourth route           27607ee  pfd_cluster     clock tree   -51.5   -807      +6.8
