@@ -93,6 +93,8 @@ inputs/pfd_cluster/floorplan += $(SCRIPTS)/drop_block_parameters.py
 inputs/pfd_cluster/cts += $(SCRIPTS)/top_clock.tcl
 inputs/pfd_extractor/cts += $(SCRIPTS)/extractor_clock.tcl
 inputs/pfd_lane/cts += $(SCRIPTS)/lane_clock.tcl
+inputs/pfd_extractor/globalplace += $(SCRIPTS)/port_registers.tcl
+inputs/pfd_extractor/place += $(SCRIPTS)/release_port_registers.tcl
 
 $(STAMPS)/%.in: FORCE
 	@mkdir -p $(@D)

@@ -93,16 +93,21 @@ if { $chain_count == 0 } {
 
 # Rough placement
 # When every pin was fixed in the floorplan, the flow skips this global placement, so it is run here for the positions.
+# Port registers may already stand at their pins, so the test is on every flop.
 set flops {}
+set unplaced 0
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
     lappend flops $inst
+    if { ![$inst isPlaced] } {
+      incr unplaced
+    }
   }
 }
 if { [llength $flops] == 0 } {
   utl::error FLW 913 "No scan flops to stitch."
 }
-if { ![[lindex $flops 0] isPlaced] } {
+if { $unplaced > 0 } {
   global_placement -skip_io -density [place_density_with_lb_addon]
 }
 

@@ -63,6 +63,12 @@ Each partition has its own grid: M1/M2 rails, M5 straps, M6 straps in the extrac
 
 `scan_swap.tcl` replaces every DFFHQN by the SDFH of the same size and Vt after the floorplan and ties SE to `scan_en`. After a rough global placement, `scan_stitch.tcl` takes the scan ports that no partition uses (a free `scan_in` and a `scan_out` held by a tie cell), cuts the flops into one vertical strip per chain and runs each chain north along the west half of its strip and back south along the east half, so both ends are near the south pins. SDFH has only QN, so the chains invert. A chain never ends on the first stage of a `pfd_sync`.
 
+## Placement
+
+Global placement runs timing and routability driven at a target density of 0.60, and detailed placement keeps one free site beside every cell. Setup repair waits for the clock tree, so the placement report shows the placer's positions as they are.
+
+In the extractor, `port_registers.tcl` places the register behind each output port (`mat*` and the lanes' `ln*_credit` and `ln*_desc_credit`) on the nearest free site to its pin before the chains are stitched, and holds it there through global placement. The register is found by following the port's net back through inverters and buffers that drive nothing else. `release_port_registers.tcl` hands the registers back before repair, so that they can be sized and legalized. The port budget leaves 274.5 ps from the clock edge to the pin, while the matcher registers' inputs kept at least 595 ps in the sixth route, so the wire from the crossbar belongs before the register. Left to itself, the placer kept them beside the crossbar at mid-height, pulled there by their data inputs and their scan neighbours, up to 190 um from their pins.
+
 ## Flow checks
 
 `flow_checks.tcl` runs at the end of global placement and fails the stage on any of these:
