@@ -12,6 +12,9 @@ and from a bounded one that of its last round.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+top links check        ef7ef8d  pfd_cluster     clock tree   -34.9   -1,054    -41.8
+top links check        c9cf4b9  pfd_cluster     global rt.   -139.5  -2,372    -20.3   0
+top links check        c9cf4b9  pfd_cluster     clock tree   -47.6   -7,085    -16.7
 fourth route           791803c  pfd_cluster     global rt.   -43.1             -10.6   0
 fourth route           27607ee  pfd_cluster     global rt.                             GRT-0116
 fourth route           27607ee  pfd_cluster     clock tree   -51.5   -807      +6.8
