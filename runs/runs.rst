@@ -12,6 +12,9 @@ and from a bounded one that of its last round.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+top links check        ef7ef8d  pfd_cluster     clock tree   -34.9   -1,054    -41.8
+top links check        c9cf4b9  pfd_cluster     global rt.   -139.5  -2,372    -20.3   0
+top links check        c9cf4b9  pfd_cluster     clock tree   -47.6   -7,085    -16.7
 sixth route            eae7c20  pfd_extractor   det. route                                       3,575
 sixth route            eae7c20  pfd_extractor   global rt.   -54.8   -1,800    -32.8   0
 sixth route            eae7c20  pfd_extractor   clock tree   -19.2   -30       -35.4
