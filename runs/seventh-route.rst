@@ -1,0 +1,72 @@
+Seventh route
+=============
+
+The machine was replaced again between sessions and the sixth route's
+build was lost with it. We started the pass again from a clean clone of
+main with an empty build folder, at 15:13 UTC on 2026-12-22: first
+``make -j2 pfd_lane-place pfd_extractor-place`` on commit 4898c05, then
+``make -j3 signoff`` on commit c9cf4b9, pulled in between the two (its
+changes touch no partition stage up to placement). RTL is 3b678af
+throughout, and the lane carries ``lane_clock.tcl`` (commit 39d805b).
+
+Pass changes
+------------
+
+Three changes came in ahead of this pass, to shorten it and to repair the
+lane's setup where it is lost.
+
+* Global route and its repairs now run outside the detailed-route lock, so
+  that one partition's global route goes on while the other's detailed
+  route runs (commit 4898c05).
+* The lane repairs setup and then hold on its global routes, as the top
+  does. In the sixth route its setup fell from -15.2 ps after the tree to
+  -107.6 ps at global route and -145.2 ps routed, on the state loop's
+  ``started_q`` fanout into the stage registers' load select, which only
+  the routes' parasitics show (commit 4898c05).
+* The top's floorplan and placement read the partitions' views written
+  from their placed databases, so that they run while the partitions are
+  routed. Its clock tree and later stages read the routed views, and the
+  routed views' stage stops the pass if the routed abstract differs from
+  the placed one (commit c9cf4b9).
+
+Stages
+------
+
+==========================  ===========================  ===========================
+Stage report, SS            Lane                         Extractor
+==========================  ===========================  ===========================
+Cells after synthesis       65,551                       44,628
+Placement, setup WNS        -46.6 ps                     -103.5 ps
+After the tree, setup       -18.1 ps (TNS -0.19 ns)      -19.2 ps (TNS -0.03 ns)
+After the tree, hold SS/FF  +8.8 / -3.1 ps               -28.4 / -35.4 ps
+After global route, setup   -26.5 ps (TNS -3.8 ns)       -54.8 ps (TNS -1.8 ns)
+After global route, hold    +7.3 / -5.9 ps               -24.4 / -32.8 ps
+==========================  ===========================  ===========================
+
+Up to global route the extractor gave the sixth route's figures to the
+digit. The lane's global route read -90.0 ps before its repair (sixth
+route -107.6 ps, without ``lane_clock.tcl``). The setup repair took it to
++0.05 ps in 905 s (213 cells resized, 10 buffers), and the hold repair
+after it ran 2,892 s and stopped on RSZ-0064 at -5.9 ps within its margin,
+on ``g_buffer[3].data_q[235]``. With the new cells routed again, the
+stage report reads -26.5 ps at SS, a quarter of the sixth route's miss,
+and a fifth of its TNS.
+
+The top placed on the partitions' placement views at +893.6 ps of setup
+at SS (39,088 cells, 77.2% of its core with the blocks).
+
+Extractor routed
+----------------
+
+The extractor's detailed route took the lock first and ended clean after
+seven rounds (23,698, 3,575, 2,825, 115, 5, 1 and 0 violations), in
+2 hours 39 minutes at a peak of 30.9 GB, beside the lane's global route
+and the helper trials. Its rounds took longer than in the fourth route
+(43 and 55 minutes for the first two, against 29 and 34), on the same
+settings. The final report::
+
+    slow: setup WNS -63.1 ps TNS -1265.8 ps, hold WNS -36.5 ps TNS -514.6 ps
+    fast: setup WNS 88.3 ps TNS 0.0 ps, hold WNS -38.1 ps TNS -2205.7 ps
+
+Its views were written one corner a session, and the routed abstract
+equals the placed one that the top's floorplan took.
