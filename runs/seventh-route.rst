@@ -70,3 +70,37 @@ settings. The final report::
 
 Its views were written one corner a session, and the routed abstract
 equals the placed one that the top's floorplan took.
+
+Extractor's whole run
+---------------------
+
+A whole ``signoff`` run of the routed extractor was started by hand at
+19:05 (``-j 4``, beside the lane's detailed route) and ended after 58
+minutes::
+
+    SIGNOFF FAIL pfd_extractor (not signed off): 24 passed; failed: clocks; open: slack, electrical, record
+
+DRC (98 of 490 sampled windows), LVS, equiv, rtl, gatesim, bench,
+coverage, mutants (28 of 30), IR (0.67%, 4.7 mV) and routing pass. The one
+check outside the pending rows was ``clocks``, which this run failed for
+the first time: five clock pins over the 60 ps slew limit at TT, worst
+111.6 ps at ``g_lane[0].u_lane.cut_window[100]``. Row
+``pfd_extractor:clocks`` now holds it, and the extractor's other rows take
+this run's figures:
+
+============  ==============================================================
+Check         Worst figure
+============  ==============================================================
+slack         hold at FF -48.1 ps, ``ln3_data[17]`` into the lanes' input
+              registers (799 endpoints, TNS -6.8 ns), -45.1 ps at SS;
+              output setup at SS -73.8 ps at ``mat3_window[39]`` (91 of 743
+              outputs); input setup at SS -29.0 ps on 7 endpoints
+electrical    66 pins over the slew limit at SS, worst 0.415 ns
+clocks        clock slew 111.6 ps at TT (5 pins)
+record        no signed-off figures yet
+============  ==============================================================
+
+The placement-stage miss at the outputs is the one that record
+*Extractor port registers* removes at placement, and this run does not
+have that change. A second whole run with the new rows was started at
+20:05.

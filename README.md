@@ -16,7 +16,7 @@ The picture is the routed top level from run *fourth route* (flow of commit
 to 600 pixels wide with ImageMagick: four lanes along
 the south edge, the eight FIFO SRAMs above them, and the extractor on the
 east at full height, with the top's links to the extractor on M6 over the
-lanes. The routed extractor of run *fourth route* and the routed held-beat lane of run *sixth route* (RTL 3b678af) are in
+lanes. The routed extractor of run *seventh route* and the routed held-beat lane of run *sixth route* (both RTL 3b678af) are in
 `doc/pictures/pfd_lane.png` and `doc/pictures/pfd_extractor.png`, drawn the
 same way and reduced to 360 pixels wide with ImageMagick.
 
@@ -44,13 +44,13 @@ held-beat lane (commit 3b678af), which no level has been routed with yet.
 | First beat to first window | at most 20 cycles | 19 cycles | bench, 283fe6f |
 | Back-to-back one-beat segments | half rate, 102.4 Gb/s (review R9) | 107.4 Gb/s | bench, 283fe6f |
 | Core clock at placement, lane | WNS at least -62 ps (5%) | -203.7 ps, the stage registers' load select behind the state loop | fourth route, 326c5a1 (third route the same) |
-| Core clock at placement, extractor | WNS at least -62 ps | -54.4 ps | fourth route, 326c5a1 |
+| Core clock at placement, extractor | WNS at least -62 ps | -103.5 ps, all at output ports (fourth route -54.4 ps); +104.8 ps with the output port registers held at their pins (commit 0d386cf, to placement only) | seventh route, c9cf4b9; record *Extractor port registers* |
 | Core clock at placement, top | WNS at least -62 ps | +882.7 ps on the partitions' placement views | fourth route, 326c5a1 |
 | Core clock after the tree | no negative slack at sign-off | lane -77.8 ps (TNS -110.8 ns), extractor -25.4 ps, top -51.5 ps on the partitions' routed views | fourth route: lane bac72e1, extractor 445a0c6, top 27607ee |
 | Hold after the tree, FF | no negative slack at sign-off | lane -8.7 ps, extractor -22.0 ps (TNS -3.0 ns), top +6.8 ps | fourth route, as above |
 | Register arrival spread, SS | not specified (the own check uses 62.5 ps) | after the tree: lane 71.7 ps, extractor 82.8 ps, top 91.3 ps; routed: lane 79.6 ps, extractor 91.6 ps, top 113.1 ps | fourth route |
-| Setup, SS, routed | no negative slack | lane -145.2 ps (TNS -54.8 ns; sixth route, RTL 3b678af); extractor -46.5 ps on 54 inputs, -69.1 ps at the mat0_window outputs; top -176.0 ps (152 endpoints, TNS -6.1 ns), an ingress input into its skid through two hold buffers; flat cluster -268 ps (TNS -1,737.7 ns), the lanes' own path | signoff, fourth route; flat_timing.tcl on the same run |
-| Hold, FF, routed | no negative slack | lane -20.2 ps on 442 endpoints, in_data into the input buffer (sixth route, RTL 3b678af); extractor -32.4 ps on 630 endpoints (TNS -5.9 ns), at the lanes' input registers; top -11.5 ps on 26 endpoints (TNS -0.12 ns), ingress inputs into the skids, and -30.2 ps at SS on a scan input into lane 1; flat cluster -16 ps at FF, -33 ps at SS | signoff, fourth route; flat_timing.tcl on the same run |
+| Setup, SS, routed | no negative slack | lane -145.2 ps (TNS -54.8 ns; sixth route, RTL 3b678af); extractor -73.8 ps at the mat3_window outputs (91 of 743), -29.0 ps on 7 inputs (seventh route, RTL 3b678af); top -176.0 ps (152 endpoints, TNS -6.1 ns), an ingress input into its skid through two hold buffers; flat cluster -268 ps (TNS -1,737.7 ns), the lanes' own path | signoff, fourth route; flat_timing.tcl on the same run |
+| Hold, FF, routed | no negative slack | lane -20.2 ps on 442 endpoints, in_data into the input buffer (sixth route, RTL 3b678af); extractor -48.1 ps on 799 endpoints (TNS -6.8 ns; seventh route), at the lanes' input registers; top -11.5 ps on 26 endpoints (TNS -0.12 ns), ingress inputs into the skids, and -30.2 ps at SS on a scan input into lane 1; flat cluster -16 ps at FF, -33 ps at SS | signoff, fourth route; flat_timing.tcl on the same run |
 | Cells, lane | 21,000 planned, 42,000 locked | 61,503 after synthesis (the size check allows 1.5 times the locked count), 64,447 placed, 68,910 routed | third route, 4f36917 |
 | Cells, extractor | 22,000 planned, 44,000 locked | 44,628 after synthesis, 46,046 placed, 55,939 routed (hold repair's delay cells) | third route, 4f36917 |
 | Cells, top's own logic | 10,000 planned, 20,000 locked | 34,589 after synthesis, above the 30,000 that the size check allows (the four ingress FIFOs hold 56%); 52,184 routed, link repeaters and hold buffers included, 32,495 by the size check's count | third route, 4f36917 (`make units`); fourth route |
@@ -58,14 +58,14 @@ held-beat lane (commit 3b678af), which no level has been routed with yet.
 | Utilization, extractor | 44%, at most 48% after the strip | 44.4% placed, 47.3% routed, 49.3% projected after the strip | third route, 4f36917; routed from the fourth route (`check_targets.py`) |
 | Channels | at most 12 um | 9.8 to 10.4 um | fourth route (`check_targets.py`) |
 | SLVT share | at most 32% | lane 17.4%, extractor 7.0% and top 2.0% routed | fourth route (`check_targets.py`) |
-| Mutants, all modules | 26 of 30 | lane 28, extractor 27, cluster 24 | signoff --only mutants, 283fe6f |
+| Mutants, all modules | 26 of 30 | lane 28, extractor 28 (seventh route's whole run), cluster 24 | signoff --only mutants, 283fe6f; seventh route |
 | Mutants, control logic | 14 of 20 | 20 of 20 at every level | signoff --only mutants, 283fe6f |
 | Coverage | 90% of lines and branches | lane 99.4% and 98.9%, extractor 100% and 100%, cluster 99.6% and 99.2% | signoff --only coverage, 283fe6f |
 | Scan shift | every chain shifts | lane 20 items, extractor 28 and cluster 122 (120 chains, 53,645 flops) on the routed netlists | scan_shift.py, fourth route |
 | Global route | no overflow | lane 0, extractor 0; top 0 after 31 extra rounds with the link repeaters (1,985 after the stock 30); 0 after 14 with only the long or critical links buffered | fourth route (top 791803c); top link repeaters, 281c7f7 (trial) |
 | Detailed route | no violations | lane 0 after seven rounds, extractor 0 after six, top 0 after nine (with the supply stubs at the extractor's pins removed; 28 left without) | fourth route, top 86e748e |
-| Static IR drop | 3% per rail, top 2%, partitions 1% | lane 0.24% VDD, 0.29% VSS; extractor 0.47% VDD, 0.44% VSS (static, supplies ideal at each partition's pins); top 5.69% VDD, 6.10% VSS at lane 0's pins, from the bumps; across the hierarchy 5.77 to 6.35% at the lanes and 2.79% at the extractor | signoff, fourth route; ir_sum.py on the same run |
-| DRC, LVS | clean | lane and extractor: DRC passes on 49 of 242 and 99 of 495 sampled windows; top: DRC passes on 436 of 2,176 sampled windows; LVS passes at every level (metal and vias traced to the cells' pins, since the kit has no LVS deck) | signoff, fourth route |
+| Static IR drop | 3% per rail, top 2%, partitions 1% | lane 0.24% VDD, 0.29% VSS; extractor 0.47% VDD, 0.44% VSS (static, supplies ideal at each partition's pins), 0.67% (4.7 mV) on its worst rail in the seventh route; top 5.69% VDD, 6.10% VSS at lane 0's pins, from the bumps; across the hierarchy 5.77 to 6.35% at the lanes and 2.79% at the extractor | signoff, fourth route; ir_sum.py on the same run |
+| DRC, LVS | clean | lane and extractor: DRC passes on 49 of 242 and 99 of 495 sampled windows (extractor of the seventh route: 98 of 490); top: DRC passes on 436 of 2,176 sampled windows; LVS passes at every level (metal and vias traced to the cells' pins, since the kit has no LVS deck) | signoff, fourth route |
 
 ## What is closed and what is open
 
@@ -111,11 +111,14 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   only the long or critical links (record *Top link repeaters*), which
   global route took in 14 extra rounds instead of 31, but no detailed route
   has run with it.
-* The extractor's port inputs still miss hold at FF by 32.4 ps (630
-  endpoints) and setup at SS by 46.5 ps (54 inputs), and its mat0_window
-  outputs setup by 69.1 ps.
-* Slew over 0.32 ns on 172 lane pins and 292 extractor pins at SS, and one
-  lane register's clock slew at TT; one of the top's port registers is
+* The extractor's port inputs still miss hold at FF by 48.1 ps (799
+  endpoints) and setup at SS by 29.0 ps (7 inputs), and its matcher
+  outputs setup by 73.8 ps (run *seventh route*). Its whole run ends
+  SIGNOFF FAIL on one check outside the pending rows, a clock slew of
+  111.6 ps at TT on five clock pins, which row `pfd_extractor:clocks` now
+  holds.
+* Slew over 0.32 ns on 172 lane pins and 66 extractor pins at SS, and a
+  few lane and extractor registers' clock slew at TT; one of the top's port registers is
   0.4 ps over the port skew limit at TT and 1.6 ps at FF.
 * The top's static drop is 5.69% on VDD and 6.10% on VSS at lane 0's pins,
   against 2%, and 5.8 to 6.4% across the hierarchy at the lanes, against 3%.
@@ -129,21 +132,18 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   what the size check allows.
 * The cluster's mutant draw catches 24 of 30.
 * `make signoff` has not yet run to its end as one command from a clean
-  checkout; one full pass takes longer than a session here. Run *sixth
-  route*, `make -j2 signoff` from a clean clone of eae7c20 (RTL 3b678af),
-  routed the lane clean (final report -145.2 ps of setup at SS, TNS
-  -59.5 ns, and -14.8 ps of hold at FF, the fifth route's figures) and
-  started the extractor's detailed route again after the kernel killed it
-  beside the lane's (the route stages now run under a lock). A whole run of
-  the routed lane ends SIGNOFF OPEN with 23 passed (open: rtl, slack,
-  clocks, electrical, record), and DRC and LVS pass. The extractor reads
-  -103.5 ps at placement, against the target of -62. The stamps let the same
-  command go on where a stop leaves it.
-* Commit 39d805b clocks the lane's input buffer entries ahead of the mean
-  after the tree (`flow/scripts/lane_clock.tcl`), which took the lane's hold
-  after the tree from -25.0 to +8.8 ps at SS and from -20.9 to -3.1 ps at
-  FF; no level has been routed with it yet, and the sixth route's clone
-  runs without it.
+  checkout, since one full pass takes longer than a session here and the
+  build folder did not survive between sessions. Run *seventh route* is
+  `make -j3 signoff` from a clean clone of c9cf4b9 (RTL 3b678af, with
+  `lane_clock.tcl` and the lane's repair on its global routes). The
+  extractor routed clean (final report -63.1 ps setup at SS, -38.1 ps hold
+  at FF), and the lane's global route read -26.5 ps against -107.6 in the
+  sixth route. The top was placed on the partitions' placement views; its
+  tree and routing wait for the lane's routed views. The stamps let the
+  same command go on where a stop leaves it.
+* Commit 0d386cf (the extractor's output port registers held at their
+  pins) and the findings of record *Top links check* at the top's tree
+  and global route came after the seventh route started and are not in it.
 
 ## Test
 
