@@ -43,11 +43,11 @@ held-beat lane (commit 3b678af), which no level has been routed with yet.
 | Lane throughput | 204.8 Gb/s | 204.8 Gb/s (`bench_lane_gbps`) | bench, 283fe6f |
 | First beat to first window | at most 20 cycles | 19 cycles | bench, 283fe6f |
 | Back-to-back one-beat segments | half rate, 102.4 Gb/s (review R9) | 107.4 Gb/s | bench, 283fe6f |
-| Core clock at placement, lane | WNS at least -62 ps (5%) | -203.7 ps, the stage registers' load select behind the state loop | fourth route, 326c5a1 (third route the same) |
+| Core clock at placement, lane | WNS at least -62 ps (5%) | -46.6 ps on the held-beat lane (RTL 283fe6f read -203.7 ps, the stage registers' load select behind the state loop) | seventh route, c9cf4b9 (fourth route, 326c5a1) |
 | Core clock at placement, extractor | WNS at least -62 ps | -103.5 ps, all at output ports (fourth route -54.4 ps); +104.8 ps with the output port registers held at their pins (commit 0d386cf, to placement only) | seventh route, c9cf4b9; record *Extractor port registers* |
 | Core clock at placement, top | WNS at least -62 ps | +882.7 ps on the partitions' placement views | fourth route, 326c5a1 |
-| Core clock after the tree | no negative slack at sign-off | lane -77.8 ps (TNS -110.8 ns), extractor -25.4 ps, top -51.5 ps on the partitions' routed views | fourth route: lane bac72e1, extractor 445a0c6, top 27607ee |
-| Hold after the tree, FF | no negative slack at sign-off | lane -8.7 ps, extractor -22.0 ps (TNS -3.0 ns), top +6.8 ps | fourth route, as above |
+| Core clock after the tree | no negative slack at sign-off | lane -18.1 ps (TNS -0.19 ns), extractor -19.2 ps; top -51.5 ps on the partitions' routed views | lane and extractor seventh route, c9cf4b9; top fourth route, 27607ee |
+| Hold after the tree, FF | no negative slack at sign-off | lane -3.1 ps, extractor -35.4 ps (TNS -10.2 ns); top +6.8 ps | as above |
 | Register arrival spread, SS | not specified (the own check uses 62.5 ps) | after the tree: lane 71.7 ps, extractor 82.8 ps, top 91.3 ps; routed: lane 79.6 ps, extractor 91.6 ps, top 113.1 ps | fourth route |
 | Setup, SS, routed | no negative slack | lane -145.2 ps (TNS -54.8 ns; sixth route, RTL 3b678af); extractor -73.8 ps at the mat3_window outputs (91 of 743), -29.0 ps on 7 inputs (seventh route, RTL 3b678af); top -176.0 ps (152 endpoints, TNS -6.1 ns), an ingress input into its skid through two hold buffers; flat cluster -268 ps (TNS -1,737.7 ns), the lanes' own path | signoff, fourth route; flat_timing.tcl on the same run |
 | Hold, FF, routed | no negative slack | lane -20.2 ps on 442 endpoints, in_data into the input buffer (sixth route, RTL 3b678af); extractor -48.1 ps on 799 endpoints (TNS -6.8 ns; seventh route), at the lanes' input registers; top -11.5 ps on 26 endpoints (TNS -0.12 ns), ingress inputs into the skids, and -30.2 ps at SS on a scan input into lane 1; flat cluster -16 ps at FF, -33 ps at SS | signoff, fourth route; flat_timing.tcl on the same run |
