@@ -104,3 +104,27 @@ The placement-stage miss at the outputs is the one that record
 *Extractor port registers* removes at placement, and this run does not
 have that change. A second whole run with the new rows was started at
 20:05.
+
+Lane routed
+-----------
+
+The lane's detailed route took the lock after the extractor's and ended
+clean after six rounds (31,358, 5,935, 5,031, 183, 11 and 0 violations),
+in 1 hour 55 minutes at a peak of 26.6 GB, beside the extractor's whole
+run. Its final report against the sixth route's:
+
+===================  ==============================  ==============================
+Final report         Sixth route                     Seventh route
+===================  ==============================  ==============================
+Setup at SS          -145.2 ps, TNS -59.5 ns         -79.0 ps, TNS -24.4 ns
+Hold at FF           -14.8 ps, TNS -2.1 ns           -9.3 ps, TNS -0.01 ns
+Hold at SS           -15.6 ps                        +15.8 ps
+Register arrivals    288.0 to 365.3 ps               256.0 to 370.7 ps
+===================  ==============================  ==============================
+
+The worst setup path now runs from ``use_saved`` into
+``u_loop.offset_q[38]`` inside the state loop, and the one hold miss at FF
+is ``out_credit`` into ``credit_q``. Its views were written and the routed
+abstract equals the placed one. The whole run of the routed lane started
+at 21:08, and the top's clock-tree stage started on both partitions'
+routed views.

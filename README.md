@@ -137,9 +137,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   `make -j3 signoff` from a clean clone of c9cf4b9 (RTL 3b678af, with
   `lane_clock.tcl` and the lane's repair on its global routes). The
   extractor routed clean (final report -63.1 ps setup at SS, -38.1 ps hold
-  at FF), and the lane's global route read -26.5 ps against -107.6 in the
-  sixth route. The top was placed on the partitions' placement views; its
-  tree and routing wait for the lane's routed views. The stamps let the
+  at FF), and so did the lane (final report -79.0 ps setup at SS, TNS
+  -24.4 ns, against -145.2 ps and -59.5 ns in the sixth route, and -9.3 ps
+  hold at FF on one endpoint). The top was placed on the partitions'
+  placement views, and its tree started on their routed views. The stamps let the
   same command go on where a stop leaves it.
 * Commit 0d386cf (the extractor's output port registers held at their
   pins) and the findings of record *Top links check* at the top's tree
