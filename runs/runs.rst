@@ -12,6 +12,17 @@ and from a bounded one that of its last round.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+seventh route          c9cf4b9  pfd_lane        final        -79.0   -24,433   -9.3              0
+seventh route          c9cf4b9  pfd_lane        det. route                             0         0
+seventh route          c9cf4b9  pfd_lane        global rt.   -26.5   -3,772    -5.9    0
+seventh route          c9cf4b9  pfd_lane        clock tree   -18.1   -190      -3.1
+seventh route          c9cf4b9  pfd_lane        placement    -46.6             -1.2                      9,047
+seventh route          c9cf4b9  pfd_extractor   final        -63.1   -1,266    -38.1             0
+seventh route          c9cf4b9  pfd_extractor   det. route                             0         0
+seventh route          c9cf4b9  pfd_extractor   global rt.   -54.8   -1,784    -32.8   0
+seventh route          c9cf4b9  pfd_extractor   clock tree   -19.2   -26       -35.4
+seventh route          c9cf4b9  pfd_extractor   placement    -103.5            -12.1                     7,802
+seventh route          c9cf4b9  pfd_cluster     placement    +893.6            15.6                      6,361
 top links check        ef7ef8d  pfd_cluster     clock tree   -34.9   -1,054    -41.8
 top links check        c9cf4b9  pfd_cluster     global rt.   -139.5  -2,372    -20.3   0
 top links check        c9cf4b9  pfd_cluster     clock tree   -47.6   -7,085    -16.7
