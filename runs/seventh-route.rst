@@ -102,8 +102,10 @@ record        no signed-off figures yet
 
 The placement-stage miss at the outputs is the one that record
 *Extractor port registers* removes at placement, and this run does not
-have that change. A second whole run with the new rows was started at
-20:05.
+have that change. A second whole run with the new rows, started at 20:05 (``-j 3``, beside
+the lane's detailed route), ended after 80 minutes with the same figures::
+
+    SIGNOFF OPEN pfd_extractor (not signed off): 24 passed; open: slack, clocks, electrical, record
 
 Lane routed
 -----------

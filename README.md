@@ -114,9 +114,8 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 * The extractor's port inputs still miss hold at FF by 48.1 ps (799
   endpoints) and setup at SS by 29.0 ps (7 inputs), and its matcher
   outputs setup by 73.8 ps (run *seventh route*). Its whole run ends
-  SIGNOFF FAIL on one check outside the pending rows, a clock slew of
-  111.6 ps at TT on five clock pins, which row `pfd_extractor:clocks` now
-  holds.
+  SIGNOFF OPEN with 24 passed (open: slack, clocks, electrical, record),
+  the clocks item a clock slew of 111.6 ps at TT on five clock pins.
 * Slew over 0.32 ns on 172 lane pins and 66 extractor pins at SS, and a
   few lane and extractor registers' clock slew at TT; one of the top's port registers is
   0.4 ps over the port skew limit at TT and 1.6 ps at FF.
