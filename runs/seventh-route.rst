@@ -130,3 +130,11 @@ is ``out_credit`` into ``credit_q``. Its views were written and the routed
 abstract equals the placed one. The whole run of the routed lane started
 at 21:08, and the top's clock-tree stage started on both partitions'
 routed views.
+
+Top's clock tree
+----------------
+
+The top's clock-tree stage ran on both partitions' routed views and
+reads -52.7 ps of setup at SS (TNS -1.8 ns), -5.7 ps of hold at SS on one
+endpoint and +5.4 ps at FF, with the top's registers at 563.4 to 662.6 ps
+at SS. Its global route started at 21:20.
