@@ -184,6 +184,18 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if { [catch { repair_timing_helper -hold -max_buffer_percent 30 } message] } {
   puts "Hold repair stopped: $message"
 }
+
+# Hold buffers at the top beside their loads, and a second repair for the hold that the moves gave back
+if { [info exists ::env(PFD_TOP_CLOCK_TCL)] } {
+  pfd_hold_buffers_to_loads
+  estimate_parasitics -placement
+  if { [catch { repair_timing_helper -hold -max_buffer_percent 30 } message] } {
+    puts "Hold repair stopped: $message"
+  }
+  pfd_hold_buffers_to_loads
+  estimate_parasitics -placement
+  pfd_partition_input_hold $::env(HOLD_SLACK_MARGIN)
+}
 log_cmd detailed_placement
 check_placement -verbose
 log_cmd estimate_parasitics -placement

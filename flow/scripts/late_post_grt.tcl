@@ -19,6 +19,22 @@ if { [info exists ::env(PFD_GRT_REPAIR)] } {
     puts "Hold repair stopped: $message"
   }
 
+  # Hold buffers at the top beside their loads
+  # The moved buffers give back some hold, so a second repair follows on the new routes. It is bounded
+  # because every buffer costs it an update of the global-route parasitics.
+  if { [info exists ::env(PFD_TOP_CLOCK_TCL)] } {
+    source $::env(PFD_TOP_CLOCK_TCL)
+    pfd_hold_buffers_to_loads
+    log_cmd global_route -start_incremental
+    log_cmd detailed_placement
+    log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_moves.rpt
+    log_cmd estimate_parasitics -global_routing
+    if { [catch { repair_timing_helper -hold -max_buffer_percent 10 -max_iterations 400 } message] } {
+      puts "Hold repair stopped: $message"
+    }
+    pfd_hold_buffers_to_loads
+  }
+
   # New cells on their rows, and their nets routed again
   log_cmd global_route -start_incremental
   log_cmd detailed_placement

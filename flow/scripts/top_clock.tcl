@@ -231,7 +231,7 @@ proc pfd_balance_clock_gates {} {
 # and no chain can take that back. Each partition's feed is then padded, about 25 ps a buffer, until its
 # registers (pin arrival plus insertion) meet the top's mean. The extractor's insertion is about 90 ps
 # longer than a lane's, so it takes fewer buffers.
-proc pfd_pad_partition_feeds { feed_ends mean } {
+proc pfd_pad_partition_feeds { feed_ends mean {suffix lead} } {
   set block [ord::get_db_block]
   foreach {pin_name net_name} $::pfd_partition_clocks {
     set inst [$block findInst [file dirname $pin_name]]
@@ -239,7 +239,7 @@ proc pfd_pad_partition_feeds { feed_ends mean } {
     set count [expr { int(round(($mean - [pfd_pin_arrival $pin_name] - $insertion) / 25.0)) }]
     if { $count > 0 } {
       set iterm [dict get $feed_ends $pin_name]
-      pfd_insert_chain pad_[string map {/ _} $pin_name]_lead [$iterm getNet] [list $iterm] $count
+      pfd_insert_chain pad_[string map {/ _} $pin_name]_$suffix [$iterm getNet] [list $iterm] $count
     }
   }
   estimate_parasitics -placement
@@ -337,6 +337,23 @@ proc pfd_balance_partition_clocks {} {
     }
   }
 
+  # A partition that ends later than the target moves it too
+  # No feed can be made shorter than its line of buffers, and the extractor's insertion is some 110 ps
+  # longer than a lane's. On the clock-tree views its registers came 44 ps after the top's mean (647
+  # against 603 ps at SS), and the matcher outputs missed setup by 47.6 ps after the tree. The other
+  # partitions and the top's own registers are then brought to the latest one.
+  set latest 0.0
+  foreach {pin_name net_name} $::pfd_partition_clocks {
+    set inst [$block findInst [file dirname $pin_name]]
+    set insertion [pfd_view_insertion [[$inst getMaster] getName] [file tail $pin_name]]
+    set latest [expr { max($latest, [pfd_pin_arrival $pin_name] + $insertion) }]
+  }
+  if { $latest > $target + 12.5 } {
+    pfd_pad_partition_feeds $feed_ends $latest latest
+    set target $latest
+    puts [format "Target for the top's registers: %.1f ps at %s, the latest partition" $target $corner]
+  }
+
   # One chain a clock in front of its register tree, sized from one buffer's delay and corrected once
   foreach clock [all_clocks] {
     if { [$clock is_virtual] } {
@@ -375,4 +392,114 @@ proc pfd_balance_partition_clocks {} {
   log_cmd detailed_placement
   estimate_parasitics -placement
   source $::env(PFD_SDC)
+}
+
+# Hold buffers beside their loads
+# The hold repair puts its buffer between the driver and the first load of the path, and for an ingress
+# pin the driver is the west edge. An HB4xp67 then drives the wire up to the input buffer north of the
+# lanes (hold25733, 15.5 fF at 367 ps of slew, 271 ps at SS against some 110 ps at FF), so every ps of
+# hold it buys costs about 2.5 ps of setup. Each hold buffer whose loads lie more than 20 um away is moved
+# to them, and the stronger driver before it takes the wire. Chains need one round a buffer.
+proc pfd_hold_buffers_to_loads {} {
+  set limit [ord::microns_to_dbu 20]
+  set total 0
+  for { set round 0 } { $round < 4 } { incr round } {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { ![string match HB* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lassign [$iterm getAvgXY] found x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if { [llength $xs] == 0 } {
+        continue
+      }
+      set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+      set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+      lassign [[$inst findITerm A] getAvgXY] found from_x from_y
+      if { abs($x - $from_x) + abs($y - $from_y) > $limit } {
+        $inst setLocation $x $y
+        incr moved
+      }
+    }
+    incr total $moved
+    if { $moved == 0 } {
+      break
+    }
+  }
+  puts "Hold buffers moved to their loads: $total"
+}
+
+# Hold at partition inputs fed from a port
+# The hold repair rates a buffer by its delay into the endpoint's own net. The extractor's view gives
+# mat0_credit 17 fF of pin capacitance, its wire inside the partition, where the other credit pins have
+# 1 to 7 fF. An HB4xp67 into 17 fF is rated near 300 ps at SS against 226 ps of setup slack, so the
+# repair passes over every driver of that path, even the port, whose buffer would drive one input buffer.
+# Such a pin gets hold buffers between its port and the port's first cell, one at a time, while setup
+# keeps 100 ps.
+proc pfd_partition_input_hold { margin } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+  foreach inst [$block getInsts] {
+    set cell [$inst getMaster]
+    if { ![$cell isBlock] || [string match fakeram* [$cell getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" } {
+        continue
+      }
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set hold [get_property $pin slack_min]
+      if { ![string is double -strict $hold] || $hold >= $margin } {
+        continue
+      }
+
+      # Back through buffers to a port
+      set net [$iterm getNet]
+      while { [llength [$net getBTerms]] == 0 } {
+        set driver [$net getFirstOutput]
+        if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      set loads [$net getITerms]
+      if { [llength [$net getBTerms]] != 1 || [llength $loads] != 1 } {
+        continue
+      }
+
+      set load [lindex $loads 0]
+      lassign [$load getAvgXY] found x y
+      set count 0
+      while { $hold < $margin && [get_property $pin slack_max] > 100.0 && $count < 4 } {
+        set name [string map {/ _} [$inst getName]/[[$iterm getMTerm] getName]]
+        set buffer [odb::dbInst_create $block $master hold_port_${name}_$count]
+        set output [odb::dbNet_create $block net_hold_port_${name}_$count]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $load disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $load connect $output
+        set net $output
+        estimate_parasitics -placement
+        set hold [get_property $pin slack_min]
+        incr count
+      }
+      puts [format "%s/%s: %d hold buffers at its port, hold %.1f ps, setup %.1f ps" [$inst getName] \
+        [[$iterm getMTerm] getName] $count $hold [get_property $pin slack_max]]
+    }
+  }
 }
