@@ -12,6 +12,8 @@ and from a bounded one that of its last round.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+top fix                02abe6e  pfd_cluster     global rt.   -95.0   -543      -11.0   0
+top fix                02abe6e  pfd_cluster     clock tree   -32.3   -983      +1.8
 top links check        ef7ef8d  pfd_cluster     clock tree   -34.9   -1,054    -41.8
 top links check        c9cf4b9  pfd_cluster     global rt.   -139.5  -2,372    -20.3   0
 top links check        c9cf4b9  pfd_cluster     clock tree   -47.6   -7,085    -16.7
