@@ -99,6 +99,15 @@ keep their setup slack and the repair's own setup check holds::
 
 The hold buffers then moved to their loads (249, and 258 after the second
 repair) and the incremental routes after them left the right-hand column.
+The ingress path of the earlier record, which missed by 139.5 ps, now has
+the port driving the wire and both hold buffers beside the input buffer::
+
+    ing1_data[149] (in)                14.7 fF   40.9   36.6  1314.9
+    hold33313/Y (HB4xp67_ASAP7_75t_R)   4.2 fF   91.1  164.9  1479.9
+    hold25726/Y (HB4xp67_ASAP7_75t_R)   2.4 fF   62.3  154.2  1634.1
+    input430/Y (BUFx2_ASAP7_75t_L)                     44.4  1678.5
+    place21325/Y (BUFx3_ASAP7_75t_L)   30.9 fF  104.1   44.8  1767.6
+    g_ingress[1].u_skid.head_word[149]$_DFF_P_/D              1821.0   slack -13.8
 
 What the moves still get wrong
 ------------------------------
