@@ -142,8 +142,13 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   placement views, and its tree started on their routed views. The stamps let the
   same command go on where a stop leaves it.
 * Commit 0d386cf (the extractor's output port registers held at their
-  pins) and the findings of record *Top links check* at the top's tree
-  and global route came after the seventh route started and are not in it.
+  pins, +104.8 ps at placement in a trial) and commit 02abe6e (the top's
+  registers at the latest partition, hold buffers beside their loads and
+  port hold for partition inputs) came after the seventh route started and
+  are not in it. On the partitions' clock-tree views 02abe6e took the top's
+  global route from -139.5 to -95.0 ps of setup and from -20.3 to -11.0 ps
+  of hold at FF (record *Top fix*); its worst path is one that the buffer
+  moves made, and the skids' late clock branches are untouched.
 
 ## Test
 
