@@ -138,3 +138,35 @@ The top's clock-tree stage ran on both partitions' routed views and
 reads -52.7 ps of setup at SS (TNS -1.8 ns), -5.7 ps of hold at SS on one
 endpoint and +5.4 ps at FF, with the top's registers at 563.4 to 662.6 ps
 at SS. Its global route started at 21:20.
+
+Lane's whole run
+----------------
+
+A whole ``signoff`` run of the routed lane, started at 21:08 (``-j 4``,
+beside the extractor's second run and the top's stages), ended after 59
+minutes::
+
+    SIGNOFF OPEN pfd_lane (not signed off): 23 passed; open: rtl, slack, clocks, electrical, record
+
+DRC (53 of 264 sampled windows), LVS, equiv, gatesim, bench, coverage,
+mutants and IR pass. Against the sixth route's run:
+
+============  ==============================  ==============================
+Check         Sixth route                     Seventh route
+============  ==============================  ==============================
+Setup, SS     -145.2 ps, 944 endpoints,       -79.0 ps, 453 endpoints,
+              TNS -54.8 ns                    TNS -24.4 ns
+Output, SS    -21.1 ps (3 endpoints)          -2.6 ps (2 endpoints)
+Hold, FF      -20.2 ps, 442 endpoints         -10.4 ps, 5 endpoints
+Slew, SS      52 pins, worst 0.360 ns         79 pins, worst 0.368 ns
+Clock slew    76.8 ps at TT, 3 pins           64.0 ps at TT, 1 pin
+============  ==============================  ==============================
+
+The rtl check fails differently from every earlier run. Every register is
+now paired and the macros item passes, but 226 of 10,714 registers are
+reported as differing and 297 as undecided, all in the state loop
+(``u_loop.base_q`` and its neighbours) and the ``out_desc`` registers,
+which the repair on the global routes resized. The same run's equiv check
+proves the final netlist equal to the synthesized one with scan_en and
+test_mode at 0. Row ``pfd_lane:rtl`` keeps its ``tool:`` reason with this
+figure added, and the cause of the new pattern was not looked for.

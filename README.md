@@ -49,8 +49,8 @@ held-beat lane (commit 3b678af), which no level has been routed with yet.
 | Core clock after the tree | no negative slack at sign-off | lane -18.1 ps (TNS -0.19 ns), extractor -19.2 ps; top -51.5 ps on the partitions' routed views | lane and extractor seventh route, c9cf4b9; top fourth route, 27607ee |
 | Hold after the tree, FF | no negative slack at sign-off | lane -3.1 ps, extractor -35.4 ps (TNS -10.2 ns); top +6.8 ps | as above |
 | Register arrival spread, SS | not specified (the own check uses 62.5 ps) | after the tree: lane 71.7 ps, extractor 82.8 ps, top 91.3 ps; routed: lane 79.6 ps, extractor 91.6 ps, top 113.1 ps | fourth route |
-| Setup, SS, routed | no negative slack | lane -145.2 ps (TNS -54.8 ns; sixth route, RTL 3b678af); extractor -73.8 ps at the mat3_window outputs (91 of 743), -29.0 ps on 7 inputs (seventh route, RTL 3b678af); top -176.0 ps (152 endpoints, TNS -6.1 ns), an ingress input into its skid through two hold buffers; flat cluster -268 ps (TNS -1,737.7 ns), the lanes' own path | signoff, fourth route; flat_timing.tcl on the same run |
-| Hold, FF, routed | no negative slack | lane -20.2 ps on 442 endpoints, in_data into the input buffer (sixth route, RTL 3b678af); extractor -48.1 ps on 799 endpoints (TNS -6.8 ns; seventh route), at the lanes' input registers; top -11.5 ps on 26 endpoints (TNS -0.12 ns), ingress inputs into the skids, and -30.2 ps at SS on a scan input into lane 1; flat cluster -16 ps at FF, -33 ps at SS | signoff, fourth route; flat_timing.tcl on the same run |
+| Setup, SS, routed | no negative slack | lane -79.0 ps (453 endpoints, TNS -24.4 ns; seventh route, RTL 3b678af); extractor -73.8 ps at the mat3_window outputs (91 of 743), -29.0 ps on 7 inputs (seventh route, RTL 3b678af); top -176.0 ps (152 endpoints, TNS -6.1 ns), an ingress input into its skid through two hold buffers; flat cluster -268 ps (TNS -1,737.7 ns), the lanes' own path | signoff, fourth route; flat_timing.tcl on the same run |
+| Hold, FF, routed | no negative slack | lane -10.4 ps on 5 endpoints, out_credit into credit_q (seventh route, RTL 3b678af); extractor -48.1 ps on 799 endpoints (TNS -6.8 ns; seventh route), at the lanes' input registers; top -11.5 ps on 26 endpoints (TNS -0.12 ns), ingress inputs into the skids, and -30.2 ps at SS on a scan input into lane 1; flat cluster -16 ps at FF, -33 ps at SS | signoff, fourth route; flat_timing.tcl on the same run |
 | Cells, lane | 21,000 planned, 42,000 locked | 61,503 after synthesis (the size check allows 1.5 times the locked count), 64,447 placed, 68,910 routed | third route, 4f36917 |
 | Cells, extractor | 22,000 planned, 44,000 locked | 44,628 after synthesis, 46,046 placed, 55,939 routed (hold repair's delay cells) | third route, 4f36917 |
 | Cells, top's own logic | 10,000 planned, 20,000 locked | 34,589 after synthesis, above the 30,000 that the size check allows (the four ingress FIFOs hold 56%); 52,184 routed, link repeaters and hold buffers included, 32,495 by the size check's count | third route, 4f36917 (`make units`); fourth route |
@@ -116,7 +116,7 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   outputs setup by 73.8 ps (run *seventh route*). Its whole run ends
   SIGNOFF OPEN with 24 passed (open: slack, clocks, electrical, record),
   the clocks item a clock slew of 111.6 ps at TT on five clock pins.
-* Slew over 0.32 ns on 172 lane pins and 66 extractor pins at SS, and a
+* Slew over 0.32 ns on 79 lane pins and 66 extractor pins at SS, and a
   few lane and extractor registers' clock slew at TT; one of the top's port registers is
   0.4 ps over the port skew limit at TT and 1.6 ps at FF.
 * The top's static drop is 5.69% on VDD and 6.10% on VSS at lane 0's pins,
@@ -138,7 +138,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   extractor routed clean (final report -63.1 ps setup at SS, -38.1 ps hold
   at FF), and so did the lane (final report -79.0 ps setup at SS, TNS
   -24.4 ns, against -145.2 ps and -59.5 ns in the sixth route, and -9.3 ps
-  hold at FF on one endpoint). The top was placed on the partitions'
+  hold at FF on one endpoint). The routed lane's whole run ends SIGNOFF
+  OPEN with 23 passed (open: rtl, slack, clocks, electrical, record), and
+  the extractor's with 24. The top was placed on the partitions'
   placement views, and its tree started on their routed views. The stamps let the
   same command go on where a stop leaves it.
 * Commit 0d386cf (the extractor's output port registers held at their
