@@ -36,7 +36,9 @@ static drop at the lanes' pins, and at the top the partitions' open runs,
 the size check and the cluster's mutant draw. Figures are from the runs
 named in the table (records under `runs/`). Timing figures before the clock
 tree are at ideal clocks. The RTL on main has since moved on to the
-held-beat lane (commit 3b678af), which no level has been routed with yet.
+held-beat lane (commit 3b678af). Run *seventh route* routed the lane and
+the extractor with it and ran a whole `signoff` on each (SIGNOFF OPEN, 23
+and 24 passed); its top was placed and had its tree, but was not routed.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -102,9 +104,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   `tool:` row. `make signoff` runs the rtl check on the lane's synthesized
   netlist in its place (`signoff/pfd_lane_synth.toml`), and the whole
   run's equiv check carries the final netlist back to that one.
-* The lane misses setup by 268.1 ps routed (RTL 283fe6f), from the state
-  loop's done into the load select of the 256-bit stage registers, and the
-  flat cluster by 268 ps on the same path.
+* The lane misses setup by 79.0 ps routed (run *seventh route*, RTL
+  3b678af), inside the state loop (use_saved into u_loop.offset_q). The
+  flat cluster missed by 268 ps on the fourth route's lane (RTL 283fe6f),
+  and flat timing has not run on the seventh route, whose top is unrouted.
 * The top misses setup by 176.0 ps at SS on ingress inputs behind hold
   buffers, with 1,829 pins over the slew limit, the worst on link repeaters
   fed over long routes between the lanes. The clock-tree stage now buffers
