@@ -16,7 +16,7 @@ The picture is the routed top level from run *fourth route* (flow of commit
 to 600 pixels wide with ImageMagick: four lanes along
 the south edge, the eight FIFO SRAMs above them, and the extractor on the
 east at full height, with the top's links to the extractor on M6 over the
-lanes. The routed extractor of run *seventh route* and the routed held-beat lane of run *sixth route* (both RTL 3b678af) are in
+lanes. The routed extractor and held-beat lane of run *seventh route* (RTL 3b678af) are in
 `doc/pictures/pfd_lane.png` and `doc/pictures/pfd_extractor.png`, drawn the
 same way and reduced to 360 pixels wide with ImageMagick.
 
