@@ -24,6 +24,8 @@ seventh route          c9cf4b9  pfd_extractor   det. route                      
 seventh route          c9cf4b9  pfd_extractor   global rt.   -54.8   -1,784    -32.8   0
 seventh route          c9cf4b9  pfd_extractor   clock tree   -19.2   -26       -35.4
 seventh route          c9cf4b9  pfd_extractor   placement    -103.5            -12.1                     7,802
+seventh route          c9cf4b9  pfd_cluster     global rt.   -78.0   -2,988    -14.6   0
+seventh route          c9cf4b9  pfd_cluster     clock tree   -52.7   -1,778    +5.4
 seventh route          c9cf4b9  pfd_cluster     placement    +893.6            15.6                      6,361
 top links check        ef7ef8d  pfd_cluster     clock tree   -34.9   -1,054    -41.8
 top links check        c9cf4b9  pfd_cluster     global rt.   -139.5  -2,372    -20.3   0

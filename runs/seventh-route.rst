@@ -137,7 +137,17 @@ Top's clock tree
 The top's clock-tree stage ran on both partitions' routed views and
 reads -52.7 ps of setup at SS (TNS -1.8 ns), -5.7 ps of hold at SS on one
 endpoint and +5.4 ps at FF, with the top's registers at 563.4 to 662.6 ps
-at SS. Its global route started at 21:20.
+at SS. Its global route (with the flow of c9cf4b9, before commit
+02abe6e) converged with no overflow after 11 extra rounds (18 minutes),
+and its repairs took 3 minutes for setup and 22 for hold. The stage
+report on the routed partition views reads::
+
+    slow: setup WNS -78.0 ps TNS -2988.1 ps, hold WNS -1.4 ps TNS -1.4 ps
+    fast: setup WNS 181.3 ps TNS 0.0 ps, hold WNS -14.6 ps TNS -27.6 ps
+
+The top's detailed route started at 22:10 on twelve threads. The fourth
+route's took 71 minutes, so it could not end before the session did, and
+the top has no routed database, GDS or whole run from this pass.
 
 Lane's whole run
 ----------------
