@@ -38,7 +38,7 @@ named in the table (records under `runs/`). Timing figures before the clock
 tree are at ideal clocks. The RTL on main has since moved on to the
 held-beat lane (commit 3b678af). Run *seventh route* routed the lane and
 the extractor with it and ran a whole `signoff` on each (SIGNOFF OPEN, 23
-and 24 passed); its top was placed and had its tree, but was not routed.
+and 24 passed); its top reached global route, but was not routed.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -144,7 +144,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   hold at FF on one endpoint). The routed lane's whole run ends SIGNOFF
   OPEN with 23 passed (open: rtl, slack, clocks, electrical, record), and
   the extractor's with 24. The top was placed on the partitions'
-  placement views, and its tree started on their routed views. The stamps let the
+  placement views and taken through its tree and global route on their
+  routed views (-78.0 ps setup at SS, -14.6 ps hold at FF, no overflow);
+  its detailed route could not end within the session. The stamps let the
   same command go on where a stop leaves it.
 * Commit 0d386cf (the extractor's output port registers held at their
   pins, +104.8 ps at placement in a trial) and commit 02abe6e (the top's
