@@ -180,3 +180,8 @@ which the repair on the global routes resized. The same run's equiv check
 proves the final netlist equal to the synthesized one with scan_en and
 test_mode at 0. Row ``pfd_lane:rtl`` keeps its ``tool:`` reason with this
 figure added, and the cause of the new pattern was not looked for.
+The stand-in, the rtl check on this build's synthesized netlist, was run
+by hand afterwards::
+
+    PASS  rtl          7 of 7 items passed, 952 s
+    note: not a full proof: 101 of 31968 compare points rest on 20000 random cycles
