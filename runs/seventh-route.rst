@@ -185,3 +185,12 @@ by hand afterwards::
 
     PASS  rtl          7 of 7 items passed, 952 s
     note: not a full proof: 101 of 31968 compare points rest on 20000 random cycles
+
+Pass stopped
+------------
+
+The ``make -j3 signoff`` pass was stopped at 22:20, ten minutes into the
+top's detailed route, to free the cores for a check of the CI flow step,
+since that route could not end before the session did. The stamps hold
+every partition stage and the top's stages to global route, so the same
+command goes on from the top's route if the build folder survives.
