@@ -186,6 +186,13 @@ by hand afterwards::
     PASS  rtl          7 of 7 items passed, 952 s
     note: not a full proof: 101 of 31968 compare points rest on 20000 random cycles
 
+Scan shift
+----------
+
+``scripts/scan_shift.py`` shifted every chain of both routed partitions of
+this build: the lane ended ``23 passed, 0 failed`` and the extractor
+``28 passed, 0 failed``.
+
 Pass stopped
 ------------
 
