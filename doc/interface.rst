@@ -176,9 +176,12 @@ Address         Name          Type  Reset       Fields
 Unused bits read as 0. The reset value of ``EXTRACT`` enables the three
 encodings (codes 1, 2 and 3). Counters (CNT) are 32 bits and wrap, and a write
 with any strobe set clears the whole counter, whatever the data. The counters
-are ``core_clk`` logic and are reset by a core reset only. Once the last
-window of some traffic has been sent and 200 more core cycles have passed,
-the counters hold all of its events.
+are ``core_clk`` logic and are reset by a core reset only. A lane keeps its
+segments in order. Once a window has been sent and 200 more core cycles have
+passed, the counters hold that window and every event of its lane up to the
+beat that holds the window's last byte. Traffic that gives no window (drops,
+errors, extraction off) is therefore counted once a later window of its lane
+has been sent and 200 more core cycles have passed.
 
 ``IRQ_STATUS`` bit ``n`` is set when a counter of its kind counts in any lane
 (ERR_CHUNK, ERR_LENGTH, ERR_OVERFLOW, DROPS), and a write of 1 to it clears
@@ -197,9 +200,9 @@ been taken.
 
 A counter clear takes effect on ``core_clk`` within two core cycles of the
 write, so a read issued after the write's response always sees the cleared
-value. Configuration reaches the core a few core cycles after its write. Change
-``EXTRACT`` only while no segment is in flight, because a unit that opens
-while the change is on its way may use either value.
+value. A segment whose first beat is offered after the response of an
+``EXTRACT`` write uses the new value, and a unit that opens in an earlier
+segment may use either value.
 
 When requests meet
 ==================
@@ -217,7 +220,7 @@ A credit returned and a window sent in one cycle  both take effect, and the coun
 Two windows of one lane ready in one cycle        the earlier in stream order leaves first
 Windows of different lanes in one cycle           they leave together on different slots, in any slot order
 More lanes with windows than slots with credits   the lanes are served round-robin (see Matcher link)
-A unit opens while ``EXTRACT`` changes            the order is free
+A unit opens while ``EXTRACT`` changes            it may use either value
 A reset and a transfer                            see Resets
 ================================================  ==============================================================
 
