@@ -572,7 +572,7 @@ Port                                   Dir     Meaning
 ``in_data[255:0]``                     in      beat bytes
 ``in_bytes[4:0]``                      in      valid bytes minus one, on a last beat
 ``in_first``, ``in_last``              in      segment boundaries
-``in_handle[15:0]``                    in      flow handle (first beat)
+``in_handle[15:0]``                    in      flow handle, on every beat
 ``in_open``                            in      start of a new flow (first beat)
 ``in_program[23:0]``                   in      encoding program (first beat with ``open``)
 ``in_credit``                          out     one input buffer entry freed (8 credits)
@@ -581,7 +581,7 @@ Port                                   Dir     Meaning
 ``out_bytes[4:0]``                     out     valid bytes minus one, on a last beat
 ``out_first``, ``out_last``            out     segment boundaries
 ``out_handle[15:0]``                   out     flow handle, on every beat
-``out_desc_valid[HS:0]``               out     descriptor slots of the beat (slot ``HS`` for continuations)
+``out_desc_valid[HS:0]``               out     descriptor slots of the beat (slot ``HS`` for a window that starts at byte 0)
 ``out_desc[16*HS+11:0]``               out     descriptor slots: ``HS`` header slots, then the continuation slot
 ``out_credit``                         in      room for one more beat in staging (64 credits)
 ``out_desc_credit``                    in      one descriptor queue entry freed (16 credits)
@@ -605,8 +605,9 @@ the beat in which its window starts. A beat is sent only with one beat
 credit and ``HEADER_SLOTS + 1`` descriptor credits, enough for any beat, so
 the loop need not count its descriptors before it sends. Descriptors of a
 beat that is held for extra cycles go out in cycles without ``out_valid`` and
-belong to the next beat sent, and within a beat slot ``HS`` comes first in
-stream order.
+belong to the next beat sent. In stream order, slot ``HS`` comes first within
+a cycle, then header slots 0 to ``HS-1``, and the cycles of a held beat follow
+in turn.
 
 ``pfd_extractor`` has, for each lane ``k``, the ports ``ln{k}_valid``,
 ``ln{k}_data``, ``ln{k}_bytes``, ``ln{k}_first``, ``ln{k}_last``,
