@@ -768,16 +768,16 @@ Pins
 ============  ============  ======  ==========================  ===================================
 Edge          Interface     Pins    Span                        Layers
 ============  ============  ======  ==========================  ===================================
-West          ingress       1,224   y = 60 to 254               M4 and M6 beside the top region,
+West          ingress       1,224   y = 60 to 309               M4 and M6 beside the top region,
                                                                 M6 beside lane 0
-East          matcher link  713     y = 20 to 254               M4 and M6
+East          matcher link  713     y = 7 to 304                M4 and M6
 North         AXI4-Lite     107     above the register file     M5 and M7
 South         clocks, test  270     under their partitions      M5 and M7
 ============  ============  ======  ==========================  ===================================
 
 Each ingress stream has 306 pins and each matcher slot 178, plus
-``mat_active``. On the west edge from y = 60 to 254, M6 alone has about 3,000
-tracks and M4 about 1,800 beside the top region, so 1,224 pins fit with room
+``mat_active``. On the west edge from y = 60 to 309, M6 alone has about 3,900
+tracks and M4 about 1,900 beside the top region, so 1,224 pins fit with room
 to spare (review R12). Lane 0 routes only up to M5, so the pins beside it use
 M6. Each partition's scan pins are on its own south edge.
 
@@ -793,18 +793,22 @@ beyond the window for 30 rounds or more. From the north end it is 14 um away.
 Second revision
 ---------------
 
-The second revision gives up a full-width strip of 4% of the height (10.8 um)
-along the north edge, and the die becomes 550 x 259.2 um. The lanes keep their
+The second revision gives up a full-width strip of 4% of the die's height H
+along the north edge. For the outline derived above (H = 327.24 um) the strip
+is 13.09 um and the die becomes 639.36 x 314.15 um. The lanes keep their
 outlines and routed databases. The extractor and the top are placed and
-routed again from the frozen netlist: the extractor becomes 150 x 249.2 um and
-the top region 380 x 88.2 um, which still holds the FIFO pairs (46.8 um tall).
+routed again from the frozen netlist: the extractor loses the strip from its
+north edge and becomes 149.36 x 303.89 um. The top region's north edge stays
+5 um below the die's, so the region shrinks from 470 x 99.1 um to 470 x 86.0
+um and still holds the FIFO pairs (46.8 um tall, up to y = 275.2 um).
 
 West, south and east pins keep their positions and layers. North pins keep
 their order and x offsets on the lowered edge. For the pins to stay put,
 every west and east pin of the first revision already lies at y of at most
-0.96 H - 5 um (254.2 um for H = 270), at least 5 um below the second
-revision's edge, and no object that the second revision keeps lies in the
-strip.
+0.96 H - 5 um (309.15 um for H = 327.24 um), at least 5 um below the second
+revision's edge. No object that the second revision keeps lies in the strip,
+because the base floorplans of the extractor and the top already have no
+rows there.
 
 Layers and power
 ================
