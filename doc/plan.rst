@@ -22,13 +22,13 @@ Levels
 The cluster has three levels. Each partition is hardened once and placed as
 a block.
 
-=================  ==========================  =============  ===============  ================================================
-Level              Instances                   Planned cells  Synthesis        Macros inside
-=================  ==========================  =============  ===============  ================================================
-``pfd_lane``       ``u_lane0`` to ``u_lane3``  21,000         56,250           2 x fakeram_256x128, 1 x fakeram_256x64
-``pfd_extractor``  ``u_extractor``             22,000         45,763           8 x fakeram7_64x256
-``pfd_cluster``    top                         10,000 own     about 34,600 own 8 x fakeram7_64x256 and the five blocks
-=================  ==========================  =============  ===============  ================================================
+=================  ==========================  =============  ================  ================================================
+Level              Instances                   Planned cells  Synthesis         Macros inside
+=================  ==========================  =============  ================  ================================================
+``pfd_lane``       ``u_lane0`` to ``u_lane3``  21,000         56,250            2 x fakeram_256x128, 1 x fakeram_256x64
+``pfd_extractor``  ``u_extractor``             22,000         45,763            8 x fakeram7_64x256
+``pfd_cluster``    top                         10,000 own     about 34,600 own  8 x fakeram7_64x256 and the five blocks
+=================  ==========================  =============  ================  ================================================
 
 The plan counted 116,000 cells and 28 macros in all. The synthesis column
 gives the flow's counts (``make LEVEL-synth``, ASAP7 at the slow corner,
