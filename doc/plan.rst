@@ -481,9 +481,7 @@ sampled 1. The count below is the plan's and must be recounted from the RTL.
 The latency run measures it, and the limit is 20 cycles. The limit holds for
 a window that lies wholly in a segment's first beat even when the next beat
 comes much later, so the run also holds back the second beat of some segments
-by 60 cycles. A first beat that the loop holds for extra cycles (see
-Throughput) delays its windows by as many cycles, and the limit is kept only
-while the loop finishes that beat within three cycles.
+by 60 cycles.
 
 ==============================================================  ======
 Step                                                            Cycles
