@@ -117,15 +117,16 @@ the last column are the testbench runs of *Protocol field decoder cluster
        realistic density put it at 46.7% at base and 48.7% after the strip,
        over the limit.
      - medium
-     - The outline is 150 x 260 um on a 550 x 270 um die and is rederived
-       from the first synthesis, keeping the second revision at 47% or less.
+     - The first cut's outline is 150 x 260 um on a 550 x 270 um die. The
+       flow rederives it from every synthesis, keeping the second revision
+       at 47% or less.
      - utilization script at base and for the second revision
    * - R12
      - 1,224 ingress pins do not fit 78 um of west edge once lane 0's FIFO
        macro blocks part of M4.
      - medium
-     - The pins are spread from y = 60 to 254 um, on M4 and M6 beside the top
-       region and on M6 beside lane 0.
+     - The pins are spread from y = 60 um to 0.96 H - 5 um (333.26 um), on
+       M4 and M6 beside the top region and on M6 beside lane 0.
      - pin placement, CI floorplan check
    * - R13
      - A 13 um column between a mirrored SRAM pair must hold 768 flops and

@@ -25,25 +25,26 @@ a block.
 =================  ==========================  =============  ================  ================================================
 Level              Instances                   Planned cells  Synthesis         Macros inside
 =================  ==========================  =============  ================  ================================================
-``pfd_lane``       ``u_lane0`` to ``u_lane3``  21,000         56,250            2 x fakeram_256x128, 1 x fakeram_256x64
-``pfd_extractor``  ``u_extractor``             22,000         45,763            8 x fakeram7_64x256
-``pfd_cluster``    top                         10,000 own     about 34,600 own  8 x fakeram7_64x256 and the five blocks
+``pfd_lane``       ``u_lane0`` to ``u_lane3``  21,000         65,551            2 x fakeram_256x128, 1 x fakeram_256x64
+``pfd_extractor``  ``u_extractor``             22,000         44,628            8 x fakeram7_64x256
+``pfd_cluster``    top                         10,000 own     34,589 own        8 x fakeram7_64x256 and the five blocks
 =================  ==========================  =============  ================  ================================================
 
 The plan counted 116,000 cells and 28 macros in all. The synthesis column
-gives the flow's counts (``make LEVEL-synth``, ASAP7 at the slow corner,
-buffers included), which put the cluster near 305,000 cells. Every level is
-well above its plan, and the plan is corrected to these counts. The lane
-holds an 8-entry input buffer and the per-offset header candidates of its
-scanner (about 2,400 and 2,300 flops), and the extractor four 16-entry
-descriptor queues and four 96-byte crossbars. At the top, the four ingress
-FIFOs hold 56% of the own cells (1,680 flops each: the gather, hold and
-output registers, an eight-entry segment queue and per-word last flags), the
-skid buffers 17.5%, the 24 32-bit counters 11.6% and the distributor's
-switch 9.8% (``make units``, record *Top size by unit*). About one cell in
-seven at the top is an inverter behind a flop's QN, most of them in front of
-the SRAMs' write data and the lanes' input pins. None of this is padding,
-and none of it was cut to reach a figure. The locked ceilings stay
+gives the flow's counts for the current RTL (``make LEVEL-synth``, ASAP7 at
+the slow corner, buffers included, and a partition's macros with its cells),
+which put the cluster near 341,000 cells. Every level is well above its
+plan, and the plan is corrected to these counts. The lane holds an 8-entry
+input buffer, the per-offset header candidates of its scanner and the held
+copy of the loop's beat (about 2,400, 2,300 and 2,400 flops), and the
+extractor four 16-entry descriptor queues and four 96-byte crossbars. At the
+top, the four ingress FIFOs hold 56% of the own cells (1,680 flops each: the
+gather, hold and output registers, an eight-entry segment queue and per-word
+last flags), the skid buffers 17.5%, the 24 32-bit counters 11.6% and the
+distributor's switch 9.8% (``make units``, record *Top size by unit*). About
+one cell in seven at the top is an inverter behind a flop's QN, most of them
+in front of the SRAMs' write data and the lanes' input pins. None of this is
+padding, and none of it was cut to reach a figure. The locked ceilings stay
 as they are (42,000, 44,000 and 20,000), and the runs record where a level
 stands against them.
 
@@ -630,10 +631,13 @@ wires. On a link between two partitions the top has
 
   1.25 - 2 x 0.3125 - 0.038 = 0.587 ns
 
-for the wire. The longest such wire runs from lane 0's east edge to the
-extractor's west edge, about 300 um across plus up to 100 um up or down, on
-M6 and M7 with repeaters in the channels between the lanes, which are about
-100 um apart. The figure is an estimate until the top is placed.
+for the wire. The longest such wires run from lane 0's east edge (x = 115.2
+um) to the extractor's west edge (x = 485.0 um), 370 um across. Lane 0 sends
+from y = 7 to 190 um and the extractor takes its inputs in the same order at
+y = 7 to 76 um, so a wire also runs up to 114 um down, and lane 0's links
+come to 370 to 484 um. They run on M6 and M7 over the lanes, with repeaters
+in the channels between the lanes, which are 120 um apart. The record *Top
+link repeaters* gives how the flow buffers them.
 
 The lane's status outputs (``stat_*``) are registered twice. The loop's error
 counts settle at the end of its cycle, so the registers that take them are
@@ -659,8 +663,9 @@ The matcher outputs come from the extractor's output registers, which sit in
 its east column against the die's east edge. The extractor spends 0.3125 ns of
 the 0.397 ns at its pins, and the remaining 0.085 ns covers the 5 um between
 its east edge and the die's. The ingress skid buffers sit at the west end of
-the top region. Pins beside lane 0 reach them over about 110 um of M6, well
-within 0.652 ns.
+the top region, which starts at y = 248.3 um. The pins beside lane 0 lie
+from y = 60 um up, so their wires run up to 188 um over lane 0 before they
+reach a skid buffer.
 
 Floorplan
 =========
@@ -668,8 +673,8 @@ Floorplan
 The die is a rectangle about twice as wide as tall, with the lanes in a row
 along the south edge and data flowing west to east. The first cut below uses
 estimated cell areas after scan, clock tree and repair (0.14 um2 a cell in the
-lanes, more in the register-heavy extractor). It is redone from the first
-synthesis.
+lanes, more in the register-heavy extractor). The flow redoes it from every
+synthesis (see Outlines from synthesis).
 
 ===========  ==============  ==========================================================
 Region       Size (um)       Place
@@ -708,29 +713,46 @@ The extractor runs the full height of the east side because the strip comes
 out of it. A band of the extractor along the north edge would have to be at
 least 48% of the die's height to stay under the limit after the strip.
 
-Outlines from the first synthesis
----------------------------------
+Outlines from synthesis
+-----------------------
 
 ``flow/floorplan/derive.py`` redoes the outlines from each level's synthesized
-area, with the same formula as the first cut:
-``core = (cells x 1.15 + macros) / utilization``. The lane came out at 2.3
-times its planned area, so at the first cut's width of 87.5 um it grew to 262
-um tall and the die to about 530 x 390 um. The lane is therefore 110 um wide,
-which keeps the die about twice as wide as tall and still leaves room for a
-FIFO pair (86.5 um) above each lane.
+area before every floorplan, with the same formula as the first cut:
+``core = (cells x 1.15 + macros) / utilization``, where ``cells`` is the
+standard-cell area of the synthesis report without the macros. The first
+synthesis gave the lane 2.3 times its planned area, so at the first cut's
+width of 87.5 um it grew to 262 um tall and the die to about 530 x 390 um.
+The lane has been 110 um wide since then, which keeps the die about twice as
+wide as tall and still leaves room for a FIFO pair (86.5 um) above each lane.
 
-===========  ==================  =========================================================
+The table gives the outlines that the flow derives from the synthesis of the
+current RTL. Each partition has a core margin of 1.08 um on every side, and
+sizes are rounded up to whole sites (0.054 um) and rows (0.27 um).
+
+===========  ==================  ================================================================
 Region       Size (um)           Derivation
-===========  ==================  =========================================================
-Lane         110.00 x 208.17     (6,986 x 1.15 + 3,511) / 0.52 = 22,203 um2 of core
-Extractor    149.36 x 316.98     full height; (6,901 x 1.15 + 12,449) / 0.44 at 314.8 um
-Die          639.36 x 327.24     5 + 4 x 110 + 4 x 10 + 149.4 + 5 across
-===========  ==================  =========================================================
+===========  ==================  ================================================================
+Lane         110.00 x 233.28     (8,209.8 x 1.15 + 3,511.2) / 0.52 = 24,909 um2 of core,
+                                 107.84 um wide and so 231.12 um tall
+Extractor    137.65 x 342.09     full height, 339.93 um of core; (6,790.9 x 1.15 + 12,448.8) /
+                                 (0.44 x 339.93) = 135.44, taken as 135.49 um of core width
+Die          627.64 x 352.35     5 + 4 x 109.998 + 4 x 10 + 137.646 + 5 = 627.64 across;
+                                 5 + 233.28 + 10 + 99 + 5 = 352.28 up, rounded to rows
+===========  ==================  ================================================================
 
-The extractor is at 44.0% at base and 45.9% once the second revision's 13.1 um
-strip (4% of 327.2 um) is taken off its north edge. The channels stay at 10 um
-and the top region above the lanes is 99 um tall. These figures are from the
-second placement of the partitions and the top placement (see the runs).
+The die's height is set by the lanes and the top region, since the
+extractor's column needs only 342.09 + 10 = 352.09 um. The extractor's core
+is the die's height less two 5 um edges and its core margins, rounded down
+to rows. Its width is the larger of the widths for 44% at base and for 47%
+after the strip (132.28 um), so the 44% sets it. The lanes stand at x =
+5.18, 124.99, 244.80 and 365.18 um and the extractor at x = 484.99 um, all
+at y = 4.99 um on the top's track grid, which leaves channels of 9.8 to 10.4
+um. The top region runs from x = 5 to 474.99 um and from y = 248.27 to 347.35
+um (470.0 x 99.1 um).
+
+The extractor is at 44.0% at base and 45.9% once the second revision's
+14.09 um strip (4% of 352.35 um) is taken off its north edge. Both figures
+rest on the synthesized area with the 1.15 allowance (see Second revision).
 
 Placement
 ---------
@@ -744,40 +766,53 @@ registers sit beside the pair, outside the column, to keep its density down
 AXI register file in its north-west corner under the north pins.
 
 In each lane the two stack SRAMs (16.72 x 84 um) stand in one column on the
-west edge, mirrored so that their pins face east into the logic, and the
-context SRAM (16.72 x 42 um) stands in the north-east corner in R0, its pins
-facing west. The three do not fit in one column (210 um against the lane's
-203 um). A first placement put the two stacks side by side, and the first
-one's pins then faced a 14 um channel that the second closed. With M5 as the
-lane's top layer no wire crosses an SRAM horizontally, so global route could
-not clear that channel (see the runs). The lane's east pins stay below the
-context SRAM.
+west edge, from y = 1.1 to 170.4 um, mirrored so that their pins face east
+into the logic. The context SRAM (16.72 x 42 um) stands in the north-east
+corner in R0 (x = 92.18, y = 190.08 um), its pins facing west. The corner
+was chosen when the lane's core was 203 um tall, which could not hold the
+three SRAMs in one column (210 um). The core is now 231.12 um tall, so one
+column would fit with about 18 um to spare, but the flow keeps the corner,
+in which the lane has been routed. A first placement put the two stacks side
+by side, and the first one's pins then faced a 14 um channel that the second
+closed. With M5 as the lane's top layer no wire crosses an SRAM
+horizontally, so global route could not clear that channel (see the runs).
+The lane's east pins stay below the context SRAM (up to y = 185.08 um).
 
 Lanes take their beats on the north edge and send beats and descriptors from
 the east edge. The top routes them east on M6 and M7 over the lanes into the
 extractor's west edge. In the extractor the four staging pairs (86.5 x 46.8
-um each, 187.2 um stacked) fill the west part, and the crossbar and the window
-output registers fill the 63.5 um east column. Macros keep R0 or MY in every
+um each) stand in the west part at x = 15.1 to 101.7 um, one above another
+and 45.9 um apart, each beside its lane's input pins. The crossbar and the
+window output registers fill the 35 um east column. Macros keep R0 or MY in every
 level, because their pins are on M4 along one edge.
 
 Pins
 ----
 
-============  ============  ======  ==========================  ===================================
-Edge          Interface     Pins    Span                        Layers
-============  ============  ======  ==========================  ===================================
-West          ingress       1,224   y = 60 to 309               M4 and M6 beside the top region,
-                                                                M6 beside lane 0
-East          matcher link  713     y = 7 to 304                M4 and M6
-North         AXI4-Lite     107     above the register file     M5 and M7
-South         clocks, test  270     under their partitions      M5 and M7
-============  ============  ======  ==========================  ===================================
+============  ============  ======  ==============================  ====================================
+Edge          Interface     Pins    Band (um)                       Layers
+============  ============  ======  ==============================  ====================================
+West          ingress       1,224   y = 60 to 333.26                M6 alone up to y = 243.27, beside
+                                                                    lane 0, then M4 and M6
+East          matcher link  713     y = 6.99 to 327.99              M4 and M6
+North         AXI4-Lite     107     x = 5 to 474.99, the top        M5 and M7
+                                    region's width
+South         clocks, test  270     x = 5 to 622.64                 M5 and M7
+============  ============  ======  ==============================  ====================================
 
-Each ingress stream has 306 pins and each matcher slot 178, plus
-``mat_active``. On the west edge from y = 60 to 309, M6 alone has about 3,900
-tracks and M4 about 1,900 beside the top region, so 1,224 pins fit with room
-to spare (review R12). Lane 0 routes only up to M5, so the pins beside it use
-M6. Each partition's scan pins are on its own south edge.
+The table gives the bands that the top's floorplan places. A band's pins go
+out in the order of its name patterns and then by name, spread evenly over
+each segment, and a segment with two layers takes twice the share of one
+with a single layer and alternates between them. Each ingress stream has 306 pins
+and each matcher slot 178, plus ``mat_active``. On the west edge 618 pins
+sit on M6 between y = 60 and 243.27 um, one every 0.30 um, and 606 above
+that, one every 0.30 um on each of M4 and M6. From y = 60 to 333.26 M6 has
+about 4,270 tracks, and M4 about 1,870 from y = 243.27 up, so the pins fit
+with room to spare (review R12). Lane 0 routes only up to M5, so the pins
+beside it use M6. The east band holds one pin every 0.45 um, alternating
+between M4 and M6. The south pins run in the order scan inputs, resets,
+clocks, ``scan_en``, ``test_mode`` and scan outputs, one every 2.29 um
+along the whole edge. Each partition's scan pins are on its own south edge.
 
 The four ``mat*_valid`` pins sit together at the north end of the east band,
 0.5 um apart, on the extractor and at the top alike. The top's window
@@ -786,27 +821,46 @@ track over the extractor, so these nets go round it through the margin above
 it. Global route looks for a detour only within a window around each wire's
 bounding box, 15 gcells (8.6 um) wide at first and 5 to 10 gcells wider each
 round. From the middle of the edge the nearer margin lay 100 to 140 um away,
-beyond the window for 30 rounds or more. From the north end it is 14 um away.
+beyond the window for 30 rounds or more. From the north end (y = 328 um) it
+is 19 um away, since the extractor's north edge is at y = 347.08 um.
 
 Second revision
 ---------------
 
 The second revision gives up a full-width strip of 4% of the die's height H
-along the north edge. For the outline derived above (H = 327.24 um) the strip
-is 13.09 um and the die becomes 639.36 x 314.15 um. The lanes keep their
+along the north edge. For the outline derived above (H = 352.35 um) the strip
+is 14.09 um and the die becomes 627.64 x 338.26 um. The lanes keep their
 outlines and routed databases. The extractor and the top are placed and
-routed again from the frozen netlist: the extractor loses the strip from its
-north edge and becomes 149.36 x 303.89 um. The top region's north edge stays
-5 um below the die's, so the region shrinks from 470 x 99.1 um to 470 x 86.0
-um and still holds the FIFO pairs (46.8 um tall, up to y = 275.2 um).
+routed again from the frozen netlist. The extractor loses the strip from its
+north edge and becomes 137.65 x 328.00 um, from y = 4.99 to 332.99 um in the
+die. The top region's north edge stays 5 um below the die's, so the region
+shrinks from 470.0 x 99.1 um to 470.0 x 85.0 um (y = 248.27 to 333.26 um).
+It still holds the FIFO pairs, which are 46.8 um tall and end at y = 300.34
+um.
+
+The extractor's utilization after the strip is (6,790.9 x 1.15 + 12,448.8)
+/ (135.49 x 325.84) = 45.9%, from its synthesized area with the 1.15
+allowance, against the 48% limit. The flow sizes the outline with this
+figure, for at most 47%. The limit applies to the second revision's placed
+and routed extractor, which also carries its clock tree, hold buffers and
+repair, so its figure will be higher. The utilization script projected 49.3%
+from the fourth route's routed extractor on a core 4% lower, at the outline
+of that run (*abersoch-pfd*, section "Targets and results").
 
 West, south and east pins keep their positions and layers. North pins keep
 their order and x offsets on the lowered edge. For the pins to stay put,
 every west and east pin of the first revision already lies at y of at most
-0.96 H - 5 um (309.15 um for H = 327.24 um), at least 5 um below the second
-revision's edge. No object that the second revision keeps lies in the strip,
-because the base floorplans of the extractor and the top already have no
-rows there.
+0.96 H - 5 um (333.26 um for H = 352.35 um), at least 5 um below the second
+revision's edge. The highest are at y = 333.20 um on the west edge and
+327.76 um on the east edge.
+
+The base floorplans already keep cells and macros out of the strip. The top
+has no rows above 0.96 H (y = 338.26 um), and the extractor none above its
+own height less the strip (328.00 um, or y = 332.99 um in the die). The
+staging SRAMs end at y = 331.01 um in the die. What the strip does hold at
+base is the extractor's outline, which reaches y = 347.08 um, the north pins,
+and the power grids of the top and the extractor, all of which the second
+revision builds again.
 
 Layers and power
 ================
