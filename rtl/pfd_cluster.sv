@@ -95,6 +95,7 @@ module pfd_cluster (
 
   localparam int DESC_SLOTS = pfd_pkg::HEADER_SLOTS + 1;
   localparam int DESC_BITS  = pfd_pkg::LANE_DESC_PORT_BITS;
+  localparam int ERROR_BITS = pfd_pkg::LANE_ERROR_BITS;
 
   // Resets
   logic core_ready_allowed;
@@ -266,9 +267,9 @@ module pfd_cluster (
   logic [3:0]                 lane_desc_credit;
   logic [3:0]                 stat_segment;
   logic [3:0]                 stat_drop;
-  logic [3:0][1:0]            stat_err_chunk;
-  logic [3:0][1:0]            stat_err_length;
-  logic [3:0][1:0]            stat_err_overflow;
+  logic [3:0][ERROR_BITS-1:0] stat_err_chunk;
+  logic [3:0][ERROR_BITS-1:0] stat_err_length;
+  logic [3:0][ERROR_BITS-1:0] stat_err_overflow;
   logic [7:0]                 cfg_extract;
 
   pfd_lane u_lane0 (

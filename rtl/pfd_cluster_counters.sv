@@ -1,22 +1,24 @@
 // Event counters and interrupt events of the cluster, on core_clk
 module pfd_cluster_counters (
-  input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                                       clk,
+  input  logic                                       rst_n,
 
-  input  logic [3:0]            stat_segment,
-  input  logic [3:0]            stat_drop,
-  input  logic [3:0][1:0]       stat_err_chunk,
-  input  logic [3:0][1:0]       stat_err_length,
-  input  logic [3:0][1:0]       stat_err_overflow,
-  input  logic [3:0]            window_valid,
+  input  logic [3:0]                                 stat_segment,
+  input  logic [3:0]                                 stat_drop,
+  input  logic [3:0][pfd_pkg::LANE_ERROR_BITS-1:0]   stat_err_chunk,
+  input  logic [3:0][pfd_pkg::LANE_ERROR_BITS-1:0]   stat_err_length,
+  input  logic [3:0][pfd_pkg::LANE_ERROR_BITS-1:0]   stat_err_overflow,
+  input  logic [3:0]                                 window_valid,
 
-  input  logic                  clear_strobe,
-  input  logic [5:0]            clear_target,
+  input  logic                                       clear_strobe,
+  input  logic [5:0]                                 clear_target,
 
-  output logic [3:0][4:0][31:0] lane_count,
-  output logic [3:0][31:0]      window_count,
-  output logic [3:0]            irq_event
+  output logic [3:0][4:0][31:0]                      lane_count,
+  output logic [3:0][31:0]                           window_count,
+  output logic [3:0]                                 irq_event
 );
+
+  localparam int ERROR_BITS = pfd_pkg::LANE_ERROR_BITS;
 
   // Clear pulse from the axi_clk strobe, one core cycle long
   logic clear_strobe_seen;
@@ -33,12 +35,12 @@ module pfd_cluster_counters (
   assign clear_pulse = clear_strobe & ~clear_strobe_seen;
 
   // Partition outputs are registered before they are counted
-  logic [3:0]      segment_seen;
-  logic [3:0]      drop_seen;
-  logic [3:0][1:0] chunk_seen;
-  logic [3:0][1:0] length_seen;
-  logic [3:0][1:0] overflow_seen;
-  logic [3:0]      window_seen;
+  logic [3:0]                 segment_seen;
+  logic [3:0]                 drop_seen;
+  logic [3:0][ERROR_BITS-1:0] chunk_seen;
+  logic [3:0][ERROR_BITS-1:0] length_seen;
+  logic [3:0][ERROR_BITS-1:0] overflow_seen;
+  logic [3:0]                 window_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -61,9 +63,9 @@ module pfd_cluster_counters (
   // Lane counters: segments, drops, chunk, length and overflow errors.
   // Events of the clearing cycle count after the clear.
   for (genvar k = 0; k < 4; k++) begin : g_lane
-    logic [4:0][1:0] increment;
+    logic [4:0][ERROR_BITS-1:0] increment;
 
-    assign increment = {overflow_seen[k], length_seen[k], chunk_seen[k], {1'b0, drop_seen[k]}, {1'b0, segment_seen[k]}};
+    assign increment = {overflow_seen[k], length_seen[k], chunk_seen[k], ERROR_BITS'(drop_seen[k]), ERROR_BITS'(segment_seen[k])};
 
     for (genvar n = 0; n < 5; n++) begin : g_counter
       logic clear;

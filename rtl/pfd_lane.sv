@@ -30,19 +30,24 @@ module pfd_lane #(
   output logic                                                 out_last,
   output logic [15:0]                                          out_handle,
   output logic [HEADER_SLOTS:0]                                out_desc_valid,
-  output logic [pfd_pkg::LANE_DESC_PORT_BITS-1:0]              out_desc,
+  output logic [16*HEADER_SLOTS+11:0]                          out_desc,
   input  logic                                                 out_credit,
   input  logic                                                 out_desc_credit,
 
   input  logic [7:0]                                           cfg_extract,
   output logic                                                 stat_segment,
   output logic                                                 stat_drop,
-  output logic [1:0]                                           stat_err_chunk,
-  output logic [1:0]                                           stat_err_length,
-  output logic [1:0]                                           stat_err_overflow
+  output logic [$clog2(HEADER_SLOTS+2)-1:0]                    stat_err_chunk,
+  output logic [$clog2(HEADER_SLOTS+2)-1:0]                    stat_err_length,
+  output logic [$clog2(HEADER_SLOTS+2)-1:0]                    stat_err_overflow
 );
 
   localparam int HS = HEADER_SLOTS;
+
+  // Errors of one cycle: one for each header slot, and for length errors also a cut settled
+  // from the cycle before. This gives 2 bits at HEADER_SLOTS = 1 and 2, and 3 bits at 3.
+  localparam int ERROR_BITS = $clog2(HS + 2);
+
   localparam int BUFFER_DEPTH = pfd_pkg::LANE_IN_CREDITS;
   localparam int QUEUE_DEPTH = 2;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
@@ -845,15 +850,15 @@ module pfd_lane #(
   end
 
   // State loop
-  logic [HS:0]        loop_desc_valid;
-  logic [HS:0][16:0]  loop_desc;
-  logic [1:0]         loop_error_chunk;
-  logic [1:0]         loop_error_length;
-  logic [1:0]         loop_error_overflow;
-  logic [7:0]         beat_credits;
-  logic [4:0]         desc_credits;
-  logic               credits_ok;
-  logic               queue_room;
+  logic [HS:0]           loop_desc_valid;
+  logic [HS:0][16:0]     loop_desc;
+  logic [ERROR_BITS-1:0] loop_error_chunk;
+  logic [ERROR_BITS-1:0] loop_error_length;
+  logic [ERROR_BITS-1:0] loop_error_overflow;
+  logic [7:0]            beat_credits;
+  logic [4:0]            desc_credits;
+  logic                  credits_ok;
+  logic                  queue_room;
 
   // Credits are charged one cycle after the loop sends, so the send of the last cycle is taken off here
   logic [2:0] desc_sent;
@@ -1012,11 +1017,11 @@ module pfd_lane #(
 
   // Output register and credits. A beat held for several cycles sends its earlier descriptors in
   // cycles without out_valid, and the extractor gives them to the next beat it receives.
-  logic       out_clk;
-  logic       segment_event;
-  logic [1:0] chunk_event;
-  logic [1:0] length_event;
-  logic [1:0] overflow_event;
+  logic                  out_clk;
+  logic                  segment_event;
+  logic [ERROR_BITS-1:0] chunk_event;
+  logic [ERROR_BITS-1:0] length_event;
+  logic [ERROR_BITS-1:0] overflow_event;
 
   pfd_clock_gate u_out_gate (
     .clk        (core_clk),

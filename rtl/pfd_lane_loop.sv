@@ -54,9 +54,9 @@ module pfd_lane_loop #(
   output logic                        done,
   output logic [HEADER_SLOTS:0]       desc_valid,
   output logic [HEADER_SLOTS:0][16:0] desc,
-  output logic [1:0]                  error_chunk,
-  output logic [1:0]                  error_length,
-  output logic [1:0]                  error_overflow,
+  output logic [$clog2(HEADER_SLOTS+2)-1:0] error_chunk,
+  output logic [$clog2(HEADER_SLOTS+2)-1:0] error_length,
+  output logic [$clog2(HEADER_SLOTS+2)-1:0] error_overflow,
 
   output logic [23:0]                 context_program,
   output logic [3:0]                  context_levels,
@@ -71,6 +71,7 @@ module pfd_lane_loop #(
 );
 
   localparam int HS = HEADER_SLOTS;
+  localparam int ERROR_BITS = $clog2(HS + 2);
 
   localparam logic [2:0] KIND_DONE = 3'd0;
   localparam logic [2:0] KIND_BAD = 3'd1;
@@ -779,13 +780,13 @@ module pfd_lane_loop #(
   // Counts of this cycle; a settled cut counts in the cycle after its header
   always_comb begin
     error_chunk = '0;
-    error_length = 2'(settled_cut);
+    error_length = ERROR_BITS'(settled_cut);
     error_overflow = '0;
     for (int k = 0; k < HS; k++) begin
       if (go && slot_done[k]) begin
-        error_chunk = error_chunk + 2'(slot_error_chunk[k]);
-        error_overflow = error_overflow + 2'(slot_error_overflow[k]);
-        error_length = error_length + 2'(slot_error_length[k] || (slot_opened[k] && slot_cut[k]));
+        error_chunk = error_chunk + ERROR_BITS'(slot_error_chunk[k]);
+        error_overflow = error_overflow + ERROR_BITS'(slot_error_overflow[k]);
+        error_length = error_length + ERROR_BITS'(slot_error_length[k] || (slot_opened[k] && slot_cut[k]));
       end
     end
   end

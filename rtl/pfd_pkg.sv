@@ -24,6 +24,9 @@ package pfd_pkg;
   localparam int LANE_TAIL_SLOT_BITS = 12;
   localparam int LANE_DESC_PORT_BITS = HEADER_SLOTS * LANE_HEAD_SLOT_BITS + LANE_TAIL_SLOT_BITS;
 
+  // Width of the lane's error counts of one cycle
+  localparam int LANE_ERROR_BITS = $clog2(HEADER_SLOTS + 2);
+
   // Credit depths of the registered links
   localparam int LANE_IN_CREDITS  = 8;
   localparam int EXT_BEAT_CREDITS = 64;
