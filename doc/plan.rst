@@ -591,12 +591,14 @@ Port                                   Dir     Meaning
 ``cfg_extract[7:0]``                   in      extraction enable for each encoding code
 ``stat_segment``                       out     a segment was decoded (pulse)
 ``stat_drop``                          out     a segment was dropped (pulse)
-``stat_err_chunk[1:0]``                out     malformed chunk size lines this cycle
-``stat_err_length[1:0]``               out     length errors this cycle
-``stat_err_overflow[1:0]``             out     chunk size overflows this cycle
+``stat_err_chunk[EB-1:0]``             out     malformed chunk size lines this cycle
+``stat_err_length[EB-1:0]``            out     length errors this cycle
+``stat_err_overflow[EB-1:0]``          out     chunk size overflows this cycle
 =====================================  ======  =======================================================
 
-``HS`` is ``HEADER_SLOTS``. Inside the lane a descriptor slot has 17 bits:
+``HS`` is ``HEADER_SLOTS``, and ``EB`` is ceil(log2(``HEADER_SLOTS`` + 2)), 2 bits at 1 and 2
+and 3 bits at 3, since a cycle can count an error in every header slot and a
+cut settled from the cycle before. Inside the lane a descriptor slot has 17 bits:
 the window's byte offset within the beat (bits [4:0]), its length before any
 cut at the segment's end (bits [9:5], 1 to 16), the encoding (bits [12:10]),
 the level (bits [15:13]) and the continuation flag (bit 16). A header slot
