@@ -103,7 +103,14 @@ module pfd_cluster (
   logic axi_logic_rst_n;
   logic partition_rst_n;
 
-  pfd_cluster_reset u_core_reset (
+  // A core reset lasts at least three cycles. The partitions enter it two
+  // cycles after the top, so with less the top's FIFO credit counters and
+  // event counters would leave reset while a lane still shows pulses from
+  // before it. The matcher credit counters then also ignore credits sent up
+  // to two cycles after mat_active falls, before a matcher can have seen it.
+  pfd_cluster_reset #(
+    .MINIMUM_CYCLES(3)
+  ) u_core_reset (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .ready_allowed(core_ready_allowed),
