@@ -134,8 +134,10 @@ outstanding on it.
 ``mat_active`` is 1 while the window slots are out of reset. When it falls, the
 matchers take back every credit they have granted, and when it rises they
 grant their free entries again. ``mat{j}_valid`` is 1 only while
-``mat_active`` is 1, and the matchers send no credit while it is 0. This way
-a core reset of the cluster alone never over-commits a matcher.
+``mat_active`` is 1, and the matchers send no credit while it is 0. A matcher
+may see the fall up to two cycles late: credits in the first two cycles after
+``mat_active`` falls are ignored. This way a core reset of the cluster alone
+never over-commits a matcher.
 
 The slot a window leaves on is free. A flow's windows leave in stream order
 (by segment, then offset, then level), across slots and cycles. Windows that
@@ -234,6 +236,13 @@ it, so no port takes a transfer while the logic behind it is in reset. The
 edges below are counted on the domain's own clock: E1 is the first rising
 edge that samples the reset input low, and R1 the first that samples it high
 again.
+
+A reset input sampled low at a single edge is a full reset of its domain.
+The core domain holds its reset for at least three edges, so a core reset
+sampled low at one or two edges has the port edges of one sampled low at E1
+to E3 (R1 = E4): ``ing{k}_ready`` rises after E6, the first beat is taken at
+E7 and ``mat_active`` rises after E9. An AXI reset sampled low at one edge
+has R1 = E2.
 
 =====  =============================================================================================
 Edge   Core reset (``core_clk`` edges)

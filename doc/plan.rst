@@ -520,18 +520,23 @@ shift   both clock ports 10 ns            1            1              setup SS, 
 In ``shift`` every chain shifts. SS is 0.63 V and 100 C. Clock uncertainty is
 38 ps for setup and 8 ps for hold, with 5% OCV.
 
-Each reset input passes a three-flop synchronizer (``pfd_sync``) in its own
-clock domain, for assertion as well as release. The ready outputs of the
-domain are forced low from the second stage, and the logic is reset from the
-third, so no port accepts a transfer while the logic behind it is in reset
-(reviews R4 and S3). Every flop takes the synchronized reset as
+Each reset input passes a two-flop synchronizer (``pfd_sync``) and one more
+register in its own clock domain, for assertion as well as release. The ready
+outputs of the domain are forced low from the second stage, and the logic is
+reset from the third register, so no port accepts a transfer while the logic
+behind it is in reset (reviews R4 and S3). In the core domain the third
+register holds the reset for at least three cycles. A reset input sampled low
+at a single edge therefore keeps the top's logic in reset until the
+partitions have entered it, and no credit or beat from before the reset is
+counted after it. Every flop takes the synchronized reset as
 a synchronous input, because ASAP7 has no scan flop with an asynchronous
 reset and a synchronous assertion lets all flops of a domain enter reset on
 the same edge. The partitions receive the synchronized core reset one
 register later, as a synchronous input, and register it once more at their
 pin so that it has a whole cycle to reach their flops. Both partitions do
-this, so the lanes and the extractor leave reset on the same edge, one cycle
-after the top's own FIFO credit counters, which wait for the lanes. Wide data
+this, so the lanes and the extractor enter and leave reset on the same edge,
+two cycles after the top's own logic. The FIFO credit counters stay in reset
+until the partitions' reset is released as well. Wide data
 registers have no reset.
 
 A core reset alone resets all ``core_clk`` logic, the counters included. It
