@@ -282,4 +282,6 @@ that open after the reset has reached the core use the reset value of
 ``EXTRACT``.
 
 A transfer offered in the first cycle after a reset input rises is taken at
-R4 and completes normally.
+R4 and completes normally when the input was low at three edges or more.
+After a shorter reset the transfer can be taken at E3, and it is then lost
+with the reset.
