@@ -934,7 +934,8 @@ Cases and runs
 The testbench has twelve runs. The first nine replay the case of the same
 name, the reset runs replay ``reset_flows``, and the register run replays
 ``deep`` to make its counters count. Five runs then pulse the core reset and
-replay more cases: ``deep`` goes on with ``corners`` and ``reach_edges``,
+replay more cases: ``deep`` goes on with ``corners``, ``reach_edges``,
+``edge_counts`` and ``edge_cuts``,
 ``cut_windows`` with ``owed_rate``, ``owed_levels`` and ``held_rate``,
 ``split_headers`` with ``size_lines``, ``nesting`` and ``cut_lines``, and
 ``contention`` with ``rotation``, ``slot_order`` and ``staging_fill``.
@@ -995,6 +996,8 @@ nesting         6288    8018      4208       0       71      464      0
 size_lines      5655    8978      168        0       0       0        80
 cut_lines       4324    3234      4324       0       72      0        684
 reach_edges     4970    4544      264        0       0       768      0
+edge_cuts       729     1208      169        0       1       98       0
+edge_counts     2       0         2          0       0       3        0
 owed_levels     5452    4644      1844       0       0       0        0
 ==============  ======  ========  =========  ======  ======  =======  =========
 

@@ -1273,6 +1273,159 @@ def case_owed_levels():
     return case
 
 
+def header_bytes(code, length, extension=b""):
+    """A unit header that declares length, whatever follows it."""
+    if code == TLS:
+        return bytes([0x17, 0x03, 0x03]) + length.to_bytes(2, "big")
+    if code == H2:
+        return length.to_bytes(3, "big") + bytes([0x00, 0x00, 0x00, 0x00, 0x00, 0x01])
+    return b"%02x" % length + extension + b"\r\n"
+
+
+# Bytes a complete unit of Stream.unit takes in its parent besides its payload
+UNIT_OVERHEAD = {TLS: 5, H2: 9, CHUNKED: 8}
+
+
+def open_at_edge(rng, codes, level, opening, nested, parent_cut=False, aligned=True):
+    """A flow whose unit at level opens on the last byte of a beat (aligned) or where the caller
+    ends the segment. The unit has opening bytes left after its header, or its parent has with
+    parent_cut, and the unit then asks 20 more. The next header, one level deeper, asks nested
+    bytes more than the unit has left after it, behind up to two zero-length headers of its own
+    level that move where it ends. A complete unit follows at the level of the opened one.
+    Returns the bytes and the end of the opening header."""
+    inner = codes[level + 1]
+    zeros = rng.randrange(3)
+    extension = b";" + b"x" * rng.randrange(6) if rng.random() < 0.5 else b""
+    opened = {}
+
+    def parent_payload(s):
+        asked = opening + 20 if parent_cut else opening
+        head = header_bytes(codes[level], asked, extension)
+
+        # Complete units of the same level ahead of it, so that its parent opened in an earlier beat
+        gap = (-(len(s.data) + len(head))) % BEAT_BYTES if aligned else rng.randrange(BEAT_BYTES)
+        while gap < 40:
+            gap += BEAT_BYTES
+        leaf = gap - UNIT_OVERHEAD[codes[level]] - UNIT_OVERHEAD[inner]
+        s.unit(codes[level], level, lambda t: t.unit(inner, level + 1, lambda u: u.raw(leaf)))
+
+        s.text(head)
+        opened["end"] = len(s.data)
+        body = header_bytes(inner, 0) * zeros
+        due = opening - len(body) - len(header_bytes(inner, opening))
+        body += header_bytes(inner, due + nested)
+        body += bytes(rng.randrange(256) for _ in range(opening - len(body)))
+        s.text(body)
+        if not parent_cut:
+            if codes[level] == CHUNKED:
+                s.text(b"\r\n")
+            s.unit(codes[level], level, lambda t: t.unit(inner, level + 1, lambda u: u.raw(rng.randrange(4, 24))))
+
+    def wrap(s, depth):
+        if depth == level - 1:
+            s.unit(codes[depth], depth, parent_payload)
+        else:
+            s.unit(codes[depth], depth, lambda t: wrap(t, depth + 1))
+
+    stream = Stream(rng)
+    wrap(stream, 0)
+
+    # Windows after the unit, to show a level that outlived it
+    stream.nested(codes, 0, lambda depth: 1, lambda depth: rng.randrange(4, 30))
+    return bytes(stream.data), opened["end"]
+
+
+def nested_excess(rng, opening):
+    """Bytes a nested header asks beyond what its unit has left, with the nested unit's end
+    before byte 95 of the beat after the opening."""
+    return 1 + rng.randrange(94 - opening)
+
+
+def edge_flows(case, lane):
+    """Units that open at level 1 or deeper on the last byte of a beat or of a segment, while their
+    parent is 95 or more bytes away from the start of that beat, with nested headers in the next
+    beat that must be cut. Beat edges come inside one segment, sometimes with idle cycles between
+    the beats. Segment edges come at several offsets of the last beat, followed by the flow's next
+    segment directly, after idle cycles, or after one or two one-beat segments of other flows so
+    that the flow's context is read back."""
+    rng = case.rng
+    all_codes = (TLS, H2, CHUNKED)
+
+    for index in range(12):
+        level = 1 + (index + lane) % 6
+        codes = tuple(rng.choice(all_codes) for _ in range(level + 2))
+        # Two units 94 to 126 bytes long: one with a nested cut that reaches byte 95, and one whose
+        # nested unit ends with it
+        if index == 5:
+            opening = 94 + rng.randrange(33)
+            excess = 1 + rng.randrange(40)
+        elif index == 11:
+            opening = 94 + rng.randrange(33)
+            excess = 0
+        else:
+            opening = 63 + (7 * index + 11 * lane) % 31
+            excess = nested_excess(rng, opening)
+        data, end = open_at_edge(rng, codes, level, opening, excess, parent_cut=index % 4 == 3)
+        if end % BEAT_BYTES:
+            raise ValueError("edge target %d of lane %d opens at byte %d" % (index, lane, end - 1))
+        case.add(lane, handle_of(lane, 200 + index, tag=lane), data, open_flow=True, codes=codes,
+                 beat_idle=3 if index % 5 == 4 else 0)
+
+    spacers = [handle_of(lane, 250 + index, tag=lane) for index in range(2)]
+    spacer_opened = set()
+
+    def spacer(handle):
+        stream = Stream(rng)
+        stream.unit(TLS, 0, lambda s: s.raw(BEAT_BYTES - 5))
+        case.add(lane, handle, stream.data, open_flow=handle not in spacer_opened, codes=(TLS,))
+        spacer_opened.add(handle)
+
+    for index in range(8):
+        level = 1 + (index + 2 * lane) % 6
+        codes = tuple(rng.choice(all_codes) for _ in range(level + 2))
+        last = (31, 20, 9, 3)[(index + lane) % 4]
+        opening = 94 - last + rng.randrange(last)
+        data, end = open_at_edge(rng, codes, level, opening, nested_excess(rng, opening),
+                                 parent_cut=index % 3 == 2, aligned=False)
+        start = end - (last + 1) - BEAT_BYTES * (index % 2)
+        handle = handle_of(lane, 220 + index, tag=lane)
+        case.add(lane, handle, data[:start], open_flow=True, codes=codes)
+        case.add(lane, handle, data[start:end], codes=codes)
+        spacing = index % 4
+        for number in range(spacing - 1):
+            spacer(spacers[number])
+        case.add(lane, handle, data[end:], codes=codes, idle=6 if spacing == 1 else 0)
+
+
+def case_edge_cuts():
+    """Length cuts after units that open on the last byte of a beat or of a segment, on every
+    lane. The first flow (stream 0, handle 0x0016) is an HTTP/2 frame of 2,000 bytes holding ten
+    empty TLS records and a record of 63 bytes whose header ends on byte 63, the last of beat 1.
+    The record's chunk asks 58 bytes with 49 left, and a record with one chunk follows."""
+    case = Case("edge_cuts", cfg_extract=0x0E, seed=122)
+    data = bytes([0x00, 0x07, 0xD0, 0x00, 0x00, 0x00, 0x00, 0x00, 0x01])
+    data += header_bytes(TLS, 0) * 10 + header_bytes(TLS, 63)
+    data += b"3a;xxxxxxxxx\r\n" + bytes(49)
+    data += header_bytes(TLS, 8) + b"3\r\nabc\r\n" + bytes([0x55] * 8)
+    case.add(0, 0x0016, data, open_flow=True, codes=(H2, TLS, CHUNKED))
+    for lane in range(LANES):
+        edge_flows(case, lane)
+    return case
+
+
+def case_edge_counts():
+    """A unit that opens on a segment's last byte, with the flow's next segment directly behind:
+    handle 0x0012, a TLS record of 146 bytes, two chunk lines, the second cut from 90 bytes to 88,
+    and a record asking 85 with 83 left whose header ends the 21-byte segment. The next segment
+    is a chunk line asking 80 bytes with 79 left. No field is extracted, so the three length
+    errors of lane 2 are all that shows."""
+    case = Case("edge_counts", cfg_extract=0x00, seed=123)
+    first = header_bytes(TLS, 146) + b"5f\r\n" + b"5a;;y\r\n" + header_bytes(TLS, 85)
+    case.add(0, 0x0012, first, open_flow=True, program=0x05164B)
+    case.add(0, 0x0012, b"50\r\n")
+    return case
+
+
 CASE_BUILDERS = [
     case_workload,
     case_latency,
@@ -1294,6 +1447,8 @@ CASE_BUILDERS = [
     case_size_lines,
     case_cut_lines,
     case_reach_edges,
+    case_edge_cuts,
+    case_edge_counts,
     case_owed_levels,
 ]
 

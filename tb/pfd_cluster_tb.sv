@@ -1701,6 +1701,8 @@ module pfd_cluster_tb;
       "deep": begin
         run_next_case("corners");
         run_next_case("reach_edges");
+        run_next_case("edge_counts");
+        run_next_case("edge_cuts");
       end
       "cut_windows": begin
         run_next_case("owed_rate");
