@@ -471,6 +471,19 @@ beat and at byte 20 of the next word's lower beat (units of 36 and 92
 bytes). Each span then holds two windows, one from the held beat and one
 from the lower beat, and both must leave before the next word is read in.
 
+The ``aligned_rate`` case starts the headers at every byte of a beat. Each
+lane has one flow for each encoding and each start ``d`` congruent to the
+lane number modulo 4. A flow's first unit is 32 + ``d`` bytes and every later
+unit 32 bytes, so from the second beat on each header starts at byte ``d``.
+HTTP/2 headers with ``d`` of 24 or more and TLS headers with ``d`` of 28 or
+more run into the next beat. Segments are four beats long, except where the
+windows cross beat boundaries. There a segment ends with its fourth unit, so
+that no segment end cuts a window and a lane never carries more than one
+window a beat. A flow has 80 beats, enough for a lane that falls behind to
+fill the buffers ahead of it, and follows 120 idle cycles that empty them.
+``aligned_plain`` repeats the case with ``EXTRACT`` = 0. The bench fails both
+cases if a stream waits for ready, and prints the flows that waited.
+
 Latency
 =======
 
@@ -937,7 +950,8 @@ name, the reset runs replay ``reset_flows``, and the register run replays
 replay more cases: ``deep`` goes on with ``corners``, ``reach_edges``,
 ``edge_counts`` and ``edge_cuts``,
 ``cut_windows`` with ``owed_rate``, ``owed_levels`` and ``held_rate``,
-``split_headers`` with ``size_lines``, ``nesting`` and ``cut_lines``, and
+``split_headers`` with ``size_lines``, ``nesting``, ``cut_lines``,
+``aligned_rate`` and ``aligned_plain``, and
 ``contention`` with ``rotation``, ``slot_order`` and ``staging_fill``.
 
 ===============  ========================================================================
@@ -998,6 +1012,8 @@ cut_lines       4324    3234      4324       0       72      0        684
 reach_edges     4970    4544      264        0       0       768      0
 edge_cuts       729     1208      169        0       1       98       0
 edge_counts     2       0         2          0       0       3        0
+aligned_rate    5120    4626      1160       0       0       0        0
+aligned_plain   5120    0         1160       0       0       0        0
 owed_levels     5452    4644      1844       0       0       0        0
 ==============  ======  ========  =========  ======  ======  =======  =========
 

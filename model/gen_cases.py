@@ -15,6 +15,7 @@ from pfd_model import (
     LEVELS,
     Model,
     Segment,
+    WINDOW_BYTES,
     program_word,
 )
 
@@ -1426,6 +1427,54 @@ def case_edge_counts():
     return case
 
 
+def aligned_flows(case, lane):
+    """Flows whose units are FULL_RATE_UNIT bytes, the first one FULL_RATE_UNIT + d, so that every
+    later header starts at byte d of a beat. A lane has one flow for each encoding and each d
+    congruent to the lane modulo 4, with d in handle bits [14:10] and bit 15 set for TLS. A flow is
+    80 beats, enough to fill the buffers ahead of a lane that falls behind, and starts after 120
+    idle cycles that empty them, so that each flow's waits are its own. Segments are four whole
+    beats, which splits headers across segments too. Where the windows cross beat boundaries, a
+    segment ends with its fourth unit instead, because a segment end there would cut a window
+    and put more than one window in a lane beat."""
+    rng = case.rng
+    for code in (H2, TLS):
+        header = 5 if code == TLS else 9
+
+        def units(count, start):
+            stream = Stream(rng)
+            stream.unit(code, 0, lambda s: s.raw(FULL_RATE_UNIT + start - header))
+            for _ in range(count - 1):
+                stream.unit(code, 0, lambda s: s.raw(FULL_RATE_UNIT - header))
+            return bytes(stream.data)
+
+        for start in range(lane, BEAT_BYTES, LANES):
+            handle = handle_of(lane, 8 * (code == TLS) + start // LANES, tag=start | (code == TLS) << 5)
+            if start + header < BEAT_BYTES < start + header + WINDOW_BYTES:
+                pieces = [units(4 * BEAT_BYTES // FULL_RATE_UNIT, start) for _ in range(16)]
+            else:
+                data = units(80 * BEAT_BYTES // FULL_RATE_UNIT, start)[:80 * BEAT_BYTES]
+                pieces = split_lengths(data, [4 * BEAT_BYTES] * 20)
+            for index, data in enumerate(pieces):
+                case.add(lane, handle, data, open_flow=index == 0, codes=(code,), idle=120 if index == 0 else 0)
+
+
+def case_aligned_rate():
+    """Full rate with headers across beat boundaries: every alignment of HTTP/2 and TLS headers
+    within a beat, on every lane, with both encodings extracted."""
+    case = Case("aligned_rate", cfg_extract=(1 << TLS) | (1 << H2), seed=124)
+    for lane in range(LANES):
+        aligned_flows(case, lane)
+    return case
+
+
+def case_aligned_plain():
+    """The aligned_rate case with nothing extracted."""
+    case = Case("aligned_plain", cfg_extract=0x00, seed=124)
+    for lane in range(LANES):
+        aligned_flows(case, lane)
+    return case
+
+
 CASE_BUILDERS = [
     case_workload,
     case_latency,
@@ -1449,6 +1498,8 @@ CASE_BUILDERS = [
     case_reach_edges,
     case_edge_cuts,
     case_edge_counts,
+    case_aligned_rate,
+    case_aligned_plain,
     case_owed_levels,
 ]
 

@@ -1415,6 +1415,39 @@ module pfd_cluster_tb;
     end
   endtask
 
+  // Cycles that a flow's beat waits for ready, counted in the aligned cases
+  bit count_waits = 1'b0;
+  int flow_waits [logic [15:0]];
+
+  always @(negedge core_clk) begin
+    #(period_ns * 0.1 * 1ns);
+    for (int k = 0; k < STREAMS; k++) begin
+      if (count_waits && offered[k] && !ing_ready[k]) begin
+        if (!flow_waits.exists(ing_handle[k])) begin
+          flow_waits[ing_handle[k]] = 0;
+        end
+        flow_waits[ing_handle[k]]++;
+      end
+    end
+  end
+
+  // The aligned cases keep every condition of full rate with headers that
+  // cross beat boundaries. Their flows carry the header's byte within the
+  // beat in handle bits [14:10], and bit 15 for TLS.
+  task automatic run_aligned_rate(input string name);
+    string encoding;
+    flow_waits.delete();
+    count_waits = 1'b1;
+    run_next_case(name);
+    count_waits = 1'b0;
+    foreach (flow_waits[handle]) begin
+      encoding = handle[15] ? "TLS" : "HTTP/2";
+      $display("%s: %s headers at byte %0d of each beat wait %0d cycles for ing%0d_ready", name, encoding,
+               handle[14:10], flow_waits[handle], flow_stream[handle]);
+    end
+    check_full_rate();
+  endtask
+
   function automatic int total_accepted();
     int sum;
     sum = 0;
@@ -1713,6 +1746,8 @@ module pfd_cluster_tb;
         run_next_case("size_lines");
         run_next_case("nesting");
         run_next_case("cut_lines");
+        run_aligned_rate("aligned_rate");
+        run_aligned_rate("aligned_plain");
       end
       "contention": begin
         run_next_case("rotation");
