@@ -1010,7 +1010,7 @@ nesting         6288    8018      4208       0       71      464      0
 size_lines      5655    8978      168        0       0       0        80
 cut_lines       4324    3234      4324       0       72      0        684
 reach_edges     4970    4544      264        0       0       768      0
-edge_cuts       729     1208      169        0       1       98       0
+edge_cuts       804     1325      193        8       1       110      0
 edge_counts     2       0         2          0       0       3        0
 aligned_rate    5120    4626      1160       0       0       0        0
 aligned_plain   5120    0         1160       0       0       0        0

@@ -1347,8 +1347,8 @@ def edge_flows(case, lane):
     parent is 95 or more bytes away from the start of that beat, with nested headers in the next
     beat that must be cut. Beat edges come inside one segment, sometimes with idle cycles between
     the beats. Segment edges come at several offsets of the last beat, followed by the flow's next
-    segment directly, after idle cycles, or after one or two one-beat segments of other flows so
-    that the flow's context is read back."""
+    segment directly, after idle cycles, after a dropped segment of a flow never opened, or after
+    one or two one-beat segments of other flows so that the flow's context is read back."""
     rng = case.rng
     all_codes = (TLS, H2, CHUNKED)
 
@@ -1381,7 +1381,7 @@ def edge_flows(case, lane):
         case.add(lane, handle, stream.data, open_flow=handle not in spacer_opened, codes=(TLS,))
         spacer_opened.add(handle)
 
-    for index in range(8):
+    for index in range(10):
         level = 1 + (index + 2 * lane) % 6
         codes = tuple(rng.choice(all_codes) for _ in range(level + 2))
         last = (31, 20, 9, 3)[(index + lane) % 4]
@@ -1392,8 +1392,10 @@ def edge_flows(case, lane):
         handle = handle_of(lane, 220 + index, tag=lane)
         case.add(lane, handle, data[:start], open_flow=True, codes=codes)
         case.add(lane, handle, data[start:end], codes=codes)
-        spacing = index % 4
-        for number in range(spacing - 1):
+        spacing = index % 5
+        if spacing == 2:
+            case.add(lane, handle_of(lane, 252, tag=lane), bytes(rng.randrange(256) for _ in range(BEAT_BYTES)))
+        for number in range(spacing - 2):
             spacer(spacers[number])
         case.add(lane, handle, data[end:], codes=codes, idle=6 if spacing == 1 else 0)
 
