@@ -880,7 +880,9 @@ rebuilds them all identically.
 
 The self-checking testbench drives ``pfd_cluster`` and checks every window,
 descriptor, ready and credit against the cases and its own scoreboard. The
-lanes and the extractor are tested where they stand, inside the cluster.
+extractor is tested where it stands, inside the cluster. The lane is tested
+there too, and alone at other values of ``HEADER_SLOTS`` (see *Lane
+testbench*).
 
 Case format
 -----------
@@ -1003,3 +1005,106 @@ at base and for the second revision's outline, the CI floorplan check (pin
 sides, layers, the 0.96 H rule, macro orientation, chains), placement timing
 of the state loop at the chosen ``HEADER_SLOTS``, and the congestion map at
 global route.
+
+Lane testbench
+--------------
+
+The cluster's bench runs the lane only at the built ``HEADER_SLOTS``, and a
+``signoff`` bench may not override a parameter, so we test the other values
+with a bench of the lane alone. ``tb/pfd_lane_tb.sv`` instantiates
+``pfd_lane`` with its own ``HEADER_SLOTS`` parameter, and
+``scripts/lane_bench.py`` builds it in Verilator at 2 and 3 and runs every
+lane case on both builds (``--slots 1 2 3`` adds the built value). CI runs the
+script, whose last line is ``lane bench: PASS`` or ``lane bench: FAIL`` with
+the runs that failed.
+
+The bench stands in for the ingress FIFO and the extractor. It offers a beat
+only when it holds one of the lane's eight input credits, and it returns one
+beat credit for each beat and one descriptor credit for each descriptor, at
+most one of each kind a cycle. In the rate cases every credit comes back the
+cycle after its beat or descriptor. In the other cases most come back within
+a few cycles, but one in sixteen is held for 20 to 120 cycles and holds up
+the ones behind it, so the lane runs out of credits now and then. The bench
+checks that:
+
+* the lane never holds more than 64 beats or 16 descriptors without credit,
+  and ``in_credit`` never returns more than eight credits,
+* every beat leaves with the bytes, valid count, boundaries and handle it came
+  in with, and no beat of a dropped segment leaves,
+* the descriptors of each beat, gathered from the cycles since the previous
+  beat with slot ``HS`` first in each cycle, equal the model's lane
+  descriptors of that beat in order,
+* the status ports add up to the model's counters over the case,
+* in a rate case, the cycles from the first beat offered to the last are at
+  most the beats plus the segments plus 16, which is one beat a cycle with
+  room for a context read in each segment and for the pipeline to fill.
+
+The error ports are read into 4-bit wires, so the bench follows whatever
+width the lane gives them.
+
+``model/gen_lane_cases.py`` writes the lane cases into ``tests/cases/lane_*``
+in the case format above, with these differences:
+
+* The stream field of a beat line is 1 on the beats of a segment that the
+  lane must drop.
+* ``descs.hex`` (9 digits) takes the place of ``windows.hex``. Each line is
+  one lane descriptor: the index of the beat the lane sends it with (4
+  digits, counting only beats that leave), then the 17-bit descriptor slot
+  (5 digits).
+* ``counts.hex`` holds SEGMENTS, DROPS, ERR_CHUNK, ERR_LENGTH and
+  ERR_OVERFLOW of the lane, then the number of beats that leave.
+* The fourth word of ``meta.hex`` is a rate case's cycle limit, and 0 in the
+  other cases.
+
+Handles may carry any lane number, as long as each flow slot keeps one.
+Units of ``32/HEADER_SLOTS`` bytes are rounded up, to 11 bytes at 3.
+
+=================  =====================================================================
+Case               What it drives
+=================  =====================================================================
+lane_ports         a one-beat segment holding a TLS record of 27 bytes (window at byte 5),
+                   three windows in one beat, and continuations of two and of eight
+                   levels at the start of a segment
+lane_lengths       six TLS headers in bytes 0 to 29 under eight TLS levels (program
+                   0x6DB6DB), of lengths 768, 768, 22, 256, 434 and 770, four of which
+                   ask more than their enclosing record has left
+lane_errors        the same headers in longer and in split segments, TLS records that
+                   end inside HTTP/2 headers, malformed and overflowing size lines in
+                   short TLS records
+lane_cuts          TLS records that open on the last byte of a beat or of a segment and
+                   hold a chunk size line asking more than the record has left, so that
+                   its length must be cut
+lane_packing       units of 32, 16 and 11 bytes after a first unit longer by 0 to 31
+                   bytes, so that headers start at every byte of a beat
+lane_mix           48 random flows of one to three levels with short units and a few
+                   damaged bytes, in segments of 1 to 700 bytes interleaved with idle
+                   cycles, and three dropped segments
+lane_rateN         HTTP/2 frames of exactly ``32/N`` bytes, not extracted, in eight
+                   segments of 64 beats (N = 1, 2, 3)
+lane_rateN_shift   the same frames after a first frame longer by 1 to ``32/N - 1``
+                   bytes, one segment of 32 beats for each
+lane_rateN_nested  TLS records of 32 bytes, each extracted, holding HTTP/2 frames of
+                   at least ``32/N`` bytes (N = 2, 3)
+=================  =====================================================================
+
+A build runs the first six cases and the rate cases of its own
+``HEADER_SLOTS``. The cases as generated:
+
+=================  =====  ===========  ========  =====  =====  ======  ========
+Case               Beats  Descriptors  Segments  Drops  Chunk  Length  Overflow
+=================  =====  ===========  ========  =====  =====  ======  ========
+lane_ports            23           59         6      0      0       0         0
+lane_lengths           1            5         1      0      0       4         0
+lane_errors           18           57         5      0     10      22         7
+lane_cuts              7           12         3      0      1       5         0
+lane_packing         474          751       192      0      0       0         0
+lane_mix            2724         4849       466      3     14      12         0
+lane_rate1           512            0         8      0      0       0         0
+lane_rate1_shift     992            0        31      0      0       0         0
+lane_rate2           512            0         8      0      0       0         0
+lane_rate2_shift     480            0        15      0      0       0         0
+lane_rate2_nested    512          512         8      0      0       0         0
+lane_rate3           512            0         8      0      0       0         0
+lane_rate3_shift     320            0        10      0      0       0         0
+lane_rate3_nested    512          512         8      0      0       0         0
+=================  =====  ===========  ========  =====  =====  ======  ========

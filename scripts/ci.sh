@@ -51,6 +51,9 @@ for level in pfd_lane pfd_extractor pfd_cluster; do
   echo $! > "$out/$level.pid"
 done
 
+# The lane alone at the other values of HEADER_SLOTS
+step "pfd_lane: bench at HEADER_SLOTS 2 and 3" timeout 10m "$python" scripts/lane_bench.py --out "$out/lane_bench"
+
 # The lane through global placement, and the other levels' netlists
 step "pfd_lane: flow to global placement" timeout 90m make ci-flow
 step "pfd_extractor: synthesis" timeout 60m make pfd_extractor-synth

@@ -130,12 +130,22 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   level is well above its planned cell count, and the top's own logic is
   above what the size check allows.
 * The cluster's mutant draw catches 24 of 30.
+* The lane bench fails at `HEADER_SLOTS` 2 and 3. The lane's `out_desc`
+  is sized for one header slot, so the other slots' descriptors are lost or
+  folded into slot 0 (a TLS window at byte 5 reads offset 1 at 3), and its
+  error ports hold two bits, so `lane_lengths` counts 0 of its 4 length
+  errors at 3. A beat of units of `32/HEADER_SLOTS` bytes whose header
+  crosses a beat boundary is held, so `lane_rate3` takes 825 cycles for
+  512 beats (limit 536) and `lane_rate2_shift` 712 for 480. At the built
+  value 1 the same bench fails only `lane_cuts` (length cuts after a unit
+  opens on the last byte of a beat or segment) and `lane_rate1_shift` (1,216
+  cycles for 992 beats).
 
 ## Test
 
 The test command, run from the repository root, is `scripts/ci.sh`. CI runs it
 through `.ci/run`, which installs any missing system packages first. It ends
-with a line such as `11 passed, 0 failed` and exits non-zero when a step
+with a line such as `12 passed, 0 failed` and exits non-zero when a step
 fails. A run of `.ci/run` from a clean copy of commit e227395, with only PATH set
 and an empty HOME, took 22 minutes under nice beside a flow run and a
 trial, and ended `11 passed, 0 failed`. The three signoff runs go beside the
@@ -144,6 +154,7 @@ flow steps, and the cluster's mutants alone take about 15 minutes.
 | Step | Command | Passes when |
 |---|---|---|
 | Lock, sources, bench, coverage, mutants | `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/LEVEL`, for each level | nothing fails outside `signoff/pending` |
+| Lane at HEADER_SLOTS 2 and 3 | `scripts/lane_bench.py`, the lane alone in Verilator (specification, section *Lane testbench*) | every lane case passes at both values |
 | Lane flow | `make ci-flow` | the lane reaches global placement and the flow's own checks pass |
 | Netlists | `make pfd_extractor-synth`, `make pfd_cluster-synth` | synthesis ends |
 | Early sign-off | `signoff run ... --early` on the lane's `3_3_place_gp.odb` and the other levels' netlists | SIGNOFF PARTIAL |
