@@ -113,7 +113,6 @@ module pfd_lane_tb #(
   int      descs_out;
   int      beat_returns [$];
   int      desc_returns [$];
-  int      desc_owed;
   logic [16:0] pending [$];
 
   int      segments;
