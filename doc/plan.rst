@@ -933,11 +933,13 @@ Cases and runs
 
 The testbench has twelve runs. The first nine replay the case of the same
 name, the reset runs replay ``reset_flows``, and the register run replays
-``deep`` to make its counters count. Five runs then pulse the core reset and
+``deep`` to make its counters count. Seven runs then pulse the core reset and
 replay more cases: ``deep`` goes on with ``corners`` and ``reach_edges``,
 ``cut_windows`` with ``owed_rate``, ``owed_levels`` and ``held_rate``,
-``split_headers`` with ``size_lines``, ``nesting`` and ``cut_lines``, and
-``contention`` with ``rotation``, ``slot_order`` and ``staging_fill``.
+``split_headers`` with ``size_lines``, ``nesting`` and ``cut_lines``,
+``contention`` with ``rotation``, ``slot_order`` and ``staging_fill``, ``span``
+with ``rate_slow``, ``rate_stop`` and ``rate_prelude``, and
+``core_reset`` with ``reset_edge``.
 
 ===============  ========================================================================
 Run              What it drives
@@ -970,6 +972,33 @@ registers        every register, unmapped addresses, byte strobes, and accesses 
                  meet on one register
 ===============  ========================================================================
 
+The ``reset_edge`` case holds 18 tries of a core reset sampled low at a single
+edge. In each try every stream starts a 63-beat segment (one 2,000-byte TLS
+record of a new flow), and the bench resets the core once all four streams are
+between beats 30 and 50 of it. Each stream then sends eight segments of twenty
+6-byte TLS records, which hold its lane for several cycles a beat and fill the
+lane's input buffer. Windows of the cut segments that have not left by the
+reset are no longer owed, and every other window must arrive once and
+unchanged. The counters are checked after every try, and the case's own
+counters are those of one try. In the last 12 tries the matchers register
+``mat_active``, so they see it fall one cycle late, and they return each
+credit at a random later cycle (one chance in eight a cycle), so that credits
+are often on their way at the reset. The random numbers come from the bench's
+own generator, so every run is the same. The ``axi_reset`` run first pulses
+``axi_rst_n`` low at a single edge with responses held on the pins. For that
+pulse R3 is E4, and a write and a read of ``IRQ_ENABLE`` offered right after
+E4 must be taken at R4 and see its reset value.
+
+The three ``rate`` cases have the workload's shape: no idle cycles, five-beat
+segments, one 32-byte unit at byte 0 of every beat, and TLS and HTTP/2 flows
+in turn. After 200 cycles of traffic the matchers return credits in about 15%
+of cycles for 600 cycles in ``rate_slow``, and none for 400 cycles in
+``rate_stop``. In ``rate_prelude`` (``EXTRACT`` = 0x04) each stream first
+sends 30 segments of twenty 6-byte TLS records, which give no window and hold
+the lanes. Each of these phases lasts long enough for the cluster to fill up
+and hold the streams back. Credits then return as fast as windows come, and
+from 400 cycles later no stream may wait for ready in 500 cycles.
+
 The cases as generated, with the errors the model counts over all lanes:
 
 ==============  ======  ========  =========  ======  ======  =======  =========
@@ -984,7 +1013,11 @@ cut_windows     376     648       274        0       0       0        0
 deep            126     313       49         3       5       14       3
 contention      613     601       180        4       0       0        0
 span            1062    1236      128        0       0       0        0
+rate_slow       7200    7200      1440       0       0       0        0
+rate_stop       7200    7200      1440       0       0       0        0
+rate_prelude    6480    3000      1320       0       0       0        0
 reset_flows     445     474       160        0       0       0        0
+reset_edge      6840    11592     32         0       0       0        0
 rotation        210     60        60         0       0       0        0
 slot_order      734     734       240        0       0       0        0
 staging_fill    4932    23        126        0       0       0        0

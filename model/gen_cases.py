@@ -137,6 +137,7 @@ class Case:
         self.model = Model()
         self.windows = []
         self.slot_stream = {}
+        self.windows_before_reset = 0
 
     def add(self, stream, handle, data, open_flow=False, codes=(), idle=0, beat_idle=0, program=None):
         """Queue one segment on a stream; beat_idle is an int or a function of the beat index."""
@@ -148,6 +149,11 @@ class Case:
         segment = Segment(handle, open_flow, program, bytes(data))
         self.offers.append((stream, idle, beat_idle, segment))
         self.windows.extend(self.model.run([segment], self.cfg_extract))
+
+    def core_reset(self):
+        """The bench resets the core here, so the counters start again."""
+        self.model.core_reset()
+        self.windows_before_reset = len(self.windows)
 
     def beats(self):
         clock = {}
@@ -209,7 +215,7 @@ class Case:
         counts = []
         for lane in range(LANES):
             counts.extend(self.model.counters[lane].as_list())
-        counts.append(len(windows))
+        counts.append(len(windows) - self.windows_before_reset)
 
         folder = CASES / self.name
         folder.mkdir(parents=True, exist_ok=True)
@@ -652,6 +658,54 @@ def case_span():
                  beat_idle=lambda beat: rng.choice((0, 1, 3)))
     return case
 
+def recovery_streams(case, beats, prelude_segments=0):
+    """The workload's shape on every lane: no idle cycle, five-beat segments of
+    TLS and HTTP/2 flows in turn, and one 32-byte unit at byte 0 of every
+    beat. A prelude of segments of twenty 6-byte TLS records can come first."""
+    rng = case.rng
+    header = {TLS: 5, H2: 9}
+    for lane in range(LANES):
+        if prelude_segments:
+            handle = handle_of(lane, 20, tag=lane)
+            stream = Stream(rng)
+            for _ in range(20 * prelude_segments):
+                stream.unit(TLS, 0, lambda s: s.raw(1))
+            for index, data in enumerate(split_lengths(stream.data, [120] * prelude_segments)):
+                case.add(lane, handle, data, open_flow=index == 0, codes=(TLS,))
+
+        flows = {code: [handle_of(lane, 24 + 4 * code + index, tag=lane) for index in range(3)]
+                 for code in (TLS, H2)}
+        streams = {}
+        for turn in range(beats // 5):
+            code = TLS if turn % 2 == 0 else H2
+            handle = flows[code][(turn // 2) % 3]
+            stream = streams.setdefault(handle, Stream(rng))
+            start = len(stream.data)
+            for _ in range(5):
+                stream.unit(code, 0, lambda s: s.raw(BEAT_BYTES - header[code]))
+            case.add(lane, handle, stream.data[start:], open_flow=start == 0, codes=(code,))
+
+
+def case_rate_slow():
+    """Full-rate traffic through a phase of slow credits."""
+    case = Case("rate_slow", cfg_extract=(1 << TLS) | (1 << H2), seed=122)
+    recovery_streams(case, 1800)
+    return case
+
+
+def case_rate_stop():
+    """Full-rate traffic through a phase without credits."""
+    case = Case("rate_stop", cfg_extract=(1 << TLS) | (1 << H2), seed=123)
+    recovery_streams(case, 1800)
+    return case
+
+
+def case_rate_prelude():
+    """Full-rate traffic behind short records that are not extracted."""
+    case = Case("rate_prelude", cfg_extract=1 << H2, seed=124)
+    recovery_streams(case, 1500, prelude_segments=30)
+    return case
+
 
 def case_reset_flows():
     """Ordinary traffic of several flows on four streams."""
@@ -677,6 +731,37 @@ def case_reset_flows():
                 continue
             case.add(stream_index, handle, data, open_flow=position == 0, codes=codes)
             flow[3] = position + len(data)
+    return case
+
+
+def case_reset_edge():
+    """Tries of a core reset at one edge. In each, every stream starts a
+    63-beat segment (one TLS record of 2,000 bytes, a new flow), and the bench
+    resets the core while all of them are between beats 30 and 50. Each stream
+    then sends eight segments of twenty 6-byte TLS records, a new flow each,
+    which hold every lane for several cycles a beat so that its input buffer
+    fills. The counters are those of the last try, and every try gives the
+    same ones."""
+    case = Case("reset_edge", cfg_extract=0x0E, seed=125)
+    rng = case.rng
+    counts = None
+    for attempt in range(18):
+        for lane in range(LANES):
+            stream = Stream(rng)
+            stream.unit(TLS, 0, lambda s: s.raw(2000 - 5))
+            case.add(lane, handle_of(lane, 9 * attempt, tag=attempt), stream.data, open_flow=True, codes=(TLS,))
+        case.core_reset()
+        for lane in range(LANES):
+            for index in range(8):
+                stream = Stream(rng)
+                for _ in range(20):
+                    stream.unit(TLS, 0, lambda s: s.raw(1))
+                case.add(lane, handle_of(lane, 9 * attempt + 1 + index, tag=attempt), stream.data,
+                         open_flow=True, codes=(TLS,))
+        attempt_counts = [counter.as_list() for counter in case.model.counters]
+        if counts not in (None, attempt_counts):
+            raise ValueError("reset_edge: tries give different counters")
+        counts = attempt_counts
     return case
 
 
@@ -1283,7 +1368,11 @@ CASE_BUILDERS = [
     case_deep,
     case_contention,
     case_span,
+    case_rate_slow,
+    case_rate_stop,
+    case_rate_prelude,
     case_reset_flows,
+    case_reset_edge,
     case_rotation,
     case_slot_order,
     case_staging_fill,

@@ -232,6 +232,8 @@ module pfd_cluster_tb;
   bit active_seen;
   int active_rises;
   int active_falls;
+  bit matcher_late = 1'b0;
+  bit active_before = 1'b0;
 
   // Scoreboard
   int received;
@@ -652,6 +654,7 @@ module pfd_cluster_tb;
 
   task automatic sample_matchers();
     bit lane_used [LANES];
+    bit active_now;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_used[lane] = 1'b0;
     end
@@ -679,14 +682,16 @@ module pfd_cluster_tb;
       end
     end
 
-    // Grants follow mat_active
-    if (mat_active && !active_seen) begin
+    // Grants follow mat_active, a cycle late for matchers that register it
+    active_now = matcher_late ? active_before : mat_active;
+    active_before = mat_active;
+    if (active_now && !active_seen) begin
       active_rises++;
       for (int j = 0; j < SLOTS; j++) begin
         outstanding[j] = 0;
         grants[j] = MATCHER_DEPTH - occupancy[j];
       end
-    end else if (!mat_active && active_seen) begin
+    end else if (!active_now && active_seen) begin
       active_falls++;
       for (int j = 0; j < SLOTS; j++) begin
         outstanding[j] = 0;
@@ -696,7 +701,7 @@ module pfd_cluster_tb;
         restart_scoreboard();
       end
     end
-    active_seen = mat_active;
+    active_seen = active_now;
 
     // Drain
     for (int j = 0; j < SLOTS; j++) begin
@@ -1263,6 +1268,232 @@ module pfd_cluster_tb;
     read_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the AXI reset");
   endtask
 
+  // Random numbers of the bench's own, so that a run does not depend on the
+  // simulator's seed
+  int unsigned random_state = 32'h2545_F491;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // A stream is parked with a gap that never runs out
+  localparam int PARKED = 1 << 30;
+
+  int          edge_stop [STREAMS];
+  bit          edge_random;
+  logic [15:0] edge_flows [$];
+
+  // One cycle of a reset try: random credits in the later tries, and every
+  // stream parked at the first beat of the next try
+  task automatic edge_cycle();
+    @(negedge core_clk);
+    if (edge_random) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        credit_pass[j] = next_random() % 8 == 0;
+      end
+    end
+    #(period_ns * 0.3 * 1ns);
+    for (int k = 0; k < STREAMS; k++) begin
+      if (position[k] == edge_stop[k] && !offered[k]) begin
+        gap[k] = PARKED;
+      end
+    end
+  endtask
+
+  function automatic int windows_left(input logic [15:0] handle);
+    int count;
+    count = 0;
+    if (flow_head.exists(handle)) begin
+      for (int index = flow_head[handle]; index >= 0; index = window_next[index]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Core resets sampled low at one edge, each while all four streams are
+  // between beats 30 and 50 of a 63-beat segment. A try starts with every
+  // stream's long segment, and the segments of short records after it back
+  // every lane up. In the later two thirds of the tries the matchers register
+  // mat_active, as matchers across the die do, and return credits at random
+  // (one chance in eight a cycle), so that credits are on their way at the reset.
+  task automatic run_reset_edge();
+    int starts [STREAMS][$];
+    int tries;
+
+    // Every segment of more than 32 beats starts a try
+    for (int k = 0; k < STREAMS; k++) begin
+      for (int i = 0; i < stream_total[k]; i++) begin
+        if (beat_first(stream_beats[k][i])) begin
+          int last;
+          last = i;
+          while (!beat_mem[stream_beats[k][last]][302]) begin
+            last++;
+          end
+          if (last - i >= 32) begin
+            starts[k].push_back(i);
+          end
+        end
+      end
+      starts[k].push_back(stream_total[k]);
+      gap[k] = PARKED;
+    end
+    tries = starts[0].size() - 1;
+    for (int k = 1; k < STREAMS; k++) begin
+      if (starts[k].size() != tries + 1) begin
+        fail($sformatf("reset_edge: stream %0d has %0d tries, stream 0 has %0d", k, starts[k].size() - 1, tries));
+      end
+    end
+
+    random_state = 32'h2545_F491;
+    for (int attempt = 0; attempt < tries; attempt++) begin
+      logic [15:0] cut [STREAMS];
+      int reset_beat;
+      int lowest;
+      int highest;
+      int falls;
+      int waited;
+      int forgotten;
+      int moved;
+      int seen;
+      bit done;
+
+      edge_random = attempt >= tries / 3;
+      matcher_late = edge_random;
+      credit_gate = edge_random;
+      credit_pass = '0;
+      edge_flows.delete();
+      for (int k = 0; k < STREAMS; k++) begin
+        cut[k] = beat_handle(stream_beats[k][starts[k][attempt]]);
+        for (int i = starts[k][attempt] + 1; i < starts[k][attempt + 1]; i++) begin
+          if (beat_first(stream_beats[k][i])) begin
+            edge_flows.push_back(beat_handle(stream_beats[k][i]));
+          end
+        end
+        edge_stop[k] = starts[k][attempt + 1];
+        gap[k] = 0;
+      end
+
+      // Reset at one edge once every stream has reached the chosen beat
+      reset_beat = 30 + int'(next_random() % 16);
+      do begin
+        edge_cycle();
+        lowest = 64;
+        highest = 0;
+        for (int k = 0; k < STREAMS; k++) begin
+          int beat;
+          beat = position[k] - starts[k][attempt];
+          lowest = beat < lowest ? beat : lowest;
+          highest = beat > highest ? beat : highest;
+        end
+      end while (lowest < reset_beat);
+      if (highest > 50) begin
+        fail($sformatf("reset_edge try %0d: streams are %0d to %0d beats into their segments at the reset", attempt,
+                       lowest, highest));
+      end
+      falls = active_falls;
+      core_reset_cycles = 1;
+      waited = 0;
+      while (active_falls == falls && waited < 20) begin
+        edge_cycle();
+        waited++;
+      end
+      if (active_falls == falls) begin
+        fail($sformatf("reset_edge try %0d: mat_active did not fall after the one-edge core reset", attempt));
+      end
+
+      // The long segments were cut, so their windows not yet sent are no
+      // longer owed. Sequence numbers and window counters start again.
+      forgotten = 0;
+      for (int k = 0; k < STREAMS; k++) begin
+        forgotten += windows_left(cut[k]);
+        if (flow_head.exists(cut[k])) begin
+          flow_head[cut[k]] = -1;
+        end
+      end
+      window_total -= forgotten;
+      for (int lane = 0; lane < LANES; lane++) begin
+        sequence_count[lane] = 0;
+      end
+      for (int j = 0; j < SLOTS; j++) begin
+        slot_received[j] = 0;
+      end
+
+      // Short records until every stream is parked, then their windows
+      do begin
+        edge_cycle();
+        done = 1'b1;
+        for (int k = 0; k < STREAMS; k++) begin
+          done &= position[k] == edge_stop[k];
+        end
+      end while (!done);
+      moved = cycle;
+      seen = received;
+      do begin
+        edge_cycle();
+        if (received != seen) begin
+          moved = cycle;
+          seen = received;
+        end
+        done = 1'b1;
+        foreach (edge_flows[i]) begin
+          done &= windows_left(edge_flows[i]) == 0;
+        end
+      end while (!done && cycle - moved < 1000);
+      foreach (edge_flows[i]) begin
+        if (windows_left(edge_flows[i]) != 0) begin
+          fail($sformatf("reset_edge try %0d: flow 0x%04h misses %0d windows, next expected desc %012h", attempt,
+                         edge_flows[i], windows_left(edge_flows[i]), window_mem[flow_head[edge_flows[i]]][175:128]));
+        end
+      end
+
+      // The matchers hold their credits while the counters are read
+      credit_pass = '0;
+      edge_random = 1'b0;
+      wait_cycles(210);
+      check_counters();
+      $display("reset_edge try %0d: reset at beat %0d to %0d, in cycle %0d, %0s credits, %0d windows not owed after it",
+               attempt, lowest, highest, core_assert_cycle, credit_gate ? "random" : "immediate", forgotten);
+    end
+    matcher_late = 1'b0;
+    credit_gate = 1'b0;
+  endtask
+
+  // AXI reset sampled low at one axi_clk edge in mid-traffic, with responses
+  // held on the pins. For this pulse R3 is E4, so a write and a read of one
+  // register offered right after E4 must find the held responses gone, be
+  // taken at R4 and see the register at its reset value.
+  task automatic run_axi_reset_edge();
+    logic [31:0] data;
+
+    wait (received * 6 >= window_total);
+    axi_hold_responses(1'b1, REG_IRQ_ENABLE, 32'h4, 1'b1, REG_ID);
+    axi_rst_n = 1'b0;
+    axi_assert_cycle = axi_cycle_count;
+    axi_release_cycle = -1;
+    axi_step();
+    axi_rst_n = 1'b1;
+    axi_release_cycle = axi_cycle_count;
+    repeat (3) begin
+      axi_step();
+    end
+    axi_transfer(1'b1, 1'b1, REG_IRQ_ENABLE, 32'h5, 4'hF, REG_IRQ_ENABLE, 0, 0, data);
+    check_meeting("IRQ_ENABLE", data, 32'h0);
+    if (read_address_cycle != axi_release_cycle + 3) begin
+      fail($sformatf("accesses offered after the one-edge AXI reset taken in axi cycle %0d, expected %0d",
+                     read_address_cycle, axi_release_cycle + 3));
+    end
+    $display("one-edge AXI reset in axi cycle %0d, %0d of %0d beats taken", axi_assert_cycle, total_accepted(),
+             beat_total);
+    read_expect(REG_IRQ_ENABLE, 32'h5, "IRQ_ENABLE written after the one-edge AXI reset");
+    read_expect(REG_EXTRACT, EXTRACT_RESET, "EXTRACT after the one-edge AXI reset");
+    read_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after the one-edge AXI reset");
+    axi_write(REG_IRQ_ENABLE, 32'h0, 4'hF);
+  endtask
+
   // Credits are withheld from mid-traffic, after they have been granted and
   // used for a while, so that a credit lost on the way shows as a slot that
   // still holds credits when the cluster stops.
@@ -1301,6 +1532,64 @@ module pfd_cluster_tb;
       end
     end
     credit_gate = 1'b0;
+  endtask
+
+  // Full-rate traffic after back-pressure: credits come in about 15% of
+  // cycles or not at all for a while, or short records that are not
+  // extracted hold the lanes first. Once the backlog is gone and credits
+  // return as fast as windows come, no stream may wait for ready.
+  task automatic run_recovery(input string name);
+    int waits [STREAMS];
+    bit started;
+
+    random_state = 32'h6A09_E667;
+    wait_cycles(200);
+    if (name == "rate_prelude") begin
+      // The prelude gives no window, so each lane's first window ends it
+      do begin
+        @(negedge core_clk);
+        started = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          started &= sequence_count[lane] > 0;
+        end
+      end while (!started);
+    end else begin
+      credit_gate = 1'b1;
+      repeat (name == "rate_slow" ? 600 : 400) begin
+        for (int j = 0; j < SLOTS; j++) begin
+          credit_pass[j] = name == "rate_slow" && next_random() % 100 < 15;
+        end
+        @(negedge core_clk);
+      end
+      credit_pass = '0;
+      credit_gate = 1'b0;
+    end
+    $display("%s: back-pressure ends in cycle %0d, beats taken %0d %0d %0d %0d, windows sent %0d %0d %0d %0d", name,
+             cycle, accepted[0], accepted[1], accepted[2], accepted[3], sequence_count[0], sequence_count[1],
+             sequence_count[2], sequence_count[3]);
+    wait_cycles(400);
+
+    // Cycles in which an offered beat is not taken
+    for (int k = 0; k < STREAMS; k++) begin
+      waits[k] = 0;
+    end
+    repeat (500) begin
+      @(negedge core_clk);
+      #(period_ns * 0.3 * 1ns);
+      for (int k = 0; k < STREAMS; k++) begin
+        waits[k] += offered[k] ? 1 : 0;
+      end
+    end
+    for (int k = 0; k < STREAMS; k++) begin
+      $display("%s: stream %0d waits for ready in %0d of 500 cycles, from cycle %0d", name, k, waits[k], cycle - 500);
+      if (position[k] >= stream_total[k]) begin
+        fail($sformatf("%s: stream %0d runs out of beats before the end of the watched cycles", name, k));
+      end
+      if (waits[k] != 0) begin
+        fail($sformatf("%s: stream %0d waits for ing%0d_ready in %0d of 500 cycles after back-pressure", name, k, k,
+                       waits[k]));
+      end
+    end
   endtask
 
   // Credits held back until all four lanes stall, then returned one to four
@@ -1386,6 +1675,8 @@ module pfd_cluster_tb;
     case (name)
       "slot_order": run_slot_order();
       "staging_fill": run_staging_fill();
+      "reset_edge": run_reset_edge();
+      "rate_slow", "rate_stop", "rate_prelude": run_recovery(name);
       default: ;
     endcase
     wait_traffic_done();
@@ -1686,7 +1977,10 @@ module pfd_cluster_tb;
     traffic_on = 1'b1;
     case (test_name)
       "core_reset": run_core_reset();
-      "axi_reset": run_axi_reset();
+      "axi_reset": begin
+        run_axi_reset_edge();
+        run_axi_reset();
+      end
       "contention": run_withheld_credits();
       default: ;
     endcase
@@ -1698,6 +1992,12 @@ module pfd_cluster_tb;
       run_registers_traffic();
     end
     case (test_name)
+      "core_reset": run_next_case("reset_edge");
+      "span": begin
+        run_next_case("rate_slow");
+        run_next_case("rate_stop");
+        run_next_case("rate_prelude");
+      end
       "deep": begin
         run_next_case("corners");
         run_next_case("reach_edges");
