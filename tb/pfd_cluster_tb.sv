@@ -1536,8 +1536,9 @@ module pfd_cluster_tb;
 
   // Full-rate traffic after back-pressure: credits come in about 15% of
   // cycles or not at all for a while, or short records that are not
-  // extracted hold the lanes first. Once the backlog is gone and credits
-  // return as fast as windows come, no stream may wait for ready.
+  // extracted hold the lanes first. Once credits return as fast as windows
+  // come, the lanes must get back to a beat a cycle with the backlog still
+  // in the buffers, so that no stream waits for ready.
   task automatic run_recovery(input string name);
     int waits [STREAMS];
     bit started;
