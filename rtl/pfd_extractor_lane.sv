@@ -1,8 +1,9 @@
 // Staging and window cutting for one lane of the extractor.
 // Beats are paired in a gather register and written to two 64x256 SRAMs as one 512-bit word, or
-// alone as a half word when no beat follows. Words are read back in order into a read register,
-// and the last valid beat of the previous word is kept beside it, so the head descriptor's window
-// is cut from a 96-byte span. The cut is shifted down to 16 bytes over two stages.
+// alone as a half word when no beat follows and no other word is stored. Words are read back in
+// order into a read register, and the last valid beat of the previous word is kept beside it, so
+// the head descriptor's window is cut from a 96-byte span. The cut is shifted down to 16 bytes
+// over two stages.
 module pfd_extractor_lane
   import pfd_pkg::*;
 #(
@@ -137,13 +138,24 @@ module pfd_extractor_lane
 
   // Gather register
   logic         gather_valid;
+  logic         gather_alone;
+  logic         gather_kept;
   logic [255:0] gather_data;
   logic         gather_clk;
   logic         write_word;
   logic         write_pair;
+  logic         stored_empty_next;
+  logic [6:0]   words_stored;
+  logic         capture;
 
-  assign write_word = gather_valid;
+  // A beat with no partner behind it waits in the gather register until the memory runs empty,
+  // and only then is written alone. While older words wait, a lone word would take a read of its
+  // own, and the lane, sending on the descriptor credits that those reads return, would stay at
+  // half rate. The decision is a register, so the write select stays two gates from flops.
   assign write_pair = gather_valid && input_valid;
+  assign write_word = write_pair || gather_alone;
+  assign gather_kept = gather_valid ? !write_word : input_valid;
+  assign stored_empty_next = !write_word && (words_stored == '0 || (words_stored == 7'd1 && capture));
 
   pfd_clock_gate u_gather_gate (
     .clk        (core_clk),
@@ -159,8 +171,10 @@ module pfd_extractor_lane
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       gather_valid <= 1'b0;
+      gather_alone <= 1'b0;
     end else begin
-      gather_valid <= input_valid && !gather_valid;
+      gather_valid <= gather_kept;
+      gather_alone <= gather_kept && stored_empty_next;
     end
   end
 
@@ -168,7 +182,6 @@ module pfd_extractor_lane
   logic [5:0]       write_address;
   logic [5:0]       read_address;
   logic [5:0]       address;
-  logic [6:0]       words_stored;
   logic [WORDS-1:0] word_pair;
   logic             read_issue;
   logic [255:0]     lower_read;
@@ -202,7 +215,6 @@ module pfd_extractor_lane
 
   // Read register and held beat
   logic         read_fresh;
-  logic         capture;
   logic         advance;
   logic         word_valid;
   logic         word_is_pair;
