@@ -1,8 +1,10 @@
 // Ingress FIFO of one lane: two 64x256 macros used as one 64-word, 512-bit memory.
-// A gather register pairs consecutive beats, across segment ends too, and writes
-// a complete pair at once, or a beat alone when no partner follows it. Reads take
-// the cycles without a write. Beats leave one a cycle on the lane's credits, with
-// the segment sideband from a small queue beside the memory.
+// A gather register pairs consecutive beats, across segment ends too, into the two
+// halves of a word. A beat is closed alone in its word only when no partner follows
+// it and the memory holds no other word. Each half is written and read in a cycle
+// of its own, so the two macros take one beat in and one beat out every cycle
+// whatever the phase of the writes. Beats leave on the lane's credits, with the
+// segment sideband from a small queue beside the memory.
 module pfd_cluster_fifo (
   input  logic         clk,
   input  logic         rst_n,
@@ -36,50 +38,103 @@ module pfd_cluster_fifo (
   localparam int CREDITS        = pfd_pkg::LANE_IN_CREDITS;
   localparam int SEGMENT_FIELDS = 16 + 1 + 24;
 
+  // Word counts and pointers
+  logic [5:0]       next_address;
+  logic [5:0]       read_address;
+  logic [6:0]       words;
+  logic [6:0]       words_next;
+  logic [6:0]       taken;
+  logic [6:0]       taken_next;
+  logic [WORDS-1:0] word_last_lo;
+  logic [WORDS-1:0] word_last_hi;
+  logic [WORDS-1:0] word_pair;
+  logic             head_pair;
+  logic             read_upper;
+  logic             read_lo_want;
+  logic             read_hi_want;
+  logic             read_lo_now;
+  logic             read_hi_now;
+  logic             read_done;
+  logic             credit_ok;
+
   // Gather
-  logic         gather_lo_valid;
-  logic         gather_hi_valid;
+  logic         lo_pending;
+  logic         hi_pending;
+  logic         lo_waited;
+  logic         hi_waited;
+  logic         word_open;
+  logic         word_open_next;
+  logic         gather_lo_alone;
   logic [256:0] gather_lo;
   logic [256:0] gather_hi;
-  logic         gather_lo_load;
-  logic         gather_hi_load;
-  logic         gather_lo_valid_next;
+  logic [5:0]   lo_address;
+  logic [5:0]   hi_address;
+  logic         lo_load;
+  logic         hi_load;
+  logic         lo_write;
+  logic         hi_write;
+  logic         hi_pending_next;
   logic         gather_lo_clock;
   logic         gather_hi_clock;
-  logic         gather_lo_alone;
-  logic         write_now;
 
-  // A beat that found no partner on the cycle after it is written alone. The
-  // decision is taken from registers, one cycle after the missing partner, so
-  // that the switch never reaches the macro enables in the same cycle.
-  assign write_now      = gather_lo_valid & (gather_hi_valid | gather_lo_alone);
-  assign gather_lo_load = beat_valid & (~gather_lo_valid | write_now);
-  assign gather_hi_load = beat_valid & gather_lo_valid & ~write_now;
+  // A beat opens a word in the lower half, and the next beat fills the upper
+  // half, unless the open word is closed alone in that cycle
+  assign hi_load        = beat_valid & word_open & ~gather_lo_alone;
+  assign lo_load        = beat_valid & ~hi_load;
+  assign word_open_next = lo_load | (word_open & ~hi_load & ~gather_lo_alone);
 
-  assign gather_lo_valid_next = write_now ? beat_valid : (gather_lo_valid | beat_valid);
+  // A half waits in its register while its macro is read, and is written once
+  // it has waited a cycle. Beats alternate between the halves, and a word is
+  // closed alone two cycles after it opened at the earliest, so the next beat
+  // for a register always finds it free.
+  assign lo_write        = lo_pending & (lo_waited | ~read_lo_want);
+  assign hi_write        = hi_pending & (hi_waited | ~read_hi_want);
+  assign hi_pending_next = hi_load | (hi_pending & ~hi_write);
 
+  // An open word is closed alone on the cycle after its partner failed to come,
+  // and only once every older word has been read out. While older words wait, a
+  // lone word would give the lane one beat where two were due, and the lane
+  // would stay at half rate for as long as the stream keeps up. The decision is
+  // taken from registers, so that the switch never reaches the macro enables.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      gather_lo_valid <= 1'b0;
-      gather_hi_valid <= 1'b0;
+      lo_pending      <= 1'b0;
+      hi_pending      <= 1'b0;
+      lo_waited       <= 1'b0;
+      hi_waited       <= 1'b0;
+      word_open       <= 1'b0;
       gather_lo_alone <= 1'b0;
+      next_address    <= '0;
     end else begin
-      gather_lo_valid <= gather_lo_valid_next;
-      gather_hi_valid <= gather_hi_load;
-      gather_lo_alone <= gather_lo_valid & ~write_now & ~beat_valid;
+      lo_pending      <= lo_load | (lo_pending & ~lo_write);
+      hi_pending      <= hi_pending_next;
+      lo_waited       <= lo_pending & ~lo_write;
+      hi_waited       <= hi_pending & ~hi_write;
+      word_open       <= word_open_next;
+      gather_lo_alone <= word_open & ~gather_lo_alone & ~beat_valid & ~hi_pending_next & (words_next == 7'd0);
+      next_address    <= next_address + 6'(lo_load);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lo_load) begin
+      lo_address <= next_address;
+    end
+    if (hi_load) begin
+      hi_address <= next_address - 6'd1;
     end
   end
 
   pfd_clock_gate u_gather_lo_gate (
     .clk        (clk),
-    .enable     (gather_lo_load),
+    .enable     (lo_load),
     .test_enable(scan_en),
     .gated_clk  (gather_lo_clock)
   );
 
   pfd_clock_gate u_gather_hi_gate (
     .clk        (clk),
-    .enable     (gather_hi_load),
+    .enable     (hi_load),
     .test_enable(scan_en),
     .gated_clk  (gather_hi_clock)
   );
@@ -92,61 +147,57 @@ module pfd_cluster_fifo (
     gather_hi <= {beat_last, beat_data};
   end
 
-  // Word pointers and per-word flags
-  logic [5:0]       write_address;
-  logic [5:0]       read_address;
-  logic [6:0]       words;
-  logic [6:0]       words_next;
-  logic [WORDS-1:0] word_last_lo;
-  logic [WORDS-1:0] word_last_hi;
-  logic [WORDS-1:0] word_pair;
-  logic             head_pair;
-  logic             read_now;
-
-  assign head_pair  = word_pair[read_address];
-  assign words_next = words + 7'(write_now) - 7'(read_now);
-
+  // Per-word flags. A word written in both halves in one cycle ends as a pair.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_address <= '0;
-      read_address  <= '0;
-      words         <= '0;
-    end else begin
-      write_address <= write_address + 6'(write_now);
-      read_address  <= read_address + 6'(read_now);
-      words         <= words_next;
+    if (lo_write) begin
+      word_last_lo[lo_address] <= gather_lo[256];
+      word_pair[lo_address]    <= 1'b0;
+    end
+    if (hi_write) begin
+      word_last_hi[hi_address] <= gather_hi[256];
+      word_pair[hi_address]    <= 1'b1;
     end
   end
 
+  // Counts. A word counts as complete once its upper half is written or it is
+  // closed alone, and as taken from the cycle it is opened until it is read out.
+  assign head_pair  = word_pair[read_address];
+  assign read_done  = read_hi_now | (read_lo_now & ~head_pair);
+  assign words_next = words + 7'(hi_write | gather_lo_alone) - 7'(read_done);
+  assign taken_next = taken + 7'(lo_load) - 7'(read_done);
+
   always_ff @(posedge clk) begin
-    if (write_now) begin
-      word_last_lo[write_address] <= gather_lo[256];
-      word_last_hi[write_address] <= gather_hi[256];
-      word_pair[write_address]    <= gather_hi_valid;
+    if (!rst_n) begin
+      read_address <= '0;
+      read_upper   <= 1'b0;
+      words        <= '0;
+      taken        <= '0;
+    end else begin
+      read_address <= read_address + 6'(read_done);
+      read_upper   <= read_upper ? ~read_hi_now : (read_lo_now & head_pair);
+      words        <= words_next;
+      taken        <= taken_next;
     end
   end
 
   // Macros
-  logic [5:0]   sram_address;
   logic [255:0] sram_lo_data;
   logic [255:0] sram_hi_data;
 
-  assign sram_address = write_now ? write_address : read_address;
-
   pfd_sram_64x256 u_sram_lo (
     .clk       (clk),
-    .enable    (write_now | read_now),
-    .write     (write_now),
-    .address   (sram_address),
+    .enable    (lo_write | read_lo_now),
+    .write     (lo_write),
+    .address   (lo_write ? lo_address : read_address),
     .write_data(gather_lo[255:0]),
     .read_data (sram_lo_data)
   );
 
   pfd_sram_64x256 u_sram_hi (
     .clk       (clk),
-    .enable    ((write_now & gather_hi_valid) | (read_now & head_pair)),
-    .write     (write_now),
-    .address   (sram_address),
+    .enable    (hi_write | read_hi_now),
+    .write     (hi_write),
+    .address   (hi_write ? hi_address : read_address),
     .write_data(gather_hi[255:0]),
     .read_data (sram_hi_data)
   );
@@ -155,14 +206,11 @@ module pfd_cluster_fifo (
   logic       credit_rst_n;
   logic       credit_return;
   logic [3:0] credits;
-  logic       credit_ok;
-  logic [1:0] credit_spend;
 
   // The lane enters and leaves reset a cycle after this logic, so its credit
   // returns are ignored until both are out of reset
   assign credit_rst_n = rst_n & lane_rst_n;
-  assign credit_ok    = head_pair ? (credits >= 4'd2) : (credits != 4'd0);
-  assign credit_spend = read_now ? (head_pair ? 2'd2 : 2'd1) : 2'd0;
+  assign credit_ok    = credits != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!credit_rst_n) begin
@@ -170,51 +218,34 @@ module pfd_cluster_fifo (
       credits       <= 4'(CREDITS);
     end else begin
       credit_return <= lane_credit;
-      credits       <= credits - 4'(credit_spend) + 4'(credit_return);
+      credits       <= credits - 4'(read_lo_now | read_hi_now) + 4'(credit_return);
     end
   end
 
-  // Read
-  logic         read_valid;
-  logic         read_pair;
-  logic         read_last_lo;
-  logic         read_last_hi;
-  logic         hold_valid;
-  logic [256:0] hold;
-  logic         hold_clock;
+  // Read, one half a cycle
+  logic read_lo_valid;
+  logic read_hi_valid;
+  logic read_last;
 
-  // A pair read fills the hold register, which needs the output on the next
-  // cycle, so no read follows a pair read directly
-  assign read_now = ~write_now & (words != 7'd0) & ~(read_valid & read_pair) & credit_ok;
+  assign read_lo_want = (words != 7'd0) & ~read_upper & credit_ok;
+  assign read_hi_want = (words != 7'd0) & read_upper & credit_ok;
+  assign read_lo_now  = read_lo_want & ~lo_write;
+  assign read_hi_now  = read_hi_want & ~hi_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
-      read_pair  <= 1'b0;
-      hold_valid <= 1'b0;
+      read_lo_valid <= 1'b0;
+      read_hi_valid <= 1'b0;
     end else begin
-      read_valid <= read_now;
-      read_pair  <= read_now & head_pair;
-      hold_valid <= read_valid & read_pair;
+      read_lo_valid <= read_lo_now;
+      read_hi_valid <= read_hi_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_now) begin
-      read_last_lo <= word_last_lo[read_address];
-      read_last_hi <= word_last_hi[read_address];
+    if (read_lo_now | read_hi_now) begin
+      read_last <= read_upper ? word_last_hi[read_address] : word_last_lo[read_address];
     end
-  end
-
-  pfd_clock_gate u_hold_gate (
-    .clk        (clk),
-    .enable     (read_valid & read_pair),
-    .test_enable(scan_en),
-    .gated_clk  (hold_clock)
-  );
-
-  always_ff @(posedge hold_clock) begin
-    hold <= {read_last_hi, sram_hi_data};
   end
 
   // Segment queue
@@ -231,8 +262,8 @@ module pfd_cluster_fifo (
   logic                                    send;
   logic                                    send_last;
 
-  assign send         = read_valid | hold_valid;
-  assign send_last    = read_valid ? read_last_lo : hold[256];
+  assign send         = read_lo_valid | read_hi_valid;
+  assign send_last    = read_last;
   assign segment_push = beat_valid & beat_first;
   assign segment_pop  = send & send_last;
 
@@ -276,13 +307,13 @@ module pfd_cluster_fifo (
     end
   end
 
-  // Ready to the switch promises room for one more beat on the next cycle. The
-  // word in the gather counts as written, so a write never finds the memory full.
+  // Ready to the switch promises room for one more beat on the next cycle. An
+  // open word counts as written, so a write never finds the memory full.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_ready <= 1'b0;
     end else begin
-      beat_ready <= (words_next + 7'(gather_lo_valid_next) < 7'(WORDS)) && (segment_count_next < (SEGMENT_BITS + 1)'(SEGMENTS));
+      beat_ready <= (taken_next < 7'(WORDS)) && (segment_count_next < (SEGMENT_BITS + 1)'(SEGMENTS));
     end
   end
 
@@ -309,9 +340,9 @@ module pfd_cluster_fifo (
     .gated_clk  (lane_clock)
   );
 
-  // Read data and the held upper beat never arrive together
+  // The two halves are never read in one cycle
   always_ff @(posedge lane_clock) begin
-    lane_data                              <= ({256{read_valid}} & sram_lo_data) | ({256{hold_valid}} & hold[255:0]);
+    lane_data                              <= ({256{read_lo_valid}} & sram_lo_data) | ({256{read_hi_valid}} & sram_hi_data);
     lane_first                             <= segment_start;
     lane_last                              <= send_last;
     lane_bytes                             <= segment_bytes[segment_read];
