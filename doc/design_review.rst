@@ -67,8 +67,8 @@ the last column are the testbench runs of *Protocol field decoder cluster
        beat waits forever for a partner in the extractor.
      - high
      - Any two consecutive beats are paired, across segments too. A lone beat
-       is written as a half word only when no beat follows, and first and
-       last are carried for each half.
+       is written as a half word only when no beat follows and no older word
+       waits, and first and last are carried for each half.
      - workload, latency
    * - R6
      - A window of segment bytes 49 to 64 needs byte 64 from the next

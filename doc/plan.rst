@@ -37,10 +37,10 @@ well above its plan, and the plan is corrected to these counts. The lane
 holds an 8-entry input buffer and the per-offset header candidates of its
 scanner (about 2,400 and 2,300 flops), and the extractor four 16-entry
 descriptor queues and four 96-byte crossbars. At the top, the four ingress
-FIFOs hold 56% of the own cells (1,680 flops each: the gather, hold and
-output registers, an eight-entry segment queue and per-word last flags), the
-skid buffers 17.5%, the 24 32-bit counters 11.6% and the distributor's
-switch 9.8% (``make units``, record *Top size by unit*). About one cell in
+FIFOs hold 54.5% of the own cells (1,444 flops each: the gather and output
+registers, an eight-entry segment queue and per-word last flags), the skid
+buffers 18.0%, the 24 32-bit counters 12.0% and the distributor's switch
+10.1% (``make units``, method in record *Top size by unit*). About one cell in
 seven at the top is an inverter behind a flop's QN, most of them in front of
 the SRAMs' write data and the lanes' input pins. None of this is padding,
 and none of it was cut to reach a figure. The locked ceilings stay
@@ -94,12 +94,24 @@ streams that want the same lane.
 
 Each ingress FIFO is a pair of fakeram7_64x256 used as one 64-entry, 512-bit
 memory. A gather register pairs any two consecutive beats, across segment
-boundaries too. A full pair is written as soon as it is complete and read on a
-later cycle without a write, so in steady traffic writes and reads alternate
-with no fixed phase and one beat a cycle passes in and out. A lone beat is
-written as a half word only when no beat follows on the next cycle (each
-macro has its own enable). The beat sideband (first and last for each half,
-valid bytes, handle and program) stays in a small flop FIFO beside the data.
+boundaries too, into the lower and upper halves of a word. Each macro has its
+own enable and address, and each half is written and read in a cycle of its
+own. Beats alternate between the halves on both sides, so each macro has one
+write and one read every two cycles in steady traffic. A read takes its macro
+first, and a half that finds its macro busy is written on the next cycle
+from the gather register, so one beat a cycle passes in and out whatever the
+phase of the writes. A beat with no partner on the next cycle is closed alone
+in its word only once every older word has been read out. The beat sideband
+(first and last for each half, valid bytes, handle and program) stays in a
+small flop FIFO beside the data.
+
+Both rules keep the memory at full rate after back-pressure. While the lane
+stalls, the FIFO fills and then takes a beat for each word that the lane
+frees, one at a time. If each such beat were closed alone, every word would
+give the lane one beat per read, and the stream would stay at half rate after
+the stall ends. If a pair were written in one cycle, each idle input cycle
+would move the writes onto the cycles that the reads need, and the lane would
+lose a beat for every beat that the stream waits.
 
 The AXI4-Lite slave and the register file run on ``axi_clk``. The
 configuration they hold is registered again on ``core_clk`` before it fans out
@@ -158,11 +170,17 @@ Extractor
 ---------
 
 The extractor stages each lane's beats in a pair of fakeram7_64x256, used as
-in the ingress FIFO, so 128 beats a lane are held. The descriptors of each lane
-wait in a 16-entry queue. Words are read in order, and the last valid beat of
-the previous word is held, whichever half it was written in (a lone beat is a
-half word). The crossbar therefore sees a 96-byte span, and every 16-byte
-window lies inside it (reviews R6 and S4).
+one 64-entry, 512-bit memory, so 128 beats a lane are held. A gather register
+pairs consecutive beats, and a pair is written in one cycle and read back as a
+whole word in a later cycle without a write. A beat with no partner is written
+alone only when no other word is stored, for the same reason as in the ingress
+FIFO. Pairs are written in one cycle here, since the read register takes the
+next word while the windows of its top beat are still being cut, which leaves
+a cycle of slack for a read that slips behind a write. The descriptors of each
+lane wait in a 16-entry queue. Words are read in order, and the last valid
+beat of the previous word is held, whichever half it was written in (a lone
+beat is a half word). The crossbar therefore sees a 96-byte span, and every
+16-byte window lies inside it (reviews R6 and S4).
 
 The lane's beat credits count staging words, because a lone beat takes a
 whole word. The lane starts with 64 credits. The extractor returns one
