@@ -1040,7 +1040,8 @@ replay more cases: ``deep`` goes on with ``corners``, ``reach_edges``,
 ``cut_windows`` with ``owed_rate``, ``owed_levels`` and ``held_rate``,
 ``split_headers`` with ``size_lines``, ``nesting``, ``cut_lines``,
 ``aligned_rate`` and ``aligned_plain``,
-``contention`` with ``rotation``, ``slot_order`` and ``staging_fill``, ``span``
+``contention`` with ``rotation``, ``slot_order``, ``staging_fill`` and
+``lone_head``, ``span``
 with ``rate_slow``, ``rate_stop`` and ``rate_prelude``, and
 ``core_reset`` with ``reset_edge``.
 
@@ -1102,6 +1103,21 @@ the lanes. Each of these phases lasts long enough for the cluster to fill up
 and hold the streams back. Credits then return as fast as windows come, and
 from 400 cycles later no stream may wait for ready in 500 cycles.
 
+The ``lone_head`` case makes the ingress FIFO write a lower half that has
+waited a cycle for its macro, which needs a lone word at the head of the
+FIFO while lane 0 is out of input credits. It has eight tries on stream 0,
+every beat one 32-byte TLS record with its window (``EXTRACT`` = 0x08). Each
+try offers two 40-beat segments with one idle cycle between beats and then a
+40-beat segment without idle cycles, whose handle has bit 10 set. The
+matchers hold their credits from the first beat of a try, so lane 0 stalls
+during the slow segments. The first beat that finds the lane without credits
+is then closed alone, and the beats behind it pair up. Credits return
+``n`` cycles after the first beat of the continuous segment is taken in try
+``n`` (0 to 7), so in some tries the lane's first read after the stall takes
+the lone word in the cycle after a lower half was loaded. The FIFO never fills,
+and the bench fails the case if a stream takes any beat later than it is
+offered.
+
 The cases as generated, with the errors the model counts over all lanes:
 
 ==============  ======  ========  =========  ======  ======  =======  =========
@@ -1136,6 +1152,7 @@ edge_counts     2       0         2          0       0       3        0
 aligned_rate    5120    4626      1160       0       0       0        0
 aligned_plain   5120    0         1160       0       0       0        0
 owed_levels     5452    4644      1844       0       0       0        0
+lone_head       960     960       24         0       0       0        0
 ==============  ======  ========  =========  ======  ======  =======  =========
 
 Besides the bench, the flow runs cover the floorplan: the utilization script

@@ -1113,6 +1113,28 @@ def case_held_rate():
     return case
 
 
+def case_lone_head():
+    """Lane 0 held by credits withheld from the matchers while beats arrive every other cycle,
+    then a continuous segment. Every beat is one 32-byte TLS record with its window."""
+    case = Case("lone_head", cfg_extract=1 << TLS, seed=126)
+    rng = case.rng
+
+    def records(count):
+        stream = Stream(rng)
+        for _ in range(count):
+            stream.unit(TLS, 0, lambda s: s.raw(BEAT_BYTES - 5))
+        return stream.data
+
+    # The continuous segment carries handle bit 10, which tells the bench where to return credits
+    for attempt in range(8):
+        slow = [handle_of(0, 10 + 3 * attempt + index) for index in range(2)]
+        steady = handle_of(0, 12 + 3 * attempt, tag=1)
+        case.add(0, slow[0], records(40), open_flow=True, codes=(TLS,), idle=255, beat_idle=1)
+        case.add(0, slow[1], records(40), open_flow=True, codes=(TLS,), idle=1, beat_idle=1)
+        case.add(0, steady, records(40), open_flow=True, codes=(TLS,), idle=1)
+    return case
+
+
 def case_corners():
     """Decoding corners on every lane: digit runs, extensions, deep owed bytes, random nesting."""
     case = Case("corners", cfg_extract=0xFE, seed=114)
@@ -1592,6 +1614,7 @@ CASE_BUILDERS = [
     case_aligned_rate,
     case_aligned_plain,
     case_owed_levels,
+    case_lone_head,
 ]
 
 

@@ -1639,6 +1639,35 @@ module pfd_cluster_tb;
     credit_gate = 1'b0;
   endtask
 
+  // Each try of lone_head holds the credits back from its first beat on.
+  // Its slow segments (a beat every other cycle) stall lane 0, so that the
+  // first beat that finds the lane out of input credits is closed alone at
+  // the head of the FIFO. Credits return once the try's continuous segment
+  // (handle bit 10) is on the way, one cycle later in each try, so that in
+  // some try the lone word is read while the lower half behind it waits.
+  task automatic run_lone_head();
+    int seen;
+    int delay;
+    seen = 0;
+    delay = 0;
+    while (position[0] < stream_total[0]) begin
+      @(negedge core_clk);
+      #(period_ns * 0.3 * 1ns);
+      if (position[0] != seen) begin
+        logic [15:0] handle;
+        seen = position[0];
+        handle = beat_handle(stream_beats[0][seen - 1]);
+        if (beat_first(stream_beats[0][seen - 1]) && !handle[10]) begin
+          credit_gate = 1'b1;
+        end else if (beat_first(stream_beats[0][seen - 1])) begin
+          wait_cycles(delay);
+          credit_gate = 1'b0;
+          delay++;
+        end
+      end
+    end
+  endtask
+
   task automatic wait_quiet(input int cycles);
     int quiet;
     int count_before;
@@ -1683,6 +1712,7 @@ module pfd_cluster_tb;
       "staging_fill": run_staging_fill();
       "reset_edge": run_reset_edge();
       "rate_slow", "rate_stop", "rate_prelude": run_recovery(name);
+      "lone_head": run_lone_head();
       default: ;
     endcase
     wait_traffic_done();
@@ -1690,7 +1720,7 @@ module pfd_cluster_tb;
     check_missing();
     check_counters();
     check_rotation = 1'b0;
-    if (name == "owed_rate" || name == "owed_levels" || name == "held_rate") begin
+    if (name == "owed_rate" || name == "owed_levels" || name == "held_rate" || name == "lone_head") begin
       check_full_rate();
     end
   endtask
@@ -1698,7 +1728,7 @@ module pfd_cluster_tb;
   // The owed and held cases keep every condition of full rate (units of at
   // least 32 bytes, segments of two beats or more, at most one window a
   // beat), so each stream must take every beat in the cycle in which it is
-  // offered.
+  // offered. The lone_head case never fills the FIFO, so the same holds.
   task automatic check_full_rate();
     for (int k = 0; k < STREAMS; k++) begin
       if (accepted[k] > 0) begin
@@ -2059,6 +2089,7 @@ module pfd_cluster_tb;
         run_next_case("rotation");
         run_next_case("slot_order");
         run_next_case("staging_fill");
+        run_next_case("lone_head");
       end
       default: ;
     endcase
