@@ -1118,6 +1118,20 @@ the lone word in the cycle after a lower half was loaded. The FIFO never fills,
 and the bench fails the case if a stream takes any beat later than it is
 offered.
 
+One more test of the cluster's bench, ``held_latency``, is left out of the
+twelve runs, because it misses the latency limit and a failing run would
+hide the run's other failures. It replays the case of the same name, 17
+isolated two-beat segments whose first beat holds one to five TLS headers,
+one to three HTTP/2 headers, or one to nine chunk size lines (a one-byte
+chunk, empty lines and a chunk that runs to the end of the segment). The
+first window lies wholly in the first beat, and the second beat comes 60
+cycles later. The test measures as the latency run does, prints the largest
+latency for each number of headers and ``FIGURE held_latency_cycles``, and
+fails above 20. ``scripts/known_misses.py`` builds the bench in Verilator,
+runs this test and every test named in ``tb/pending``, and fails when a test
+fails without a row there, when a listed test passes, or when a test cannot
+be built or run. CI runs the script.
+
 The cases as generated, with the errors the model counts over all lanes:
 
 ==============  ======  ========  =========  ======  ======  =======  =========
@@ -1153,6 +1167,7 @@ aligned_rate    5120    4626      1160       0       0       0        0
 aligned_plain   5120    0         1160       0       0       0        0
 owed_levels     5452    4644      1844       0       0       0        0
 lone_head       960     960       24         0       0       0        0
+held_latency    34      38        17         0       0       0        0
 ==============  ======  ========  =========  ======  ======  =======  =========
 
 Besides the bench, the flow runs cover the floorplan: the utilization script

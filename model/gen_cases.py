@@ -1135,6 +1135,43 @@ def case_lone_head():
     return case
 
 
+def held_first_beat(rng, code, count):
+    """A first beat that holds count unit headers, with the last unit running on through a
+    second beat. The first window lies wholly in the first beat."""
+    stream = Stream(rng)
+    if code == CHUNKED:
+        # One-byte chunk, empty size lines, then a chunk to the end of the segment
+        if count > 1:
+            stream.text(b"1\r\nA\r\n")
+            stream.text(b"0\r\n" * (count - 2))
+        rest = 2 * BEAT_BYTES - len(stream.data) - 4
+        stream.text(b"%02x\r\n" % rest)
+        stream.raw(rest)
+        return stream.data
+    header = 5 if code == TLS else 9
+    sizes = [BEAT_BYTES // count + (1 if index < BEAT_BYTES % count else 0) for index in range(count)]
+    sizes[-1] += BEAT_BYTES
+    for size in sizes:
+        stream.unit(code, 0, lambda s, size=size: s.raw(size - header))
+    return stream.data
+
+
+def case_held_latency():
+    """Isolated two-beat segments whose first beat holds one to nine unit headers, which the
+    loop takes one a cycle, with the second beat 60 cycles behind. Handle bits [14:10] give
+    the number of headers."""
+    case = Case("held_latency", cfg_extract=0x0E, seed=127)
+    rng = case.rng
+    shapes = [(TLS, count) for count in range(1, 6)]
+    shapes += [(H2, count) for count in range(1, 4)]
+    shapes += [(CHUNKED, count) for count in range(1, 10)]
+    for index, (code, count) in enumerate(shapes):
+        handle = handle_of(index % LANES, 16 + index, tag=count)
+        data = held_first_beat(rng, code, count)
+        case.add(0, handle, data, open_flow=True, codes=(code,), idle=60, beat_idle=60)
+    return case
+
+
 def case_corners():
     """Decoding corners on every lane: digit runs, extensions, deep owed bytes, random nesting."""
     case = Case("corners", cfg_extract=0xFE, seed=114)
@@ -1615,6 +1652,7 @@ CASE_BUILDERS = [
     case_aligned_plain,
     case_owed_levels,
     case_lone_head,
+    case_held_latency,
 ]
 
 

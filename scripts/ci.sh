@@ -54,6 +54,9 @@ done
 # The lane alone at the other values of HEADER_SLOTS
 step "pfd_lane: bench at HEADER_SLOTS 2 and 3" timeout 10m "$python" scripts/lane_bench.py --out "$out/lane_bench"
 
+# Bench tests that signoff does not run, against their known misses
+step "pfd_cluster: known misses" timeout 10m "$python" scripts/known_misses.py --out "$out/known_misses"
+
 # The lane through global placement, and the other levels' netlists
 step "pfd_lane: flow to global placement" timeout 90m make ci-flow
 step "pfd_extractor: synthesis" timeout 60m make pfd_extractor-synth

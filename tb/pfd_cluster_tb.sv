@@ -242,6 +242,7 @@ module pfd_cluster_tb;
   int latency_start  [logic [15:0]];
   int latency_max;
   int latency_count;
+  int latency_by_tag [int];
   int window_lanes  [$];
   int window_cycles [$];
 
@@ -460,6 +461,9 @@ module pfd_cluster_tb;
       latency_count++;
       if (latency > latency_max) begin
         latency_max = latency;
+      end
+      if (!latency_by_tag.exists(handle[14:10]) || latency > latency_by_tag[handle[14:10]]) begin
+        latency_by_tag[handle[14:10]] = latency;
       end
     end
   endtask
@@ -1989,7 +1993,7 @@ module pfd_cluster_tb;
     drain_mode = DRAIN_NOW;
     drain_period = 1;
     case (test_name)
-      "workload", "latency", "short", "same_flow": drain_mode = DRAIN_NOW;
+      "workload", "latency", "short", "same_flow", "held_latency": drain_mode = DRAIN_NOW;
       "split_headers": begin
         drain_mode = DRAIN_EVERY;
         drain_period = 2;
@@ -2130,6 +2134,18 @@ module pfd_cluster_tb;
       end
       if (latency_max > 20) begin
         fail($sformatf("first window %0d cycles after its segment's first beat, above 20", latency_max));
+      end
+    end
+    if (test_name == "held_latency") begin
+      foreach (latency_by_tag[count]) begin
+        $display("first beat with %0d headers: first window after %0d cycles", count, latency_by_tag[count]);
+      end
+      $display("FIGURE held_latency_cycles %0d", latency_max);
+      if (latency_count == 0) begin
+        fail("no isolated segment gave a window");
+      end
+      if (latency_max > 20) begin
+        fail($sformatf("first window %0d cycles after a held first beat, above 20", latency_max));
       end
     end
     finish_run();

@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+"""Build the cluster testbench in Verilator, run the tests that signoff does not run, and hold
+their results to the known misses in tb/pending."""
+
+import argparse
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+DESIGN = ROOT / "designs" / "pfd_cluster.json"
+MODELS = ["models/fakeram7_64x256.sv", "models/fakeram_256x128.sv", "models/fakeram_256x64.sv",
+          "models/ICGx1_ASAP7_75t_R.sv"]
+
+# Bench tests outside the signoff runs, so that a known miss hides no other failure
+TESTS = ["held_latency"]
+
+
+def read_pending(path):
+    rows = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        name, _, reason = line.partition(" ")
+        if not reason.strip():
+            raise ValueError("%s line %d: %s has no figure or reason" % (path, number, name))
+        rows[name] = reason.strip()
+    return rows
+
+
+def build(design, work, jobs):
+    files = []
+    for pattern in design["files"] + design["bench"]["files"]:
+        matches = sorted(str(path.relative_to(ROOT)) for path in ROOT.glob(pattern))
+        if not matches:
+            raise FileNotFoundError("no file matches %s" % pattern)
+        files += [name for name in matches if name not in files]
+    # The tests are short, so the C++ is compiled without optimization to keep the build short
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", str(jobs),
+               "--top-module", design["bench"]["top"], "-Mdir", str(work), "-o", "sim",
+               "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O0"]
+    command += files + MODELS
+    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    (work / "build.log").write_text(result.stdout)
+    return result.returncode == 0 and (work / "sim").exists()
+
+
+def run(work, test, period_ns):
+    """Return pass, fail or broken, with the bench's own lines."""
+    command = [str(work / "sim"), "+test=" + test, "+period_ns=%g" % period_ns]
+    try:
+        result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                timeout=120)
+    except subprocess.TimeoutExpired:
+        return "broken", ["no end after 120 s"]
+    (work / (test + ".log")).write_text(result.stdout)
+    lines = [line for line in result.stdout.splitlines() if not line.startswith("- ")]
+    if any("unknown test" in line for line in lines):
+        return "broken", lines
+    if lines and lines[-1] == "BENCH PASS" and not any(line.startswith("BENCH FAIL") for line in lines):
+        return "pass", lines
+    if any(line.startswith("BENCH FAIL") for line in lines):
+        return "fail", lines
+    return "broken", lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--pending", type=Path, default=ROOT / "tb" / "pending")
+    parser.add_argument("--out", type=Path, default=ROOT / "build" / "known_misses")
+    parser.add_argument("--jobs", type=int, default=2, help="compile jobs")
+    parser.add_argument("--test", nargs="+", help="run these tests instead of the usual ones")
+    options = parser.parse_args()
+
+    try:
+        rows = read_pending(options.pending)
+    except (OSError, ValueError) as error:
+        print("FAIL  %s" % error)
+        print("known misses: FAIL")
+        return 1
+
+    # Every listed test runs, so that a row cannot outlive its miss
+    tests = options.test or TESTS + sorted(name for name in rows if name not in TESTS)
+    design = json.loads(DESIGN.read_text())
+    period_ns = design["clocks"][0]["period_ns"]
+    options.out.mkdir(parents=True, exist_ok=True)
+    try:
+        built = build(design, options.out, options.jobs)
+    except OSError as error:
+        print("FAIL  %s" % error)
+        built = False
+    if not built:
+        print("FAIL  the bench was not built, log in %s" % (options.out / "build.log"))
+        print("known misses: FAIL")
+        return 1
+
+    failed = []
+    listed = 0
+    for test in tests:
+        outcome, lines = run(options.out, test, period_ns)
+        figures = "; ".join(line.split(" ", 1)[1] for line in lines if line.startswith("FIGURE "))
+        errors = [line for line in lines if line.startswith("ERROR")][:3]
+        if outcome == "broken":
+            shown = [line for line in lines if line.startswith("BENCH FAIL")][:1] or lines[-1:] or ["no output"]
+            print("FAIL  %-14s did not run to a verdict: %s" % (test, shown[0]))
+            failed.append(test)
+        elif outcome == "fail" and test in rows:
+            print("MISS  %-14s %s (listed: %s)" % (test, figures, rows[test]))
+            listed += 1
+        elif outcome == "fail":
+            print("FAIL  %-14s fails and is not listed in %s: %s" % (test, options.pending.name, figures))
+            for line in errors:
+                print("      " + line)
+            failed.append(test)
+        elif test in rows:
+            print("FAIL  %-14s passes (%s): met, remove the row" % (test, figures))
+            failed.append(test)
+        else:
+            print("PASS  %-14s %s" % (test, figures))
+
+    if failed:
+        print("known misses: FAIL, %d of %d tests (%s)" % (len(failed), len(tests), ", ".join(failed)))
+        return 1
+    print("known misses: PASS, %d run, %d listed as missed" % (len(tests), listed))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
