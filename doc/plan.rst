@@ -1128,9 +1128,10 @@ first window lies wholly in the first beat, and the second beat comes 60
 cycles later. The test measures as the latency run does, prints the largest
 latency for each number of headers and ``FIGURE held_latency_cycles``, and
 fails above 20. ``scripts/known_misses.py`` builds the bench in Verilator,
-runs this test and every test named in ``tb/pending``, and fails when a test
-fails without a row there, when a listed test passes, or when a test cannot
-be built or run. CI runs the script.
+runs this test and every test with a row ``bench/TEST`` in
+``signoff/pending``, and fails when a test fails without such a row, when a
+listed test passes, or when a test cannot be built or run. CI runs the
+script.
 
 The cases as generated, with the errors the model counts over all lanes:
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Build the cluster testbench in Verilator, run the tests that signoff does not run, and hold
-their results to the known misses in tb/pending."""
+their results to the known misses listed in signoff/pending under bench/TEST."""
 
 import argparse
 import json
@@ -16,6 +16,9 @@ MODELS = ["models/fakeram7_64x256.sv", "models/fakeram_256x128.sv", "models/fake
 # Bench tests outside the signoff runs, so that a known miss hides no other failure
 TESTS = ["held_latency"]
 
+# signoff reads the rows keyed NAME:CHECK and leaves the project's own to us
+PREFIX = "bench/"
+
 
 def read_pending(path):
     rows = {}
@@ -23,10 +26,12 @@ def read_pending(path):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
-        name, _, reason = line.partition(" ")
+        key, _, reason = line.partition(" ")
+        if not key.startswith(PREFIX):
+            continue
         if not reason.strip():
-            raise ValueError("%s line %d: %s has no figure or reason" % (path, number, name))
-        rows[name] = reason.strip()
+            raise ValueError("%s line %d: %s has no figure or reason" % (path, number, key))
+        rows[key[len(PREFIX):]] = reason.strip()
     return rows
 
 
@@ -68,7 +73,7 @@ def run(work, test, period_ns):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--pending", type=Path, default=ROOT / "tb" / "pending")
+    parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "known_misses")
     parser.add_argument("--jobs", type=int, default=2, help="compile jobs")
     parser.add_argument("--test", nargs="+", help="run these tests instead of the usual ones")
@@ -110,7 +115,7 @@ def main():
             print("MISS  %-14s %s (listed: %s)" % (test, figures, rows[test]))
             listed += 1
         elif outcome == "fail":
-            print("FAIL  %-14s fails and is not listed in %s: %s" % (test, options.pending.name, figures))
+            print("FAIL  %-14s fails and has no row %s%s in %s: %s" % (test, PREFIX, test, options.pending, figures))
             for line in errors:
                 print("      " + line)
             failed.append(test)
