@@ -1113,6 +1113,65 @@ def case_held_rate():
     return case
 
 
+def case_lone_head():
+    """Lane 0 held by credits withheld from the matchers while beats arrive every other cycle,
+    then a continuous segment. Every beat is one 32-byte TLS record with its window."""
+    case = Case("lone_head", cfg_extract=1 << TLS, seed=126)
+    rng = case.rng
+
+    def records(count):
+        stream = Stream(rng)
+        for _ in range(count):
+            stream.unit(TLS, 0, lambda s: s.raw(BEAT_BYTES - 5))
+        return stream.data
+
+    # The continuous segment carries handle bit 10, which tells the bench where to return credits
+    for attempt in range(8):
+        slow = [handle_of(0, 10 + 3 * attempt + index) for index in range(2)]
+        steady = handle_of(0, 12 + 3 * attempt, tag=1)
+        case.add(0, slow[0], records(40), open_flow=True, codes=(TLS,), idle=255, beat_idle=1)
+        case.add(0, slow[1], records(40), open_flow=True, codes=(TLS,), idle=1, beat_idle=1)
+        case.add(0, steady, records(40), open_flow=True, codes=(TLS,), idle=1)
+    return case
+
+
+def held_first_beat(rng, code, count):
+    """A first beat that holds count unit headers, with the last unit running on through a
+    second beat. The first window lies wholly in the first beat."""
+    stream = Stream(rng)
+    if code == CHUNKED:
+        # One-byte chunk, empty size lines, then a chunk to the end of the segment
+        if count > 1:
+            stream.text(b"1\r\nA\r\n")
+            stream.text(b"0\r\n" * (count - 2))
+        rest = 2 * BEAT_BYTES - len(stream.data) - 4
+        stream.text(b"%02x\r\n" % rest)
+        stream.raw(rest)
+        return stream.data
+    header = 5 if code == TLS else 9
+    sizes = [BEAT_BYTES // count + (1 if index < BEAT_BYTES % count else 0) for index in range(count)]
+    sizes[-1] += BEAT_BYTES
+    for size in sizes:
+        stream.unit(code, 0, lambda s, size=size: s.raw(size - header))
+    return stream.data
+
+
+def case_held_latency():
+    """Isolated two-beat segments whose first beat holds one to nine unit headers, which the
+    loop takes one a cycle, with the second beat 60 cycles behind. Handle bits [14:10] give
+    the number of headers."""
+    case = Case("held_latency", cfg_extract=0x0E, seed=127)
+    rng = case.rng
+    shapes = [(TLS, count) for count in range(1, 6)]
+    shapes += [(H2, count) for count in range(1, 4)]
+    shapes += [(CHUNKED, count) for count in range(1, 10)]
+    for index, (code, count) in enumerate(shapes):
+        handle = handle_of(index % LANES, 16 + index, tag=count)
+        data = held_first_beat(rng, code, count)
+        case.add(0, handle, data, open_flow=True, codes=(code,), idle=60, beat_idle=60)
+    return case
+
+
 def case_corners():
     """Decoding corners on every lane: digit runs, extensions, deep owed bytes, random nesting."""
     case = Case("corners", cfg_extract=0xFE, seed=114)
@@ -1592,6 +1651,8 @@ CASE_BUILDERS = [
     case_aligned_rate,
     case_aligned_plain,
     case_owed_levels,
+    case_lone_head,
+    case_held_latency,
 ]
 
 
