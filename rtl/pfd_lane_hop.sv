@@ -11,6 +11,7 @@ module pfd_lane_hop (
   input  logic [3:0]        depth_in,
   input  logic [2:0]        encoding_in,
   input  logic [6:0]        outer_in,
+  input  logic [6:0]        outer_after,
   input  logic [7:0][6:0]   reach_in,
   input  logic [7:0]        same_in,
   input  logic [3:0]        closed_depth,
@@ -162,6 +163,8 @@ module pfd_lane_hop (
     logic [5:0] unit_close;
     logic       close_within;
     logic       close_inside;
+    logic [6:0] reach_after;
+    logic       outer_first;
 
     always_comb begin
       case (alt)
@@ -238,8 +241,24 @@ module pfd_lane_hop (
     assign reach_kept = reach - {1'b0, stop};
     assign alt_header_end_advanced[alt] = {1'b0, stop} - {1'b0, count};
 
+    // An undecided cut is settled in the full lengths only in the next cycle, which may already
+    // work on the next beat. The level's reach after this beat is therefore taken here from the
+    // enclosing level's exact reach after the beat, so that the next beat compares against it.
+    assign reach_after = reach - {1'b0, count};
+    assign outer_first = outer_after != 7'd127 && reach_after > outer_after;
+
     always_comb begin
-      if (far_cut || (!alt_cut[alt] && reach == 7'd127)) begin
+      if (far_cut) begin
+        if (outer_first) begin
+          alt_unit_reach_advanced[alt] = outer_after;
+        end else if (reach_after >= 7'd95) begin
+          alt_unit_reach_advanced[alt] = 7'd127;
+        end else begin
+          alt_unit_reach_advanced[alt] = reach_after;
+        end
+        alt_window_beyond[alt] = {1'b0, stop} + 7'd16 > {1'b0, count};
+        alt_window_length[alt] = 5'd16;
+      end else if (!alt_cut[alt] && reach == 7'd127) begin
         alt_unit_reach_advanced[alt] = 7'd127;
         alt_window_beyond[alt] = {1'b0, stop} + 7'd16 > {1'b0, count};
         alt_window_length[alt] = 5'd16;

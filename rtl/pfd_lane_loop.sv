@@ -204,6 +204,26 @@ module pfd_lane_loop #(
     end
   end
 
+  // Reach after the beat of every far level. A settled cut gives the pending level the length of
+  // its parent, so its reach is taken from the parent after the compare instead of before it.
+  logic [7:0][6:0] far_next;
+
+  always_comb begin
+    logic [7:0][6:0] from_sum;
+    for (int i = 0; i < 8; i++) begin
+      from_sum[i] = near_reach(summed[i], count);
+    end
+    far_next = from_sum;
+    if (settled_cut) begin
+      far_next[pending_level_q] = from_sum[pending_level_q-3'd1];
+    end
+    if (use_saved) begin
+      for (int i = 0; i < 8; i++) begin
+        far_next[i] = near_reach({1'b0, saved_remaining[i]}, count);
+      end
+    end
+  end
+
   always_comb begin
     context_program = program_q;
     context_levels = levels_q;
@@ -503,6 +523,7 @@ module pfd_lane_loop #(
   logic [HS-1:0][7:0][6:0] slot_reach;
   logic [HS-1:0][7:0]      slot_same;
   logic [HS-1:0]           slot_undecided_before;
+  logic [HS-1:0][7:0]      slot_fresh;
   logic [HS-1:0]           slot_blocked;
   logic [HS-1:0]           slot_same_new;
   logic [HS-1:0][6:0]      slot_unit_reach_advanced;
@@ -540,6 +561,7 @@ module pfd_lane_loop #(
   assign slot_reach[0] = reach_in;
   assign slot_same[0] = same_in;
   assign slot_undecided_before[0] = 1'b0;
+  assign slot_fresh[0] = '0;
 
   logic [6:0] resume_reach;
   logic       resume_zero;
@@ -555,6 +577,7 @@ module pfd_lane_loop #(
     logic [SIDES-1:0][3:0]      in_depth;
     logic [SIDES-1:0][2:0]      in_encoding;
     logic [SIDES-1:0][6:0]      in_outer;
+    logic [SIDES-1:0][6:0]      in_outer_after;
     logic [SIDES-1:0][3:0]      in_closed_depth;
     logic [SIDES-1:0][2:0]      in_closed_encoding;
     logic [SIDES-1:0][6:0]      in_closed_outer;
@@ -592,6 +615,9 @@ module pfd_lane_loop #(
       assign in_depth = side_depth;
       assign in_encoding = side_encoding;
       assign in_outer = side_outer;
+      for (genvar side = 0; side < SIDES; side++) begin : g_after
+        assign in_outer_after[side] = (side_depth[side] == 4'd0) ? FAR : far_next[side_depth[side][2:0]-3'd1];
+      end
       assign in_closed_depth = side_closed_depth;
       assign in_closed_encoding = side_closed_encoding;
       assign in_closed_outer = side_closed_outer;
@@ -606,6 +632,12 @@ module pfd_lane_loop #(
       assign in_depth[0] = slot_depth[slot];
       assign in_encoding[0] = slot_encoding_in[slot];
       assign in_outer[0] = slot_outer[slot];
+      // A level opened by an earlier slot of this cycle has no full length yet. Its reach after
+      // the beat is far whenever a later slot can find it far.
+      logic [3:0] parent;
+
+      assign parent = slot_depth[slot] - 4'd1;
+      assign in_outer_after[0] = (slot_depth[slot] == 4'd0 || slot_fresh[slot][parent[2:0]]) ? FAR : far_next[parent[2:0]];
       assign in_closed_depth[0] = cascade(slot_depth[slot], slot_same[slot]);
       assign in_closed_encoding[0] = codes[in_closed_depth[0][2:0]];
       assign in_closed_outer[0] = (in_closed_depth[0] == 4'd0) ? FAR : slot_reach[slot][in_closed_depth[0][2:0]-3'd1];
@@ -622,6 +654,7 @@ module pfd_lane_loop #(
         .depth_in         (in_depth[side]),
         .encoding_in      (in_encoding[side]),
         .outer_in         (in_outer[side]),
+        .outer_after      (in_outer_after[side]),
         .reach_in         (slot_reach[slot]),
         .same_in          (slot_same[slot]),
         .closed_depth     (in_closed_depth[side]),
@@ -727,6 +760,7 @@ module pfd_lane_loop #(
 
     if (slot + 1 < HS) begin : g_chain
       assign slot_undecided_before[slot+1] = slot_undecided_before[slot] || (slot_active[slot] && slot_undecided[slot]);
+      assign slot_fresh[slot+1] = slot_fresh[slot] | ((slot_active[slot] && !slot_blocked[slot] && slot_opened[slot]) ? 8'(1) << slot_depth[slot][2:0] : 8'd0);
       assign slot_reach[slot+1] = slot_blocked[slot] ? slot_reach[slot] : hop_reach[slot];
       assign slot_same[slot+1] = slot_blocked[slot] ? slot_same[slot] : hop_same[slot];
       assign slot_encoding_in[slot+1] = slot_blocked[slot] ? slot_encoding_in[slot] : hop_encoding[slot];
@@ -841,26 +875,6 @@ module pfd_lane_loop #(
       end
     end
     done = !continuation_more && !slot_active[HS] && !stalled;
-  end
-
-  // Reach after the beat of every far level. A settled cut gives the pending level the length of
-  // its parent, so its reach is taken from the parent after the compare instead of before it.
-  logic [7:0][6:0] far_next;
-
-  always_comb begin
-    logic [7:0][6:0] from_sum;
-    for (int i = 0; i < 8; i++) begin
-      from_sum[i] = near_reach(summed[i], count);
-    end
-    far_next = from_sum;
-    if (settled_cut) begin
-      far_next[pending_level_q] = from_sum[pending_level_q-3'd1];
-    end
-    if (use_saved) begin
-      for (int i = 0; i < 8; i++) begin
-        far_next[i] = near_reach({1'b0, saved_remaining[i]}, count);
-      end
-    end
   end
 
   // Values after the beat are formed beside those within it, and the end of the slots picks one
