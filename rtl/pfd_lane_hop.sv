@@ -17,6 +17,7 @@ module pfd_lane_hop (
   input  logic [3:0]        closed_depth,
   input  logic [2:0]        closed_encoding,
   input  logic [6:0]        closed_outer,
+  input  logic              closed_near,
   input  logic [7:0][2:0]   codes,
   input  logic [3:0]        levels,
   input  logic [5:0]        count,
@@ -52,6 +53,7 @@ module pfd_lane_hop (
   output logic              cut,
   output logic [6:0]        unit_reach,
   output logic              stopped_in_header,
+  output logic              stopped_after,
   output logic              skip_out,
   output logic              error_chunk,
   output logic              error_overflow,
@@ -71,6 +73,7 @@ module pfd_lane_hop (
 
   localparam logic [2:0] ENC_CHUNKED = 3'd1;
   localparam logic [2:0] ENC_HTTP2 = 3'd2;
+  localparam logic [2:0] ENC_TLS = 3'd3;
 
   logic [6:0] outer;
 
@@ -120,6 +123,38 @@ module pfd_lane_hop (
 
   assign nested_encoding = codes[depth_in[2:0]+3'd1];
 
+  // A slot that ends where a TLS or HTTP/2 header starts too late to end in the beat stops there
+  // itself, unless the level around that header closes in the beat. Such a header needs no slot
+  // until the next beat. Each end is compared against the count and against the last offsets from
+  // which a TLS (count - 5) or HTTP/2 (count - 9) header still ends in the beat, and the encoding
+  // then picks one result, which keeps the encoding select off the compares.
+  logic [6:0] tls_last;
+  logic [6:0] http2_last;
+
+  assign tls_last = {1'b0, count} - 7'd5;
+  assign http2_last = {1'b0, count} - 7'd9;
+
+  function automatic logic [2:0] fits(input logic [6:0] offset, input logic [5:0] bytes,
+                                      input logic [6:0] tls_end, input logic [6:0] http2_end);
+    return {offset < {1'b0, bytes},
+            !http2_end[6] && offset <= http2_end,
+            !tls_end[6] && offset <= tls_end};
+  endfunction
+
+  function automatic logic room(input logic [2:0] code, input logic [2:0] fit);
+    if (code == ENC_TLS) begin
+      return fit[0];
+    end
+    if (code == ENC_HTTP2) begin
+      return fit[1];
+    end
+    return fit[2];
+  endfunction
+
+  logic [2:0] outer_fits;
+
+  assign outer_fits = fits(outer_in, count, tls_last, http2_last);
+
   // The header is worked out for TLS, HTTP/2, a chunk size line and a resumed header side by side,
   // and the encoding picks one result at the end, so that the encoding select stays off the compares.
   localparam int ALT_TLS = 0;
@@ -139,6 +174,7 @@ module pfd_lane_hop (
   logic [3:0][6:0] alt_unit_reach;
   logic [3:0]      alt_same;
   logic [3:0]      alt_stopped;
+  logic [3:0]      alt_stopped_after;
   logic [3:0]      alt_skip;
   logic [3:0]      alt_error_chunk;
   logic [3:0]      alt_error_overflow;
@@ -165,6 +201,12 @@ module pfd_lane_hop (
     logic       close_inside;
     logic [6:0] reach_after;
     logic       outer_first;
+    logic       outer_goes_on;
+    logic       reach_goes_on;
+    logic       stop_goes_on;
+    logic       nested_goes_on;
+    logic [2:0] reach_fits;
+    logic [2:0] stop_fits;
 
     always_comb begin
       case (alt)
@@ -226,6 +268,16 @@ module pfd_lane_hop (
     // Compares on the nearer of the two ends, taken on each end so that they run beside the min
     assign close_within = reach <= {1'b0, count} || outer <= {1'b0, count};
     assign close_inside = reach < {1'b0, count} || outer < {1'b0, count};
+
+    // Whether the slot goes on after each place it can end: the next header ends in the beat, or
+    // the level around it closes in the beat
+    assign reach_fits = fits(reach, count, tls_last, http2_last);
+    assign stop_fits = fits({1'b0, stop}, count, tls_last, http2_last);
+    assign outer_goes_on = room(closed_encoding, outer_fits) || (outer_fits[2] && closed_near);
+    assign reach_goes_on = room(encoding_in, reach_fits) || (reach_fits[2] && outer <= {1'b0, count});
+    assign stop_goes_on = stop_hit ? room(closed_encoding, stop_fits) || (stop_inside && closed_near)
+                                   : room(encoding_in, stop_fits) || (stop_inside && outer <= {1'b0, count});
+    assign nested_goes_on = room(nested_encoding, stop_fits) || (stop_inside && close_within);
     assign alt_header_end[alt] = stop;
     assign alt_opened[alt] = active_in && !close_first && kind == KIND_DONE && !zero && !stop_hit;
     assign alt_undecided[alt] = alt_opened[alt] && far_cut;
@@ -280,6 +332,7 @@ module pfd_lane_hop (
       alt_encoding_out[alt] = encoding_in;
       alt_outer_out[alt] = outer_in;
       alt_stopped[alt] = 1'b0;
+      alt_stopped_after[alt] = 1'b0;
       alt_skip[alt] = 1'b0;
       alt_error_chunk[alt] = 1'b0;
       alt_error_overflow[alt] = 1'b0;
@@ -293,7 +346,8 @@ module pfd_lane_hop (
         alt_depth_out[alt] = closed_depth;
         alt_encoding_out[alt] = closed_encoding;
         alt_outer_out[alt] = closed_outer;
-        alt_active_out[alt] = outer < {1'b0, count};
+        alt_active_out[alt] = outer_goes_on;
+        alt_stopped_after[alt] = outer < {1'b0, count} && !outer_goes_on;
       end else begin
         case (kind)
           KIND_OPEN: begin
@@ -310,7 +364,8 @@ module pfd_lane_hop (
               alt_depth_out[alt] = closed_depth;
               alt_encoding_out[alt] = closed_encoding;
               alt_outer_out[alt] = closed_outer;
-              alt_active_out[alt] = outer < {1'b0, count};
+              alt_active_out[alt] = outer_goes_on;
+              alt_stopped_after[alt] = outer < {1'b0, count} && !outer_goes_on;
             end else begin
               alt_skip[alt] = 1'b1;
             end
@@ -323,12 +378,14 @@ module pfd_lane_hop (
                 alt_encoding_out[alt] = closed_encoding;
                 alt_outer_out[alt] = closed_outer;
               end
-              alt_active_out[alt] = stop_inside;
+              alt_active_out[alt] = stop_goes_on;
+              alt_stopped_after[alt] = stop_inside && !stop_goes_on;
             end else if (depth_in + 4'd1 < levels) begin
               alt_depth_out[alt] = depth_in + 4'd1;
               alt_encoding_out[alt] = nested_encoding;
               alt_outer_out[alt] = alt_unit_reach[alt];
-              alt_active_out[alt] = stop_inside;
+              alt_active_out[alt] = nested_goes_on;
+              alt_stopped_after[alt] = stop_inside && !nested_goes_on;
             end else if (close_within) begin
               alt_position_out[alt] = unit_close;
               if (reach >= outer) begin
@@ -336,7 +393,8 @@ module pfd_lane_hop (
                 alt_encoding_out[alt] = closed_encoding;
                 alt_outer_out[alt] = closed_outer;
               end
-              alt_active_out[alt] = close_inside;
+              alt_active_out[alt] = (reach >= outer) ? outer_goes_on : reach_goes_on;
+              alt_stopped_after[alt] = close_inside && !alt_active_out[alt];
             end else begin
               alt_depth_out[alt] = depth_in + 4'd1;
             end
@@ -371,6 +429,7 @@ module pfd_lane_hop (
   assign cut = alt_cut[alt_picked];
   assign unit_reach = alt_unit_reach[alt_picked];
   assign stopped_in_header = alt_stopped[alt_picked];
+  assign stopped_after = alt_stopped_after[alt_picked];
   assign skip_out = alt_skip[alt_picked];
   assign error_chunk = alt_error_chunk[alt_picked];
   assign error_overflow = alt_error_overflow[alt_picked];

@@ -303,6 +303,7 @@ module pfd_lane_loop #(
   logic [1:0][3:0]      own_side_closed_depth;
   logic [1:0][2:0]      own_side_closed_encoding;
   logic [1:0][6:0]      own_side_closed_outer;
+  logic [1:0]           own_side_closed_near;
   logic [7:0]           saved_continuation;
   logic                 saved_continuation_more;
   logic                 saved_payload;
@@ -315,6 +316,7 @@ module pfd_lane_loop #(
   logic [1:0][3:0]      saved_side_closed_depth;
   logic [1:0][2:0]      saved_side_closed_encoding;
   logic [1:0][6:0]      saved_side_closed_outer;
+  logic [1:0]           saved_side_closed_near;
   pfd_lane_start u_own_start (
     .first_cycle         (first_cycle),
     .position            (position_q),
@@ -339,7 +341,8 @@ module pfd_lane_loop #(
     .side_outer          (own_side_outer),
     .side_closed_depth   (own_side_closed_depth),
     .side_closed_encoding(own_side_closed_encoding),
-    .side_closed_outer   (own_side_closed_outer)
+    .side_closed_outer   (own_side_closed_outer),
+    .side_closed_near    (own_side_closed_near)
   );
 
   pfd_lane_start u_saved_start (
@@ -366,7 +369,8 @@ module pfd_lane_loop #(
     .side_outer          (saved_side_outer),
     .side_closed_depth   (saved_side_closed_depth),
     .side_closed_encoding(saved_side_closed_encoding),
-    .side_closed_outer   (saved_side_closed_outer)
+    .side_closed_outer   (saved_side_closed_outer),
+    .side_closed_near    (saved_side_closed_near)
   );
 
   logic                 continuation_now;
@@ -383,6 +387,7 @@ module pfd_lane_loop #(
   logic [1:0][3:0]      side_closed_depth;
   logic [1:0][2:0]      side_closed_encoding;
   logic [1:0][6:0]      side_closed_outer;
+  logic [1:0]           side_closed_near;
   logic [5:0]           start_position;
   logic [3:0]           start_depth;
   logic [2:0]           start_encoding;
@@ -401,6 +406,7 @@ module pfd_lane_loop #(
   assign side_closed_depth = use_saved ? saved_side_closed_depth : own_side_closed_depth;
   assign side_closed_encoding = use_saved ? saved_side_closed_encoding : own_side_closed_encoding;
   assign side_closed_outer = use_saved ? saved_side_closed_outer : own_side_closed_outer;
+  assign side_closed_near = use_saved ? saved_side_closed_near : own_side_closed_near;
 
   // A payload beat that does not reach the innermost close has no active slot
   assign start_position = side_position[start_closed];
@@ -544,6 +550,7 @@ module pfd_lane_loop #(
   logic [HS-1:0]           slot_cut;
   logic [HS-1:0][6:0]      slot_unit_reach;
   logic [HS-1:0]           slot_stopped;
+  logic [HS-1:0]           slot_stopped_after;
   logic [HS-1:0]           slot_skip;
   logic [HS-1:0]           slot_error_chunk;
   logic [HS-1:0]           slot_error_overflow;
@@ -581,6 +588,7 @@ module pfd_lane_loop #(
     logic [SIDES-1:0][3:0]      in_closed_depth;
     logic [SIDES-1:0][2:0]      in_closed_encoding;
     logic [SIDES-1:0][6:0]      in_closed_outer;
+    logic [SIDES-1:0]           in_closed_near;
     logic [SIDES-1:0]           in_resume;
     logic [SIDES-1:0]           out_active_out;
     logic [SIDES-1:0][5:0]      out_position_out;
@@ -596,6 +604,7 @@ module pfd_lane_loop #(
     logic [SIDES-1:0]           out_cut;
     logic [SIDES-1:0][6:0]      out_unit_reach;
     logic [SIDES-1:0]           out_stopped_in_header;
+    logic [SIDES-1:0]           out_stopped_after;
     logic [SIDES-1:0]           out_skip_out;
     logic [SIDES-1:0]           out_error_chunk;
     logic [SIDES-1:0]           out_error_overflow;
@@ -621,6 +630,7 @@ module pfd_lane_loop #(
       assign in_closed_depth = side_closed_depth;
       assign in_closed_encoding = side_closed_encoding;
       assign in_closed_outer = side_closed_outer;
+      assign in_closed_near = side_closed_near;
       assign in_resume = {1'b0, resume};
       assign pick = start_closed;
       // Only a payload beat starts at the innermost close, and the first side is idle then, so
@@ -641,6 +651,7 @@ module pfd_lane_loop #(
       assign in_closed_depth[0] = cascade(slot_depth[slot], slot_same[slot]);
       assign in_closed_encoding[0] = codes[in_closed_depth[0][2:0]];
       assign in_closed_outer[0] = (in_closed_depth[0] == 4'd0) ? FAR : slot_reach[slot][in_closed_depth[0][2:0]-3'd1];
+      assign in_closed_near[0] = in_closed_outer[0] <= {1'b0, count};
       assign in_resume[0] = 1'b0;
       assign pick = 1'b0;
       assign pick_select = 32'(1) << slot_position[slot][4:0];
@@ -660,6 +671,7 @@ module pfd_lane_loop #(
         .closed_depth     (in_closed_depth[side]),
         .closed_encoding  (in_closed_encoding[side]),
         .closed_outer     (in_closed_outer[side]),
+        .closed_near      (in_closed_near[side]),
         .codes            (codes),
         .levels           (levels_in),
         .count            (count),
@@ -691,6 +703,7 @@ module pfd_lane_loop #(
         .cut              (out_cut[side]),
         .unit_reach       (out_unit_reach[side]),
         .stopped_in_header(out_stopped_in_header[side]),
+        .stopped_after    (out_stopped_after[side]),
         .skip_out         (out_skip_out[side]),
         .error_chunk      (out_error_chunk[side]),
         .error_overflow   (out_error_overflow[side]),
@@ -717,6 +730,7 @@ module pfd_lane_loop #(
     assign slot_cut[slot] = out_cut[pick];
     assign slot_unit_reach[slot] = out_unit_reach[pick];
     assign slot_stopped[slot] = out_stopped_in_header[pick];
+    assign slot_stopped_after[slot] = out_stopped_after[pick];
     assign slot_skip[slot] = out_skip_out[pick];
     assign slot_error_chunk[slot] = out_error_chunk[pick];
     assign slot_error_overflow[slot] = out_error_overflow[pick];
@@ -768,14 +782,86 @@ module pfd_lane_loop #(
     end
   end
 
+  // Partial TLS or HTTP/2 header from an offset to the end of the beat
+  function automatic logic [29:0] fixed_header(input logic [2:0] code, input logic [5:0] place,
+                                               input logic [15:0] tls_length, input logic [23:0] http2_length);
+    logic [29:0] header;
+    header = '0;
+    header[27:24] = place[3:0];
+    if (code == ENC_TLS) begin
+      if (place == 6'd4) begin
+        header[7:0] = tls_length[15:8];
+      end
+    end else begin
+      case (place)
+        6'd1: header[23:0] = {16'd0, http2_length[23:16]};
+        6'd2: header[23:0] = {8'd0, http2_length[23:8]};
+        default: header[23:0] = http2_length;
+      endcase
+    end
+    return header;
+  endfunction
+
+  // Header after the last slot, when it starts too late to end in the beat. It starts in the last
+  // eight bytes, so its partial headers are formed from them by the count ahead of the slots, and
+  // the late end position and encoding only select one.
+  logic [7:0][7:0]       last_bytes;
+  logic [8:1][29:0]      after_tls;
+  logic [8:1][29:0]      after_http2;
+  logic [3:0]            after_place;
+  logic [29:0]           after_header;
+
+  // The beat is moved up by 32 minus the count, largest step first, so that each step keeps
+  // only the bytes the last eight can come from
+  always_comb begin
+    logic [31:0][7:0] moved;
+    logic [5:0]       shift;
+    moved = data;
+    shift = 6'd32 - count;
+    for (int step = 4; step >= 0; step--) begin
+      if (shift[step]) begin
+        moved = moved << (8 * (1 << step));
+      end
+    end
+    last_bytes = moved[31:24];
+  end
+
+  always_comb begin
+    for (int place = 1; place <= 8; place++) begin
+      logic [23:0] length;
+      length = '0;
+      for (int j = 0; j < 3; j++) begin
+        if (8 - place + j < 8) begin
+          length[23-8*j -: 8] = last_bytes[8-place+j];
+        end
+      end
+      after_tls[place] = fixed_header(ENC_TLS, 6'(place), {last_bytes[7], 8'd0}, length);
+      after_http2[place] = fixed_header(ENC_HTTP2, 6'(place), 16'd0, length);
+    end
+  end
+
+  assign after_place = count[3:0] - slot_position[HS][3:0];
+
+  always_comb begin
+    after_header = '0;
+    for (int place = 1; place <= 8; place++) begin
+      if (after_place == 4'(place)) begin
+        after_header = (hop_encoding[HS-1] == ENC_TLS) ? after_tls[place] : after_http2[place];
+      end
+    end
+  end
+
   // Opened units: lengths, windows and the partial header at the end of the beat
   logic [HS-1:0]         slot_done;
   logic [HS-1:0]         slot_window;
   logic [HS-1:0][23:0]   slot_length;
   logic [29:0]           stop_header;
 
+  logic stopped_after;
+
   always_comb begin
     stop_header = '0;
+    stopped_after = 1'b0;
     for (int k = 0; k < HS; k++) begin
       logic [23:0] length;
       slot_done[k] = slot_active[k] && !slot_blocked[k];
@@ -789,23 +875,16 @@ module pfd_lane_loop #(
       if (slot_done[k] && slot_stopped[k]) begin
         if (k == 0 && resume) begin
           stop_header = resume_header;
-        end else if (slot_encoding[k] == ENC_TLS) begin
-          stop_header[27:24] = 4'(count - slot_position[k]);
-          if (count - slot_position[k] == 6'd4) begin
-            stop_header[7:0] = length[15:8];
-          end
-        end else if (slot_encoding[k] == ENC_HTTP2) begin
-          stop_header[27:24] = 4'(count - slot_position[k]);
-          case (count - slot_position[k])
-            6'd1: stop_header[23:0] = {16'd0, length[23:16]};
-            6'd2: stop_header[23:0] = {8'd0, length[23:8]};
-            default: stop_header[23:0] = length;
-          endcase
+        end else if (slot_encoding[k] == ENC_TLS || slot_encoding[k] == ENC_HTTP2) begin
+          stop_header = fixed_header(slot_encoding[k], count - slot_position[k], length[15:0], length);
         end else begin
           stop_header[29:28] = slot_stop_phase[k];
           stop_header[26:24] = slot_stop_digits[k];
           stop_header[23:0] = slot_stop_size[k];
         end
+      end
+      if (slot_done[k] && slot_stopped_after[k]) begin
+        stopped_after = 1'b1;
       end
     end
   end
@@ -942,6 +1021,11 @@ module pfd_lane_loop #(
       next_header = stop_header;
     end else if (!start_active && !start_closed) begin
       next_header = header_in;
+    end
+
+    // The stop after the last slot is known late, so it selects last
+    if (stopped_after) begin
+      next_header = after_header;
     end
   end
 

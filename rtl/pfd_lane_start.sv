@@ -25,7 +25,8 @@ module pfd_lane_start (
   output logic [1:0][6:0]      side_outer,
   output logic [1:0][3:0]      side_closed_depth,
   output logic [1:0][2:0]      side_closed_encoding,
-  output logic [1:0][6:0]      side_closed_outer
+  output logic [1:0][6:0]      side_closed_outer,
+  output logic [1:0]           side_closed_near
 );
 
   localparam logic [6:0] FAR = 7'd127;
@@ -106,5 +107,9 @@ module pfd_lane_start (
   assign side_closed_depth[1] = closed_twice;
   assign side_closed_encoding[1] = codes[closed_twice[2:0]];
   assign side_closed_outer[1] = twice_outer;
+
+  // Whether the level around each side's closed level also closes in the beat
+  assign side_closed_near[0] = once_outer <= {1'b0, count};
+  assign side_closed_near[1] = twice_outer <= {1'b0, count};
 
 endmodule
