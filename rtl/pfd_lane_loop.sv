@@ -205,6 +205,26 @@ module pfd_lane_loop #(
     end
   end
 
+  // Reach after the beat of every far level. A settled cut gives the pending level the length of
+  // its parent, so its reach is taken from the parent after the compare instead of before it.
+  logic [7:0][6:0] far_next;
+
+  always_comb begin
+    logic [7:0][6:0] from_sum;
+    for (int i = 0; i < 8; i++) begin
+      from_sum[i] = near_reach(summed[i], count);
+    end
+    far_next = from_sum;
+    if (settled_cut) begin
+      far_next[pending_level_q] = from_sum[pending_level_q-3'd1];
+    end
+    if (use_saved) begin
+      for (int i = 0; i < 8; i++) begin
+        far_next[i] = near_reach({1'b0, saved_remaining[i]}, count);
+      end
+    end
+  end
+
   always_comb begin
     context_program = program_q;
     context_levels = levels_q;
@@ -284,6 +304,7 @@ module pfd_lane_loop #(
   logic [1:0][3:0]      own_side_closed_depth;
   logic [1:0][2:0]      own_side_closed_encoding;
   logic [1:0][6:0]      own_side_closed_outer;
+  logic [1:0]           own_side_closed_near;
   logic [7:0]           saved_continuation;
   logic                 saved_continuation_more;
   logic                 saved_payload;
@@ -296,6 +317,7 @@ module pfd_lane_loop #(
   logic [1:0][3:0]      saved_side_closed_depth;
   logic [1:0][2:0]      saved_side_closed_encoding;
   logic [1:0][6:0]      saved_side_closed_outer;
+  logic [1:0]           saved_side_closed_near;
   pfd_lane_start u_own_start (
     .first_cycle         (first_cycle),
     .position            (position_q),
@@ -320,7 +342,8 @@ module pfd_lane_loop #(
     .side_outer          (own_side_outer),
     .side_closed_depth   (own_side_closed_depth),
     .side_closed_encoding(own_side_closed_encoding),
-    .side_closed_outer   (own_side_closed_outer)
+    .side_closed_outer   (own_side_closed_outer),
+    .side_closed_near    (own_side_closed_near)
   );
 
   pfd_lane_start u_saved_start (
@@ -347,7 +370,8 @@ module pfd_lane_loop #(
     .side_outer          (saved_side_outer),
     .side_closed_depth   (saved_side_closed_depth),
     .side_closed_encoding(saved_side_closed_encoding),
-    .side_closed_outer   (saved_side_closed_outer)
+    .side_closed_outer   (saved_side_closed_outer),
+    .side_closed_near    (saved_side_closed_near)
   );
 
   logic                 continuation_now;
@@ -364,6 +388,7 @@ module pfd_lane_loop #(
   logic [1:0][3:0]      side_closed_depth;
   logic [1:0][2:0]      side_closed_encoding;
   logic [1:0][6:0]      side_closed_outer;
+  logic [1:0]           side_closed_near;
   logic [5:0]           start_position;
   logic [3:0]           start_depth;
   logic [2:0]           start_encoding;
@@ -382,6 +407,7 @@ module pfd_lane_loop #(
   assign side_closed_depth = use_saved ? saved_side_closed_depth : own_side_closed_depth;
   assign side_closed_encoding = use_saved ? saved_side_closed_encoding : own_side_closed_encoding;
   assign side_closed_outer = use_saved ? saved_side_closed_outer : own_side_closed_outer;
+  assign side_closed_near = use_saved ? saved_side_closed_near : own_side_closed_near;
 
   // A payload beat that does not reach the innermost close has no active slot
   assign start_position = side_position[start_closed];
@@ -504,6 +530,7 @@ module pfd_lane_loop #(
   logic [HS-1:0][7:0][6:0] slot_reach;
   logic [HS-1:0][7:0]      slot_same;
   logic [HS-1:0]           slot_undecided_before;
+  logic [HS-1:0][7:0]      slot_fresh;
   logic [HS-1:0]           slot_blocked;
   logic [HS-1:0]           slot_same_new;
   logic [HS-1:0][6:0]      slot_unit_reach_advanced;
@@ -524,6 +551,7 @@ module pfd_lane_loop #(
   logic [HS-1:0]           slot_cut;
   logic [HS-1:0][6:0]      slot_unit_reach;
   logic [HS-1:0]           slot_stopped;
+  logic [HS-1:0]           slot_stopped_after;
   logic [HS-1:0]           slot_skip;
   logic [HS-1:0]           slot_error_chunk;
   logic [HS-1:0]           slot_error_overflow;
@@ -541,6 +569,7 @@ module pfd_lane_loop #(
   assign slot_reach[0] = reach_in;
   assign slot_same[0] = same_in;
   assign slot_undecided_before[0] = 1'b0;
+  assign slot_fresh[0] = '0;
 
   logic [6:0] resume_reach;
   logic       resume_zero;
@@ -556,9 +585,11 @@ module pfd_lane_loop #(
     logic [SIDES-1:0][3:0]      in_depth;
     logic [SIDES-1:0][2:0]      in_encoding;
     logic [SIDES-1:0][6:0]      in_outer;
+    logic [SIDES-1:0][6:0]      in_outer_after;
     logic [SIDES-1:0][3:0]      in_closed_depth;
     logic [SIDES-1:0][2:0]      in_closed_encoding;
     logic [SIDES-1:0][6:0]      in_closed_outer;
+    logic [SIDES-1:0]           in_closed_near;
     logic [SIDES-1:0]           in_resume;
     logic [SIDES-1:0]           out_active_out;
     logic [SIDES-1:0][5:0]      out_position_out;
@@ -574,6 +605,7 @@ module pfd_lane_loop #(
     logic [SIDES-1:0]           out_cut;
     logic [SIDES-1:0][6:0]      out_unit_reach;
     logic [SIDES-1:0]           out_stopped_in_header;
+    logic [SIDES-1:0]           out_stopped_after;
     logic [SIDES-1:0]           out_skip_out;
     logic [SIDES-1:0]           out_error_chunk;
     logic [SIDES-1:0]           out_error_overflow;
@@ -593,9 +625,13 @@ module pfd_lane_loop #(
       assign in_depth = side_depth;
       assign in_encoding = side_encoding;
       assign in_outer = side_outer;
+      for (genvar side = 0; side < SIDES; side++) begin : g_after
+        assign in_outer_after[side] = (side_depth[side] == 4'd0) ? FAR : far_next[side_depth[side][2:0]-3'd1];
+      end
       assign in_closed_depth = side_closed_depth;
       assign in_closed_encoding = side_closed_encoding;
       assign in_closed_outer = side_closed_outer;
+      assign in_closed_near = side_closed_near;
       assign in_resume = {1'b0, resume};
       assign pick = start_closed;
       // Only a payload beat starts at the innermost close, and the first side is idle then, so
@@ -607,9 +643,16 @@ module pfd_lane_loop #(
       assign in_depth[0] = slot_depth[slot];
       assign in_encoding[0] = slot_encoding_in[slot];
       assign in_outer[0] = slot_outer[slot];
+      // A level opened by an earlier slot of this cycle has no full length yet. Its reach after
+      // the beat is far whenever a later slot can find it far.
+      logic [3:0] parent;
+
+      assign parent = slot_depth[slot] - 4'd1;
+      assign in_outer_after[0] = (slot_depth[slot] == 4'd0 || slot_fresh[slot][parent[2:0]]) ? FAR : far_next[parent[2:0]];
       assign in_closed_depth[0] = cascade(slot_depth[slot], slot_same[slot]);
       assign in_closed_encoding[0] = codes[in_closed_depth[0][2:0]];
       assign in_closed_outer[0] = (in_closed_depth[0] == 4'd0) ? FAR : slot_reach[slot][in_closed_depth[0][2:0]-3'd1];
+      assign in_closed_near[0] = in_closed_outer[0] <= {1'b0, count};
       assign in_resume[0] = 1'b0;
       assign pick = 1'b0;
       assign pick_select = 32'(1) << slot_position[slot][4:0];
@@ -623,11 +666,13 @@ module pfd_lane_loop #(
         .depth_in         (in_depth[side]),
         .encoding_in      (in_encoding[side]),
         .outer_in         (in_outer[side]),
+        .outer_after      (in_outer_after[side]),
         .reach_in         (slot_reach[slot]),
         .same_in          (slot_same[slot]),
         .closed_depth     (in_closed_depth[side]),
         .closed_encoding  (in_closed_encoding[side]),
         .closed_outer     (in_closed_outer[side]),
+        .closed_near      (in_closed_near[side]),
         .codes            (codes),
         .levels           (levels_in),
         .count            (count),
@@ -659,6 +704,7 @@ module pfd_lane_loop #(
         .cut              (out_cut[side]),
         .unit_reach       (out_unit_reach[side]),
         .stopped_in_header(out_stopped_in_header[side]),
+        .stopped_after    (out_stopped_after[side]),
         .skip_out         (out_skip_out[side]),
         .error_chunk      (out_error_chunk[side]),
         .error_overflow   (out_error_overflow[side]),
@@ -685,6 +731,7 @@ module pfd_lane_loop #(
     assign slot_cut[slot] = out_cut[pick];
     assign slot_unit_reach[slot] = out_unit_reach[pick];
     assign slot_stopped[slot] = out_stopped_in_header[pick];
+    assign slot_stopped_after[slot] = out_stopped_after[pick];
     assign slot_skip[slot] = out_skip_out[pick];
     assign slot_error_chunk[slot] = out_error_chunk[pick];
     assign slot_error_overflow[slot] = out_error_overflow[pick];
@@ -728,10 +775,80 @@ module pfd_lane_loop #(
 
     if (slot + 1 < HS) begin : g_chain
       assign slot_undecided_before[slot+1] = slot_undecided_before[slot] || (slot_active[slot] && slot_undecided[slot]);
+      assign slot_fresh[slot+1] = slot_fresh[slot] | ((slot_active[slot] && !slot_blocked[slot] && slot_opened[slot]) ? 8'(1) << slot_depth[slot][2:0] : 8'd0);
       assign slot_reach[slot+1] = slot_blocked[slot] ? slot_reach[slot] : hop_reach[slot];
       assign slot_same[slot+1] = slot_blocked[slot] ? slot_same[slot] : hop_same[slot];
       assign slot_encoding_in[slot+1] = slot_blocked[slot] ? slot_encoding_in[slot] : hop_encoding[slot];
       assign slot_outer[slot+1] = slot_blocked[slot] ? slot_outer[slot] : hop_outer[slot];
+    end
+  end
+
+  // Partial TLS or HTTP/2 header from an offset to the end of the beat
+  function automatic logic [29:0] fixed_header(input logic [2:0] code, input logic [5:0] place,
+                                               input logic [15:0] tls_length, input logic [23:0] http2_length);
+    logic [29:0] header;
+    header = '0;
+    header[27:24] = place[3:0];
+    if (code == ENC_TLS) begin
+      if (place == 6'd4) begin
+        header[7:0] = tls_length[15:8];
+      end
+    end else begin
+      case (place)
+        6'd1: header[23:0] = {16'd0, http2_length[23:16]};
+        6'd2: header[23:0] = {8'd0, http2_length[23:8]};
+        default: header[23:0] = http2_length;
+      endcase
+    end
+    return header;
+  endfunction
+
+  // Header after the last slot, when it starts too late to end in the beat. It starts in the last
+  // eight bytes, so its partial headers are formed from them by the count ahead of the slots, and
+  // the late end position and encoding only select one.
+  logic [7:0][7:0]       last_bytes;
+  logic [8:1][29:0]      after_tls;
+  logic [8:1][29:0]      after_http2;
+  logic [3:0]            after_place;
+  logic [29:0]           after_header;
+
+  // The beat is moved up by 32 minus the count, largest step first, so that each step keeps
+  // only the bytes the last eight can come from
+  always_comb begin
+    logic [31:0][7:0] moved;
+    logic [5:0]       shift;
+    moved = data;
+    shift = 6'd32 - count;
+    for (int step = 4; step >= 0; step--) begin
+      if (shift[step]) begin
+        moved = moved << (8 * (1 << step));
+      end
+    end
+    last_bytes = moved[31:24];
+  end
+
+  always_comb begin
+    for (int place = 1; place <= 8; place++) begin
+      logic [23:0] length;
+      length = '0;
+      for (int j = 0; j < 3; j++) begin
+        if (8 - place + j < 8) begin
+          length[23-8*j -: 8] = last_bytes[8-place+j];
+        end
+      end
+      after_tls[place] = fixed_header(ENC_TLS, 6'(place), {last_bytes[7], 8'd0}, length);
+      after_http2[place] = fixed_header(ENC_HTTP2, 6'(place), 16'd0, length);
+    end
+  end
+
+  assign after_place = count[3:0] - slot_position[HS][3:0];
+
+  always_comb begin
+    after_header = '0;
+    for (int place = 1; place <= 8; place++) begin
+      if (after_place == 4'(place)) begin
+        after_header = (hop_encoding[HS-1] == ENC_TLS) ? after_tls[place] : after_http2[place];
+      end
     end
   end
 
@@ -741,8 +858,11 @@ module pfd_lane_loop #(
   logic [HS-1:0][23:0]   slot_length;
   logic [29:0]           stop_header;
 
+  logic stopped_after;
+
   always_comb begin
     stop_header = '0;
+    stopped_after = 1'b0;
     for (int k = 0; k < HS; k++) begin
       logic [23:0] length;
       slot_done[k] = slot_active[k] && !slot_blocked[k];
@@ -756,23 +876,16 @@ module pfd_lane_loop #(
       if (slot_done[k] && slot_stopped[k]) begin
         if (k == 0 && resume) begin
           stop_header = resume_header;
-        end else if (slot_encoding[k] == ENC_TLS) begin
-          stop_header[27:24] = 4'(count - slot_position[k]);
-          if (count - slot_position[k] == 6'd4) begin
-            stop_header[7:0] = length[15:8];
-          end
-        end else if (slot_encoding[k] == ENC_HTTP2) begin
-          stop_header[27:24] = 4'(count - slot_position[k]);
-          case (count - slot_position[k])
-            6'd1: stop_header[23:0] = {16'd0, length[23:16]};
-            6'd2: stop_header[23:0] = {8'd0, length[23:8]};
-            default: stop_header[23:0] = length;
-          endcase
+        end else if (slot_encoding[k] == ENC_TLS || slot_encoding[k] == ENC_HTTP2) begin
+          stop_header = fixed_header(slot_encoding[k], count - slot_position[k], length[15:0], length);
         end else begin
           stop_header[29:28] = slot_stop_phase[k];
           stop_header[26:24] = slot_stop_digits[k];
           stop_header[23:0] = slot_stop_size[k];
         end
+      end
+      if (slot_done[k] && slot_stopped_after[k]) begin
+        stopped_after = 1'b1;
       end
     end
   end
@@ -844,26 +957,6 @@ module pfd_lane_loop #(
     done = !continuation_more && !slot_active[HS] && !stalled;
   end
 
-  // Reach after the beat of every far level. A settled cut gives the pending level the length of
-  // its parent, so its reach is taken from the parent after the compare instead of before it.
-  logic [7:0][6:0] far_next;
-
-  always_comb begin
-    logic [7:0][6:0] from_sum;
-    for (int i = 0; i < 8; i++) begin
-      from_sum[i] = near_reach(summed[i], count);
-    end
-    far_next = from_sum;
-    if (settled_cut) begin
-      far_next[pending_level_q] = from_sum[pending_level_q-3'd1];
-    end
-    if (use_saved) begin
-      for (int i = 0; i < 8; i++) begin
-        far_next[i] = near_reach({1'b0, saved_remaining[i]}, count);
-      end
-    end
-  end
-
   // Values after the beat are formed beside those within it, and the end of the slots picks one
   always_comb begin
     logic [2:0] level;
@@ -929,6 +1022,11 @@ module pfd_lane_loop #(
       next_header = stop_header;
     end else if (!start_active && !start_closed) begin
       next_header = header_in;
+    end
+
+    // The stop after the last slot is known late, so it selects last
+    if (stopped_after) begin
+      next_header = after_header;
     end
   end
 
