@@ -283,5 +283,5 @@ that open after the reset has reached the core use the reset value of
 
 A transfer offered in the first cycle after a reset input rises is taken at
 R4 and completes normally when the input was low at three edges or more.
-After a shorter reset the transfer can be taken at E3, and it is then lost
-with the reset.
+After a shorter reset it can be taken at R1, and every transfer taken up to
+E3 is lost with the reset.

@@ -457,9 +457,13 @@ Throughput
 A lane takes one 32-byte beat a cycle, which is 204.8 Gb/s at 800 MHz. It
 keeps that rate while all of the following hold:
 
-* Units are at least ``32/HEADER_SLOTS`` bytes long (32 bytes with
-  ``HEADER_SLOTS`` = 1), so no beat holds more unit boundaries than the loop
-  takes in one cycle. A beat with more is held for extra cycles.
+* No beat holds more than ``HEADER_SLOTS`` unit boundaries, counted over
+  every level. Units of at least ``32/HEADER_SLOTS`` bytes (32 bytes with
+  ``HEADER_SLOTS`` = 1) give no more than that at one level, wherever their
+  headers start. A beat in which an outer and an inner header both end holds
+  two, so at ``HEADER_SLOTS`` = 1 a TLS record that carries HTTP/2 frames
+  costs one extra cycle in the beat that holds both headers. A beat with more
+  boundaries is held for extra cycles.
 * Segments average at least two beats. A segment needs one read and one write
   of its flow's state in single-port macros, so back-to-back one-beat
   segments of different flows need two accesses a beat and run at half rate,
