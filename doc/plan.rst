@@ -503,6 +503,24 @@ fill the buffers ahead of it, and follows 120 idle cycles that empty them.
 ``aligned_plain`` repeats the case with ``EXTRACT`` = 0. The bench fails both
 cases if a stream waits for ready, and prints the flows that waited.
 
+The ``aligned_chunked`` case does the same for chunk size lines. Every chunk
+is 32 bytes with its size line and closing CR LF, and a flow's first chunk is
+32 + ``d`` bytes, so the later size lines start at byte ``d``. Each lane has
+four flows for each ``d`` congruent to the lane number modulo 4: chunks at
+level 0 with short size lines (two digits, 4 bytes) and with long ones (three
+digits and a 6-byte extension, 12 bytes), chunks inside HTTP/2 frames with
+long lines, and chunks inside TLS records with short lines. A short line runs
+into the next beat for ``d`` of 29 or more and a long one for ``d`` of 21 or
+more. For ``d`` of 0 and 1 the previous chunk's CR LF starts in the beat
+before the line. Flows at level 0 are cut into segments as in ``aligned_rate``.
+A nested flow starts with a segment that holds only its first header. Each
+later segment is one record of 20 beats, and it ends with the next record's
+header, which fills the end of its beat. The last chunk of a record starts a
+beat early, so no beat holds both a record header and a size line. Only chunks
+are extracted (``EXTRACT`` = 0x02), and ``aligned_chunked_plain`` repeats the
+case with ``EXTRACT`` = 0. The bench checks and reports both cases as it does
+``aligned_rate``.
+
 Latency
 =======
 
@@ -1039,7 +1057,8 @@ replay more cases: ``deep`` goes on with ``corners``, ``reach_edges``,
 ``edge_counts`` and ``edge_cuts``,
 ``cut_windows`` with ``owed_rate``, ``owed_levels`` and ``held_rate``,
 ``split_headers`` with ``size_lines``, ``nesting``, ``cut_lines``,
-``aligned_rate`` and ``aligned_plain``,
+``aligned_rate``, ``aligned_plain``, ``aligned_chunked`` and
+``aligned_chunked_plain``,
 ``contention`` with ``rotation``, ``slot_order``, ``staging_fill`` and
 ``lone_head``, ``span``
 with ``rate_slow``, ``rate_stop`` and ``rate_prelude``, and
@@ -1135,41 +1154,43 @@ script.
 
 The cases as generated, with the errors the model counts over all lanes:
 
-==============  ======  ========  =========  ======  ======  =======  =========
-Case            Beats   Windows   Segments   Drops   Chunk   Length   Overflow
-==============  ======  ========  =========  ======  ======  =======  =========
-workload        3061    3061      453        0       0       0        0
-latency         148     76        76         0       0       0        0
-short           256     256       256        0       0       0        0
-same_flow       160     134       87         0       0       0        0
-split_headers   667     458       437        0       0       0        0
-cut_windows     376     648       274        0       0       0        0
-deep            126     313       49         3       5       14       3
-contention      613     601       180        4       0       0        0
-span            1062    1236      128        0       0       0        0
-rate_slow       7200    7200      1440       0       0       0        0
-rate_stop       7200    7200      1440       0       0       0        0
-rate_prelude    6480    3000      1320       0       0       0        0
-reset_flows     445     474       160        0       0       0        0
-reset_edge      6840    11592     32         0       0       0        0
-rotation        210     60        60         0       0       0        0
-slot_order      734     734       240        0       0       0        0
-staging_fill    4932    23        126        0       0       0        0
-corners         5104    7175      3126       0       149     241      37
-owed_rate       4002    3334      1334       0       0       0        0
-held_rate       3208    1604      540        0       0       0        0
-nesting         6288    8018      4208       0       71      464      0
-size_lines      5655    8978      168        0       0       0        80
-cut_lines       4324    3234      4324       0       72      0        684
-reach_edges     4970    4544      264        0       0       768      0
-edge_cuts       804     1325      193        8       1       110      0
-edge_counts     2       0         2          0       0       3        0
-aligned_rate    5120    4626      1160       0       0       0        0
-aligned_plain   5120    0         1160       0       0       0        0
-owed_levels     5452    4644      1844       0       0       0        0
-lone_head       960     960       24         0       0       0        0
-held_latency    34      38        17         0       0       0        0
-==============  ======  ========  =========  ======  ======  =======  =========
+=====================  ======  ========  =========  ======  ======  =======  =========
+Case                   Beats   Windows   Segments   Drops   Chunk   Length   Overflow
+=====================  ======  ========  =========  ======  ======  =======  =========
+workload               3061    3061      453        0       0       0        0
+latency                148     76        76         0       0       0        0
+short                  256     256       256        0       0       0        0
+same_flow              160     134       87         0       0       0        0
+split_headers          667     458       437        0       0       0        0
+cut_windows            376     648       274        0       0       0        0
+deep                   126     313       49         3       5       14       3
+contention             613     601       180        4       0       0        0
+span                   1062    1236      128        0       0       0        0
+rate_slow              7200    7200      1440       0       0       0        0
+rate_stop              7200    7200      1440       0       0       0        0
+rate_prelude           6480    3000      1320       0       0       0        0
+reset_flows            445     474       160        0       0       0        0
+reset_edge             6840    11592     32         0       0       0        0
+rotation               210     60        60         0       0       0        0
+slot_order             734     734       240        0       0       0        0
+staging_fill           4932    23        126        0       0       0        0
+corners                5104    7175      3126       0       149     241      37
+owed_rate              4002    3334      1334       0       0       0        0
+held_rate              3208    1604      540        0       0       0        0
+nesting                6288    8018      4208       0       71      464      0
+size_lines             5655    8978      168        0       0       0        80
+cut_lines              4324    3234      4324       0       72      0        684
+reach_edges            4970    4544      264        0       0       768      0
+edge_cuts              804     1325      193        8       1       110      0
+edge_counts            2       0         2          0       0       3        0
+aligned_rate           5120    4626      1160       0       0       0        0
+aligned_plain          5120    0         1160       0       0       0        0
+aligned_chunked        10304   9232      1480       0       0       0        0
+aligned_chunked_plain  10304   0         1480       0       0       0        0
+owed_levels            5452    4644      1844       0       0       0        0
+lone_head              960     960       24         0       0       0        0
+held_latency           34      38        17         0       0       0        0
+=====================  ======  ========  =========  ======  ======  =======  =========
 
 Besides the bench, the flow runs cover the floorplan: the utilization script
 at base and for the second revision's outline, the CI floorplan check (pin

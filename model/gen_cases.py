@@ -1621,6 +1621,112 @@ def case_aligned_plain():
     return case
 
 
+def size_line_shapes(unit):
+    """The short and the long size line of chunks of unit bytes, as (digits, extension bytes)."""
+    return [(2, 0), (3, max(0, min(6, unit - 10)))]
+
+
+def sized_chunk(rng, total, digits, extension=0):
+    """One chunk of total bytes with its size line and closing CR LF. The size takes more digits
+    than asked where it needs them, and the data gives up a byte for each."""
+    for width in range(digits, 7):
+        line = width + (extension + 1 if extension else 0) + 2
+        size = total - line - 2
+        if size > 0 and len(format(size, "x")) <= width:
+            break
+    else:
+        raise ValueError("no chunk of %d bytes with %d digits" % (total, digits))
+    text = format(size, "0%dx" % width)
+    if rng.random() < 0.5:
+        text = text.upper()
+    head = text.encode() + (b";" + b"x" * extension if extension else b"") + b"\r\n"
+    return head + bytes(rng.randrange(256) for _ in range(size)) + b"\r\n"
+
+
+def line_bytes(shape):
+    digits, extension = shape
+    return digits + (extension + 1 if extension else 0) + 2
+
+
+def nested_segment(rng, outer, start, shape, beats):
+    """A segment of beats that holds one record of the outer encoding, less its header, and ends
+    with the next record's header, so that the header fills the end of the last beat and no beat
+    holds more unit boundaries than a chunk's. Its first chunk starts at byte 0 and is longer by
+    start bytes, so that the later size lines start at byte start of a beat. The last chunk runs
+    on to the header and starts a beat early, so that its size line ends before the header's
+    beat."""
+    header = 5 if outer == TLS else 9
+    end = beats * BEAT_BYTES - header
+    starts = [0]
+    position = FULL_RATE_UNIT + start
+    while position < (beats - 2) * BEAT_BYTES:
+        starts.append(position)
+        position += FULL_RATE_UNIT
+    data = bytearray()
+    for index, begin in enumerate(starts):
+        finish = starts[index + 1] if index + 1 < len(starts) else end
+        data += sized_chunk(rng, finish - begin, *shape)
+    return bytes(data) + header_bytes(outer, end)
+
+
+def chunked_flows(case, lane):
+    """Chunked flows whose chunks are FULL_RATE_UNIT bytes with their size line and closing CR LF,
+    the first one in a run longer by d, so that the later size lines start at byte d of a beat.
+    A lane has four flows for each d congruent to the lane modulo 4: chunks at level 0 with short
+    and with long size lines, and chunks inside HTTP/2 frames (long lines) and inside TLS records
+    (short lines). Handle bits [14:10] carry d, bit 15 is set for long lines and bits [6:5] give
+    the kind (0 and 1 at level 0, 2 inside HTTP/2, 3 inside TLS). Flows are 80 beats or a little
+    more, each after 120 idle cycles, as in aligned_flows, and segments at level 0 are cut the
+    same way. A record of a nested flow is one segment of 20 beats after a first segment that
+    holds only the first header, because the header would otherwise share its beat with the size
+    line behind it."""
+    rng = case.rng
+    short, long = size_line_shapes(FULL_RATE_UNIT)
+    kinds = [(None, short), (None, long), (H2, long), (TLS, short)]
+    for kind, (outer, shape) in enumerate(kinds):
+        line = line_bytes(shape)
+
+        def chunks(count, start):
+            data = sized_chunk(rng, FULL_RATE_UNIT + start, *shape)
+            for _ in range(count - 1):
+                data += sized_chunk(rng, FULL_RATE_UNIT, *shape)
+            return data
+
+        for start in range(lane, BEAT_BYTES, LANES):
+            tag = start | (shape == long) << 5
+            handle = handle_of(lane, 8 * kind + start // LANES, tag=tag)
+            if outer is not None:
+                pieces = [header_bytes(outer, 20 * BEAT_BYTES - (5 if outer == TLS else 9))]
+                pieces += [nested_segment(rng, outer, start, shape, 20) for _ in range(4)]
+                codes = (outer, CHUNKED)
+            elif start + line < BEAT_BYTES < start + line + WINDOW_BYTES:
+                pieces = [chunks(4 * BEAT_BYTES // FULL_RATE_UNIT, start) for _ in range(16)]
+                codes = (CHUNKED,)
+            else:
+                data = chunks(80 * BEAT_BYTES // FULL_RATE_UNIT, start)[:80 * BEAT_BYTES]
+                pieces = split_lengths(data, [4 * BEAT_BYTES] * 20)
+                codes = (CHUNKED,)
+            for index, data in enumerate(pieces):
+                case.add(lane, handle, data, open_flow=index == 0, codes=codes, idle=120 if index == 0 else 0)
+
+
+def case_aligned_chunked():
+    """Full rate with chunk size lines across beat boundaries: size lines at every byte of a beat,
+    at level 0 and inside HTTP/2 and TLS, on every lane, with chunks extracted."""
+    case = Case("aligned_chunked", cfg_extract=1 << CHUNKED, seed=125)
+    for lane in range(LANES):
+        chunked_flows(case, lane)
+    return case
+
+
+def case_aligned_chunked_plain():
+    """The aligned_chunked case with nothing extracted."""
+    case = Case("aligned_chunked_plain", cfg_extract=0x00, seed=125)
+    for lane in range(LANES):
+        chunked_flows(case, lane)
+    return case
+
+
 CASE_BUILDERS = [
     case_workload,
     case_latency,
@@ -1650,6 +1756,8 @@ CASE_BUILDERS = [
     case_edge_counts,
     case_aligned_rate,
     case_aligned_plain,
+    case_aligned_chunked,
+    case_aligned_chunked_plain,
     case_owed_levels,
     case_lone_head,
     case_held_latency,

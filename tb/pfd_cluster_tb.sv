@@ -1764,17 +1764,30 @@ module pfd_cluster_tb;
 
   // The aligned cases keep every condition of full rate with headers that
   // cross beat boundaries. Their flows carry the header's byte within the
-  // beat in handle bits [14:10], and bit 15 for TLS.
+  // beat in handle bits [14:10]. In aligned_rate and aligned_plain bit 15 is
+  // set for TLS. In the chunked cases bit 15 is set for long size lines, and
+  // bits [6:5] are 2 for chunks inside HTTP/2 and 3 for chunks inside TLS.
+  function automatic string aligned_flow_text(input string name, input logic [15:0] handle);
+    string lines;
+    if (name == "aligned_rate" || name == "aligned_plain") begin
+      return handle[15] ? "TLS headers" : "HTTP/2 headers";
+    end
+    lines = handle[15] ? "long size lines" : "short size lines";
+    case (handle[6:5])
+      2'd2: return {"chunks in HTTP/2, ", lines};
+      2'd3: return {"chunks in TLS, ", lines};
+      default: return {"chunks, ", lines};
+    endcase
+  endfunction
+
   task automatic run_aligned_rate(input string name);
-    string encoding;
     flow_waits.delete();
     count_waits = 1'b1;
     run_next_case(name);
     count_waits = 1'b0;
     foreach (flow_waits[handle]) begin
-      encoding = handle[15] ? "TLS" : "HTTP/2";
-      $display("%s: %s headers at byte %0d of each beat wait %0d cycles for ing%0d_ready", name, encoding,
-               handle[14:10], flow_waits[handle], flow_stream[handle]);
+      $display("%s: %s at byte %0d of each beat wait %0d cycles for ing%0d_ready", name,
+               aligned_flow_text(name, handle), handle[14:10], flow_waits[handle], flow_stream[handle]);
     end
     check_full_rate();
   endtask
@@ -2088,6 +2101,8 @@ module pfd_cluster_tb;
         run_next_case("cut_lines");
         run_aligned_rate("aligned_rate");
         run_aligned_rate("aligned_plain");
+        run_aligned_rate("aligned_chunked");
+        run_aligned_rate("aligned_chunked_plain");
       end
       "contention": begin
         run_next_case("rotation");
