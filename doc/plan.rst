@@ -1228,8 +1228,12 @@ checks that:
   descriptors of that beat in order,
 * the status ports add up to the model's counters over the case,
 * in a rate case, the cycles from the first beat offered to the last are at
-  most the beats plus the segments plus 16, which is one beat a cycle with
-  room for a context read in each segment and for the pipeline to fill.
+  most the beats plus the segments plus the idle cycles of the case plus 16,
+  which is one beat a cycle with room for a context read in each segment and
+  for the pipeline to fill.
+
+In a rate case the bench also prints each flow whose beats waited for an
+input credit, with the number of cycles and handle bits [15:10] as a tag.
 
 The error ports are read into 4-bit wires, so the bench follows whatever
 width the lane gives them.
@@ -1251,52 +1255,59 @@ in the case format above, with these differences:
 Handles may carry any lane number, as long as each flow slot keeps one.
 Units of ``32/HEADER_SLOTS`` bytes are rounded up, to 11 bytes at 3.
 
-=================  =====================================================================
-Case               What it drives
-=================  =====================================================================
-lane_ports         a one-beat segment holding a TLS record of 27 bytes (window at byte 5),
-                   three windows in one beat, and continuations of two and of eight
-                   levels at the start of a segment
-lane_lengths       six TLS headers in bytes 0 to 29 under eight TLS levels (program
-                   0x6DB6DB), of lengths 768, 768, 22, 256, 434 and 770, four of which
-                   ask more than their enclosing record has left
-lane_errors        the same headers in longer and in split segments, TLS records that
-                   end inside HTTP/2 headers, malformed and overflowing size lines in
-                   short TLS records
-lane_cuts          TLS records that open on the last byte of a beat or of a segment and
-                   hold a chunk size line asking more than the record has left, so that
-                   its length must be cut
-lane_packing       units of 32, 16 and 11 bytes after a first unit longer by 0 to 31
-                   bytes, so that headers start at every byte of a beat
-lane_mix           48 random flows of one to three levels with short units and a few
-                   damaged bytes, in segments of 1 to 700 bytes interleaved with idle
-                   cycles, and three dropped segments
-lane_rateN         HTTP/2 frames of exactly ``32/N`` bytes, not extracted, in eight
-                   segments of 64 beats (N = 1, 2, 3)
-lane_rateN_shift   the same frames after a first frame longer by 1 to ``32/N - 1``
-                   bytes, one segment of 32 beats for each
-lane_rateN_nested  TLS records of 32 bytes, each extracted, holding HTTP/2 frames of
-                   at least ``32/N`` bytes (N = 2, 3)
-=================  =====================================================================
+==================  =====================================================================
+Case                What it drives
+==================  =====================================================================
+lane_ports          a one-beat segment holding a TLS record of 27 bytes (window at byte 5),
+                    three windows in one beat, and continuations of two and of eight
+                    levels at the start of a segment
+lane_lengths        six TLS headers in bytes 0 to 29 under eight TLS levels (program
+                    0x6DB6DB), of lengths 768, 768, 22, 256, 434 and 770, four of which
+                    ask more than their enclosing record has left
+lane_errors         the same headers in longer and in split segments, TLS records that
+                    end inside HTTP/2 headers, malformed and overflowing size lines in
+                    short TLS records
+lane_cuts           TLS records that open on the last byte of a beat or of a segment and
+                    hold a chunk size line asking more than the record has left, so that
+                    its length must be cut
+lane_packing        units of 32, 16 and 11 bytes after a first unit longer by 0 to 31
+                    bytes, so that headers start at every byte of a beat
+lane_mix            48 random flows of one to three levels with short units and a few
+                    damaged bytes, in segments of 1 to 700 bytes interleaved with idle
+                    cycles, and three dropped segments
+lane_rateN          HTTP/2 frames of exactly ``32/N`` bytes, not extracted, in eight
+                    segments of 64 beats (N = 1, 2, 3)
+lane_rateN_shift    the same frames after a first frame longer by 1 to ``32/N - 1``
+                    bytes, one segment of 32 beats for each
+lane_rateN_nested   TLS records of 32 bytes, each extracted, holding HTTP/2 frames of
+                    at least ``32/N`` bytes (N = 2, 3)
+lane_rateN_chunked  chunks of exactly ``32/N`` bytes with their size line and CR LF,
+                    not extracted, after a first chunk longer by 0 to ``32/N - 1``
+                    bytes, with short and with long size lines, one segment of 32
+                    beats after 40 idle cycles for each (N = 1, 2, 3)
+==================  =====================================================================
 
 A build runs the first six cases and the rate cases of its own
 ``HEADER_SLOTS``. The cases as generated:
 
-=================  =====  ===========  ========  =====  =====  ======  ========
-Case               Beats  Descriptors  Segments  Drops  Chunk  Length  Overflow
-=================  =====  ===========  ========  =====  =====  ======  ========
-lane_ports            23           59         6      0      0       0         0
-lane_lengths           1            5         1      0      0       4         0
-lane_errors           18           57         5      0     10      22         7
-lane_cuts              7           12         3      0      1       5         0
-lane_packing         474          751       192      0      0       0         0
-lane_mix            2724         4849       466      3     14      12         0
-lane_rate1           512            0         8      0      0       0         0
-lane_rate1_shift     992            0        31      0      0       0         0
-lane_rate2           512            0         8      0      0       0         0
-lane_rate2_shift     480            0        15      0      0       0         0
-lane_rate2_nested    512          512         8      0      0       0         0
-lane_rate3           512            0         8      0      0       0         0
-lane_rate3_shift     320            0        10      0      0       0         0
-lane_rate3_nested    512          512         8      0      0       0         0
-=================  =====  ===========  ========  =====  =====  ======  ========
+==================  =====  ===========  ========  =====  =====  ======  ========
+Case                Beats  Descriptors  Segments  Drops  Chunk  Length  Overflow
+==================  =====  ===========  ========  =====  =====  ======  ========
+lane_ports             23           59         6      0      0       0         0
+lane_lengths            1            5         1      0      0       4         0
+lane_errors            18           57         5      0     10      22         7
+lane_cuts               7           12         3      0      1       5         0
+lane_packing          474          751       192      0      0       0         0
+lane_mix             2724         4849       466      3     14      12         0
+lane_rate1            512            0         8      0      0       0         0
+lane_rate1_shift      992            0        31      0      0       0         0
+lane_rate1_chunked   2048            0        64      0      0       0         0
+lane_rate2            512            0         8      0      0       0         0
+lane_rate2_shift      480            0        15      0      0       0         0
+lane_rate2_nested     512          512         8      0      0       0         0
+lane_rate2_chunked   1024            0        32      0      0       0         0
+lane_rate3            512            0         8      0      0       0         0
+lane_rate3_shift      320            0        10      0      0       0         0
+lane_rate3_nested     512          512         8      0      0       0         0
+lane_rate3_chunked    704            0        22      0      0       0         0
+==================  =====  ===========  ========  =====  =====  ======  ========

@@ -16,7 +16,8 @@ SHOWN_ERRORS = 6
 
 
 def rate_cases(slots):
-    names = ["lane_rate%d" % slots, "lane_rate%d_shift" % slots, "lane_rate%d_nested" % slots]
+    names = ["lane_rate%d" % slots, "lane_rate%d_shift" % slots, "lane_rate%d_nested" % slots,
+             "lane_rate%d_chunked" % slots]
     return [name for name in names if (ROOT / "tests" / "cases" / name).is_dir()]
 
 
@@ -75,6 +76,7 @@ def main():
             if not passed:
                 failed.append("%s at %d" % (name, slots))
                 shown = [line for line in lines if line.startswith("ERROR")][:SHOWN_ERRORS]
+                shown += [line for line in lines if line.startswith("flow ")]
                 for line in shown + [line for line in lines if line.startswith("BENCH FAIL")][-1:]:
                     print("      " + line)
 

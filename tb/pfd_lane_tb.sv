@@ -104,6 +104,7 @@ module pfd_lane_tb #(
   int      first_send;
   int      last_send;
   int      waits;
+  int      flow_waits [logic [15:0]];
 
   int      beats_seen;
   int      descs_seen;
@@ -219,6 +220,10 @@ module pfd_lane_tb #(
           gap--;
         end else if (input_credits == 0) begin
           waits++;
+          if (!flow_waits.exists(beat_mem[position][295:280])) begin
+            flow_waits[beat_mem[position][295:280]] = 0;
+          end
+          flow_waits[beat_mem[position][295:280]]++;
         end else begin
           logic [315:0] line;
           line = beat_mem[position];
@@ -450,6 +455,9 @@ module pfd_lane_tb #(
       int taken;
       taken = last_send - first_send + 1;
       $display("FIGURE lane_rate_cycles %0d (%0d beats, %0d waits for credit)", taken, beat_total, waits);
+      foreach (flow_waits[handle]) begin
+        $display("flow 0x%04h (tag %0d) waits %0d cycles for credit", handle, handle[15:10], flow_waits[handle]);
+      end
       if (taken > cycle_limit) begin
         errors++;
         $display("ERROR rate: %0d beats took %0d cycles, more than %0d", beat_total, taken, cycle_limit);
