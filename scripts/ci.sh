@@ -52,7 +52,7 @@ for level in pfd_lane pfd_extractor pfd_cluster; do
 done
 
 # The lane alone at the other values of HEADER_SLOTS
-step "pfd_lane: bench at HEADER_SLOTS 2 and 3" timeout 10m "$python" scripts/lane_bench.py --out "$out/lane_bench"
+step "pfd_lane: bench at HEADER_SLOTS 1, 2 and 3" timeout 10m "$python" scripts/lane_bench.py --slots 1 2 3 --out "$out/lane_bench"
 
 # Bench tests that signoff does not run, against their known misses
 step "pfd_cluster: known misses" timeout 10m "$python" scripts/known_misses.py --out "$out/known_misses"
