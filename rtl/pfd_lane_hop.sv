@@ -60,7 +60,6 @@ module pfd_lane_hop (
   output logic              error_length,
   output logic              same_new,
   output logic [6:0]        unit_reach_advanced,
-  output logic [6:0]        header_end_advanced,
   output logic              window_beyond,
   output logic [4:0]        window_length
 );
@@ -180,7 +179,6 @@ module pfd_lane_hop (
   logic [3:0]      alt_error_overflow;
   logic [3:0]      alt_error_length;
   logic [3:0][6:0] alt_unit_reach_advanced;
-  logic [3:0][6:0] alt_header_end_advanced;
   logic [3:0]      alt_window_beyond;
   logic [3:0][4:0] alt_window_length;
 
@@ -291,7 +289,6 @@ module pfd_lane_hop (
 
     assign outer_kept = outer - {1'b0, stop};
     assign reach_kept = reach - {1'b0, stop};
-    assign alt_header_end_advanced[alt] = {1'b0, stop} - {1'b0, count};
 
     // An undecided cut is settled in the full lengths only in the next cycle, which may already
     // work on the next beat. The level's reach after this beat is therefore taken here from the
@@ -436,7 +433,6 @@ module pfd_lane_hop (
   assign error_length = alt_error_length[alt_picked];
   assign same_new = alt_same[alt_picked];
   assign unit_reach_advanced = alt_unit_reach_advanced[alt_picked];
-  assign header_end_advanced = alt_header_end_advanced[alt_picked];
   assign window_beyond = alt_window_beyond[alt_picked];
   assign window_length = alt_window_length[alt_picked];
 

@@ -138,10 +138,11 @@ module pfd_lane_loop #(
   logic               pending_q;
   logic [2:0]         pending_level_q;
   logic [7:0][6:0]    reach_q;
+  logic [7:0][6:0]    reach_after_q;
+  logic               done_q;
+  logic [7:0][6:0]    own_reach;
   logic [7:0]         same_q;
   logic [6:0]         own_inner;
-
-  assign own_inner = (depth_q == 4'd0) ? FAR : reach_q[depth_q[2:0]-3'd1];
   logic [7:0][5:0]    owed_q;
   logic [HS-1:0]      fresh_q;
   logic [HS-1:0]      fresh_window_q;
@@ -149,6 +150,7 @@ module pfd_lane_loop #(
   logic [HS-1:0][6:0] fresh_reach_q;
   logic [HS-1:0][5:0] fresh_end_q;
   logic [5:0]         fresh_shift_q;
+  logic [5:0]         length_shift_q;
   logic [7:0][5:0]    owed_now;
   logic [7:0]         owing_q;
   logic [7:0]         saved_owing;
@@ -156,8 +158,8 @@ module pfd_lane_loop #(
   // Window ends of the units opened in the previous cycle are settled here rather than at the end
   // of that cycle, which keeps their subtract off the slot path.
   always_comb begin
-    owed_now = owed_q;
     for (int i = 0; i < 8; i++) begin
+      owed_now[i] = (owed_q[i] > fresh_shift_q) ? owed_q[i] - fresh_shift_q : 6'd0;
       saved_owing[i] = saved_owed[i] != '0;
     end
     for (int k = 0; k < HS; k++) begin
@@ -175,10 +177,18 @@ module pfd_lane_loop #(
   end
 
   logic [5:0]         position_q;
+  logic [5:0]         own_position;
   logic [7:0]         continuation_q;
   logic               window_q;
   logic [16:0]        window_desc_q;
   logic               started_q;
+
+  // The state flops hold the values within the beat and after it side by side, and the previous
+  // cycle's done picks one here. This keeps done off the data inputs of the wide state registers,
+  // since done settles last and would otherwise fan out to all of them at the end of the cycle.
+  assign own_reach = done_q ? reach_after_q : reach_q;
+  assign own_position = done_q ? 6'd0 : position_q;
+  assign own_inner = (depth_q == 4'd0) ? FAR : own_reach[depth_q[2:0]-3'd1];
 
   // Full lengths of the previous cycle, with an undecided cut settled
   logic [7:0][24:0]   settled;
@@ -190,7 +200,7 @@ module pfd_lane_loop #(
     logic [24:0]      parent;
     logic [6:0]       offset;
     for (int i = 0; i < 8; i++) begin
-      offset = offset_q[i];
+      offset = offset_q[i] - {1'b0, length_shift_q};
       summed[i] = base_q[i] + {{18{offset[6]}}, offset};
     end
     parent = summed[pending_level_q-3'd1];
@@ -231,7 +241,7 @@ module pfd_lane_loop #(
     context_depth = depth_q;
     context_skip = skip_q;
     context_header = header_q;
-    context_reach = reach_q;
+    context_reach = own_reach;
     context_same = settled_same;
     context_inner = own_inner;
     for (int i = 0; i < 8; i++) begin
@@ -280,7 +290,7 @@ module pfd_lane_loop #(
       depth_in = depth_q;
       skip_in = own_skip;
       header_in = header_q;
-      reach_in = reach_q;
+      reach_in = own_reach;
       same_in = same_q;
       same_kept = settled_same;
       full_in = settled;
@@ -320,13 +330,13 @@ module pfd_lane_loop #(
   logic [1:0]           saved_side_closed_near;
   pfd_lane_start u_own_start (
     .first_cycle         (first_cycle),
-    .position            (position_q),
+    .position            (own_position),
     .count               (count),
     .program_word        (program_q),
     .levels              (levels_q),
     .depth               (depth_q),
     .skip                (own_skip),
-    .reach               (reach_q),
+    .reach               (own_reach),
     .inner               (own_inner),
     .same                (same_q),
     .owing               (owing_q),
@@ -534,7 +544,6 @@ module pfd_lane_loop #(
   logic [HS-1:0]           slot_blocked;
   logic [HS-1:0]           slot_same_new;
   logic [HS-1:0][6:0]      slot_unit_reach_advanced;
-  logic [HS-1:0][6:0]      slot_end_advanced;
   logic [HS-1:0]           slot_window_beyond;
   logic [HS-1:0][4:0]      slot_window_length;
   logic [HS-1:0]           hop_active;
@@ -612,7 +621,6 @@ module pfd_lane_loop #(
     logic [SIDES-1:0]           out_error_length;
     logic [SIDES-1:0]           out_same_new;
     logic [SIDES-1:0][6:0]      out_unit_reach_advanced;
-    logic [SIDES-1:0][6:0]      out_header_end_advanced;
     logic [SIDES-1:0]           out_window_beyond;
     logic [SIDES-1:0][4:0]      out_window_length;
     logic                        pick;
@@ -711,7 +719,6 @@ module pfd_lane_loop #(
         .error_length     (out_error_length[side]),
         .same_new           (out_same_new[side]),
         .unit_reach_advanced(out_unit_reach_advanced[side]),
-        .header_end_advanced(out_header_end_advanced[side]),
         .window_beyond      (out_window_beyond[side]),
         .window_length      (out_window_length[side])
       );
@@ -738,7 +745,6 @@ module pfd_lane_loop #(
     assign slot_error_length[slot] = out_error_length[pick];
     assign slot_same_new[slot] = out_same_new[pick];
     assign slot_unit_reach_advanced[slot] = out_unit_reach_advanced[pick];
-    assign slot_end_advanced[slot] = out_header_end_advanced[pick];
     assign slot_window_beyond[slot] = out_window_beyond[pick];
     assign slot_window_length[slot] = out_window_length[pick];
 
@@ -934,6 +940,7 @@ module pfd_lane_loop #(
   logic [7:0][24:0]   next_base;
   logic [7:0][6:0]    next_offset;
   logic [7:0][6:0]    next_reach;
+  logic [7:0][6:0]    next_reach_after;
   logic [7:0]         next_same;
   logic [7:0][5:0]    next_owed;
   logic [7:0]         next_owing;
@@ -957,20 +964,18 @@ module pfd_lane_loop #(
     done = !continuation_more && !slot_active[HS] && !stalled;
   end
 
-  // Values after the beat are formed beside those within it, and the end of the slots picks one
+  // Values within the beat and after it are kept apart, and the next cycle picks one by done_q
   always_comb begin
     logic [2:0] level;
     logic [3:0] slot_level;
-    logic [5:0] after;
     level = '0;
     slot_level = '0;
-    after = '0;
     next_program = program_in;
     next_levels = levels_in;
     next_depth = slot_depth[HS];
     next_skip = last_skip;
     next_header = '0;
-    next_position = done ? 6'd0 : slot_position[HS];
+    next_position = slot_position[HS];
     next_pending = 1'b0;
     next_pending_level = '0;
 
@@ -979,15 +984,11 @@ module pfd_lane_loop #(
     // Levels open before this cycle
     for (int i = 0; i < 8; i++) begin
       next_base[i] = full_in[i];
-      next_offset[i] = done ? -{1'b0, count} : 7'd0;
-      after = (owed_in[i] > count) ? owed_in[i] - count : 6'd0;
-      next_owed[i] = done ? after : owed_in[i];
+      next_offset[i] = 7'd0;
+      next_owed[i] = owed_in[i];
       next_owing[i] = done ? owed_in[i] > count : owed_in[i] != '0;
-      if (reach_in[i] == FAR) begin
-        next_reach[i] = done ? far_next[i] : FAR;
-      end else begin
-        next_reach[i] = done ? reach_in[i] - {1'b0, count} : reach_in[i];
-      end
+      next_reach[i] = reach_in[i];
+      next_reach_after[i] = (reach_in[i] == FAR) ? far_next[i] : reach_in[i] - {1'b0, count};
     end
 
     // Levels opened in this cycle, the later slot last. The level a slot works at is not open
@@ -999,14 +1000,15 @@ module pfd_lane_loop #(
       if (!slot_level[3]) begin
         if (slot_cut[k]) begin
           next_base[level] = {18'd0, slot_unit_reach[k]};
-          next_offset[level] = done ? -{1'b0, count} : 7'd0;
+          next_offset[level] = 7'd0;
         end else begin
           next_base[level] = {1'b0, slot_length[k]};
-          next_offset[level] = done ? slot_end_advanced[k] : {1'b0, slot_end[k]};
+          next_offset[level] = {1'b0, slot_end[k]};
         end
         next_same[level] = slot_same_new[k];
         next_owing[level] = extract[slot_encoding[k]] && (!done || slot_window_beyond[k]);
-        next_reach[level] = done ? slot_unit_reach_advanced[k] : slot_unit_reach[k];
+        next_reach[level] = slot_unit_reach[k];
+        next_reach_after[level] = slot_unit_reach_advanced[k];
       end
       if (slot_done[k] && slot_opened[k] && slot_undecided[k]) begin
         next_pending = 1'b1;
@@ -1068,6 +1070,8 @@ module pfd_lane_loop #(
     header_q <= next_header;
     position_q <= next_position;
     reach_q <= next_reach;
+    reach_after_q <= next_reach_after;
+    done_q <= done;
     owed_q <= next_owed;
     owing_q <= next_owing;
     fresh_shift_q <= done ? count : 6'd0;
@@ -1092,11 +1096,13 @@ module pfd_lane_loop #(
     if (go) begin
       base_q <= next_base;
       offset_q <= next_offset;
+      length_shift_q <= done ? count : 6'd0;
       same_q <= next_same;
       pending_level_q <= next_pending_level;
     end else begin
       base_q <= settled;
       offset_q <= '0;
+      length_shift_q <= '0;
       same_q <= settled_same;
     end
   end
