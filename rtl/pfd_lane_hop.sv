@@ -14,10 +14,12 @@ module pfd_lane_hop (
   input  logic [6:0]        outer_after,
   input  logic [7:0][6:0]   reach_in,
   input  logic [7:0]        same_in,
+  input  logic [7:0]        line_in,
   input  logic [3:0]        closed_depth,
   input  logic [2:0]        closed_encoding,
   input  logic [6:0]        closed_outer,
   input  logic              closed_near,
+  input  logic              closed_line,
   input  logic [7:0][2:0]   codes,
   input  logic [3:0]        levels,
   input  logic [5:0]        count,
@@ -31,12 +33,15 @@ module pfd_lane_hop (
   input  logic [31:0][6:0]  chunk_reach,
   input  logic [31:0]       chunk_zero,
   input  logic [31:0][5:0]  chunk_start,
+  input  logic [31:0][3:0]  line,
 
   input  logic              resume,
   input  logic [2:0]        resume_kind,
   input  logic [5:0]        resume_end,
   input  logic [6:0]        resume_reach,
   input  logic              resume_zero,
+  input  logic              resume_end_line,
+  input  logic              resume_reach_line,
 
   output logic              active_out,
   output logic [5:0]        position_out,
@@ -45,6 +50,7 @@ module pfd_lane_hop (
   output logic [6:0]        outer_out,
   output logic [7:0][6:0]   reach_out,
   output logic [7:0]        same_out,
+  output logic [7:0]        line_out,
 
   output logic [2:0]        encoding,
   output logic [5:0]        header_end,
@@ -95,6 +101,7 @@ module pfd_lane_hop (
   logic [6:0]  chunk_reach_picked;
   logic        chunk_zero_picked;
   logic [5:0]  chunk_start_picked;
+  logic [3:0]  line_picked;
 
   pfd_lane_pick u_pick (
     .select             (pick_select),
@@ -107,6 +114,7 @@ module pfd_lane_hop (
     .chunk_reach        (chunk_reach),
     .chunk_zero         (chunk_zero),
     .chunk_start        (chunk_start),
+    .line               (line),
     .tls_reach_picked   (tls_reach_picked),
     .tls_zero_picked    (tls_zero_picked),
     .http2_reach_picked (http2_reach_picked),
@@ -115,18 +123,19 @@ module pfd_lane_hop (
     .chunk_end_picked   (chunk_end_picked),
     .chunk_reach_picked (chunk_reach_picked),
     .chunk_zero_picked  (chunk_zero_picked),
-    .chunk_start_picked (chunk_start_picked)
+    .chunk_start_picked (chunk_start_picked),
+    .line_picked        (line_picked)
   );
 
   logic [2:0] nested_encoding;
 
   assign nested_encoding = codes[depth_in[2:0]+3'd1];
 
-  // A slot that ends where a TLS or HTTP/2 header starts too late to end in the beat stops there
-  // itself, unless the level around that header closes in the beat. Such a header needs no slot
-  // until the next beat. Each end is compared against the count and against the last offsets from
-  // which a TLS (count - 5) or HTTP/2 (count - 9) header still ends in the beat, and the encoding
-  // then picks one result, which keeps the encoding select off the compares.
+  // A slot that ends where a header starts that cannot end in the beat stops there itself, unless
+  // the level around that header closes in the beat. Such a header needs no slot until the next
+  // beat. Each end is compared against the count and against the last offsets from which a TLS
+  // (count - 5) or HTTP/2 (count - 9) header still ends in the beat, and the encoding then picks
+  // one result, which keeps the encoding select off the compares.
   logic [6:0] tls_last;
   logic [6:0] http2_last;
 
@@ -140,12 +149,17 @@ module pfd_lane_hop (
             !tls_end[6] && offset <= tls_end};
   endfunction
 
-  function automatic logic room(input logic [2:0] code, input logic [2:0] fit);
+  // A chunk size line is judged by the scanner's kind at the place it starts, which the loop
+  // brings along with each place (line), so that no candidate is picked a second time here.
+  function automatic logic room(input logic [2:0] code, input logic [2:0] fit, input logic size_line);
     if (code == ENC_TLS) begin
       return fit[0];
     end
     if (code == ENC_HTTP2) begin
       return fit[1];
+    end
+    if (code == ENC_CHUNKED) begin
+      return size_line;
     end
     return fit[2];
   endfunction
@@ -172,6 +186,7 @@ module pfd_lane_hop (
   logic [3:0]      alt_cut;
   logic [3:0][6:0] alt_unit_reach;
   logic [3:0]      alt_same;
+  logic [3:0]      alt_line;
   logic [3:0]      alt_stopped;
   logic [3:0]      alt_stopped_after;
   logic [3:0]      alt_skip;
@@ -205,6 +220,9 @@ module pfd_lane_hop (
     logic       nested_goes_on;
     logic [2:0] reach_fits;
     logic [2:0] stop_fits;
+    logic       stop_line;
+    logic       reach_line;
+    logic [2:0] own_code;
 
     always_comb begin
       case (alt)
@@ -214,6 +232,8 @@ module pfd_lane_hop (
           reach = tls_reach_picked;
           zero = tls_zero_picked;
           progress = position_in;
+          stop_line = line_picked[0];
+          reach_line = 1'b0;
         end
         ALT_HTTP2: begin
           kind = http2_open_picked ? KIND_OPEN : KIND_DONE;
@@ -221,6 +241,8 @@ module pfd_lane_hop (
           reach = http2_reach_picked;
           zero = http2_zero_picked;
           progress = position_in;
+          stop_line = line_picked[1];
+          reach_line = 1'b0;
         end
         ALT_CHUNK: begin
           kind = chunk_kind_picked;
@@ -228,6 +250,8 @@ module pfd_lane_hop (
           reach = chunk_reach_picked;
           zero = chunk_zero_picked;
           progress = chunk_start_picked;
+          stop_line = line_picked[2];
+          reach_line = line_picked[3];
         end
         default: begin
           kind = resume_kind;
@@ -235,6 +259,8 @@ module pfd_lane_hop (
           reach = resume_reach;
           zero = resume_zero;
           progress = 6'd0;
+          stop_line = resume_end_line;
+          reach_line = resume_reach_line;
         end
       endcase
       header_stop = {1'b0, stop};
@@ -268,14 +294,17 @@ module pfd_lane_hop (
     assign close_inside = reach < {1'b0, count} || outer < {1'b0, count};
 
     // Whether the slot goes on after each place it can end: the next header ends in the beat, or
-    // the level around it closes in the beat
+    // the level around it closes in the beat. Each alternative but the resumed header is taken only
+    // for its own encoding, so its encoding is a constant here and the unused compares drop out.
+    assign own_code = (alt == ALT_TLS) ? ENC_TLS : (alt == ALT_HTTP2) ? ENC_HTTP2 : (alt == ALT_CHUNK) ? ENC_CHUNKED : encoding_in;
     assign reach_fits = fits(reach, count, tls_last, http2_last);
     assign stop_fits = fits({1'b0, stop}, count, tls_last, http2_last);
-    assign outer_goes_on = room(closed_encoding, outer_fits) || (outer_fits[2] && closed_near);
-    assign reach_goes_on = room(encoding_in, reach_fits) || (reach_fits[2] && outer <= {1'b0, count});
-    assign stop_goes_on = stop_hit ? room(closed_encoding, stop_fits) || (stop_inside && closed_near)
-                                   : room(encoding_in, stop_fits) || (stop_inside && outer <= {1'b0, count});
-    assign nested_goes_on = room(nested_encoding, stop_fits) || (stop_inside && close_within);
+    assign outer_goes_on = room(closed_encoding, outer_fits, closed_line) || (outer_fits[2] && closed_near);
+    assign reach_goes_on = room(own_code, reach_fits, reach_line) || (reach_fits[2] && outer <= {1'b0, count});
+    assign stop_goes_on = stop_hit ? room(closed_encoding, stop_fits, closed_line) || (stop_inside && closed_near)
+                                   : room(own_code, stop_fits, stop_line) || (stop_inside && outer <= {1'b0, count});
+    assign nested_goes_on = room(nested_encoding, stop_fits, stop_line) || (stop_inside && close_within);
+    assign alt_line[alt] = reach_line;
     assign alt_header_end[alt] = stop;
     assign alt_opened[alt] = active_in && !close_first && kind == KIND_DONE && !zero && !stop_hit;
     assign alt_undecided[alt] = alt_opened[alt] && far_cut;
@@ -439,9 +468,11 @@ module pfd_lane_hop (
   always_comb begin
     reach_out = reach_in;
     same_out = same_in;
+    line_out = line_in;
     if (opened) begin
       reach_out[depth_in[2:0]] = unit_reach;
       same_out[depth_in[2:0]] = alt_same[alt_picked];
+      line_out[depth_in[2:0]] = alt_line[alt_picked];
     end
   end
 

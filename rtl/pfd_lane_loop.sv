@@ -530,6 +530,34 @@ module pfd_lane_loop #(
     end
   end
 
+  // Size lines that end in the beat, by the byte they start at. A slot decides whether to go on after
+  // each place it can end, so these are looked up ahead for the places that come from flops (the
+  // close of each level) and for each candidate's ends, and the slots only pick them.
+  logic [31:0]      line_fits;
+  logic [31:0][3:0] line_ends;
+  logic [7:0]       line_in;
+  logic             resume_end_line;
+  logic             resume_reach_line;
+
+  function automatic logic line_at(input logic [31:0] fits, input logic [6:0] place);
+    return place < 7'd32 && fits[place[4:0]];
+  endfunction
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      line_fits[p] = 6'(p) < count && chunk_kind[p] != KIND_OPEN;
+    end
+    for (int q = 0; q < 32; q++) begin
+      line_ends[q][0] = line_at(line_fits, 7'(q + 5));
+      line_ends[q][1] = line_at(line_fits, 7'(q + 9));
+      line_ends[q][2] = line_at(line_fits, {1'b0, chunk_end[q]});
+      line_ends[q][3] = line_at(line_fits, chunk_reach[q]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      line_in[i] = line_at(line_fits, reach_in[i]);
+    end
+  end
+
   // Header slots in series. The first slot is formed twice, from where the beat stands and from
   // the innermost close, because both starts come from flops. The close then picks one of them.
   logic [HS:0]             slot_active;
@@ -539,6 +567,7 @@ module pfd_lane_loop #(
   logic [HS-1:0][6:0]      slot_outer;
   logic [HS-1:0][7:0][6:0] slot_reach;
   logic [HS-1:0][7:0]      slot_same;
+  logic [HS-1:0][7:0]      slot_line;
   logic [HS-1:0]           slot_undecided_before;
   logic [HS-1:0][7:0]      slot_fresh;
   logic [HS-1:0]           slot_blocked;
@@ -553,6 +582,7 @@ module pfd_lane_loop #(
   logic [HS-1:0][6:0]      hop_outer;
   logic [HS-1:0][7:0][6:0] hop_reach;
   logic [HS-1:0][7:0]      hop_same;
+  logic [HS-1:0][7:0]      hop_line;
   logic [HS-1:0][2:0]      slot_encoding;
   logic [HS-1:0][5:0]      slot_end;
   logic [HS-1:0]           slot_opened;
@@ -577,6 +607,7 @@ module pfd_lane_loop #(
   assign slot_outer[0] = start_outer;
   assign slot_reach[0] = reach_in;
   assign slot_same[0] = same_in;
+  assign slot_line[0] = line_in;
   assign slot_undecided_before[0] = 1'b0;
   assign slot_fresh[0] = '0;
 
@@ -585,6 +616,8 @@ module pfd_lane_loop #(
 
   assign resume_reach = reach_of(resume_end, resume_value);
   assign resume_zero = resume_value == '0;
+  assign resume_end_line = line_at(line_fits, {1'b0, resume_end});
+  assign resume_reach_line = line_at(line_fits, resume_reach);
 
   for (genvar slot = 0; slot < HS; slot++) begin : g_slot
     localparam int SIDES = (slot == 0) ? 2 : 1;
@@ -599,6 +632,7 @@ module pfd_lane_loop #(
     logic [SIDES-1:0][2:0]      in_closed_encoding;
     logic [SIDES-1:0][6:0]      in_closed_outer;
     logic [SIDES-1:0]           in_closed_near;
+    logic [SIDES-1:0]           in_closed_line;
     logic [SIDES-1:0]           in_resume;
     logic [SIDES-1:0]           out_active_out;
     logic [SIDES-1:0][5:0]      out_position_out;
@@ -607,6 +641,7 @@ module pfd_lane_loop #(
     logic [SIDES-1:0][6:0]      out_outer_out;
     logic [SIDES-1:0][7:0][6:0] out_reach_out;
     logic [SIDES-1:0][7:0]      out_same_out;
+    logic [SIDES-1:0][7:0]      out_line_out;
     logic [SIDES-1:0][2:0]      out_encoding;
     logic [SIDES-1:0][5:0]      out_header_end;
     logic [SIDES-1:0]           out_opened;
@@ -640,6 +675,9 @@ module pfd_lane_loop #(
       assign in_closed_encoding = side_closed_encoding;
       assign in_closed_outer = side_closed_outer;
       assign in_closed_near = side_closed_near;
+      for (genvar side = 0; side < SIDES; side++) begin : g_line
+        assign in_closed_line[side] = line_in[side_closed_depth[side][2:0]];
+      end
       assign in_resume = {1'b0, resume};
       assign pick = start_closed;
       // Only a payload beat starts at the innermost close, and the first side is idle then, so
@@ -661,6 +699,7 @@ module pfd_lane_loop #(
       assign in_closed_encoding[0] = codes[in_closed_depth[0][2:0]];
       assign in_closed_outer[0] = (in_closed_depth[0] == 4'd0) ? FAR : slot_reach[slot][in_closed_depth[0][2:0]-3'd1];
       assign in_closed_near[0] = in_closed_outer[0] <= {1'b0, count};
+      assign in_closed_line[0] = slot_line[slot][in_closed_depth[0][2:0]];
       assign in_resume[0] = 1'b0;
       assign pick = 1'b0;
       assign pick_select = 32'(1) << slot_position[slot][4:0];
@@ -677,10 +716,12 @@ module pfd_lane_loop #(
         .outer_after      (in_outer_after[side]),
         .reach_in         (slot_reach[slot]),
         .same_in          (slot_same[slot]),
+        .line_in          (slot_line[slot]),
         .closed_depth     (in_closed_depth[side]),
         .closed_encoding  (in_closed_encoding[side]),
         .closed_outer     (in_closed_outer[side]),
         .closed_near      (in_closed_near[side]),
+        .closed_line      (in_closed_line[side]),
         .codes            (codes),
         .levels           (levels_in),
         .count            (count),
@@ -693,11 +734,14 @@ module pfd_lane_loop #(
         .chunk_reach      (chunk_reach),
         .chunk_zero       (chunk_zero),
         .chunk_start      (chunk_start),
+        .line             (line_ends),
         .resume           (in_resume[side]),
         .resume_kind      (resume_kind),
         .resume_end       (resume_end),
         .resume_reach     (resume_reach),
         .resume_zero      (resume_zero),
+        .resume_end_line  (resume_end_line),
+        .resume_reach_line(resume_reach_line),
         .active_out       (out_active_out[side]),
         .position_out     (out_position_out[side]),
         .depth_out        (out_depth_out[side]),
@@ -705,6 +749,7 @@ module pfd_lane_loop #(
         .outer_out        (out_outer_out[side]),
         .reach_out        (out_reach_out[side]),
         .same_out         (out_same_out[side]),
+        .line_out         (out_line_out[side]),
         .encoding         (out_encoding[side]),
         .header_end       (out_header_end[side]),
         .opened           (out_opened[side]),
@@ -731,6 +776,7 @@ module pfd_lane_loop #(
     assign hop_outer[slot] = out_outer_out[pick];
     assign hop_reach[slot] = out_reach_out[pick];
     assign hop_same[slot] = out_same_out[pick];
+    assign hop_line[slot] = out_line_out[pick];
     assign slot_encoding[slot] = out_encoding[pick];
     assign slot_end[slot] = out_header_end[pick];
     assign slot_opened[slot] = out_opened[pick];
@@ -784,6 +830,7 @@ module pfd_lane_loop #(
       assign slot_fresh[slot+1] = slot_fresh[slot] | ((slot_active[slot] && !slot_blocked[slot] && slot_opened[slot]) ? 8'(1) << slot_depth[slot][2:0] : 8'd0);
       assign slot_reach[slot+1] = slot_blocked[slot] ? slot_reach[slot] : hop_reach[slot];
       assign slot_same[slot+1] = slot_blocked[slot] ? slot_same[slot] : hop_same[slot];
+      assign slot_line[slot+1] = slot_blocked[slot] ? slot_line[slot] : hop_line[slot];
       assign slot_encoding_in[slot+1] = slot_blocked[slot] ? slot_encoding_in[slot] : hop_encoding[slot];
       assign slot_outer[slot+1] = slot_blocked[slot] ? slot_outer[slot] : hop_outer[slot];
     end
@@ -809,13 +856,13 @@ module pfd_lane_loop #(
     return header;
   endfunction
 
-  // Header after the last slot, when it starts too late to end in the beat. It starts in the last
-  // eight bytes, so its partial headers are formed from them by the count ahead of the slots, and
-  // the late end position and encoding only select one.
+  // Header after the last slot, when it cannot end in the beat. A TLS or HTTP/2 header then starts
+  // in the last eight bytes, so its partial headers are formed from them by the count ahead of the
+  // slots, and the late end position and encoding only select one.
   logic [7:0][7:0]       last_bytes;
   logic [8:1][29:0]      after_tls;
   logic [8:1][29:0]      after_http2;
-  logic [3:0]            after_place;
+  logic [8:1][3:0]       after_start;
   logic [29:0]           after_header;
 
   // The beat is moved up by 32 minus the count, largest step first, so that each step keeps
@@ -847,13 +894,37 @@ module pfd_lane_loop #(
     end
   end
 
-  assign after_place = count[3:0] - slot_position[HS][3:0];
+  // The place is matched as a start offset formed from the count, so that no subtract follows the slots
+  always_comb begin
+    for (int place = 1; place <= 8; place++) begin
+      after_start[place] = count[3:0] - 4'(place);
+    end
+  end
+
+  // A size line after the last slot can start anywhere in the beat, so its partial line is picked
+  // by the position. This pick feeds only the header flops.
+  logic [29:0]           after_line;
 
   always_comb begin
-    after_header = '0;
+    after_line = '0;
+    for (int q = 0; q < 32; q++) begin
+      if (slot_position[HS][4:0] == 5'(q)) begin
+        after_line[29:28] = chunk_phase[q];
+        after_line[26:24] = chunk_digits[q];
+        after_line[23:0] = chunk_size[q];
+      end
+    end
+  end
+
+  always_comb begin
+    after_header = after_line;
     for (int place = 1; place <= 8; place++) begin
-      if (after_place == 4'(place)) begin
-        after_header = (hop_encoding[HS-1] == ENC_TLS) ? after_tls[place] : after_http2[place];
+      if (slot_position[HS][3:0] == after_start[place]) begin
+        if (hop_encoding[HS-1] == ENC_TLS) begin
+          after_header = after_tls[place];
+        end else if (hop_encoding[HS-1] == ENC_HTTP2) begin
+          after_header = after_http2[place];
+        end
       end
     end
   end
