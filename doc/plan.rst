@@ -151,9 +151,22 @@ finished, and the loop's beat is copied into a held register (about 2,400
 flops) in the same cycle. If the loop keeps the beat, it runs from the held
 copy in the following cycles while stages 2 and 3 keep the two beats behind
 it, and it returns to stage 3 once the held beat is finished. The decision
-reaches only the held flag and a few control flops. A held beat costs only
-its own extra cycles, so a beat with two unit boundaries takes two cycles
-whether or not traffic follows it.
+reaches only the held flag and a few control flops. The loop's own state
+flops keep each level's values within the beat and after it, and the next
+cycle picks one by the registered decision, so the decision does not fan out
+to them either. A held beat costs only its own extra cycles, so a beat with
+two unit boundaries takes two cycles whether or not traffic follows it.
+
+A header that starts in a beat but cannot end in it takes no slot there. The
+slot that reaches its first byte stops there, and the loop keeps the header's
+first bytes (or the partial size line) and takes it in the next beat. Each
+unit boundary is therefore counted in the beat where its header ends, and a
+TLS header at byte 30 of a beat costs the loop nothing in that beat. The slots
+decide this from values looked up ahead of them: for TLS and HTTP/2 headers
+the last start offsets that still end in the beat (count - 5 and count - 9),
+and for a size line the scanner's verdict at each place a slot can end. The
+exception is a header inside a level that closes in the same beat, which is
+abandoned there and still needs its slot.
 
 A segment of the same flow can still be in stages 2 to 4 when the next one is
 read (review R1). Each first beat's flow slot is therefore compared with the
