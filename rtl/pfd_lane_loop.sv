@@ -31,6 +31,9 @@ module pfd_lane_loop #(
   input  logic [31:0][23:0]           chunk_size,
   input  logic [31:0][1:0]            chunk_phase,
   input  logic [31:0][2:0]            chunk_digits,
+  input  logic [31:0][23:0]           last_chunk_size,
+  input  logic [31:0][1:0]            last_chunk_phase,
+  input  logic [31:0][2:0]            last_chunk_digits,
   input  logic [2:0]                  size_kind,
   input  logic [5:0]                  size_end,
   input  logic [23:0]                 size_value,
@@ -133,6 +136,8 @@ module pfd_lane_loop #(
   logic [3:0]         depth_q;
   logic               skip_q;
   logic [29:0]        header_q;
+  logic               line_pending_q;
+  logic [29:0]        own_header;
   logic [7:0][24:0]   base_q;
   logic [7:0][6:0]    offset_q;
   logic               pending_q;
@@ -190,6 +195,20 @@ module pfd_lane_loop #(
   assign own_position = done_q ? 6'd0 : position_q;
   assign own_inner = (depth_q == 4'd0) ? FAR : own_reach[depth_q[2:0]-3'd1];
 
+  // A size line left at the end of the previous beat is read here from that beat's held copy, at
+  // the position where the last slot stopped. Picking it at the end of the previous cycle would
+  // put a second pick behind the slots.
+  always_comb begin
+    logic [29:0] line;
+    line = '0;
+    for (int q = 0; q < 32; q++) begin
+      if (position_q[4:0] == 5'(q)) begin
+        line = {last_chunk_phase[q], 1'b0, last_chunk_digits[q], last_chunk_size[q]};
+      end
+    end
+    own_header = line_pending_q ? line : header_q;
+  end
+
   // Full lengths of the previous cycle, with an undecided cut settled
   logic [7:0][24:0]   settled;
   logic               settled_cut;
@@ -240,7 +259,7 @@ module pfd_lane_loop #(
     context_levels = levels_q;
     context_depth = depth_q;
     context_skip = skip_q;
-    context_header = header_q;
+    context_header = own_header;
     context_reach = own_reach;
     context_same = settled_same;
     context_inner = own_inner;
@@ -289,7 +308,7 @@ module pfd_lane_loop #(
       levels_in = levels_q;
       depth_in = depth_q;
       skip_in = own_skip;
-      header_in = header_q;
+      header_in = own_header;
       reach_in = own_reach;
       same_in = same_q;
       same_kept = settled_same;
@@ -901,33 +920,20 @@ module pfd_lane_loop #(
     end
   end
 
-  // A size line after the last slot can start anywhere in the beat, so its partial line is picked
-  // by the position. This pick feeds only the header flops.
-  logic [29:0]           after_line;
-
   always_comb begin
-    after_line = '0;
-    for (int q = 0; q < 32; q++) begin
-      if (slot_position[HS][4:0] == 5'(q)) begin
-        after_line[29:28] = chunk_phase[q];
-        after_line[26:24] = chunk_digits[q];
-        after_line[23:0] = chunk_size[q];
-      end
-    end
-  end
-
-  always_comb begin
-    after_header = after_line;
+    after_header = '0;
     for (int place = 1; place <= 8; place++) begin
       if (slot_position[HS][3:0] == after_start[place]) begin
-        if (hop_encoding[HS-1] == ENC_TLS) begin
-          after_header = after_tls[place];
-        end else if (hop_encoding[HS-1] == ENC_HTTP2) begin
-          after_header = after_http2[place];
-        end
+        after_header = (hop_encoding[HS-1] == ENC_TLS) ? after_tls[place] : after_http2[place];
       end
     end
   end
+
+  // A size line after the last slot can start anywhere in the beat. It is taken from the held copy
+  // in the next cycle, at the stop position that position_q keeps.
+  logic after_line;
+
+  assign after_line = hop_encoding[HS-1] != ENC_TLS && hop_encoding[HS-1] != ENC_HTTP2;
 
   // Opened units: lengths, windows and the partial header at the end of the beat
   logic [HS-1:0]         slot_done;
@@ -1105,11 +1111,13 @@ module pfd_lane_loop #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      line_pending_q <= 1'b0;
       fresh_q <= '0;
       started_q <= 1'b0;
       window_q <= 1'b0;
       continuation_q <= '0;
     end else if (go) begin
+      line_pending_q <= stopped_after && after_line;
       started_q <= !done;
       fresh_q <= slot_done & slot_opened;
       continuation_q <= continuation_rest;
