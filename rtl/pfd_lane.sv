@@ -359,6 +359,9 @@ module pfd_lane #(
   logic [31:0][5:0]  b_chunk_end;
   logic [31:0][6:0]  b_chunk_reach;
   logic [31:0]       b_chunk_zero;
+  logic [31:0]       b_line_fits;
+  logic [31:0]       b_chunk_end_line;
+  logic [31:0]       b_chunk_reach_line;
   logic [31:0][5:0]  b_chunk_start;
   logic [31:0][23:0] b_chunk_size;
   logic [31:0][1:0]  b_chunk_phase;
@@ -391,6 +394,9 @@ module pfd_lane #(
     .chunk_end     (b_chunk_end),
     .chunk_reach   (b_chunk_reach),
     .chunk_zero    (b_chunk_zero),
+    .line_fits     (b_line_fits),
+    .chunk_end_line(b_chunk_end_line),
+    .chunk_reach_line(b_chunk_reach_line),
     .chunk_start   (b_chunk_start),
     .chunk_size    (b_chunk_size),
     .chunk_phase   (b_chunk_phase),
@@ -418,6 +424,9 @@ module pfd_lane #(
   logic [31:0][5:0]  r3_chunk_end;
   logic [31:0][6:0]  r3_chunk_reach;
   logic [31:0]       r3_chunk_zero;
+  logic [31:0]       r3_line_fits;
+  logic [31:0]       r3_chunk_end_line;
+  logic [31:0]       r3_chunk_reach_line;
   logic [31:0][5:0]  r3_chunk_start;
   logic [31:0][23:0] r3_chunk_size;
   logic [31:0][1:0]  r3_chunk_phase;
@@ -455,6 +464,9 @@ module pfd_lane #(
     r3_chunk_end <= b_chunk_end;
     r3_chunk_reach <= b_chunk_reach;
     r3_chunk_zero <= b_chunk_zero;
+    r3_line_fits <= b_line_fits;
+    r3_chunk_end_line <= b_chunk_end_line;
+    r3_chunk_reach_line <= b_chunk_reach_line;
     r3_chunk_start <= b_chunk_start;
     r3_chunk_size <= b_chunk_size;
     r3_chunk_phase <= b_chunk_phase;
@@ -497,6 +509,9 @@ module pfd_lane #(
   logic [31:0][5:0]  held_chunk_end;
   logic [31:0][6:0]  held_chunk_reach;
   logic [31:0]       held_chunk_zero;
+  logic [31:0]       held_line_fits;
+  logic [31:0]       held_chunk_end_line;
+  logic [31:0]       held_chunk_reach_line;
   logic [31:0][5:0]  held_chunk_start;
   logic [31:0][23:0] held_chunk_size;
   logic [31:0][1:0]  held_chunk_phase;
@@ -523,6 +538,9 @@ module pfd_lane #(
   logic [31:0][5:0]  beat_chunk_end;
   logic [31:0][6:0]  beat_chunk_reach;
   logic [31:0]       beat_chunk_zero;
+  logic [31:0]       beat_line_fits;
+  logic [31:0]       beat_chunk_end_line;
+  logic [31:0]       beat_chunk_reach_line;
   logic [31:0][5:0]  beat_chunk_start;
   logic [31:0][23:0] beat_chunk_size;
   logic [31:0][1:0]  beat_chunk_phase;
@@ -558,6 +576,9 @@ module pfd_lane #(
     held_chunk_end <= r3_chunk_end;
     held_chunk_reach <= r3_chunk_reach;
     held_chunk_zero <= r3_chunk_zero;
+    held_line_fits <= r3_line_fits;
+    held_chunk_end_line <= r3_chunk_end_line;
+    held_chunk_reach_line <= r3_chunk_reach_line;
     held_chunk_start <= r3_chunk_start;
     held_chunk_size <= r3_chunk_size;
     held_chunk_phase <= r3_chunk_phase;
@@ -599,6 +620,9 @@ module pfd_lane #(
   assign beat_chunk_end = loop_held ? held_chunk_end : r3_chunk_end;
   assign beat_chunk_reach = loop_held ? held_chunk_reach : r3_chunk_reach;
   assign beat_chunk_zero = loop_held ? held_chunk_zero : r3_chunk_zero;
+  assign beat_line_fits = loop_held ? held_line_fits : r3_line_fits;
+  assign beat_chunk_end_line = loop_held ? held_chunk_end_line : r3_chunk_end_line;
+  assign beat_chunk_reach_line = loop_held ? held_chunk_reach_line : r3_chunk_reach_line;
   assign beat_chunk_start = loop_held ? held_chunk_start : r3_chunk_start;
   assign beat_chunk_size = loop_held ? held_chunk_size : r3_chunk_size;
   assign beat_chunk_phase = loop_held ? held_chunk_phase : r3_chunk_phase;
@@ -923,6 +947,9 @@ module pfd_lane #(
     .chunk_end        (beat_chunk_end),
     .chunk_reach      (beat_chunk_reach),
     .chunk_zero       (beat_chunk_zero),
+    .line_fits        (beat_line_fits),
+    .chunk_end_line   (beat_chunk_end_line),
+    .chunk_reach_line (beat_chunk_reach_line),
     .chunk_start      (beat_chunk_start),
     .chunk_size       (beat_chunk_size),
     .chunk_phase      (beat_chunk_phase),

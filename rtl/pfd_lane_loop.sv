@@ -28,6 +28,9 @@ module pfd_lane_loop #(
   input  logic [31:0][6:0]            chunk_reach,
   input  logic [31:0]                 chunk_zero,
   input  logic [31:0][5:0]            chunk_start,
+  input  logic [31:0]                 line_fits,
+  input  logic [31:0]                 chunk_end_line,
+  input  logic [31:0]                 chunk_reach_line,
   input  logic [31:0][23:0]           chunk_size,
   input  logic [31:0][1:0]            chunk_phase,
   input  logic [31:0][2:0]            chunk_digits,
@@ -550,9 +553,8 @@ module pfd_lane_loop #(
   end
 
   // Size lines that end in the beat, by the byte they start at. A slot decides whether to go on after
-  // each place it can end, so these are looked up ahead for the places that come from flops (the
-  // close of each level) and for each candidate's ends, and the slots only pick them.
-  logic [31:0]      line_fits;
+  // each place it can end, so these are looked up ahead: by the scanner for each candidate's ends,
+  // and here for the close of each level, which comes from flops. The slots only pick them.
   logic [31:0][3:0] line_ends;
   logic [7:0]       line_in;
   logic             resume_end_line;
@@ -563,14 +565,11 @@ module pfd_lane_loop #(
   endfunction
 
   always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      line_fits[p] = 6'(p) < count && chunk_kind[p] != KIND_OPEN;
-    end
     for (int q = 0; q < 32; q++) begin
       line_ends[q][0] = line_at(line_fits, 7'(q + 5));
       line_ends[q][1] = line_at(line_fits, 7'(q + 9));
-      line_ends[q][2] = line_at(line_fits, {1'b0, chunk_end[q]});
-      line_ends[q][3] = line_at(line_fits, chunk_reach[q]);
+      line_ends[q][2] = chunk_end_line[q];
+      line_ends[q][3] = chunk_reach_line[q];
     end
     for (int i = 0; i < 8; i++) begin
       line_in[i] = line_at(line_fits, reach_in[i]);

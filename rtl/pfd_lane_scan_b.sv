@@ -21,6 +21,9 @@ module pfd_lane_scan_b (
   output logic [31:0][6:0]  chunk_reach,
   output logic [31:0]       chunk_zero,
   output logic [31:0][5:0]  chunk_start,
+  output logic [31:0]       line_fits,
+  output logic [31:0]       chunk_end_line,
+  output logic [31:0]       chunk_reach_line,
   output logic [31:0][23:0] chunk_size,
   output logic [31:0][1:0]  chunk_phase,
   output logic [31:0][2:0]  chunk_digits,
@@ -170,6 +173,22 @@ module pfd_lane_scan_b (
       end
       chunk_zero[q] = chunk_size[q] == '0;
       chunk_reach[q] = reach_of(chunk_end[q], chunk_size[q]);
+    end
+  end
+
+  // Size lines that end in the beat by the byte they start at, and at each candidate's ends, for the
+  // loop's decision whether a slot goes on
+  function automatic logic line_at(input logic [31:0] fits, input logic [6:0] place);
+    return place < 7'd32 && fits[place[4:0]];
+  endfunction
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      line_fits[p] = 6'(p) < count && chunk_kind[p] != KIND_OPEN;
+    end
+    for (int q = 0; q < 32; q++) begin
+      chunk_end_line[q] = line_at(line_fits, {1'b0, chunk_end[q]});
+      chunk_reach_line[q] = line_at(line_fits, chunk_reach[q]);
     end
   end
 
