@@ -13,6 +13,8 @@ its reroute, with the changed nets timed on their global routes.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+loop mends timing      3ee19fe  pfd_lane        placement    -374.6            -3.5                      10,678
+loop mends timing      a35dfd6  pfd_lane        placement    -551.8            -5.0                      10,686
 tenth route            8955671  pfd_cluster     clock tree   -25.0   -96       +9.7
 tenth route            8955671  pfd_cluster     placement    +895.4            15.6                      6,347
 tenth route            8955671  pfd_lane        final        -79.0   -24,433   -9.3              0
@@ -216,3 +218,6 @@ Records
 * *Extractor input tree*: each lane's input registers in the extractor on a
   tap of their own with a trunk that sets their lead, which met input hold
   at the tree but not on the global routes; kept out of the flow.
+* *Loop mends at placement*: the lane placed with ``done`` kept off the
+  loop's wide flops and with the rate mend for chunk size lines, where the
+  loop's time goes, and what is left to try.
