@@ -152,9 +152,9 @@ flops) in the same cycle. If the loop keeps the beat, it runs from the held
 copy in the following cycles while stages 2 and 3 keep the two beats behind
 it, and it returns to stage 3 once the held beat is finished. The decision
 reaches only the held flag and a few control flops. The loop's own state
-flops keep each level's values within the beat and after it, and the next
-cycle picks one by the registered decision, so the decision does not fan out
-to them either. A held beat costs only its own extra cycles, so a beat with
+flops keep each level's values within the beat (the reach after it too), and
+the next cycle applies the beat's advance by the registered decision, so the
+decision does not fan out to them either. A held beat costs only its own extra cycles, so a beat with
 two unit boundaries takes two cycles whether or not traffic follows it.
 
 A header that starts in a beat but cannot end in it takes no slot there. The
