@@ -144,18 +144,18 @@ beat enters stage 1, and written back once, at its end.
 
 The loop keeps a beat for extra cycles when the beat holds more unit
 boundaries than the loop takes in one cycle (see Throughput). Its decision
-that a beat is finished settles at the end of the cycle, too late to steer
-the loads of stages 2 and 3, which hold about 3,300 flops. These stages
-therefore move on whenever the loop runs from stage 3, as if the beat were
-finished, and the loop's beat is copied into a held register (about 2,400
-flops) in the same cycle. If the loop keeps the beat, it runs from the held
-copy in the following cycles while stages 2 and 3 keep the two beats behind
-it, and it returns to stage 3 once the held beat is finished. The decision
-reaches only the held flag and a few control flops. The loop's own state
-flops keep each level's values within the beat (the reach after it too), and
-the next cycle applies the beat's advance by the registered decision, so the
-decision does not fan out to them either. A held beat costs only its own extra cycles, so a beat with
-two unit boundaries takes two cycles whether or not traffic follows it.
+that a beat is finished settles at the end of the cycle, too late to steer the
+loads of stages 2 and 3, which hold about 3,300 flops. These stages therefore
+move on whenever the loop runs from stage 3, as if the beat were finished, and
+the loop's beat is copied into a held register (about 2,400 flops) in the same
+cycle. If the loop keeps the beat, it runs from the held copy in the following
+cycles while stages 2 and 3 keep the two beats behind it, and it returns to
+stage 3 once the held beat is finished. The decision reaches only the held
+flag and a few control flops. The loop's own state flops keep each level's
+values within the beat (the reach after it too), and the next cycle applies
+the beat's advance by the registered decision, so the decision does not fan
+out to them either. A held beat costs only its own extra cycles, so a beat
+with two unit boundaries takes two cycles whether or not traffic follows it.
 
 A header that starts in a beat but cannot end in it takes no slot there. The
 slot that reaches its first byte stops there, and the loop keeps the header's
