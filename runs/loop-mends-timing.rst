@@ -16,6 +16,7 @@ before the mends               8955671  65,634  -46.6     -11.9   -22.3    -4.0 
 after the mends                cb99880  73,358  -172.6    -149.8  -128.3   -164.0   -142.5
 done retimed, size lines       a35dfd6  84,192  -551.8    -288.4  -399.8   -251.9   +241.8
 size line verdicts in scanner  3ee19fe  83,768  -374.6    -326.6  -337.7   -288.1   +202.6
+reach flop takes done          variant  83,867  -373.3    -324.1  -355.7   -370.5   +314.0
 =============================  =======  ======  ========  ======  =======  =======  =======
 
 The columns after WNS are the worst slack at ``offset_q``, ``base_q``,
@@ -29,6 +30,11 @@ Taking ``done`` off the data inputs of the loop's wide flops (154d487) does
 what it should where nothing else changed. ``owed_q`` went from -142.5 ps to
 +202.6 ps, since its only late input was ``done``. It did not help the
 other groups, because the size line mend made the slot path itself longer.
+The last row keeps the reach flop with ``done`` on its data input (a
+variant of 3ee19fe, not committed). It places within 2 ps of the committed
+form, so the select of the registered ``done`` in front of the innermost
+reach neither costs nor gains at this stage, and ``reach_q`` gets worse
+without it.
 
 In a35dfd6 the loop looked up each candidate's size line verdict from its
 own inputs. Those come through the held/stage 3 select, whose select
