@@ -28,9 +28,15 @@ module pfd_lane_loop #(
   input  logic [31:0][6:0]            chunk_reach,
   input  logic [31:0]                 chunk_zero,
   input  logic [31:0][5:0]            chunk_start,
+  input  logic [31:0]                 line_fits,
+  input  logic [31:0]                 chunk_end_line,
+  input  logic [31:0]                 chunk_reach_line,
   input  logic [31:0][23:0]           chunk_size,
   input  logic [31:0][1:0]            chunk_phase,
   input  logic [31:0][2:0]            chunk_digits,
+  input  logic [31:0][23:0]           last_chunk_size,
+  input  logic [31:0][1:0]            last_chunk_phase,
+  input  logic [31:0][2:0]            last_chunk_digits,
   input  logic [2:0]                  size_kind,
   input  logic [5:0]                  size_end,
   input  logic [23:0]                 size_value,
@@ -133,15 +139,18 @@ module pfd_lane_loop #(
   logic [3:0]         depth_q;
   logic               skip_q;
   logic [29:0]        header_q;
+  logic               line_pending_q;
+  logic [29:0]        own_header;
   logic [7:0][24:0]   base_q;
   logic [7:0][6:0]    offset_q;
   logic               pending_q;
   logic [2:0]         pending_level_q;
   logic [7:0][6:0]    reach_q;
+  logic [7:0][6:0]    reach_after_q;
+  logic               done_q;
+  logic [7:0][6:0]    own_reach;
   logic [7:0]         same_q;
   logic [6:0]         own_inner;
-
-  assign own_inner = (depth_q == 4'd0) ? FAR : reach_q[depth_q[2:0]-3'd1];
   logic [7:0][5:0]    owed_q;
   logic [HS-1:0]      fresh_q;
   logic [HS-1:0]      fresh_window_q;
@@ -149,6 +158,7 @@ module pfd_lane_loop #(
   logic [HS-1:0][6:0] fresh_reach_q;
   logic [HS-1:0][5:0] fresh_end_q;
   logic [5:0]         fresh_shift_q;
+  logic [5:0]         length_shift_q;
   logic [7:0][5:0]    owed_now;
   logic [7:0]         owing_q;
   logic [7:0]         saved_owing;
@@ -156,8 +166,8 @@ module pfd_lane_loop #(
   // Window ends of the units opened in the previous cycle are settled here rather than at the end
   // of that cycle, which keeps their subtract off the slot path.
   always_comb begin
-    owed_now = owed_q;
     for (int i = 0; i < 8; i++) begin
+      owed_now[i] = (owed_q[i] > fresh_shift_q) ? owed_q[i] - fresh_shift_q : 6'd0;
       saved_owing[i] = saved_owed[i] != '0;
     end
     for (int k = 0; k < HS; k++) begin
@@ -175,10 +185,32 @@ module pfd_lane_loop #(
   end
 
   logic [5:0]         position_q;
+  logic [5:0]         own_position;
   logic [7:0]         continuation_q;
   logic               window_q;
   logic [16:0]        window_desc_q;
   logic               started_q;
+
+  // The state flops hold the values within the beat and after it side by side, and the previous
+  // cycle's done picks one here. This keeps done off the data inputs of the wide state registers,
+  // since done settles last and would otherwise fan out to all of them at the end of the cycle.
+  assign own_reach = done_q ? reach_after_q : reach_q;
+  assign own_position = done_q ? 6'd0 : position_q;
+  assign own_inner = (depth_q == 4'd0) ? FAR : own_reach[depth_q[2:0]-3'd1];
+
+  // A size line left at the end of the previous beat is read here from that beat's held copy, at
+  // the position where the last slot stopped. Picking it at the end of the previous cycle would
+  // put a second pick behind the slots.
+  always_comb begin
+    logic [29:0] line;
+    line = '0;
+    for (int q = 0; q < 32; q++) begin
+      if (position_q[4:0] == 5'(q)) begin
+        line = {last_chunk_phase[q], 1'b0, last_chunk_digits[q], last_chunk_size[q]};
+      end
+    end
+    own_header = line_pending_q ? line : header_q;
+  end
 
   // Full lengths of the previous cycle, with an undecided cut settled
   logic [7:0][24:0]   settled;
@@ -190,7 +222,7 @@ module pfd_lane_loop #(
     logic [24:0]      parent;
     logic [6:0]       offset;
     for (int i = 0; i < 8; i++) begin
-      offset = offset_q[i];
+      offset = offset_q[i] - {1'b0, length_shift_q};
       summed[i] = base_q[i] + {{18{offset[6]}}, offset};
     end
     parent = summed[pending_level_q-3'd1];
@@ -230,8 +262,8 @@ module pfd_lane_loop #(
     context_levels = levels_q;
     context_depth = depth_q;
     context_skip = skip_q;
-    context_header = header_q;
-    context_reach = reach_q;
+    context_header = own_header;
+    context_reach = own_reach;
     context_same = settled_same;
     context_inner = own_inner;
     for (int i = 0; i < 8; i++) begin
@@ -279,8 +311,8 @@ module pfd_lane_loop #(
       levels_in = levels_q;
       depth_in = depth_q;
       skip_in = own_skip;
-      header_in = header_q;
-      reach_in = reach_q;
+      header_in = own_header;
+      reach_in = own_reach;
       same_in = same_q;
       same_kept = settled_same;
       full_in = settled;
@@ -320,13 +352,13 @@ module pfd_lane_loop #(
   logic [1:0]           saved_side_closed_near;
   pfd_lane_start u_own_start (
     .first_cycle         (first_cycle),
-    .position            (position_q),
+    .position            (own_position),
     .count               (count),
     .program_word        (program_q),
     .levels              (levels_q),
     .depth               (depth_q),
     .skip                (own_skip),
-    .reach               (reach_q),
+    .reach               (own_reach),
     .inner               (own_inner),
     .same                (same_q),
     .owing               (owing_q),
@@ -520,6 +552,30 @@ module pfd_lane_loop #(
     end
   end
 
+  // Size lines that end in the beat, by the byte they start at. A slot decides whether to go on after
+  // each place it can end, so these are looked up ahead: by the scanner for each candidate's ends,
+  // and here for the close of each level, which comes from flops. The slots only pick them.
+  logic [31:0][3:0] line_ends;
+  logic [7:0]       line_in;
+  logic             resume_end_line;
+  logic             resume_reach_line;
+
+  function automatic logic line_at(input logic [31:0] fits, input logic [6:0] place);
+    return place < 7'd32 && fits[place[4:0]];
+  endfunction
+
+  always_comb begin
+    for (int q = 0; q < 32; q++) begin
+      line_ends[q][0] = line_at(line_fits, 7'(q + 5));
+      line_ends[q][1] = line_at(line_fits, 7'(q + 9));
+      line_ends[q][2] = chunk_end_line[q];
+      line_ends[q][3] = chunk_reach_line[q];
+    end
+    for (int i = 0; i < 8; i++) begin
+      line_in[i] = line_at(line_fits, reach_in[i]);
+    end
+  end
+
   // Header slots in series. The first slot is formed twice, from where the beat stands and from
   // the innermost close, because both starts come from flops. The close then picks one of them.
   logic [HS:0]             slot_active;
@@ -529,12 +585,12 @@ module pfd_lane_loop #(
   logic [HS-1:0][6:0]      slot_outer;
   logic [HS-1:0][7:0][6:0] slot_reach;
   logic [HS-1:0][7:0]      slot_same;
+  logic [HS-1:0][7:0]      slot_line;
   logic [HS-1:0]           slot_undecided_before;
   logic [HS-1:0][7:0]      slot_fresh;
   logic [HS-1:0]           slot_blocked;
   logic [HS-1:0]           slot_same_new;
   logic [HS-1:0][6:0]      slot_unit_reach_advanced;
-  logic [HS-1:0][6:0]      slot_end_advanced;
   logic [HS-1:0]           slot_window_beyond;
   logic [HS-1:0][4:0]      slot_window_length;
   logic [HS-1:0]           hop_active;
@@ -544,6 +600,7 @@ module pfd_lane_loop #(
   logic [HS-1:0][6:0]      hop_outer;
   logic [HS-1:0][7:0][6:0] hop_reach;
   logic [HS-1:0][7:0]      hop_same;
+  logic [HS-1:0][7:0]      hop_line;
   logic [HS-1:0][2:0]      slot_encoding;
   logic [HS-1:0][5:0]      slot_end;
   logic [HS-1:0]           slot_opened;
@@ -568,6 +625,7 @@ module pfd_lane_loop #(
   assign slot_outer[0] = start_outer;
   assign slot_reach[0] = reach_in;
   assign slot_same[0] = same_in;
+  assign slot_line[0] = line_in;
   assign slot_undecided_before[0] = 1'b0;
   assign slot_fresh[0] = '0;
 
@@ -576,6 +634,8 @@ module pfd_lane_loop #(
 
   assign resume_reach = reach_of(resume_end, resume_value);
   assign resume_zero = resume_value == '0;
+  assign resume_end_line = line_at(line_fits, {1'b0, resume_end});
+  assign resume_reach_line = line_at(line_fits, resume_reach);
 
   for (genvar slot = 0; slot < HS; slot++) begin : g_slot
     localparam int SIDES = (slot == 0) ? 2 : 1;
@@ -590,6 +650,7 @@ module pfd_lane_loop #(
     logic [SIDES-1:0][2:0]      in_closed_encoding;
     logic [SIDES-1:0][6:0]      in_closed_outer;
     logic [SIDES-1:0]           in_closed_near;
+    logic [SIDES-1:0]           in_closed_line;
     logic [SIDES-1:0]           in_resume;
     logic [SIDES-1:0]           out_active_out;
     logic [SIDES-1:0][5:0]      out_position_out;
@@ -598,6 +659,7 @@ module pfd_lane_loop #(
     logic [SIDES-1:0][6:0]      out_outer_out;
     logic [SIDES-1:0][7:0][6:0] out_reach_out;
     logic [SIDES-1:0][7:0]      out_same_out;
+    logic [SIDES-1:0][7:0]      out_line_out;
     logic [SIDES-1:0][2:0]      out_encoding;
     logic [SIDES-1:0][5:0]      out_header_end;
     logic [SIDES-1:0]           out_opened;
@@ -612,7 +674,6 @@ module pfd_lane_loop #(
     logic [SIDES-1:0]           out_error_length;
     logic [SIDES-1:0]           out_same_new;
     logic [SIDES-1:0][6:0]      out_unit_reach_advanced;
-    logic [SIDES-1:0][6:0]      out_header_end_advanced;
     logic [SIDES-1:0]           out_window_beyond;
     logic [SIDES-1:0][4:0]      out_window_length;
     logic                        pick;
@@ -632,6 +693,9 @@ module pfd_lane_loop #(
       assign in_closed_encoding = side_closed_encoding;
       assign in_closed_outer = side_closed_outer;
       assign in_closed_near = side_closed_near;
+      for (genvar side = 0; side < SIDES; side++) begin : g_line
+        assign in_closed_line[side] = line_in[side_closed_depth[side][2:0]];
+      end
       assign in_resume = {1'b0, resume};
       assign pick = start_closed;
       // Only a payload beat starts at the innermost close, and the first side is idle then, so
@@ -653,6 +717,7 @@ module pfd_lane_loop #(
       assign in_closed_encoding[0] = codes[in_closed_depth[0][2:0]];
       assign in_closed_outer[0] = (in_closed_depth[0] == 4'd0) ? FAR : slot_reach[slot][in_closed_depth[0][2:0]-3'd1];
       assign in_closed_near[0] = in_closed_outer[0] <= {1'b0, count};
+      assign in_closed_line[0] = slot_line[slot][in_closed_depth[0][2:0]];
       assign in_resume[0] = 1'b0;
       assign pick = 1'b0;
       assign pick_select = 32'(1) << slot_position[slot][4:0];
@@ -669,10 +734,12 @@ module pfd_lane_loop #(
         .outer_after      (in_outer_after[side]),
         .reach_in         (slot_reach[slot]),
         .same_in          (slot_same[slot]),
+        .line_in          (slot_line[slot]),
         .closed_depth     (in_closed_depth[side]),
         .closed_encoding  (in_closed_encoding[side]),
         .closed_outer     (in_closed_outer[side]),
         .closed_near      (in_closed_near[side]),
+        .closed_line      (in_closed_line[side]),
         .codes            (codes),
         .levels           (levels_in),
         .count            (count),
@@ -685,11 +752,14 @@ module pfd_lane_loop #(
         .chunk_reach      (chunk_reach),
         .chunk_zero       (chunk_zero),
         .chunk_start      (chunk_start),
+        .line             (line_ends),
         .resume           (in_resume[side]),
         .resume_kind      (resume_kind),
         .resume_end       (resume_end),
         .resume_reach     (resume_reach),
         .resume_zero      (resume_zero),
+        .resume_end_line  (resume_end_line),
+        .resume_reach_line(resume_reach_line),
         .active_out       (out_active_out[side]),
         .position_out     (out_position_out[side]),
         .depth_out        (out_depth_out[side]),
@@ -697,6 +767,7 @@ module pfd_lane_loop #(
         .outer_out        (out_outer_out[side]),
         .reach_out        (out_reach_out[side]),
         .same_out         (out_same_out[side]),
+        .line_out         (out_line_out[side]),
         .encoding         (out_encoding[side]),
         .header_end       (out_header_end[side]),
         .opened           (out_opened[side]),
@@ -711,7 +782,6 @@ module pfd_lane_loop #(
         .error_length     (out_error_length[side]),
         .same_new           (out_same_new[side]),
         .unit_reach_advanced(out_unit_reach_advanced[side]),
-        .header_end_advanced(out_header_end_advanced[side]),
         .window_beyond      (out_window_beyond[side]),
         .window_length      (out_window_length[side])
       );
@@ -724,6 +794,7 @@ module pfd_lane_loop #(
     assign hop_outer[slot] = out_outer_out[pick];
     assign hop_reach[slot] = out_reach_out[pick];
     assign hop_same[slot] = out_same_out[pick];
+    assign hop_line[slot] = out_line_out[pick];
     assign slot_encoding[slot] = out_encoding[pick];
     assign slot_end[slot] = out_header_end[pick];
     assign slot_opened[slot] = out_opened[pick];
@@ -738,7 +809,6 @@ module pfd_lane_loop #(
     assign slot_error_length[slot] = out_error_length[pick];
     assign slot_same_new[slot] = out_same_new[pick];
     assign slot_unit_reach_advanced[slot] = out_unit_reach_advanced[pick];
-    assign slot_end_advanced[slot] = out_header_end_advanced[pick];
     assign slot_window_beyond[slot] = out_window_beyond[pick];
     assign slot_window_length[slot] = out_window_length[pick];
 
@@ -778,6 +848,7 @@ module pfd_lane_loop #(
       assign slot_fresh[slot+1] = slot_fresh[slot] | ((slot_active[slot] && !slot_blocked[slot] && slot_opened[slot]) ? 8'(1) << slot_depth[slot][2:0] : 8'd0);
       assign slot_reach[slot+1] = slot_blocked[slot] ? slot_reach[slot] : hop_reach[slot];
       assign slot_same[slot+1] = slot_blocked[slot] ? slot_same[slot] : hop_same[slot];
+      assign slot_line[slot+1] = slot_blocked[slot] ? slot_line[slot] : hop_line[slot];
       assign slot_encoding_in[slot+1] = slot_blocked[slot] ? slot_encoding_in[slot] : hop_encoding[slot];
       assign slot_outer[slot+1] = slot_blocked[slot] ? slot_outer[slot] : hop_outer[slot];
     end
@@ -803,13 +874,13 @@ module pfd_lane_loop #(
     return header;
   endfunction
 
-  // Header after the last slot, when it starts too late to end in the beat. It starts in the last
-  // eight bytes, so its partial headers are formed from them by the count ahead of the slots, and
-  // the late end position and encoding only select one.
+  // Header after the last slot, when it cannot end in the beat. A TLS or HTTP/2 header then starts
+  // in the last eight bytes, so its partial headers are formed from them by the count ahead of the
+  // slots, and the late end position and encoding only select one.
   logic [7:0][7:0]       last_bytes;
   logic [8:1][29:0]      after_tls;
   logic [8:1][29:0]      after_http2;
-  logic [3:0]            after_place;
+  logic [8:1][3:0]       after_start;
   logic [29:0]           after_header;
 
   // The beat is moved up by 32 minus the count, largest step first, so that each step keeps
@@ -841,16 +912,27 @@ module pfd_lane_loop #(
     end
   end
 
-  assign after_place = count[3:0] - slot_position[HS][3:0];
+  // The place is matched as a start offset formed from the count, so that no subtract follows the slots
+  always_comb begin
+    for (int place = 1; place <= 8; place++) begin
+      after_start[place] = count[3:0] - 4'(place);
+    end
+  end
 
   always_comb begin
     after_header = '0;
     for (int place = 1; place <= 8; place++) begin
-      if (after_place == 4'(place)) begin
+      if (slot_position[HS][3:0] == after_start[place]) begin
         after_header = (hop_encoding[HS-1] == ENC_TLS) ? after_tls[place] : after_http2[place];
       end
     end
   end
+
+  // A size line after the last slot can start anywhere in the beat. It is taken from the held copy
+  // in the next cycle, at the stop position that position_q keeps.
+  logic after_line;
+
+  assign after_line = hop_encoding[HS-1] != ENC_TLS && hop_encoding[HS-1] != ENC_HTTP2;
 
   // Opened units: lengths, windows and the partial header at the end of the beat
   logic [HS-1:0]         slot_done;
@@ -934,6 +1016,7 @@ module pfd_lane_loop #(
   logic [7:0][24:0]   next_base;
   logic [7:0][6:0]    next_offset;
   logic [7:0][6:0]    next_reach;
+  logic [7:0][6:0]    next_reach_after;
   logic [7:0]         next_same;
   logic [7:0][5:0]    next_owed;
   logic [7:0]         next_owing;
@@ -957,20 +1040,18 @@ module pfd_lane_loop #(
     done = !continuation_more && !slot_active[HS] && !stalled;
   end
 
-  // Values after the beat are formed beside those within it, and the end of the slots picks one
+  // Values within the beat and after it are kept apart, and the next cycle picks one by done_q
   always_comb begin
     logic [2:0] level;
     logic [3:0] slot_level;
-    logic [5:0] after;
     level = '0;
     slot_level = '0;
-    after = '0;
     next_program = program_in;
     next_levels = levels_in;
     next_depth = slot_depth[HS];
     next_skip = last_skip;
     next_header = '0;
-    next_position = done ? 6'd0 : slot_position[HS];
+    next_position = slot_position[HS];
     next_pending = 1'b0;
     next_pending_level = '0;
 
@@ -979,15 +1060,11 @@ module pfd_lane_loop #(
     // Levels open before this cycle
     for (int i = 0; i < 8; i++) begin
       next_base[i] = full_in[i];
-      next_offset[i] = done ? -{1'b0, count} : 7'd0;
-      after = (owed_in[i] > count) ? owed_in[i] - count : 6'd0;
-      next_owed[i] = done ? after : owed_in[i];
+      next_offset[i] = 7'd0;
+      next_owed[i] = owed_in[i];
       next_owing[i] = done ? owed_in[i] > count : owed_in[i] != '0;
-      if (reach_in[i] == FAR) begin
-        next_reach[i] = done ? far_next[i] : FAR;
-      end else begin
-        next_reach[i] = done ? reach_in[i] - {1'b0, count} : reach_in[i];
-      end
+      next_reach[i] = reach_in[i];
+      next_reach_after[i] = (reach_in[i] == FAR) ? far_next[i] : reach_in[i] - {1'b0, count};
     end
 
     // Levels opened in this cycle, the later slot last. The level a slot works at is not open
@@ -999,14 +1076,15 @@ module pfd_lane_loop #(
       if (!slot_level[3]) begin
         if (slot_cut[k]) begin
           next_base[level] = {18'd0, slot_unit_reach[k]};
-          next_offset[level] = done ? -{1'b0, count} : 7'd0;
+          next_offset[level] = 7'd0;
         end else begin
           next_base[level] = {1'b0, slot_length[k]};
-          next_offset[level] = done ? slot_end_advanced[k] : {1'b0, slot_end[k]};
+          next_offset[level] = {1'b0, slot_end[k]};
         end
         next_same[level] = slot_same_new[k];
         next_owing[level] = extract[slot_encoding[k]] && (!done || slot_window_beyond[k]);
-        next_reach[level] = done ? slot_unit_reach_advanced[k] : slot_unit_reach[k];
+        next_reach[level] = slot_unit_reach[k];
+        next_reach_after[level] = slot_unit_reach_advanced[k];
       end
       if (slot_done[k] && slot_opened[k] && slot_undecided[k]) begin
         next_pending = 1'b1;
@@ -1032,11 +1110,13 @@ module pfd_lane_loop #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      line_pending_q <= 1'b0;
       fresh_q <= '0;
       started_q <= 1'b0;
       window_q <= 1'b0;
       continuation_q <= '0;
     end else if (go) begin
+      line_pending_q <= stopped_after && after_line;
       started_q <= !done;
       fresh_q <= slot_done & slot_opened;
       continuation_q <= continuation_rest;
@@ -1068,6 +1148,8 @@ module pfd_lane_loop #(
     header_q <= next_header;
     position_q <= next_position;
     reach_q <= next_reach;
+    reach_after_q <= next_reach_after;
+    done_q <= done;
     owed_q <= next_owed;
     owing_q <= next_owing;
     fresh_shift_q <= done ? count : 6'd0;
@@ -1092,11 +1174,13 @@ module pfd_lane_loop #(
     if (go) begin
       base_q <= next_base;
       offset_q <= next_offset;
+      length_shift_q <= done ? count : 6'd0;
       same_q <= next_same;
       pending_level_q <= next_pending_level;
     end else begin
       base_q <= settled;
       offset_q <= '0;
+      length_shift_q <= '0;
       same_q <= settled_same;
     end
   end
