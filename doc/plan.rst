@@ -535,7 +535,9 @@ later segment is one record of 20 beats, and it ends with the next record's
 header, which fills the end of its beat. The last chunk of a record starts a
 beat early, so no beat holds both a record header and a size line. Only chunks
 are extracted (``EXTRACT`` = 0x02), and ``aligned_chunked_plain`` repeats the
-case with ``EXTRACT`` = 0. The bench checks and reports both cases as it does
+case with ``EXTRACT`` = 0 and each lane taking its neighbour's values of ``d``
+(congruent to the lane number plus one), so that every lane meets every size
+line start in one of the two cases. The bench checks and reports both cases as it does
 ``aligned_rate``.
 
 Latency

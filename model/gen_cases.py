@@ -1669,10 +1669,10 @@ def nested_segment(rng, outer, start, shape, beats):
     return bytes(data) + header_bytes(outer, end)
 
 
-def chunked_flows(case, lane):
+def chunked_flows(case, lane, shift=0):
     """Chunked flows whose chunks are FULL_RATE_UNIT bytes with their size line and closing CR LF,
     the first one in a run longer by d, so that the later size lines start at byte d of a beat.
-    A lane has four flows for each d congruent to the lane modulo 4: chunks at level 0 with short
+    A lane has four flows for each d congruent to lane + shift modulo 4: chunks at level 0 with short
     and with long size lines, and chunks inside HTTP/2 frames (long lines) and inside TLS records
     (short lines). Handle bits [14:10] carry d, bit 15 is set for long lines and bits [6:5] give
     the kind (0 and 1 at level 0, 2 inside HTTP/2, 3 inside TLS). Flows are 80 beats or a little
@@ -1692,7 +1692,7 @@ def chunked_flows(case, lane):
                 data += sized_chunk(rng, FULL_RATE_UNIT, *shape)
             return data
 
-        for start in range(lane, BEAT_BYTES, LANES):
+        for start in range((lane + shift) % LANES, BEAT_BYTES, LANES):
             tag = start | (shape == long) << 5
             handle = handle_of(lane, 8 * kind + start // LANES, tag=tag)
             if outer is not None:
@@ -1720,10 +1720,11 @@ def case_aligned_chunked():
 
 
 def case_aligned_chunked_plain():
-    """The aligned_chunked case with nothing extracted."""
+    """The aligned_chunked case with nothing extracted, each lane taking the alignments of its
+    neighbour, so that every lane meets two residues of d."""
     case = Case("aligned_chunked_plain", cfg_extract=0x00, seed=125)
     for lane in range(LANES):
-        chunked_flows(case, lane)
+        chunked_flows(case, lane, shift=1)
     return case
 
 
