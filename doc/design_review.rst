@@ -191,3 +191,61 @@ the last column are the testbench runs of *Protocol field decoder cluster
      - A flow's windows leave in stream order, and a lane's later windows
        wait while an earlier one waits for a credit.
      - contention, workload
+
+Changes after the first layout
+==============================
+
+Five defects found after the first layout changed the architecture of the
+ingress FIFO (each half of a word written and read in a cycle of its own), the
+extractor's staging (a lone beat written only when no other word is stored),
+the core reset (held for at least three cycles) and the lane's state loop
+(an exact reach after a beat for a level whose cut is undecided, and no slot
+for a header that runs into the beat's end). These changes had the same
+review. It worked random and directed cases through each: for the FIFO,
+random sources with segments of 1 to 64 beats and lane stalls of up to 120
+cycles, resets at random phases and back-pressure starting in every phase;
+for the staging, four-stream nested flows with lone beats at every position
+of a word under six credit patterns; for the reset, resets of one to four
+edges with matchers seeing ``mat_active`` fall up to two cycles late; for the
+loop, random nested flows of one to eight levels at ``HEADER_SLOTS`` 1 to 3
+and units opening on a beat's or segment's last byte under parents 60 to
+4,000 bytes away. It recomputed the FIFO's depth and credits, the staging
+occupancy and the first-window latency, and found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Chunks of exactly 32 bytes with their size line, at ``HEADER_SLOTS``
+       = 1: a beat is held one cycle whenever a size line runs into its end
+       or starts right after a chunk's CR LF that began in the beat before,
+       so 2,048 beats take 2,162 cycles.
+     - medium
+     - A size line that runs into the beat's end takes no slot of its own,
+       as TLS and HTTP/2 headers, and is read from the held copy of the beat
+       in the next cycle.
+     - split_headers (aligned_chunked), lane bench (lane_rate1_chunked to
+       lane_rate3_chunked)
+   * - C2
+     - A TLS record of 512 bytes carrying 32-byte HTTP/2 frames: the beat in
+       which the record's header and a frame's header both end holds two
+       unit boundaries, so the loop takes it in two cycles although every
+       unit is at least 32 bytes.
+     - low
+     - None in the RTL. The rate condition of the specification's
+       Throughput section counts unit boundaries over every level.
+     - specification only
+   * - C3
+     - A core or AXI reset sampled low at one edge: a transfer offered in the
+       first cycle after the input rises is taken at R1 and lost, not at R4.
+     - low
+     - None in the RTL. The interface's Resets section says that after a
+       reset shorter than three edges a transfer can be taken from R1 and is
+       lost up to E3.
+     - interface only
