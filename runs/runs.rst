@@ -14,6 +14,9 @@ its reroute, with the changed nets timed on their global routes.
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 loop mends timing      3ee19fe  pfd_lane        placement    -374.6            -3.5                      10,678
+eleventh route         602e864  pfd_cluster     clock tree   -79.8   -355      +7.1
+eleventh route         602e864  pfd_lane        final        -79.0   -24,433   -9.3              0
+eleventh route         602e864  pfd_extractor   final        +6.9    0         -38.0             0
 loop mends timing      a35dfd6  pfd_lane        placement    -551.8            -5.0                      10,686
 tenth route            8955671  pfd_cluster     clock tree   -25.0   -96       +9.7
 tenth route            8955671  pfd_cluster     placement    +895.4            15.6                      6,347
@@ -221,3 +224,7 @@ Records
 * *Loop mends at placement*: the lane placed with ``done`` kept off the
   loop's wide flops and with the rate mend for chunk size lines, where the
   loop's time goes, and what is left to try.
+* *Eleventh route*: ``make -j3 signoff`` from a clean clone of 602e864
+  (RTL before the five mends), partitions equal to the tenth route, the top's
+  tree with cb0bbaf, and the top's incremental global route after the hold
+  moves still running after 45 minutes.

@@ -27,9 +27,10 @@ in `doc/design_review.rst`. Runs and their records are under `runs/`.
 
 ## Targets and results
 
-Not signed off. Every level has a routed database with no routing
-violations, a GDS and a whole `signoff` run that ends SIGNOFF OPEN, with its
-misses in `signoff/pending`. The partitions' latest runs come from run
+Not signed off. The RTL has changed since the last layout (see RTL
+below), and every layout figure here is from RTL 3b678af. On that RTL
+every level has a routed database with no routing violations, a GDS and
+a whole `signoff` run that ends SIGNOFF OPEN, with its misses in `signoff/pending`. The partitions' latest runs come from run
 *tenth route* (`make signoff` from a clean clone, flow of 8955671, RTL
 3b678af): the lane is open on setup inside its state loop (-79.0 ps), slew,
 one clock pin's slew and the `rtl` check (a `tool:` row), and the extractor
@@ -37,17 +38,19 @@ now meets setup everywhere and is open on hold at its lane inputs
 (-38.0 ps at FF), slew and one clock pin's slew. The top's latest whole run
 is from run *seventh route* (-303.3 ps of setup at SS on the ingress skids,
 slew, port skew, IR drop, the mutant draw and the size check, with DRC not
-finished). The tenth route's top was still in its global route when this
+finished). Run *eleventh route* (`make -j3 signoff` of 602e864, the RTL
+before the mends) repeated both partitions to the digit, and its top was
+again in the incremental global route after the hold buffer moves when this
 README was written. Figures are from the runs named in the table (records
 under `runs/`). Timing figures before the clock tree are at ideal clocks.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Lane throughput | 204.8 Gb/s | 204.8 Gb/s (`bench_lane_gbps`) | bench, 283fe6f |
-| First beat to first window | at most 20 cycles | 19 cycles | bench, 283fe6f |
-| Back-to-back one-beat segments | half rate, 102.4 Gb/s (review R9) | 107.4 Gb/s | bench, 283fe6f |
-| Core clock at placement, lane | WNS at least -62 ps (5%) | -46.6 ps on the held-beat lane (RTL 283fe6f read -203.7 ps, the stage registers' load select behind the state loop) | seventh route, c9cf4b9 (fourth route, 326c5a1) |
-| Core clock at placement, extractor | WNS at least -62 ps | +104.8 ps with the output port registers held at their pins (seventh route, before that change: -103.5 ps, all at output ports) | tenth route, 8955671 |
+| Lane throughput | 204.8 Gb/s | 204.8 Gb/s (`bench_lane_gbps`) | bench, ff178d5 |
+| First beat to first window | at most 20 cycles | 18 cycles (`latency`); 26 cycles for a first beat held for nine headers (`held_latency`, a listed miss) | bench and `scripts/known_misses.py`, ff178d5 |
+| Back-to-back one-beat segments | half rate, 102.4 Gb/s (review R9) | 107.9 Gb/s | bench, ff178d5 |
+| Core clock at placement, lane | WNS at least -62 ps (5%) | -46.6 ps on the held-beat lane (RTL 283fe6f read -203.7 ps, the stage registers' load select behind the state loop); the changed RTL reads -374.6 ps with 83,768 cells, inside the state loop (record *Loop mends at placement*) | seventh route, c9cf4b9 (fourth route, 326c5a1); trial of 3ee19fe |
+| Core clock at placement, extractor | WNS at least -62 ps | +104.8 ps with the output port registers held at their pins (seventh route, before that change: -103.5 ps, all at output ports); +92.4 ps with the changed staging | tenth route, 8955671; trial of 737528f |
 | Core clock at placement, top | WNS at least -62 ps | +882.7 ps on the partitions' placement views | fourth route, 326c5a1 |
 | Core clock after the tree | no negative slack at sign-off | lane -18.1 ps (TNS -0.19 ns), extractor +0.6 ps; top -25.0 ps on the partitions' routed views (seventh route -52.7 ps) | tenth route, 8955671 |
 | Hold after the tree, FF | no negative slack at sign-off | lane -3.1 ps, extractor -26.5 ps (TNS -6.9 ns); top +9.7 ps | tenth route, 8955671 |
@@ -61,9 +64,9 @@ under `runs/`). Timing figures before the clock tree are at ideal clocks.
 | Utilization, extractor | 44%, at most 48% after the strip | 44.4% placed, 47.3% routed, 49.3% projected after the strip | third route, 4f36917; routed from the fourth route (`check_targets.py`) |
 | Channels | at most 12 um | 9.8 to 10.4 um | fourth route (`check_targets.py`) |
 | SLVT share | at most 32% | lane 17.4%, extractor 7.0% and top 2.0% routed | fourth route (`check_targets.py`) |
-| Mutants, all modules | 26 of 30 | lane 28, extractor 28 (seventh route's whole run), cluster 24 | signoff --only mutants, 283fe6f; seventh route |
-| Mutants, control logic | 14 of 20 | 20 of 20 at every level | signoff --only mutants, 283fe6f |
-| Coverage | 90% of lines and branches | lane 99.2% and 98.8%, extractor 100% and 100% (RTL 3b678af); cluster 99.6% and 99.2% (RTL 283fe6f) | whole runs of the seventh route; signoff --only coverage, 283fe6f |
+| Mutants, all modules | 26 of 30 | lane 27, extractor 28, cluster 24 (row `pfd_cluster:mutants:all`) | signoff --only mutants, 9f356bc (lane, cluster) and 01885dc (extractor) |
+| Mutants, control logic | 14 of 20 | 20 of 20 at every level | signoff --only mutants, 9f356bc and 01885dc |
+| Coverage | 90% of lines and branches | lane 99.2% and 98.9%, extractor 100% and 100%, cluster 99.5% and 99.2% | signoff --only coverage, 9f356bc (lane, cluster) and 01885dc (extractor) |
 | Scan shift | every chain shifts | lane 20 items, extractor 28 and cluster 122 (120 chains, 53,645 flops) on the routed netlists | scan_shift.py, fourth route |
 | Global route | no overflow | lane 0, extractor 0; top 0 after 31 extra rounds with the link repeaters (1,985 after the stock 30); 0 after 14 with only the long or critical links buffered | fourth route (top 791803c); top link repeaters, 281c7f7 (trial) |
 | Detailed route | no violations | lane 0 after six rounds (52 min), extractor 0 after seven (81 min); top 0 after twelve (3 h 17 min on the earlier machine, with the supply stubs at the extractor's pins removed) | tenth route (partitions); seventh route (top, 39e0e6f) |
@@ -82,22 +85,54 @@ and LVS everywhere and DRC at the partitions; scan shift through every chain
 of every routed level; flat timing of the routed cluster; coverage in CI;
 CI.
 
-RTL freeze: the RTL was frozen at commit 283fe6f, in which no clock gate's
-enable comes from an input pin or from the state loop, and every routed
-figure above comes from it. The one change since then is the held-beat lane
-(merge 3b678af), made for the lane's setup miss of 268.1 ps in its whole
-run (row `pfd_lane:slack`); it moves the lane's status outputs onto port
-registers and gives the lane 21 scan chains for its 10,263 flops. The RTL is
-frozen again at 3b678af. From here on an RTL change needs a reason from a
-report, a review or a failing test, and the runs record names it.
+RTL: every routed figure above comes from RTL 3b678af (the held-beat lane,
+merged for the lane's setup miss of 268.1 ps, on top of the freeze at
+283fe6f). Running the cluster and the lane alone against the specification
+then showed five defects, and the RTL was changed once for all of them
+(merges ef12a1d, f2c3dd8, 01885dc, cb99880 and 9f356bc): a length cut
+was missed after a unit opened on the last byte of a beat or of a segment; a
+core reset sampled low at one edge left the FIFOs' and the extractor's credit
+counters counting credits from before it (the core domain now holds its
+reset for at least three cycles); a lane stayed at half rate after
+back-pressure, because the ingress FIFO and the extractor's staging wrote
+lone beats as whole words (each FIFO half is now written and read in a cycle
+of its own, and a lone word is closed only when the memory is empty); units
+of `32/HEADER_SLOTS` bytes whose header or chunk size line crossed a beat
+boundary held the beat; and at `HEADER_SLOTS` = 3 the lane's `out_desc` and error ports were
+too narrow. The bench's new cases (`edge_cuts`, `edge_counts`,
+`aligned_rate`, `aligned_plain`, `reset_edge`, `rate_slow`, `rate_stop`,
+`rate_prelude`, `lone_head`, `aligned_chunked`,
+`aligned_chunked_plain`) and the lane bench fail on 3b678af and
+pass on the changed RTL. The changed RTL has been through synthesis and
+placement trials only, so every layout figure above is from 3b678af.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
+* The changed RTL has not been laid out. Every level needs a new pass from
+  synthesis, and `signoff` whole runs of it at every level, before the
+  figures above stand for the current RTL. At placement the changed lane reads -374.6 ps of setup
+  at SS with 83,768 cells, against -46.6 ps with 65,634 before the mends, all
+  inside the state loop, so the loop needs more work before the next pass
+  (record *Loop mends at placement*).
+* A first beat that the loop holds for extra cycles delays its first window
+  by as many cycles: at `HEADER_SLOTS` = 1 a first beat with four headers
+  gives 21 cycles and one with nine chunk size lines 26, against 20 (test
+  `held_latency`, row `bench/held_latency`, run by `scripts/known_misses.py`).
+* The second revision (the 4% north strip, its views and the comparison of
+  the kept edges' pins) has no flow, configuration or run yet. The
+  extractor's routed utilization projects to 49.3% after the strip against
+  at most 48% (fourth route, row `targets/utilization`).
+* In the ingress FIFO, the upper half's wait term (`hi_waited`) can never
+  decide a write, since the cycle that sets it has already read the upper
+  half. It is left in the RTL and listed here.
 * `make signoff` has not yet run to its end as one command from a clean
-  checkout. Run *tenth route* is `make -j3 signoff` from a clean clone on a
-  new machine, which routed both partitions in under three hours; its top
-  was in global route when this README was written. Earlier passes were
-  cut off by the end of a session or a change of machine.
+  checkout. Runs *tenth route* and *eleventh route* are `make -j3 signoff`
+  from a clean clone on this machine, which routed both partitions in under
+  three hours. In both, the top's global route stalled in its incremental
+  route after the hold buffer moves (over two hours in the tenth route, still
+  running after 45 minutes in the eleventh), which the next pass must cure
+  first. Earlier passes were cut off by the end of a session or a change of
+  machine.
 * The lane misses setup at SS by 79.0 ps inside its state loop (use_saved
   into u_loop.offset_q), with 79 pins over the slew limit and a hold miss
   of 10.4 ps at FF on out_credit. Record *Post-route ECO* repairs all three
@@ -130,17 +165,6 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   level is well above its planned cell count, and the top's own logic is
   above what the size check allows.
 * The cluster's mutant draw catches 24 of 30.
-* The lane bench fails at `HEADER_SLOTS` 2 and 3. The lane's `out_desc`
-  is sized for one header slot, so the other slots' descriptors are lost or
-  folded into slot 0 (a TLS window at byte 5 reads offset 1 at 3), and its
-  error ports hold two bits, so `lane_lengths` counts 0 of its 4 length
-  errors at 3. A beat of units of `32/HEADER_SLOTS` bytes whose header
-  crosses a beat boundary is held, so `lane_rate3` takes 825 cycles for
-  512 beats (limit 536) and `lane_rate2_shift` 712 for 480. At the built
-  value 1 the same bench fails only `lane_cuts` (length cuts after a unit
-  opens on the last byte of a beat or segment) and `lane_rate1_shift` (1,216
-  cycles for 992 beats).
-
 ## Test
 
 The test command, run from the repository root, is `scripts/ci.sh`. CI runs it
@@ -154,7 +178,8 @@ flow steps, and the cluster's mutants alone take about 15 minutes.
 | Step | Command | Passes when |
 |---|---|---|
 | Lock, sources, bench, coverage, mutants | `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/LEVEL`, for each level | nothing fails outside `signoff/pending` |
-| Lane at HEADER_SLOTS 2 and 3 | `scripts/lane_bench.py`, the lane alone in Verilator (specification, section *Lane testbench*) | every lane case passes at both values |
+| Lane at HEADER_SLOTS 1, 2 and 3 | `scripts/lane_bench.py --slots 1 2 3`, the lane alone in Verilator (specification, section *Lane testbench*) | every lane case passes at each value |
+| Known misses | `scripts/known_misses.py`, bench tests that signoff does not run (`held_latency`) | each failing test has its `bench/TEST` row in `signoff/pending`, and no listed test passes |
 | Lane flow | `make ci-flow` | the lane reaches global placement and the flow's own checks pass |
 | Netlists | `make pfd_extractor-synth`, `make pfd_cluster-synth` | synthesis ends |
 | Early sign-off | `signoff run ... --early` on the lane's `3_3_place_gp.odb` and the other levels' netlists | SIGNOFF PARTIAL |
