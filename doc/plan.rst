@@ -990,7 +990,9 @@ which sets the number of chains from the flop counts. The top's and the
 extractor's counts in the table are from the first synthesis, and their chain
 counts leave some room above them. The lane's count is from its latest
 placement, with the held beat. At that count 18 chains held 571 flops each,
-so the lane has 21 chains of at most 489.
+so the lane has 21 chains of at most 489. The changed RTL's lane holds
+10,511 flops at global placement, one chain's flop over the 21 chains'
+capacity, and is listed as open until its chains are counted again.
 
 ===============  ======  ===============  ==================  ================
 Level            Chains  Capacity         Flops               Scan pins

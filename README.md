@@ -122,6 +122,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   the kept edges' pins) has no flow, configuration or run yet. The
   extractor's routed utilization projects to 49.3% after the strip against
   at most 48% (fourth route, row `targets/utilization`).
+* The changed lane has 10,511 scan flops at global placement, so its longest
+  chain holds 501 flops against the 500 that the floorplan check allows (row
+  `floorplan/pfd_lane/chain_length`). The chain count and the lane's scan
+  ports rise to 22 with the next rework of the state loop.
 * In the ingress FIFO, the upper half's wait term (`hi_waited`) can never
   decide a write, since the cycle that sets it has already read the upper
   half. It is left in the RTL and listed here.
