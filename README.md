@@ -98,8 +98,8 @@ back-pressure, because the ingress FIFO and the extractor's staging wrote
 lone beats as whole words (each FIFO half is now written and read in a cycle
 of its own, and a lone word is closed only when the memory is empty); units
 of `32/HEADER_SLOTS` bytes whose header or chunk size line crossed a beat
-boundary held the beat; and at `HEADER_SLOTS` = 3 the lane's `out_desc` and error ports were
-too narrow. The bench's new cases (`edge_cuts`, `edge_counts`,
+boundary held the beat; and at `HEADER_SLOTS` = 3 the lane's `out_desc`
+and error ports were too narrow. The bench's new cases (`edge_cuts`, `edge_counts`,
 `aligned_rate`, `aligned_plain`, `reset_edge`, `rate_slow`, `rate_stop`,
 `rate_prelude`, `lone_head`, `aligned_chunked`,
 `aligned_chunked_plain`) and the lane bench fail on 3b678af and
@@ -110,8 +110,8 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 
 * The changed RTL has not been laid out. Every level needs a new pass from
   synthesis, and `signoff` whole runs of it at every level, before the
-  figures above stand for the current RTL. At placement the changed lane reads -374.6 ps of setup
-  at SS with 83,768 cells, against -46.6 ps with 65,634 before the mends, all
+  figures above stand for the current RTL. At placement the changed lane
+  reads -374.6 ps of setup at SS with 83,768 cells, against -46.6 ps with 65,634 before the mends, all
   inside the state loop, so the loop needs more work before the next pass
   (record *Loop mends at placement*).
 * A first beat that the loop holds for extra cycles delays its first window
@@ -140,7 +140,7 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 * The lane misses setup at SS by 79.0 ps inside its state loop (use_saved
   into u_loop.offset_q), with 79 pins over the slew limit and a hold miss
   of 10.4 ps at FF on out_credit. Record *Post-route ECO* repairs all three
-  on the routed lane before its reroute (+1.1 ps estimated), , but in a
+  on the routed lane before its reroute (+1.1 ps estimated), but in a
   session of its own its reroute routed every net again over the existing
   wires (millions of violations at 35 GB, record *Tenth route*), so it is
   not switched on.
@@ -157,8 +157,11 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   skew of 134.1 ps and 1,098 slew pins (seventh route). Commit cb0bbaf
   moves the top's clock buffers whose branches cross the FIFO macros out of
   the macro band, which halved the FIFO subtrees' delay on the global
-  routes and took the global-route step from 78 to 22 minutes (record
-  *Top skid clocks*), but has not been through a detailed route.
+  routes and took the global-route step from 78 to 22 minutes in its trial
+  (record *Top skid clocks*). In the eleventh route's main flow the tree's
+  setup went from -25.0 to -79.8 ps with it, and the global route stalled
+  after the hold buffer moves as before, so it has not been through a
+  detailed route.
 * The top's static drop is 4.05% on VDD and 5.29% on VSS at lane 0's pins
   against 2%, set by how the analysis feeds a lane's current into its M5
   stripes (record *Top IR drop*).
@@ -168,16 +171,18 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 * The extractor's utilization after the tree is above its target, every
   level is well above its planned cell count, and the top's own logic is
   above what the size check allows.
-* The cluster's mutant draw catches 24 of 30.
+* The cluster's mutant draw catches 24 of 30. Survivor #31 (a size line
+  verdict of lane 3's scanner) still needs a better test.
+
 ## Test
 
 The test command, run from the repository root, is `scripts/ci.sh`. CI runs it
 through `.ci/run`, which installs any missing system packages first. It ends
-with a line such as `12 passed, 0 failed` and exits non-zero when a step
-fails. A run of `.ci/run` from a clean copy of commit e227395, with only PATH set
-and an empty HOME, took 22 minutes under nice beside a flow run and a
-trial, and ended `11 passed, 0 failed`. The three signoff runs go beside the
-flow steps, and the cluster's mutants alone take about 15 minutes.
+with a line such as `13 passed, 0 failed` and exits non-zero when a step
+fails. A run of `.ci/run` from a clean copy of commit e5b6510, with only PATH
+set and an empty HOME, took 30 minutes under nice beside a flow run and
+ended `13 passed, 0 failed`. The three signoff runs go beside the flow
+steps, and the cluster's mutants alone take about 25 minutes.
 
 | Step | Command | Passes when |
 |---|---|---|
