@@ -230,8 +230,8 @@ occupancy and the first-window latency, and found the faults below.
      - A size line that runs into the beat's end takes no slot of its own,
        as TLS and HTTP/2 headers, and is read from the held copy of the beat
        in the next cycle.
-     - split_headers (aligned_chunked), lane bench (lane_rate1_chunked to
-       lane_rate3_chunked)
+     - split_headers (aligned_chunked), span (rate_lines), lane bench
+       (lane_rate1_chunked to lane_rate3_chunked)
    * - C2
      - A TLS record of 512 bytes carrying 32-byte HTTP/2 frames: the beat in
        which the record's header and a frame's header both end holds two

@@ -536,9 +536,10 @@ header, which fills the end of its beat. The last chunk of a record starts a
 beat early, so no beat holds both a record header and a size line. Only chunks
 are extracted (``EXTRACT`` = 0x02), and ``aligned_chunked_plain`` repeats the
 case with ``EXTRACT`` = 0 and each lane taking its neighbour's values of ``d``
-(congruent to the lane number plus one), so that every lane meets every size
-line start in one of the two cases. The bench checks and reports both cases as it does
-``aligned_rate``.
+(congruent to the lane number plus one), so that every lane meets half of the
+size line starts over the two cases. The bench checks and reports both cases
+as it does ``aligned_rate``. Every chunk in these cases is 32 bytes, so none
+opens and closes in one beat. The ``rate_lines`` case covers that.
 
 Latency
 =======
@@ -1082,7 +1083,7 @@ replay more cases: ``deep`` goes on with ``corners``, ``reach_edges``,
 ``aligned_chunked_plain``,
 ``contention`` with ``rotation``, ``slot_order``, ``staging_fill`` and
 ``lone_head``, ``span``
-with ``rate_slow``, ``rate_stop`` and ``rate_prelude``, and
+with ``rate_slow``, ``rate_stop``, ``rate_prelude`` and ``rate_lines``, and
 ``core_reset`` with ``reset_edge``.
 
 ===============  ========================================================================
@@ -1143,6 +1144,23 @@ the lanes. Each of these phases lasts long enough for the cluster to fill up
 and hold the streams back. Credits then return as fast as windows come, and
 from 400 cycles later no stream may wait for ready in 500 cycles.
 
+The ``rate_lines`` case checks, to the cycle, that a size line which cannot
+end in its beat takes no slot there when it follows a chunk that opens and
+closes in that beat. The case has the prelude of ``rate_prelude``, and then
+each lane has one chunked flow for each close byte ``c`` from 4 to 31, with
+``c`` in handle bits [14:10]. Only chunks are extracted (``EXTRACT`` = 0x02).
+In every other beat of a flow a short chunk (16 bytes, or ``c`` + 2 bytes for
+``c`` below 14) ends its data on byte ``c`` - 1. Its CR LF follows, and the next
+size line starts at byte ``c`` + 2 with three digits and an extension that
+make it end in the next beat (12 bytes, or 33 - ``c`` bytes for ``c`` below 21).
+Every beat therefore holds one size line end and one window. For example,
+with ``c`` = 24 the short chunk's line takes bytes 10 to 13 and its data bytes
+14 to 23, and the 12-byte line behind it starts at byte 26. The flows of a
+lane take turns in segments of eight beats, six segments each. The prelude
+leaves the buffers full, so a single cycle that a lane loses on such a beat
+makes its stream wait, and the run fails the case as it does
+``rate_prelude``.
+
 The ``lone_head`` case makes the ingress FIFO write a lower half that has
 waited a cycle for its macro, which needs a lone word at the head of the
 FIFO while lane 0 is out of input credits. It has eight tries on stream 0,
@@ -1190,6 +1208,7 @@ span                   1062    1236      128        0       0       0        0
 rate_slow              7200    7200      1440       0       0       0        0
 rate_stop              7200    7200      1440       0       0       0        0
 rate_prelude           6480    3000      1320       0       0       0        0
+rate_lines             5856    5264      792        0       0       0        0
 reset_flows            445     474       160        0       0       0        0
 reset_edge             6840    11592     32         0       0       0        0
 rotation               210     60        60         0       0       0        0

@@ -659,6 +659,15 @@ def case_span():
                  beat_idle=lambda beat: rng.choice((0, 1, 3)))
     return case
 
+def short_records(case, lane, count):
+    """Segments of twenty 6-byte TLS records on one lane, which hold it for several cycles a beat."""
+    stream = Stream(case.rng)
+    for _ in range(20 * count):
+        stream.unit(TLS, 0, lambda s: s.raw(1))
+    for index, data in enumerate(split_lengths(stream.data, [120] * count)):
+        case.add(lane, handle_of(lane, 20, tag=lane), data, open_flow=index == 0, codes=(TLS,))
+
+
 def recovery_streams(case, beats, prelude_segments=0):
     """The workload's shape on every lane: no idle cycle, five-beat segments of
     TLS and HTTP/2 flows in turn, and one 32-byte unit at byte 0 of every
@@ -667,12 +676,7 @@ def recovery_streams(case, beats, prelude_segments=0):
     header = {TLS: 5, H2: 9}
     for lane in range(LANES):
         if prelude_segments:
-            handle = handle_of(lane, 20, tag=lane)
-            stream = Stream(rng)
-            for _ in range(20 * prelude_segments):
-                stream.unit(TLS, 0, lambda s: s.raw(1))
-            for index, data in enumerate(split_lengths(stream.data, [120] * prelude_segments)):
-                case.add(lane, handle, data, open_flow=index == 0, codes=(TLS,))
+            short_records(case, lane, prelude_segments)
 
         flows = {code: [handle_of(lane, 24 + 4 * code + index, tag=lane) for index in range(3)]
                  for code in (TLS, H2)}
@@ -705,6 +709,38 @@ def case_rate_prelude():
     """Full-rate traffic behind short records that are not extracted."""
     case = Case("rate_prelude", cfg_extract=1 << H2, seed=124)
     recovery_streams(case, 1500, prelude_segments=30)
+    return case
+
+
+def closing_line_flow(rng, close, periods):
+    """A chunked flow in which every other beat holds a short chunk whose data ends on byte close - 1,
+    and the size line behind it, three digits and an extension, starts at byte close + 2 and ends
+    in the next beat. Each beat then holds one size line end. A first chunk of two beats and a few
+    bytes puts the short chunk's line at byte close - 14 (at byte 0 for close below 14)."""
+    short = min(16, close + 2)
+    start = close + 2 - short
+    line = max(12, 33 - close)
+    data = sized_chunk(rng, 2 * BEAT_BYTES + start, 3, 6)
+    for _ in range(periods):
+        data += sized_chunk(rng, short, 1 if short < 16 else 2)
+        data += sized_chunk(rng, 2 * BEAT_BYTES - short, 3, line - 6)
+    return data
+
+
+def case_rate_lines():
+    """Full rate with a size line that cannot end in its beat right behind a chunk that closes there,
+    for every close from byte 4 to byte 31 on every lane, behind the prelude of rate_prelude."""
+    case = Case("rate_lines", cfg_extract=1 << CHUNKED, seed=126)
+    closes = range(4, BEAT_BYTES)
+    turns = 6
+    for lane in range(LANES):
+        short_records(case, lane, 30)
+        flows = {close: closing_line_flow(case.rng, close, 4 * turns) for close in closes}
+        for turn in range(turns):
+            for close in closes:
+                handle = handle_of(lane, 32 + close, tag=close)
+                data = flows[close][turn * 8 * BEAT_BYTES:(turn + 1) * 8 * BEAT_BYTES]
+                case.add(lane, handle, data, open_flow=turn == 0, codes=(CHUNKED,))
     return case
 
 
@@ -1741,6 +1777,7 @@ CASE_BUILDERS = [
     case_rate_slow,
     case_rate_stop,
     case_rate_prelude,
+    case_rate_lines,
     case_reset_flows,
     case_reset_edge,
     case_rotation,

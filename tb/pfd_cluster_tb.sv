@@ -1547,14 +1547,16 @@ module pfd_cluster_tb;
   // cycles or not at all for a while, or short records that are not
   // extracted hold the lanes first. Once credits return as fast as windows
   // come, the lanes must get back to a beat a cycle with the backlog still
-  // in the buffers, so that no stream waits for ready.
+  // in the buffers, so that no stream waits for ready. With the buffers full,
+  // a single cycle that a lane loses makes its stream wait, which rate_lines
+  // uses to check the size line verdicts behind the prelude.
   task automatic run_recovery(input string name);
     int waits [STREAMS];
     bit started;
 
     random_state = 32'h6A09_E667;
     wait_cycles(200);
-    if (name == "rate_prelude") begin
+    if (name == "rate_prelude" || name == "rate_lines") begin
       // The prelude gives no window, so each lane's first window ends it
       do begin
         @(negedge core_clk);
@@ -1715,7 +1717,7 @@ module pfd_cluster_tb;
       "slot_order": run_slot_order();
       "staging_fill": run_staging_fill();
       "reset_edge": run_reset_edge();
-      "rate_slow", "rate_stop", "rate_prelude": run_recovery(name);
+      "rate_slow", "rate_stop", "rate_prelude", "rate_lines": run_recovery(name);
       "lone_head": run_lone_head();
       default: ;
     endcase
@@ -2083,6 +2085,7 @@ module pfd_cluster_tb;
         run_next_case("rate_slow");
         run_next_case("rate_stop");
         run_next_case("rate_prelude");
+        run_next_case("rate_lines");
       end
       "deep": begin
         run_next_case("corners");
