@@ -19,6 +19,11 @@ GROWTH = 1.15
 LANE_UTILIZATION = 0.52
 EXTRACTOR_UTILIZATION = 0.44
 EXTRACTOR_REVISION_LIMIT = 0.47
+# The routed extractor holds more than the need below, by the tree's buffers and the hold repair's delay
+# cells: 47.3% routed on an outline derived for 44.0% in the twelfth route (44.5% placed), as in the fourth
+# (44.4% placed). Its width for the second revision is taken at that routed size, since the limit there
+# holds for the routed block.
+EXTRACTOR_ROUTE_GROWTH = 1.075
 STRIP_FRACTION = 0.04
 EDGE_MARGIN = 5.0
 CHANNEL = 10.0
@@ -187,7 +192,7 @@ def extractor(args, platform):
     strip = STRIP_FRACTION * die_height
     core_height = down(die_height - 2 * EDGE_MARGIN - 2 * CORE_MARGIN, ROW_HEIGHT)
     base_width = need / (EXTRACTOR_UTILIZATION * core_height)
-    revision_width = need / (EXTRACTOR_REVISION_LIMIT * (core_height - strip))
+    revision_width = need * EXTRACTOR_ROUTE_GROWTH / (EXTRACTOR_REVISION_LIMIT * (core_height - strip))
     pair_width = 2 * staging[0] + PAIR_COLUMN
     least_width = MIN_ROW_LENGTH + pair_width + 2 * MIN_ROW_LENGTH
     core_width = up(max(base_width, revision_width, least_width), SITE_WIDTH)
@@ -199,9 +204,11 @@ def extractor(args, platform):
              f" need ({std:.1f} x {GROWTH} + {macro_area:.1f}) = {need:.1f} um2")
     plan.say(f"  core height {core_height:.3f} um: die {die_height:.2f} less two {EDGE_MARGIN} um margins")
     plan.say(f"  width at {EXTRACTOR_UTILIZATION:.0%}: {base_width:.2f} um, for {EXTRACTOR_REVISION_LIMIT:.0%}"
-             f" without the {strip:.2f} um north strip: {revision_width:.2f} um, taken {core_width:.3f} um")
-    plan.say(f"  utilization {need / area * 100:.1f}% at base, "
-             f"{need / (core_width * (core_height - strip)) * 100:.1f}% in the second revision")
+             f" routed (x {EXTRACTOR_ROUTE_GROWTH}) without the {strip:.2f} um north strip: {revision_width:.2f} um,"
+             f" taken {core_width:.3f} um")
+    routed = need * EXTRACTOR_ROUTE_GROWTH
+    plan.say(f"  utilization {need / area * 100:.1f}% placed and {routed / area * 100:.1f}% routed at base, "
+             f"{routed / (core_width * (core_height - strip)) * 100:.1f}% routed in the second revision")
 
     # Staging pairs
     # Pair k serves lane k: the lower copy mirrored so that both pin edges face the shared column.
