@@ -13,6 +13,11 @@ its reroute, with the changed nets timed on their global routes.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+twelfth route          97d4d94  pfd_extractor   final        +1.0    0         -43.6             0
+twelfth route          97d4d94  pfd_extractor   det. route                                       0
+twelfth route          97d4d94  pfd_extractor   global rt.   +0.8    0         -34.0   0
+twelfth route          97d4d94  pfd_extractor   clock tree   +3.6    0         -28.6
+twelfth route          97d4d94  pfd_extractor   placement    +51.8             -12.3                     7,800
 loop mends timing      3ee19fe  pfd_lane        placement    -374.6            -3.5                      10,678
 eleventh route         602e864  pfd_cluster     clock tree   -79.8   -355      +7.1
 eleventh route         602e864  pfd_lane        final        -79.0   -24,433   -9.3              0
