@@ -81,12 +81,12 @@ Port                 Dir  Width  Meaning
 ``axi_rst_n``        in   1      AXI reset, active low, asynchronous to the cluster
 ``scan_en``          in   1      scan shift enable, 0 in function
 ``test_mode``        in   1      1 during scan test, 0 in function
-``scan_in``          in   132    scan chain inputs
-``scan_out``         out  132    scan chain outputs
+``scan_in``          in   136    scan chain inputs
+``scan_out``         out  136    scan chain outputs
 ===================  ===  =====  =========================================================
 
-Scan bits [21:0] are the top's 22 chains, bits [22+21k+20:22+21k] the 21
-chains of lane ``k`` and bits [131:106] the extractor's 26 chains. The chains
+Scan bits [21:0] are the top's 22 chains, bits [22+22k+21:22+22k] the 22
+chains of lane ``k`` and bits [135:110] the extractor's 26 chains. The chains
 invert, because the kit's scan flop has only an inverting output.
 
 Ingress streams

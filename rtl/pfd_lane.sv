@@ -605,28 +605,41 @@ module pfd_lane #(
     end
   end
 
+  // Copies of loop_held for the wide selects below, 250 to 770 select inputs each, kept apart in
+  // synthesis so that each can be placed among its own loads
+  logic [4:0] loop_held_copy;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      loop_held_copy <= '0;
+    end else if (loop_go) begin
+      loop_held_copy <= {5{!loop_done}};
+    end
+  end
+
   // Loop beat
-  assign beat_data = loop_held ? held_data : r3_data;
+  assign beat_data = loop_held_copy[0] ? held_data : r3_data;
   assign beat_count = loop_fresh ? r3_count : held_count;
   assign beat_bytes = loop_fresh ? r3_bytes : held_bytes;
   assign beat_first = loop_fresh ? r3_first : held_first;
   assign beat_last = loop_fresh ? r3_last : held_last;
-  assign beat_handle = loop_held ? held_handle : r3_handle;
-  assign beat_tls_reach = loop_held ? held_tls_reach : r3_tls_reach;
-  assign beat_tls_zero = loop_held ? held_tls_zero : r3_tls_zero;
-  assign beat_http2_reach = loop_held ? held_http2_reach : r3_http2_reach;
-  assign beat_http2_zero = loop_held ? held_http2_zero : r3_http2_zero;
-  assign beat_chunk_kind = loop_held ? held_chunk_kind : r3_chunk_kind;
-  assign beat_chunk_end = loop_held ? held_chunk_end : r3_chunk_end;
-  assign beat_chunk_reach = loop_held ? held_chunk_reach : r3_chunk_reach;
-  assign beat_chunk_zero = loop_held ? held_chunk_zero : r3_chunk_zero;
-  assign beat_line_fits = loop_held ? held_line_fits : r3_line_fits;
-  assign beat_chunk_end_line = loop_held ? held_chunk_end_line : r3_chunk_end_line;
-  assign beat_chunk_reach_line = loop_held ? held_chunk_reach_line : r3_chunk_reach_line;
-  assign beat_chunk_start = loop_held ? held_chunk_start : r3_chunk_start;
-  assign beat_chunk_size = loop_held ? held_chunk_size : r3_chunk_size;
-  assign beat_chunk_phase = loop_held ? held_chunk_phase : r3_chunk_phase;
-  assign beat_chunk_digits = loop_held ? held_chunk_digits : r3_chunk_digits;
+  assign beat_handle = loop_held_copy[0] ? held_handle : r3_handle;
+  assign beat_tls_reach = loop_held_copy[1] ? held_tls_reach : r3_tls_reach;
+  assign beat_tls_zero = loop_held_copy[1] ? held_tls_zero : r3_tls_zero;
+  assign beat_http2_reach = loop_held_copy[1] ? held_http2_reach : r3_http2_reach;
+  assign beat_http2_zero = loop_held_copy[1] ? held_http2_zero : r3_http2_zero;
+  assign beat_chunk_kind = loop_held_copy[2] ? held_chunk_kind : r3_chunk_kind;
+  assign beat_chunk_end = loop_held_copy[2] ? held_chunk_end : r3_chunk_end;
+  assign beat_chunk_reach = loop_held_copy[2] ? held_chunk_reach : r3_chunk_reach;
+  assign beat_chunk_zero = loop_held_copy[2] ? held_chunk_zero : r3_chunk_zero;
+  assign beat_line_fits = loop_held_copy[4] ? held_line_fits : r3_line_fits;
+  assign beat_chunk_end_line = loop_held_copy[4] ? held_chunk_end_line : r3_chunk_end_line;
+  assign beat_chunk_reach_line = loop_held_copy[4] ? held_chunk_reach_line : r3_chunk_reach_line;
+  assign beat_chunk_start = loop_held_copy[2] ? held_chunk_start : r3_chunk_start;
+  assign beat_chunk_size = loop_held_copy[3] ? held_chunk_size : r3_chunk_size;
+  assign beat_chunk_phase = loop_held_copy[4] ? held_chunk_phase : r3_chunk_phase;
+  assign beat_chunk_digits = loop_held_copy[4] ? held_chunk_digits : r3_chunk_digits;
   assign beat_size_kind = loop_fresh ? r3_size_kind : held_size_kind;
   assign beat_size_end = loop_fresh ? r3_size_end : held_size_end;
   assign beat_size_value = loop_fresh ? r3_size_value : held_size_value;

@@ -79,32 +79,11 @@ module pfd_lane_loop #(
   localparam int HS = HEADER_SLOTS;
   localparam int ERROR_BITS = $clog2(HS + 2);
 
-  localparam logic [2:0] KIND_DONE = 3'd0;
-  localparam logic [2:0] KIND_BAD = 3'd1;
-  localparam logic [2:0] KIND_OVER = 3'd2;
-  localparam logic [2:0] KIND_OPEN = 3'd3;
-
-  localparam logic [1:0] PHASE_SIZE = 2'd1;
-  localparam logic [1:0] PHASE_EXT = 2'd2;
-  localparam logic [1:0] PHASE_CR = 2'd3;
-
   localparam logic [2:0] ENC_HTTP2 = 3'd2;
   localparam logic [2:0] ENC_TLS = 3'd3;
 
   localparam logic [6:0] FAR = 7'd127;
   localparam logic [6:0] EXACT_LIMIT = 7'd95;
-
-  function automatic logic [6:0] reach_of(input logic [5:0] header_end, input logic [23:0] length);
-    logic [7:0] sum;
-    if (length[23:7] != '0) begin
-      return FAR;
-    end
-    sum = {2'd0, header_end} + {1'b0, length[6:0]};
-    if (sum >= 8'd127) begin
-      return FAR;
-    end
-    return sum[6:0];
-  endfunction
 
   // Reach after the beat of a level that was far. Its length is compared against the limit plus
   // the count, so that no full-width subtract comes before the compare.
@@ -124,13 +103,6 @@ module pfd_lane_loop #(
       end
     end
     return kept;
-  endfunction
-
-  function automatic logic [7:0] byte_at(input logic [255:0] beat, input int index);
-    if (index < 32) begin
-      return beat[8*index +: 8];
-    end
-    return 8'd0;
   endfunction
 
   // Loop state
@@ -200,12 +172,15 @@ module pfd_lane_loop #(
 
   // A size line left at the end of the previous beat is read here from that beat's held copy, at
   // the position where the last slot stopped. Picking it at the end of the previous cycle would
-  // put a second pick behind the slots.
+  // put a second pick behind the slots. The pick has a copy of the position flops of its own
+  // (kept apart in synthesis), so that it does not wait for the buffers of the start logic's copy.
+  logic [4:0] line_position_q;
+
   always_comb begin
     logic [29:0] line;
     line = '0;
     for (int q = 0; q < 32; q++) begin
-      if (position_q[4:0] == 5'(q)) begin
+      if (line_position_q == 5'(q)) begin
         line = {last_chunk_phase[q], 1'b0, last_chunk_digits[q], last_chunk_size[q]};
       end
     end
@@ -237,22 +212,36 @@ module pfd_lane_loop #(
     end
   end
 
-  // Reach after the beat of every far level. A settled cut gives the pending level the length of
-  // its parent, so its reach is taken from the parent after the compare instead of before it.
+  // Reach after the beat of every far level, and beside it the length from the beat's start while
+  // that reach is exact, which the slots compare against. A settled cut gives the pending level the
+  // length of its parent, so both are taken from the parent after the compare instead of before it.
   logic [7:0][6:0] far_next;
+  logic [7:0][6:0] far_length;
+
+  function automatic logic [6:0] near_length(input logic [24:0] length, input logic [5:0] beat);
+    if (length[24:7] != '0 || {1'b0, length[6:0]} >= {1'b0, EXACT_LIMIT} + {2'd0, beat} || length[6:0] < {1'b0, beat}) begin
+      return FAR;
+    end
+    return length[6:0];
+  endfunction
 
   always_comb begin
     logic [7:0][6:0] from_sum;
+    logic [7:0][6:0] length_sum;
     for (int i = 0; i < 8; i++) begin
       from_sum[i] = near_reach(summed[i], count);
+      length_sum[i] = near_length(summed[i], count);
     end
     far_next = from_sum;
+    far_length = length_sum;
     if (settled_cut) begin
       far_next[pending_level_q] = from_sum[pending_level_q-3'd1];
+      far_length[pending_level_q] = length_sum[pending_level_q-3'd1];
     end
     if (use_saved) begin
       for (int i = 0; i < 8; i++) begin
         far_next[i] = near_reach({1'b0, saved_remaining[i]}, count);
+        far_length[i] = near_length({1'b0, saved_remaining[i]}, count);
       end
     end
   end
@@ -460,105 +449,77 @@ module pfd_lane_loop #(
     continuation_rest[continuation_level] = 1'b0;
   end
 
-  // Header cut at the end of the previous beat or segment
+  // Header cut at the end of the previous beat or segment, worked out for both sources and then
+  // selected, which keeps use_saved and its selects out of the way of the resumed header
   logic        resume;
   logic [2:0]  resume_kind;
   logic [5:0]  resume_end;
   logic [23:0] resume_value;
   logic [29:0] resume_header;
+  logic [6:0]  resume_reach;
+  logic        resume_zero;
+  logic        resume_end_line;
+  logic        resume_reach_line;
+  logic [1:0]        side_resume;
+  logic [1:0][2:0]   side_resume_kind;
+  logic [1:0][5:0]   side_resume_end;
+  logic [1:0][23:0]  side_resume_value;
+  logic [1:0][29:0]  side_resume_header;
+  logic [1:0][6:0]   side_resume_reach;
+  logic [1:0]        side_resume_zero;
+  logic [1:0]        side_resume_end_line;
+  logic [1:0]        side_resume_reach_line;
+  logic [1:0][29:0]  source_header;
+  logic [1:0][2:0]   source_code;
+  logic [1:0]        source_payload;
 
-  always_comb begin
-    logic [2:0]  code;
-    logic [3:0]  place;
-    logic [2:0]  digits;
-    logic [23:0] gathered;
-    logic [4:0]  total;
-    code = codes[depth_in[2:0]];
-    place = header_in[27:24];
-    digits = header_in[26:24];
-    gathered = header_in[23:0];
-    total = {2'd0, digits} + {2'd0, size_digits};
-    resume = header_in != '0 && !payload;
-    resume_kind = KIND_DONE;
-    resume_end = 6'd1;
-    resume_value = gathered;
-    resume_header = '0;
-    if (code == ENC_TLS) begin
-      resume_end = 6'd5 - {2'd0, place};
-      case (place)
-        4'd4: resume_value = {8'd0, gathered[7:0], byte_at(data, 0)};
-        4'd3: resume_value = {8'd0, byte_at(data, 0), byte_at(data, 1)};
-        4'd2: resume_value = {8'd0, byte_at(data, 1), byte_at(data, 2)};
-        default: resume_value = {8'd0, byte_at(data, 2), byte_at(data, 3)};
-      endcase
-      if (resume_end > count) begin
-        resume_kind = KIND_OPEN;
-        resume_header[27:24] = place + count[3:0];
-        if (place + count[3:0] == 4'd4) begin
-          resume_header[7:0] = byte_at(data, 3 - int'(place));
-        end
-      end
-    end else if (code == ENC_HTTP2) begin
-      resume_end = 6'd9 - {2'd0, place};
-      case (place)
-        4'd1: resume_value = {gathered[7:0], byte_at(data, 0), byte_at(data, 1)};
-        4'd2: resume_value = {gathered[15:0], byte_at(data, 0)};
-        default: resume_value = gathered;
-      endcase
-      if (resume_end > count) begin
-        resume_kind = KIND_OPEN;
-        resume_header[27:24] = place + count[3:0];
-        if (place == 4'd1 && count == 6'd1) begin
-          resume_header[23:0] = {8'd0, gathered[7:0], byte_at(data, 0)};
-        end else if (place < 4'd3) begin
-          resume_header[23:0] = resume_value;
-        end else begin
-          resume_header[23:0] = gathered;
-        end
-      end
-    end else begin
-      case (header_in[29:28])
-        PHASE_SIZE: begin
-          resume_value = (gathered << (4 * int'(size_digits))) | size_value;
-          if (total >= 5'd7) begin
-            resume_kind = KIND_OVER;
-            resume_end = 6'd7 - {3'd0, digits};
-          end else begin
-            resume_kind = size_kind;
-            resume_end = size_end;
-            resume_header[29:28] = size_phase;
-            resume_header[26:24] = total[2:0];
-            resume_header[23:0] = resume_value;
-          end
-        end
-        PHASE_EXT: begin
-          resume_header = header_in;
-          case (extension_kind)
-            2'd0: resume_kind = KIND_OPEN;
-            2'd1: begin
-              resume_kind = KIND_OPEN;
-              resume_header[29:28] = PHASE_CR;
-            end
-            2'd2: resume_kind = KIND_DONE;
-            default: resume_kind = KIND_BAD;
-          endcase
-          resume_end = extension_end;
-        end
-        default: begin
-          resume_kind = line_feed ? KIND_DONE : KIND_BAD;
-          resume_end = 6'd1;
-        end
-      endcase
-    end
+  assign source_header = {saved_header, own_header};
+  assign source_code = {saved_program[3*saved_depth[2:0] +: 3], program_q[3*depth_q[2:0] +: 3]};
+  assign source_payload = {saved_payload, own_payload};
+
+  for (genvar source = 0; source < 2; source++) begin : g_resume
+    pfd_lane_resume u_resume (
+      .header        (source_header[source]),
+      .code          (source_code[source]),
+      .payload       (source_payload[source]),
+      .first_bytes   (data[31:0]),
+      .count         (count),
+      .line_fits     (line_fits),
+      .size_kind     (size_kind),
+      .size_end      (size_end),
+      .size_value    (size_value),
+      .size_digits   (size_digits),
+      .size_phase    (size_phase),
+      .extension_kind(extension_kind),
+      .extension_end (extension_end),
+      .line_feed     (line_feed),
+      .resume        (side_resume[source]),
+      .kind          (side_resume_kind[source]),
+      .header_end    (side_resume_end[source]),
+      .value         (side_resume_value[source]),
+      .header_out    (side_resume_header[source]),
+      .reach         (side_resume_reach[source]),
+      .zero          (side_resume_zero[source]),
+      .end_line      (side_resume_end_line[source]),
+      .reach_line    (side_resume_reach_line[source])
+    );
   end
+
+  assign resume = side_resume[use_saved];
+  assign resume_kind = side_resume_kind[use_saved];
+  assign resume_end = side_resume_end[use_saved];
+  assign resume_value = side_resume_value[use_saved];
+  assign resume_header = side_resume_header[use_saved];
+  assign resume_reach = side_resume_reach[use_saved];
+  assign resume_zero = side_resume_zero[use_saved];
+  assign resume_end_line = side_resume_end_line[use_saved];
+  assign resume_reach_line = side_resume_reach_line[use_saved];
 
   // Size lines that end in the beat, by the byte they start at. A slot decides whether to go on after
   // each place it can end, so these are looked up ahead: by the scanner for each candidate's ends,
   // and here for the close of each level, which comes from flops. The slots only pick them.
   logic [31:0][3:0] line_ends;
   logic [7:0]       line_in;
-  logic             resume_end_line;
-  logic             resume_reach_line;
 
   function automatic logic line_at(input logic [31:0] fits, input logic [6:0] place);
     return place < 7'd32 && fits[place[4:0]];
@@ -629,14 +590,6 @@ module pfd_lane_loop #(
   assign slot_undecided_before[0] = 1'b0;
   assign slot_fresh[0] = '0;
 
-  logic [6:0] resume_reach;
-  logic       resume_zero;
-
-  assign resume_reach = reach_of(resume_end, resume_value);
-  assign resume_zero = resume_value == '0;
-  assign resume_end_line = line_at(line_fits, {1'b0, resume_end});
-  assign resume_reach_line = line_at(line_fits, resume_reach);
-
   for (genvar slot = 0; slot < HS; slot++) begin : g_slot
     localparam int SIDES = (slot == 0) ? 2 : 1;
 
@@ -646,6 +599,7 @@ module pfd_lane_loop #(
     logic [SIDES-1:0][2:0]      in_encoding;
     logic [SIDES-1:0][6:0]      in_outer;
     logic [SIDES-1:0][6:0]      in_outer_after;
+    logic [SIDES-1:0][6:0]      in_outer_length;
     logic [SIDES-1:0][3:0]      in_closed_depth;
     logic [SIDES-1:0][2:0]      in_closed_encoding;
     logic [SIDES-1:0][6:0]      in_closed_outer;
@@ -688,6 +642,7 @@ module pfd_lane_loop #(
       assign in_outer = side_outer;
       for (genvar side = 0; side < SIDES; side++) begin : g_after
         assign in_outer_after[side] = (side_depth[side] == 4'd0) ? FAR : far_next[side_depth[side][2:0]-3'd1];
+        assign in_outer_length[side] = (side_depth[side] == 4'd0) ? FAR : far_length[side_depth[side][2:0]-3'd1];
       end
       assign in_closed_depth = side_closed_depth;
       assign in_closed_encoding = side_closed_encoding;
@@ -713,6 +668,7 @@ module pfd_lane_loop #(
 
       assign parent = slot_depth[slot] - 4'd1;
       assign in_outer_after[0] = (slot_depth[slot] == 4'd0 || slot_fresh[slot][parent[2:0]]) ? FAR : far_next[parent[2:0]];
+      assign in_outer_length[0] = (slot_depth[slot] == 4'd0 || slot_fresh[slot][parent[2:0]]) ? FAR : far_length[parent[2:0]];
       assign in_closed_depth[0] = cascade(slot_depth[slot], slot_same[slot]);
       assign in_closed_encoding[0] = codes[in_closed_depth[0][2:0]];
       assign in_closed_outer[0] = (in_closed_depth[0] == 4'd0) ? FAR : slot_reach[slot][in_closed_depth[0][2:0]-3'd1];
@@ -732,6 +688,7 @@ module pfd_lane_loop #(
         .encoding_in      (in_encoding[side]),
         .outer_in         (in_outer[side]),
         .outer_after      (in_outer_after[side]),
+        .outer_length     (in_outer_length[side]),
         .reach_in         (slot_reach[slot]),
         .same_in          (slot_same[slot]),
         .line_in          (slot_line[slot]),
@@ -1160,6 +1117,11 @@ module pfd_lane_loop #(
       fresh_end_q[k] <= slot_end[k];
     end
     window_desc_q <= window_next_desc;
+  end
+
+  (* keep *)
+  always_ff @(posedge state_clk) begin
+    line_position_q <= next_position[4:0];
   end
 
   // Full lengths also take a settled cut in cycles without a beat

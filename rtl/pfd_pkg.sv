@@ -33,7 +33,7 @@ package pfd_pkg;
   localparam int EXT_DESC_CREDITS = 16;
 
   // Scan chains of each level
-  localparam int LANE_CHAINS      = 21;
+  localparam int LANE_CHAINS      = 22;
   localparam int EXTRACTOR_CHAINS = 26;
   localparam int TOP_CHAINS       = 22;
   localparam int CLUSTER_CHAINS   = TOP_CHAINS + LANES * LANE_CHAINS + EXTRACTOR_CHAINS;
