@@ -609,12 +609,14 @@ module pfd_lane #(
   // synthesis so that each can be placed among its own loads
   logic [4:0] loop_held_copy;
 
-  (* keep *)
-  always_ff @(posedge core_clk) begin
-    if (reset) begin
-      loop_held_copy <= '0;
-    end else if (loop_go) begin
-      loop_held_copy <= {5{!loop_done}};
+  for (genvar copy = 0; copy < 5; copy++) begin : g_held_copy
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (reset) begin
+        loop_held_copy[copy] <= 1'b0;
+      end else if (loop_go) begin
+        loop_held_copy[copy] <= !loop_done;
+      end
     end
   end
 

@@ -11,8 +11,6 @@ module pfd_lane_hop (
   input  logic [3:0]        depth_in,
   input  logic [2:0]        encoding_in,
   input  logic [6:0]        outer_in,
-  input  logic [6:0]        outer_after,
-  input  logic [6:0]        outer_length,
   input  logic [7:0][6:0]   reach_in,
   input  logic [7:0]        same_in,
   input  logic [7:0]        line_in,
@@ -214,7 +212,6 @@ module pfd_lane_hop (
     logic       close_within;
     logic       close_inside;
     logic [6:0] reach_after;
-    logic       outer_first;
     logic       outer_goes_on;
     logic       reach_goes_on;
     logic       stop_goes_on;
@@ -321,21 +318,16 @@ module pfd_lane_hop (
     assign reach_kept = reach - {1'b0, stop};
 
     // An undecided cut is settled in the full lengths only in the next cycle, which may already
-    // work on the next beat. The level's reach after this beat is therefore taken here from the
-    // enclosing level's exact reach after the beat, so that the next beat compares against it.
-    // Both reaches drop by the count, so the compare is made on the values before the beat's end
-    // (the enclosing level's length from the beat's start), which keeps the subtract off it.
+    // work on the next beat. The level's reach after this beat is therefore left at its own unit's,
+    // and the loop takes the nearer of it and the enclosing level's at the start of that beat.
     logic [7:0] far_limit;
 
     assign reach_after = reach - {1'b0, count};
     assign far_limit = 8'd95 + {2'd0, count};
-    assign outer_first = outer_length != 7'd127 && reach > outer_length;
 
     always_comb begin
       if (far_cut) begin
-        if (outer_first) begin
-          alt_unit_reach_advanced[alt] = outer_after;
-        end else if ({1'b0, reach} >= far_limit) begin
+        if ({1'b0, reach} >= far_limit) begin
           alt_unit_reach_advanced[alt] = 7'd127;
         end else begin
           alt_unit_reach_advanced[alt] = reach_after;

@@ -163,26 +163,40 @@ module pfd_lane_loop #(
   logic [16:0]        window_desc_q;
   logic               started_q;
 
+  // A level opened with its cut undecided keeps its own reach after the beat, and the nearer of that
+  // and its parent's is taken here. Both are exact below 95 and far (127) above, so the smaller one
+  // is the level's. Comparing the two flops here keeps the parent's reach after the beat, which
+  // comes from the full lengths, off the compare of the undecided cut in the slot.
+  logic [7:0]         undecided_q;
+  logic [7:0][6:0]    exact_after;
+
+  always_comb begin
+    exact_after = reach_after_q;
+    for (int i = 1; i < 8; i++) begin
+      if (undecided_q[i] && reach_after_q[i-1] < reach_after_q[i]) begin
+        exact_after[i] = reach_after_q[i-1];
+      end
+    end
+  end
+
   // The state flops hold the values within the beat and after it side by side, and the previous
   // cycle's done picks one here. This keeps done off the data inputs of the wide state registers,
   // since done settles last and would otherwise fan out to all of them at the end of the cycle.
-  assign own_reach = done_q ? reach_after_q : reach_q;
+  assign own_reach = done_q ? exact_after : reach_q;
   assign own_position = done_q ? 6'd0 : position_q;
   assign own_inner = (depth_q == 4'd0) ? FAR : own_reach[depth_q[2:0]-3'd1];
 
   // A size line left at the end of the previous beat is read here from that beat's held copy, at
   // the position where the last slot stopped. Picking it at the end of the previous cycle would
-  // put a second pick behind the slots. The pick has a copy of the position flops of its own
-  // (kept apart in synthesis), so that it does not wait for the buffers of the start logic's copy.
-  logic [4:0] line_position_q;
+  // put a second pick behind the slots. The pick takes the position one-hot from flops of its own,
+  // so that neither a decoder nor the buffers of the start logic's position come before it.
+  logic [31:0] line_select_q;
 
   always_comb begin
     logic [29:0] line;
     line = '0;
     for (int q = 0; q < 32; q++) begin
-      if (line_position_q == 5'(q)) begin
-        line = {last_chunk_phase[q], 1'b0, last_chunk_digits[q], last_chunk_size[q]};
-      end
+      line = line | ({30{line_select_q[q]}} & {last_chunk_phase[q], 1'b0, last_chunk_digits[q], last_chunk_size[q]});
     end
     own_header = line_pending_q ? line : header_q;
   end
@@ -212,36 +226,22 @@ module pfd_lane_loop #(
     end
   end
 
-  // Reach after the beat of every far level, and beside it the length from the beat's start while
-  // that reach is exact, which the slots compare against. A settled cut gives the pending level the
-  // length of its parent, so both are taken from the parent after the compare instead of before it.
+  // Reach after the beat of every far level. A settled cut gives the pending level the length of
+  // its parent, so its reach is taken from the parent after the compare instead of before it.
   logic [7:0][6:0] far_next;
-  logic [7:0][6:0] far_length;
-
-  function automatic logic [6:0] near_length(input logic [24:0] length, input logic [5:0] beat);
-    if (length[24:7] != '0 || {1'b0, length[6:0]} >= {1'b0, EXACT_LIMIT} + {2'd0, beat} || length[6:0] < {1'b0, beat}) begin
-      return FAR;
-    end
-    return length[6:0];
-  endfunction
 
   always_comb begin
     logic [7:0][6:0] from_sum;
-    logic [7:0][6:0] length_sum;
     for (int i = 0; i < 8; i++) begin
       from_sum[i] = near_reach(summed[i], count);
-      length_sum[i] = near_length(summed[i], count);
     end
     far_next = from_sum;
-    far_length = length_sum;
     if (settled_cut) begin
       far_next[pending_level_q] = from_sum[pending_level_q-3'd1];
-      far_length[pending_level_q] = length_sum[pending_level_q-3'd1];
     end
     if (use_saved) begin
       for (int i = 0; i < 8; i++) begin
         far_next[i] = near_reach({1'b0, saved_remaining[i]}, count);
-        far_length[i] = near_length({1'b0, saved_remaining[i]}, count);
       end
     end
   end
@@ -548,7 +548,6 @@ module pfd_lane_loop #(
   logic [HS-1:0][7:0]      slot_same;
   logic [HS-1:0][7:0]      slot_line;
   logic [HS-1:0]           slot_undecided_before;
-  logic [HS-1:0][7:0]      slot_fresh;
   logic [HS-1:0]           slot_blocked;
   logic [HS-1:0]           slot_same_new;
   logic [HS-1:0][6:0]      slot_unit_reach_advanced;
@@ -588,7 +587,6 @@ module pfd_lane_loop #(
   assign slot_same[0] = same_in;
   assign slot_line[0] = line_in;
   assign slot_undecided_before[0] = 1'b0;
-  assign slot_fresh[0] = '0;
 
   for (genvar slot = 0; slot < HS; slot++) begin : g_slot
     localparam int SIDES = (slot == 0) ? 2 : 1;
@@ -598,8 +596,6 @@ module pfd_lane_loop #(
     logic [SIDES-1:0][3:0]      in_depth;
     logic [SIDES-1:0][2:0]      in_encoding;
     logic [SIDES-1:0][6:0]      in_outer;
-    logic [SIDES-1:0][6:0]      in_outer_after;
-    logic [SIDES-1:0][6:0]      in_outer_length;
     logic [SIDES-1:0][3:0]      in_closed_depth;
     logic [SIDES-1:0][2:0]      in_closed_encoding;
     logic [SIDES-1:0][6:0]      in_closed_outer;
@@ -640,10 +636,6 @@ module pfd_lane_loop #(
       assign in_depth = side_depth;
       assign in_encoding = side_encoding;
       assign in_outer = side_outer;
-      for (genvar side = 0; side < SIDES; side++) begin : g_after
-        assign in_outer_after[side] = (side_depth[side] == 4'd0) ? FAR : far_next[side_depth[side][2:0]-3'd1];
-        assign in_outer_length[side] = (side_depth[side] == 4'd0) ? FAR : far_length[side_depth[side][2:0]-3'd1];
-      end
       assign in_closed_depth = side_closed_depth;
       assign in_closed_encoding = side_closed_encoding;
       assign in_closed_outer = side_closed_outer;
@@ -662,13 +654,6 @@ module pfd_lane_loop #(
       assign in_depth[0] = slot_depth[slot];
       assign in_encoding[0] = slot_encoding_in[slot];
       assign in_outer[0] = slot_outer[slot];
-      // A level opened by an earlier slot of this cycle has no full length yet. Its reach after
-      // the beat is far whenever a later slot can find it far.
-      logic [3:0] parent;
-
-      assign parent = slot_depth[slot] - 4'd1;
-      assign in_outer_after[0] = (slot_depth[slot] == 4'd0 || slot_fresh[slot][parent[2:0]]) ? FAR : far_next[parent[2:0]];
-      assign in_outer_length[0] = (slot_depth[slot] == 4'd0 || slot_fresh[slot][parent[2:0]]) ? FAR : far_length[parent[2:0]];
       assign in_closed_depth[0] = cascade(slot_depth[slot], slot_same[slot]);
       assign in_closed_encoding[0] = codes[in_closed_depth[0][2:0]];
       assign in_closed_outer[0] = (in_closed_depth[0] == 4'd0) ? FAR : slot_reach[slot][in_closed_depth[0][2:0]-3'd1];
@@ -687,8 +672,6 @@ module pfd_lane_loop #(
         .depth_in         (in_depth[side]),
         .encoding_in      (in_encoding[side]),
         .outer_in         (in_outer[side]),
-        .outer_after      (in_outer_after[side]),
-        .outer_length     (in_outer_length[side]),
         .reach_in         (slot_reach[slot]),
         .same_in          (slot_same[slot]),
         .line_in          (slot_line[slot]),
@@ -802,7 +785,6 @@ module pfd_lane_loop #(
 
     if (slot + 1 < HS) begin : g_chain
       assign slot_undecided_before[slot+1] = slot_undecided_before[slot] || (slot_active[slot] && slot_undecided[slot]);
-      assign slot_fresh[slot+1] = slot_fresh[slot] | ((slot_active[slot] && !slot_blocked[slot] && slot_opened[slot]) ? 8'(1) << slot_depth[slot][2:0] : 8'd0);
       assign slot_reach[slot+1] = slot_blocked[slot] ? slot_reach[slot] : hop_reach[slot];
       assign slot_same[slot+1] = slot_blocked[slot] ? slot_same[slot] : hop_same[slot];
       assign slot_line[slot+1] = slot_blocked[slot] ? slot_line[slot] : hop_line[slot];
@@ -974,6 +956,7 @@ module pfd_lane_loop #(
   logic [7:0][6:0]    next_offset;
   logic [7:0][6:0]    next_reach;
   logic [7:0][6:0]    next_reach_after;
+  logic [7:0]         next_undecided;
   logic [7:0]         next_same;
   logic [7:0][5:0]    next_owed;
   logic [7:0]         next_owing;
@@ -1011,6 +994,7 @@ module pfd_lane_loop #(
     next_position = slot_position[HS];
     next_pending = 1'b0;
     next_pending_level = '0;
+    next_undecided = '0;
 
     next_same = same_kept;
 
@@ -1046,6 +1030,7 @@ module pfd_lane_loop #(
       if (slot_done[k] && slot_opened[k] && slot_undecided[k]) begin
         next_pending = 1'b1;
         next_pending_level = level;
+        next_undecided[level] = 1'b1;
       end
     end
 
@@ -1106,6 +1091,7 @@ module pfd_lane_loop #(
     position_q <= next_position;
     reach_q <= next_reach;
     reach_after_q <= next_reach_after;
+    undecided_q <= next_undecided;
     done_q <= done;
     owed_q <= next_owed;
     owing_q <= next_owing;
@@ -1119,9 +1105,8 @@ module pfd_lane_loop #(
     window_desc_q <= window_next_desc;
   end
 
-  (* keep *)
   always_ff @(posedge state_clk) begin
-    line_position_q <= next_position[4:0];
+    line_select_q <= 32'(1) << next_position[4:0];
   end
 
   // Full lengths also take a settled cut in cycles without a beat
