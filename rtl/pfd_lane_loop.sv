@@ -34,6 +34,8 @@ module pfd_lane_loop #(
   input  logic [31:0][23:0]           chunk_size,
   input  logic [31:0][1:0]            chunk_phase,
   input  logic [31:0][2:0]            chunk_digits,
+  input  logic [255:0]                last_data,
+  input  logic [5:0]                  last_count,
   input  logic [31:0][23:0]           last_chunk_size,
   input  logic [31:0][1:0]            last_chunk_phase,
   input  logic [31:0][2:0]            last_chunk_digits,
@@ -111,8 +113,9 @@ module pfd_lane_loop #(
   logic [3:0]         depth_q;
   logic               skip_q;
   logic [29:0]        header_q;
-  logic               line_pending_q;
+  logic               after_pending_q;
   logic [29:0]        own_header;
+  logic [2:0]         own_code;
   logic [7:0][24:0]   base_q;
   logic [7:0][6:0]    offset_q;
   logic               pending_q;
@@ -185,19 +188,28 @@ module pfd_lane_loop #(
   assign own_position = done_q ? 6'd0 : position_q;
   assign own_inner = (depth_q == 4'd0) ? FAR : own_reach[depth_q[2:0]-3'd1];
 
-  // A size line left at the end of the previous beat is read here from that beat's held copy, at
-  // the position where the last slot stopped. Picking it at the end of the previous cycle would
-  // put a second pick behind the slots. The pick takes the position one-hot from flops of its own,
-  // so that neither a decoder nor the buffers of the start logic's position come before it.
-  logic [31:0] line_select_q;
+  // A header left at the end of the previous beat after the last slot is formed here from that
+  // beat's held copy, at the position where the last slot stopped. Forming it at the end of the
+  // previous cycle would put the late stop position and a pick behind the slots. A size line can
+  // start anywhere in the beat, and its pick takes the position one-hot from flops of its own, so
+  // that neither a decoder nor the buffers of the start logic's position come before it. The first
+  // slot's candidate pick takes it too.
+  logic [31:0] position_select_q;
+  logic [29:0] after_header;
 
   always_comb begin
     logic [29:0] line;
     line = '0;
     for (int q = 0; q < 32; q++) begin
-      line = line | ({30{line_select_q[q]}} & {last_chunk_phase[q], 1'b0, last_chunk_digits[q], last_chunk_size[q]});
+      line = line | ({30{position_select_q[q]}} & {last_chunk_phase[q], 1'b0, last_chunk_digits[q], last_chunk_size[q]});
     end
-    own_header = line_pending_q ? line : header_q;
+    if (!after_pending_q) begin
+      own_header = header_q;
+    end else if (own_code == ENC_TLS || own_code == ENC_HTTP2) begin
+      own_header = after_header;
+    end else begin
+      own_header = line;
+    end
   end
 
   // Full lengths of the previous cycle, with an undecided cut settled
@@ -487,7 +499,8 @@ module pfd_lane_loop #(
   logic [1:0]        source_payload;
 
   assign source_header = {saved_header, own_header};
-  assign source_code = {saved_program[3*saved_depth[2:0] +: 3], program_q[3*depth_q[2:0] +: 3]};
+  assign own_code = program_q[3*depth_q[2:0] +: 3];
+  assign source_code = {saved_program[3*saved_depth[2:0] +: 3], own_code};
   assign source_payload = {saved_payload, own_payload};
 
   for (genvar source = 0; source < 2; source++) begin : g_resume
@@ -668,7 +681,8 @@ module pfd_lane_loop #(
       assign pick = start_closed;
       // Only a payload beat starts at the innermost close, and the first side is idle then, so
       // one candidate pick serves both sides
-      assign pick_select = payload ? 32'(1) << side_position[1][4:0] : 32'(1) << side_position[0][4:0];
+      assign pick_select = payload ? 32'(1) << side_position[1][4:0]
+                                   : ((use_saved || first_cycle || done_q) ? 32'd1 : position_select_q);
     end else begin : g_chained
       assign in_active[0] = slot_active[slot];
       assign in_position[0] = slot_position[slot];
@@ -844,22 +858,20 @@ module pfd_lane_loop #(
     return header;
   endfunction
 
-  // Header after the last slot, when it cannot end in the beat. A TLS or HTTP/2 header then starts
-  // in the last eight bytes, so its partial headers are formed from them by the count ahead of the
-  // slots, and the late end position and encoding only select one.
+  // Header after the last slot of the previous beat, when it could not end there. A TLS or HTTP/2
+  // header then starts in the beat's last eight bytes, so its partial headers are formed from them
+  // for each place, and the stop position selects one.
   logic [7:0][7:0]       last_bytes;
   logic [8:1][29:0]      after_tls;
   logic [8:1][29:0]      after_http2;
-  logic [8:1][3:0]       after_start;
-  logic [29:0]           after_header;
 
   // The beat is moved up by 32 minus the count, largest step first, so that each step keeps
   // only the bytes the last eight can come from
   always_comb begin
     logic [31:0][7:0] moved;
     logic [5:0]       shift;
-    moved = data;
-    shift = 6'd32 - count;
+    moved = last_data;
+    shift = 6'd32 - last_count;
     for (int step = 4; step >= 0; step--) begin
       if (shift[step]) begin
         moved = moved << (8 * (1 << step));
@@ -882,27 +894,14 @@ module pfd_lane_loop #(
     end
   end
 
-  // The place is matched as a start offset formed from the count, so that no subtract follows the slots
-  always_comb begin
-    for (int place = 1; place <= 8; place++) begin
-      after_start[place] = count[3:0] - 4'(place);
-    end
-  end
-
   always_comb begin
     after_header = '0;
     for (int place = 1; place <= 8; place++) begin
-      if (slot_position[HS][3:0] == after_start[place]) begin
-        after_header = (hop_encoding[HS-1] == ENC_TLS) ? after_tls[place] : after_http2[place];
+      if (position_q[3:0] == last_count[3:0] - 4'(place)) begin
+        after_header = (own_code == ENC_TLS) ? after_tls[place] : after_http2[place];
       end
     end
   end
-
-  // A size line after the last slot can start anywhere in the beat. It is taken from the held copy
-  // in the next cycle, at the stop position that position_q keeps.
-  logic after_line;
-
-  assign after_line = hop_encoding[HS-1] != ENC_TLS && hop_encoding[HS-1] != ENC_HTTP2;
 
   // Opened units: lengths, windows and the partial header at the end of the beat
   logic [HS-1:0]         slot_done;
@@ -1074,22 +1073,17 @@ module pfd_lane_loop #(
     end else if (!start_active && !start_closed) begin
       next_header = header_in;
     end
-
-    // The stop after the last slot is known late, so it selects last
-    if (stopped_after) begin
-      next_header = after_header;
-    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      line_pending_q <= 1'b0;
+      after_pending_q <= 1'b0;
       fresh_q <= '0;
       started_q <= 1'b0;
       window_q <= 1'b0;
       continuation_q <= '0;
     end else if (go) begin
-      line_pending_q <= stopped_after && after_line;
+      after_pending_q <= stopped_after;
       started_q <= !done;
       fresh_q <= slot_done & slot_opened;
       continuation_q <= continuation_rest;
@@ -1137,7 +1131,7 @@ module pfd_lane_loop #(
   end
 
   always_ff @(posedge state_clk) begin
-    line_select_q <= 32'(1) << next_position[4:0];
+    position_select_q <= 32'(1) << next_position[4:0];
   end
 
   // Full lengths also take a settled cut in cycles without a beat
