@@ -81,6 +81,7 @@ module pfd_lane_loop #(
   localparam int HS = HEADER_SLOTS;
   localparam int ERROR_BITS = $clog2(HS + 2);
 
+  localparam logic [2:0] ENC_CHUNKED = 3'd1;
   localparam logic [2:0] ENC_HTTP2 = 3'd2;
   localparam logic [2:0] ENC_TLS = 3'd3;
 
@@ -118,6 +119,7 @@ module pfd_lane_loop #(
   logic [2:0]         own_code;
   logic [7:0][24:0]   base_q;
   logic [7:0][6:0]    offset_q;
+  logic [7:0]         cut_q;
   logic               pending_q;
   logic [2:0]         pending_level_q;
   logic [7:0][6:0]    reach_q;
@@ -209,9 +211,9 @@ module pfd_lane_loop #(
   // slot's candidate pick takes it too.
   logic [31:0] position_select_q;
   logic [29:0] after_header;
+  logic [29:0] line;
 
   always_comb begin
-    logic [29:0] line;
     line = '0;
     for (int q = 0; q < 32; q++) begin
       line = line | ({30{position_select_q[q]}} & {last_chunk_phase[q], 1'b0, last_chunk_digits[q], last_chunk_size[q]});
@@ -225,7 +227,10 @@ module pfd_lane_loop #(
     end
   end
 
-  // Full lengths of the previous cycle, with an undecided cut settled
+  // Full lengths of the previous cycle, with an undecided cut settled. A unit cut to its parent in
+  // that cycle has the parent's reach from the beat's start as its length, which its reach flop
+  // holds, so the length flops take the unit's own length whether or not it was cut, and the cut is
+  // applied here. This keeps the late cut compare off the 200 length flops.
   logic [7:0][24:0]   settled;
   logic               settled_cut;
   logic [7:0]         settled_same;
@@ -235,8 +240,8 @@ module pfd_lane_loop #(
     logic [24:0]      parent;
     logic [6:0]       offset;
     for (int i = 0; i < 8; i++) begin
-      offset = offset_q[i] - {1'b0, length_shift};
-      summed[i] = base_q[i] + {{18{offset[6]}}, offset};
+      offset = (cut_q[i] ? 7'd0 : offset_q[i]) - {1'b0, length_shift};
+      summed[i] = (cut_q[i] ? {18'd0, reach_q[i]} : base_q[i]) + {{18{offset[6]}}, offset};
     end
     parent = summed[pending_level_q-3'd1];
     settled = summed;
@@ -487,8 +492,16 @@ module pfd_lane_loop #(
     continuation_rest[continuation_level] = 1'b0;
   end
 
-  // Header cut at the end of the previous beat or segment, worked out for both sources and then
-  // selected, which keeps use_saved and its selects out of the way of the resumed header
+  // Header cut at the end of the previous beat or segment. It is worked out for each source apart
+  // and then selected: the flow's own header flops, the partial size line or TLS or HTTP/2 header
+  // formed from the held beat, and the context register. This keeps use_saved, the pick of the
+  // held beat and their selects out of the way of the resumed header.
+  localparam int SOURCES = 4;
+  localparam int FROM_HEADER = 0;
+  localparam int FROM_LINE = 1;
+  localparam int FROM_AFTER = 2;
+  localparam int FROM_SAVED = 3;
+
   logic        resume;
   logic [2:0]  resume_kind;
   logic [5:0]  resume_end;
@@ -498,29 +511,45 @@ module pfd_lane_loop #(
   logic        resume_zero;
   logic        resume_end_line;
   logic        resume_reach_line;
-  logic [1:0]        side_resume;
-  logic [1:0][2:0]   side_resume_kind;
-  logic [1:0][5:0]   side_resume_end;
-  logic [1:0][23:0]  side_resume_value;
-  logic [1:0][29:0]  side_resume_header;
-  logic [1:0][6:0]   side_resume_reach;
-  logic [1:0]        side_resume_zero;
-  logic [1:0]        side_resume_end_line;
-  logic [1:0]        side_resume_reach_line;
-  logic [1:0][29:0]  source_header;
-  logic [1:0][2:0]   source_code;
-  logic [1:0]        source_payload;
+  logic [SOURCES-1:0]        side_resume;
+  logic [SOURCES-1:0][2:0]   side_resume_kind;
+  logic [SOURCES-1:0][5:0]   side_resume_end;
+  logic [SOURCES-1:0][23:0]  side_resume_value;
+  logic [SOURCES-1:0][29:0]  side_resume_header;
+  logic [SOURCES-1:0][6:0]   side_resume_reach;
+  logic [SOURCES-1:0]        side_resume_zero;
+  logic [SOURCES-1:0]        side_resume_end_line;
+  logic [SOURCES-1:0]        side_resume_reach_line;
+  logic [SOURCES-1:0][29:0]  source_header;
+  logic [SOURCES-1:0][2:0]   source_code;
+  logic [SOURCES-1:0]        source_payload;
+  logic [1:0]                source;
 
-  assign source_header = {saved_header, own_header};
+  // The held beat's partial header is a size line where the level is chunked, else a TLS or HTTP/2
+  // header, so each of those sources takes only its own encodings.
   assign own_code = program_q[3*depth_q[2:0] +: 3];
-  assign source_code = {saved_program[3*saved_depth[2:0] +: 3], own_code};
-  assign source_payload = {saved_payload, own_payload};
+  assign source_header = {saved_header, after_header, line, header_q};
+  assign source_code = {saved_program[3*saved_depth[2:0] +: 3], (own_code == ENC_TLS) ? ENC_TLS : ENC_HTTP2,
+                        ENC_CHUNKED, own_code};
+  assign source_payload = {saved_payload, own_payload, own_payload, own_payload};
 
-  for (genvar source = 0; source < 2; source++) begin : g_resume
+  always_comb begin
+    if (use_saved) begin
+      source = 2'(FROM_SAVED);
+    end else if (!after_pending_q) begin
+      source = 2'(FROM_HEADER);
+    end else if (own_code == ENC_TLS || own_code == ENC_HTTP2) begin
+      source = 2'(FROM_AFTER);
+    end else begin
+      source = 2'(FROM_LINE);
+    end
+  end
+
+  for (genvar from = 0; from < SOURCES; from++) begin : g_resume
     pfd_lane_resume u_resume (
-      .header        (source_header[source]),
-      .code          (source_code[source]),
-      .payload       (source_payload[source]),
+      .header        (source_header[from]),
+      .code          (source_code[from]),
+      .payload       (source_payload[from]),
       .first_bytes   (data[31:0]),
       .count         (count),
       .line_fits     (line_fits),
@@ -532,27 +561,27 @@ module pfd_lane_loop #(
       .extension_kind(extension_kind),
       .extension_end (extension_end),
       .line_feed     (line_feed),
-      .resume        (side_resume[source]),
-      .kind          (side_resume_kind[source]),
-      .header_end    (side_resume_end[source]),
-      .value         (side_resume_value[source]),
-      .header_out    (side_resume_header[source]),
-      .reach         (side_resume_reach[source]),
-      .zero          (side_resume_zero[source]),
-      .end_line      (side_resume_end_line[source]),
-      .reach_line    (side_resume_reach_line[source])
+      .resume        (side_resume[from]),
+      .kind          (side_resume_kind[from]),
+      .header_end    (side_resume_end[from]),
+      .value         (side_resume_value[from]),
+      .header_out    (side_resume_header[from]),
+      .reach         (side_resume_reach[from]),
+      .zero          (side_resume_zero[from]),
+      .end_line      (side_resume_end_line[from]),
+      .reach_line    (side_resume_reach_line[from])
     );
   end
 
-  assign resume = side_resume[use_saved];
-  assign resume_kind = side_resume_kind[use_saved];
-  assign resume_end = side_resume_end[use_saved];
-  assign resume_value = side_resume_value[use_saved];
-  assign resume_header = side_resume_header[use_saved];
-  assign resume_reach = side_resume_reach[use_saved];
-  assign resume_zero = side_resume_zero[use_saved];
-  assign resume_end_line = side_resume_end_line[use_saved];
-  assign resume_reach_line = side_resume_reach_line[use_saved];
+  assign resume = side_resume[source];
+  assign resume_kind = side_resume_kind[source];
+  assign resume_end = side_resume_end[source];
+  assign resume_value = side_resume_value[source];
+  assign resume_header = side_resume_header[source];
+  assign resume_reach = side_resume_reach[source];
+  assign resume_zero = side_resume_zero[source];
+  assign resume_end_line = side_resume_end_line[source];
+  assign resume_reach_line = side_resume_reach_line[source];
 
   // Size lines that end in the beat, by the byte they start at. A slot decides whether to go on after
   // each place it can end, so these are looked up ahead: by the scanner for each candidate's ends,
@@ -997,6 +1026,7 @@ module pfd_lane_loop #(
   logic [5:0]         next_position;
   logic [7:0][24:0]   next_base;
   logic [7:0][6:0]    next_offset;
+  logic [7:0]         next_cut;
   logic [7:0][6:0]    next_reach;
   logic [7:0][6:0]    next_reach_after;
   logic [7:0]         next_undecided;
@@ -1046,6 +1076,7 @@ module pfd_lane_loop #(
     for (int i = 0; i < 8; i++) begin
       next_base[i] = full_in[i];
       next_offset[i] = 7'd0;
+      next_cut[i] = 1'b0;
       next_owed[i] = owed_in[i];
       next_owing_within[i] = owed_in[i] != '0;
       next_owing_after[i] = owed_in[i] > count;
@@ -1060,13 +1091,9 @@ module pfd_lane_loop #(
       slot_level = slot_depth[k];
       level = 3'(slot_level);
       if (!slot_level[3]) begin
-        if (slot_cut[k]) begin
-          next_base[level] = {18'd0, slot_unit_reach[k]};
-          next_offset[level] = 7'd0;
-        end else begin
-          next_base[level] = {1'b0, slot_length[k]};
-          next_offset[level] = {1'b0, slot_end[k]};
-        end
+        next_base[level] = {1'b0, slot_length[k]};
+        next_offset[level] = {1'b0, slot_end[k]};
+        next_cut[level] = slot_cut[k];
         next_same[level] = slot_same_new[k];
         next_owing_within[level] = extract[slot_encoding[k]];
         next_owing_after[level] = extract[slot_encoding[k]] && slot_window_beyond[k];
@@ -1157,12 +1184,14 @@ module pfd_lane_loop #(
     if (go) begin
       base_q <= next_base;
       offset_q <= next_offset;
+      cut_q <= next_cut;
       length_go_q <= 1'b1;
       same_q <= next_same;
       pending_level_q <= next_pending_level;
     end else begin
       base_q <= settled;
       offset_q <= '0;
+      cut_q <= '0;
       length_go_q <= 1'b0;
       same_q <= settled_same;
     end

@@ -63,7 +63,7 @@ module pfd_lane_resume (
                                       input logic high);
     logic [63:0] moved;
     moved = {32'd0, fits} >> start;
-    return !high && moved[low];
+    return !high && moved[{1'b0, low}];
   endfunction
 
   logic [3:0][7:0] bytes;
@@ -85,8 +85,20 @@ module pfd_lane_resume (
   logic [4:0]       branch_end_line;
   logic [4:0]       branch_reach_line;
 
-  // TLS and HTTP/2 headers, whose lengths are taken from the first bytes of the beat
+  // TLS and HTTP/2 headers take their lengths from the first bytes of the beat. Size digits move the
+  // gathered ones up by four bits for each new one, and only the bits that the reach and the checks
+  // need are formed from the gathered value for each count of new digits, so that no shifter comes
+  // before them.
   always_comb begin
+    logic [4:0]  total;
+    logic        over;
+    logic [5:0]  size_stop;
+    logic [6:0]  moved_low;
+    logic        moved_high;
+    logic        moved_any;
+    logic [6:0]  low;
+    logic        high;
+
     for (int b = TLS; b <= HTTP2; b++) begin
       logic [5:0] stop;
       logic [23:0] length;
@@ -133,23 +145,10 @@ module pfd_lane_resume (
       branch_end_line[b] = line_at(line_fits, stop);
       branch_reach_line[b] = line_after(line_fits, stop, length[4:0], length[23:5] != '0);
     end
-  end
 
-  // Size digits, continued by the beat's leading digits. The gathered digits move up by four bits
-  // for each new one. Only the bits that the reach and the checks need are formed from the
-  // gathered value for each count of new digits, so that no shifter comes before them.
-  always_comb begin
-    logic [4:0]  total;
-    logic        over;
-    logic [5:0]  stop;
-    logic [6:0]  moved_low;
-    logic        moved_high;
-    logic        moved_any;
-    logic [6:0]  low;
-    logic        high;
     total = {2'd0, digits} + {2'd0, size_digits};
     over = total >= 5'd7;
-    stop = over ? 6'd7 - {3'd0, digits} : size_end;
+    size_stop = over ? 6'd7 - {3'd0, digits} : size_end;
     case (size_digits)
       3'd0: begin
         moved_low = gathered[6:0];
@@ -190,7 +189,7 @@ module pfd_lane_resume (
     low = moved_low | size_value[6:0];
     high = moved_high || size_value[23:7] != '0;
     branch_kind[SIZE] = over ? KIND_OVER : size_kind;
-    branch_end[SIZE] = stop;
+    branch_end[SIZE] = size_stop;
     branch_value[SIZE] = (gathered << (4 * int'(size_digits))) | size_value;
     branch_header[SIZE] = '0;
     if (!over) begin
@@ -198,14 +197,11 @@ module pfd_lane_resume (
       branch_header[SIZE][26:24] = total[2:0];
       branch_header[SIZE][23:0] = branch_value[SIZE];
     end
-    branch_reach[SIZE] = reach_from(stop, low, high);
+    branch_reach[SIZE] = reach_from(size_stop, low, high);
     branch_zero[SIZE] = !moved_any && size_value == '0;
-    branch_end_line[SIZE] = line_at(line_fits, stop);
-    branch_reach_line[SIZE] = line_after(line_fits, stop, low[4:0], high || low[6:5] != '0);
-  end
+    branch_end_line[SIZE] = line_at(line_fits, size_stop);
+    branch_reach_line[SIZE] = line_after(line_fits, size_stop, low[4:0], high || low[6:5] != '0);
 
-  // Chunk extension, and the CR LF that ends a size line
-  always_comb begin
     branch_header[EXTENSION] = header;
     case (extension_kind)
       2'd0: branch_kind[EXTENSION] = KIND_OPEN;
