@@ -207,8 +207,7 @@ module pfd_lane_loop #(
   // beat's held copy, at the position where the last slot stopped. Forming it at the end of the
   // previous cycle would put the late stop position and a pick behind the slots. A size line can
   // start anywhere in the beat, and its pick takes the position one-hot from flops of its own, so
-  // that neither a decoder nor the buffers of the start logic's position come before it. The first
-  // slot's candidate pick takes it too.
+  // that neither a decoder nor the buffers of the start logic's position come before it.
   logic [31:0] position_select_q;
   logic [29:0] after_header;
   logic [29:0] line;
@@ -723,8 +722,7 @@ module pfd_lane_loop #(
       assign pick = start_closed;
       // Only a payload beat starts at the innermost close, and the first side is idle then, so
       // one candidate pick serves both sides
-      assign pick_select = payload ? 32'(1) << side_position[1][4:0]
-                                   : ((use_saved || first_cycle || done_q) ? 32'd1 : position_select_q);
+      assign pick_select = payload ? 32'(1) << side_position[1][4:0] : 32'(1) << side_position[0][4:0];
     end else begin : g_chained
       assign in_active[0] = slot_active[slot];
       assign in_position[0] = slot_position[slot];
