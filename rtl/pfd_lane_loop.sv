@@ -141,8 +141,6 @@ module pfd_lane_loop #(
   logic [7:0][5:0]    owed_now;
   logic [7:0]         owing_within_q;
   logic [7:0]         owing_after_q;
-  logic [7:0]         own_owing;
-  logic [7:0]         own_continuation_left;
   logic [7:0]         saved_owing;
 
   // The beat's advance is applied in the cycle after it: the count is registered in every cycle
@@ -173,7 +171,6 @@ module pfd_lane_loop #(
   end
 
   logic [5:0]         position_q;
-  logic [5:0]         own_position;
   logic [7:0]         continuation_q;
   logic               window_q;
   logic [16:0]        window_desc_q;
@@ -198,9 +195,6 @@ module pfd_lane_loop #(
   // cycle's done picks one here. This keeps done off the data inputs of the wide state registers,
   // since done settles last and would otherwise fan out to all of them at the end of the cycle.
   assign own_reach = done_q ? exact_after : reach_q;
-  assign own_position = done_q ? 6'd0 : position_q;
-  assign own_owing = done_q ? owing_after_q : owing_within_q;
-  assign own_continuation_left = done_q ? 8'd0 : continuation_q;
   assign own_inner = (depth_q == 4'd0) ? FAR : own_reach[depth_q[2:0]-3'd1];
 
   // A header left at the end of the previous beat after the last slot is formed here from that
@@ -381,33 +375,80 @@ module pfd_lane_loop #(
   logic [1:0][2:0]      saved_side_closed_encoding;
   logic [1:0][6:0]      saved_side_closed_outer;
   logic [1:0]           saved_side_closed_near;
-  pfd_lane_start u_own_start (
-    .first_cycle         (first_cycle),
-    .position            (own_position),
-    .count               (count),
-    .program_word        (program_q),
-    .levels              (levels_q),
-    .depth               (depth_q),
-    .skip                (own_skip),
-    .reach               (own_reach),
-    .inner               (own_inner),
-    .same                (same_q),
-    .owing               (own_owing),
-    .continuation_left   (own_continuation_left),
-    .continuation        (own_continuation),
-    .continuation_more   (own_continuation_more),
-    .payload             (own_payload),
-    .closing             (own_closing),
-    .side_active         (own_side_active),
-    .side_position       (own_side_position),
-    .side_depth          (own_side_depth),
-    .side_encoding       (own_side_encoding),
-    .side_outer          (own_side_outer),
-    .side_closed_depth   (own_side_closed_depth),
-    .side_closed_encoding(own_side_closed_encoding),
-    .side_closed_outer   (own_side_closed_outer),
-    .side_closed_near    (own_side_closed_near)
-  );
+  // The own start is formed for the beat going on and for the next beat, each from its own flops,
+  // and the registered done picks one, which keeps done_q's select out of the start logic.
+  localparam int WITHIN = 0;
+  localparam int AFTER = 1;
+
+  logic [1:0][7:0]      case_continuation;
+  logic [1:0]           case_continuation_more;
+  logic [1:0]           case_payload;
+  logic [1:0]           case_closing;
+  logic [1:0][1:0]      case_side_active;
+  logic [1:0][1:0][5:0] case_side_position;
+  logic [1:0][1:0][3:0] case_side_depth;
+  logic [1:0][1:0][2:0] case_side_encoding;
+  logic [1:0][1:0][6:0] case_side_outer;
+  logic [1:0][1:0][3:0] case_side_closed_depth;
+  logic [1:0][1:0][2:0] case_side_closed_encoding;
+  logic [1:0][1:0][6:0] case_side_closed_outer;
+  logic [1:0][1:0]      case_side_closed_near;
+  logic [1:0][7:0][6:0] case_reach;
+  logic [1:0][6:0]      case_inner;
+  logic [1:0][5:0]      case_position;
+  logic [1:0][7:0]      case_owing;
+  logic [1:0][7:0]      case_continuation_left;
+
+  assign case_reach = {exact_after, reach_q};
+  assign case_position = {6'd0, position_q};
+  assign case_owing = {owing_after_q, owing_within_q};
+  assign case_continuation_left = {8'd0, continuation_q};
+
+  for (genvar beat = WITHIN; beat <= AFTER; beat++) begin : g_own_start
+    assign case_inner[beat] = (depth_q == 4'd0) ? FAR : case_reach[beat][depth_q[2:0]-3'd1];
+
+    pfd_lane_start u_own_start (
+      .first_cycle         (first_cycle),
+      .position            (case_position[beat]),
+      .count               (count),
+      .program_word        (program_q),
+      .levels              (levels_q),
+      .depth               (depth_q),
+      .skip                (own_skip),
+      .reach               (case_reach[beat]),
+      .inner               (case_inner[beat]),
+      .same                (same_q),
+      .owing               (case_owing[beat]),
+      .continuation_left   (case_continuation_left[beat]),
+      .continuation        (case_continuation[beat]),
+      .continuation_more   (case_continuation_more[beat]),
+      .payload             (case_payload[beat]),
+      .closing             (case_closing[beat]),
+      .side_active         (case_side_active[beat]),
+      .side_position       (case_side_position[beat]),
+      .side_depth          (case_side_depth[beat]),
+      .side_encoding       (case_side_encoding[beat]),
+      .side_outer          (case_side_outer[beat]),
+      .side_closed_depth   (case_side_closed_depth[beat]),
+      .side_closed_encoding(case_side_closed_encoding[beat]),
+      .side_closed_outer   (case_side_closed_outer[beat]),
+      .side_closed_near    (case_side_closed_near[beat])
+    );
+  end
+
+  assign own_continuation = case_continuation[done_q];
+  assign own_continuation_more = case_continuation_more[done_q];
+  assign own_payload = case_payload[done_q];
+  assign own_closing = case_closing[done_q];
+  assign own_side_active = case_side_active[done_q];
+  assign own_side_position = case_side_position[done_q];
+  assign own_side_depth = case_side_depth[done_q];
+  assign own_side_encoding = case_side_encoding[done_q];
+  assign own_side_outer = case_side_outer[done_q];
+  assign own_side_closed_depth = case_side_closed_depth[done_q];
+  assign own_side_closed_encoding = case_side_closed_encoding[done_q];
+  assign own_side_closed_outer = case_side_closed_outer[done_q];
+  assign own_side_closed_near = case_side_closed_near[done_q];
 
   pfd_lane_start u_saved_start (
     .first_cycle         (1'b1),
@@ -599,8 +640,15 @@ module pfd_lane_loop #(
       line_ends[q][2] = chunk_end_line[q];
       line_ends[q][3] = chunk_reach_line[q];
     end
+    // Each level's close is looked up from each source's reach and then selected, like the start
     for (int i = 0; i < 8; i++) begin
-      line_in[i] = line_at(line_fits, reach_in[i]);
+      logic in_beat;
+      logic after_beat;
+      logic from_saved;
+      in_beat = line_at(line_fits, reach_q[i]);
+      after_beat = line_at(line_fits, exact_after[i]);
+      from_saved = line_at(line_fits, saved_reach[i]);
+      line_in[i] = use_saved ? from_saved : (done_q ? after_beat : in_beat);
     end
   end
 
