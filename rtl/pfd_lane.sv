@@ -969,8 +969,6 @@ module pfd_lane #(
     .chunk_size       (beat_chunk_size),
     .chunk_phase      (beat_chunk_phase),
     .chunk_digits     (beat_chunk_digits),
-    .last_data        (held_data),
-    .last_count       (held_count),
     .last_chunk_size  (held_chunk_size),
     .last_chunk_phase (held_chunk_phase),
     .last_chunk_digits(held_chunk_digits),

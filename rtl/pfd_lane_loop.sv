@@ -34,8 +34,6 @@ module pfd_lane_loop #(
   input  logic [31:0][23:0]           chunk_size,
   input  logic [31:0][1:0]            chunk_phase,
   input  logic [31:0][2:0]            chunk_digits,
-  input  logic [255:0]                last_data,
-  input  logic [5:0]                  last_count,
   input  logic [31:0][23:0]           last_chunk_size,
   input  logic [31:0][1:0]            last_chunk_phase,
   input  logic [31:0][2:0]            last_chunk_digits,
@@ -81,7 +79,6 @@ module pfd_lane_loop #(
   localparam int HS = HEADER_SLOTS;
   localparam int ERROR_BITS = $clog2(HS + 2);
 
-  localparam logic [2:0] ENC_CHUNKED = 3'd1;
   localparam logic [2:0] ENC_HTTP2 = 3'd2;
   localparam logic [2:0] ENC_TLS = 3'd3;
 
@@ -114,12 +111,10 @@ module pfd_lane_loop #(
   logic [3:0]         depth_q;
   logic               skip_q;
   logic [29:0]        header_q;
-  logic               after_pending_q;
+  logic               line_pending_q;
   logic [29:0]        own_header;
-  logic [2:0]         own_code;
   logic [7:0][24:0]   base_q;
   logic [7:0][6:0]    offset_q;
-  logic [7:0]         cut_q;
   logic               pending_q;
   logic [2:0]         pending_level_q;
   logic [7:0][6:0]    reach_q;
@@ -134,26 +129,17 @@ module pfd_lane_loop #(
   logic [HS-1:0][2:0] fresh_level_q;
   logic [HS-1:0][6:0] fresh_reach_q;
   logic [HS-1:0][5:0] fresh_end_q;
-  logic [5:0]         count_q;
-  logic               length_go_q;
-  logic [5:0]         fresh_shift;
-  logic [5:0]         length_shift;
+  logic [5:0]         fresh_shift_q;
+  logic [5:0]         length_shift_q;
   logic [7:0][5:0]    owed_now;
-  logic [7:0]         owing_within_q;
-  logic [7:0]         owing_after_q;
+  logic [7:0]         owing_q;
   logic [7:0]         saved_owing;
-
-  // The beat's advance is applied in the cycle after it: the count is registered in every cycle
-  // with a beat, and the registered done decides whether the beat was finished. This keeps done off
-  // the shift registers, and the length registers take no shift after a settle.
-  assign fresh_shift = done_q ? count_q : 6'd0;
-  assign length_shift = (length_go_q && done_q) ? count_q : 6'd0;
 
   // Window ends of the units opened in the previous cycle are settled here rather than at the end
   // of that cycle, which keeps their subtract off the slot path.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      owed_now[i] = (owed_q[i] > fresh_shift) ? owed_q[i] - fresh_shift : 6'd0;
+      owed_now[i] = (owed_q[i] > fresh_shift_q) ? owed_q[i] - fresh_shift_q : 6'd0;
       saved_owing[i] = saved_owed[i] != '0;
     end
     for (int k = 0; k < HS; k++) begin
@@ -163,7 +149,7 @@ module pfd_lane_loop #(
       if (fresh_reach_q[k] < window_reach) begin
         window_reach = fresh_reach_q[k];
       end
-      after = (window_reach > {1'b0, fresh_shift}) ? 6'(window_reach - {1'b0, fresh_shift}) : 6'd0;
+      after = (window_reach > {1'b0, fresh_shift_q}) ? 6'(window_reach - {1'b0, fresh_shift_q}) : 6'd0;
       if (fresh_q[k]) begin
         owed_now[fresh_level_q[k]] = fresh_window_q[k] ? after : 6'd0;
       end
@@ -171,21 +157,23 @@ module pfd_lane_loop #(
   end
 
   logic [5:0]         position_q;
+  logic [5:0]         own_position;
   logic [7:0]         continuation_q;
   logic               window_q;
   logic [16:0]        window_desc_q;
   logic               started_q;
 
-  // A level opened with its cut undecided keeps its own unit's reach after the beat. Where its
-  // parent ends first, which the slot found, the parent's reach after the beat is taken here
-  // instead, so that the parent's reach, which comes from the full lengths, stays off the slot.
+  // A level opened with its cut undecided keeps its own reach after the beat, and the nearer of that
+  // and its parent's is taken here. Both are exact below 95 and far (127) above, so the smaller one
+  // is the level's. Comparing the two flops here keeps the parent's reach after the beat, which
+  // comes from the full lengths, off the compare of the undecided cut in the slot.
   logic [7:0]         undecided_q;
   logic [7:0][6:0]    exact_after;
 
   always_comb begin
     exact_after = reach_after_q;
     for (int i = 1; i < 8; i++) begin
-      if (undecided_q[i]) begin
+      if (undecided_q[i] && reach_after_q[i-1] < reach_after_q[i]) begin
         exact_after[i] = reach_after_q[i-1];
       end
     end
@@ -195,35 +183,25 @@ module pfd_lane_loop #(
   // cycle's done picks one here. This keeps done off the data inputs of the wide state registers,
   // since done settles last and would otherwise fan out to all of them at the end of the cycle.
   assign own_reach = done_q ? exact_after : reach_q;
+  assign own_position = done_q ? 6'd0 : position_q;
   assign own_inner = (depth_q == 4'd0) ? FAR : own_reach[depth_q[2:0]-3'd1];
 
-  // A header left at the end of the previous beat after the last slot is formed here from that
-  // beat's held copy, at the position where the last slot stopped. Forming it at the end of the
-  // previous cycle would put the late stop position and a pick behind the slots. A size line can
-  // start anywhere in the beat, and its pick takes the position one-hot from flops of its own, so
-  // that neither a decoder nor the buffers of the start logic's position come before it.
-  logic [31:0] position_select_q;
-  logic [29:0] after_header;
-  logic [29:0] line;
+  // A size line left at the end of the previous beat is read here from that beat's held copy, at
+  // the position where the last slot stopped. Picking it at the end of the previous cycle would
+  // put a second pick behind the slots. The pick takes the position one-hot from flops of its own,
+  // so that neither a decoder nor the buffers of the start logic's position come before it.
+  logic [31:0] line_select_q;
 
   always_comb begin
+    logic [29:0] line;
     line = '0;
     for (int q = 0; q < 32; q++) begin
-      line = line | ({30{position_select_q[q]}} & {last_chunk_phase[q], 1'b0, last_chunk_digits[q], last_chunk_size[q]});
+      line = line | ({30{line_select_q[q]}} & {last_chunk_phase[q], 1'b0, last_chunk_digits[q], last_chunk_size[q]});
     end
-    if (!after_pending_q) begin
-      own_header = header_q;
-    end else if (own_code == ENC_TLS || own_code == ENC_HTTP2) begin
-      own_header = after_header;
-    end else begin
-      own_header = line;
-    end
+    own_header = line_pending_q ? line : header_q;
   end
 
-  // Full lengths of the previous cycle, with an undecided cut settled. A unit cut to its parent in
-  // that cycle has the parent's reach from the beat's start as its length, which its reach flop
-  // holds, so the length flops take the unit's own length whether or not it was cut, and the cut is
-  // applied here. This keeps the late cut compare off the 200 length flops.
+  // Full lengths of the previous cycle, with an undecided cut settled
   logic [7:0][24:0]   settled;
   logic               settled_cut;
   logic [7:0]         settled_same;
@@ -233,8 +211,8 @@ module pfd_lane_loop #(
     logic [24:0]      parent;
     logic [6:0]       offset;
     for (int i = 0; i < 8; i++) begin
-      offset = (cut_q[i] ? 7'd0 : offset_q[i]) - {1'b0, length_shift};
-      summed[i] = (cut_q[i] ? {18'd0, reach_q[i]} : base_q[i]) + {{18{offset[6]}}, offset};
+      offset = offset_q[i] - {1'b0, length_shift_q};
+      summed[i] = base_q[i] + {{18{offset[6]}}, offset};
     end
     parent = summed[pending_level_q-3'd1];
     settled = summed;
@@ -248,36 +226,22 @@ module pfd_lane_loop #(
     end
   end
 
-  // Reach after the beat of every far level, and beside it the length from the beat's start while
-  // that reach is exact, which the slots compare against. A settled cut gives the pending level the
-  // length of its parent, so both are taken from the parent after the compare instead of before it.
+  // Reach after the beat of every far level. A settled cut gives the pending level the length of
+  // its parent, so its reach is taken from the parent after the compare instead of before it.
   logic [7:0][6:0] far_next;
-  logic [7:0][6:0] far_length;
-
-  function automatic logic [6:0] near_length(input logic [24:0] length, input logic [5:0] beat);
-    if (length[24:7] != '0 || {1'b0, length[6:0]} >= {1'b0, EXACT_LIMIT} + {2'd0, beat} || length[6:0] < {1'b0, beat}) begin
-      return FAR;
-    end
-    return length[6:0];
-  endfunction
 
   always_comb begin
     logic [7:0][6:0] from_sum;
-    logic [7:0][6:0] length_sum;
     for (int i = 0; i < 8; i++) begin
       from_sum[i] = near_reach(summed[i], count);
-      length_sum[i] = near_length(summed[i], count);
     end
     far_next = from_sum;
-    far_length = length_sum;
     if (settled_cut) begin
       far_next[pending_level_q] = from_sum[pending_level_q-3'd1];
-      far_length[pending_level_q] = length_sum[pending_level_q-3'd1];
     end
     if (use_saved) begin
       for (int i = 0; i < 8; i++) begin
         far_next[i] = near_reach({1'b0, saved_remaining[i]}, count);
-        far_length[i] = near_length({1'b0, saved_remaining[i]}, count);
       end
     end
   end
@@ -375,80 +339,33 @@ module pfd_lane_loop #(
   logic [1:0][2:0]      saved_side_closed_encoding;
   logic [1:0][6:0]      saved_side_closed_outer;
   logic [1:0]           saved_side_closed_near;
-  // The own start is formed for the beat going on and for the next beat, each from its own flops,
-  // and the registered done picks one, which keeps done_q's select out of the start logic.
-  localparam int WITHIN = 0;
-  localparam int AFTER = 1;
-
-  logic [1:0][7:0]      case_continuation;
-  logic [1:0]           case_continuation_more;
-  logic [1:0]           case_payload;
-  logic [1:0]           case_closing;
-  logic [1:0][1:0]      case_side_active;
-  logic [1:0][1:0][5:0] case_side_position;
-  logic [1:0][1:0][3:0] case_side_depth;
-  logic [1:0][1:0][2:0] case_side_encoding;
-  logic [1:0][1:0][6:0] case_side_outer;
-  logic [1:0][1:0][3:0] case_side_closed_depth;
-  logic [1:0][1:0][2:0] case_side_closed_encoding;
-  logic [1:0][1:0][6:0] case_side_closed_outer;
-  logic [1:0][1:0]      case_side_closed_near;
-  logic [1:0][7:0][6:0] case_reach;
-  logic [1:0][6:0]      case_inner;
-  logic [1:0][5:0]      case_position;
-  logic [1:0][7:0]      case_owing;
-  logic [1:0][7:0]      case_continuation_left;
-
-  assign case_reach = {exact_after, reach_q};
-  assign case_position = {6'd0, position_q};
-  assign case_owing = {owing_after_q, owing_within_q};
-  assign case_continuation_left = {8'd0, continuation_q};
-
-  for (genvar beat = WITHIN; beat <= AFTER; beat++) begin : g_own_start
-    assign case_inner[beat] = (depth_q == 4'd0) ? FAR : case_reach[beat][depth_q[2:0]-3'd1];
-
-    pfd_lane_start u_own_start (
-      .first_cycle         (first_cycle),
-      .position            (case_position[beat]),
-      .count               (count),
-      .program_word        (program_q),
-      .levels              (levels_q),
-      .depth               (depth_q),
-      .skip                (own_skip),
-      .reach               (case_reach[beat]),
-      .inner               (case_inner[beat]),
-      .same                (same_q),
-      .owing               (case_owing[beat]),
-      .continuation_left   (case_continuation_left[beat]),
-      .continuation        (case_continuation[beat]),
-      .continuation_more   (case_continuation_more[beat]),
-      .payload             (case_payload[beat]),
-      .closing             (case_closing[beat]),
-      .side_active         (case_side_active[beat]),
-      .side_position       (case_side_position[beat]),
-      .side_depth          (case_side_depth[beat]),
-      .side_encoding       (case_side_encoding[beat]),
-      .side_outer          (case_side_outer[beat]),
-      .side_closed_depth   (case_side_closed_depth[beat]),
-      .side_closed_encoding(case_side_closed_encoding[beat]),
-      .side_closed_outer   (case_side_closed_outer[beat]),
-      .side_closed_near    (case_side_closed_near[beat])
-    );
-  end
-
-  assign own_continuation = case_continuation[done_q];
-  assign own_continuation_more = case_continuation_more[done_q];
-  assign own_payload = case_payload[done_q];
-  assign own_closing = case_closing[done_q];
-  assign own_side_active = case_side_active[done_q];
-  assign own_side_position = case_side_position[done_q];
-  assign own_side_depth = case_side_depth[done_q];
-  assign own_side_encoding = case_side_encoding[done_q];
-  assign own_side_outer = case_side_outer[done_q];
-  assign own_side_closed_depth = case_side_closed_depth[done_q];
-  assign own_side_closed_encoding = case_side_closed_encoding[done_q];
-  assign own_side_closed_outer = case_side_closed_outer[done_q];
-  assign own_side_closed_near = case_side_closed_near[done_q];
+  pfd_lane_start u_own_start (
+    .first_cycle         (first_cycle),
+    .position            (own_position),
+    .count               (count),
+    .program_word        (program_q),
+    .levels              (levels_q),
+    .depth               (depth_q),
+    .skip                (own_skip),
+    .reach               (own_reach),
+    .inner               (own_inner),
+    .same                (same_q),
+    .owing               (owing_q),
+    .continuation_left   (continuation_q),
+    .continuation        (own_continuation),
+    .continuation_more   (own_continuation_more),
+    .payload             (own_payload),
+    .closing             (own_closing),
+    .side_active         (own_side_active),
+    .side_position       (own_side_position),
+    .side_depth          (own_side_depth),
+    .side_encoding       (own_side_encoding),
+    .side_outer          (own_side_outer),
+    .side_closed_depth   (own_side_closed_depth),
+    .side_closed_encoding(own_side_closed_encoding),
+    .side_closed_outer   (own_side_closed_outer),
+    .side_closed_near    (own_side_closed_near)
+  );
 
   pfd_lane_start u_saved_start (
     .first_cycle         (1'b1),
@@ -532,16 +449,8 @@ module pfd_lane_loop #(
     continuation_rest[continuation_level] = 1'b0;
   end
 
-  // Header cut at the end of the previous beat or segment. It is worked out for each source apart
-  // and then selected: the flow's own header flops, the partial size line or TLS or HTTP/2 header
-  // formed from the held beat, and the context register. This keeps use_saved, the pick of the
-  // held beat and their selects out of the way of the resumed header.
-  localparam int SOURCES = 4;
-  localparam int FROM_HEADER = 0;
-  localparam int FROM_LINE = 1;
-  localparam int FROM_AFTER = 2;
-  localparam int FROM_SAVED = 3;
-
+  // Header cut at the end of the previous beat or segment, worked out for both sources and then
+  // selected, which keeps use_saved and its selects out of the way of the resumed header
   logic        resume;
   logic [2:0]  resume_kind;
   logic [5:0]  resume_end;
@@ -551,45 +460,28 @@ module pfd_lane_loop #(
   logic        resume_zero;
   logic        resume_end_line;
   logic        resume_reach_line;
-  logic [SOURCES-1:0]        side_resume;
-  logic [SOURCES-1:0][2:0]   side_resume_kind;
-  logic [SOURCES-1:0][5:0]   side_resume_end;
-  logic [SOURCES-1:0][23:0]  side_resume_value;
-  logic [SOURCES-1:0][29:0]  side_resume_header;
-  logic [SOURCES-1:0][6:0]   side_resume_reach;
-  logic [SOURCES-1:0]        side_resume_zero;
-  logic [SOURCES-1:0]        side_resume_end_line;
-  logic [SOURCES-1:0]        side_resume_reach_line;
-  logic [SOURCES-1:0][29:0]  source_header;
-  logic [SOURCES-1:0][2:0]   source_code;
-  logic [SOURCES-1:0]        source_payload;
-  logic [1:0]                source;
+  logic [1:0]        side_resume;
+  logic [1:0][2:0]   side_resume_kind;
+  logic [1:0][5:0]   side_resume_end;
+  logic [1:0][23:0]  side_resume_value;
+  logic [1:0][29:0]  side_resume_header;
+  logic [1:0][6:0]   side_resume_reach;
+  logic [1:0]        side_resume_zero;
+  logic [1:0]        side_resume_end_line;
+  logic [1:0]        side_resume_reach_line;
+  logic [1:0][29:0]  source_header;
+  logic [1:0][2:0]   source_code;
+  logic [1:0]        source_payload;
 
-  // The held beat's partial header is a size line where the level is chunked, else a TLS or HTTP/2
-  // header, so each of those sources takes only its own encodings.
-  assign own_code = program_q[3*depth_q[2:0] +: 3];
-  assign source_header = {saved_header, after_header, line, header_q};
-  assign source_code = {saved_program[3*saved_depth[2:0] +: 3], (own_code == ENC_TLS) ? ENC_TLS : ENC_HTTP2,
-                        ENC_CHUNKED, own_code};
-  assign source_payload = {saved_payload, own_payload, own_payload, own_payload};
+  assign source_header = {saved_header, own_header};
+  assign source_code = {saved_program[3*saved_depth[2:0] +: 3], program_q[3*depth_q[2:0] +: 3]};
+  assign source_payload = {saved_payload, own_payload};
 
-  always_comb begin
-    if (use_saved) begin
-      source = 2'(FROM_SAVED);
-    end else if (!after_pending_q) begin
-      source = 2'(FROM_HEADER);
-    end else if (own_code == ENC_TLS || own_code == ENC_HTTP2) begin
-      source = 2'(FROM_AFTER);
-    end else begin
-      source = 2'(FROM_LINE);
-    end
-  end
-
-  for (genvar from = 0; from < SOURCES; from++) begin : g_resume
+  for (genvar source = 0; source < 2; source++) begin : g_resume
     pfd_lane_resume u_resume (
-      .header        (source_header[from]),
-      .code          (source_code[from]),
-      .payload       (source_payload[from]),
+      .header        (source_header[source]),
+      .code          (source_code[source]),
+      .payload       (source_payload[source]),
       .first_bytes   (data[31:0]),
       .count         (count),
       .line_fits     (line_fits),
@@ -601,27 +493,27 @@ module pfd_lane_loop #(
       .extension_kind(extension_kind),
       .extension_end (extension_end),
       .line_feed     (line_feed),
-      .resume        (side_resume[from]),
-      .kind          (side_resume_kind[from]),
-      .header_end    (side_resume_end[from]),
-      .value         (side_resume_value[from]),
-      .header_out    (side_resume_header[from]),
-      .reach         (side_resume_reach[from]),
-      .zero          (side_resume_zero[from]),
-      .end_line      (side_resume_end_line[from]),
-      .reach_line    (side_resume_reach_line[from])
+      .resume        (side_resume[source]),
+      .kind          (side_resume_kind[source]),
+      .header_end    (side_resume_end[source]),
+      .value         (side_resume_value[source]),
+      .header_out    (side_resume_header[source]),
+      .reach         (side_resume_reach[source]),
+      .zero          (side_resume_zero[source]),
+      .end_line      (side_resume_end_line[source]),
+      .reach_line    (side_resume_reach_line[source])
     );
   end
 
-  assign resume = side_resume[source];
-  assign resume_kind = side_resume_kind[source];
-  assign resume_end = side_resume_end[source];
-  assign resume_value = side_resume_value[source];
-  assign resume_header = side_resume_header[source];
-  assign resume_reach = side_resume_reach[source];
-  assign resume_zero = side_resume_zero[source];
-  assign resume_end_line = side_resume_end_line[source];
-  assign resume_reach_line = side_resume_reach_line[source];
+  assign resume = side_resume[use_saved];
+  assign resume_kind = side_resume_kind[use_saved];
+  assign resume_end = side_resume_end[use_saved];
+  assign resume_value = side_resume_value[use_saved];
+  assign resume_header = side_resume_header[use_saved];
+  assign resume_reach = side_resume_reach[use_saved];
+  assign resume_zero = side_resume_zero[use_saved];
+  assign resume_end_line = side_resume_end_line[use_saved];
+  assign resume_reach_line = side_resume_reach_line[use_saved];
 
   // Size lines that end in the beat, by the byte they start at. A slot decides whether to go on after
   // each place it can end, so these are looked up ahead: by the scanner for each candidate's ends,
@@ -640,15 +532,8 @@ module pfd_lane_loop #(
       line_ends[q][2] = chunk_end_line[q];
       line_ends[q][3] = chunk_reach_line[q];
     end
-    // Each level's close is looked up from each source's reach and then selected, like the start
     for (int i = 0; i < 8; i++) begin
-      logic in_beat;
-      logic after_beat;
-      logic from_saved;
-      in_beat = line_at(line_fits, reach_q[i]);
-      after_beat = line_at(line_fits, exact_after[i]);
-      from_saved = line_at(line_fits, saved_reach[i]);
-      line_in[i] = use_saved ? from_saved : (done_q ? after_beat : in_beat);
+      line_in[i] = line_at(line_fits, reach_in[i]);
     end
   end
 
@@ -663,8 +548,6 @@ module pfd_lane_loop #(
   logic [HS-1:0][7:0]      slot_same;
   logic [HS-1:0][7:0]      slot_line;
   logic [HS-1:0]           slot_undecided_before;
-  logic [HS-1:0][7:0]      slot_fresh;
-  logic [HS-1:0]           slot_parent_first;
   logic [HS-1:0]           slot_blocked;
   logic [HS-1:0]           slot_same_new;
   logic [HS-1:0][6:0]      slot_unit_reach_advanced;
@@ -704,7 +587,6 @@ module pfd_lane_loop #(
   assign slot_same[0] = same_in;
   assign slot_line[0] = line_in;
   assign slot_undecided_before[0] = 1'b0;
-  assign slot_fresh[0] = '0;
 
   for (genvar slot = 0; slot < HS; slot++) begin : g_slot
     localparam int SIDES = (slot == 0) ? 2 : 1;
@@ -714,7 +596,6 @@ module pfd_lane_loop #(
     logic [SIDES-1:0][3:0]      in_depth;
     logic [SIDES-1:0][2:0]      in_encoding;
     logic [SIDES-1:0][6:0]      in_outer;
-    logic [SIDES-1:0][6:0]      in_outer_length;
     logic [SIDES-1:0][3:0]      in_closed_depth;
     logic [SIDES-1:0][2:0]      in_closed_encoding;
     logic [SIDES-1:0][6:0]      in_closed_outer;
@@ -743,7 +624,6 @@ module pfd_lane_loop #(
     logic [SIDES-1:0]           out_error_length;
     logic [SIDES-1:0]           out_same_new;
     logic [SIDES-1:0][6:0]      out_unit_reach_advanced;
-    logic [SIDES-1:0]           out_parent_first;
     logic [SIDES-1:0]           out_window_beyond;
     logic [SIDES-1:0][4:0]      out_window_length;
     logic                        pick;
@@ -756,9 +636,6 @@ module pfd_lane_loop #(
       assign in_depth = side_depth;
       assign in_encoding = side_encoding;
       assign in_outer = side_outer;
-      for (genvar side = 0; side < SIDES; side++) begin : g_length
-        assign in_outer_length[side] = (side_depth[side] == 4'd0) ? FAR : far_length[side_depth[side][2:0]-3'd1];
-      end
       assign in_closed_depth = side_closed_depth;
       assign in_closed_encoding = side_closed_encoding;
       assign in_closed_outer = side_closed_outer;
@@ -777,12 +654,6 @@ module pfd_lane_loop #(
       assign in_depth[0] = slot_depth[slot];
       assign in_encoding[0] = slot_encoding_in[slot];
       assign in_outer[0] = slot_outer[slot];
-      // A level opened by an earlier slot of this cycle has no full length yet. It is far whenever
-      // a later slot can find its cut undecided.
-      logic [3:0] parent;
-
-      assign parent = slot_depth[slot] - 4'd1;
-      assign in_outer_length[0] = (slot_depth[slot] == 4'd0 || slot_fresh[slot][parent[2:0]]) ? FAR : far_length[parent[2:0]];
       assign in_closed_depth[0] = cascade(slot_depth[slot], slot_same[slot]);
       assign in_closed_encoding[0] = codes[in_closed_depth[0][2:0]];
       assign in_closed_outer[0] = (in_closed_depth[0] == 4'd0) ? FAR : slot_reach[slot][in_closed_depth[0][2:0]-3'd1];
@@ -801,7 +672,6 @@ module pfd_lane_loop #(
         .depth_in         (in_depth[side]),
         .encoding_in      (in_encoding[side]),
         .outer_in         (in_outer[side]),
-        .outer_length     (in_outer_length[side]),
         .reach_in         (slot_reach[slot]),
         .same_in          (slot_same[slot]),
         .line_in          (slot_line[slot]),
@@ -852,7 +722,6 @@ module pfd_lane_loop #(
         .error_length     (out_error_length[side]),
         .same_new           (out_same_new[side]),
         .unit_reach_advanced(out_unit_reach_advanced[side]),
-        .parent_first       (out_parent_first[side]),
         .window_beyond      (out_window_beyond[side]),
         .window_length      (out_window_length[side])
       );
@@ -880,7 +749,6 @@ module pfd_lane_loop #(
     assign slot_error_length[slot] = out_error_length[pick];
     assign slot_same_new[slot] = out_same_new[pick];
     assign slot_unit_reach_advanced[slot] = out_unit_reach_advanced[pick];
-    assign slot_parent_first[slot] = out_parent_first[pick];
     assign slot_window_beyond[slot] = out_window_beyond[pick];
     assign slot_window_length[slot] = out_window_length[pick];
 
@@ -917,7 +785,6 @@ module pfd_lane_loop #(
 
     if (slot + 1 < HS) begin : g_chain
       assign slot_undecided_before[slot+1] = slot_undecided_before[slot] || (slot_active[slot] && slot_undecided[slot]);
-      assign slot_fresh[slot+1] = slot_fresh[slot] | ((slot_active[slot] && !slot_blocked[slot] && slot_opened[slot]) ? 8'(1) << slot_depth[slot][2:0] : 8'd0);
       assign slot_reach[slot+1] = slot_blocked[slot] ? slot_reach[slot] : hop_reach[slot];
       assign slot_same[slot+1] = slot_blocked[slot] ? slot_same[slot] : hop_same[slot];
       assign slot_line[slot+1] = slot_blocked[slot] ? slot_line[slot] : hop_line[slot];
@@ -946,20 +813,22 @@ module pfd_lane_loop #(
     return header;
   endfunction
 
-  // Header after the last slot of the previous beat, when it could not end there. A TLS or HTTP/2
-  // header then starts in the beat's last eight bytes, so its partial headers are formed from them
-  // for each place, and the stop position selects one.
+  // Header after the last slot, when it cannot end in the beat. A TLS or HTTP/2 header then starts
+  // in the last eight bytes, so its partial headers are formed from them by the count ahead of the
+  // slots, and the late end position and encoding only select one.
   logic [7:0][7:0]       last_bytes;
   logic [8:1][29:0]      after_tls;
   logic [8:1][29:0]      after_http2;
+  logic [8:1][3:0]       after_start;
+  logic [29:0]           after_header;
 
   // The beat is moved up by 32 minus the count, largest step first, so that each step keeps
   // only the bytes the last eight can come from
   always_comb begin
     logic [31:0][7:0] moved;
     logic [5:0]       shift;
-    moved = last_data;
-    shift = 6'd32 - last_count;
+    moved = data;
+    shift = 6'd32 - count;
     for (int step = 4; step >= 0; step--) begin
       if (shift[step]) begin
         moved = moved << (8 * (1 << step));
@@ -982,14 +851,27 @@ module pfd_lane_loop #(
     end
   end
 
+  // The place is matched as a start offset formed from the count, so that no subtract follows the slots
+  always_comb begin
+    for (int place = 1; place <= 8; place++) begin
+      after_start[place] = count[3:0] - 4'(place);
+    end
+  end
+
   always_comb begin
     after_header = '0;
     for (int place = 1; place <= 8; place++) begin
-      if (position_q[3:0] == last_count[3:0] - 4'(place)) begin
-        after_header = (own_code == ENC_TLS) ? after_tls[place] : after_http2[place];
+      if (slot_position[HS][3:0] == after_start[place]) begin
+        after_header = (hop_encoding[HS-1] == ENC_TLS) ? after_tls[place] : after_http2[place];
       end
     end
   end
+
+  // A size line after the last slot can start anywhere in the beat. It is taken from the held copy
+  // in the next cycle, at the stop position that position_q keeps.
+  logic after_line;
+
+  assign after_line = hop_encoding[HS-1] != ENC_TLS && hop_encoding[HS-1] != ENC_HTTP2;
 
   // Opened units: lengths, windows and the partial header at the end of the beat
   logic [HS-1:0]         slot_done;
@@ -1072,14 +954,12 @@ module pfd_lane_loop #(
   logic [5:0]         next_position;
   logic [7:0][24:0]   next_base;
   logic [7:0][6:0]    next_offset;
-  logic [7:0]         next_cut;
   logic [7:0][6:0]    next_reach;
   logic [7:0][6:0]    next_reach_after;
   logic [7:0]         next_undecided;
   logic [7:0]         next_same;
   logic [7:0][5:0]    next_owed;
-  logic [7:0]         next_owing_within;
-  logic [7:0]         next_owing_after;
+  logic [7:0]         next_owing;
   logic               next_pending;
   logic [2:0]         next_pending_level;
 
@@ -1122,10 +1002,8 @@ module pfd_lane_loop #(
     for (int i = 0; i < 8; i++) begin
       next_base[i] = full_in[i];
       next_offset[i] = 7'd0;
-      next_cut[i] = 1'b0;
       next_owed[i] = owed_in[i];
-      next_owing_within[i] = owed_in[i] != '0;
-      next_owing_after[i] = owed_in[i] > count;
+      next_owing[i] = done ? owed_in[i] > count : owed_in[i] != '0;
       next_reach[i] = reach_in[i];
       next_reach_after[i] = (reach_in[i] == FAR) ? far_next[i] : reach_in[i] - {1'b0, count};
     end
@@ -1137,19 +1015,22 @@ module pfd_lane_loop #(
       slot_level = slot_depth[k];
       level = 3'(slot_level);
       if (!slot_level[3]) begin
-        next_base[level] = {1'b0, slot_length[k]};
-        next_offset[level] = {1'b0, slot_end[k]};
-        next_cut[level] = slot_cut[k];
+        if (slot_cut[k]) begin
+          next_base[level] = {18'd0, slot_unit_reach[k]};
+          next_offset[level] = 7'd0;
+        end else begin
+          next_base[level] = {1'b0, slot_length[k]};
+          next_offset[level] = {1'b0, slot_end[k]};
+        end
         next_same[level] = slot_same_new[k];
-        next_owing_within[level] = extract[slot_encoding[k]];
-        next_owing_after[level] = extract[slot_encoding[k]] && slot_window_beyond[k];
+        next_owing[level] = extract[slot_encoding[k]] && (!done || slot_window_beyond[k]);
         next_reach[level] = slot_unit_reach[k];
         next_reach_after[level] = slot_unit_reach_advanced[k];
       end
       if (slot_done[k] && slot_opened[k] && slot_undecided[k]) begin
         next_pending = 1'b1;
         next_pending_level = level;
-        next_undecided[level] = slot_parent_first[k];
+        next_undecided[level] = 1'b1;
       end
     end
 
@@ -1162,21 +1043,32 @@ module pfd_lane_loop #(
     end else if (!start_active && !start_closed) begin
       next_header = header_in;
     end
+
+    // The stop after the last slot is known late, so it selects last
+    if (stopped_after) begin
+      next_header = after_header;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      after_pending_q <= 1'b0;
+      line_pending_q <= 1'b0;
       fresh_q <= '0;
       started_q <= 1'b0;
       window_q <= 1'b0;
       continuation_q <= '0;
     end else if (go) begin
-      after_pending_q <= stopped_after;
+      line_pending_q <= stopped_after && after_line;
       started_q <= !done;
       fresh_q <= slot_done & slot_opened;
       continuation_q <= continuation_rest;
-      window_q <= window_next_beat && !beat_last;
+      if (!started_q) begin
+        window_q <= 1'b0;
+      end
+      if (done) begin
+        window_q <= window_next_beat && !beat_last;
+        continuation_q <= '0;
+      end
     end
   end
 
@@ -1202,9 +1094,8 @@ module pfd_lane_loop #(
     undecided_q <= next_undecided;
     done_q <= done;
     owed_q <= next_owed;
-    owing_within_q <= next_owing_within;
-    owing_after_q <= next_owing_after;
-    count_q <= count;
+    owing_q <= next_owing;
+    fresh_shift_q <= done ? count : 6'd0;
     for (int k = 0; k < HS; k++) begin
       fresh_window_q[k] <= slot_window[k];
       fresh_level_q[k] <= 3'(slot_depth[k]);
@@ -1215,7 +1106,7 @@ module pfd_lane_loop #(
   end
 
   always_ff @(posedge state_clk) begin
-    position_select_q <= 32'(1) << next_position[4:0];
+    line_select_q <= 32'(1) << next_position[4:0];
   end
 
   // Full lengths also take a settled cut in cycles without a beat
@@ -1230,15 +1121,13 @@ module pfd_lane_loop #(
     if (go) begin
       base_q <= next_base;
       offset_q <= next_offset;
-      cut_q <= next_cut;
-      length_go_q <= 1'b1;
+      length_shift_q <= done ? count : 6'd0;
       same_q <= next_same;
       pending_level_q <= next_pending_level;
     end else begin
       base_q <= settled;
       offset_q <= '0;
-      cut_q <= '0;
-      length_go_q <= 1'b0;
+      length_shift_q <= '0;
       same_q <= settled_same;
     end
   end
