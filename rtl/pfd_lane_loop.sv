@@ -115,6 +115,7 @@ module pfd_lane_loop #(
   logic [29:0]        own_header;
   logic [7:0][24:0]   base_q;
   logic [7:0][6:0]    offset_q;
+  logic [7:0]         cut_q;
   logic               pending_q;
   logic [2:0]         pending_level_q;
   logic [7:0][6:0]    reach_q;
@@ -129,17 +130,28 @@ module pfd_lane_loop #(
   logic [HS-1:0][2:0] fresh_level_q;
   logic [HS-1:0][6:0] fresh_reach_q;
   logic [HS-1:0][5:0] fresh_end_q;
-  logic [5:0]         fresh_shift_q;
-  logic [5:0]         length_shift_q;
+  logic [5:0]         count_q;
+  logic               length_go_q;
+  logic [5:0]         fresh_shift;
+  logic [5:0]         length_shift;
   logic [7:0][5:0]    owed_now;
-  logic [7:0]         owing_q;
+  logic [7:0]         owing_within_q;
+  logic [7:0]         owing_after_q;
+  logic [7:0]         own_owing;
+  logic [7:0]         own_continuation_left;
   logic [7:0]         saved_owing;
+
+  // The beat's advance is applied in the cycle after it: the count is registered in every cycle
+  // with a beat, and the registered done decides whether the beat was finished. This keeps done off
+  // the shift registers, and the length registers take no shift after a settle.
+  assign fresh_shift = done_q ? count_q : 6'd0;
+  assign length_shift = (length_go_q && done_q) ? count_q : 6'd0;
 
   // Window ends of the units opened in the previous cycle are settled here rather than at the end
   // of that cycle, which keeps their subtract off the slot path.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      owed_now[i] = (owed_q[i] > fresh_shift_q) ? owed_q[i] - fresh_shift_q : 6'd0;
+      owed_now[i] = (owed_q[i] > fresh_shift) ? owed_q[i] - fresh_shift : 6'd0;
       saved_owing[i] = saved_owed[i] != '0;
     end
     for (int k = 0; k < HS; k++) begin
@@ -149,7 +161,7 @@ module pfd_lane_loop #(
       if (fresh_reach_q[k] < window_reach) begin
         window_reach = fresh_reach_q[k];
       end
-      after = (window_reach > {1'b0, fresh_shift_q}) ? 6'(window_reach - {1'b0, fresh_shift_q}) : 6'd0;
+      after = (window_reach > {1'b0, fresh_shift}) ? 6'(window_reach - {1'b0, fresh_shift}) : 6'd0;
       if (fresh_q[k]) begin
         owed_now[fresh_level_q[k]] = fresh_window_q[k] ? after : 6'd0;
       end
@@ -184,6 +196,8 @@ module pfd_lane_loop #(
   // since done settles last and would otherwise fan out to all of them at the end of the cycle.
   assign own_reach = done_q ? exact_after : reach_q;
   assign own_position = done_q ? 6'd0 : position_q;
+  assign own_owing = done_q ? owing_after_q : owing_within_q;
+  assign own_continuation_left = done_q ? 8'd0 : continuation_q;
   assign own_inner = (depth_q == 4'd0) ? FAR : own_reach[depth_q[2:0]-3'd1];
 
   // A size line left at the end of the previous beat is read here from that beat's held copy, at
@@ -201,7 +215,10 @@ module pfd_lane_loop #(
     own_header = line_pending_q ? line : header_q;
   end
 
-  // Full lengths of the previous cycle, with an undecided cut settled
+  // Full lengths of the previous cycle, with an undecided cut settled. A unit cut to its parent in
+  // that cycle has the parent's reach from the beat's start as its length, which its reach flop
+  // holds, so the length flops take the unit's own length whether or not it was cut, and the cut is
+  // applied here. This keeps the late cut compare off the 200 length flops.
   logic [7:0][24:0]   settled;
   logic               settled_cut;
   logic [7:0]         settled_same;
@@ -211,8 +228,8 @@ module pfd_lane_loop #(
     logic [24:0]      parent;
     logic [6:0]       offset;
     for (int i = 0; i < 8; i++) begin
-      offset = offset_q[i] - {1'b0, length_shift_q};
-      summed[i] = base_q[i] + {{18{offset[6]}}, offset};
+      offset = (cut_q[i] ? 7'd0 : offset_q[i]) - {1'b0, length_shift};
+      summed[i] = (cut_q[i] ? {18'd0, reach_q[i]} : base_q[i]) + {{18{offset[6]}}, offset};
     end
     parent = summed[pending_level_q-3'd1];
     settled = summed;
@@ -350,8 +367,8 @@ module pfd_lane_loop #(
     .reach               (own_reach),
     .inner               (own_inner),
     .same                (same_q),
-    .owing               (owing_q),
-    .continuation_left   (continuation_q),
+    .owing               (own_owing),
+    .continuation_left   (own_continuation_left),
     .continuation        (own_continuation),
     .continuation_more   (own_continuation_more),
     .payload             (own_payload),
@@ -954,12 +971,14 @@ module pfd_lane_loop #(
   logic [5:0]         next_position;
   logic [7:0][24:0]   next_base;
   logic [7:0][6:0]    next_offset;
+  logic [7:0]         next_cut;
   logic [7:0][6:0]    next_reach;
   logic [7:0][6:0]    next_reach_after;
   logic [7:0]         next_undecided;
   logic [7:0]         next_same;
   logic [7:0][5:0]    next_owed;
-  logic [7:0]         next_owing;
+  logic [7:0]         next_owing_within;
+  logic [7:0]         next_owing_after;
   logic               next_pending;
   logic [2:0]         next_pending_level;
 
@@ -1002,8 +1021,10 @@ module pfd_lane_loop #(
     for (int i = 0; i < 8; i++) begin
       next_base[i] = full_in[i];
       next_offset[i] = 7'd0;
+      next_cut[i] = 1'b0;
       next_owed[i] = owed_in[i];
-      next_owing[i] = done ? owed_in[i] > count : owed_in[i] != '0;
+      next_owing_within[i] = owed_in[i] != '0;
+      next_owing_after[i] = owed_in[i] > count;
       next_reach[i] = reach_in[i];
       next_reach_after[i] = (reach_in[i] == FAR) ? far_next[i] : reach_in[i] - {1'b0, count};
     end
@@ -1015,15 +1036,12 @@ module pfd_lane_loop #(
       slot_level = slot_depth[k];
       level = 3'(slot_level);
       if (!slot_level[3]) begin
-        if (slot_cut[k]) begin
-          next_base[level] = {18'd0, slot_unit_reach[k]};
-          next_offset[level] = 7'd0;
-        end else begin
-          next_base[level] = {1'b0, slot_length[k]};
-          next_offset[level] = {1'b0, slot_end[k]};
-        end
+        next_base[level] = {1'b0, slot_length[k]};
+        next_offset[level] = {1'b0, slot_end[k]};
+        next_cut[level] = slot_cut[k];
         next_same[level] = slot_same_new[k];
-        next_owing[level] = extract[slot_encoding[k]] && (!done || slot_window_beyond[k]);
+        next_owing_within[level] = extract[slot_encoding[k]];
+        next_owing_after[level] = extract[slot_encoding[k]] && slot_window_beyond[k];
         next_reach[level] = slot_unit_reach[k];
         next_reach_after[level] = slot_unit_reach_advanced[k];
       end
@@ -1062,13 +1080,7 @@ module pfd_lane_loop #(
       started_q <= !done;
       fresh_q <= slot_done & slot_opened;
       continuation_q <= continuation_rest;
-      if (!started_q) begin
-        window_q <= 1'b0;
-      end
-      if (done) begin
-        window_q <= window_next_beat && !beat_last;
-        continuation_q <= '0;
-      end
+      window_q <= window_next_beat && !beat_last;
     end
   end
 
@@ -1094,8 +1106,9 @@ module pfd_lane_loop #(
     undecided_q <= next_undecided;
     done_q <= done;
     owed_q <= next_owed;
-    owing_q <= next_owing;
-    fresh_shift_q <= done ? count : 6'd0;
+    owing_within_q <= next_owing_within;
+    owing_after_q <= next_owing_after;
+    count_q <= count;
     for (int k = 0; k < HS; k++) begin
       fresh_window_q[k] <= slot_window[k];
       fresh_level_q[k] <= 3'(slot_depth[k]);
@@ -1121,13 +1134,15 @@ module pfd_lane_loop #(
     if (go) begin
       base_q <= next_base;
       offset_q <= next_offset;
-      length_shift_q <= done ? count : 6'd0;
+      cut_q <= next_cut;
+      length_go_q <= 1'b1;
       same_q <= next_same;
       pending_level_q <= next_pending_level;
     end else begin
       base_q <= settled;
       offset_q <= '0;
-      length_shift_q <= '0;
+      cut_q <= '0;
+      length_go_q <= 1'b0;
       same_q <= settled_same;
     end
   end

@@ -145,6 +145,6 @@ module pfd_lane_resume (
 
   assign fits_after = {32'd0, line_fits} >> header_end;
   assign end_line = header_end < 6'd32 && line_fits[header_end[4:0]];
-  assign reach_line = value[23:5] == '0 && fits_after[value[4:0]];
+  assign reach_line = value[23:5] == '0 && fits_after[{1'b0, value[4:0]}];
 
 endmodule
