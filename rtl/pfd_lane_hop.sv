@@ -11,7 +11,6 @@ module pfd_lane_hop (
   input  logic [3:0]        depth_in,
   input  logic [2:0]        encoding_in,
   input  logic [6:0]        outer_in,
-  input  logic [6:0]        outer_length,
   input  logic [7:0][6:0]   reach_in,
   input  logic [7:0]        same_in,
   input  logic [7:0]        line_in,
@@ -66,7 +65,6 @@ module pfd_lane_hop (
   output logic              error_length,
   output logic              same_new,
   output logic [6:0]        unit_reach_advanced,
-  output logic              parent_first,
   output logic              window_beyond,
   output logic [4:0]        window_length
 );
@@ -195,7 +193,6 @@ module pfd_lane_hop (
   logic [3:0]      alt_error_overflow;
   logic [3:0]      alt_error_length;
   logic [3:0][6:0] alt_unit_reach_advanced;
-  logic [3:0]      alt_parent_first;
   logic [3:0]      alt_window_beyond;
   logic [3:0][4:0] alt_window_length;
 
@@ -321,15 +318,12 @@ module pfd_lane_hop (
     assign reach_kept = reach - {1'b0, stop};
 
     // An undecided cut is settled in the full lengths only in the next cycle, which may already
-    // work on the next beat. The level's reach after this beat is left at its own unit's here, and
-    // whether the enclosing level ends first is found by comparing the reach with that level's
-    // length from the beat's start (both drop by the count). The loop then takes the enclosing
-    // level's reach after the beat at the start of the next beat.
+    // work on the next beat. The level's reach after this beat is therefore left at its own unit's,
+    // and the loop takes the nearer of it and the enclosing level's at the start of that beat.
     logic [7:0] far_limit;
 
     assign reach_after = reach - {1'b0, count};
     assign far_limit = 8'd95 + {2'd0, count};
-    assign alt_parent_first[alt] = outer_length != 7'd127 && reach > outer_length;
 
     always_comb begin
       if (far_cut) begin
@@ -466,7 +460,6 @@ module pfd_lane_hop (
   assign error_length = alt_error_length[alt_picked];
   assign same_new = alt_same[alt_picked];
   assign unit_reach_advanced = alt_unit_reach_advanced[alt_picked];
-  assign parent_first = alt_parent_first[alt_picked];
   assign window_beyond = alt_window_beyond[alt_picked];
   assign window_length = alt_window_length[alt_picked];
 

@@ -175,16 +175,17 @@ module pfd_lane_loop #(
   logic [16:0]        window_desc_q;
   logic               started_q;
 
-  // A level opened with its cut undecided keeps its own unit's reach after the beat. Where its
-  // parent ends first, which the slot found, the parent's reach after the beat is taken here
-  // instead, so that the parent's reach, which comes from the full lengths, stays off the slot.
+  // A level opened with its cut undecided keeps its own reach after the beat, and the nearer of that
+  // and its parent's is taken here. Both are exact below 95 and far (127) above, so the smaller one
+  // is the level's. Comparing the two flops here keeps the parent's reach after the beat, which
+  // comes from the full lengths, off the compare of the undecided cut in the slot.
   logic [7:0]         undecided_q;
   logic [7:0][6:0]    exact_after;
 
   always_comb begin
     exact_after = reach_after_q;
     for (int i = 1; i < 8; i++) begin
-      if (undecided_q[i]) begin
+      if (undecided_q[i] && reach_after_q[i-1] < reach_after_q[i]) begin
         exact_after[i] = reach_after_q[i-1];
       end
     end
@@ -242,36 +243,22 @@ module pfd_lane_loop #(
     end
   end
 
-  // Reach after the beat of every far level, and beside it the length from the beat's start while
-  // that reach is exact, which the slots compare against. A settled cut gives the pending level the
-  // length of its parent, so both are taken from the parent after the compare instead of before it.
+  // Reach after the beat of every far level. A settled cut gives the pending level the length of
+  // its parent, so its reach is taken from the parent after the compare instead of before it.
   logic [7:0][6:0] far_next;
-  logic [7:0][6:0] far_length;
-
-  function automatic logic [6:0] near_length(input logic [24:0] length, input logic [5:0] beat);
-    if (length[24:7] != '0 || {1'b0, length[6:0]} >= {1'b0, EXACT_LIMIT} + {2'd0, beat} || length[6:0] < {1'b0, beat}) begin
-      return FAR;
-    end
-    return length[6:0];
-  endfunction
 
   always_comb begin
     logic [7:0][6:0] from_sum;
-    logic [7:0][6:0] length_sum;
     for (int i = 0; i < 8; i++) begin
       from_sum[i] = near_reach(summed[i], count);
-      length_sum[i] = near_length(summed[i], count);
     end
     far_next = from_sum;
-    far_length = length_sum;
     if (settled_cut) begin
       far_next[pending_level_q] = from_sum[pending_level_q-3'd1];
-      far_length[pending_level_q] = length_sum[pending_level_q-3'd1];
     end
     if (use_saved) begin
       for (int i = 0; i < 8; i++) begin
         far_next[i] = near_reach({1'b0, saved_remaining[i]}, count);
-        far_length[i] = near_length({1'b0, saved_remaining[i]}, count);
       end
     end
   end
@@ -578,8 +565,6 @@ module pfd_lane_loop #(
   logic [HS-1:0][7:0]      slot_same;
   logic [HS-1:0][7:0]      slot_line;
   logic [HS-1:0]           slot_undecided_before;
-  logic [HS-1:0][7:0]      slot_fresh;
-  logic [HS-1:0]           slot_parent_first;
   logic [HS-1:0]           slot_blocked;
   logic [HS-1:0]           slot_same_new;
   logic [HS-1:0][6:0]      slot_unit_reach_advanced;
@@ -619,7 +604,6 @@ module pfd_lane_loop #(
   assign slot_same[0] = same_in;
   assign slot_line[0] = line_in;
   assign slot_undecided_before[0] = 1'b0;
-  assign slot_fresh[0] = '0;
 
   for (genvar slot = 0; slot < HS; slot++) begin : g_slot
     localparam int SIDES = (slot == 0) ? 2 : 1;
@@ -629,7 +613,6 @@ module pfd_lane_loop #(
     logic [SIDES-1:0][3:0]      in_depth;
     logic [SIDES-1:0][2:0]      in_encoding;
     logic [SIDES-1:0][6:0]      in_outer;
-    logic [SIDES-1:0][6:0]      in_outer_length;
     logic [SIDES-1:0][3:0]      in_closed_depth;
     logic [SIDES-1:0][2:0]      in_closed_encoding;
     logic [SIDES-1:0][6:0]      in_closed_outer;
@@ -658,7 +641,6 @@ module pfd_lane_loop #(
     logic [SIDES-1:0]           out_error_length;
     logic [SIDES-1:0]           out_same_new;
     logic [SIDES-1:0][6:0]      out_unit_reach_advanced;
-    logic [SIDES-1:0]           out_parent_first;
     logic [SIDES-1:0]           out_window_beyond;
     logic [SIDES-1:0][4:0]      out_window_length;
     logic                        pick;
@@ -671,9 +653,6 @@ module pfd_lane_loop #(
       assign in_depth = side_depth;
       assign in_encoding = side_encoding;
       assign in_outer = side_outer;
-      for (genvar side = 0; side < SIDES; side++) begin : g_length
-        assign in_outer_length[side] = (side_depth[side] == 4'd0) ? FAR : far_length[side_depth[side][2:0]-3'd1];
-      end
       assign in_closed_depth = side_closed_depth;
       assign in_closed_encoding = side_closed_encoding;
       assign in_closed_outer = side_closed_outer;
@@ -692,12 +671,6 @@ module pfd_lane_loop #(
       assign in_depth[0] = slot_depth[slot];
       assign in_encoding[0] = slot_encoding_in[slot];
       assign in_outer[0] = slot_outer[slot];
-      // A level opened by an earlier slot of this cycle has no full length yet. It is far whenever
-      // a later slot can find its cut undecided.
-      logic [3:0] parent;
-
-      assign parent = slot_depth[slot] - 4'd1;
-      assign in_outer_length[0] = (slot_depth[slot] == 4'd0 || slot_fresh[slot][parent[2:0]]) ? FAR : far_length[parent[2:0]];
       assign in_closed_depth[0] = cascade(slot_depth[slot], slot_same[slot]);
       assign in_closed_encoding[0] = codes[in_closed_depth[0][2:0]];
       assign in_closed_outer[0] = (in_closed_depth[0] == 4'd0) ? FAR : slot_reach[slot][in_closed_depth[0][2:0]-3'd1];
@@ -716,7 +689,6 @@ module pfd_lane_loop #(
         .depth_in         (in_depth[side]),
         .encoding_in      (in_encoding[side]),
         .outer_in         (in_outer[side]),
-        .outer_length     (in_outer_length[side]),
         .reach_in         (slot_reach[slot]),
         .same_in          (slot_same[slot]),
         .line_in          (slot_line[slot]),
@@ -767,7 +739,6 @@ module pfd_lane_loop #(
         .error_length     (out_error_length[side]),
         .same_new           (out_same_new[side]),
         .unit_reach_advanced(out_unit_reach_advanced[side]),
-        .parent_first       (out_parent_first[side]),
         .window_beyond      (out_window_beyond[side]),
         .window_length      (out_window_length[side])
       );
@@ -795,7 +766,6 @@ module pfd_lane_loop #(
     assign slot_error_length[slot] = out_error_length[pick];
     assign slot_same_new[slot] = out_same_new[pick];
     assign slot_unit_reach_advanced[slot] = out_unit_reach_advanced[pick];
-    assign slot_parent_first[slot] = out_parent_first[pick];
     assign slot_window_beyond[slot] = out_window_beyond[pick];
     assign slot_window_length[slot] = out_window_length[pick];
 
@@ -832,7 +802,6 @@ module pfd_lane_loop #(
 
     if (slot + 1 < HS) begin : g_chain
       assign slot_undecided_before[slot+1] = slot_undecided_before[slot] || (slot_active[slot] && slot_undecided[slot]);
-      assign slot_fresh[slot+1] = slot_fresh[slot] | ((slot_active[slot] && !slot_blocked[slot] && slot_opened[slot]) ? 8'(1) << slot_depth[slot][2:0] : 8'd0);
       assign slot_reach[slot+1] = slot_blocked[slot] ? slot_reach[slot] : hop_reach[slot];
       assign slot_same[slot+1] = slot_blocked[slot] ? slot_same[slot] : hop_same[slot];
       assign slot_line[slot+1] = slot_blocked[slot] ? slot_line[slot] : hop_line[slot];
@@ -1079,7 +1048,7 @@ module pfd_lane_loop #(
       if (slot_done[k] && slot_opened[k] && slot_undecided[k]) begin
         next_pending = 1'b1;
         next_pending_level = level;
-        next_undecided[level] = slot_parent_first[k];
+        next_undecided[level] = 1'b1;
       end
     end
 
