@@ -151,11 +151,12 @@ the loop's beat is copied into a held register (about 2,400 flops) in the same
 cycle. If the loop keeps the beat, it runs from the held copy in the following
 cycles while stages 2 and 3 keep the two beats behind it, and it returns to
 stage 3 once the held beat is finished. The decision reaches only the held
-flag and a few control flops. The loop's own state flops keep each level's
-values within the beat (the reach after it too), and the next cycle applies
-the beat's advance by the registered decision, so the decision does not fan
-out to them either. A held beat costs only its own extra cycles, so a beat
-with two unit boundaries takes two cycles whether or not traffic follows it.
+flag and a few control flops. The loop's own state flops keep the values
+within the beat and after it side by side (each level's reach and whether it
+owes a window), or only the beat's count, and the next cycle applies the
+beat's advance by the registered decision, so the decision does not fan out to
+them either. A held beat costs only its own extra cycles, so a beat with two
+unit boundaries takes two cycles whether or not traffic follows it.
 
 A header that starts in a beat but cannot end in it takes no slot there. The
 slot that reaches its first byte stops there, and the loop keeps the header's
@@ -978,29 +979,27 @@ Clock gates are the kit's ICG cells behind ``pfd_clock_gate``, with the test
 enable tied to ``scan_en``. The tree reaches a gate 200 to 250 ps before the
 registers behind it, so a gate's enable must come from flops through a few
 gates at most, never from an input pin or from the state loop's decision.
-Where the load decision comes late, the register loads on an earlier
-condition and a copy covers the late case (the lane's stages 2 and 3 with
-its held beat), or the register takes data that is never read while it is
-not valid (the lane's input
-buffer, the extractor's upper staging word, the top's skid entries). Every level has full scan. Flops are swapped to
-scan flops (SDFH) by a script on the database, and chains are stitched by
-location. The kit's SDFH has only a QN output, so the chains invert, and a
-shift test must expect the inversions. A chain holds at most about 500 flops,
-which sets the number of chains from the flop counts. The top's and the
-extractor's counts in the table are from the first synthesis, and their chain
-counts leave some room above them. The lane's count is from its latest
-placement, with the held beat. At that count 18 chains held 571 flops each,
-so the lane has 21 chains of at most 489. The changed RTL's lane holds
-10,511 flops at global placement, one chain's flop over the 21 chains'
-capacity, and is listed as open until its chains are counted again.
+Where the load decision comes late, the register loads on an earlier condition
+and a copy covers the late case (the lane's stages 2 and 3 with its held
+beat), or the register takes data that is never read while it is not valid
+(the lane's input buffer, the extractor's upper staging word, the top's skid
+entries). Every level has full scan. Flops are swapped to scan flops (SDFH) by
+a script on the database, and chains are stitched by location. The kit's SDFH
+has only a QN output, so the chains invert, and a shift test must expect the
+inversions. A chain holds at most about 500 flops, which sets the number of
+chains from the flop counts. The top's and the extractor's counts in the table
+are from the first synthesis, and their chain counts leave some room above
+them. The lane's count is from its latest placement. Its 10,565 flops would
+overrun 21 chains of 500, so the lane has 22 chains, of at most 481 flops at
+global placement.
 
 ===============  ======  ===============  ==================  ================
 Level            Chains  Capacity         Flops               Scan pins
 ===============  ======  ===============  ==================  ================
 Top              22      11,000 flops     10,101              [21:0]
-Lane k           21      10,500 flops     10,263              [22+21k+20:22+21k]
-Extractor        26      13,000 flops     12,191              [131:106]
-Cluster          132                                          132 in, 132 out
+Lane k           22      11,000 flops     10,565              [22+22k+21:22+22k]
+Extractor        26      13,000 flops     12,191              [135:110]
+Cluster          136                                          136 in, 136 out
 ===============  ======  ===============  ==================  ================
 
 At 100 MHz a full chain loads in 5 us.

@@ -13,6 +13,7 @@ its reroute, with the changed nets timed on their global routes.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+loop mends timing      ed08b15  pfd_lane        placement    -268.5            -1.1                      10,790
 loop mends timing      3ee19fe  pfd_lane        placement    -374.6            -3.5                      10,678
 eleventh route         602e864  pfd_cluster     clock tree   -79.8   -355      +7.1
 eleventh route         602e864  pfd_lane        final        -79.0   -24,433   -9.3              0
@@ -222,8 +223,9 @@ Records
   tap of their own with a trunk that sets their lead, which met input hold
   at the tree but not on the global routes; kept out of the flow.
 * *Loop mends at placement*: the lane placed with ``done`` kept off the
-  loop's wide flops and with the rate mend for chunk size lines, where the
-  loop's time goes, and what is left to try.
+  loop's wide flops and with the rate mend for chunk size lines, then a
+  second round of the loop's RTL against its placed paths, where the loop's
+  time goes, and what is left to try.
 * *Eleventh route*: ``make -j3 signoff`` from a clean clone of 602e864
   (RTL before the five mends), partitions equal to the tenth route, the top's
   tree with cb0bbaf, and the top's incremental global route after the hold

@@ -49,7 +49,7 @@ under `runs/`). Timing figures before the clock tree are at ideal clocks.
 | Lane throughput | 204.8 Gb/s | 204.8 Gb/s (`bench_lane_gbps`) | bench, ff178d5 |
 | First beat to first window | at most 20 cycles | 18 cycles (`latency`); 26 cycles for a first beat held for nine headers (`held_latency`, a listed miss) | bench and `scripts/known_misses.py`, ff178d5 |
 | Back-to-back one-beat segments | half rate, 102.4 Gb/s (review R9) | 107.9 Gb/s | bench, ff178d5 |
-| Core clock at placement, lane | WNS at least -62 ps (5%) | -46.6 ps on the held-beat lane (RTL 283fe6f read -203.7 ps, the stage registers' load select behind the state loop); the changed RTL reads -374.6 ps with 83,768 cells, inside the state loop (record *Loop mends at placement*) | seventh route, c9cf4b9 (fourth route, 326c5a1); trial of 3ee19fe |
+| Core clock at placement, lane | WNS at least -62 ps (5%) | -46.6 ps on the held-beat lane (RTL 283fe6f read -203.7 ps, the stage registers' load select behind the state loop); the changed RTL reads -268.5 ps with 83,366 cells after a second round on its state loop (-374.6 ps at 3ee19fe), inside the state loop (record *Loop mends at placement*) | seventh route, c9cf4b9 (fourth route, 326c5a1); trial of ed08b15 |
 | Core clock at placement, extractor | WNS at least -62 ps | +104.8 ps with the output port registers held at their pins (seventh route, before that change: -103.5 ps, all at output ports); +92.4 ps with the changed staging | tenth route, 8955671; trial of 737528f |
 | Core clock at placement, top | WNS at least -62 ps | +882.7 ps on the partitions' placement views | fourth route, 326c5a1 |
 | Core clock after the tree | no negative slack at sign-off | lane -18.1 ps (TNS -0.19 ns), extractor +0.6 ps; top -25.0 ps on the partitions' routed views (seventh route -52.7 ps) | tenth route, 8955671 |
@@ -66,7 +66,7 @@ under `runs/`). Timing figures before the clock tree are at ideal clocks.
 | SLVT share | at most 32% | lane 17.4%, extractor 7.0% and top 2.0% routed | fourth route (`check_targets.py`) |
 | Mutants, all modules | 26 of 30 | lane 27, extractor 28, cluster 24 (row `pfd_cluster:mutants:all`) | signoff --only mutants, 9f356bc (lane, cluster) and 01885dc (extractor) |
 | Mutants, control logic | 14 of 20 | 20 of 20 at every level | signoff --only mutants, 9f356bc and 01885dc |
-| Coverage | 90% of lines and branches | lane 99.2% and 98.9%, extractor 100% and 100%, cluster 99.5% and 99.2% | signoff --only coverage, 9f356bc (lane, cluster) and 01885dc (extractor) |
+| Coverage | 90% of lines and branches | lane 99.3% and 99.3%, extractor 100% and 100%, cluster 99.5% and 99.5% | signoff --only coverage, ed08b15 (lane, cluster) and 01885dc (extractor) |
 | Scan shift | every chain shifts | lane 20 items, extractor 28 and cluster 122 (120 chains, 53,645 flops) on the routed netlists | scan_shift.py, fourth route |
 | Global route | no overflow | lane 0, extractor 0; top 0 after 31 extra rounds with the link repeaters (1,985 after the stock 30); 0 after 14 with only the long or critical links buffered | fourth route (top 791803c); top link repeaters, 281c7f7 (trial) |
 | Detailed route | no violations | lane 0 after six rounds (52 min), extractor 0 after seven (81 min); top 0 after twelve (3 h 17 min on the earlier machine, with the supply stubs at the extractor's pins removed) | tenth route (partitions); seventh route (top, 39e0e6f) |
@@ -111,9 +111,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 * The changed RTL has not been laid out. Every level needs a new pass from
   synthesis, and `signoff` whole runs of it at every level, before the
   figures above stand for the current RTL. At placement the changed lane
-  reads -374.6 ps of setup at SS with 83,768 cells, against -46.6 ps with 65,634 before the mends, all
-  inside the state loop, so the loop needs more work before the next pass
-  (record *Loop mends at placement*).
+  reads -268.5 ps of setup at SS with 83,366 cells, against -46.6 ps with
+  65,634 before the mends, all inside the state loop, so the loop needs more
+  work before the next pass (record *Loop mends at placement*, row
+  `flow/pfd_lane/placement_wns`).
 * A first beat that the loop holds for extra cycles delays its first window
   by as many cycles: at `HEADER_SLOTS` = 1 a first beat with four headers
   gives 21 cycles and one with nine chunk size lines 26, against 20 (test
@@ -122,10 +123,6 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   the kept edges' pins) has no flow, configuration or run yet. The
   extractor's routed utilization projects to 49.3% after the strip against
   at most 48% (fourth route, row `targets/utilization`).
-* The changed lane has 10,511 scan flops at global placement, so its longest
-  chain holds 501 flops against the 500 that the floorplan check allows (row
-  `floorplan/pfd_lane/chain_length`). The chain count and the lane's scan
-  ports rise to 22 with the next rework of the state loop.
 * In the ingress FIFO, the upper half's wait term (`hi_waited`) can never
   decide a write, since the cycle that sets it has already read the upper
   half. It is left in the RTL and listed here.
