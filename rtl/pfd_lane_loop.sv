@@ -542,13 +542,12 @@ module pfd_lane_loop #(
     return place < 7'd32 && fits[place[4:0]];
   endfunction
 
+  for (genvar q = 0; q < 32; q++) begin : g_line_ends
+    assign line_ends[q] = {chunk_reach_line[q], chunk_end_line[q], line_at(line_fits, 7'(q + 9)),
+                           line_at(line_fits, 7'(q + 5))};
+  end
+
   always_comb begin
-    for (int q = 0; q < 32; q++) begin
-      line_ends[q][0] = line_at(line_fits, 7'(q + 5));
-      line_ends[q][1] = line_at(line_fits, 7'(q + 9));
-      line_ends[q][2] = chunk_end_line[q];
-      line_ends[q][3] = chunk_reach_line[q];
-    end
     for (int i = 0; i < 8; i++) begin
       line_in[i] = line_at(line_fits, reach_in[i]);
     end
