@@ -35,7 +35,9 @@ The columns after WNS are the worst slack at ``offset_q``, ``base_q``,
 ``case_reach``). The lane bench at ``HEADER_SLOTS`` 1 to 3 and the lane's and
 the cluster's benches pass on every commit of the table from a35dfd6 on, and
 coverage on a35dfd6, 3ee19fe and ed08b15. ed08b15 (placement TNS -144.5 ns)
-is the one the branch keeps, at f74eed0.
+is the one the branch keeps, at f74eed0. b0bc581 only rewrites one loop of
+it for Icarus, and equiv_simple proves the loop unchanged, so it was not
+placed again.
 
 Where the time goes
 -------------------
