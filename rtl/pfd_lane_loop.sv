@@ -79,32 +79,11 @@ module pfd_lane_loop #(
   localparam int HS = HEADER_SLOTS;
   localparam int ERROR_BITS = $clog2(HS + 2);
 
-  localparam logic [2:0] KIND_DONE = 3'd0;
-  localparam logic [2:0] KIND_BAD = 3'd1;
-  localparam logic [2:0] KIND_OVER = 3'd2;
-  localparam logic [2:0] KIND_OPEN = 3'd3;
-
-  localparam logic [1:0] PHASE_SIZE = 2'd1;
-  localparam logic [1:0] PHASE_EXT = 2'd2;
-  localparam logic [1:0] PHASE_CR = 2'd3;
-
   localparam logic [2:0] ENC_HTTP2 = 3'd2;
   localparam logic [2:0] ENC_TLS = 3'd3;
 
   localparam logic [6:0] FAR = 7'd127;
   localparam logic [6:0] EXACT_LIMIT = 7'd95;
-
-  function automatic logic [6:0] reach_of(input logic [5:0] header_end, input logic [23:0] length);
-    logic [7:0] sum;
-    if (length[23:7] != '0) begin
-      return FAR;
-    end
-    sum = {2'd0, header_end} + {1'b0, length[6:0]};
-    if (sum >= 8'd127) begin
-      return FAR;
-    end
-    return sum[6:0];
-  endfunction
 
   // Reach after the beat of a level that was far. Its length is compared against the limit plus
   // the count, so that no full-width subtract comes before the compare.
@@ -126,13 +105,6 @@ module pfd_lane_loop #(
     return kept;
   endfunction
 
-  function automatic logic [7:0] byte_at(input logic [255:0] beat, input int index);
-    if (index < 32) begin
-      return beat[8*index +: 8];
-    end
-    return 8'd0;
-  endfunction
-
   // Loop state
   logic [23:0]        program_q;
   logic [3:0]         levels_q;
@@ -143,6 +115,7 @@ module pfd_lane_loop #(
   logic [29:0]        own_header;
   logic [7:0][24:0]   base_q;
   logic [7:0][6:0]    offset_q;
+  logic [7:0]         cut_q;
   logic               pending_q;
   logic [2:0]         pending_level_q;
   logic [7:0][6:0]    reach_q;
@@ -157,17 +130,28 @@ module pfd_lane_loop #(
   logic [HS-1:0][2:0] fresh_level_q;
   logic [HS-1:0][6:0] fresh_reach_q;
   logic [HS-1:0][5:0] fresh_end_q;
-  logic [5:0]         fresh_shift_q;
-  logic [5:0]         length_shift_q;
+  logic [5:0]         count_q;
+  logic               length_go_q;
+  logic [5:0]         fresh_shift;
+  logic [5:0]         length_shift;
   logic [7:0][5:0]    owed_now;
-  logic [7:0]         owing_q;
+  logic [7:0]         owing_within_q;
+  logic [7:0]         owing_after_q;
+  logic [7:0]         own_owing;
+  logic [7:0]         own_continuation_left;
   logic [7:0]         saved_owing;
+
+  // The beat's advance is applied in the cycle after it: the count is registered in every cycle
+  // with a beat, and the registered done decides whether the beat was finished. This keeps done off
+  // the shift registers, and the length registers take no shift after a settle.
+  assign fresh_shift = done_q ? count_q : 6'd0;
+  assign length_shift = (length_go_q && done_q) ? count_q : 6'd0;
 
   // Window ends of the units opened in the previous cycle are settled here rather than at the end
   // of that cycle, which keeps their subtract off the slot path.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      owed_now[i] = (owed_q[i] > fresh_shift_q) ? owed_q[i] - fresh_shift_q : 6'd0;
+      owed_now[i] = (owed_q[i] > fresh_shift) ? owed_q[i] - fresh_shift : 6'd0;
       saved_owing[i] = saved_owed[i] != '0;
     end
     for (int k = 0; k < HS; k++) begin
@@ -177,7 +161,7 @@ module pfd_lane_loop #(
       if (fresh_reach_q[k] < window_reach) begin
         window_reach = fresh_reach_q[k];
       end
-      after = (window_reach > {1'b0, fresh_shift_q}) ? 6'(window_reach - {1'b0, fresh_shift_q}) : 6'd0;
+      after = (window_reach > {1'b0, fresh_shift}) ? 6'(window_reach - {1'b0, fresh_shift}) : 6'd0;
       if (fresh_q[k]) begin
         owed_now[fresh_level_q[k]] = fresh_window_q[k] ? after : 6'd0;
       end
@@ -191,28 +175,50 @@ module pfd_lane_loop #(
   logic [16:0]        window_desc_q;
   logic               started_q;
 
+  // A level opened with its cut undecided keeps its own reach after the beat, and the nearer of that
+  // and its parent's is taken here. Both are exact below 95 and far (127) above, so the smaller one
+  // is the level's. Comparing the two flops here keeps the parent's reach after the beat, which
+  // comes from the full lengths, off the compare of the undecided cut in the slot.
+  logic [7:0]         undecided_q;
+  logic [7:0][6:0]    exact_after;
+
+  always_comb begin
+    exact_after = reach_after_q;
+    for (int i = 1; i < 8; i++) begin
+      if (undecided_q[i] && reach_after_q[i-1] < reach_after_q[i]) begin
+        exact_after[i] = reach_after_q[i-1];
+      end
+    end
+  end
+
   // The state flops hold the values within the beat and after it side by side, and the previous
   // cycle's done picks one here. This keeps done off the data inputs of the wide state registers,
   // since done settles last and would otherwise fan out to all of them at the end of the cycle.
-  assign own_reach = done_q ? reach_after_q : reach_q;
+  assign own_reach = done_q ? exact_after : reach_q;
   assign own_position = done_q ? 6'd0 : position_q;
+  assign own_owing = done_q ? owing_after_q : owing_within_q;
+  assign own_continuation_left = done_q ? 8'd0 : continuation_q;
   assign own_inner = (depth_q == 4'd0) ? FAR : own_reach[depth_q[2:0]-3'd1];
 
   // A size line left at the end of the previous beat is read here from that beat's held copy, at
   // the position where the last slot stopped. Picking it at the end of the previous cycle would
-  // put a second pick behind the slots.
+  // put a second pick behind the slots. The pick takes the position one-hot from flops of its own,
+  // so that neither a decoder nor the buffers of the start logic's position come before it.
+  logic [31:0] line_select_q;
+
   always_comb begin
     logic [29:0] line;
     line = '0;
     for (int q = 0; q < 32; q++) begin
-      if (position_q[4:0] == 5'(q)) begin
-        line = {last_chunk_phase[q], 1'b0, last_chunk_digits[q], last_chunk_size[q]};
-      end
+      line = line | ({30{line_select_q[q]}} & {last_chunk_phase[q], 1'b0, last_chunk_digits[q], last_chunk_size[q]});
     end
     own_header = line_pending_q ? line : header_q;
   end
 
-  // Full lengths of the previous cycle, with an undecided cut settled
+  // Full lengths of the previous cycle, with an undecided cut settled. A unit cut to its parent in
+  // that cycle has the parent's reach from the beat's start as its length, which its reach flop
+  // holds, so the length flops take the unit's own length whether or not it was cut, and the cut is
+  // applied here. This keeps the late cut compare off the 200 length flops.
   logic [7:0][24:0]   settled;
   logic               settled_cut;
   logic [7:0]         settled_same;
@@ -222,8 +228,8 @@ module pfd_lane_loop #(
     logic [24:0]      parent;
     logic [6:0]       offset;
     for (int i = 0; i < 8; i++) begin
-      offset = offset_q[i] - {1'b0, length_shift_q};
-      summed[i] = base_q[i] + {{18{offset[6]}}, offset};
+      offset = (cut_q[i] ? 7'd0 : offset_q[i]) - {1'b0, length_shift};
+      summed[i] = (cut_q[i] ? {18'd0, reach_q[i]} : base_q[i]) + {{18{offset[6]}}, offset};
     end
     parent = summed[pending_level_q-3'd1];
     settled = summed;
@@ -361,8 +367,8 @@ module pfd_lane_loop #(
     .reach               (own_reach),
     .inner               (own_inner),
     .same                (same_q),
-    .owing               (owing_q),
-    .continuation_left   (continuation_q),
+    .owing               (own_owing),
+    .continuation_left   (own_continuation_left),
     .continuation        (own_continuation),
     .continuation_more   (own_continuation_more),
     .payload             (own_payload),
@@ -460,117 +466,88 @@ module pfd_lane_loop #(
     continuation_rest[continuation_level] = 1'b0;
   end
 
-  // Header cut at the end of the previous beat or segment
+  // Header cut at the end of the previous beat or segment, worked out for both sources and then
+  // selected, which keeps use_saved and its selects out of the way of the resumed header
   logic        resume;
   logic [2:0]  resume_kind;
   logic [5:0]  resume_end;
   logic [23:0] resume_value;
   logic [29:0] resume_header;
+  logic [6:0]  resume_reach;
+  logic        resume_zero;
+  logic        resume_end_line;
+  logic        resume_reach_line;
+  logic [1:0]        side_resume;
+  logic [1:0][2:0]   side_resume_kind;
+  logic [1:0][5:0]   side_resume_end;
+  logic [1:0][23:0]  side_resume_value;
+  logic [1:0][29:0]  side_resume_header;
+  logic [1:0][6:0]   side_resume_reach;
+  logic [1:0]        side_resume_zero;
+  logic [1:0]        side_resume_end_line;
+  logic [1:0]        side_resume_reach_line;
+  logic [1:0][29:0]  source_header;
+  logic [1:0][2:0]   source_code;
+  logic [1:0]        source_payload;
 
-  always_comb begin
-    logic [2:0]  code;
-    logic [3:0]  place;
-    logic [2:0]  digits;
-    logic [23:0] gathered;
-    logic [4:0]  total;
-    code = codes[depth_in[2:0]];
-    place = header_in[27:24];
-    digits = header_in[26:24];
-    gathered = header_in[23:0];
-    total = {2'd0, digits} + {2'd0, size_digits};
-    resume = header_in != '0 && !payload;
-    resume_kind = KIND_DONE;
-    resume_end = 6'd1;
-    resume_value = gathered;
-    resume_header = '0;
-    if (code == ENC_TLS) begin
-      resume_end = 6'd5 - {2'd0, place};
-      case (place)
-        4'd4: resume_value = {8'd0, gathered[7:0], byte_at(data, 0)};
-        4'd3: resume_value = {8'd0, byte_at(data, 0), byte_at(data, 1)};
-        4'd2: resume_value = {8'd0, byte_at(data, 1), byte_at(data, 2)};
-        default: resume_value = {8'd0, byte_at(data, 2), byte_at(data, 3)};
-      endcase
-      if (resume_end > count) begin
-        resume_kind = KIND_OPEN;
-        resume_header[27:24] = place + count[3:0];
-        if (place + count[3:0] == 4'd4) begin
-          resume_header[7:0] = byte_at(data, 3 - int'(place));
-        end
-      end
-    end else if (code == ENC_HTTP2) begin
-      resume_end = 6'd9 - {2'd0, place};
-      case (place)
-        4'd1: resume_value = {gathered[7:0], byte_at(data, 0), byte_at(data, 1)};
-        4'd2: resume_value = {gathered[15:0], byte_at(data, 0)};
-        default: resume_value = gathered;
-      endcase
-      if (resume_end > count) begin
-        resume_kind = KIND_OPEN;
-        resume_header[27:24] = place + count[3:0];
-        if (place == 4'd1 && count == 6'd1) begin
-          resume_header[23:0] = {8'd0, gathered[7:0], byte_at(data, 0)};
-        end else if (place < 4'd3) begin
-          resume_header[23:0] = resume_value;
-        end else begin
-          resume_header[23:0] = gathered;
-        end
-      end
-    end else begin
-      case (header_in[29:28])
-        PHASE_SIZE: begin
-          resume_value = (gathered << (4 * int'(size_digits))) | size_value;
-          if (total >= 5'd7) begin
-            resume_kind = KIND_OVER;
-            resume_end = 6'd7 - {3'd0, digits};
-          end else begin
-            resume_kind = size_kind;
-            resume_end = size_end;
-            resume_header[29:28] = size_phase;
-            resume_header[26:24] = total[2:0];
-            resume_header[23:0] = resume_value;
-          end
-        end
-        PHASE_EXT: begin
-          resume_header = header_in;
-          case (extension_kind)
-            2'd0: resume_kind = KIND_OPEN;
-            2'd1: begin
-              resume_kind = KIND_OPEN;
-              resume_header[29:28] = PHASE_CR;
-            end
-            2'd2: resume_kind = KIND_DONE;
-            default: resume_kind = KIND_BAD;
-          endcase
-          resume_end = extension_end;
-        end
-        default: begin
-          resume_kind = line_feed ? KIND_DONE : KIND_BAD;
-          resume_end = 6'd1;
-        end
-      endcase
-    end
+  assign source_header = {saved_header, own_header};
+  assign source_code = {saved_program[3*saved_depth[2:0] +: 3], program_q[3*depth_q[2:0] +: 3]};
+  assign source_payload = {saved_payload, own_payload};
+
+  for (genvar source = 0; source < 2; source++) begin : g_resume
+    pfd_lane_resume u_resume (
+      .header        (source_header[source]),
+      .code          (source_code[source]),
+      .payload       (source_payload[source]),
+      .first_bytes   (data[31:0]),
+      .count         (count),
+      .line_fits     (line_fits),
+      .size_kind     (size_kind),
+      .size_end      (size_end),
+      .size_value    (size_value),
+      .size_digits   (size_digits),
+      .size_phase    (size_phase),
+      .extension_kind(extension_kind),
+      .extension_end (extension_end),
+      .line_feed     (line_feed),
+      .resume        (side_resume[source]),
+      .kind          (side_resume_kind[source]),
+      .header_end    (side_resume_end[source]),
+      .value         (side_resume_value[source]),
+      .header_out    (side_resume_header[source]),
+      .reach         (side_resume_reach[source]),
+      .zero          (side_resume_zero[source]),
+      .end_line      (side_resume_end_line[source]),
+      .reach_line    (side_resume_reach_line[source])
+    );
   end
+
+  assign resume = side_resume[use_saved];
+  assign resume_kind = side_resume_kind[use_saved];
+  assign resume_end = side_resume_end[use_saved];
+  assign resume_value = side_resume_value[use_saved];
+  assign resume_header = side_resume_header[use_saved];
+  assign resume_reach = side_resume_reach[use_saved];
+  assign resume_zero = side_resume_zero[use_saved];
+  assign resume_end_line = side_resume_end_line[use_saved];
+  assign resume_reach_line = side_resume_reach_line[use_saved];
 
   // Size lines that end in the beat, by the byte they start at. A slot decides whether to go on after
   // each place it can end, so these are looked up ahead: by the scanner for each candidate's ends,
   // and here for the close of each level, which comes from flops. The slots only pick them.
   logic [31:0][3:0] line_ends;
   logic [7:0]       line_in;
-  logic             resume_end_line;
-  logic             resume_reach_line;
 
   function automatic logic line_at(input logic [31:0] fits, input logic [6:0] place);
     return place < 7'd32 && fits[place[4:0]];
   endfunction
 
+  for (genvar q = 0; q < 32; q++) begin : g_line_ends
+    assign line_ends[q] = {chunk_reach_line[q], chunk_end_line[q], line_at(line_fits, 7'(q + 9)),
+                           line_at(line_fits, 7'(q + 5))};
+  end
+
   always_comb begin
-    for (int q = 0; q < 32; q++) begin
-      line_ends[q][0] = line_at(line_fits, 7'(q + 5));
-      line_ends[q][1] = line_at(line_fits, 7'(q + 9));
-      line_ends[q][2] = chunk_end_line[q];
-      line_ends[q][3] = chunk_reach_line[q];
-    end
     for (int i = 0; i < 8; i++) begin
       line_in[i] = line_at(line_fits, reach_in[i]);
     end
@@ -587,7 +564,6 @@ module pfd_lane_loop #(
   logic [HS-1:0][7:0]      slot_same;
   logic [HS-1:0][7:0]      slot_line;
   logic [HS-1:0]           slot_undecided_before;
-  logic [HS-1:0][7:0]      slot_fresh;
   logic [HS-1:0]           slot_blocked;
   logic [HS-1:0]           slot_same_new;
   logic [HS-1:0][6:0]      slot_unit_reach_advanced;
@@ -627,15 +603,6 @@ module pfd_lane_loop #(
   assign slot_same[0] = same_in;
   assign slot_line[0] = line_in;
   assign slot_undecided_before[0] = 1'b0;
-  assign slot_fresh[0] = '0;
-
-  logic [6:0] resume_reach;
-  logic       resume_zero;
-
-  assign resume_reach = reach_of(resume_end, resume_value);
-  assign resume_zero = resume_value == '0;
-  assign resume_end_line = line_at(line_fits, {1'b0, resume_end});
-  assign resume_reach_line = line_at(line_fits, resume_reach);
 
   for (genvar slot = 0; slot < HS; slot++) begin : g_slot
     localparam int SIDES = (slot == 0) ? 2 : 1;
@@ -645,7 +612,6 @@ module pfd_lane_loop #(
     logic [SIDES-1:0][3:0]      in_depth;
     logic [SIDES-1:0][2:0]      in_encoding;
     logic [SIDES-1:0][6:0]      in_outer;
-    logic [SIDES-1:0][6:0]      in_outer_after;
     logic [SIDES-1:0][3:0]      in_closed_depth;
     logic [SIDES-1:0][2:0]      in_closed_encoding;
     logic [SIDES-1:0][6:0]      in_closed_outer;
@@ -686,9 +652,6 @@ module pfd_lane_loop #(
       assign in_depth = side_depth;
       assign in_encoding = side_encoding;
       assign in_outer = side_outer;
-      for (genvar side = 0; side < SIDES; side++) begin : g_after
-        assign in_outer_after[side] = (side_depth[side] == 4'd0) ? FAR : far_next[side_depth[side][2:0]-3'd1];
-      end
       assign in_closed_depth = side_closed_depth;
       assign in_closed_encoding = side_closed_encoding;
       assign in_closed_outer = side_closed_outer;
@@ -707,12 +670,6 @@ module pfd_lane_loop #(
       assign in_depth[0] = slot_depth[slot];
       assign in_encoding[0] = slot_encoding_in[slot];
       assign in_outer[0] = slot_outer[slot];
-      // A level opened by an earlier slot of this cycle has no full length yet. Its reach after
-      // the beat is far whenever a later slot can find it far.
-      logic [3:0] parent;
-
-      assign parent = slot_depth[slot] - 4'd1;
-      assign in_outer_after[0] = (slot_depth[slot] == 4'd0 || slot_fresh[slot][parent[2:0]]) ? FAR : far_next[parent[2:0]];
       assign in_closed_depth[0] = cascade(slot_depth[slot], slot_same[slot]);
       assign in_closed_encoding[0] = codes[in_closed_depth[0][2:0]];
       assign in_closed_outer[0] = (in_closed_depth[0] == 4'd0) ? FAR : slot_reach[slot][in_closed_depth[0][2:0]-3'd1];
@@ -731,7 +688,6 @@ module pfd_lane_loop #(
         .depth_in         (in_depth[side]),
         .encoding_in      (in_encoding[side]),
         .outer_in         (in_outer[side]),
-        .outer_after      (in_outer_after[side]),
         .reach_in         (slot_reach[slot]),
         .same_in          (slot_same[slot]),
         .line_in          (slot_line[slot]),
@@ -845,7 +801,6 @@ module pfd_lane_loop #(
 
     if (slot + 1 < HS) begin : g_chain
       assign slot_undecided_before[slot+1] = slot_undecided_before[slot] || (slot_active[slot] && slot_undecided[slot]);
-      assign slot_fresh[slot+1] = slot_fresh[slot] | ((slot_active[slot] && !slot_blocked[slot] && slot_opened[slot]) ? 8'(1) << slot_depth[slot][2:0] : 8'd0);
       assign slot_reach[slot+1] = slot_blocked[slot] ? slot_reach[slot] : hop_reach[slot];
       assign slot_same[slot+1] = slot_blocked[slot] ? slot_same[slot] : hop_same[slot];
       assign slot_line[slot+1] = slot_blocked[slot] ? slot_line[slot] : hop_line[slot];
@@ -1015,11 +970,14 @@ module pfd_lane_loop #(
   logic [5:0]         next_position;
   logic [7:0][24:0]   next_base;
   logic [7:0][6:0]    next_offset;
+  logic [7:0]         next_cut;
   logic [7:0][6:0]    next_reach;
   logic [7:0][6:0]    next_reach_after;
+  logic [7:0]         next_undecided;
   logic [7:0]         next_same;
   logic [7:0][5:0]    next_owed;
-  logic [7:0]         next_owing;
+  logic [7:0]         next_owing_within;
+  logic [7:0]         next_owing_after;
   logic               next_pending;
   logic [2:0]         next_pending_level;
 
@@ -1054,6 +1012,7 @@ module pfd_lane_loop #(
     next_position = slot_position[HS];
     next_pending = 1'b0;
     next_pending_level = '0;
+    next_undecided = '0;
 
     next_same = same_kept;
 
@@ -1061,8 +1020,10 @@ module pfd_lane_loop #(
     for (int i = 0; i < 8; i++) begin
       next_base[i] = full_in[i];
       next_offset[i] = 7'd0;
+      next_cut[i] = 1'b0;
       next_owed[i] = owed_in[i];
-      next_owing[i] = done ? owed_in[i] > count : owed_in[i] != '0;
+      next_owing_within[i] = owed_in[i] != '0;
+      next_owing_after[i] = owed_in[i] > count;
       next_reach[i] = reach_in[i];
       next_reach_after[i] = (reach_in[i] == FAR) ? far_next[i] : reach_in[i] - {1'b0, count};
     end
@@ -1074,21 +1035,19 @@ module pfd_lane_loop #(
       slot_level = slot_depth[k];
       level = 3'(slot_level);
       if (!slot_level[3]) begin
-        if (slot_cut[k]) begin
-          next_base[level] = {18'd0, slot_unit_reach[k]};
-          next_offset[level] = 7'd0;
-        end else begin
-          next_base[level] = {1'b0, slot_length[k]};
-          next_offset[level] = {1'b0, slot_end[k]};
-        end
+        next_base[level] = {1'b0, slot_length[k]};
+        next_offset[level] = {1'b0, slot_end[k]};
+        next_cut[level] = slot_cut[k];
         next_same[level] = slot_same_new[k];
-        next_owing[level] = extract[slot_encoding[k]] && (!done || slot_window_beyond[k]);
+        next_owing_within[level] = extract[slot_encoding[k]];
+        next_owing_after[level] = extract[slot_encoding[k]] && slot_window_beyond[k];
         next_reach[level] = slot_unit_reach[k];
         next_reach_after[level] = slot_unit_reach_advanced[k];
       end
       if (slot_done[k] && slot_opened[k] && slot_undecided[k]) begin
         next_pending = 1'b1;
         next_pending_level = level;
+        next_undecided[level] = 1'b1;
       end
     end
 
@@ -1120,13 +1079,7 @@ module pfd_lane_loop #(
       started_q <= !done;
       fresh_q <= slot_done & slot_opened;
       continuation_q <= continuation_rest;
-      if (!started_q) begin
-        window_q <= 1'b0;
-      end
-      if (done) begin
-        window_q <= window_next_beat && !beat_last;
-        continuation_q <= '0;
-      end
+      window_q <= window_next_beat && !beat_last;
     end
   end
 
@@ -1149,10 +1102,12 @@ module pfd_lane_loop #(
     position_q <= next_position;
     reach_q <= next_reach;
     reach_after_q <= next_reach_after;
+    undecided_q <= next_undecided;
     done_q <= done;
     owed_q <= next_owed;
-    owing_q <= next_owing;
-    fresh_shift_q <= done ? count : 6'd0;
+    owing_within_q <= next_owing_within;
+    owing_after_q <= next_owing_after;
+    count_q <= count;
     for (int k = 0; k < HS; k++) begin
       fresh_window_q[k] <= slot_window[k];
       fresh_level_q[k] <= 3'(slot_depth[k]);
@@ -1160,6 +1115,10 @@ module pfd_lane_loop #(
       fresh_end_q[k] <= slot_end[k];
     end
     window_desc_q <= window_next_desc;
+  end
+
+  always_ff @(posedge state_clk) begin
+    line_select_q <= 32'(1) << next_position[4:0];
   end
 
   // Full lengths also take a settled cut in cycles without a beat
@@ -1174,13 +1133,15 @@ module pfd_lane_loop #(
     if (go) begin
       base_q <= next_base;
       offset_q <= next_offset;
-      length_shift_q <= done ? count : 6'd0;
+      cut_q <= next_cut;
+      length_go_q <= 1'b1;
       same_q <= next_same;
       pending_level_q <= next_pending_level;
     end else begin
       base_q <= settled;
       offset_q <= '0;
-      length_shift_q <= '0;
+      cut_q <= '0;
+      length_go_q <= 1'b0;
       same_q <= settled_same;
     end
   end
