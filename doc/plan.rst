@@ -802,8 +802,11 @@ width of 87.5 um it grew to 262 um tall and the die to about 530 x 390 um.
 The lane has been 110 um wide since then, which keeps the die about twice as
 wide as tall and still leaves room for a FIFO pair (86.5 um) above each lane.
 
-The table gives the outlines that the flow derives from the synthesis of the
-current RTL. Each partition has a core margin of 1.08 um on every side, and
+The table gives the outlines that the flow derived in run *eleventh route*,
+from the synthesis of RTL 3b678af. The RTL with the mends (*PFD design review*,
+"Changes after the first layout") synthesizes to a larger lane (9,028.7 um2 of standard
+cells at 97d4d94, which the flow derives 250.02 um tall), so the next pass
+redraws every outline, and the table will follow it. Each partition has a core margin of 1.08 um on every side, and
 sizes are rounded up to whole sites (0.054 um) and rows (0.27 um).
 
 ===========  ==================  ================================================================
@@ -821,7 +824,11 @@ The die's height is set by the lanes and the top region, since the
 extractor's column needs only 342.09 + 10 = 352.09 um. The extractor's core
 is the die's height less two 5 um edges and its core margins, rounded down
 to rows. Its width is the larger of the widths for 44% at base and for 47%
-after the strip (132.28 um), so the 44% sets it. The lanes stand at x =
+after the strip (132.28 um), so the 44% set it in that run. The flow now
+takes the second width at the routed size, the need times 1.075, because
+the routed extractor held 47.3% on an outline derived for 44.0% in run
+*twelfth route*. With the figures of the table that width is 142.2 um, so
+the second revision sets the extractor's width from the next pass on. The lanes stand at x =
 5.18, 124.99, 244.80 and 365.18 um and the extractor at x = 484.99 um, all
 at y = 4.99 um on the top's track grid, which leaves channels of 9.8 to 10.4
 um. The top region runs from x = 5 to 474.99 um and from y = 248.27 to 347.35
@@ -917,12 +924,14 @@ um.
 
 The extractor's utilization after the strip is (6,790.9 x 1.15 + 12,448.8)
 / (135.49 x 325.84) = 45.9%, from its synthesized area with the 1.15
-allowance, against the 48% limit. The flow sizes the outline with this
-figure, for at most 47%. The limit applies to the second revision's placed
-and routed extractor, which also carries its clock tree, hold buffers and
-repair, so its figure will be higher. The utilization script projected 49.3%
-from the fourth route's routed extractor on a core 4% lower, at the outline
-of that run (*abersoch-pfd*, section "Targets and results").
+allowance, against the 48% limit. The limit applies to the second
+revision's routed extractor, which also carries its clock tree, hold
+buffers and repair. The utilization script projected 49.3% from the fourth
+route's routed extractor and 48.7% from the twelfth route's, each on a core
+4% lower at the outline of its run. The flow therefore sizes the outline
+for at most 47% at the routed size (need x 1.075, see Outlines from
+synthesis), which gives 47.0% routed after the strip and 45.0% at base on
+the twelfth route's synthesis.
 
 West, south and east pins keep their positions and layers. North pins keep
 their order and x offsets on the lowered edge. For the pins to stay put,
