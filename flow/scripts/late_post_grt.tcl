@@ -13,6 +13,20 @@ proc pfd_legalize {} {
   }
 }
 
+# End of an incremental route, bounded
+# The incremental route stops after five rounds and leaves any overflow standing, instead of adding the
+# nets around the overflow round after round. A report with overflow in it then calls for a route of the
+# whole design with the stage's own arguments, which stops the stage if overflow still remains.
+proc pfd_route_changes { report } {
+  set file $::env(REPORTS_DIR)/$report
+  file delete $file
+  log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $file
+  if { [file exists $file] && [file size $file] > 0 } {
+    puts "Overflow left by the incremental route, routed again in full"
+    log_cmd global_route -congestion_report_file $file {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
+}
+
 # Setup and hold on the global routes
 if { [info exists ::env(PFD_GRT_REPAIR)] } {
   # scan_en and test_mode are held at 0 while setup is repaired, as in sign-off's functional mode, and the
@@ -38,10 +52,23 @@ if { [info exists ::env(PFD_GRT_REPAIR)] } {
   # it put them, since a move after it left 8 hold misses that no step mended.
   if { [info exists ::env(PFD_TOP_CLOCK_TCL)] } {
     source $::env(PFD_TOP_CLOCK_TCL)
-    pfd_hold_buffers_to_loads
+
+    # Hold buffers without padding
+    # The strip west of FIFO 0 holds most of the ingress hold buffers, and after the repair here it has no
+    # free site left with the one-site padding. The padded legalization then failed (DPL-0036) after it had
+    # moved 7,434 cells by 19.4 mm in all, 394 of them by over 10 um within 30 um of the west edge. The
+    # incremental route was left with 12,452 nets around a new hotspot there and stayed in its maze rounds
+    # for hours (tenth and eleventh routes), and a fresh route of that placement still had 38 gcells of
+    # overflow after 25 rounds. With the hold buffers unpadded the legalization passes and the hotspot does
+    # not form. Every other cell keeps its padding, so hold buffers abut only one another.
+    set_placement_padding -masters HB*xp67_ASAP7_75t_* -left 0 -right 0
+
+    # The window opens before the moves, so that every moved buffer's nets are routed again, also where
+    # the buffer lands on a legal site.
     log_cmd global_route -start_incremental
+    pfd_hold_buffers_to_loads
     pfd_legalize
-    log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_moves.rpt
+    pfd_route_changes congestion_post_hold_moves.rpt
     log_cmd estimate_parasitics -global_routing
     if { [catch { repair_timing_helper -hold -max_buffer_percent 10 -max_iterations 400 } message] } {
       puts "Hold repair stopped: $message"
@@ -51,7 +78,7 @@ if { [info exists ::env(PFD_GRT_REPAIR)] } {
   # New cells on their rows, and their nets routed again
   log_cmd global_route -start_incremental
   pfd_legalize
-  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+  pfd_route_changes congestion_post_repair.rpt
   check_placement -verbose
 }
 
