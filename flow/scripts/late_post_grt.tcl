@@ -15,10 +15,12 @@ proc pfd_legalize {} {
 
 # End of an incremental route, bounded
 # The incremental route stops after five rounds and leaves any overflow standing, instead of adding the
-# nets around the overflow round after round. A report with overflow in it then calls for a route of the
-# whole design with the stage's own arguments, which stops the stage if overflow still remains.
-proc pfd_route_changes { report } {
-  set file $::env(REPORTS_DIR)/$report
+# nets around the overflow round after round. Overflow left behind calls for a route of the whole design
+# with the stage's own arguments, which stops the stage if overflow still remains.
+# The incremental route writes its congestion to the file of the last full route, whatever file it is
+# given, so every route of this step reports into the stage's own congestion file.
+proc pfd_route_changes {} {
+  set file $::global_route_congestion_report
   file delete $file
   log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $file
   if { [file exists $file] && [file size $file] > 0 } {
@@ -68,7 +70,7 @@ if { [info exists ::env(PFD_GRT_REPAIR)] } {
     log_cmd global_route -start_incremental
     pfd_hold_buffers_to_loads
     pfd_legalize
-    pfd_route_changes congestion_post_hold_moves.rpt
+    pfd_route_changes
     log_cmd estimate_parasitics -global_routing
     if { [catch { repair_timing_helper -hold -max_buffer_percent 10 -max_iterations 400 } message] } {
       puts "Hold repair stopped: $message"
@@ -78,7 +80,7 @@ if { [info exists ::env(PFD_GRT_REPAIR)] } {
   # New cells on their rows, and their nets routed again
   log_cmd global_route -start_incremental
   pfd_legalize
-  pfd_route_changes congestion_post_repair.rpt
+  pfd_route_changes
   check_placement -verbose
 }
 
