@@ -13,6 +13,7 @@ its reroute, with the changed nets timed on their global routes.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+top grt                9b8b43f  pfd_cluster     global rt.   -102.0  -4,508    +1.9    0
 loop mends timing      3ee19fe  pfd_lane        placement    -374.6            -3.5                      10,678
 eleventh route         602e864  pfd_cluster     clock tree   -79.8   -355      +7.1
 eleventh route         602e864  pfd_lane        final        -79.0   -24,433   -9.3              0
@@ -228,3 +229,8 @@ Records
   (RTL before the five mends), partitions equal to the tenth route, the top's
   tree with cb0bbaf, and the top's incremental global route after the hold
   moves still running after 45 minutes.
+* *Top global route after the hold moves*: why the top's incremental global
+  route after the hold moves did not end, the hold buffers without padding
+  and the bounded incremental route with which the stage ends in about half
+  an hour, and where the top's clock-tree stage of the eleventh route spent
+  its 2 h 39 min.
