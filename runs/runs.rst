@@ -13,6 +13,7 @@ its reroute, with the changed nets timed on their global routes.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+top grt                9b8b43f  pfd_cluster     global rt.   -102.0  -4,508    +1.9    0
 loop mends timing      ed08b15  pfd_lane        placement    -268.5            -1.1                      10,790
 twelfth route          97d4d94  pfd_extractor   final        +1.0    0         -43.6             0
 twelfth route          97d4d94  pfd_extractor   det. route                                       0
@@ -235,3 +236,8 @@ Records
   (RTL before the five mends), partitions equal to the tenth route, the top's
   tree with cb0bbaf, and the top's incremental global route after the hold
   moves still running after 45 minutes.
+* *Top global route after the hold moves*: why the top's incremental global
+  route after the hold moves did not end, the hold buffers without padding
+  and the bounded incremental route with which the stage ends in about half
+  an hour, and where the top's clock-tree stage of the eleventh route spent
+  its 2 h 39 min.
