@@ -32,6 +32,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 ifneq ($(filter pfd_cluster pfd_lane pfd_extractor,$(DESIGN_NAME)),)
 export PFD_GRT_REPAIR = 1
 endif
+# Slew and hold after the repairs on the global routes (late_grt_slew_hold.tcl). The slew margin is in %.
+export PFD_GRT_SLEW_MARGIN = 10
+# The extractor's input registers get hold cells sized to each miss, keeping 10 ps of setup at SS.
+ifeq ($(DESIGN_NAME),pfd_extractor)
+export PFD_GRT_INPUT_HOLD = 10
+endif
 export PRE_GLOBAL_ROUTE_TCL = $(PFD_SCRIPTS)/late_pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PFD_SCRIPTS)/late_post_grt.tcl
 

@@ -48,6 +48,9 @@ if { [info exists ::env(PFD_GRT_REPAIR)] } {
     }
   }
 
+  # Slew and hold after the repairs
+  source $::env(PFD_SCRIPTS)/late_grt_slew_hold.tcl
+
   # New cells on their rows, and their nets routed again
   log_cmd global_route -start_incremental
   pfd_legalize
