@@ -13,6 +13,8 @@ its reroute, with the changed nets timed on their global routes.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+extractor hold 2       7984cb7  pfd_extractor   global rt.   -1.3    -1        -30.1   0
+extractor hold 2       97d4d94  pfd_extractor   global rt.   -1.3    -1        -33.9   0
 loop mends timing      3ee19fe  pfd_lane        placement    -374.6            -3.5                      10,678
 eleventh route         602e864  pfd_cluster     clock tree   -79.8   -355      +7.1
 eleventh route         602e864  pfd_lane        final        -79.0   -24,433   -9.3              0
@@ -228,3 +230,6 @@ Records
   (RTL before the five mends), partitions equal to the tenth route, the top's
   tree with cb0bbaf, and the top's incremental global route after the hold
   moves still running after 45 minutes.
+* *Extractor input hold at global route*: why the hold repair on the global
+  routes skips the extractor's input registers, hold cells sized to each
+  miss there, and a slew repair after the repairs at every level.
