@@ -46,7 +46,9 @@ one-site padding failed on 14 cells of the skids (DPL-0036) and passed
 without it, with 40 um of displacement in all. The incremental global
 route that follows (``global_route -end_incremental``, single-threaded)
 started at 03:15 and was still running when the session's work was landed
-after 04:00, as in the tenth route, where it ran for over two hours. The
+after 04:00, as in the tenth route, where it ran for over two hours. It was
+stopped with the session, unfinished (record *Top global route after the
+hold moves* gives the cause). The
 trial of the record *Top skid clocks* took 22 minutes for the whole stage,
 so cb0bbaf alone does not cure this step in the main flow.
 

@@ -13,6 +13,8 @@ its reroute, with the changed nets timed on their global routes.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+extractor hold 2       7984cb7  pfd_extractor   global rt.   -1.3    -1        -30.1   0
+extractor hold 2       97d4d94  pfd_extractor   global rt.   -1.3    -1        -33.9   0
 top grt                9b8b43f  pfd_cluster     global rt.   -102.0  -4,508    +1.9    0
 loop mends timing      ed08b15  pfd_lane        placement    -268.5            -1.1                      10,790
 twelfth route          97d4d94  pfd_extractor   final        +1.0    0         -43.6             0
@@ -241,3 +243,9 @@ Records
   and the bounded incremental route with which the stage ends in about half
   an hour, and where the top's clock-tree stage of the eleventh route spent
   its 2 h 39 min.
+* *Extractor input hold at global route*: why the hold repair on the global
+  routes skips the extractor's input registers, hold cells sized to each
+  miss there, and a slew repair after the repairs at every level.
+* *Twelfth route*: the extractor alone from 97d4d94, the first RTL with
+  every mend, through its whole ``signoff`` run, and the extractor's routed
+  growth that sizes its outline for the second revision.
