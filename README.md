@@ -27,8 +27,10 @@ in `doc/design_review.rst`. Runs and their records are under `runs/`.
 
 ## Targets and results
 
-Not signed off. The RTL has changed since the last layout (see RTL
-below), and every layout figure here is from RTL 3b678af. On that RTL
+Not signed off. The RTL has changed since the last whole layout (see RTL
+below). Every layout figure here is from RTL 3b678af, except those of run
+*twelfth route*, which laid out the extractor alone from 97d4d94, the first
+RTL with every mend (its RTL is unchanged since). On RTL 3b678af
 every level has a routed database with no routing violations, a GDS and
 a whole `signoff` run that ends SIGNOFF OPEN, with its misses in `signoff/pending`. The partitions' latest runs come from run
 *tenth route* (`make signoff` from a clean clone, flow of 8955671, RTL
@@ -39,9 +41,15 @@ now meets setup everywhere and is open on hold at its lane inputs
 is from run *seventh route* (-303.3 ps of setup at SS on the ingress skids,
 slew, port skew, IR drop, the mutant draw and the size check, with DRC not
 finished). Run *eleventh route* (`make -j3 signoff` of 602e864, the RTL
-before the mends) repeated both partitions to the digit, and its top was
-again in the incremental global route after the hold buffer moves when this
-README was written. Figures are from the runs named in the table (records
+before the mends) repeated both partitions to the digit, and its top
+stalled in the incremental global route after the hold buffer moves until
+the session stopped it. Record *Top global route after the hold moves*
+found the cause, and with its mend the stage ends in 27 minutes with no
+overflow on that tree. The twelfth route's whole run of the extractor ends
+SIGNOFF OPEN on setup (-6.1 ps on one scan input), hold at its lane inputs
+(-41.5 ps at FF on 959 endpoints), slew, one clock pin's slew and the
+record item, and passes DRC on its sampled windows, LVS, equivalence, gate
+simulation and the mutant draw. Figures are from the runs named in the table (records
 under `runs/`). Timing figures before the clock tree are at ideal clocks.
 
 | Target | Specification | Measured | Run, commit |
@@ -50,25 +58,25 @@ under `runs/`). Timing figures before the clock tree are at ideal clocks.
 | First beat to first window | at most 20 cycles | 18 cycles (`latency`); 26 cycles for a first beat held for nine headers (`held_latency`, a listed miss) | bench and `scripts/known_misses.py`, ff178d5 |
 | Back-to-back one-beat segments | half rate, 102.4 Gb/s (review R9) | 107.9 Gb/s | bench, ff178d5 |
 | Core clock at placement, lane | WNS at least -62 ps (5%) | -46.6 ps on the held-beat lane (RTL 283fe6f read -203.7 ps, the stage registers' load select behind the state loop); the changed RTL reads -268.5 ps with 83,366 cells after a second round on its state loop (-374.6 ps at 3ee19fe), inside the state loop (record *Loop mends at placement*) | seventh route, c9cf4b9 (fourth route, 326c5a1); trial of ed08b15 |
-| Core clock at placement, extractor | WNS at least -62 ps | +104.8 ps with the output port registers held at their pins (seventh route, before that change: -103.5 ps, all at output ports); +92.4 ps with the changed staging | tenth route, 8955671; trial of 737528f |
+| Core clock at placement, extractor | WNS at least -62 ps | +104.8 ps with the output port registers held at their pins (seventh route, before that change: -103.5 ps, all at output ports); +92.4 ps with the changed staging in a trial, +51.8 ps in the twelfth route | tenth route, 8955671; trial of 737528f; twelfth route, 97d4d94 |
 | Core clock at placement, top | WNS at least -62 ps | +882.7 ps on the partitions' placement views | fourth route, 326c5a1 |
-| Core clock after the tree | no negative slack at sign-off | lane -18.1 ps (TNS -0.19 ns), extractor +0.6 ps; top -25.0 ps on the partitions' routed views (seventh route -52.7 ps) | tenth route, 8955671 |
-| Hold after the tree, FF | no negative slack at sign-off | lane -3.1 ps, extractor -26.5 ps (TNS -6.9 ns); top +9.7 ps | tenth route, 8955671 |
+| Core clock after the tree | no negative slack at sign-off | lane -18.1 ps (TNS -0.19 ns), extractor +0.6 ps; top -25.0 ps on the partitions' routed views (seventh route -52.7 ps); extractor of the changed RTL +3.6 ps | tenth route, 8955671; twelfth route, 97d4d94 |
+| Hold after the tree, FF | no negative slack at sign-off | lane -3.1 ps, extractor -26.5 ps (TNS -6.9 ns); top +9.7 ps; extractor of the changed RTL -28.6 ps (TNS -11.5 ns) | tenth route, 8955671; twelfth route, 97d4d94 |
 | Register arrival spread, SS | not specified (the own check uses 62.5 ps) | after the tree: lane 71.7 ps, extractor 82.8 ps, top 91.3 ps; routed: lane 79.6 ps, extractor 91.6 ps, top 113.1 ps | fourth route |
-| Setup, SS, routed | no negative slack | lane -79.0 ps (453 endpoints, TNS -24.4 ns), inside the state loop; extractor +8.2 ps, outputs met; top -303.3 ps (353 endpoints, TNS -22.9 ns; seventh route, 39e0e6f), an ingress input into its skid through a hold buffer that drives the wire, and -71.9 ps at the seventh route's extractor outputs; flat cluster of the seventh route -321 ps (TNS -144.2 ns) | signoff, tenth route (partitions); seventh route (top); flat_timing.tcl, seventh route |
-| Hold, FF, routed | no negative slack | lane -10.4 ps on 5 endpoints, out_credit into credit_q; extractor -38.0 ps on 1,116 endpoints (TNS -15.8 ns), at the lanes' input registers and their scan inputs; top -24.8 ps on 48 endpoints (TNS -0.30 ns) along a skid's scan chain, and -28.2 ps at SS (seventh route); flat cluster of the seventh route -58 ps at FF (TNS -2.93 ns), -51 ps at SS | signoff, tenth route (partitions); seventh route (top); flat_timing.tcl, seventh route |
-| Cells, lane | 21,000 planned, 42,000 locked | 61,503 after synthesis (the size check allows 1.5 times the locked count), 64,447 placed, 68,910 routed | third route, 4f36917 |
-| Cells, extractor | 22,000 planned, 44,000 locked | 44,628 after synthesis, 46,046 placed, 55,939 routed (hold repair's delay cells) | third route, 4f36917 |
+| Setup, SS, routed | no negative slack | lane -79.0 ps (453 endpoints, TNS -24.4 ns), inside the state loop; extractor +8.2 ps, outputs met; top -303.3 ps (353 endpoints, TNS -22.9 ns; seventh route, 39e0e6f), an ingress input into its skid through a hold buffer that drives the wire, and -71.9 ps at the seventh route's extractor outputs; flat cluster of the seventh route -321 ps (TNS -144.2 ns); extractor of the changed RTL -6.1 ps on one endpoint, scan_in[20] into a cut_window register's scan input; top on the global routes of the mended stage -102.0 ps (TNS -4.51 ns), an ingress input behind hold buffers | signoff, tenth route (partitions); seventh route (top); flat_timing.tcl, seventh route; signoff, twelfth route; trial of 9b8b43f on the eleventh route's tree |
+| Hold, FF, routed | no negative slack | lane -10.4 ps on 5 endpoints, out_credit into credit_q; extractor -38.0 ps on 1,116 endpoints (TNS -15.8 ns), at the lanes' input registers and their scan inputs; top -24.8 ps on 48 endpoints (TNS -0.30 ns) along a skid's scan chain, and -28.2 ps at SS (seventh route); flat cluster of the seventh route -58 ps at FF (TNS -2.93 ns), -51 ps at SS; extractor of the changed RTL -41.5 ps on 959 endpoints (TNS -9.9 ns), and in a trial at global route with hold cells sized to each input miss -30.1 ps on 78 endpoints (TNS -0.22 ns, 1,118 before) | signoff, tenth route (partitions); seventh route (top); flat_timing.tcl, seventh route; signoff, twelfth route; trial of 7984cb7 (record *Extractor input hold at global route*) |
+| Cells, lane | 21,000 planned, 42,000 locked | 61,503 after synthesis (the size check allows 1.5 times the locked count), 64,447 placed, 68,910 routed; the changed RTL 74,435 after synthesis (97d4d94) and 83,366 placed (ed08b15) | third route, 4f36917; twelfth route; trial of ed08b15 |
+| Cells, extractor | 22,000 planned, 44,000 locked | 44,628 after synthesis, 46,046 placed, 55,939 routed (hold repair's delay cells); the changed RTL 44,352, 46,189 and 55,491 | third route, 4f36917; twelfth route, 97d4d94 |
 | Cells, top's own logic | 10,000 planned, 20,000 locked | 34,589 after synthesis, above the 30,000 that the size check allows (the four ingress FIFOs hold 56%); 52,184 routed, link repeaters and hold buffers included, 32,495 by the size check's count | third route, 4f36917 (`make units`); fourth route |
 | Utilization, lanes | 52% | 51.4% placed, 54.0% routed | third route, 4f36917 (`check_targets.py`) |
-| Utilization, extractor | 44%, at most 48% after the strip | 44.4% placed, 47.3% routed, 49.3% projected after the strip | third route, 4f36917; routed from the fourth route (`check_targets.py`) |
+| Utilization, extractor | 44%, at most 48% after the strip | 44.4% placed, 47.3% routed, 49.3% projected after the strip; the changed RTL 44.5% placed, 47.3% routed, 48.7% projected, on an outline derived for 44.0%. The floorplan now takes the extractor's width for 47% routed after the strip (45.0% routed at base on that synthesis) | third route, 4f36917; routed from the fourth route; twelfth route, 97d4d94 (`check_targets.py`); 1889dde (`derive.py`) |
 | Channels | at most 12 um | 9.8 to 10.4 um | fourth route (`check_targets.py`) |
 | SLVT share | at most 32% | lane 17.4%, extractor 7.0% and top 2.0% routed | fourth route (`check_targets.py`) |
-| Mutants, all modules | 26 of 30 | lane 27, extractor 28, cluster 24 (row `pfd_cluster:mutants:all`) | signoff --only mutants, 9f356bc (lane, cluster) and 01885dc (extractor) |
+| Mutants, all modules | 26 of 30 | lane 27, extractor 28 (28 again on 97d4d94), cluster 24 (row `pfd_cluster:mutants:all`) | signoff --only mutants, 9f356bc (lane, cluster) and 01885dc (extractor); signoff, twelfth route |
 | Mutants, control logic | 14 of 20 | 20 of 20 at every level | signoff --only mutants, 9f356bc and 01885dc |
 | Coverage | 90% of lines and branches | lane 99.3% and 99.3%, extractor 100% and 100%, cluster 99.5% and 99.5% | signoff --only coverage, ed08b15 (lane, cluster) and 01885dc (extractor) |
 | Scan shift | every chain shifts | lane 20 items, extractor 28 and cluster 122 (120 chains, 53,645 flops) on the routed netlists | scan_shift.py, fourth route |
-| Global route | no overflow | lane 0, extractor 0; top 0 after 31 extra rounds with the link repeaters (1,985 after the stock 30); 0 after 14 with only the long or critical links buffered | fourth route (top 791803c); top link repeaters, 281c7f7 (trial) |
+| Global route | no overflow | lane 0, extractor 0; top 0 after 31 extra rounds with the link repeaters (1,985 after the stock 30); 0 after 14 with only the long or critical links buffered; the top's whole stage from the eleventh route's tree ends with 0 in 27 minutes with the bounded incremental route; extractor of the changed RTL 0 | fourth route (top 791803c); top link repeaters, 281c7f7 (trial); trial of 9b8b43f (record *Top global route after the hold moves*); twelfth route |
 | Detailed route | no violations | lane 0 after six rounds (52 min), extractor 0 after seven (81 min); top 0 after twelve (3 h 17 min on the earlier machine, with the supply stubs at the extractor's pins removed) | tenth route (partitions); seventh route (top, 39e0e6f) |
 | Static IR drop | 3% per rail, top 2%, partitions 1% | lane 0.24% VDD, 0.29% VSS; extractor 0.47% VDD, 0.44% VSS (static, supplies ideal at each partition's pins), 0.67% (4.7 mV) on its worst rail in the seventh route; top 4.05% VDD, 5.29% VSS at lane 0's pins, from the bumps (seventh route; fourth route 5.69% and 6.10%); across the hierarchy 5.77 to 6.35% at the lanes and 2.79% at the extractor | signoff, fourth route; ir_sum.py on the same run |
 | DRC, LVS | clean | lane and extractor: DRC passes on 49 of 242 and 99 of 495 sampled windows (extractor of the seventh route: 98 of 490); top: DRC passes on 436 of 2,176 sampled windows; LVS passes at every level (metal and vias traced to the cells' pins, since the kit has no LVS deck) | signoff, fourth route |
@@ -102,14 +110,18 @@ boundary held the beat; and at `HEADER_SLOTS` = 3 the lane's `out_desc`
 and error ports were too narrow. The bench's new cases (`edge_cuts`, `edge_counts`,
 `aligned_rate`, `aligned_plain`, `reset_edge`, `rate_slow`, `rate_stop`,
 `rate_prelude`, `lone_head`, `aligned_chunked`,
-`aligned_chunked_plain`) and the lane bench fail on 3b678af and
-pass on the changed RTL. The changed RTL has been through synthesis and
-placement trials only, so every layout figure above is from 3b678af.
+`aligned_chunked_plain`, `rate_lines`) and the lane bench fail on 3b678af and
+pass on the changed RTL. A second round on the lane's state loop (merge
+97c2789) took its placement from -374.6 to -268.5 ps, and the lane now has
+22 scan chains (136 at the cluster), since its 10,565 scan flops no longer
+fit 21 chains of 500. The changed lane and top have been through synthesis
+and placement trials only, and the extractor through the twelfth route.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-* The changed RTL has not been laid out. Every level needs a new pass from
-  synthesis, and `signoff` whole runs of it at every level, before the
+* The changed RTL has not been laid out as a whole. Only the extractor has
+  been through its own pass (twelfth route). Every level needs a new pass
+  from synthesis, and `signoff` whole runs of it at every level, before the
   figures above stand for the current RTL. At placement the changed lane
   reads -268.5 ps of setup at SS with 83,366 cells, against -46.6 ps with
   65,634 before the mends, all inside the state loop, so the loop needs more
@@ -121,8 +133,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   `held_latency`, row `bench/held_latency`, run by `scripts/known_misses.py`).
 * The second revision (the 4% north strip, its views and the comparison of
   the kept edges' pins) has no flow, configuration or run yet. The
-  extractor's routed utilization projects to 49.3% after the strip against
-  at most 48% (fourth route, row `targets/utilization`).
+  extractor's routed utilization projects to 48.7% after the strip against
+  at most 48% on the twelfth route's outline (row `targets/utilization`).
+  The floorplan now sizes the extractor for 47% routed after the strip,
+  which the next pass has to confirm.
 * In the ingress FIFO, the upper half's wait term (`hi_waited`) can never
   decide a write, since the cycle that sets it has already read the upper
   half. It is left in the RTL and listed here.
@@ -130,10 +144,13 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   checkout. Runs *tenth route* and *eleventh route* are `make -j3 signoff`
   from a clean clone on this machine, which routed both partitions in under
   three hours. In both, the top's global route stalled in its incremental
-  route after the hold buffer moves (over two hours in the tenth route, still
-  running after 45 minutes in the eleventh), which the next pass must cure
-  first. Earlier passes were cut off by the end of a session or a change of
-  machine.
+  route after the hold buffer moves. The padded legalization after the
+  repair had moved 7,434 cells before it failed, and the incremental route
+  was left with 12,452 nets around a new hotspot west of FIFO 0. The stage
+  now leaves hold buffers unpadded, opens the incremental window before the
+  moves and bounds every incremental route (merge 7ca991b). From the
+  eleventh route's tree it ends in 27 minutes with no overflow, but no
+  detailed route has run on its result yet.
 * The lane misses setup at SS by 79.0 ps inside its state loop (use_saved
   into u_loop.offset_q), with 79 pins over the slew limit and a hold miss
   of 10.4 ps at FF on out_credit. Record *Post-route ECO* repairs all three
@@ -145,10 +162,18 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   the whole run's equiv check proves the final netlist equal to the
   synthesized one (row `pfd_lane:rtl`, a `tool:` row). `make signoff` runs
   the check on the synthesized netlist in its place.
-* The extractor misses hold at its lane inputs (-38.0 ps at FF on 1,116
-  endpoints), because the tree clocks the lanes' input registers on the
-  late side of the mean (record *Extractor input hold*; record *Extractor input tree* met it at the tree with input taps, but not on the global routes), and 345 pins miss
-  the slew limit on the long wires that its held output registers leave.
+* The extractor misses hold at its lane inputs (-41.5 ps at FF on 959
+  endpoints in the twelfth route), because the tree clocks the lanes' input
+  registers on the late side of the mean (record *Extractor input hold*;
+  record *Extractor input tree* met it at the tree with input taps, but not
+  on the global routes), and 322 pins miss the slew limit at SS. The hold
+  repair skips these inputs, since its one cell costs more setup than they
+  keep. Merge 043c0c6 adds hold cells sized to each input miss and a slew
+  repair after the global-route repairs at every level. In its trial at
+  global route 78 input endpoints still miss hold at FF (-30.1 ps) and 5
+  pins miss slew at SS. Five of them are far sinks of their clock buffers,
+  which no hold cell can mend (record *Extractor input hold at global
+  route*). The slew repair has not run at the lane or the top yet.
 * The top misses setup at SS by 303.3 ps on its ingress inputs, where hold
   buffers pay for skid subtrees that global route clocks late, with port
   skew of 134.1 ps and 1,098 slew pins (seventh route). Commit cb0bbaf
@@ -156,9 +181,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   the macro band, which halved the FIFO subtrees' delay on the global
   routes and took the global-route step from 78 to 22 minutes in its trial
   (record *Top skid clocks*). In the eleventh route's main flow the tree's
-  setup went from -25.0 to -79.8 ps with it, and the global route stalled
-  after the hold buffer moves as before, so it has not been through a
-  detailed route.
+  setup went from -25.0 to -79.8 ps with it. With the mended global route
+  the same tree reads -102.0 ps at SS on the global routes (TNS -4.51 ns),
+  an ingress input behind a chain of hold buffers, and it has not been
+  through a detailed route.
 * The top's static drop is 4.05% on VDD and 5.29% on VSS at lane 0's pins
   against 2%, set by how the analysis feeds a lane's current into its M5
   stripes (record *Top IR drop*).
@@ -168,8 +194,12 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 * The extractor's utilization after the tree is above its target, every
   level is well above its planned cell count, and the top's own logic is
   above what the size check allows.
-* The cluster's mutant draw catches 24 of 30. Survivor #31 (a size line
-  verdict of lane 3's scanner) still needs a better test.
+* The cluster's mutant draw catches 24 of 30 (RTL 9f356bc). The new case
+  `rate_lines` catches survivor #31 (a size line verdict of lane 3's
+  scanner) on a copy of the RTL with the fault applied by hand, so the same
+  draw would give 25. The other five survivors change no output that the
+  specification fixes (row `pfd_cluster:mutants:all`). The RTL has changed
+  since, and the next draw will be a new one.
 
 ## Test
 
