@@ -110,8 +110,9 @@ boundary held the beat; and at `HEADER_SLOTS` = 3 the lane's `out_desc`
 and error ports were too narrow. The bench's new cases (`edge_cuts`, `edge_counts`,
 `aligned_rate`, `aligned_plain`, `reset_edge`, `rate_slow`, `rate_stop`,
 `rate_prelude`, `lone_head`, `aligned_chunked`,
-`aligned_chunked_plain`, `rate_lines`) and the lane bench fail on 3b678af and
-pass on the changed RTL. A second round on the lane's state loop (merge
+`aligned_chunked_plain`) and the lane bench fail on 3b678af and
+pass on the changed RTL. The later case `rate_lines` was not run on
+3b678af. A second round on the lane's state loop (merge
 97c2789) took its placement from -374.6 to -268.5 ps, and the lane now has
 22 scan chains (136 at the cluster), since its 10,565 scan flops no longer
 fit 21 chains of 500. The changed lane and top have been through synthesis
