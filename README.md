@@ -72,8 +72,8 @@ under `runs/`). Timing figures before the clock tree are at ideal clocks.
 | Utilization, extractor | 44%, at most 48% after the strip | 44.4% placed, 47.3% routed, 49.3% projected after the strip; the changed RTL 44.5% placed, 47.3% routed, 48.7% projected, on an outline derived for 44.0%. The floorplan now takes the extractor's width for 47% routed after the strip (45.0% routed at base on that synthesis) | third route, 4f36917; routed from the fourth route; twelfth route, 97d4d94 (`check_targets.py`); 1889dde (`derive.py`) |
 | Channels | at most 12 um | 9.8 to 10.4 um | fourth route (`check_targets.py`) |
 | SLVT share | at most 32% | lane 17.4%, extractor 7.0% and top 2.0% routed | fourth route (`check_targets.py`) |
-| Mutants, all modules | 26 of 30 | lane 27, extractor 28 (28 again on 97d4d94), cluster 24 (row `pfd_cluster:mutants:all`) | signoff --only mutants, 9f356bc (lane, cluster) and 01885dc (extractor); signoff, twelfth route |
-| Mutants, control logic | 14 of 20 | 20 of 20 at every level | signoff --only mutants, 9f356bc and 01885dc |
+| Mutants, all modules | 26 of 30 | lane 26, extractor 28, cluster 24 (row `pfd_cluster:mutants:all`) | CI dry run of 7ca991b (`--only mutants` in `.ci/run`) |
+| Mutants, control logic | 14 of 20 | 20 of 20 at every level | CI dry run of 7ca991b |
 | Coverage | 90% of lines and branches | lane 99.3% and 99.3%, extractor 100% and 100%, cluster 99.5% and 99.5% | signoff --only coverage, ed08b15 (lane, cluster) and 01885dc (extractor) |
 | Scan shift | every chain shifts | lane 20 items, extractor 28 and cluster 122 (120 chains, 53,645 flops) on the routed netlists | scan_shift.py, fourth route |
 | Global route | no overflow | lane 0, extractor 0; top 0 after 31 extra rounds with the link repeaters (1,985 after the stock 30); 0 after 14 with only the long or critical links buffered; the top's whole stage from the eleventh route's tree ends with 0 in 27 minutes with the bounded incremental route; extractor of the changed RTL 0 | fourth route (top 791803c); top link repeaters, 281c7f7 (trial); trial of 9b8b43f (record *Top global route after the hold moves*); twelfth route |
@@ -195,21 +195,22 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 * The extractor's utilization after the tree is above its target, every
   level is well above its planned cell count, and the top's own logic is
   above what the size check allows.
-* The cluster's mutant draw catches 24 of 30 (RTL 9f356bc). The new case
-  `rate_lines` catches survivor #31 (a size line verdict of lane 3's
-  scanner) on a copy of the RTL with the fault applied by hand, so the same
-  draw would give 25. The other five survivors change no output that the
-  specification fixes (row `pfd_cluster:mutants:all`). The RTL has changed
-  since, and the next draw will be a new one.
+* The cluster's mutant draw catches 24 of 30 (RTL 7ca991b). Five
+  survivors change no output that the specification fixes (row
+  `pfd_cluster:mutants:all`). The sixth, a size line verdict of lane 3's
+  scanner (`line_fits[24]` stuck at 1), was caught by the new case
+  `rate_lines` on a hand-applied copy of the RTL before the loop's second
+  round, but survives the draw on the current RTL and needs a better test.
 
 ## Test
 
 The test command, run from the repository root, is `scripts/ci.sh`. CI runs it
 through `.ci/run`, which installs any missing system packages first. It ends
 with a line such as `13 passed, 0 failed` and exits non-zero when a step
-fails. A run of `.ci/run` from a clean copy of commit e5b6510, with only PATH
-set and an empty HOME, took 30 minutes under nice beside a flow run and
-ended `13 passed, 0 failed`. The three signoff runs go beside the flow
+fails. A run of `.ci/run` from a clean copy of commit 7ca991b, with only PATH
+set and an empty HOME, took 25 minutes under nice beside flow runs and
+ended `13 passed, 0 failed`. The later commits change the flow after
+placement, documents and open items. The three signoff runs go beside the flow
 steps, and the cluster's mutants alone take about 25 minutes.
 
 | Step | Command | Passes when |
