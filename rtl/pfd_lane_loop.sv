@@ -644,7 +644,8 @@ module pfd_lane_loop #(
     logic [SIDES-1:0][4:0]      out_window_length;
     logic                        pick;
 
-    logic [31:0] pick_select;
+    logic [SIDES-1:0][31:0] pick_select;
+    logic [31:0]            length_select;
 
     if (slot == 0) begin : g_sides
       assign in_active = side_active;
@@ -661,9 +662,12 @@ module pfd_lane_loop #(
       end
       assign in_resume = {1'b0, resume};
       assign pick = start_closed;
-      // Only a payload beat starts at the innermost close, and the first side is idle then, so
-      // one candidate pick serves both sides
-      assign pick_select = payload ? 32'(1) << side_position[1][4:0] : 32'(1) << side_position[0][4:0];
+      // Each side picks its candidates at its own start, so that payload, which settles late, only
+      // steers the length pick. The side that is not taken may pick at an offset it never uses.
+      for (genvar side = 0; side < SIDES; side++) begin : g_select
+        assign pick_select[side] = 32'(1) << side_position[side][4:0];
+      end
+      assign length_select = payload ? pick_select[1] : pick_select[0];
     end else begin : g_chained
       assign in_active[0] = slot_active[slot];
       assign in_position[0] = slot_position[slot];
@@ -677,14 +681,15 @@ module pfd_lane_loop #(
       assign in_closed_line[0] = slot_line[slot][in_closed_depth[0][2:0]];
       assign in_resume[0] = 1'b0;
       assign pick = 1'b0;
-      assign pick_select = 32'(1) << slot_position[slot][4:0];
+      assign pick_select[0] = 32'(1) << slot_position[slot][4:0];
+      assign length_select = pick_select[0];
     end
 
     for (genvar side = 0; side < SIDES; side++) begin : g_side
       pfd_lane_hop u_hop (
         .active_in        (in_active[side]),
         .position_in      (in_position[side]),
-        .pick_select      (pick_select),
+        .pick_select      (pick_select[side]),
         .depth_in         (in_depth[side]),
         .encoding_in      (in_encoding[side]),
         .outer_in         (in_outer[side]),
@@ -773,7 +778,7 @@ module pfd_lane_loop #(
     logic [23:0] http2_length_k;
 
     pfd_lane_pick_length u_length_pick (
-      .select      (pick_select),
+      .select      (length_select),
       .data        (data),
       .chunk_size  (chunk_size),
       .chunk_phase (chunk_phase),
