@@ -553,28 +553,6 @@ module pfd_lane_loop #(
     end
   end
 
-  // Offset of the innermost close, one-hot, for the first slot's candidate pick. An undecided level
-  // can take its own reach after the beat or its parent's, so both are decoded while they are
-  // compared, and the compare then selects one-hot values instead of the reach before the decode.
-  logic [31:0] close_select;
-
-  always_comb begin
-    logic [2:0]  inner_level;
-    logic [6:0]  plain;
-    logic [6:0]  parent;
-    logic        nearer;
-    logic [31:0] own_select;
-    inner_level = depth_q[2:0] - 3'd1;
-    plain = done_q ? reach_after_q[inner_level] : reach_q[inner_level];
-    parent = reach_after_q[inner_level - 3'd1];
-    if (depth_q == 4'd0) begin
-      plain = FAR;
-    end
-    nearer = done_q && depth_q >= 4'd2 && undecided_q[inner_level] && parent < reach_after_q[inner_level];
-    own_select = nearer ? 32'(1) << parent[4:0] : 32'(1) << plain[4:0];
-    close_select = use_saved ? 32'(1) << saved_inner[4:0] : own_select;
-  end
-
   // Header slots in series. The first slot is formed twice, from where the beat stands and from
   // the innermost close, because both starts come from flops. The close then picks one of them.
   logic [HS:0]             slot_active;
@@ -686,8 +664,9 @@ module pfd_lane_loop #(
       assign pick = start_closed;
       // Each side picks its candidates at its own start, so that payload, which settles late, only
       // steers the length pick. The side that is not taken may pick at an offset it never uses.
-      assign pick_select[0] = 32'(1) << side_position[0][4:0];
-      assign pick_select[1] = close_select;
+      for (genvar side = 0; side < SIDES; side++) begin : g_select
+        assign pick_select[side] = 32'(1) << side_position[side][4:0];
+      end
       assign length_select = payload ? pick_select[1] : pick_select[0];
     end else begin : g_chained
       assign in_active[0] = slot_active[slot];
