@@ -109,7 +109,6 @@ module pfd_lane_loop #(
   logic [23:0]        program_q;
   logic [3:0]         levels_q;
   logic [3:0]         depth_q;
-  logic [3:0]         start_depth_q;
   logic               skip_q;
   logic [29:0]        header_q;
   logic               line_pending_q;
@@ -199,7 +198,7 @@ module pfd_lane_loop #(
   assign own_position = done_q ? 6'd0 : position_q;
   assign own_owing = done_q ? owing_after_q : owing_within_q;
   assign own_continuation_left = done_q ? 8'd0 : continuation_q;
-  assign own_inner = (start_depth_q == 4'd0) ? FAR : own_reach[start_depth_q[2:0]-3'd1];
+  assign own_inner = (depth_q == 4'd0) ? FAR : own_reach[depth_q[2:0]-3'd1];
 
   // A size line left at the end of the previous beat is read here from that beat's held copy, at
   // the position where the last slot stopped. Picking it at the end of the previous cycle would
@@ -297,7 +296,7 @@ module pfd_lane_loop #(
   // rather than after the last beat, which keeps the final depth out of the skip flop.
   logic               own_skip;
 
-  assign own_skip = skip_q && !(first_cycle && start_depth_q == 4'd0);
+  assign own_skip = skip_q && !(first_cycle && depth_q == 4'd0);
 
   always_comb begin
     if (use_saved) begin
@@ -363,7 +362,7 @@ module pfd_lane_loop #(
     .count               (count),
     .program_word        (program_q),
     .levels              (levels_q),
-    .depth               (start_depth_q),
+    .depth               (depth_q),
     .skip                (own_skip),
     .reach               (own_reach),
     .inner               (own_inner),
@@ -492,7 +491,7 @@ module pfd_lane_loop #(
   logic [1:0]        source_payload;
 
   assign source_header = {saved_header, own_header};
-  assign source_code = {saved_program[3*saved_depth[2:0] +: 3], program_q[3*start_depth_q[2:0] +: 3]};
+  assign source_code = {saved_program[3*saved_depth[2:0] +: 3], program_q[3*depth_q[2:0] +: 3]};
   assign source_payload = {saved_payload, own_payload};
 
   for (genvar source = 0; source < 2; source++) begin : g_resume
@@ -1125,13 +1124,6 @@ module pfd_lane_loop #(
 
   always_ff @(posedge state_clk) begin
     line_select_q <= 32'(1) << next_position[4:0];
-  end
-
-  // A copy of the depth for the start logic alone, so that the write-back and the next-state
-  // selects do not load the flop that begins the loop's longest paths
-  (* keep *)
-  always_ff @(posedge state_clk) begin
-    start_depth_q <= next_depth;
   end
 
   // Full lengths also take a settled cut in cycles without a beat
