@@ -9,8 +9,9 @@ HTTP/2 headers already had. A second round then reworked the loop's RTL
 against the placed paths of 3ee19fe. Each row below is ``make
 pfd_lane-place`` on its own build, slow corner after detailed placement.
 The first two rows are the earlier runs of the lane before and after the
-mends, and the rows from 831729d on are the second round, each commit
-holding the ones above it unless its paragraph says otherwise.
+mends, the rows from 831729d to 2bec9fe are the second round and the rows
+from 834586d on the third, each commit holding the ones above it unless its
+paragraph says otherwise.
 
 =============================  =======  ======  ========  ======  =======  =======  =======
 Lane                           Commit   Cells   WNS       offset  base     reach    owed
@@ -28,16 +29,20 @@ four resume sources, cut held  1a02c7a  89,761  -319.8    -226.2  -240.3   -267.
 start for both beats           f4aab5c  93,849  -340.7    -77.9   -202.7   -306.4   +286.6
 12fcb7b, done off, cut held    ed08b15  83,366  -268.5    -64.5   -208.6   -206.0   +279.7
 nearer parent found by slot    2bec9fe  87,011  -306.5    -177.6  -207.1   -244.0   +223.7
+main's head placed again       834586d  84,132  -274.0    -52.6   -164.1   -208.1   +304.0
+own pick for each side         6a35ed7  87,543  -261.4    -123.2  -205.1   -180.8   +252.0
+close offset, both reaches     b0e5deb  90,073  -364.3    -83.5   -364.3   -268.1   +287.4
+start copy of the depth        9123371  88,372  -331.3    -154.5  -331.3   -196.8   +244.6
 =============================  =======  ======  ========  ======  =======  =======  =======
 
 The columns after WNS are the worst slack at ``offset_q``, ``base_q``,
 ``reach_q`` and ``owed_q`` (in f4aab5c the reach flops are named
 ``case_reach``). The lane bench at ``HEADER_SLOTS`` 1 to 3 and the lane's and
 the cluster's benches pass on every commit of the table from a35dfd6 on, and
-coverage on a35dfd6, 3ee19fe and ed08b15. ed08b15 (placement TNS -144.5 ns)
-is the one the branch keeps, at f74eed0. b0bc581 only rewrites one loop of
-it for Icarus, and equiv_simple proves the loop unchanged, so it was not
-placed again.
+coverage on a35dfd6, 3ee19fe, ed08b15, 6a35ed7 and 9123371. ed08b15
+(placement TNS -144.5 ns) was the one the second round kept, at f74eed0.
+b0bc581 only rewrites one loop of it for Icarus, and equiv_simple proves the
+loop unchanged, so it was not placed again then.
 
 Where the time goes
 -------------------
@@ -153,15 +158,86 @@ loads, then through the hop to ``done`` and ``out_valid``::
     _083647_/Y (AOI221x1)                 1265.1
     out_valid$_SDFF_PP0_/D                1452.5   slack -268.5
 
+Third round
+-----------
+
+We placed main's head (834586d, the loop of ed08b15) again as the reference
+of this round. It reads -274.0 ps with 84,132 cells (TNS -132.7 ns), within
+6 ps of ed08b15, so differences of that size between the rows below are
+placement noise. Its worst path again starts at ``depth_q``::
+
+    u_loop.context_depth[1]$_DFFE_PP_/QN     91.5
+    _071646_/Y (AOI221x1)                   491.0   pick select
+    place24332/Y (BUFx6f, fanout 8)         603.0   third buffer of the select
+    _076288_/Y (OR4x1)                      758.0   candidate picked
+    _082300_/Y (AO32x1)                    1277.0   done
+    loop_fresh$_SDFFE_PP1P_/D              1456.0   slack -274.0
+
+Of its 1,456 ps, 92 ps are the clock to output of ``depth_q``, 856 ps the
+delay of 23 logic cells, 461 ps the 12 buffers that placement added
+and 47 ps the wire between pins. The buffers are where the wire and the
+fanout show up: in ed08b15 the same path has 402 ps of buffers and 149 ps of
+wire and runs 625 um (Manhattan, cell to cell) across a lane that is 110 um
+wide and 258 um tall. One select bit of its candidate pick drives 81 gates
+through four levels of buffers, spread over 60 um in x and 100 um in y.
+
+The placement picture shows why. The loop's state flops sit in the south
+third of the lane (y below 80 um), beside the stack SRAMs' read registers
+(``saved_*``) and the write-back queue, which lie along the two stack macros
+on the west edge. The stage 3 and held candidate registers that the pick
+reads, about 5,000 flops, fill the middle (y 80 to 180 um), and the ingress
+buffer the north. ``out_valid`` and ``out_desc`` sit near their east pins at
+y 176 to 209 um. The worst path of ed08b15 climbs from the start logic
+(y 43 um) to the select's buffers (y 172 um), comes back to the pick
+(y 130 um), goes down to the hop (y 20 um) and up again to ``out_valid``
+(y 192 um). No macro lies between the loop's cells, so the spread comes
+from the loop's loads at both ends rather than from the floorplan. Moving
+the lane's output pins south would shorten only the last leg from ``done``
+to ``out_valid`` (170 um, two buffers), and those pins are placed for the
+extractor's side at the top, so we tried no floorplan measure.
+
+6a35ed7 gives each side of the first slot its own candidate pick, selected
+by that side's own start (the beat's position, or the innermost close).
+Before, one pick served both sides, and its select waited for ``payload``,
+which settles at about 430 ps, and drove the 69 bits of the length pick as
+well as the 43 bits of the hop. ``payload`` now steers only the length pick,
+through 32 muxes after the two selects. The lane places at -261.4 ps (TNS
+-114.5 ns), 12.6 ps better than main's head, and ``reach_q`` improves by
+27 ps, but the second pick adds 3,400 cells and ``offset_q`` loses 70 ps.
+Its worst path no longer goes through a pick select; it starts at
+``depth_q`` again and takes a detour of about 80 um north and back in the
+start logic before the hop.
+
+b0e5deb decodes the close offset from both reaches that an undecided level
+can take, its own and its parent's, while they are compared, so that the
+compare selects one-hot values. This was to take a 7-bit compare out
+of the select, but the two decoders and their selects add 2,500 cells, and
+the lane places at -364.3 ps, worst at ``base_q`` and ``header_q``. It is
+reverted in fa6540f.
+
+9123371 gives the start logic a copy of the depth flops of its own, so that
+the write-back and the next-state selects would not load the flop where the
+worst paths begin. Synthesis merged the copy with ``depth_q`` all the same
+(10,565 flops, as in 6a35ed7), so this row is 6a35ed7's loop in another
+netlist (829 more cells from a different mapping). It places at -331.3 ps,
+70 ps worse than 6a35ed7. Placements of one loop therefore spread by about
+70 ps, more than the 12.6 ps that 6a35ed7 gains over main's head, so that
+gain is not shown to be real. 1ae87cc returns to 6a35ed7, which the branch
+keeps because it placed best.
+
 What is left
 ------------
 
 The loop misses the specification's placement limit of -62 ps by about
-207 ps, and the cells stand some 8,400 above the 75,000 aimed at. Synthesis
+200 ps, and 6a35ed7 stands some 12,500 cells above the 75,000 aimed at.
+Two placements of the same loop differed by 70 ps, so a variant must gain
+well beyond that, or be placed more than once, before it counts. Synthesis
 alone did not predict the order at placement, where every variant that added
 thousands of cells lost, so a change is worth placing only if it adds few
-cells. The select of the first slot's candidate pick takes about 235 ps from
-its decode to the pick (four buffers for about 112 loads a bit), which
-copies of its decode for groups of candidate fields could cut. The hop still
+cells. Buffers take about a third of the worst paths, and the loop's cells
+are spread over 170 um of the lane's height between the SRAM side and the
+candidate registers, so moving the loop's state next to the candidate
+registers would shorten more than any change to the pick. A copy of a flop
+needs a form that synthesis keeps apart (9123371's was merged). The hop still
 compares each picked candidate with the count after the pick; the scanner
 could give those compares for every offset. Nothing was routed.

@@ -13,6 +13,7 @@ its reroute, with the changed nets timed on their global routes.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+loop mends timing      6a35ed7  pfd_lane        placement    -261.4            +1.3                      11,191
 loop mends timing      ed08b15  pfd_lane        placement    -268.5            -1.1                      10,790
 twelfth route          97d4d94  pfd_extractor   final        +1.0    0         -43.6             0
 twelfth route          97d4d94  pfd_extractor   det. route                                       0

@@ -49,7 +49,7 @@ under `runs/`). Timing figures before the clock tree are at ideal clocks.
 | Lane throughput | 204.8 Gb/s | 204.8 Gb/s (`bench_lane_gbps`) | bench, ff178d5 |
 | First beat to first window | at most 20 cycles | 18 cycles (`latency`); 26 cycles for a first beat held for nine headers (`held_latency`, a listed miss) | bench and `scripts/known_misses.py`, ff178d5 |
 | Back-to-back one-beat segments | half rate, 102.4 Gb/s (review R9) | 107.9 Gb/s | bench, ff178d5 |
-| Core clock at placement, lane | WNS at least -62 ps (5%) | -46.6 ps on the held-beat lane (RTL 283fe6f read -203.7 ps, the stage registers' load select behind the state loop); the changed RTL reads -268.5 ps with 83,366 cells after a second round on its state loop (-374.6 ps at 3ee19fe), inside the state loop (record *Loop mends at placement*) | seventh route, c9cf4b9 (fourth route, 326c5a1); trial of ed08b15 |
+| Core clock at placement, lane | WNS at least -62 ps (5%) | -46.6 ps on the held-beat lane (RTL 283fe6f read -203.7 ps, the stage registers' load select behind the state loop); the changed RTL reads -261.4 ps with 87,543 cells after a third round on its state loop (-374.6 ps at 3ee19fe), inside the state loop, and the same loop read -331.3 ps in another netlist (record *Loop mends at placement*) | seventh route, c9cf4b9 (fourth route, 326c5a1); trial of 6a35ed7 |
 | Core clock at placement, extractor | WNS at least -62 ps | +104.8 ps with the output port registers held at their pins (seventh route, before that change: -103.5 ps, all at output ports); +92.4 ps with the changed staging | tenth route, 8955671; trial of 737528f |
 | Core clock at placement, top | WNS at least -62 ps | +882.7 ps on the partitions' placement views | fourth route, 326c5a1 |
 | Core clock after the tree | no negative slack at sign-off | lane -18.1 ps (TNS -0.19 ns), extractor +0.6 ps; top -25.0 ps on the partitions' routed views (seventh route -52.7 ps) | tenth route, 8955671 |
@@ -111,9 +111,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 * The changed RTL has not been laid out. Every level needs a new pass from
   synthesis, and `signoff` whole runs of it at every level, before the
   figures above stand for the current RTL. At placement the changed lane
-  reads -268.5 ps of setup at SS with 83,366 cells, against -46.6 ps with
-  65,634 before the mends, all inside the state loop, so the loop needs more
-  work before the next pass (record *Loop mends at placement*, row
+  reads -261.4 ps of setup at SS with 87,543 cells, against -46.6 ps with
+  65,634 before the mends, all inside the state loop. Placements of the same
+  loop spread by about 70 ps, so the loop needs more work before the next
+  pass (record *Loop mends at placement*, row
   `flow/pfd_lane/placement_wns`).
 * A first beat that the loop holds for extra cycles delays its first window
   by as many cycles: at `HEADER_SLOTS` = 1 a first beat with four headers
