@@ -13,6 +13,7 @@ its reroute, with the changed nets timed on their global routes.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+loop mends timing      6a35ed7  pfd_lane        placement    -261.4            +1.3                      11,191
 extractor hold 2       7984cb7  pfd_extractor   global rt.   -1.3    -1        -30.1   0
 extractor hold 2       97d4d94  pfd_extractor   global rt.   -1.3    -1        -33.9   0
 top grt                9b8b43f  pfd_cluster     global rt.   -102.0  -4,508    +1.9    0
