@@ -13,6 +13,10 @@ its reroute, with the changed nets timed on their global routes.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+top skid inputs        64c1172  pfd_cluster     clock tree   -34.3   -120      +7.0
+top skid inputs        64c1172  pfd_cluster     placement    +854.6            15.3                      6,489
+top skid lead          64c1172  pfd_cluster     global rt.   -408.3  -16,313   +2.7    0
+top skid lead          64c1172  pfd_cluster     clock tree   -16.2   -29       +4.4
 top grt                9b8b43f  pfd_cluster     global rt.   -102.0  -4,508    +1.9    0
 loop mends timing      ed08b15  pfd_lane        placement    -268.5            -1.1                      10,790
 twelfth route          97d4d94  pfd_extractor   final        +1.0    0         -43.6             0
@@ -241,3 +245,9 @@ Records
   and the bounded incremental route with which the stage ends in about half
   an hour, and where the top's clock-tree stage of the eleventh route spent
   its 2 h 39 min.
+* *Top skid inputs at the tree and global route*: why the ingress inputs
+  need hold (derates on clock paths without reconvergence credit, and skid
+  registers spread to x = 259 um behind gates east of FIFO pair 0), the
+  skid subtrees aimed 30 ps ahead, which alone made setup on the global
+  routes worse, and the skid registers held west of the first FIFO pair in
+  global placement.
