@@ -94,8 +94,6 @@ inputs/pfd_cluster/cts += $(SCRIPTS)/top_clock.tcl
 inputs/pfd_extractor/cts += $(SCRIPTS)/extractor_clock.tcl
 inputs/pfd_lane/cts += $(SCRIPTS)/lane_clock.tcl
 inputs/pfd_extractor/globalplace += $(SCRIPTS)/port_registers.tcl
-inputs/pfd_cluster/globalplace += $(SCRIPTS)/skid_region.tcl
-inputs/pfd_cluster/place += $(SCRIPTS)/release_skid_region.tcl
 inputs/pfd_extractor/place += $(SCRIPTS)/release_port_registers.tcl
 
 $(STAMPS)/%.in: FORCE

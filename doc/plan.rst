@@ -742,12 +742,7 @@ the 0.397 ns at its pins, and the remaining 0.085 ns covers the 5 um between
 its east edge and the die's. The ingress skid buffers sit at the west end of
 the top region, which starts at y = 248.3 um. The pins beside lane 0 lie
 from y = 60 um up, so their wires run up to 188 um over lane 0 before they
-reach a skid buffer. Global placement holds the skids' word registers and
-clock gates west of, below and above the first FIFO macro (x below 52 um).
-Left free, the placer spread them up to x = 259 um toward the distributor,
-and their clock subtrees came late enough to put hold buffers on most
-ingress inputs. The skid subtrees are also balanced 30 ps ahead of the
-other subtrees at SS, since the ingress inputs are timed from the mean.
+reach a skid buffer.
 
 Floorplan
 =========

@@ -13,6 +13,7 @@ its reroute, with the changed nets timed on their global routes.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+top skid inputs        64c1172  pfd_cluster     global rt.                               2,316
 top skid inputs        64c1172  pfd_cluster     clock tree   -34.3   -120      +7.0
 top skid inputs        64c1172  pfd_cluster     placement    +854.6            15.3                      6,489
 top skid lead          64c1172  pfd_cluster     global rt.   -408.3  -16,313   +2.7    0
@@ -250,4 +251,4 @@ Records
   registers spread to x = 259 um behind gates east of FIFO pair 0), the
   skid subtrees aimed 30 ps ahead, which alone made setup on the global
   routes worse, and the skid registers held west of the first FIFO pair in
-  global placement.
+  global placement, whose global route did not converge. Neither is kept.

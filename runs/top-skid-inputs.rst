@@ -119,7 +119,7 @@ After global route:
 Figure                                    Before          Skid lead       Region and
                                                                           lead
 ========================================  ==============  ==============  ==============
-Setup at SS, stage report                 -102.0 ps       -408.3 ps       not finished
+Setup at SS, stage report                 -102.0 ps       -408.3 ps       no result
 Setup TNS at SS, stage report             -4.51 ns        -16.31 ns
 Setup at SS, sta                          -98.6 ps        -437.6 ps
 Failing setup endpoints, sta (skids)      50 (47)         415 (245)
@@ -133,7 +133,8 @@ Latest skid register at FF                533.1 ps        523.8 ps
 Mean at FF                                427.8 ps        419.1 ps
 Ingress hold buffers (inputs, most on     2,311 (1,067,   2,723 (1,100,
 one)                                      4)              5)
-Overflow                                  0               0
+Overflow                                  0               0               2,316 gcells
+                                                                          after 20 rounds
 Stage time (threads)                      27 min (4)      38 min (2)
 ========================================  ==============  ==============  ==============
 
@@ -153,19 +154,41 @@ that repair that drives 38 fF of wire to the input buffer::
     g_ingress[2].u_skid.head_word[249]$_DFF_P_/D                   2184.1   slack -408.3
 
 A lead set at the tree cannot hold on the global routes while the
-subtrees stay wide, so the lead is only taken together with the region,
-which keeps each skid's registers within 59 um of the west edge and puts
-its gates beside them. With the region the tree needed 1,969 fewer hold
-buffers than before (5,688 against 7,657) and read -34.3 ps of setup.
+subtrees stay wide, so we tried it together with the region, which keeps
+each skid's registers within 59 um of the west edge and puts its gates
+beside them. With the region the tree needed 1,969 fewer hold buffers than
+before (5,688 against 7,657) and read -34.3 ps of setup. Its first global
+route did not converge. After 20 extra rounds (45 minutes) the congestion
+report still listed 2,316 gcells over capacity, 1,748 of them at x = 0 to
+50 um, y = 250 to 300 um, which is the region itself, mostly horizontal::
+
+    violation type: Horizontal congestion
+        comment: capacity:21 usage:22 overflow:1
+        bbox = (55.8600, 270.1800) - (56.4300, 270.7500) on Layer -
+
+Before the change the same route ended after 13 extra rounds. The region
+packs the 1,224 ingress wires, the 606 head outputs of each skid that run
+east to the distributor, and the skids' clock nets into the pocket west of
+FIFO 0, where the macro blocks M2 to M4. Both changes were therefore taken
+out of the flow again (the commit after 64c1172), and main's flow stands.
+
+Next steps
+----------
+
+The cause stands as found: the skid registers follow their loads toward
+the distributor and leave their gates' subtrees wide. A region must leave
+the head outputs a way east, for example a larger region that takes the
+rows above the whole first FIFO pair, or one for the spare registers alone
+(their loads are the head muxes), with the head registers left free. The
+lead is worth trying again only on a placement that keeps each subtree
+narrow.
 
 Not checked
 -----------
 
-The global route of the region trial was still in its first route's
-overflow rounds when this record was written, so the change is not yet
-shown on the global routes, and the skid clock figures of that trial were
-not measured. The lead alone is not a mend: it makes setup after global
-route four times worse. The region and the lead were not tried apart at
-placement, and no other lead than 30 ps was tried. No detailed route,
-final stage or sign-off ran, the port-register rule of sign-off's clocks
-check was not run, and the ingress pins were not moved.
+The region trial's global route was stopped by the end of the session in
+its first route, so none of its figures on the global routes exist. The
+region and the lead were not tried apart at placement, no other region or
+lead was tried, and no detailed route, final stage or sign-off ran. The
+port-register rule of sign-off's clocks check was not run, and the ingress
+pins were not moved.

@@ -11,10 +11,6 @@ export POST_CTS_TCL = $(PFD_SCRIPTS)/late_post_cts.tcl
 ifeq ($(DESIGN_NAME),pfd_cluster)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" \
   -sink_clustering_size 8 -sink_clustering_max_diameter 25 -macro_clustering_size 4 -macro_clustering_max_diameter 60
-# The skids' subtrees end this many ps ahead of the top's other subtrees at SS (top_clock.tcl). Global
-# route made them 10 to 30 ps later than the ungated tree, and the sign-off limit on port registers is
-# 62.5 ps either side of the mean.
-export PFD_SKID_CLOCK_LEAD = 30
 endif
 
 # Hold margin of the repairs from the tree on. With 25 ps the extractor had 14,911 endpoints to mend

@@ -22,11 +22,6 @@ export PDN_TCL = $(PFD_SCRIPTS)/pdn_top.tcl
 # The partitions' layouts go into the top's GDS
 export ADDITIONAL_GDS = $(foreach block,$(PFD_BLOCKS),$(WORK_HOME)/results/asap7/$(block)/base/6_final.gds)
 
-# Placement
-# The skids' word registers are held west of the first FIFO pair through global placement (skid_region.tcl).
-export PRE_GLOBAL_PLACE_TCL = $(PFD_SCRIPTS)/skid_region.tcl
-export PRE_RESIZE_TCL = $(PFD_SCRIPTS)/release_skid_region.tcl
-
 # Clock tree
 # The partitions' clock pins are fed apart from the top's own tree, which is then delayed to meet their
 # registers (top_clock.tcl).

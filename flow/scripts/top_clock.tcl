@@ -262,18 +262,10 @@ proc pfd_register_tree_input { iterm } {
 # but its subtrees' means still lay 107 to 133 ps apart at the slow corner. Each subtree that is early
 # gets a chain in front of its gate's clock pin, and the ungated tree one at its input, so that every
 # subtree's mean meets the latest. Two rounds, the second for what the first left over.
-# The skid subtrees are aimed PFD_SKID_CLOCK_LEAD ahead of the others. Their data comes from the
-# ingress ports, timed from the registers' mean, and each ps by which a skid register is clocked after
-# the mean at FF is a ps of hold buffer on its input, which costs about 4.5 ps at SS.
-proc pfd_skid_gate { source } {
-  return [expr { $source ne "root" && [string match *u_skid.* [$source getName]] }]
-}
-
 proc pfd_balance_clock_gates {} {
   set block [ord::get_db_block]
   set corner [lindex $::env(CORNERS) 0]
   set step 20.0
-  set lead [expr { [info exists ::env(PFD_SKID_CLOCK_LEAD)] ? $::env(PFD_SKID_CLOCK_LEAD) : 0.0 }]
   for { set round 0 } { $round < 2 } { incr round } {
     set groups [dict create]
     set first [dict create]
@@ -291,10 +283,7 @@ proc pfd_balance_clock_gates {} {
     dict for {key times} $groups {
       set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
       dict set groups $key $mean
-      lassign $key clock source
-      if { [pfd_skid_gate $source] } {
-        set mean [expr { $mean + $lead }]
-      }
+      lassign $key clock
       if { ![dict exists $latest $clock] || $mean > [dict get $latest $clock] } {
         dict set latest $clock $mean
       }
@@ -302,11 +291,7 @@ proc pfd_balance_clock_gates {} {
     set inserted 0
     dict for {key mean} $groups {
       lassign $key clock source
-      set goal [dict get $latest $clock]
-      if { [pfd_skid_gate $source] } {
-        set goal [expr { $goal - $lead }]
-      }
-      set count [expr { int(round(($goal - $mean) / $step)) }]
+      set count [expr { int(round(([dict get $latest $clock] - $mean) / $step)) }]
       if { $count <= 0 } {
         continue
       }
