@@ -186,8 +186,8 @@ narrow.
 Not checked
 -----------
 
-The region trial's global route was stopped by the end of the session in
-its first route, so none of its figures on the global routes exist. The
+We stopped the region trial's global route in its first route's 21st
+extra round, after 46 minutes, so none of its figures on the global routes exist. The
 region and the lead were not tried apart at placement, no other region or
 lead was tried, and no detailed route, final stage or sign-off ran. The
 port-register rule of sign-off's clocks check was not run, and the ingress
