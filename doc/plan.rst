@@ -739,10 +739,14 @@ AXI4-Lite, irq      2.5 - 1.25 - 0.038 (axi_clk)       1.212
 The matcher outputs come from the extractor's output registers, which sit in
 its east column against the die's east edge. The extractor spends 0.3125 ns of
 the 0.397 ns at its pins, and the remaining 0.085 ns covers the 5 um between
-its east edge and the die's. The ingress skid buffers sit at the west end of
-the top region, which starts at y = 248.3 um. The pins beside lane 0 lie
-from y = 60 um up, so their wires run up to 188 um over lane 0 before they
-reach a skid buffer.
+its east edge and the die's. The ingress skid buffers are meant for the
+west end of the top region, which starts at y = 248.3 um. The pins beside
+lane 0 lie from y = 60 um up, so their wires run up to 188 um over lane 0
+before they reach a skid buffer. Nothing holds the skids there yet. The
+placer spreads each skid's registers from x = 2 to 259 um, towards their
+clock gates and the distributor in the gap east of the first FIFO pair, and
+their wide subtrees come late, which costs the ingress inputs hold buffers
+(record *Top skid inputs at the tree and global route*).
 
 Floorplan
 =========

@@ -13,6 +13,11 @@ its reroute, with the changed nets timed on their global routes.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+top skid inputs        64c1172  pfd_cluster     global rt.                               2,316
+top skid inputs        64c1172  pfd_cluster     clock tree   -34.3   -120      +7.0
+top skid inputs        64c1172  pfd_cluster     placement    +854.6            15.3                      6,489
+top skid lead          64c1172  pfd_cluster     global rt.   -408.3  -16,313   +2.7    0
+top skid lead          64c1172  pfd_cluster     clock tree   -16.2   -29       +4.4
 loop mends timing      6a35ed7  pfd_lane        placement    -261.4            +1.3                      11,191
 extractor hold 2       7984cb7  pfd_extractor   global rt.   -1.3    -1        -30.1   0
 extractor hold 2       97d4d94  pfd_extractor   global rt.   -1.3    -1        -33.9   0
@@ -250,3 +255,9 @@ Records
 * *Twelfth route*: the extractor alone from 97d4d94, the first RTL with
   every mend, through its whole ``signoff`` run, and the extractor's routed
   growth that sizes its outline for the second revision.
+* *Top skid inputs at the tree and global route*: why the ingress inputs
+  need hold (derates on clock paths without reconvergence credit, and skid
+  registers spread to x = 259 um behind gates east of FIFO pair 0), the
+  skid subtrees aimed 30 ps ahead, which alone made setup on the global
+  routes worse, and the skid registers held west of the first FIFO pair in
+  global placement, whose global route did not converge. Neither is kept.
