@@ -127,7 +127,11 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   reads -268.5 ps of setup at SS with 83,366 cells, against -46.6 ps with
   65,634 before the mends, all inside the state loop, so the loop needs more
   work before the next pass (record *Loop mends at placement*, row
-  `flow/pfd_lane/placement_wns`).
+  `flow/pfd_lane/placement_wns`). A third round found no variant near the
+  limit, and two placements of one loop differed by 70 ps, more than its
+  best gain, so the RTL stays at the second round's loop. A third of the
+  worst paths' delay is placement buffers, and the loop's cells spread over
+  170 um of the lane's height.
 * A first beat that the loop holds for extra cycles delays its first window
   by as many cycles: at `HEADER_SLOTS` = 1 a first beat with four headers
   gives 21 cycles and one with nine chunk size lines 26, against 20 (test
@@ -185,7 +189,13 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   setup went from -25.0 to -79.8 ps with it. With the mended global route
   the same tree reads -102.0 ps at SS on the global routes (TNS -4.51 ns),
   an ingress input behind a chain of hold buffers, and it has not been
-  through a detailed route.
+  through a detailed route. Record *Top skid inputs at the tree and global
+  route* finds that an ingress register at the mean already needs about
+  56 ps of hold at FF (derates on clock paths without reconvergence
+  credit), and that each skid's registers spread from x = 2 to 259 um with
+  subtrees up to 65 ps late. Skid clocks aimed 30 ps early made the global
+  routes worse (-408.3 ps), and a placement region west of the first FIFO
+  pair left 2,316 gcells of overflow, so neither is in the flow.
 * The top's static drop is 4.05% on VDD and 5.29% on VSS at lane 0's pins
   against 2%, set by how the analysis feeds a lane's current into its M5
   stripes (record *Top IR drop*).
