@@ -205,12 +205,14 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 * The extractor's utilization after the tree is above its target, every
   level is well above its planned cell count, and the top's own logic is
   above what the size check allows.
-* The cluster's mutant draw catches 24 of 30 (RTL 7ca991b). Five
-  survivors change no output that the specification fixes (row
-  `pfd_cluster:mutants:all`). The sixth, a size line verdict of lane 3's
-  scanner (`line_fits[24]` stuck at 1), was caught by the new case
-  `rate_lines` on a hand-applied copy of the RTL before the loop's second
-  round, but survives the draw on the current RTL and needs a better test.
+* The cluster's mutant draw catches 24 of 30 (RTL 7ca991b), against 26.
+  Each of the six survivors, by our reading of the RTL, changes no output
+  that the specification fixes, and signoff's proof gave up on each (row
+  `pfd_cluster:mutants:all`). One of them, a size line verdict of lane 3's
+  scanner (`line_fits[24]` stuck at 1), reaches only candidate 21, which no
+  slot reads at that reach. The case `rate_lines` catches the same bit
+  stuck for every candidate. A formal check of that reading was tried and
+  gave no verdict.
 
 ## Test
 
