@@ -13,6 +13,7 @@ its reroute, with the changed nets timed on their global routes.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+thirteenth route       043c0c6  pfd_extractor   final        -14.3   -17       -23.6             0
 top skid inputs        64c1172  pfd_cluster     global rt.                               2,316
 top skid inputs        64c1172  pfd_cluster     clock tree   -34.3   -120      +7.0
 top skid inputs        64c1172  pfd_cluster     placement    +854.6            15.3                      6,489
@@ -261,3 +262,10 @@ Records
   skid subtrees aimed 30 ps ahead, which alone made setup on the global
   routes worse, and the skid registers held west of the first FIFO pair in
   global placement, whose global route did not converge. Neither is kept.
+* *Thirteenth route*: the extractor alone from 043c0c6 (``make
+  pfd_extractor-final`` and its whole ``signoff`` run, 10:08 to 12:25 UTC on
+  2026-12-24), with input hold cells and the slew repair: hold at FF
+  -24.5 ps on 9 endpoints, setup -10.5 ps on one scan input, 16 slew pins,
+  10 clock pins over the slew limit and 3 port registers over the port skew
+  limit at sign-off, no routing violations, utilization 45.4% routed. This
+  list entry is its only record.
