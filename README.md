@@ -49,7 +49,12 @@ overflow on that tree. The twelfth route's whole run of the extractor ends
 SIGNOFF OPEN on setup (-6.1 ps on one scan input), hold at its lane inputs
 (-41.5 ps at FF on 959 endpoints), slew, one clock pin's slew and the
 record item, and passes DRC on its sampled windows, LVS, equivalence, gate
-simulation and the mutant draw. Figures are from the runs named in the table (records
+simulation and the mutant draw. Run *thirteenth route* repeated it from
+043c0c6 with hold cells sized to each input miss and the slew repair: its
+whole run is open on hold at FF (-24.5 ps on 9 endpoints, from 959),
+setup on one scan input (-10.5 ps), 16 slew pins (from 322), 10 clock
+pins' slew and 3 port registers' skew, at 45.4% routed (rows under
+`pfd_extractor:` in `signoff/pending`). Figures are from the runs named in the table (records
 under `runs/`). Timing figures before the clock tree are at ideal clocks.
 
 | Target | Specification | Measured | Run, commit |
