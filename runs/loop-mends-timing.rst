@@ -227,6 +227,71 @@ best. The main line keeps ed08b15's loop, because 6a35ed7's gain lies
 within that spread and it costs 3,400 cells, so the third round's commits
 are merged for this record only.
 
+Fourth round
+------------
+
+This round kept the RTL of main's head (39a47b5, the loop of ed08b15) and
+looked for a better placement of the same netlist.
+
+We first measured the spread. Two clean builds of 39a47b5 place exactly
+alike (-274.0 ps, TNS -132.7 ns, 84,132 cells, the same worst path as
+834586d), so the flow itself is deterministic. The global placer takes no
+seed, so we varied its starting point instead: the same floorplan placed
+with one more conjugate gradient step in the initial placement
+(``-initial_place_max_iter 21`` against the default 20), which should not
+matter, reads -302.9 ps and TNS -180.7 ns. A placement measure therefore
+has to gain clearly more than 30 ps on one placement before it counts.
+
+==========================  ======  ======  ========  ==========  =======
+Placement of 39a47b5        Cells   WNS     TNS (ns)  worst (um)  buffers
+==========================  ======  ======  ========  ==========  =======
+clean build                 84,132  -274.0  -132.7    291         461
+clean build again           84,132  -274.0  -132.7    291         461
+initial placement 21 steps  84,031  -302.9  -180.7    428         410
+==========================  ======  ======  ========  ==========  =======
+
+The worst path's length is Manhattan from cell to cell, and the last column
+is the delay in ps of the buffers that placement added on it.
+
+All of the worst 200 endpoint paths of the clean build start at the loop's
+state flops (``u_loop.*``), and 184 of them end there too, with 8 at
+``loop_fresh`` and the ``loop_held`` copies and 6 at output registers.
+Their median length is 272 um and buffers take a median 30% of their delay.
+The flops of the placement lie as follows (x and y of the 10th, 50th and
+90th percentile, in um)::
+
+    group              flops   x                  y
+    r3_* candidates    2,517   32.4  59.1 100.1   105.4 148.9 185.4
+    held_* candidates  2,490   40.0  64.0 100.8    99.8 141.9 174.6
+    write-back queue     609   21.7  25.2  89.2    23.1  80.3 165.6
+    loop state           600   30.8  51.9  79.8    20.1  49.0  81.1
+    saved_* (SRAM read)  365   28.0  37.7  74.8    25.2  63.9  86.0
+    loop_fresh, held       8   60.7  71.6  87.5    87.1  91.4 124.3
+
+The worst path goes from ``depth_q`` (y 48 um) through the start logic to
+the pick select at y 90 to 113 um, where its buffers fan out to the pick at
+y 102 um, then down to the hop and ``done`` at y 50 to 60 um and up again
+to ``loop_fresh`` at y 91 um. Each of these legs is 40 to 60 um long and
+carries one or two buffers. In the perturbed placement the same start
+logic leads to ``position_q``, whose last leg climbs to y 161 um and comes
+back to the flop at y 72 um (428 um in all).
+
+The one-cycle fan-in of the loop's 605 state flops holds 39,830 cells,
+since it reaches back through the held/stage 3 selects into the candidate
+registers, so a fence around the loop with all it reads would hold half of
+the lane. In OpenROAD's global placement a region is a fence for every
+other cell as well, so a region of the state flops alone keeps the loop's
+own gates out of it. We therefore tried a narrow band (y 88 to 96 um,
+x 30 to 100 um) for the state flops between the candidate pick and the hop,
+removed again before resizing, and, as a separate trial, stronger
+timing-driven net weights (``-timing_driven_net_weight_max 5
+-timing_driven_nets_percentage 5`` against 1.9 and 10), because the worst
+paths all lie in this one loop. Neither placement had finished when this
+round closed, so neither is judged here and the flow is unchanged.
+
+Nothing was routed, and no measure of this round was placed twice. The
+pins and macros were not moved, and the RTL was not changed.
+
 What is left
 ------------
 

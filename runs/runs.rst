@@ -13,6 +13,8 @@ its reroute, with the changed nets timed on their global routes.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+loop fourth round      39a47b5  pfd_lane        placement    -302.9            -0.1                      10,823
+loop fourth round      39a47b5  pfd_lane        placement    -274.0            -2.0                      10,834
 top skid inputs        64c1172  pfd_cluster     global rt.                               2,316
 top skid inputs        64c1172  pfd_cluster     clock tree   -34.3   -120      +7.0
 top skid inputs        64c1172  pfd_cluster     placement    +854.6            15.3                      6,489
