@@ -66,7 +66,7 @@ inputs/$(1)/synth := $(RTL) $(PFD_SDC_DIR)/$(1)_func.sdc
 settings/$(1)/synth = $(call orfs,$(1)) PFD_BLOCK_VIEWS= $(addprefix print-,$(SYNTH_VARS))
 inputs/$(1)/floorplan := $(CONFIG) flow/floorplan/derive.py $(SCRIPTS)/floorplan_util.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/tapcell.tcl \
   $(SCRIPTS)/$(if $(filter pfd_cluster,$(1)),pdn_top.tcl,pdn_block.tcl) $(STAMPS)/$(1)/synth.done
-inputs/$(1)/globalplace := $(CONFIG) $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/loop_region.tcl $(SCRIPTS)/release_loop_region.tcl $(SCRIPTS)/flow_checks.tcl $(STAMPS)/$(1)/floorplan.done
+inputs/$(1)/globalplace := $(CONFIG) $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/flow_checks.tcl $(STAMPS)/$(1)/floorplan.done
 inputs/$(1)/place := $(CONFIG) $(SCRIPTS)/place_report.tcl $(STAMPS)/$(1)/globalplace.done
 inputs/$(1)/cts := $(CONFIG) $(LATE_CTS) $(STAMPS)/$(1)/place.done
 inputs/$(1)/route := $(CONFIG) $(LATE_ROUTE) $(STAMPS)/$(1)/cts.done
