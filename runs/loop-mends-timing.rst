@@ -243,11 +243,13 @@ matter, reads -302.9 ps and TNS -180.7 ns. A placement measure therefore
 has to gain clearly more than 30 ps on one placement before it counts.
 
 ==========================  ======  ======  ========  ==========  =======
-Placement of 39a47b5        Cells   WNS     TNS (ns)  worst (um)  buffers
+Placement                   Cells   WNS     TNS (ns)  worst (um)  buffers
 ==========================  ======  ======  ========  ==========  =======
 clean build                 84,132  -274.0  -132.7    291         461
 clean build again           84,132  -274.0  -132.7    291         461
 initial placement 21 steps  84,031  -302.9  -180.7    428         410
+loop band, y 88 to 96 um    88,435  -526.7
+net weights 5 on 5%         84,132  -274.0  -132.7    291         461
 ==========================  ======  ======  ========  ==========  =======
 
 The worst path's length is Manhattan from cell to cell, and the last column
@@ -283,14 +285,22 @@ the lane. In OpenROAD's global placement a region is a fence for every
 other cell as well, so a region of the state flops alone keeps the loop's
 own gates out of it. We therefore tried a narrow band (y 88 to 96 um,
 x 30 to 100 um) for the state flops between the candidate pick and the hop,
-removed again before resizing, and, as a separate trial, stronger
-timing-driven net weights (``-timing_driven_net_weight_max 5
--timing_driven_nets_percentage 5`` against 1.9 and 10), because the worst
-paths all lie in this one loop. Neither placement had finished when this
-round closed, so neither is judged here and the flow is unchanged.
+removed again before resizing (f589bfb, reverted in 4aedca6). As a separate
+trial we asked for stronger timing-driven net weights
+(``-timing_driven_net_weight_max 5 -timing_driven_nets_percentage 5``
+against 1.9 and 10), because the worst paths all lie in this one loop.
 
-Nothing was routed, and no measure of this round was placed twice. The
-pins and macros were not moved, and the RTL was not changed.
+The band placed at -526.7 ps with 88,435 cells. Its global placement ended
+with 15.2% of the gcells overflowed against 7.3% without it, and its worst
+path now runs from the write-back queue (``g_queue[0].context_q``) into the
+stack SRAM, since the state flops were pulled away from the queue and the
+read registers on the west side. The net weight trial placed exactly like
+the clean build, cell for cell, so at this OpenROAD version those two
+options did not change the placement. We did not find out why.
+
+Nothing was routed, and no measure was placed twice, since neither came
+near the spread in its favour. The pins and macros were not moved, and the
+RTL was not changed.
 
 What is left
 ------------
