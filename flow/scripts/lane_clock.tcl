@@ -68,34 +68,42 @@ lassign [pfd_entry_offsets $gates] count offsets
 puts [format "Input buffer: %d registers behind %d gates, %+.1f and %+.1f ps off the mean" \
   $count [llength $gates] {*}$offsets]
 
-# Delay chain in front of the gates
-# The gates hang from leaf buffers of their own on one net. The chain above them runs up for as long
-# as each buffer drives nothing but the next.
+# Delay chains in front of the gates
+# The gates hang from leaf buffers of their own, on one net or a few. Above each such net the chain
+# runs up for as long as each buffer drives nothing but the next.
 set leaves [lsort -unique [lmap gate $gates { [[[$gate findITerm CLK] getNet] getFirstOutput] getInst }]]
 set nets [lsort -unique [lmap leaf $leaves { [[pfd_clock_input $leaf] getNet] getName }]]
-if { [llength $nets] != 1 } {
-  utl::error FLW 4 "The input buffer's leaf buffers hang from [llength $nets] nets, expected one."
+if { [llength $nets] == 0 || [llength $nets] > [llength $gates] } {
+  utl::error FLW 4 "The input buffer's leaf buffers hang from [llength $nets] nets."
 }
-set below [$block findNet [lindex $nets 0]]
-set feed $below
 set chain {}
-set own [expr { [llength [pfd_loads $feed]] == [llength $leaves] }]
-while { $own && [set driver [$feed getFirstOutput]] != "NULL" &&
-        [string match BUF* [[[$driver getInst] getMaster] getName]] } {
-  lappend chain [$driver getInst]
-  set feed [[pfd_clock_input [$driver getInst]] getNet]
-  set own [expr { [llength [pfd_loads $feed]] == 1 }]
-}
-if { [llength $chain] > 0 } {
-  foreach iterm [pfd_loads $below] {
-    $iterm disconnect
-    $iterm connect $feed
+foreach name $nets {
+  set below [$block findNet $name]
+  set feed $below
+  set own_leaves [llength [lmap leaf $leaves {
+    if { [[pfd_clock_input $leaf] getNet] ne $below } continue
+    set leaf
+  }]]
+  set own [expr { [llength [pfd_loads $feed]] == $own_leaves }]
+  set net_chain {}
+  while { $own && [set driver [$feed getFirstOutput]] != "NULL" &&
+          [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    lappend net_chain [$driver getInst]
+    set feed [[pfd_clock_input [$driver getInst]] getNet]
+    set own [expr { [llength [pfd_loads $feed]] == 1 }]
   }
-  foreach inst $chain {
-    set output [[$inst getFirstOutput] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+  if { [llength $net_chain] > 0 } {
+    foreach iterm [pfd_loads $below] {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    foreach inst $net_chain {
+      set output [[$inst getFirstOutput] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
   }
+  lappend chain {*}$net_chain
 }
 
 # Gates straight onto their branches
