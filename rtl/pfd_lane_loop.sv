@@ -489,6 +489,57 @@ module pfd_lane_loop #(
   assign side_closed_outer = use_saved ? saved_side_closed_outer : own_side_closed_outer;
   assign side_closed_near = use_saved ? saved_side_closed_near : own_side_closed_near;
 
+  // Candidate select of the first slot, one-hot. The innermost close after the beat is decoded from
+  // both reaches an undecided level can take, its own and its parent's, so that their compare and the
+  // payload and source selects come after the decoders. Each select is written as AND-OR terms, because
+  // a select between two decoders would be folded back into one decoder behind the select.
+  logic [6:0]  after_own;
+  logic [6:0]  after_parent;
+  logic        after_nearer;
+  logic [31:0] within_hot;
+  logic [31:0] own_hot;
+  logic [31:0] parent_hot;
+  logic [31:0] position_hot;
+  logic [31:0] saved_hot;
+  logic [31:0] first_select;
+
+  always_comb begin
+    after_own = {7{depth_zero}} & FAR;
+    after_parent = '0;
+    after_nearer = 1'b0;
+    for (int i = 1; i <= 8; i++) begin
+      after_own = after_own | ({7{depth_hot_q[i]}} & reach_after_q[i-1]);
+    end
+    for (int i = 2; i <= 8; i++) begin
+      after_parent = after_parent | ({7{depth_hot_q[i]}} & reach_after_q[i-2]);
+      after_nearer = after_nearer | (depth_hot_q[i] && undecided_q[i-1] && reach_after_q[i-2] < reach_after_q[i-1]);
+    end
+  end
+
+  always_comb begin
+    logic own_inner_side;
+    logic own_position_side;
+    logic saved_inner_side;
+    logic saved_start_side;
+    own_inner_side = !use_saved && own_payload;
+    own_position_side = !use_saved && !own_payload;
+    saved_inner_side = use_saved && saved_payload;
+    saved_start_side = use_saved && !saved_payload;
+    for (int q = 0; q < 32; q++) begin
+      within_hot[q] = inner_within[4:0] == 5'(q);
+      own_hot[q] = after_own[4:0] == 5'(q);
+      parent_hot[q] = after_parent[4:0] == 5'(q);
+      position_hot[q] = own_position[4:0] == 5'(q);
+      saved_hot[q] = saved_inner[4:0] == 5'(q);
+      first_select[q] = (own_inner_side && unfinished_q && within_hot[q])
+                     || (own_inner_side && !unfinished_q && after_nearer && parent_hot[q])
+                     || (own_inner_side && !unfinished_q && !after_nearer && own_hot[q])
+                     || (own_position_side && (first_cycle_start ? q == 0 : position_hot[q]))
+                     || (saved_inner_side && saved_hot[q])
+                     || (saved_start_side && q == 0);
+    end
+  end
+
   // A payload beat that does not reach the innermost close has no active slot
   assign start_position = side_position[start_closed];
   assign start_depth = side_depth[start_closed];
@@ -705,7 +756,7 @@ module pfd_lane_loop #(
       assign pick = start_closed;
       // Only a payload beat starts at the innermost close, and the first side is idle then, so
       // one candidate pick serves both sides
-      assign pick_select = payload ? 32'(1) << side_position[1][4:0] : 32'(1) << side_position[0][4:0];
+      assign pick_select = first_select;
     end else begin : g_chained
       assign in_active[0] = slot_active[slot];
       assign in_position[0] = slot_position[slot];
