@@ -123,6 +123,8 @@ module pfd_lane_loop #(
   logic [7:0][6:0]    reach_after_q;
   logic               done_q;
   logic [8:1]         depth_hot_q;
+  logic               depth_nonzero_q;
+  logic               level_above_q;
   logic               unfinished_q;
   logic               line_kept_q;
   logic [7:0][6:0]    own_reach;
@@ -204,8 +206,11 @@ module pfd_lane_loop #(
   assign own_inner = (depth_q == 4'd0) ? FAR : own_reach[depth_q[2:0]-3'd1];
 
   // The start logic reads the depth one-hot and done_q from copies of its own (unfinished_q is the
-  // inverse), which the next-state selects and the write-back do not load. The innermost reach is
-  // picked from both forms by the depth first, so that the copy of done_q selects only 7 bits.
+  // inverse), which the next-state selects and the write-back do not load. Depth 0 and the bottom
+  // level are flops of their own too (depth_nonzero_q, and level_above_q while the depth is not the
+  // bottom), and they are held inverted, so that registers of zeros read as depth 0 at level 0. The
+  // innermost reach is picked from both forms by the depth first, so that the copy of done_q
+  // selects only 7 bits.
   logic       depth_zero;
   logic [6:0] inner_within;
   logic [6:0] inner_after;
@@ -213,7 +218,7 @@ module pfd_lane_loop #(
   logic [2:0] start_code;
 
   always_comb begin
-    depth_zero = ~|depth_hot_q;
+    depth_zero = !depth_nonzero_q;
     inner_within = {7{depth_zero}} & FAR;
     inner_after = {7{depth_zero}} & FAR;
     start_code = {3{depth_zero}} & program_q[2:0];
@@ -393,9 +398,9 @@ module pfd_lane_loop #(
     .position            (own_position),
     .count               (count),
     .program_word        (program_q),
-    .levels              (levels_q),
+    .bottom              (!level_above_q),
     .depth               (depth_q),
-    .depth_hot           (depth_hot_q),
+    .depth_hot           ({depth_hot_q, depth_zero}),
     .skip                (own_skip),
     .reach               (own_reach),
     .inner               (start_inner),
@@ -417,10 +422,10 @@ module pfd_lane_loop #(
     .side_closed_near    (own_side_closed_near)
   );
 
-  logic [8:1] saved_depth_hot;
+  logic [8:0] saved_depth_hot;
 
   always_comb begin
-    for (int i = 1; i <= 8; i++) begin
+    for (int i = 0; i <= 8; i++) begin
       saved_depth_hot[i] = saved_depth == 4'(i);
     end
   end
@@ -430,7 +435,7 @@ module pfd_lane_loop #(
     .position            (6'd0),
     .count               (count),
     .program_word        (saved_program),
-    .levels              (saved_levels),
+    .bottom              (saved_depth == saved_levels),
     .depth               (saved_depth),
     .depth_hot           (saved_depth_hot),
     .skip                (saved_skip),
@@ -1203,6 +1208,8 @@ module pfd_lane_loop #(
     for (int i = 1; i <= 8; i++) begin
       depth_hot_q[i] <= next_depth == 4'(i);
     end
+    depth_nonzero_q <= next_depth != 4'd0;
+    level_above_q <= next_depth != next_levels;
     owed_q <= next_owed;
     owing_within_q <= next_owing_within;
     owing_after_q <= next_owing_after;
