@@ -123,8 +123,6 @@ module pfd_lane_loop #(
   logic [7:0][6:0]    reach_after_q;
   logic               done_q;
   logic [8:1]         depth_hot_q;
-  logic               depth_nonzero_q;
-  logic               level_above_q;
   logic               unfinished_q;
   logic               line_kept_q;
   logic [7:0][6:0]    own_reach;
@@ -206,11 +204,8 @@ module pfd_lane_loop #(
   assign own_inner = (depth_q == 4'd0) ? FAR : own_reach[depth_q[2:0]-3'd1];
 
   // The start logic reads the depth one-hot and done_q from copies of its own (unfinished_q is the
-  // inverse), which the next-state selects and the write-back do not load. Depth 0 and the bottom
-  // level are flops of their own too (depth_nonzero_q, and level_above_q while the depth is not the
-  // bottom), and they are held inverted, so that registers of zeros read as depth 0 at level 0. The
-  // innermost reach is picked from both forms by the depth first, so that the copy of done_q
-  // selects only 7 bits.
+  // inverse), which the next-state selects and the write-back do not load. The innermost reach is
+  // picked from both forms by the depth first, so that the copy of done_q selects only 7 bits.
   logic       depth_zero;
   logic [6:0] inner_within;
   logic [6:0] inner_after;
@@ -218,7 +213,7 @@ module pfd_lane_loop #(
   logic [2:0] start_code;
 
   always_comb begin
-    depth_zero = !depth_nonzero_q;
+    depth_zero = ~|depth_hot_q;
     inner_within = {7{depth_zero}} & FAR;
     inner_after = {7{depth_zero}} & FAR;
     start_code = {3{depth_zero}} & program_q[2:0];
@@ -398,9 +393,9 @@ module pfd_lane_loop #(
     .position            (own_position),
     .count               (count),
     .program_word        (program_q),
-    .bottom              (!level_above_q),
+    .levels              (levels_q),
     .depth               (depth_q),
-    .depth_hot           ({depth_hot_q, depth_zero}),
+    .depth_hot           (depth_hot_q),
     .skip                (own_skip),
     .reach               (own_reach),
     .inner               (start_inner),
@@ -422,10 +417,10 @@ module pfd_lane_loop #(
     .side_closed_near    (own_side_closed_near)
   );
 
-  logic [8:0] saved_depth_hot;
+  logic [8:1] saved_depth_hot;
 
   always_comb begin
-    for (int i = 0; i <= 8; i++) begin
+    for (int i = 1; i <= 8; i++) begin
       saved_depth_hot[i] = saved_depth == 4'(i);
     end
   end
@@ -435,7 +430,7 @@ module pfd_lane_loop #(
     .position            (6'd0),
     .count               (count),
     .program_word        (saved_program),
-    .bottom              (saved_depth == saved_levels),
+    .levels              (saved_levels),
     .depth               (saved_depth),
     .depth_hot           (saved_depth_hot),
     .skip                (saved_skip),
@@ -493,57 +488,6 @@ module pfd_lane_loop #(
   assign side_closed_encoding = use_saved ? saved_side_closed_encoding : own_side_closed_encoding;
   assign side_closed_outer = use_saved ? saved_side_closed_outer : own_side_closed_outer;
   assign side_closed_near = use_saved ? saved_side_closed_near : own_side_closed_near;
-
-  // Candidate select of the first slot, one-hot. The innermost close after the beat is decoded from
-  // both reaches an undecided level can take, its own and its parent's, so that their compare and the
-  // payload and source selects come after the decoders. Each select is written as AND-OR terms, because
-  // a select between two decoders would be folded back into one decoder behind the select.
-  logic [6:0]  after_own;
-  logic [6:0]  after_parent;
-  logic        after_nearer;
-  logic [31:0] within_hot;
-  logic [31:0] own_hot;
-  logic [31:0] parent_hot;
-  logic [31:0] position_hot;
-  logic [31:0] saved_hot;
-  logic [31:0] first_select;
-
-  always_comb begin
-    after_own = {7{depth_zero}} & FAR;
-    after_parent = '0;
-    after_nearer = 1'b0;
-    for (int i = 1; i <= 8; i++) begin
-      after_own = after_own | ({7{depth_hot_q[i]}} & reach_after_q[i-1]);
-    end
-    for (int i = 2; i <= 8; i++) begin
-      after_parent = after_parent | ({7{depth_hot_q[i]}} & reach_after_q[i-2]);
-      after_nearer = after_nearer | (depth_hot_q[i] && undecided_q[i-1] && reach_after_q[i-2] < reach_after_q[i-1]);
-    end
-  end
-
-  always_comb begin
-    logic own_inner_side;
-    logic own_position_side;
-    logic saved_inner_side;
-    logic saved_start_side;
-    own_inner_side = !use_saved && own_payload;
-    own_position_side = !use_saved && !own_payload;
-    saved_inner_side = use_saved && saved_payload;
-    saved_start_side = use_saved && !saved_payload;
-    for (int q = 0; q < 32; q++) begin
-      within_hot[q] = inner_within[4:0] == 5'(q);
-      own_hot[q] = after_own[4:0] == 5'(q);
-      parent_hot[q] = after_parent[4:0] == 5'(q);
-      position_hot[q] = own_position[4:0] == 5'(q);
-      saved_hot[q] = saved_inner[4:0] == 5'(q);
-      first_select[q] = (own_inner_side && unfinished_q && within_hot[q])
-                     || (own_inner_side && !unfinished_q && after_nearer && parent_hot[q])
-                     || (own_inner_side && !unfinished_q && !after_nearer && own_hot[q])
-                     || (own_position_side && (first_cycle_start ? q == 0 : position_hot[q]))
-                     || (saved_inner_side && saved_hot[q])
-                     || (saved_start_side && q == 0);
-    end
-  end
 
   // A payload beat that does not reach the innermost close has no active slot
   assign start_position = side_position[start_closed];
@@ -761,7 +705,7 @@ module pfd_lane_loop #(
       assign pick = start_closed;
       // Only a payload beat starts at the innermost close, and the first side is idle then, so
       // one candidate pick serves both sides
-      assign pick_select = first_select;
+      assign pick_select = payload ? 32'(1) << side_position[1][4:0] : 32'(1) << side_position[0][4:0];
     end else begin : g_chained
       assign in_active[0] = slot_active[slot];
       assign in_position[0] = slot_position[slot];
@@ -1208,8 +1152,6 @@ module pfd_lane_loop #(
     for (int i = 1; i <= 8; i++) begin
       depth_hot_q[i] <= next_depth == 4'(i);
     end
-    depth_nonzero_q <= next_depth != 4'd0;
-    level_above_q <= next_depth != next_levels;
     owed_q <= next_owed;
     owing_within_q <= next_owing_within;
     owing_after_q <= next_owing_after;

@@ -1,15 +1,15 @@
 // Start of a loop cycle: continuations owed, and the two places the header slot can start from,
-// where the beat stands and after the close of the innermost level. The depth comes one-hot and
-// whether it is the bottom level comes as a flag, so that the closes, the reach of a closed level,
-// its encoding and the payload are AND-OR terms of flops.
+// where the beat stands and after the close of the innermost level. The depth comes one-hot, so
+// the closes, the reach of a closed level and its encoding are AND-OR terms of flops. Depth 0 has
+// no bit of its own, so that a register of zeros holds depth 0.
 module pfd_lane_start (
   input  logic                 first_cycle,
   input  logic [5:0]           position,
   input  logic [5:0]           count,
   input  logic [23:0]          program_word,
-  input  logic                 bottom,
+  input  logic [3:0]           levels,
   input  logic [3:0]           depth,
-  input  logic [8:0]           depth_hot,
+  input  logic [8:1]           depth_hot,
   input  logic                 skip,
   input  logic [7:0][6:0]      reach,
   input  logic [6:0]           inner,
@@ -75,7 +75,7 @@ module pfd_lane_start (
   logic [7:0] below;
   logic [2:0] depth_code;
 
-  assign open_hot = depth_hot;
+  assign open_hot = {depth_hot, ~|depth_hot};
 
   // Continuations, outermost level first
   always_comb begin
@@ -110,6 +110,7 @@ module pfd_lane_start (
   logic [6:0] twice_outer;
   logic [2:0] once_code;
   logic [2:0] twice_code;
+  logic       bottom;
 
   assign once_hot = cascade(open_hot, same);
   assign twice_hot = cascade({1'b0, once_hot}, same);
@@ -121,9 +122,13 @@ module pfd_lane_start (
   always_comb begin
     once_code = '0;
     twice_code = '0;
+    bottom = 1'b0;
     for (int i = 0; i < 8; i++) begin
       once_code = once_code | ({3{once_hot[i]}} & codes[i]);
       twice_code = twice_code | ({3{twice_hot[i]}} & codes[i]);
+    end
+    for (int d = 0; d < 9; d++) begin
+      bottom = bottom | (open_hot[d] && levels == 4'(d));
     end
   end
 
