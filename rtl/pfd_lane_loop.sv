@@ -595,6 +595,25 @@ module pfd_lane_loop #(
     end
   end
 
+  // Where each size line candidate ends against the count, by the byte it starts at. The candidates'
+  // ends and the count come from flops, so the slots pick these verdicts and compare nothing after
+  // the pick. Bits 0 to 3: the end still leaves room for a TLS header, for an HTTP/2 header, lies in
+  // the beat, and a window from it reaches past the beat.
+  logic [31:0][3:0] chunk_end_fits;
+
+  always_comb begin
+    logic [6:0] tls_room;
+    logic [6:0] http2_room;
+    tls_room = {1'b0, count} - 7'd5;
+    http2_room = {1'b0, count} - 7'd9;
+    for (int q = 0; q < 32; q++) begin
+      chunk_end_fits[q][0] = !tls_room[6] && {1'b0, chunk_end[q]} <= tls_room;
+      chunk_end_fits[q][1] = !http2_room[6] && {1'b0, chunk_end[q]} <= http2_room;
+      chunk_end_fits[q][2] = chunk_end[q] < count;
+      chunk_end_fits[q][3] = {1'b0, chunk_end[q]} + 7'd16 > {1'b0, count};
+    end
+  end
+
   // Header slots in series. The first slot is formed twice, from where the beat stands and from
   // the innermost close, because both starts come from flops. The close then picks one of them.
   logic [HS:0]             slot_active;
@@ -751,6 +770,7 @@ module pfd_lane_loop #(
         .chunk_zero       (chunk_zero),
         .chunk_start      (chunk_start),
         .line             (line_ends),
+        .chunk_end_fits   (chunk_end_fits),
         .resume           (in_resume[side]),
         .resume_kind      (resume_kind),
         .resume_end       (resume_end),
