@@ -217,7 +217,6 @@ module pfd_lane #(
   logic loop_go;
   logic loop_done;
   logic loop_first_cycle;
-  logic loop_later_cycle;
   logic loop_held;
   logic loop_fresh;
   logic loop_next;
@@ -691,20 +690,6 @@ module pfd_lane #(
     end
   end
 
-  // loop_later_cycle is the inverse of loop_first_cycle for the loop's start logic alone, so that it
-  // can be placed there, away from loop_go and the context read
-  always_ff @(posedge core_clk) begin
-    if (reset) begin
-      loop_later_cycle <= 1'b1;
-    end else if (loop_next && loop_held && r3_valid) begin
-      loop_later_cycle <= !r3_first;
-    end else if (loop_next) begin
-      loop_later_cycle <= !(r2_valid && r2_first);
-    end else if (loop_go) begin
-      loop_later_cycle <= 1'b1;
-    end
-  end
-
   // Context and stack SRAMs, shared by reads and queued write-backs
   logic [QUEUE_DEPTH-1:0]          queue_valid;
   logic [QUEUE_DEPTH-1:0][7:0]     queue_flow;
@@ -968,7 +953,6 @@ module pfd_lane #(
     .count            (beat_count),
     .data             (beat_data),
     .first_cycle      (loop_first_cycle),
-    .first_cycle_start(!loop_later_cycle),
     .use_saved        (use_saved),
     .tls_reach        (beat_tls_reach),
     .tls_zero         (beat_tls_zero),

@@ -33,7 +33,6 @@ module pfd_lane_hop (
   input  logic [31:0]       chunk_zero,
   input  logic [31:0][5:0]  chunk_start,
   input  logic [31:0][3:0]  line,
-  input  logic [31:0][3:0]  chunk_end_fits,
 
   input  logic              resume,
   input  logic [2:0]        resume_kind,
@@ -102,7 +101,6 @@ module pfd_lane_hop (
   logic        chunk_zero_picked;
   logic [5:0]  chunk_start_picked;
   logic [3:0]  line_picked;
-  logic [3:0]  chunk_end_fits_picked;
 
   pfd_lane_pick u_pick (
     .select             (pick_select),
@@ -116,7 +114,6 @@ module pfd_lane_hop (
     .chunk_zero         (chunk_zero),
     .chunk_start        (chunk_start),
     .line               (line),
-    .end_fits           (chunk_end_fits),
     .tls_reach_picked   (tls_reach_picked),
     .tls_zero_picked    (tls_zero_picked),
     .http2_reach_picked (http2_reach_picked),
@@ -126,8 +123,7 @@ module pfd_lane_hop (
     .chunk_reach_picked (chunk_reach_picked),
     .chunk_zero_picked  (chunk_zero_picked),
     .chunk_start_picked (chunk_start_picked),
-    .line_picked        (line_picked),
-    .end_fits_picked    (chunk_end_fits_picked)
+    .line_picked        (line_picked)
   );
 
   logic [2:0] nested_encoding;
@@ -222,7 +218,6 @@ module pfd_lane_hop (
     logic       nested_goes_on;
     logic [2:0] reach_fits;
     logic [2:0] stop_fits;
-    logic       stop_window;
     logic       stop_line;
     logic       reach_line;
     logic [2:0] own_code;
@@ -276,7 +271,7 @@ module pfd_lane_hop (
       if (alt == ALT_CHUNK || alt == ALT_RESUME) begin
         close_first = (kind == KIND_MOVE) ? (outer <= {1'b0, stop}) : (outer < {1'b0, stop});
         stop_hit = outer == {1'b0, stop};
-        stop_inside = (alt == ALT_CHUNK) ? chunk_end_fits_picked[2] : stop < count;
+        stop_inside = stop < count;
       end else if (kind == KIND_OPEN) begin
         close_first = outer <= {1'b0, count};
         stop_hit = 1'b0;
@@ -301,8 +296,7 @@ module pfd_lane_hop (
     // for its own encoding, so its encoding is a constant here and the unused compares drop out.
     assign own_code = (alt == ALT_TLS) ? ENC_TLS : (alt == ALT_HTTP2) ? ENC_HTTP2 : (alt == ALT_CHUNK) ? ENC_CHUNKED : encoding_in;
     assign reach_fits = fits(reach, count, tls_last, http2_last);
-    assign stop_fits = (alt == ALT_CHUNK) ? chunk_end_fits_picked[2:0] : fits({1'b0, stop}, count, tls_last, http2_last);
-    assign stop_window = (alt == ALT_CHUNK) ? chunk_end_fits_picked[3] : {1'b0, stop} + 7'd16 > {1'b0, count};
+    assign stop_fits = fits({1'b0, stop}, count, tls_last, http2_last);
     assign outer_goes_on = room(closed_encoding, outer_fits, closed_line) || (outer_fits[2] && closed_near);
     assign reach_goes_on = room(own_code, reach_fits, reach_line) || (reach_fits[2] && outer <= {1'b0, count});
     assign stop_goes_on = stop_hit ? room(closed_encoding, stop_fits, closed_line) || (stop_inside && closed_near)
@@ -338,19 +332,19 @@ module pfd_lane_hop (
         end else begin
           alt_unit_reach_advanced[alt] = reach_after;
         end
-        alt_window_beyond[alt] = stop_window;
+        alt_window_beyond[alt] = {1'b0, stop} + 7'd16 > {1'b0, count};
         alt_window_length[alt] = 5'd16;
       end else if (!alt_cut[alt] && reach == 7'd127) begin
         alt_unit_reach_advanced[alt] = 7'd127;
-        alt_window_beyond[alt] = stop_window;
+        alt_window_beyond[alt] = {1'b0, stop} + 7'd16 > {1'b0, count};
         alt_window_length[alt] = 5'd16;
       end else if (alt_cut[alt]) begin
         alt_unit_reach_advanced[alt] = outer - {1'b0, count};
-        alt_window_beyond[alt] = outer > {1'b0, count} && stop_window;
+        alt_window_beyond[alt] = outer > {1'b0, count} && {1'b0, stop} + 7'd16 > {1'b0, count};
         alt_window_length[alt] = (outer_kept > 7'd16) ? 5'd16 : outer_kept[4:0];
       end else begin
         alt_unit_reach_advanced[alt] = reach - {1'b0, count};
-        alt_window_beyond[alt] = reach > {1'b0, count} && stop_window;
+        alt_window_beyond[alt] = reach > {1'b0, count} && {1'b0, stop} + 7'd16 > {1'b0, count};
         alt_window_length[alt] = (reach_kept > 7'd16) ? 5'd16 : reach_kept[4:0];
       end
     end

@@ -17,7 +17,6 @@ module pfd_lane_loop #(
   input  logic [5:0]                  count,
   input  logic [255:0]                data,
   input  logic                        first_cycle,
-  input  logic                        first_cycle_start,
   input  logic                        use_saved,
 
   input  logic [31:0][6:0]            tls_reach,
@@ -122,9 +121,6 @@ module pfd_lane_loop #(
   logic [7:0][6:0]    reach_q;
   logic [7:0][6:0]    reach_after_q;
   logic               done_q;
-  logic [8:1]         depth_hot_q;
-  logic               unfinished_q;
-  logic               line_kept_q;
   logic [7:0][6:0]    own_reach;
   logic [7:0]         same_q;
   logic [6:0]         own_inner;
@@ -199,40 +195,16 @@ module pfd_lane_loop #(
   // cycle's done picks one here. This keeps done off the data inputs of the wide state registers,
   // since done settles last and would otherwise fan out to all of them at the end of the cycle.
   assign own_reach = done_q ? exact_after : reach_q;
+  assign own_position = done_q ? 6'd0 : position_q;
   assign own_owing = done_q ? owing_after_q : owing_within_q;
   assign own_continuation_left = done_q ? 8'd0 : continuation_q;
   assign own_inner = (depth_q == 4'd0) ? FAR : own_reach[depth_q[2:0]-3'd1];
-
-  // The start logic reads the depth one-hot and done_q from copies of its own (unfinished_q is the
-  // inverse), which the next-state selects and the write-back do not load. The innermost reach is
-  // picked from both forms by the depth first, so that the copy of done_q selects only 7 bits.
-  logic       depth_zero;
-  logic [6:0] inner_within;
-  logic [6:0] inner_after;
-  logic [6:0] start_inner;
-  logic [2:0] start_code;
-
-  always_comb begin
-    depth_zero = ~|depth_hot_q;
-    inner_within = {7{depth_zero}} & FAR;
-    inner_after = {7{depth_zero}} & FAR;
-    start_code = {3{depth_zero}} & program_q[2:0];
-    for (int i = 1; i <= 8; i++) begin
-      inner_within = inner_within | ({7{depth_hot_q[i]}} & reach_q[i-1]);
-      inner_after = inner_after | ({7{depth_hot_q[i]}} & exact_after[i-1]);
-      start_code = start_code | ({3{depth_hot_q[i]}} & program_q[3*(i%8) +: 3]);
-    end
-  end
-
-  assign start_inner = unfinished_q ? inner_within : inner_after;
-  assign own_position = unfinished_q ? position_q : 6'd0;
 
   // A size line left at the end of the previous beat is read here from that beat's held copy, at
   // the position where the last slot stopped. Picking it at the end of the previous cycle would
   // put a second pick behind the slots. The pick takes the position one-hot from flops of its own,
   // so that neither a decoder nor the buffers of the start logic's position come before it.
   logic [31:0] line_select_q;
-  logic [29:0] resume_own_header;
 
   always_comb begin
     logic [29:0] line;
@@ -241,10 +213,6 @@ module pfd_lane_loop #(
       line = line | ({30{line_select_q[q]}} & {last_chunk_phase[q], 1'b0, last_chunk_digits[q], last_chunk_size[q]});
     end
     own_header = line_pending_q ? line : header_q;
-
-    // The resumed header selects by line_kept_q, the inverse of line_pending_q in a flop of its own,
-    // so that these 30 selects and the write-back's do not share one select tree
-    resume_own_header = line_kept_q ? header_q : line;
   end
 
   // Full lengths of the previous cycle, with an undecided cut settled. A unit cut to its parent in
@@ -328,7 +296,7 @@ module pfd_lane_loop #(
   // rather than after the last beat, which keeps the final depth out of the skip flop.
   logic               own_skip;
 
-  assign own_skip = skip_q && !(first_cycle_start && depth_zero);
+  assign own_skip = skip_q && !(first_cycle && depth_q == 4'd0);
 
   always_comb begin
     if (use_saved) begin
@@ -389,16 +357,15 @@ module pfd_lane_loop #(
   logic [1:0][6:0]      saved_side_closed_outer;
   logic [1:0]           saved_side_closed_near;
   pfd_lane_start u_own_start (
-    .first_cycle         (first_cycle_start),
+    .first_cycle         (first_cycle),
     .position            (own_position),
     .count               (count),
     .program_word        (program_q),
     .levels              (levels_q),
     .depth               (depth_q),
-    .depth_hot           (depth_hot_q),
     .skip                (own_skip),
     .reach               (own_reach),
-    .inner               (start_inner),
+    .inner               (own_inner),
     .same                (same_q),
     .owing               (own_owing),
     .continuation_left   (own_continuation_left),
@@ -417,14 +384,6 @@ module pfd_lane_loop #(
     .side_closed_near    (own_side_closed_near)
   );
 
-  logic [8:1] saved_depth_hot;
-
-  always_comb begin
-    for (int i = 1; i <= 8; i++) begin
-      saved_depth_hot[i] = saved_depth == 4'(i);
-    end
-  end
-
   pfd_lane_start u_saved_start (
     .first_cycle         (1'b1),
     .position            (6'd0),
@@ -432,7 +391,6 @@ module pfd_lane_loop #(
     .program_word        (saved_program),
     .levels              (saved_levels),
     .depth               (saved_depth),
-    .depth_hot           (saved_depth_hot),
     .skip                (saved_skip),
     .reach               (saved_reach),
     .inner               (saved_inner),
@@ -532,8 +490,8 @@ module pfd_lane_loop #(
   logic [1:0][2:0]   source_code;
   logic [1:0]        source_payload;
 
-  assign source_header = {saved_header, resume_own_header};
-  assign source_code = {saved_program[3*saved_depth[2:0] +: 3], start_code};
+  assign source_header = {saved_header, own_header};
+  assign source_code = {saved_program[3*saved_depth[2:0] +: 3], program_q[3*depth_q[2:0] +: 3]};
   assign source_payload = {saved_payload, own_payload};
 
   for (genvar source = 0; source < 2; source++) begin : g_resume
@@ -592,25 +550,6 @@ module pfd_lane_loop #(
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       line_in[i] = line_at(line_fits, reach_in[i]);
-    end
-  end
-
-  // Where each size line candidate ends against the count, by the byte it starts at. The candidates'
-  // ends and the count come from flops, so the slots pick these verdicts and compare nothing after
-  // the pick. Bits 0 to 3: the end still leaves room for a TLS header, for an HTTP/2 header, lies in
-  // the beat, and a window from it reaches past the beat.
-  logic [31:0][3:0] chunk_end_fits;
-
-  always_comb begin
-    logic [6:0] tls_room;
-    logic [6:0] http2_room;
-    tls_room = {1'b0, count} - 7'd5;
-    http2_room = {1'b0, count} - 7'd9;
-    for (int q = 0; q < 32; q++) begin
-      chunk_end_fits[q][0] = !tls_room[6] && {1'b0, chunk_end[q]} <= tls_room;
-      chunk_end_fits[q][1] = !http2_room[6] && {1'b0, chunk_end[q]} <= http2_room;
-      chunk_end_fits[q][2] = chunk_end[q] < count;
-      chunk_end_fits[q][3] = {1'b0, chunk_end[q]} + 7'd16 > {1'b0, count};
     end
   end
 
@@ -770,7 +709,6 @@ module pfd_lane_loop #(
         .chunk_zero       (chunk_zero),
         .chunk_start      (chunk_start),
         .line             (line_ends),
-        .chunk_end_fits   (chunk_end_fits),
         .resume           (in_resume[side]),
         .resume_kind      (resume_kind),
         .resume_end       (resume_end),
@@ -1132,14 +1070,12 @@ module pfd_lane_loop #(
   always_ff @(posedge clk) begin
     if (reset) begin
       line_pending_q <= 1'b0;
-      line_kept_q <= 1'b1;
       fresh_q <= '0;
       started_q <= 1'b0;
       window_q <= 1'b0;
       continuation_q <= '0;
     end else if (go) begin
       line_pending_q <= stopped_after && after_line;
-      line_kept_q <= !(stopped_after && after_line);
       started_q <= !done;
       fresh_q <= slot_done & slot_opened;
       continuation_q <= continuation_rest;
@@ -1168,10 +1104,6 @@ module pfd_lane_loop #(
     reach_after_q <= next_reach_after;
     undecided_q <= next_undecided;
     done_q <= done;
-    unfinished_q <= !done;
-    for (int i = 1; i <= 8; i++) begin
-      depth_hot_q[i] <= next_depth == 4'(i);
-    end
     owed_q <= next_owed;
     owing_within_q <= next_owing_within;
     owing_after_q <= next_owing_after;

@@ -11,7 +11,6 @@ module pfd_lane_pick (
   input  logic [31:0]       chunk_zero,
   input  logic [31:0][5:0]  chunk_start,
   input  logic [31:0][3:0]  line,
-  input  logic [31:0][3:0]  end_fits,
 
   output logic [6:0]        tls_reach_picked,
   output logic              tls_zero_picked,
@@ -22,8 +21,7 @@ module pfd_lane_pick (
   output logic [6:0]        chunk_reach_picked,
   output logic              chunk_zero_picked,
   output logic [5:0]        chunk_start_picked,
-  output logic [3:0]        line_picked,
-  output logic [3:0]        end_fits_picked
+  output logic [3:0]        line_picked
 );
 
   always_comb begin
@@ -37,7 +35,6 @@ module pfd_lane_pick (
     chunk_zero_picked = '0;
     chunk_start_picked = '0;
     line_picked = '0;
-    end_fits_picked = '0;
     for (int q = 0; q < 32; q++) begin
       tls_reach_picked = tls_reach_picked | ({7{select[q]}} & tls_reach[q]);
       tls_zero_picked = tls_zero_picked | (select[q] & tls_zero[q]);
@@ -49,7 +46,6 @@ module pfd_lane_pick (
       chunk_zero_picked = chunk_zero_picked | (select[q] & chunk_zero[q]);
       chunk_start_picked = chunk_start_picked | ({6{select[q]}} & chunk_start[q]);
       line_picked = line_picked | ({4{select[q]}} & line[q]);
-      end_fits_picked = end_fits_picked | ({4{select[q]}} & end_fits[q]);
     end
   end
 
