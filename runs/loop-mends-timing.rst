@@ -302,6 +302,116 @@ Nothing was routed, and no measure was placed twice, since neither came
 near the spread in its favour. The pins and macros were not moved, and the
 RTL was not changed.
 
+Fifth round
+-----------
+
+This round started again from main's head (ca1db81, the loop of ed08b15)
+and worked on the start logic, where all of the worst 200 paths of main's
+head begin. Each variant was placed twice: as built, and with the global
+placer's initial placement one step longer or shorter. The initial
+placement of main's head and of most variants runs into its limit of 20
+conjugate gradient steps, and for those the second placement took 21 steps,
+as in the fourth round. That of 8af75f3 converges after 16 steps, so 21
+steps repeated its first placement cell for cell (-244.8 ps), and its
+second placement stops after 15 steps instead. We placed main's head with
+15 steps as well, so that this second placement has a reference with the
+same setting.
+
+=============================  =======  ======  ========  ======  =======  =======  =======  ========================
+Lane                           Commit   Cells   WNS       offset  base     reach    owed     second placement
+=============================  =======  ======  ========  ======  =======  =======  =======  ========================
+main's head (fourth round)     39a47b5  84,132  -274.0    -52.6   -164.1   -208.1   +304.0   -302.9 (21), -292.6 (15)
+start copies, one-hot depth    8af75f3  84,796  -244.8    -88.6   -205.7   -188.4   +285.4   -248.2 (15 steps)
+select decoded for each form   fd3cc07  85,647  -312.4    -42.2   -216.2   -196.4   +292.6   -407.3 (21 steps)
+payload from flops             189ff2d  85,207  -346.6    -69.3   -145.3   -227.8   +308.6   -346.4 (21 steps)
+end verdicts per offset        e53341f  87,528  -340.8    -131.8  -229.3   -228.4   +266.3   -323.3 (21 steps)
+=============================  =======  ======  ========  ======  =======  =======  =======  ========================
+
+The columns are those of the first table. The last one gives the WNS of the
+second placement and its number of initial placement steps. TNS was
+-109.1 ns and -96.5 ns for 8af75f3 (-132.7 ns for main's head) and
+-147.8 ns and -176.2 ns for fd3cc07, -118.7 ns for 189ff2d and -163.9 ns
+for e53341f (first placements). The lane bench at ``HEADER_SLOTS`` 1
+to 3, the lane's and the cluster's benches, the known misses
+(``held_latency`` still 26 cycles) and coverage (lane 99.3% of lines and
+branches, cluster 99.5%) pass on every row.
+
+In main's head, each of the three low bits of ``depth_q`` drives 29 to 46
+gates through a BUFx3 and a BUFx10, since the write-back, the next-state selects and the start logic
+all read it, and the start logic decodes it before the cascade of closes,
+the reach select and the payload compare. 8af75f3 adds a one-hot depth
+register beside ``depth_q`` (eight flops, depth 0 when none is set, so that
+zeros at power-up agree with ``depth_q``) and gives the start logic inverted
+copies of ``done_q`` (``unfinished_q``), ``line_pending_q``
+(``line_kept_q``) and ``loop_first_cycle`` (``loop_later_cycle``). The
+cascade, the closed levels' reach and encoding and the payload become
+AND-OR terms of flops, and the innermost reach is selected by the depth
+before the copy of ``done_q`` picks one of its two forms, so that the copy
+selects 7 bits. All of them survive synthesis (the one-hot bits drive 17 to
+30 gates, ``unfinished_q`` 8, ``line_kept_q`` 38 and ``loop_later_cycle``
+15). The paths from ``line_pending_q`` and ``loop_first_cycle`` left the
+worst 200, which now start at ``depth_hot_q`` (112) and ``reach_after_q``
+(88), and the lane places at -244.8 ps and -248.2 ps, 664 cells more::
+
+    u_loop.depth_hot_q[3]$_DFF_P_/QN      90.0
+    _070844_/Y (NAND3x1)                 264.2   depth against the levels
+    _071389_/Y (AOI21x1)                 482.2   position of the candidate select
+    _071862_/Y (AND3x2, fanout 11)       599.3   candidate select
+    _079088_/Y (AND4x1)                  760.6   candidate picked
+    _088581_/Y (AOI21x1)                1273.4   position after the last slot
+    u_loop.line_select_q[12]$_SDFF_PP0_/D 1417.0  slack -244.8
+
+The fan-in of the gates on this path shows that synthesis folded the two
+decoders of the first slot's candidate select into one decoder behind the
+payload select, so the payload (the one-hot depth against the levels) and,
+on the second group, the undecided compare of ``reach_after_q`` stand in
+front of the decoder. fd3cc07 decodes each form of the innermost reach
+(within the beat, after it, and the parent's for an undecided level) and
+the beat's position on their own and writes the compare, the payload and the
+source select after them as AND-OR terms. It adds 851 cells and places at
+-312.4 ps and -407.3 ps. Its decoders sit about 30 um west of the candidate
+pick, and the leg from them to the pick takes 68 ps on the worst path.
+189ff2d keeps that select and also registers depth 0 and whether the depth
+is the bottom level (``depth_nonzero_q`` and ``level_above_q``, inverted so
+that zeros read as depth 0 at level 0), which takes the payload compare off
+the select. It places at -346.6 ps and -346.4 ps. 7c29b16 returns the start
+logic to 8af75f3's.
+
+In the second group of 8af75f3 (from ``reach_after_q``) the first gates
+after the candidate pick compare the picked end of a size line with the
+count (their fan-in holds ``r3_count`` and ``held_count``). On the worst
+group the first gate after the pick is an equality with the innermost reach
+instead (``chunk_reach`` and ``reach_after_q`` in its fan-in, no count).
+e53341f forms four verdicts of each size line candidate's end against the
+count before the pick (room for a TLS header, room for an HTTP/2 header,
+inside the beat, and a window past the beat), and the slots pick them with
+the candidate's other fields. The hop then compares only the outer reach
+after the pick. This adds 1,505 cells at synthesis to 8af75f3 and 2,732
+placed, and the lane places at -340.8 ps and -323.3 ps. Its worst paths
+still start at ``depth_hot_q`` and ``reach_after_q`` and end at
+``header_q`` and ``out_valid``.
+
+No variant beats main's head by clearly more than 30 ps on both placements.
+8af75f3 comes closest: 29.2 ps better as built and 44.4 ps better than
+main's head at 15 steps, with 664 more cells and 23 ns less TNS. Two flops
+on top of fd3cc07's select moved WNS by 34 ps, and fd3cc07's two placements
+differ by 95 ps, so differences of this size between netlists of one loop
+remain placement noise. The branch therefore returns the loop to ed08b15's
+form (1dcb78d). 8af75f3 is the form to take up if a later change makes
+room for it.
+
+The start module of 8af75f3 and 189ff2d is proven equal to main's under
+the one-hot depth by a SAT miter of ``pfd_lane_start`` (depth at most 8),
+and the whole loop of 189ff2d, which holds the changes of 8af75f3 and
+fd3cc07, by a SAT miter at ``HEADER_SLOTS`` = 1 in which every flop is a
+free input, the new flops are tied to their invariants (one-hot depth,
+``unfinished_q`` = not ``done_q``, and so on) and every output and next
+state is compared, under depth at most levels at most 8 and a count of at
+most 32. The hop of e53341f is proven equal to main's by a SAT miter with a
+one-hot candidate select. Each miter fails on a copy with one bit of the
+change altered. The loop miter was not run at ``HEADER_SLOTS`` = 2 to the
+end, and nothing was routed.
+
 What is left
 ------------
 
@@ -314,7 +424,10 @@ thousands of cells lost, so a change is worth placing only if it adds few
 cells. Buffers take about a third of the worst paths, and the loop's cells
 are spread over 170 um of the lane's height between the SRAM side and the
 candidate registers, so moving the loop's state next to the candidate
-registers would shorten more than any change to the pick. A copy of a flop
-needs a form that synthesis keeps apart (9123371's was merged). The hop still
-compares each picked candidate with the count after the pick; the scanner
-could give those compares for every offset. Nothing was routed.
+registers would shorten more than any change to the pick. Inverted copies
+and a one-hot form of a state flop survive synthesis (8af75f3), but they
+gained 29 and 44 ps on its two placements, at the edge of the spread, and
+the count verdicts for every offset cost 1,500 cells and lost. What stays
+in front of the pick is the compare of an undecided level's reach, and
+after it the select's fan-out of about 112 gates a bit and the legs between
+the loop's flops and the candidate registers. Nothing was routed.

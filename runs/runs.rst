@@ -13,6 +13,15 @@ its reroute, with the changed nets timed on their global routes.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+loop fifth round       39a47b5  pfd_lane        placement    -292.6            -3.5                      10,859
+loop fifth round       e53341f  pfd_lane        placement    -323.3            -5.0                      11,204
+loop fifth round       e53341f  pfd_lane        placement    -340.8            -5.2                      11,187
+loop fifth round       189ff2d  pfd_lane        placement    -346.4            -5.0                      11,180
+loop fifth round       189ff2d  pfd_lane        placement    -346.6            -5.3                      10,995
+loop fifth round       fd3cc07  pfd_lane        placement    -407.3            -3.3                      11,044
+loop fifth round       fd3cc07  pfd_lane        placement    -312.4            -4.9                      11,020
+loop fifth round       8af75f3  pfd_lane        placement    -248.2            -4.7                      10,944
+loop fifth round       8af75f3  pfd_lane        placement    -244.8            -4.8                      10,952
 loop fourth round      f589bfb  pfd_lane        placement    -526.7            -4.8                      11,241
 loop fourth round      39a47b5  pfd_lane        placement    -302.9            -0.1                      10,823
 loop fourth round      39a47b5  pfd_lane        placement    -274.0            -2.0                      10,834
