@@ -95,3 +95,16 @@ placed lane (run *seventh route*, ``3_place.odb`` of commit c9cf4b9, with
         note: 229 registers of the RTL have no partner
 
 The row stays a ``tool:`` row with the same stand-in.
+
+On the RTL with the mends
+-------------------------
+
+The lane's whole run of the fourteenth route (RTL b0bc581, the same
+signoff 1.6d) passes the check on the final database::
+
+    PASS  rtl          7 of 7 items passed, 1826 s
+
+Row ``pfd_lane:rtl`` was therefore taken out of ``signoff/pending``, and
+``make signoff`` no longer runs the check on the synthesized netlist. The
+failure stays tied to RTL 3b678af and the databases built from it, and its
+cause inside the check was not looked for.
