@@ -13,6 +13,16 @@ its reroute, with the changed nets timed on their global routes.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+fourteenth route       f22f90e  pfd_cluster     clock tree   -53.4   -489      +7.7
+fourteenth route       ca1db81  pfd_cluster     placement    +876.5            +14.9                     6,009
+fourteenth route       f22f90e  pfd_lane        final        -195.7  -88,567   -30.3             0       11,850
+fourteenth route       f22f90e  pfd_lane        global rt.   -168.7  -85,125   -27.0   0
+fourteenth route       f22f90e  pfd_lane        clock tree   -191.0  -180,562  -22.4
+fourteenth route       ca1db81  pfd_lane        placement    -274.0  -132,747  -2.0                      10,834
+fourteenth route       ca1db81  pfd_extractor   final        -18.1   -20       -22.4             0       9,248
+fourteenth route       ca1db81  pfd_extractor   global rt.   -1.3    -1        -34.0   0
+fourteenth route       ca1db81  pfd_extractor   clock tree   -28.7   -58       -26.5
+fourteenth route       ca1db81  pfd_extractor   placement    +84.5             -12.1                     7,812
 loop fifth round       39a47b5  pfd_lane        placement    -292.6            -3.5                      10,859
 loop fifth round       e53341f  pfd_lane        placement    -323.3            -5.0                      11,204
 loop fifth round       e53341f  pfd_lane        placement    -340.8            -5.2                      11,187
@@ -281,3 +291,7 @@ Records
   10 clock pins over the slew limit and 3 port registers over the port skew
   limit at sign-off, no routing violations, utilization 45.4% routed. This
   list entry is its only record.
+* *Fourteenth route*: every level of RTL b0bc581 from a clean clone of
+  ca1db81 (f22f90e from the lane's tree on), the lane's tree script mended
+  for entry gates on two leaf nets, whole ``signoff`` runs of the lane and
+  the extractor, and the top's pass as far as it had come at landing.

@@ -11,15 +11,13 @@ top `pfd_cluster`, with 28 SRAM macros.
 
 ![The cluster's floorplan](doc/pictures/pfd_cluster.png)
 
-The picture is the routed top level from run *seventh route* (RTL 3b678af,
-flow of c9cf4b9 with the legalization retry of 69efc5c), 633.6 x 338.0 um, drawn by `scripts/layout_picture.tcl` and reduced
-to 600 pixels wide with ImageMagick: four lanes along
-the south edge, the eight FIFO SRAMs above them, and the extractor on the
-east at full height, with the top's links to the extractor on M6 over the
-lanes. The routed held-beat lane of run *seventh route* and the routed
-extractor of run *tenth route* (both RTL 3b678af) are in
+The picture is the routed top level of run *seventh route* (RTL 3b678af),
+633.6 x 338.0 um, drawn by `scripts/layout_picture.tcl` and reduced to 600
+pixels wide with ImageMagick: four lanes along the south edge, the eight
+FIFO SRAMs above them, and the extractor on the east at full height. The
+routed lane and extractor of run *fourteenth route* (RTL b0bc581) are in
 `doc/pictures/pfd_lane.png` and `doc/pictures/pfd_extractor.png`, drawn the
-same way and reduced to 360 pixels wide with ImageMagick.
+same way and reduced to 360 pixels wide with 128 colours.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the findings of the plan reviews with their tests are
@@ -27,64 +25,41 @@ in `doc/design_review.rst`. Runs and their records are under `runs/`.
 
 ## Targets and results
 
-Not signed off. The RTL has changed since the last whole layout (see RTL
-below). Every layout figure here is from RTL 3b678af, except those of run
-*twelfth route*, which laid out the extractor alone from 97d4d94, the first
-RTL with every mend (its RTL is unchanged since). On RTL 3b678af
-every level has a routed database with no routing violations, a GDS and
-a whole `signoff` run that ends SIGNOFF OPEN, with its misses in `signoff/pending`. The partitions' latest runs come from run
-*tenth route* (`make signoff` from a clean clone, flow of 8955671, RTL
-3b678af): the lane is open on setup inside its state loop (-79.0 ps), slew,
-one clock pin's slew and the `rtl` check (a `tool:` row), and the extractor
-now meets setup everywhere and is open on hold at its lane inputs
-(-38.0 ps at FF), slew and one clock pin's slew. The top's latest whole run
-is from run *seventh route* (-303.3 ps of setup at SS on the ingress skids,
-slew, port skew, IR drop, the mutant draw and the size check, with DRC not
-finished). Run *eleventh route* (`make -j3 signoff` of 602e864, the RTL
-before the mends) repeated both partitions to the digit, and its top
-stalled in the incremental global route after the hold buffer moves until
-the session stopped it. Record *Top global route after the hold moves*
-found the cause, and with its mend the stage ends in 27 minutes with no
-overflow on that tree. The twelfth route's whole run of the extractor ends
-SIGNOFF OPEN on setup (-6.1 ps on one scan input), hold at its lane inputs
-(-41.5 ps at FF on 959 endpoints), slew, one clock pin's slew and the
-record item, and passes DRC on its sampled windows, LVS, equivalence, gate
-simulation and the mutant draw. Run *thirteenth route* repeated it from
-043c0c6 with hold cells sized to each input miss and the slew repair: its
-whole run is open on hold at FF (-24.5 ps on 9 endpoints, from 959),
-setup on one scan input (-10.5 ps), 16 slew pins (from 322), 10 clock
-pins' slew and 3 port registers' skew, at 45.4% routed (rows under
-`pfd_extractor:` in `signoff/pending`). Figures are from the runs named in the table (records
-under `runs/`). Timing figures before the clock tree are at ideal clocks.
+Not signed off. The RTL is b0bc581 (every mend of the RTL defects, with the
+state loop of its second round). Run *fourteenth route* built it from a clean
+clone of main (ca1db81, and f22f90e from the lane's clock tree on) with the
+stages of `make signoff` (record *Fourteenth route*). The lane and the
+extractor are routed with no violations and have whole `signoff` runs,
+both SIGNOFF OPEN on the rows under their names in `signoff/pending`. The
+top of that run had not finished when these figures were taken, so the
+top's routed figures below are still those of run *seventh route* on RTL
+3b678af. Timing figures before the clock tree are at ideal clocks.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane throughput | 204.8 Gb/s | 204.8 Gb/s (`bench_lane_gbps`) | bench, ff178d5 |
-| First beat to first window | at most 20 cycles | 18 cycles (`latency`); 26 cycles for a first beat held for nine headers (`held_latency`, a listed miss) | bench and `scripts/known_misses.py`, ff178d5 |
-| Back-to-back one-beat segments | half rate, 102.4 Gb/s (review R9) | 107.9 Gb/s | bench, ff178d5 |
-| Core clock at placement, lane | WNS at least -62 ps (5%) | -46.6 ps on the held-beat lane (RTL 283fe6f read -203.7 ps, the stage registers' load select behind the state loop); the changed RTL reads -268.5 ps with 83,366 cells after a second round on its state loop (-374.6 ps at 3ee19fe), inside the state loop (record *Loop mends at placement*) | seventh route, c9cf4b9 (fourth route, 326c5a1); trial of ed08b15 |
-| Core clock at placement, extractor | WNS at least -62 ps | +104.8 ps with the output port registers held at their pins (seventh route, before that change: -103.5 ps, all at output ports); +92.4 ps with the changed staging in a trial, +51.8 ps in the twelfth route | tenth route, 8955671; trial of 737528f; twelfth route, 97d4d94 |
-| Core clock at placement, top | WNS at least -62 ps | +882.7 ps on the partitions' placement views | fourth route, 326c5a1 |
-| Core clock after the tree | no negative slack at sign-off | lane -18.1 ps (TNS -0.19 ns), extractor +0.6 ps; top -25.0 ps on the partitions' routed views (seventh route -52.7 ps); extractor of the changed RTL +3.6 ps | tenth route, 8955671; twelfth route, 97d4d94 |
-| Hold after the tree, FF | no negative slack at sign-off | lane -3.1 ps, extractor -26.5 ps (TNS -6.9 ns); top +9.7 ps; extractor of the changed RTL -28.6 ps (TNS -11.5 ns) | tenth route, 8955671; twelfth route, 97d4d94 |
-| Register arrival spread, SS | not specified (the own check uses 62.5 ps) | after the tree: lane 71.7 ps, extractor 82.8 ps, top 91.3 ps; routed: lane 79.6 ps, extractor 91.6 ps, top 113.1 ps | fourth route |
-| Setup, SS, routed | no negative slack | lane -79.0 ps (453 endpoints, TNS -24.4 ns), inside the state loop; extractor +8.2 ps, outputs met; top -303.3 ps (353 endpoints, TNS -22.9 ns; seventh route, 39e0e6f), an ingress input into its skid through a hold buffer that drives the wire, and -71.9 ps at the seventh route's extractor outputs; flat cluster of the seventh route -321 ps (TNS -144.2 ns); extractor of the changed RTL -6.1 ps on one endpoint, scan_in[20] into a cut_window register's scan input; top on the global routes of the mended stage -102.0 ps (TNS -4.51 ns), an ingress input behind hold buffers | signoff, tenth route (partitions); seventh route (top); flat_timing.tcl, seventh route; signoff, twelfth route; trial of 9b8b43f on the eleventh route's tree |
-| Hold, FF, routed | no negative slack | lane -10.4 ps on 5 endpoints, out_credit into credit_q; extractor -38.0 ps on 1,116 endpoints (TNS -15.8 ns), at the lanes' input registers and their scan inputs; top -24.8 ps on 48 endpoints (TNS -0.30 ns) along a skid's scan chain, and -28.2 ps at SS (seventh route); flat cluster of the seventh route -58 ps at FF (TNS -2.93 ns), -51 ps at SS; extractor of the changed RTL -41.5 ps on 959 endpoints (TNS -9.9 ns), and in a trial at global route with hold cells sized to each input miss -30.1 ps on 78 endpoints (TNS -0.22 ns, 1,118 before) | signoff, tenth route (partitions); seventh route (top); flat_timing.tcl, seventh route; signoff, twelfth route; trial of 7984cb7 (record *Extractor input hold at global route*) |
-| Cells, lane | 21,000 planned, 42,000 locked | 61,503 after synthesis (the size check allows 1.5 times the locked count), 64,447 placed, 68,910 routed; the changed RTL 74,435 after synthesis (97d4d94) and 83,366 placed (ed08b15) | third route, 4f36917; twelfth route; trial of ed08b15 |
-| Cells, extractor | 22,000 planned, 44,000 locked | 44,628 after synthesis, 46,046 placed, 55,939 routed (hold repair's delay cells); the changed RTL 44,352, 46,189 and 55,491 | third route, 4f36917; twelfth route, 97d4d94 |
-| Cells, top's own logic | 10,000 planned, 20,000 locked | 34,589 after synthesis, above the 30,000 that the size check allows (the four ingress FIFOs hold 56%); 52,184 routed, link repeaters and hold buffers included, 32,495 by the size check's count | third route, 4f36917 (`make units`); fourth route |
-| Utilization, lanes | 52% | 51.4% placed, 54.0% routed | third route, 4f36917 (`check_targets.py`) |
-| Utilization, extractor | 44%, at most 48% after the strip | 44.4% placed, 47.3% routed, 49.3% projected after the strip; the changed RTL 44.5% placed, 47.3% routed, 48.7% projected, on an outline derived for 44.0%. The floorplan now takes the extractor's width for 47% routed after the strip (45.0% routed at base on that synthesis) | third route, 4f36917; routed from the fourth route; twelfth route, 97d4d94 (`check_targets.py`); 1889dde (`derive.py`) |
+| Lane throughput | 204.8 Gb/s | 204.8 Gb/s (`bench_lane_gbps`) | fourteenth route, signoff bench |
+| First beat to first window | at most 20 cycles | 18 cycles (`latency`); 26 cycles for a first beat held for nine chunk size lines (`held_latency`, a listed miss) | fourteenth route; `scripts/known_misses.py` in CI |
+| Back-to-back one-beat segments | half rate, 102.4 Gb/s (review R9) | 107.9 Gb/s | fourteenth route, signoff bench |
+| Core clock at placement | WNS at least -62 ps (5%) | lane -274.0 ps, inside the state loop; extractor +84.5 ps; top +876.5 ps on the partitions' placement views | fourteenth route |
+| Core clock after the tree | no negative slack at sign-off | lane -191.0 ps (TNS -180.6 ns), extractor -28.7 ps, top -53.4 ps | fourteenth route |
+| Hold after the tree, FF | no negative slack at sign-off | lane -22.4 ps, extractor -26.5 ps (TNS -10.2 ns), top +7.7 ps | fourteenth route |
+| Register arrival spread, SS | not specified (the own check uses 62.5 ps) | after the tree: lane 110.0 ps, extractor 144.7 ps, top 78.1 ps; routed: lane 110.5 ps, extractor 147.6 ps | fourteenth route |
+| Setup, SS, routed | no negative slack | lane -195.7 ps (1,765 endpoints, TNS -90.8 ns) inside the state loop, and -64.9 ps at 14 outputs; extractor -14.5 ps on one scan input; top -303.3 ps (353 endpoints) on the ingress skids | signoff, fourteenth route (partitions); seventh route (top) |
+| Hold, FF, routed | no negative slack | lane -26.1 ps on 621 endpoints (TNS -5.6 ns), the inputs into the input buffer; extractor -23.1 ps on 9 endpoints, worst core_rst_n into its reset register; top -24.8 ps on 48 endpoints | signoff, fourteenth route (partitions); seventh route (top) |
+| Cells, lane | 21,000 planned, 42,000 locked | 76,519 after synthesis, 84,132 placed, 92,062 routed, 69,209 by the size check's count against at most 63,000 | fourteenth route |
+| Cells, extractor | 22,000 planned, 44,000 locked | 44,352 after synthesis, 46,424 placed, 57,461 routed | fourteenth route |
+| Cells, top's own logic | 10,000 planned, 20,000 locked | 34,589 after synthesis, above the 30,000 that the size check allows (the four ingress FIFOs hold 56%) | third route, 4f36917 |
+| Utilization, lanes | 52% | 52.8% placed, 56.5% routed | fourteenth route |
+| Utilization, extractor | 44%, at most 48% after the strip | 42.4% placed, 45.4% routed on a core of 133.11 x 362.61 um, which is sized for 47% routed after the strip | fourteenth route |
 | Channels | at most 12 um | 9.8 to 10.4 um | fourth route (`check_targets.py`) |
-| SLVT share | at most 32% | lane 17.4%, extractor 7.0% and top 2.0% routed | fourth route (`check_targets.py`) |
-| Mutants, all modules | 26 of 30 | lane 26, extractor 28, cluster 24 (row `pfd_cluster:mutants:all`) | CI dry run of 7ca991b (`--only mutants` in `.ci/run`) |
-| Mutants, control logic | 14 of 20 | 20 of 20 at every level | CI dry run of 7ca991b |
-| Coverage | 90% of lines and branches | lane 99.3% and 99.3%, extractor 100% and 100%, cluster 99.5% and 99.5% | signoff --only coverage, ed08b15 (lane, cluster) and 01885dc (extractor) |
-| Scan shift | every chain shifts | lane 20 items, extractor 28 and cluster 122 (120 chains, 53,645 flops) on the routed netlists | scan_shift.py, fourth route |
-| Global route | no overflow | lane 0, extractor 0; top 0 after 31 extra rounds with the link repeaters (1,985 after the stock 30); 0 after 14 with only the long or critical links buffered; the top's whole stage from the eleventh route's tree ends with 0 in 27 minutes with the bounded incremental route; extractor of the changed RTL 0 | fourth route (top 791803c); top link repeaters, 281c7f7 (trial); trial of 9b8b43f (record *Top global route after the hold moves*); twelfth route |
-| Detailed route | no violations | lane 0 after six rounds (52 min), extractor 0 after seven (81 min); top 0 after twelve (3 h 17 min on the earlier machine, with the supply stubs at the extractor's pins removed) | tenth route (partitions); seventh route (top, 39e0e6f) |
-| Static IR drop | 3% per rail, top 2%, partitions 1% | lane 0.24% VDD, 0.29% VSS; extractor 0.47% VDD, 0.44% VSS (static, supplies ideal at each partition's pins), 0.67% (4.7 mV) on its worst rail in the seventh route; top 4.05% VDD, 5.29% VSS at lane 0's pins, from the bumps (seventh route; fourth route 5.69% and 6.10%); across the hierarchy 5.77 to 6.35% at the lanes and 2.79% at the extractor | signoff, fourth route; ir_sum.py on the same run |
-| DRC, LVS | clean | lane and extractor: DRC passes on 49 of 242 and 99 of 495 sampled windows (extractor of the seventh route: 98 of 490); top: DRC passes on 436 of 2,176 sampled windows; LVS passes at every level (metal and vias traced to the cells' pins, since the kit has no LVS deck) | signoff, fourth route |
+| SLVT share | at most 32% | lane 10.2% placed; lane 17.4%, extractor 7.0% and top 2.0% routed in the fourth route | fourteenth route; fourth route |
+| Mutants, all modules | 26 of 30 | lane 26, extractor 28; cluster 24 (row `pfd_cluster:mutants:all`) | fourteenth route; CI dry run of ca1db81 |
+| Mutants, control logic | 14 of 20 | 20 of 20 at every level | fourteenth route; CI dry run of ca1db81 |
+| Coverage | 90% of lines and branches | lane 99.3% and 99.3%, extractor 100% and 100%, cluster 99.5% and 99.5% | fourteenth route; signoff --only coverage, ed08b15 (cluster) |
+| Global route | no overflow | lane 0, extractor 0 | fourteenth route |
+| Detailed route | no violations | lane 0 after 66 minutes, extractor 0 after 80; top 0 (seventh route) | fourteenth route; seventh route |
+| Static IR drop | 3% per rail, top 2%, partitions 1% | lane 0.27%, extractor 0.61% (supplies ideal at each partition's pins); top 4.05% VDD, 5.29% VSS at lane 0's pins, from the bumps | fourteenth route; seventh route (top) |
+| DRC, LVS | clean | DRC passes on 58 of 286 sampled windows of the lane and 104 of 518 of the extractor; LVS passes at both (metal and vias traced to the cells' pins, since the kit has no LVS deck) | fourteenth route |
 
 ## What is closed and what is open
 
@@ -92,143 +67,85 @@ Closed: the specification, interface and review table; the reference model
 and the bench's cases; the RTL of all three levels, which passes every bench
 run; constraints for both modes at every level; the flow from the netlist to
 GDS at every level, with the top's tree balanced against the partitions'
-routed insertion delay; every level routed with no violations, and a whole
-`signoff` run of each on the same run (*fourth route*) that passes routing
-and LVS everywhere and DRC at the partitions; scan shift through every chain
-of every routed level; flat timing of the routed cluster; coverage in CI;
-CI.
+routed insertion delay; every level routed with no violations; scan shift
+through every chain of the routed lane and extractor (fourteenth route)
+and of the top (fourth route); flat timing of the
+routed cluster (seventh route); coverage and CI. On the current RTL the
+lane and the extractor pass routing, DRC, LVS, equivalence, the rtl check,
+gate simulation, IR drop and their mutant draws.
 
-RTL: every routed figure above comes from RTL 3b678af (the held-beat lane,
-merged for the lane's setup miss of 268.1 ps, on top of the freeze at
-283fe6f). Running the cluster and the lane alone against the specification
-then showed five defects, and the RTL was changed once for all of them
-(merges ef12a1d, f2c3dd8, 01885dc, cb99880 and 9f356bc): a length cut
-was missed after a unit opened on the last byte of a beat or of a segment; a
-core reset sampled low at one edge left the FIFOs' and the extractor's credit
-counters counting credits from before it (the core domain now holds its
-reset for at least three cycles); a lane stayed at half rate after
-back-pressure, because the ingress FIFO and the extractor's staging wrote
-lone beats as whole words (each FIFO half is now written and read in a cycle
-of its own, and a lone word is closed only when the memory is empty); units
-of `32/HEADER_SLOTS` bytes whose header or chunk size line crossed a beat
-boundary held the beat; and at `HEADER_SLOTS` = 3 the lane's `out_desc`
-and error ports were too narrow. The bench's new cases (`edge_cuts`, `edge_counts`,
-`aligned_rate`, `aligned_plain`, `reset_edge`, `rate_slow`, `rate_stop`,
-`rate_prelude`, `lone_head`, `aligned_chunked`,
-`aligned_chunked_plain`) and the lane bench fail on 3b678af and
-pass on the changed RTL. The later case `rate_lines` was not run on
-3b678af. A second round on the lane's state loop (merge
-97c2789) took its placement from -374.6 to -268.5 ps, and the lane now has
-22 scan chains (136 at the cluster), since its 10,565 scan flops no longer
-fit 21 chains of 500. The changed lane and top have been through synthesis
-and placement trials only, and the extractor through the twelfth route.
+The current RTL holds five mends, each with its bench case (`edge_cuts`,
+`edge_counts`, `aligned_rate`, `aligned_plain`, `reset_edge`, `rate_slow`,
+`rate_stop`, `rate_prelude`, `lone_head`, `aligned_chunked`,
+`aligned_chunked_plain`, `rate_lines`, and the lane bench at
+`HEADER_SLOTS` = 3): length cuts after a unit opens on the last byte of a
+beat or segment, a core reset of any length (the core domain holds its reset
+for at least three cycles), full rate after back-pressure and across beat
+boundaries, and the lane's output widths at `HEADER_SLOTS` = 3.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-* The changed RTL has not been laid out as a whole. Only the extractor has
-  been through its own pass (twelfth route). Every level needs a new pass
-  from synthesis, and `signoff` whole runs of it at every level, before the
-  figures above stand for the current RTL. At placement the changed lane
-  reads -268.5 ps of setup at SS with 83,366 cells, against -46.6 ps with
-  65,634 before the mends, all inside the state loop, so the loop needs more
-  work before the next pass (record *Loop mends at placement*, row
-  `flow/pfd_lane/placement_wns`). A third round found no variant near the
-  limit, and two placements of one loop differed by 70 ps, more than its
-  best gain, so the RTL stays at the second round's loop. A third of the
-  worst paths' delay is placement buffers, and the loop's cells spread over
-  170 um of the lane's height.
+* The top has not been through a whole run on the current RTL. Its pass of
+  run *fourteenth route* was in its global route when these figures were
+  taken (record *Fourteenth route*). Its rows in `signoff/pending` are
+  those of the seventh route.
+* The lane misses setup by 195.7 ps at SS after routing, inside its state
+  loop, and reads -274.0 ps at placement against -62. The mends made the
+  loop's one-cycle path longer, and five rounds of RTL and placement work
+  (record *Loop mends at placement*) found no change that gains more than the
+  30 to 70 ps by which placements of one loop differ. The best, a one-hot
+  depth with copies of the start logic's flops, placed at -244.8 and
+  -248.2 ps and is not in the RTL. The loop's worst paths spend a third of
+  their delay in placement buffers across 170 um of the lane.
+* The lane also misses hold at its in_data inputs (-26.1 ps at FF on 621
+  endpoints), setup at 14 outputs (-64.9 ps), 11 slew pins and one clock
+  pin's slew, and its 69,209 cells exceed what the size check allows
+  (row `pfd_lane:size`). It is 56.5% full after routing against 52%.
+* The extractor misses hold on 9 endpoints (-23.1 ps at FF, core_rst_n into
+  its reset register), setup on one scan input (-14.5 ps), 14 slew pins,
+  10 clock pins' slew and the port skew of three registers on one late
+  clock leaf. A post-route ECO for exactly these mends them on the global
+  routes by estimate, but its detailed route redid the whole block (a
+  million violations at 28.7 GB before it was stopped), so it is not in the
+  flow (record *Extractor ECO*).
 * A first beat that the loop holds for extra cycles delays its first window
-  by as many cycles: at `HEADER_SLOTS` = 1 a first beat with four headers
-  gives 21 cycles and one with nine chunk size lines 26, against 20 (test
-  `held_latency`, row `bench/held_latency`, run by `scripts/known_misses.py`).
-* The second revision (the 4% north strip, its views and the comparison of
-  the kept edges' pins) has no flow, configuration or run yet. The
-  extractor's routed utilization projects to 48.7% after the strip against
-  at most 48% on the twelfth route's outline (row `targets/utilization`).
-  The floorplan now sizes the extractor for 47% routed after the strip,
-  which the next pass has to confirm.
+  by as many cycles: at `HEADER_SLOTS` = 1 a first beat with nine chunk
+  size lines gives 26 cycles against 20 (test `held_latency`, row
+  `bench/held_latency`).
+* The top (seventh route, RTL 3b678af) misses setup by 303.3 ps on its
+  ingress skid inputs, where hold buffers pay for late skid subtrees, with
+  port skew of 134.1 ps, 1,098 slew pins and a static drop of 4.05% VDD and
+  5.29% VSS at lane 0's pins against 2% (records *Top skid inputs at the
+  tree and global route* and *Top IR drop*). Its own logic is above what the
+  size check allows.
+* Across the flat cluster, core_clk's skew is above the 62.5 ps that the own
+  check uses (fourth route).
+* The cluster's mutant draw catches 24 of 30 against 26. Each of the six
+  survivors, by our reading of the RTL, changes no output that the
+  specification fixes, and signoff's proof gave up on each (row
+  `pfd_cluster:mutants:all`).
+* The second revision (the 4% north strip) has no run of the top, and its
+  flow is not on main.
 * In the ingress FIFO, the upper half's wait term (`hi_waited`) can never
   decide a write, since the cycle that sets it has already read the upper
   half. It is left in the RTL and listed here.
-* `make signoff` has not yet run to its end as one command from a clean
-  checkout. Runs *tenth route* and *eleventh route* are `make -j3 signoff`
-  from a clean clone on this machine, which routed both partitions in under
-  three hours. In both, the top's global route stalled in its incremental
-  route after the hold buffer moves. The padded legalization after the
-  repair had moved 7,434 cells before it failed, and the incremental route
-  was left with 12,452 nets around a new hotspot west of FIFO 0. The stage
-  now leaves hold buffers unpadded, opens the incremental window before the
-  moves and bounds every incremental route (merge 7ca991b). From the
-  eleventh route's tree it ends in 27 minutes with no overflow, but no
-  detailed route has run on its result yet.
-* The lane misses setup at SS by 79.0 ps inside its state loop (use_saved
-  into u_loop.offset_q), with 79 pins over the slew limit and a hold miss
-  of 10.4 ps at FF on out_credit. Record *Post-route ECO* repairs all three
-  on the routed lane before its reroute (+1.1 ps estimated), but in a
-  session of its own its reroute routed every net again over the existing
-  wires (millions of violations at 35 GB, record *Tenth route*), so it is
-  not switched on.
-* The lane's `rtl` check fails once the scan chains are stitched, although
-  the whole run's equiv check proves the final netlist equal to the
-  synthesized one (row `pfd_lane:rtl`, a `tool:` row). `make signoff` runs
-  the check on the synthesized netlist in its place.
-* The extractor misses hold at its lane inputs (-41.5 ps at FF on 959
-  endpoints in the twelfth route), because the tree clocks the lanes' input
-  registers on the late side of the mean (record *Extractor input hold*;
-  record *Extractor input tree* met it at the tree with input taps, but not
-  on the global routes), and 322 pins miss the slew limit at SS. The hold
-  repair skips these inputs, since its one cell costs more setup than they
-  keep. Merge 043c0c6 adds hold cells sized to each input miss and a slew
-  repair after the global-route repairs at every level. In its trial at
-  global route 78 input endpoints still miss hold at FF (-30.1 ps) and 5
-  pins miss slew at SS. Five of them are far sinks of their clock buffers,
-  which no hold cell can mend (record *Extractor input hold at global
-  route*). The slew repair has not run at the lane or the top yet.
-* The top misses setup at SS by 303.3 ps on its ingress inputs, where hold
-  buffers pay for skid subtrees that global route clocks late, with port
-  skew of 134.1 ps and 1,098 slew pins (seventh route). Commit cb0bbaf
-  moves the top's clock buffers whose branches cross the FIFO macros out of
-  the macro band, which halved the FIFO subtrees' delay on the global
-  routes and took the global-route step from 78 to 22 minutes in its trial
-  (record *Top skid clocks*). In the eleventh route's main flow the tree's
-  setup went from -25.0 to -79.8 ps with it. With the mended global route
-  the same tree reads -102.0 ps at SS on the global routes (TNS -4.51 ns),
-  an ingress input behind a chain of hold buffers, and it has not been
-  through a detailed route. Record *Top skid inputs at the tree and global
-  route* finds that an ingress register at the mean already needs about
-  56 ps of hold at FF (derates on clock paths without reconvergence
-  credit), and that each skid's registers spread from x = 2 to 259 um with
-  subtrees up to 65 ps late. Skid clocks aimed 30 ps early made the global
-  routes worse (-408.3 ps), and a placement region west of the first FIFO
-  pair left 2,316 gcells of overflow, so neither is in the flow.
-* The top's static drop is 4.05% on VDD and 5.29% on VSS at lane 0's pins
-  against 2%, set by how the analysis feeds a lane's current into its M5
-  stripes (record *Top IR drop*).
-* Across the flat cluster, core_clk's skew is above the 62.5 ps that the
-  own check uses, and the lanes' registers sit 59 to 73 ps after the top's
-  at SS (fourth route).
-* The extractor's utilization after the tree is above its target, every
-  level is well above its planned cell count, and the top's own logic is
-  above what the size check allows.
-* The cluster's mutant draw catches 24 of 30 (RTL 7ca991b), against 26.
-  Each of the six survivors, by our reading of the RTL, changes no output
-  that the specification fixes, and signoff's proof gave up on each (row
-  `pfd_cluster:mutants:all`). One of them, a size line verdict of lane 3's
-  scanner (`line_fits[24]` stuck at 1), reaches only candidate 21, which no
-  slot reads at that reach. The case `rate_lines` catches the same bit
-  stuck for every candidate. A formal check of that reading was tried and
-  gave no verdict.
+* `make signoff` has not run to its end as one command. In run *fourteenth
+  route* its stages ran as the separate make commands named in the record.
+* The post-route ECO `flow/scripts/eco_route.tcl` is written for any level
+  but switched on at none, since its reroute on the tenth route's lane
+  routed every net again (record *Post-route ECO*).
 
 ## Test
 
 The test command, run from the repository root, is `scripts/ci.sh`. CI runs it
 through `.ci/run`, which installs any missing system packages first. It ends
 with a line such as `13 passed, 0 failed` and exits non-zero when a step
-fails. A run of `.ci/run` from a clean copy of commit 7ca991b, with only PATH
-set and an empty HOME, took 25 minutes under nice beside flow runs and
-ended `13 passed, 0 failed`. The later commits change the flow after
-placement, documents and open items. The three signoff runs go beside the flow
-steps, and the cluster's mutants alone take about 25 minutes.
+fails. A run of `.ci/run` from a clean copy of commit ca1db81, with only PATH
+set and an empty HOME, took 28 minutes under nice beside flow runs and
+ended `13 passed, 0 failed`. The later commits change the lane's clock tree
+script, the sign-off configuration of the lane, documents and open items.
+The three signoff runs go beside the flow steps, and the cluster's mutants
+alone take about 25 minutes.
 
 | Step | Command | Passes when |
 |---|---|---|
