@@ -57,6 +57,13 @@ VIEW_STAGE ?= final
 VIEW_CORNERS := slow fast typ
 view_source = $(if $(filter cts,$(VIEW_STAGE)),4_cts,$(if $(filter final,$(VIEW_STAGE)),6_final,3_place))
 
+# Post-route ECO
+# A level with its own flow/scripts/eco_LEVEL.tcl gets a stage between routing and the final stage. It
+# reads the routed database with its fill (5_3_fillcell.odb), which only the route stage writes, and
+# writes 5_route.odb over, which the final stage reads. A change to the script therefore redoes the ECO
+# and the final stage alone, and levels without a script go from routing to the final stage as before.
+ECO_LEVELS := $(patsubst $(SCRIPTS)/eco_%.tcl,%,$(wildcard $(SCRIPTS)/eco_pfd_*.tcl))
+
 # Synthesis is judged by the values ORFS gives its variables, so layout settings in the same files do not redo it.
 SYNTH_VARS := VERILOG_FILES SDC_FILE SYNTH_HDL_FRONTEND SYNTH_ARGS SYNTH_HIERARCHICAL SYNTH_BLACKBOXES \
   SYNTH_MEMORY_MAX_BITS ABC_AREA ABC_CLOCK_PERIOD_IN_PS ADDER_MAP_FILE DONT_USE_CELLS LIB_FILES CORNER
@@ -70,7 +77,9 @@ inputs/$(1)/globalplace := $(CONFIG) $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/flow_
 inputs/$(1)/place := $(CONFIG) $(SCRIPTS)/place_report.tcl $(STAMPS)/$(1)/globalplace.done
 inputs/$(1)/cts := $(CONFIG) $(LATE_CTS) $(STAMPS)/$(1)/place.done
 inputs/$(1)/route := $(CONFIG) $(LATE_ROUTE) $(STAMPS)/$(1)/cts.done
-inputs/$(1)/final := $(CONFIG) $(LATE_FINAL) $(STAMPS)/$(1)/route.done
+inputs/$(1)/eco := $(CONFIG) flow/late/route.mk $(SCRIPTS)/late_pre_grt.tcl $(SCRIPTS)/eco_$(1).tcl \
+  $(SCRIPTS)/eco_detail_route.tcl $(STAMPS)/$(1)/route.done
+inputs/$(1)/final := $(CONFIG) $(LATE_FINAL) $(STAMPS)/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),eco,route).done
 inputs/$(1)/views := $(CONFIG) $(SCRIPTS)/write_views.tcl $(STAMPS)/$(1)/$(VIEW_STAGE).done
 inputs/$(1)/placeviews := $(CONFIG) $(SCRIPTS)/write_views.tcl $(STAMPS)/$(1)/place.done
 endef
@@ -101,7 +110,7 @@ $(STAMPS)/%.in: FORCE
 	@new=$@.$$$$; { sha256sum $(inputs/$*); echo "$(call orfs,$(patsubst %/,%,$(dir $*)))"; $(or $(settings/$*),true); } > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) views placeviews,\
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) eco views placeviews,\
   $(eval $(STAMPS)/$(level)/$(stage).in: $(filter $(STAMPS)/%.done,$(inputs/$(level)/$(stage))))))
 
 # The .done file holds the stage's results by content, for the next stage's inputs.
@@ -109,6 +118,21 @@ done = sha256sum $(1) > $$@
 # The top's floorplan and placement stages read the partitions' placement views (flow/pfd_cluster/config.mk).
 early = $(if $(filter pfd_cluster,$(1)),PFD_BLOCK_VIEW_STAGE=place)
 placeviews = $(call results,$(1))/placeviews
+
+# The ECO's first session also loads the typical corner, where the clock slew limit applies. Its detailed
+# route runs in a second session without the timing. The stage is judged by the database written last.
+define eco_rule
+.PHONY: $(1)-eco
+$(1)-eco: $(STAMPS)/$(1)/eco.done
+
+$(STAMPS)/$(1)/eco.done: $(STAMPS)/$(1)/eco.in
+	rm -f $(call results,$(1))/5_4_eco_edit.odb $(call results,$(1))/5_4_eco.odb
+	$(call orfs,$(1)) CORNERS='slow fast typ' RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco_$(1).tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/eco_detail_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run
+	test -f $(call results,$(1))/5_4_eco.odb
+	cp $(call results,$(1))/5_4_eco.odb $(call results,$(1))/5_route.odb
+	$(call done,$(call results,$(1))/5_route.odb)
+endef
 
 define level_rules
 $(foreach stage,$(STAGES) views,$(eval .PHONY: $(1)-$(stage)
@@ -158,6 +182,8 @@ $(STAMPS)/$(1)/route.done: $(STAMPS)/$(1)/route.in
 	flock $(WORK)/route.lock $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES/$(1)) do-5_2_route
 	$(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES/$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call done,$(call results,$(1))/5_route.odb)
+
+$(if $(filter $(1),$(ECO_LEVELS)),$(eval $(call eco_rule,$(1))))
 
 $(STAMPS)/$(1)/final.done: $(STAMPS)/$(1)/final.in
 	$(call orfs,$(1)) do-finish do-gds
