@@ -13,6 +13,7 @@ its reroute, with the changed nets timed on their global routes.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+extractor ECO          f90f444  pfd_extractor   ECO (est.)   +5.5    0         +1.5
 loop fourth round      f589bfb  pfd_lane        placement    -526.7            -4.8                      11,241
 loop fourth round      39a47b5  pfd_lane        placement    -302.9            -0.1                      10,823
 loop fourth round      39a47b5  pfd_lane        placement    -274.0            -2.0                      10,834

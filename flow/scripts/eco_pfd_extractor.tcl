@@ -402,5 +402,5 @@ puts "Nets to route again: [dict size $changed], of which $wires had wires"
 utl::teeFileEnd
 
 # The detailed route runs in a session of its own (eco_detail_route.tcl). In this one, with the
-# timing and the extraction loaded, pin access alone went past 12 GB.
+# timing and the extraction loaded, the process passed 12 GB during pin access.
 write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
