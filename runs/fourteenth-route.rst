@@ -90,19 +90,32 @@ looked into in this pass. The lane is 56.5% full after routing, on
 a core of 107.84 x 253.80 um derived for 52% at placement.
 
 The top's tree stage reads -53.4 ps of setup at SS and +7.7 ps of hold at
-FF, with core_clk's 9,070 registers arriving over 78.1 ps at SS. On the
-global routes its setup repair left -40.8 ps at the ingress skids (against
--102.0 ps in record *Top global route after the hold moves*), and its hold
-repair then took 41 minutes. The incremental route after the hold buffer
-moves left overflow, so the stage routed the whole top again, which was
-still running at 20:22 UTC when these figures were taken.
+FF, with core_clk's 9,070 registers arriving over 78.1 ps at SS. Its
+global-route stage then failed after 1 h 41 min. The first full route
+converged after 10 extra rounds, and the setup repair took the ingress
+skids to -19.5 ps at SS (against -102.0 ps in record *Top global route
+after the hold moves*). The hold repair resized 304 cells and added 7
+buffers in 41 minutes, and 803 hold buffers were moved to their loads. The
+padded legalization then failed on 11 cells, ten of them skid registers
+(DPL-0036), and passed without padding. The bounded incremental route left
+overflow, and the full route that follows ended with 38,451 overflowed
+gcell edges, 28,015 of them on M5::
+
+    M4             1620665        364048           22.46%             7 /  0 / 2196
+    M5             1677832        407022           24.26%             0 / 10 / 28015
+    M6             3114160        789898           25.36%             4 /  0 / 1251
+    M7             3949431        310127            7.85%             0 /  7 / 6985
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Why a full route of nearly the same placement, which converged before the
+repairs, no longer converges was not looked into.
 
 Not done
 --------
 
-The top's detailed route, its final stage and the whole ``signoff`` runs
-of the last ``make -j3 signoff`` had not run when this record was written,
-so the top's figures are those of the seventh route (RTL 3b678af). The
+The top stopped in its global route, so it has no detailed route, final
+stage or whole ``signoff`` run on this RTL, and its figures stay those of
+the seventh route (RTL 3b678af). The
 partitions' runs above are the early runs (``build/signoff-early``), not
 those of ``make signoff``. The project's own checks (four-state, flat
 timing, IR sum and targets) were not run on this pass. Scan shift

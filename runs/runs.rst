@@ -14,6 +14,7 @@ its reroute, with the changed nets timed on their global routes.
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 extractor ECO          f90f444  pfd_extractor   ECO (est.)   +5.5    0         +1.5
+fourteenth route       f22f90e  pfd_cluster     global rt.   -19.5   -33                38,451
 fourteenth route       f22f90e  pfd_cluster     clock tree   -53.4   -489      +7.7
 fourteenth route       ca1db81  pfd_cluster     placement    +876.5            +14.9                     6,009
 fourteenth route       f22f90e  pfd_lane        final        -195.7  -88,567   -30.3             0       11,850
@@ -295,7 +296,8 @@ Records
 * *Fourteenth route*: every level of RTL b0bc581 from a clean clone of
   ca1db81 (f22f90e from the lane's tree on), the lane's tree script mended
   for entry gates on two leaf nets, whole ``signoff`` runs of the lane and
-  the extractor, and the top's pass as far as it had come at landing.
+  the extractor, and the top, whose global-route stage failed with 38,451
+  overflowed edges after its hold repair and hold buffer moves.
 * *Extractor ECO*: causes of the fourteenth route's seven extractor misses
   (one late clock leaf for three port registers, a gated branch buffer far
   from its registers, hold cells on long wires), an ECO that mends them on

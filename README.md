@@ -31,9 +31,8 @@ clone of main (ca1db81, and f22f90e from the lane's clock tree on) with the
 stages of `make signoff` (record *Fourteenth route*). The lane and the
 extractor are routed with no violations and have whole `signoff` runs,
 both SIGNOFF OPEN on the rows under their names in `signoff/pending`. The
-top of that run had not finished when these figures were taken, so the
-top's routed figures below are still those of run *seventh route* on RTL
-3b678af. Timing figures before the clock tree are at ideal clocks.
+top of that run stopped in its global route, so the top's routed figures
+below are still those of run *seventh route* on RTL 3b678af. Timing figures before the clock tree are at ideal clocks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,8 +52,8 @@ top's routed figures below are still those of run *seventh route* on RTL
 | Utilization, extractor | 44%, at most 48% after the strip | 42.4% placed, 45.4% routed on a core of 133.11 x 362.61 um, which is sized for 47% routed after the strip | fourteenth route |
 | Channels | at most 12 um | 9.8 to 10.4 um | fourth route (`check_targets.py`) |
 | SLVT share | at most 32% | lane 10.2% placed; lane 17.4%, extractor 7.0% and top 2.0% routed in the fourth route | fourteenth route; fourth route |
-| Mutants, all modules | 26 of 30 | lane 26, extractor 28; cluster 24 (row `pfd_cluster:mutants:all`) | fourteenth route; CI dry run of ca1db81 |
-| Mutants, control logic | 14 of 20 | 20 of 20 at every level | fourteenth route; CI dry run of ca1db81 |
+| Mutants, all modules | 26 of 30 | lane 26, extractor 28; cluster 24 (row `pfd_cluster:mutants:all`) | fourteenth route; CI dry run of f1438ad |
+| Mutants, control logic | 14 of 20 | 20 of 20 at every level | fourteenth route; CI dry run of f1438ad |
 | Coverage | 90% of lines and branches | lane 99.3% and 99.3%, extractor 100% and 100%, cluster 99.5% and 99.5% | fourteenth route; signoff --only coverage, ed08b15 (cluster) |
 | Global route | no overflow | lane 0, extractor 0 | fourteenth route |
 | Detailed route | no violations | lane 0 after 66 minutes, extractor 0 after 80; top 0 (seventh route) | fourteenth route; seventh route |
@@ -85,10 +84,12 @@ boundaries, and the lane's output widths at `HEADER_SLOTS` = 3.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-* The top has not been through a whole run on the current RTL. Its pass of
-  run *fourteenth route* was in its global route when these figures were
-  taken (record *Fourteenth route*). Its rows in `signoff/pending` are
-  those of the seventh route.
+* The top has not been through a whole run on the current RTL. In run
+  *fourteenth route* its global-route stage failed: after the hold repair
+  and the hold buffer moves, the full route ended with 38,451 overflowed
+  gcell edges (28,015 on M5), where the first full route of the stage had
+  converged, and the cause has not been looked into (record *Fourteenth
+  route*). Its rows in `signoff/pending` are those of the seventh route.
 * The lane misses setup by 195.7 ps at SS after routing, inside its state
   loop, and reads -274.0 ps at placement against -62. The mends made the
   loop's one-cycle path longer, and five rounds of RTL and placement work
@@ -140,10 +141,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 The test command, run from the repository root, is `scripts/ci.sh`. CI runs it
 through `.ci/run`, which installs any missing system packages first. It ends
 with a line such as `13 passed, 0 failed` and exits non-zero when a step
-fails. A run of `.ci/run` from a clean copy of commit ca1db81, with only PATH
-set and an empty HOME, took 28 minutes under nice beside flow runs and
-ended `13 passed, 0 failed`. The later commits change the lane's clock tree
-script, the sign-off configuration of the lane, documents and open items.
+fails. A run of `.ci/run` from a clean copy of commit f1438ad, with only PATH
+set and an empty HOME, took 26 minutes under nice beside flow runs and
+ended `13 passed, 0 failed`.
 The three signoff runs go beside the flow steps, and the cluster's mutants
 alone take about 25 minutes.
 
