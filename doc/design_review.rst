@@ -40,7 +40,9 @@ the last column are the testbench runs of *Protocol field decoder cluster
      - high
      - Every registered link runs on credits set to the receiver's buffer
        depth, with a skid buffer as deep as the round trip at the receiver.
-     - contention (credits withheld until the memories fill)
+     - contention (credits withheld until the memories fill), core_reset
+       (``reset_fill``: the same fill after a core reset in mid-traffic
+       must take as many beats as after an idle one)
    * - R3
      - Matcher 2 is full when ``core_rst_n`` is pulsed. A credit counter that
        reloads a fixed value at release sends that many windows into a full

@@ -802,6 +802,25 @@ def case_reset_edge():
     return case
 
 
+def case_reset_fill():
+    """Thirteen segments of 63 beats on every stream, each one 2,000-byte TLS
+    record of a new flow with its window in the first beat. The bench holds
+    the matchers' credits until the first six have filled every buffer, lets
+    them drain, resets the core at one edge while every stream is 40 beats
+    into its seventh segment, and holds the credits again while the last six
+    fill the buffers. The counters are those after the reset."""
+    case = Case("reset_fill", cfg_extract=0x0E, seed=131)
+    rng = case.rng
+    for part in range(13):
+        if part == 7:
+            case.core_reset()
+        for lane in range(LANES):
+            stream = Stream(rng)
+            stream.unit(TLS, 0, lambda s: s.raw(2000 - 5))
+            case.add(lane, handle_of(lane, 140 + part, tag=part), stream.data, open_flow=True, codes=(TLS,))
+    return case
+
+
 def case_rotation():
     """Four streams with back-to-back segments for one lane, each segment of another flow."""
     case = Case("rotation", cfg_extract=0x0E, seed=111)
@@ -1916,6 +1935,7 @@ CASE_BUILDERS = [
     case_rate_lines,
     case_reset_flows,
     case_reset_edge,
+    case_reset_fill,
     case_rotation,
     case_slot_order,
     case_staging_fill,

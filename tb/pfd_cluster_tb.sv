@@ -1485,6 +1485,147 @@ module pfd_cluster_tb;
     credit_gate = 1'b0;
   endtask
 
+  // Credits held back until every buffer fills, first after the idle core reset that starts the
+  // case and then after a core reset sampled low at one edge in mid-traffic. Every stream has 13
+  // segments of 63 beats with one window each: the first six fill the buffers, the seventh is cut
+  // by the reset while windows flow, and the last six fill the buffers again. A core reset sets
+  // every credit count back, so each stream must take as many beats of the second fill as of the
+  // first: a credit on its way at the reset that a lane keeps or loses shows as a beat more or
+  // fewer.
+  task automatic run_reset_fill();
+    int          starts [STREAMS][$];
+    int          first_fill [STREAMS];
+    int          second_fill [STREAMS];
+    logic [15:0] cut [STREAMS];
+    int          lowest;
+    int          highest;
+    int          quiet;
+    int          count_before;
+    int          falls;
+    int          waited;
+    int          forgotten;
+    int          moved;
+    int          seen;
+    bit          done;
+
+    for (int k = 0; k < STREAMS; k++) begin
+      for (int i = 0; i < stream_total[k]; i++) begin
+        if (beat_first(stream_beats[k][i])) begin
+          starts[k].push_back(i);
+        end
+      end
+      if (starts[k].size() != 13) begin
+        fail($sformatf("reset_fill: stream %0d has %0d segments, expected 13", k, starts[k].size()));
+        return;
+      end
+      edge_stop[k] = starts[k][6];
+      cut[k] = beat_handle(stream_beats[k][starts[k][6]]);
+    end
+    edge_random = 1'b0;
+
+    // First fill, with the gate closed since the idle reset
+    quiet = 0;
+    while (quiet < 400) begin
+      count_before = total_accepted();
+      edge_cycle();
+      quiet = total_accepted() == count_before ? quiet + 1 : 0;
+    end
+    for (int k = 0; k < STREAMS; k++) begin
+      first_fill[k] = position[k];
+      if (position[k] >= starts[k][6]) begin
+        fail($sformatf("reset_fill: stream %0d took all %0d beats of its first fill", k, position[k]));
+      end
+    end
+
+    // The buffers drain, and every stream parks before its seventh segment
+    credit_gate = 1'b0;
+    moved = cycle;
+    seen = received;
+    do begin
+      edge_cycle();
+      if (received != seen) begin
+        moved = cycle;
+        seen = received;
+      end
+      done = 1'b1;
+      for (int k = 0; k < STREAMS; k++) begin
+        done &= position[k] == starts[k][6];
+        for (int part = 0; part < 6; part++) begin
+          done &= windows_left(beat_handle(stream_beats[k][starts[k][part]])) == 0;
+        end
+      end
+    end while (!done && cycle - moved < 2000);
+    if (!done) begin
+      fail("reset_fill: the first fill did not drain");
+      return;
+    end
+    wait_cycles(20);
+
+    // All streams start the seventh segment together, and the core is reset 40 beats into it
+    for (int k = 0; k < STREAMS; k++) begin
+      edge_stop[k] = stream_total[k];
+      gap[k] = 0;
+    end
+    do begin
+      edge_cycle();
+      lowest = 64;
+      highest = 0;
+      for (int k = 0; k < STREAMS; k++) begin
+        int beat;
+        beat = position[k] - starts[k][6];
+        lowest = beat < lowest ? beat : lowest;
+        highest = beat > highest ? beat : highest;
+      end
+    end while (lowest < 40);
+    if (highest > 50) begin
+      fail($sformatf("reset_fill: streams are %0d to %0d beats into their segments at the reset", lowest, highest));
+    end
+    falls = active_falls;
+    credit_gate = 1'b1;
+    credit_pass = '0;
+    core_reset_cycles = 1;
+    waited = 0;
+    while (active_falls == falls && waited < 20) begin
+      edge_cycle();
+      waited++;
+    end
+    if (active_falls == falls) begin
+      fail("reset_fill: mat_active did not fall after the one-edge core reset");
+    end
+    forgotten = 0;
+    for (int k = 0; k < STREAMS; k++) begin
+      forgotten += windows_left(cut[k]);
+      if (flow_head.exists(cut[k])) begin
+        flow_head[cut[k]] = -1;
+      end
+    end
+    window_total -= forgotten;
+    for (int lane = 0; lane < LANES; lane++) begin
+      sequence_count[lane] = 0;
+    end
+    for (int j = 0; j < SLOTS; j++) begin
+      slot_received[j] = 0;
+    end
+
+    // Second fill, behind the rest of the cut segment, which the cluster drops
+    quiet = 0;
+    while (quiet < 400) begin
+      count_before = total_accepted();
+      edge_cycle();
+      quiet = total_accepted() == count_before ? quiet + 1 : 0;
+    end
+    for (int k = 0; k < STREAMS; k++) begin
+      second_fill[k] = position[k] - starts[k][7];
+      $display("reset_fill: stream %0d takes %0d beats after the idle reset and %0d after the reset at beat %0d",
+               k, first_fill[k], second_fill[k], lowest);
+      if (second_fill[k] != first_fill[k]) begin
+        fail($sformatf("stream %0d takes %0d beats behind windows without credits after a core reset in mid-traffic, %0d after an idle one",
+                       k, second_fill[k], first_fill[k]));
+      end
+    end
+    credit_gate = 1'b0;
+  endtask
+
   // AXI reset sampled low at one axi_clk edge in mid-traffic, with responses
   // held on the pins. For this pulse R3 is E4, so a write and a read of one
   // register offered right after E4 must find the held responses gone, be
@@ -1745,7 +1886,7 @@ module pfd_cluster_tb;
   task automatic run_next_case(input string name);
     case_name = name;
     traffic_on = 1'b0;
-    credit_gate = name == "slot_order" || name == "staging_fill";
+    credit_gate = name == "slot_order" || name == "staging_fill" || name == "reset_fill";
     credit_pass = '0;
     core_reset_cycles = 10;
     wait (!core_rst_n);
@@ -1773,6 +1914,7 @@ module pfd_cluster_tb;
       "slot_order": run_slot_order();
       "staging_fill": run_staging_fill();
       "reset_edge": run_reset_edge();
+      "reset_fill": run_reset_fill();
       "rate_slow", "rate_stop", "rate_prelude", "rate_lines": run_recovery(name);
       "lone_head": run_lone_head();
       default: ;
@@ -2178,7 +2320,10 @@ module pfd_cluster_tb;
         report_latency();
       end
       "front_latency": report_latency();
-      "core_reset": run_next_case("reset_edge");
+      "core_reset": begin
+        run_next_case("reset_edge");
+        run_next_case("reset_fill");
+      end
       "span": begin
         run_next_case("rate_slow");
         run_next_case("rate_stop");
