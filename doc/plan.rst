@@ -1147,7 +1147,7 @@ replay more cases: ``latency`` goes on with ``held_latency`` and
 ``contention`` with ``rotation``, ``slot_order``, ``staging_fill`` and
 ``lone_head``, ``span``
 with ``rate_slow``, ``rate_stop``, ``rate_prelude`` and ``rate_lines``, and
-``core_reset`` with ``reset_edge``.
+``core_reset`` with ``reset_edge`` and ``reset_fill``.
 
 ===============  ========================================================================
 Run              What it drives
@@ -1196,6 +1196,24 @@ own generator, so every run is the same. The ``axi_reset`` run first pulses
 ``axi_rst_n`` low at a single edge with responses held on the pins. For that
 pulse R3 is E4, and a write and a read of ``IRQ_ENABLE`` offered right after
 E4 must be taken at R4 and see its reset value.
+
+The ``reset_fill`` case holds the cluster's credit counts to their reset
+values after a core reset in mid-traffic. Every stream sends 13 segments of
+63 beats to its own lane, each one 2,000-byte TLS record of a new flow whose
+window lies in the first beat. The matchers hold their credits from the
+idle core reset that starts the case, so the first six segments fill every
+buffer between the ingress and the extractor, and the bench counts the
+beats that each stream has taken once none is taken for 400 cycles. Credits
+then return, the buffers drain, and the streams start their seventh segment
+together. With windows flowing and the extractor returning beat credits as
+it stores and reads words, the bench resets the core at one edge 40 beats
+into that segment and holds the matchers' credits again. The cluster drops
+the rest of the cut segment, and the last six segments fill the buffers
+once more. Each stream must take as many beats of them as of the first six
+(331 on every stream in the ``core_reset`` run at the commit that adds the case): a beat
+credit on its way at the reset that a lane keeps, or loses, shows as a beat
+more or fewer. The windows of every segment but the cut one must arrive,
+and the counters are those after the reset.
 
 The three ``rate`` cases have the workload's shape: no idle cycles, five-beat
 segments, one 32-byte unit at byte 0 of every beat, and TLS and HTTP/2 flows
@@ -1285,6 +1303,20 @@ script fails when a test fails without a row, when a listed test passes,
 when it gives no figure or one above its row's, or when a test cannot be
 built or run. CI runs the script.
 
+``scripts/bench_faults.py`` holds the bench to faults that it must catch.
+Each entry of ``tests/cases/faults/faults.json`` names a text in one RTL
+file, the text that replaces it, a bench test and a part of the error line
+that the test must print. The script copies the RTL, the bench and the
+macro models, puts the fault in, builds the bench in Verilator and runs the
+test. It fails when the text does not occur exactly once, when the bench is
+not built, and when the test passes, hangs, or fails without the listed
+error. Its one entry removes the reset of the extractor's owed beat credits
+(``credit_owed`` in each extractor lane), which ``reset_fill`` catches as two
+beats more on every stream (333 against 331). CI runs the script, and runs
+it once more on ``tests/cases/faults_missed/faults.json``, which lists the
+same fault against the ``short`` test, whose traffic has no reset in it; that
+run must fail.
+
 The cases as generated, with the errors the model counts over all lanes:
 
 =====================  ======  ========  =========  ======  ======  =======  =========
@@ -1305,6 +1337,7 @@ rate_prelude           6480    3000      1320       0       0       0        0
 rate_lines             5856    5264      792        0       0       0        0
 reset_flows            445     474       160        0       0       0        0
 reset_edge             6840    11592     32         0       0       0        0
+reset_fill             3276    52         24         0       0       0        0
 rotation               210     60        60         0       0       0        0
 slot_order             734     734       240        0       0       0        0
 staging_fill           4932    23        126        0       0       0        0

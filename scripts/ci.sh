@@ -42,6 +42,21 @@ bad_floorplan_fails() {
   grep "^FAIL" "$log"
 }
 
+bad_faults_fail() {
+  local log=$out/bench_faults_missed.log
+  if "$python" scripts/bench_faults.py --faults tests/cases/faults_missed/faults.json --out "$out/bench_faults" > "$log"; then
+    echo "the fault list with a run that cannot catch its fault passed"
+    cat "$log"
+    return 1
+  fi
+  if ! grep -q "^FAIL    credit_owed_reset    test short passes with the fault" "$log"; then
+    echo "the fault list with a run that cannot catch its fault failed for another reason"
+    cat "$log"
+    return 1
+  fi
+  grep "^FAIL" "$log"
+}
+
 # Sources, bench and mutants at every level
 # The mutant runs take about half an hour each, so the three levels run beside the flow steps below
 # and are collected after them.
@@ -56,6 +71,10 @@ step "pfd_lane: bench at HEADER_SLOTS 1, 2 and 3" timeout 10m "$python" scripts/
 
 # Bench tests that signoff does not run, against their known misses
 step "pfd_cluster: known misses" timeout 15m "$python" scripts/known_misses.py --out "$out/known_misses"
+
+# Faults that the cluster's bench must catch, and a list whose run cannot catch its fault
+step "pfd_cluster: bench on known faults" timeout 15m "$python" scripts/bench_faults.py --out "$out/bench_faults"
+step "fault check on a bad input" bad_faults_fail
 
 # The lane through global placement, and the other levels' netlists
 step "pfd_lane: flow to global placement" timeout 90m make ci-flow

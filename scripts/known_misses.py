@@ -44,10 +44,11 @@ def read_pending(path):
     return rows
 
 
-def build(design, work, jobs):
+def build(design, work, jobs, root=ROOT):
+    """Build the bench from the sources under root, which is the project or a copy of it."""
     files = []
     for pattern in design["files"] + design["bench"]["files"]:
-        matches = sorted(str(path.relative_to(ROOT)) for path in ROOT.glob(pattern))
+        matches = sorted(str(path.relative_to(root)) for path in root.glob(pattern))
         if not matches:
             raise FileNotFoundError("no file matches %s" % pattern)
         files += [name for name in matches if name not in files]
@@ -56,7 +57,7 @@ def build(design, work, jobs):
                "--top-module", design["bench"]["top"], "-Mdir", str(work), "-o", "sim",
                "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O0"]
     command += files + MODELS
-    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    result = subprocess.run(command, cwd=root, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     (work / "build.log").write_text(result.stdout)
     return result.returncode == 0 and (work / "sim").exists()
 

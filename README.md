@@ -35,13 +35,14 @@ for b0bc581. The rows of latency, nested-unit throughput, coverage and
 mutants are measured on this RTL, and every other figure below is that of
 b0bc581 or earlier.
 
-No layout of 148f894 has finished. Run *seventeenth route* builds it from
+No layout of 148f894 has finished. Run *seventeenth route* built it from
 a clean clone of c1827cd, with the lane placed without the global placer's
-routability mode (record *Lane loop placement*), and had reached
-the partitions' clock trees when this was written: after detailed
-placement the lane reads -146.4 ps of setup at SS (-274.0 ps for b0bc581
+routability mode (record *Lane loop placement*), and stopped with the end
+of its session when it had reached the partitions' clock trees; its
+databases were lost with the machine. After detailed
+placement the lane read -146.4 ps of setup at SS (-274.0 ps for b0bc581
 with routability mode) and the extractor +53.6 ps, and after its tree
-the extractor reads -0.4 ps of setup at SS and -28.1 ps of hold at FF. The last finished layouts of
+the extractor read -0.4 ps of setup at SS and -28.1 ps of hold at FF. The last finished layouts of
 b0bc581 are those of run *fourteenth route* (ca1db81, and f22f90e from the
 lane's clock tree on, record *Fourteenth route*): the lane and the
 extractor are routed with no violations and have whole `signoff` runs,
@@ -217,6 +218,8 @@ alone take about 25 minutes.
 | Lock, sources, bench, coverage, mutants | `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/LEVEL`, for each level | nothing fails outside `signoff/pending` |
 | Lane at HEADER_SLOTS 1, 2 and 3 | `scripts/lane_bench.py --slots 1 2 3`, the lane alone in Verilator (specification, section *Lane testbench*) | every case that it runs passes at each value |
 | Known misses | `scripts/known_misses.py`, bench tests that signoff does not run (`front_latency`, `nested_frames`, `nested_records`, `nested_chunks`, and `lane_nested1_*` to `lane_nested3_*` on the lane alone at their own `HEADER_SLOTS`) | each failing test has its `bench/TEST` row in `signoff/pending` and gives a first figure no higher than the row's first number, and no listed test passes |
+| Bench faults | `scripts/bench_faults.py`: each fault of `tests/cases/faults/faults.json` put into a copy of the RTL, the cluster's bench built and the named test run (specification, section *Cases and runs*) | every listed test fails with its listed error |
+| Bad fault list | `scripts/bench_faults.py` on `tests/cases/faults_missed/faults.json`, the same fault against the `short` test | it fails, because `short` passes with the fault |
 | Lane flow | `make ci-flow` | the lane reaches global placement and the flow's own checks pass |
 | Netlists | `make pfd_extractor-synth`, `make pfd_cluster-synth` | synthesis ends |
 | Early sign-off | `signoff run ... --early` on the lane's `3_3_place_gp.odb` and the other levels' netlists | SIGNOFF PARTIAL |
