@@ -81,9 +81,9 @@ Timing figures before the clock tree are at ideal clocks.
 | Utilization, extractor | 44%, at most 48% after the strip | 42.4% placed, 45.4% routed on a core of 133.11 x 362.61 um, which is sized for 47% routed after the strip | fourteenth route |
 | Channels | at most 12 um | 9.8 to 10.4 um | fourth route (`check_targets.py`) |
 | SLVT share | at most 32% | lane 10.2% placed; lane 17.4%, extractor 7.0% and top 2.0% routed in the fourth route | fourteenth route; fourth route |
-| Mutants, all modules | 26 of 30 | lane 26, extractor 27; cluster 23 (row `pfd_cluster:mutants:all`) | signoff --only mutants at 92daae4 |
-| Mutants, control logic | 14 of 20 | 20 of 20 at every level | signoff --only mutants at 92daae4 |
-| Coverage | 90% of lines and branches | lane 99.3% and 99.3%, extractor 100% and 100%, cluster 99.5% and 99.5% | signoff --only design,bench,coverage, d404580 |
+| Mutants, all modules | 26 of 30 | lane 26, extractor 27; cluster 23 (row `pfd_cluster:mutants:all`) | signoff --only lock,design,bench,coverage,mutants at e957ebe |
+| Mutants, control logic | 14 of 20 | 20 of 20 at every level | signoff --only lock,design,bench,coverage,mutants at e957ebe |
+| Coverage | 90% of lines and branches | lane 99.3% and 99.3%, extractor 100% and 100%, cluster 99.5% and 99.5% | signoff --only lock,design,bench,coverage,mutants at e957ebe |
 | Global route | no overflow | lane 0, extractor 0; top 0 after its first full route, in a stage that did not end | fourteenth route; fifteenth route (top) |
 | Detailed route | no violations | lane 0 after 66 minutes, extractor 0 after 80; top 0 (seventh route) | fourteenth route; seventh route |
 | Static IR drop | 3% per rail, top 2%, partitions 1% | lane 0.27%, extractor 0.61% (supplies ideal at each partition's pins); top 4.05% VDD, 5.29% VSS at lane 0's pins, from the bumps | fourteenth route; seventh route (top) |
