@@ -173,6 +173,29 @@ and for a size line the scanner's verdict at each place a slot can end. The
 exception is a header inside a level that closes in the same beat, which is
 abandoned there and still needs its slot.
 
+A run of empty units at one level (TLS records or HTTP/2 frames of length 0,
+or size lines of size 0) takes one slot, however many units it holds. An
+empty header has no use for its reach, so scanner B gives it the place where
+its run ends instead. For TLS and HTTP/2 that is the first place on the
+header's stride of 5 or 9 bytes that holds no empty header ending in the
+beat. A complete size line ends in CR LF and holds no other CR, so every CR
+LF pair in a beat is either a line's end or lies among the line ends that
+LEAD passes over, where the same line is read from. From an empty line the
+run therefore goes on at each CR LF pair until a line that is not empty (or
+no line) starts there, and that place is the line's end in the candidate. A
+slot passes such a candidate in one step, so eight empty size lines in front
+of a chunk cost the loop one cycle, not eight.
+
+A level can close inside a run that the slot passes in one step. The slot
+then stops at the close as it would after any unit, and only the length
+error needs care: the close cuts a header unless it falls where one of the
+run's headers starts. For TLS and HTTP/2 that is a whole number of headers
+after the slot's start. For size lines scanner B marks every place at which,
+looking back, a byte other than CR or LF comes before the end of a CR LF
+pair, because a line's digits have started there. For example, a frame
+whose last byte is the digit of its third empty size line counts one length
+error, and one that ends after the second line's LF counts none.
+
 A segment of the same flow can still be in stages 2 to 4 when the next one is
 read (review R1). Each first beat's flow slot is therefore compared with the
 segments in flight, and on a match the loop takes its own next state instead
@@ -734,10 +757,10 @@ a cycle, then header slots 0 to ``HS-1``, and the cycles of a held beat follow
 in turn.
 
 For example, at ``HEADER_SLOTS`` = 1 a one-beat segment that holds a TLS
-record of two bytes and then five empty records takes the loop six cycles.
-The beat leaves in the first, with the window of the two-byte record, so the
-extractor can cut that window at once. The five later cycles send no beat
-and no descriptor, since empty records have no window.
+record of two bytes and then three records of one byte takes the loop four
+cycles. The beat leaves in the first, with the window of the two-byte record,
+so the extractor can cut that window at once. The three later cycles send no
+beat, and each sends the descriptor of one record's window.
 
 ``pfd_extractor`` has, for each lane ``k``, the ports ``ln{k}_valid``,
 ``ln{k}_data``, ``ln{k}_bytes``, ``ln{k}_first``, ``ln{k}_last``,

@@ -366,6 +366,7 @@ module pfd_lane #(
   logic [31:0][23:0] b_chunk_size;
   logic [31:0][1:0]  b_chunk_phase;
   logic [31:0][2:0]  b_chunk_digits;
+  logic [32:0]       b_line_busy;
   logic [2:0]        b_size_kind;
   logic [5:0]        b_size_end;
   logic [23:0]       b_size_value;
@@ -401,6 +402,7 @@ module pfd_lane #(
     .chunk_size    (b_chunk_size),
     .chunk_phase   (b_chunk_phase),
     .chunk_digits  (b_chunk_digits),
+    .line_busy     (b_line_busy),
     .size_kind     (b_size_kind),
     .size_end      (b_size_end),
     .size_value    (b_size_value),
@@ -431,6 +433,7 @@ module pfd_lane #(
   logic [31:0][23:0] r3_chunk_size;
   logic [31:0][1:0]  r3_chunk_phase;
   logic [31:0][2:0]  r3_chunk_digits;
+  logic [32:0]       r3_line_busy;
   logic [2:0]        r3_size_kind;
   logic [5:0]        r3_size_end;
   logic [23:0]       r3_size_value;
@@ -471,6 +474,7 @@ module pfd_lane #(
     r3_chunk_size <= b_chunk_size;
     r3_chunk_phase <= b_chunk_phase;
     r3_chunk_digits <= b_chunk_digits;
+    r3_line_busy <= b_line_busy;
     r3_size_kind <= b_size_kind;
     r3_size_end <= b_size_end;
     r3_size_value <= b_size_value;
@@ -516,6 +520,7 @@ module pfd_lane #(
   logic [31:0][23:0] held_chunk_size;
   logic [31:0][1:0]  held_chunk_phase;
   logic [31:0][2:0]  held_chunk_digits;
+  logic [32:0]       held_line_busy;
   logic [2:0]        held_size_kind;
   logic [5:0]        held_size_end;
   logic [23:0]       held_size_value;
@@ -545,6 +550,7 @@ module pfd_lane #(
   logic [31:0][23:0] beat_chunk_size;
   logic [31:0][1:0]  beat_chunk_phase;
   logic [31:0][2:0]  beat_chunk_digits;
+  logic [32:0]       beat_line_busy;
   logic [2:0]        beat_size_kind;
   logic [5:0]        beat_size_end;
   logic [23:0]       beat_size_value;
@@ -583,6 +589,7 @@ module pfd_lane #(
     held_chunk_size <= r3_chunk_size;
     held_chunk_phase <= r3_chunk_phase;
     held_chunk_digits <= r3_chunk_digits;
+    held_line_busy <= r3_line_busy;
     held_size_kind <= r3_size_kind;
     held_size_end <= r3_size_end;
     held_size_value <= r3_size_value;
@@ -642,6 +649,7 @@ module pfd_lane #(
   assign beat_chunk_size = loop_held_copy[3] ? held_chunk_size : r3_chunk_size;
   assign beat_chunk_phase = loop_held_copy[4] ? held_chunk_phase : r3_chunk_phase;
   assign beat_chunk_digits = loop_held_copy[4] ? held_chunk_digits : r3_chunk_digits;
+  assign beat_line_busy = loop_held_copy[4] ? held_line_busy : r3_line_busy;
   assign beat_size_kind = loop_fresh ? r3_size_kind : held_size_kind;
   assign beat_size_end = loop_fresh ? r3_size_end : held_size_end;
   assign beat_size_value = loop_fresh ? r3_size_value : held_size_value;
@@ -969,6 +977,7 @@ module pfd_lane #(
     .chunk_size       (beat_chunk_size),
     .chunk_phase      (beat_chunk_phase),
     .chunk_digits     (beat_chunk_digits),
+    .line_busy        (beat_line_busy),
     .last_chunk_size  (held_chunk_size),
     .last_chunk_phase (held_chunk_phase),
     .last_chunk_digits(held_chunk_digits),

@@ -33,6 +33,7 @@ module pfd_lane_hop (
   input  logic [31:0]       chunk_zero,
   input  logic [31:0][5:0]  chunk_start,
   input  logic [31:0][3:0]  line,
+  input  logic [32:0]       line_busy,
 
   input  logic              resume,
   input  logic [2:0]        resume_kind,
@@ -167,6 +168,22 @@ module pfd_lane_hop (
 
   assign outer_fits = fits(outer_in, count, tls_last, http2_last);
 
+  // An empty header's reach is where its run of empty headers ends, so a close before that end may
+  // fall between two of them and cut no header. For a size line the scanner marks the places where
+  // one is under way.
+  function automatic logic between_headers(input logic [5:0] distance, input int size);
+    logic hit;
+    hit = 1'b0;
+    for (int place = size; place < 32; place += size) begin
+      hit = hit || distance == 6'(place);
+    end
+    return hit;
+  endfunction
+
+  logic line_busy_at;
+
+  assign line_busy_at = outer <= 7'd32 && line_busy[outer[5:0]];
+
   // The header is worked out for TLS, HTTP/2, a chunk size line and a resumed header side by side,
   // and the encoding picks one result at the end, so that the encoding select stays off the compares.
   localparam int ALT_TLS = 0;
@@ -221,24 +238,27 @@ module pfd_lane_hop (
     logic       stop_line;
     logic       reach_line;
     logic [2:0] own_code;
+    logic       close_clean;
 
     always_comb begin
       case (alt)
         ALT_TLS: begin
           kind = tls_open_picked ? KIND_OPEN : KIND_DONE;
-          stop = position_in + 6'd5;
+          stop = tls_zero_picked ? tls_reach_picked[5:0] : position_in + 6'd5;
           reach = tls_reach_picked;
           zero = tls_zero_picked;
           progress = position_in;
+          close_clean = between_headers(outer[5:0] - position_in, 5);
           stop_line = line_picked[0];
           reach_line = 1'b0;
         end
         ALT_HTTP2: begin
           kind = http2_open_picked ? KIND_OPEN : KIND_DONE;
-          stop = position_in + 6'd9;
+          stop = http2_zero_picked ? http2_reach_picked[5:0] : position_in + 6'd9;
           reach = http2_reach_picked;
           zero = http2_zero_picked;
           progress = position_in;
+          close_clean = between_headers(outer[5:0] - position_in, 9);
           stop_line = line_picked[1];
           reach_line = 1'b0;
         end
@@ -248,6 +268,7 @@ module pfd_lane_hop (
           reach = chunk_reach_picked;
           zero = chunk_zero_picked;
           progress = chunk_start_picked;
+          close_clean = !line_busy_at;
           stop_line = line_picked[2];
           reach_line = line_picked[3];
         end
@@ -257,6 +278,7 @@ module pfd_lane_hop (
           reach = resume_reach;
           zero = resume_zero;
           progress = 6'd0;
+          close_clean = 1'b0;
           stop_line = resume_end_line;
           reach_line = resume_reach_line;
         end
@@ -365,7 +387,7 @@ module pfd_lane_hop (
       if (!active_in) begin
         alt_position_out[alt] = position_in;
       end else if (close_first) begin
-        alt_error_length[alt] = outer > {1'b0, progress};
+        alt_error_length[alt] = outer > {1'b0, progress} && !close_clean;
         alt_position_out[alt] = outer[5:0];
         alt_depth_out[alt] = closed_depth;
         alt_encoding_out[alt] = closed_encoding;

@@ -27,6 +27,7 @@ module pfd_lane_scan_b (
   output logic [31:0][23:0] chunk_size,
   output logic [31:0][1:0]  chunk_phase,
   output logic [31:0][2:0]  chunk_digits,
+  output logic [32:0]       line_busy,
 
   output logic [2:0]        size_kind,
   output logic [5:0]        size_end,
@@ -79,6 +80,36 @@ module pfd_lane_scan_b (
       length = {byte_at(data, q), byte_at(data, q + 1), byte_at(data, q + 2)};
       http2_reach[q] = reach_of(6'(q + 9), length);
       http2_zero[q] = length == '0;
+    end
+
+    // An empty header has no use for its reach, so it takes the place where its run of empty
+    // headers ends instead, and a slot passes the whole run in one step. The run's end is chosen
+    // among constants, so that only the last select follows the length adders.
+    for (int q = 0; q < 32; q++) begin
+      logic       going;
+      logic [6:0] run_to;
+      going = 1'b1;
+      run_to = 7'(q + 5);
+      for (int next = q; next < 32; next += 5) begin
+        going = going && tls_zero[next] && 6'(next + 5) <= count;
+        if (going) begin
+          run_to = 7'(next + 5);
+        end
+      end
+      if (tls_zero[q] && 6'(q + 5) <= count) begin
+        tls_reach[q] = run_to;
+      end
+      going = 1'b1;
+      run_to = 7'(q + 9);
+      for (int next = q; next < 32; next += 9) begin
+        going = going && http2_zero[next] && 6'(next + 9) <= count;
+        if (going) begin
+          run_to = 7'(next + 9);
+        end
+      end
+      if (http2_zero[q] && 6'(q + 9) <= count) begin
+        http2_reach[q] = run_to;
+      end
     end
   end
 
@@ -138,6 +169,9 @@ module pfd_lane_scan_b (
   end
 
   // Fresh size line from each byte: up to two line ends are passed over in place
+  logic [31:0][5:0] single_end;
+  logic [31:0][6:0] single_reach;
+
   always_comb begin
     for (int q = 0; q < 32; q++) begin
       logic [2:0] lead;
@@ -155,29 +189,28 @@ module pfd_lane_scan_b (
       chunk_start[q] = 6'(first);
       if (&line_end) begin
         chunk_kind[q] = KIND_MOVE;
-        chunk_end[q] = 6'(q + 3);
+        single_end[q] = 6'(q + 3);
         chunk_start[q] = 6'd63;
       end else if (6'(first) >= count) begin
         chunk_kind[q] = KIND_OPEN;
-        chunk_end[q] = count + 6'd1;
+        single_end[q] = count + 6'd1;
         chunk_start[q] = 6'd63;
       end else if (!hex[first]) begin
         chunk_kind[q] = KIND_BAD;
-        chunk_end[q] = 6'(first + 1);
+        single_end[q] = 6'(first + 1);
       end else begin
         chunk_kind[q] = run_kind[first];
-        chunk_end[q] = (run_kind[first] == KIND_OPEN) ? count + 6'd1 : run_end[first];
+        single_end[q] = (run_kind[first] == KIND_OPEN) ? count + 6'd1 : run_end[first];
         chunk_size[q] = run_value[first];
         chunk_digits[q] = run_digits[first];
         chunk_phase[q] = run_phase[first];
       end
       chunk_zero[q] = chunk_size[q] == '0;
-      chunk_reach[q] = reach_of(chunk_end[q], chunk_size[q]);
+      single_reach[q] = reach_of(single_end[q], chunk_size[q]);
     end
   end
 
-  // Size lines that end in the beat by the byte they start at, and at each candidate's ends, for the
-  // loop's decision whether a slot goes on
+  // Size lines that end in the beat by the byte they start at
   function automatic logic line_at(input logic [31:0] fits, input logic [6:0] place);
     return place < 7'd32 && fits[place[4:0]];
   endfunction
@@ -186,10 +219,99 @@ module pfd_lane_scan_b (
     for (int p = 0; p < 32; p++) begin
       line_fits[p] = 6'(p) < count && chunk_kind[p] != KIND_OPEN;
     end
-    for (int q = 0; q < 32; q++) begin
-      chunk_end_line[q] = line_at(line_fits, {1'b0, chunk_end[q]});
-      chunk_reach_line[q] = line_at(line_fits, chunk_reach[q]);
+  end
+
+  // Runs of empty size lines. A complete line ends in CR LF, so from an empty line the run goes on
+  // at each CR LF after it until a line that is not empty starts there. A CR LF passed over in LEAD
+  // lies before a line's digits, and the same line is read from there, so it never ends a run.
+  logic [32:0] pair_end;
+  logic [31:0] empty_line;
+  logic [32:0] run_stop;
+
+  always_comb begin
+    pair_end[0] = 1'b0;
+    pair_end[1] = 1'b0;
+    for (int place = 2; place < 33; place++) begin
+      pair_end[place] = cr[place-2] && lf[place-1];
     end
+    for (int q = 0; q < 32; q++) begin
+      empty_line[q] = chunk_kind[q] == KIND_DONE && chunk_zero[q];
+    end
+    run_stop[0] = 1'b0;
+    run_stop[32] = 1'b1;
+    for (int place = 1; place < 32; place++) begin
+      run_stop[place] = 6'(place) >= count || (pair_end[place] && !empty_line[place]);
+    end
+  end
+
+  // First stop after each byte, found by doubling, with the size line verdict there
+  logic [31:0]      stop_found [6];
+  logic [31:0][5:0] stop_place [6];
+  logic [31:0]      stop_fits [6];
+
+  always_comb begin
+    for (int q = 0; q < 32; q++) begin
+      stop_found[0][q] = run_stop[q+1];
+      stop_place[0][q] = 6'(q + 1);
+      stop_fits[0][q] = q < 31 && line_fits[q+1];
+    end
+    for (int level = 0; level < 5; level++) begin
+      for (int q = 0; q < 32; q++) begin
+        stop_found[level+1][q] = stop_found[level][q];
+        stop_place[level+1][q] = stop_place[level][q];
+        stop_fits[level+1][q] = stop_fits[level][q];
+        if (!stop_found[level][q] && q + (1 << level) < 32) begin
+          stop_found[level+1][q] = stop_found[level][q+(1<<level)];
+          stop_place[level+1][q] = stop_place[level][q+(1<<level)];
+          stop_fits[level+1][q] = stop_fits[level][q+(1<<level)];
+        end
+      end
+    end
+  end
+
+  // Each candidate's ends with their verdicts, for the loop's decision whether a slot goes on. An
+  // empty line takes the end of its run, where its length is zero, so its reach is the same place.
+  always_comb begin
+    for (int q = 0; q < 32; q++) begin
+      chunk_end[q] = single_end[q];
+      chunk_reach[q] = single_reach[q];
+      chunk_end_line[q] = line_at(line_fits, {1'b0, single_end[q]});
+      chunk_reach_line[q] = line_at(line_fits, single_reach[q]);
+      if (empty_line[q]) begin
+        chunk_end[q] = stop_place[5][q];
+        chunk_reach[q] = {1'b0, stop_place[5][q]};
+        chunk_end_line[q] = stop_fits[5][q];
+        chunk_reach_line[q] = stop_fits[5][q];
+      end
+    end
+  end
+
+  // Size line under way at each place a level can close, for the length error of a close inside a
+  // run. Looking back from the place, a byte that is not CR or LF before any CR LF end means that a
+  // line's digits have started.
+  logic [32:0] busy_found [7];
+  logic [32:0] busy_value [7];
+
+  always_comb begin
+    busy_found[0][0] = 1'b0;
+    busy_value[0][0] = 1'b0;
+    for (int place = 1; place < 33; place++) begin
+      logic body;
+      body = !cr[place-1] && !lf[place-1];
+      busy_found[0][place] = pair_end[place] || body;
+      busy_value[0][place] = !pair_end[place] && body;
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int place = 0; place < 33; place++) begin
+        busy_found[level+1][place] = busy_found[level][place];
+        busy_value[level+1][place] = busy_value[level][place];
+        if (!busy_found[level][place] && place >= (1 << level)) begin
+          busy_found[level+1][place] = busy_found[level][place-(1<<level)];
+          busy_value[level+1][place] = busy_value[level][place-(1<<level)];
+        end
+      end
+    end
+    line_busy = busy_value[6];
   end
 
   // Continuations of a size line cut at the previous beat
