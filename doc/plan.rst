@@ -629,10 +629,15 @@ depend on the headers behind it. For example, a first beat with one TLS
 record of two bytes and five empty records behind it gives its window as
 early as a beat with the record alone.
 
-At ``HEADER_SLOTS`` = 1 the limit is missed when several empty units come
-before the first window's header in the first beat (eight empty size lines,
-for example). The loop takes one header a cycle and must reach the window's
-header first. Test ``front_latency`` measures this and is a listed miss.
+Headers in front of the first window still cost the loop a cycle each at
+``HEADER_SLOTS`` = 1, except that a run of empty units at one level costs
+one (see Lane). The descriptor of a window whose header the loop takes in
+its first four cycles follows the beat by at most three cycles, which the
+extractor's staging write and read take up, so the window leaves after 18
+cycles. Each later cycle adds one, and the limit holds while the loop takes
+the window's header within six cycles. Nine empty size lines in front of a
+chunk take two cycles, and an empty HTTP/2 frame followed by a frame that
+opens with empty size lines in front of its chunk takes four.
 
 Clocks, modes and resets
 ========================
@@ -1160,8 +1165,9 @@ Cases and runs
 The testbench has twelve runs. The first nine replay the case of the same
 name, the reset runs replay ``reset_flows``, and the register run replays
 ``deep`` to make its counters count. Eight runs then pulse the core reset and
-replay more cases: ``latency`` goes on with ``held_latency`` and
-``header_latency``, ``deep`` with ``corners``, ``reach_edges``,
+replay more cases: ``latency`` goes on with ``held_latency``,
+``header_latency``, ``front_latency``, ``front_nested`` and ``front_closes``,
+``deep`` with ``corners``, ``reach_edges``,
 ``edge_counts`` and ``edge_cuts``,
 ``cut_windows`` with ``owed_rate``, ``owed_levels`` and ``held_rate``,
 ``split_headers`` with ``size_lines``, ``nesting``, ``cut_lines``,
@@ -1298,21 +1304,39 @@ prints the range of latencies for each shape and ``FIGURE
 held_latency_cycles`` and ``FIGURE header_latency_cycles``, the largest of
 each case.
 
-Four more tests of the cluster's bench are left out of the twelve runs,
-because they miss a limit and a failing run would hide the run's other
-failures. ``front_latency`` replays the case of the same name, 30 isolated
-segments after 60 idle cycles each, whose first window (``ab``) lies wholly
-in the first beat behind one to eight empty size lines (``0`` CR LF), one to
-five empty TLS records or one or two empty HTTP/2 frames. Each shape comes
-as a one-beat segment and as a two-beat segment whose second beat follows at
-once. Handle bits [14:10] give the number of empty units, plus 16 for TLS
-records and 24 for HTTP/2 frames. The test measures as the latency run
-does, prints the range of latencies for each shape and ``FIGURE
-front_latency_cycles``, and fails above 20.
+The ``front_latency``, ``front_nested`` and ``front_closes`` cases hold the
+limit for first beats with empty units in front of the first window, and
+check the runs that the loop passes in one step. Every segment follows 60
+idle cycles. ``front_latency`` has 30 segments whose first window (``ab``)
+lies wholly in the first beat behind one to eight empty size lines (``0`` CR
+LF), one to five empty TLS records or one or two empty HTTP/2 frames. Each
+shape comes as a one-beat segment and as a two-beat segment whose second beat
+follows at once. Handle bits [14:10] give the number of empty units, plus 16
+for TLS records and 24 for HTTP/2 frames. In ``front_nested`` HTTP/2 frames
+are not extracted (``EXTRACT`` = 0x0A), so the first window is that of a TLS
+record or a chunk inside a frame. Its 44 segments hold up to three empty
+records or six empty size lines at the frame's level, the same behind an
+empty frame, frames that close inside a run of empty size lines (where a line
+starts, after its digit, after its CR, and inside line ends passed over in
+LEAD) or inside a run of empty TLS headers of zeros, nine empty size lines
+(the most that fit in front of a two-byte chunk), and runs of lines with more
+zeros, extensions (one holding an LF) and line ends in LEAD. Handle bits
+[14:10] give the shape, and bit 15 is set for two beats. In ``front_closes``
+(``EXTRACT`` = 0x0E) an outer unit closes at every byte of a run of empty
+inner units that goes on past the close, for TLS in TLS, HTTP/2 in HTTP/2,
+chunks in chunks, and chunks and TLS records in other encodings, and 96 more
+segments of one to three levels are drawn at random from empty units, short
+units, opening headers and stray bytes. A random segment whose first window
+does not lie wholly in its first beat follows the one before at once, so it
+is not measured. The run prints the range of latencies for each shape and
+``FIGURE front_latency_cycles``, ``FIGURE front_nested_cycles`` and
+``FIGURE front_closes_cycles``.
 
-``nested_frames``, ``nested_records`` and ``nested_chunks`` replay their
-cases (see Throughput). For each stream they print the beats, the cycles
-from its first beat taken to its last, the cycles it waits for
+Three more tests of the cluster's bench are left out of the twelve runs,
+because they miss a limit and a failing run would hide the run's other
+failures. ``nested_frames``, ``nested_records`` and ``nested_chunks``
+replay their cases (see Throughput). For each stream they print the beats,
+the cycles from its first beat taken to its last, the cycles it waits for
 ``ing{k}_ready`` and its rate, and then ``FIGURE nested_waits``, the most
 waits of any stream, and ``FIGURE nested_gbps``, the slowest rate. They fail
 when any stream waits.
@@ -1382,6 +1406,8 @@ lone_head              960     960       24         0       0       0        0
 held_latency           34      38        17         0       0       0        0
 header_latency         33      47        22         0       0       0        0
 front_latency          45      45        30         0       0       0        0
+front_nested           64      64        44         0       0       7        0
+front_closes           379     327       213        0       60      159      0
 nested_frames          16384   0         450        0       0       0        0
 nested_records         16384   0         450        0       0       0        0
 nested_chunks          16384   0         450        0       0       0        0
@@ -1427,9 +1453,11 @@ now and then. The bench checks that:
   most the beats plus the segments plus the idle cycles of the case plus 16,
   which is one beat a cycle with room for a context read in each segment and
   for the pipeline to fill,
-* in the latency case, every first beat leaves at most 5 cycles after the
+* in a latency case, every first beat leaves at most 5 cycles after the
   bench offers it (the lane's share in the table of *Latency*), whatever
-  headers follow its first window.
+  headers follow its first window, and the descriptor of its first window
+  at most 3 cycles after the beat, since the beat spends that long in the
+  extractor's staging memory in any case.
 
 The ``lane_nestedN`` cases have no idle cycle and allow no more cycles than
 beats, so they fail on any wait for an input credit.
@@ -1453,7 +1481,7 @@ in the case format above, with these differences:
 * ``counts.hex`` holds SEGMENTS, DROPS, ERR_CHUNK, ERR_LENGTH and
   ERR_OVERFLOW of the lane, then the number of beats that leave.
 * The fourth word of ``meta.hex`` is a rate case's cycle limit, and the
-  fifth the latency case's limit. Each is 0 in the other cases.
+  fifth a latency case's limit. Each is 0 in the other cases.
 
 Handles may carry any lane number, as long as each flow slot keeps one.
 Units of ``32/HEADER_SLOTS`` bytes are rounded up, to 11 bytes at 3.
@@ -1481,6 +1509,9 @@ lane_mix            48 random flows of one to three levels with short units and 
 lane_latency        the segment shapes of the cluster's ``held_latency`` and
                     ``header_latency`` cases, each after 60 idle cycles and with any
                     second beat right behind the first
+lane_front          the chunk and TLS shapes of the cluster's ``front_latency`` case with
+                    up to nine empty size lines, and the shapes of its ``front_nested``
+                    case, each after 60 idle cycles (``EXTRACT`` = 0x0A)
 lane_rateN          HTTP/2 frames of exactly ``32/N`` bytes, not extracted, in eight
                     segments of 64 beats (N = 1, 2, 3)
 lane_rateN_shift    the same frames after a first frame longer by 1 to ``32/N - 1``
@@ -1504,7 +1535,7 @@ outer unit can be as short as the inner units it holds. A chunk of 16 bytes
 is ``b`` CR LF, 11 bytes and CR LF, and one of 11 bytes ``6`` CR LF, 6
 bytes and CR LF.
 
-A build runs the first seven cases and the rate cases of its own
+A build runs the first eight cases and the rate cases of its own
 ``HEADER_SLOTS``. The ``lane_nestedN`` cases fail at their own
 ``HEADER_SLOTS`` and are listed misses, so ``scripts/known_misses.py`` runs
 each of them at N instead. The cases as generated:
@@ -1519,6 +1550,7 @@ lane_cuts               7           12         3      0      1       5         0
 lane_packing          474          751       192      0      0       0         0
 lane_mix             2724         4849       466      3     14      12         0
 lane_latency           67           85        39      0      0       0         0
+lane_front            104          104        71      0      0       7         0
 lane_rate1            512            0         8      0      0       0         0
 lane_rate1_shift      992            0        31      0      0       0         0
 lane_rate1_chunked   2048            0        64      0      0       0         0

@@ -1304,6 +1304,168 @@ def case_front_latency():
     return case
 
 
+# Empty units in front of the first window, at an inner level and with closes inside their runs
+
+# A frame at level 0 that holds the rest of a two-beat segment, whatever its first beat holds
+LONG_FRAME = 0x400
+
+
+def front_tail(rng, data, code, second_beat):
+    """Finish a first beat whose window unit of code is last in it: with second_beat a unit of code
+    runs on to the end of a second beat, behind the closing CR LF of a chunk."""
+    assert len(data) <= BEAT_BYTES
+    if not second_beat:
+        return data
+    if code == CHUNKED:
+        data += b"\r\n"
+    rest = 2 * BEAT_BYTES - len(data) - len(header_bytes(code, 0))
+    return data + header_bytes(code, rest) + bytes(rng.randrange(256) for _ in range(rest))
+
+
+def front_window(code):
+    if code == CHUNKED:
+        return b"2\r\nab"
+    return header_bytes(code, 2) + b"ab"
+
+
+def front_empty(code):
+    if code == CHUNKED:
+        return b"0\r\n"
+    return header_bytes(code, 0)
+
+
+# Empty size lines of other forms: digits, extensions (one with LF inside) and line ends in LEAD
+EMPTY_LINES = [b"0\r\n", b"00\r\n", b"0;x\r\n", b"\r\n0\r\n", b"000000\r\n", b"0;\n\r\n"]
+
+
+def nested_front_beats():
+    """First beats of front_nested as (program codes, bytes), each with its window last."""
+    beats = []
+
+    # Empty units inside a frame, and behind an empty frame at level 0
+    for inner, most in ((TLS, 3), (CHUNKED, 6)):
+        for count in range(1, most + 1):
+            beats.append(((H2, inner), header_bytes(H2, LONG_FRAME) + front_empty(inner) * count
+                          + front_window(inner)))
+    beats.append(((H2, TLS), header_bytes(H2, 0) + header_bytes(H2, LONG_FRAME) + front_empty(TLS)
+                  + front_window(TLS)))
+    for count in range(1, 4):
+        beats.append(((H2, CHUNKED), header_bytes(H2, 0) + header_bytes(H2, LONG_FRAME)
+                      + front_empty(CHUNKED) * count + front_window(CHUNKED)))
+
+    # A frame that closes inside a run of empty size lines: where a line starts, after its digit and
+    # after its CR. The next frame's header goes on with the bytes of the run.
+    for cut in range(3):
+        next_header = (b"0\r\n"[cut:] + bytes(9))[:9]
+        beats.append(((H2, CHUNKED), header_bytes(H2, 6 + cut) + b"0\r\n" * 2 + b"0\r\n"[:cut] + next_header
+                      + front_window(CHUNKED)))
+
+    # A frame that closes inside line ends passed over in LEAD
+    for lead in range(1, 3):
+        next_header = (b"\r\n0\r\n"[lead:] + bytes(9))[:9]
+        beats.append(((H2, CHUNKED), header_bytes(H2, 3 + lead) + b"0\r\n" + b"\r\n"[:lead] + next_header
+                      + front_window(CHUNKED)))
+
+    # A frame that closes inside a run of empty TLS headers of zeros: where one starts, and one or two
+    # bytes into the next. The next frame's header reads as an empty TLS header there.
+    for cut, length in enumerate((LONG_FRAME, 0x100, 0x10000)):
+        beats.append(((H2, TLS), header_bytes(H2, 5 + cut) + bytes(5 + cut) + length.to_bytes(3, "big")
+                      + bytes(5) + b"\x01" + front_window(TLS)))
+
+    # The most empty size lines that fit in front of the window, and lines of other forms
+    beats.append(((CHUNKED,), b"0\r\n" * 9 + front_window(CHUNKED)))
+    beats.append(((CHUNKED,), b"".join(EMPTY_LINES[:5]) + front_window(CHUNKED)))
+    beats.append(((CHUNKED,), b"".join(EMPTY_LINES[1:4] + EMPTY_LINES[5:]) + b"0\r\n" * 2
+                  + front_window(CHUNKED)))
+    return beats
+
+
+def case_front_nested():
+    """Isolated segments whose first window lies wholly in the first beat behind empty units at an
+    inner level, behind a frame that closes inside a run of empty units, or behind the most empty
+    size lines that fit. HTTP/2 frames are not extracted, so the first window is an inner unit's.
+    Handle bits [14:10] give the shape, and bit 15 is set for two beats."""
+    case = Case("front_nested", cfg_extract=(1 << TLS) | (1 << CHUNKED), seed=132)
+    rng = case.rng
+    index = 0
+    for second_beat in (False, True):
+        for tag, (codes, data) in enumerate(nested_front_beats()):
+            if second_beat and len(data) + (2 if codes[-1] == CHUNKED else 0) > BEAT_BYTES:
+                continue
+            handle = handle_of(index % LANES, 16 + index, tag=tag + 32 * int(second_beat))
+            case.add(0, handle, front_tail(rng, data, codes[-1], second_beat), open_flow=True, codes=codes,
+                     idle=60)
+            index += 1
+    return case
+
+
+def run_close_flows(rng, outer, inner):
+    """Segments of two levels of one encoding, or of an inner chunked level, whose outer unit closes
+    at every byte of a run of empty inner units that goes on past the close."""
+    flows = []
+    if inner == CHUNKED:
+        run = b"0\r\n\r\n0\r\n0;x\r\n00\r\n0\r\n"
+        after = b"\r\n0\r\n0\r\n" if outer == CHUNKED else b"0\r\n" + bytes(2)
+    else:
+        size = 5 if inner == TLS else 9
+        run = bytes(size * 3)
+        after = bytes(size * 2)
+    for close in range(1, len(run) + 1):
+        body = run[:close]
+        if outer == CHUNKED:
+            data = b"%02x\r\n" % close + body + run[close:] + after
+        else:
+            data = header_bytes(outer, close) + body + run[close:] + after
+        data += front_window(inner)
+        flows.append(((outer, inner), data))
+    return flows
+
+
+def case_front_closes():
+    """Outer units that close at every byte of a run of empty inner units, and random first beats
+    full of empty units and short units at up to three levels. The runs go on past each close, so
+    the lane must find whether a close cuts a header inside a run it has passed in one step."""
+    case = Case("front_closes", cfg_extract=0x0E, seed=133)
+    rng = case.rng
+    index = 0
+    pairs = [(TLS, TLS), (H2, H2), (CHUNKED, CHUNKED), (TLS, CHUNKED), (H2, CHUNKED), (H2, TLS)]
+    for number, (outer, inner) in enumerate(pairs):
+        for codes, data in run_close_flows(rng, outer, inner):
+            handle = handle_of(index % LANES, index % 256, tag=number)
+            case.add(0, handle, data[:2 * BEAT_BYTES], open_flow=True, codes=codes, idle=60)
+            index += 1
+
+    # Random units, mostly empty, with lengths that end anywhere
+    for _ in range(96):
+        codes = tuple(rng.choice((TLS, H2, CHUNKED)) for _ in range(rng.randrange(1, 4)))
+        data = bytearray()
+        level = 0
+        while len(data) < 2 * BEAT_BYTES:
+            pick = rng.random()
+            code = codes[level]
+            if pick < 0.55:
+                data += rng.choice(EMPTY_LINES) if code == CHUNKED else header_bytes(code, 0)
+            elif pick < 0.75 and level + 1 < len(codes):
+                data += header_bytes(code, rng.randrange(1, 40))
+                level += 1
+            elif pick < 0.85:
+                data += header_bytes(code, rng.randrange(1, 24)) if code != CHUNKED else b"%x\r\n" % rng.randrange(1, 24)
+            elif pick < 0.95 and level > 0:
+                level -= 1
+            else:
+                data += bytes(rng.randrange(256) for _ in range(rng.randrange(1, 4)))
+        data = bytes(data[:rng.randrange(1, 2 * BEAT_BYTES + 1)])
+
+        # The latency limit holds for a first window that lies wholly in the first beat, so other
+        # segments follow the one before at once and are not measured
+        windows = Model().decode(Segment(0, True, program_word(codes), data), case.cfg_extract).windows
+        isolated = bool(windows) and windows[0].offset + windows[0].length <= BEAT_BYTES
+        handle = handle_of(index % LANES, index % 256, tag=len(pairs) + len(codes))
+        case.add(0, handle, data, open_flow=True, codes=codes, idle=60 if isolated else 0)
+        index += 1
+    return case
+
+
 def case_corners():
     """Decoding corners on every lane: digit runs, extensions, deep owed bytes, random nesting."""
     case = Case("corners", cfg_extract=0xFE, seed=114)
@@ -1957,6 +2119,8 @@ CASE_BUILDERS = [
     case_held_latency,
     case_header_latency,
     case_front_latency,
+    case_front_nested,
+    case_front_closes,
     case_nested_frames,
     case_nested_records,
     case_nested_chunks,

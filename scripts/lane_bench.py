@@ -11,7 +11,8 @@ ROOT = Path(__file__).resolve().parent.parent
 SOURCES = ["rtl/pfd_pkg.sv", "rtl/pfd_clock_gate.sv", "rtl/pfd_sram_256x128.sv", "rtl/pfd_sram_256x64.sv"]
 MODELS = ["models/fakeram_256x128.sv", "models/fakeram_256x64.sv", "models/ICGx1_ASAP7_75t_R.sv"]
 BENCH = "tb/pfd_lane_tb.sv"
-CASES = ["lane_ports", "lane_lengths", "lane_errors", "lane_cuts", "lane_packing", "lane_mix", "lane_latency"]
+CASES = ["lane_ports", "lane_lengths", "lane_errors", "lane_cuts", "lane_packing", "lane_mix", "lane_latency",
+         "lane_front"]
 SHOWN_ERRORS = 6
 
 

@@ -1864,6 +1864,8 @@ module pfd_cluster_tb;
           kind = "empty TLS records";
         end
         shape = $sformatf("%0d %s in front of its window", tag < 16 ? tag : tag % 8, kind);
+      end else if (case_name == "front_nested" || case_name == "front_closes") begin
+        shape = $sformatf("shape %0d", tag);
       end else begin
         continue;
       end
@@ -2240,7 +2242,7 @@ module pfd_cluster_tb;
     drain_period = 1;
     case (test_name)
       "workload", "latency", "short", "same_flow": drain_mode = DRAIN_NOW;
-      "nested_frames", "nested_records", "nested_chunks", "front_latency": drain_mode = DRAIN_NOW;
+      "nested_frames", "nested_records", "nested_chunks": drain_mode = DRAIN_NOW;
       "split_headers": begin
         drain_mode = DRAIN_EVERY;
         drain_period = 2;
@@ -2318,8 +2320,13 @@ module pfd_cluster_tb;
         report_latency();
         run_next_case("header_latency");
         report_latency();
+        run_next_case("front_latency");
+        report_latency();
+        run_next_case("front_nested");
+        report_latency();
+        run_next_case("front_closes");
+        report_latency();
       end
-      "front_latency": report_latency();
       "core_reset": begin
         run_next_case("reset_edge");
         run_next_case("reset_fill");
@@ -2393,10 +2400,6 @@ module pfd_cluster_tb;
       if (latency_max > 20) begin
         fail($sformatf("first window %0d cycles after its segment's first beat, above 20", latency_max));
       end
-    end
-    if (test_name == "front_latency" && latency_max > 20) begin
-      fail($sformatf("first window %0d cycles after a first beat with empty units in front of it, above 20",
-                     latency_max));
     end
     if (test_name == "nested_frames" || test_name == "nested_records" || test_name == "nested_chunks") begin
       check_nested_rate();

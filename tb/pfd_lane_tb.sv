@@ -12,6 +12,10 @@ module pfd_lane_tb #(
   localparam int ERROR_LIMIT = 10;
   localparam int DRAIN       = 64;
 
+  // A first window's descriptor may follow its beat by the extractor's staging write, read and read
+  // register, which the beat takes in any case
+  localparam int WINDOW_DELAY = 3;
+
   // The error ports are read into wider wires, so the bench takes whatever width the lane gives them
   localparam int COUNT_BITS = 4;
 
@@ -109,6 +113,9 @@ module pfd_lane_tb #(
   int      kept_offered;
   int      first_offered [int];
   int      latency_max;
+  int      window_delay_max;
+  int      last_beat_cycle;
+  bit      window_measured [int];
 
   int      beats_seen;
   int      descs_seen;
@@ -302,6 +309,7 @@ module pfd_lane_tb #(
                        beats_seen, out_handle, latency, latency_limit));
       end
     end
+    last_beat_cycle = cycle;
     beats_seen++;
   endtask
 
@@ -377,6 +385,24 @@ module pfd_lane_tb #(
         if (descs_out > EXT_DESC_CREDITS) begin
           fail($sformatf("%0d descriptors held without credit (%0d credits)", descs_out, EXT_DESC_CREDITS));
         end
+
+        // First window of a first beat in a latency case. The descriptors of a cycle with a beat belong to it.
+        if (latency_limit > 0) begin
+          int beat;
+          int delay;
+          beat = out_valid ? beats_seen : beats_seen - 1;
+          delay = out_valid ? 0 : cycle - last_beat_cycle;
+          if (first_offered.exists(beat) && !window_measured.exists(beat)) begin
+            window_measured[beat] = 1'b1;
+            if (delay > window_delay_max) begin
+              window_delay_max = delay;
+            end
+            if (delay > WINDOW_DELAY) begin
+              fail($sformatf("beat %0d: first window %0d cycles after its beat, more than %0d", beat, delay,
+                             WINDOW_DELAY));
+            end
+          end
+        end
         last_output = cycle;
       end
 
@@ -442,6 +468,8 @@ module pfd_lane_tb #(
     waits = 0;
     kept_offered = 0;
     latency_max = 0;
+    window_delay_max = 0;
+    last_beat_cycle = 0;
     beats_seen = 0;
     descs_seen = 0;
     desc_pointer = 0;
@@ -511,6 +539,7 @@ module pfd_lane_tb #(
 
     if (latency_limit > 0) begin
       $display("FIGURE lane_latency_cycles %0d", latency_max);
+      $display("FIGURE lane_window_delay_cycles %0d", window_delay_max);
     end
 
     if (errors == 0) begin
