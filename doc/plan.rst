@@ -639,6 +639,13 @@ the window's header within six cycles. Nine empty size lines in front of a
 chunk take two cycles, and an empty HTTP/2 frame followed by a frame that
 opens with empty size lines in front of its chunk takes four.
 
+The limit is missed when the first window lies so deep that the headers
+which open its enclosing levels, with any runs of empty units between
+them, take the loop more than six cycles. Only size lines are short enough
+for that in one beat: four levels of chunks, each behind an empty size line,
+give 23 cycles, and seven levels of chunks alone give 22. Test
+``front_levels`` measures this and is a listed miss.
+
 Clocks, modes and resets
 ========================
 
@@ -1332,11 +1339,19 @@ is not measured. The run prints the range of latencies for each shape and
 ``FIGURE front_latency_cycles``, ``FIGURE front_nested_cycles`` and
 ``FIGURE front_closes_cycles``.
 
-Three more tests of the cluster's bench are left out of the twelve runs,
+Four more tests of the cluster's bench are left out of the twelve runs,
 because they miss a limit and a failing run would hide the run's other
-failures. ``nested_frames``, ``nested_records`` and ``nested_chunks``
-replay their cases (see Throughput). For each stream they print the beats,
-the cycles from its first beat taken to its last, the cycles it waits for
+failures. ``front_levels`` replays the case of the same name, four isolated
+one-beat segments after 60 idle cycles each, whose TLS window of one byte
+lies behind chunks open two, three or seven levels deep, with an empty unit
+in front of every header or with none, and behind four levels of chunks with
+an empty size line in front of each chunk's line (``EXTRACT`` = 0x08). The
+test measures as the latency run does, prints the range of latencies for
+each shape and ``FIGURE front_levels_cycles``, and fails above 20.
+
+``nested_frames``, ``nested_records`` and ``nested_chunks`` replay their
+cases (see Throughput). For each stream they print the beats, the cycles
+from its first beat taken to its last, the cycles it waits for
 ``ing{k}_ready`` and its rate, and then ``FIGURE nested_waits``, the most
 waits of any stream, and ``FIGURE nested_gbps``, the slowest rate. They fail
 when any stream waits.
@@ -1408,6 +1423,7 @@ header_latency         33      47        22         0       0       0        0
 front_latency          45      45        30         0       0       0        0
 front_nested           64      64        44         0       0       7        0
 front_closes           379     327       213        0       60      159      0
+front_levels           4       4         4          0       0       0        0
 nested_frames          16384   0         450        0       0       0        0
 nested_records         16384   0         450        0       0       0        0
 nested_chunks          16384   0         450        0       0       0        0

@@ -1466,6 +1466,34 @@ def case_front_closes():
     return case
 
 
+def level_first_beat(levels, empty):
+    """A first beat with chunks open at levels levels deep, around a TLS record with a window of one
+    byte, and with an empty unit in front of each header when empty is set."""
+    data = (header_bytes(TLS, 0) if empty else b"") + header_bytes(TLS, 1) + b"a"
+    for _ in range(levels):
+        data = (b"0\r\n" if empty else b"") + b"%x\r\n" % len(data) + data
+    assert len(data) <= BEAT_BYTES
+    return data
+
+
+def case_front_levels():
+    """Isolated one-beat segments whose TLS window lies behind chunks open two to seven levels deep,
+    with an empty unit in front of every header or with none. Only TLS is extracted. Handle bits
+    [14:10] give the shape."""
+    case = Case("front_levels", cfg_extract=1 << TLS, seed=134)
+    shapes = [(2, True), (3, True), (7, False)]
+    for index, (levels, empty) in enumerate(shapes):
+        case.add(0, handle_of(index % LANES, 16 + index, tag=index), level_first_beat(levels, empty),
+                 open_flow=True, codes=(CHUNKED,) * levels + (TLS,), idle=60)
+
+    # Four levels with an empty line in front of each chunk's size line, but none before the record
+    data = b"0\r\n" + b"19\r\n" + b"0\r\n" + b"12\r\n" + b"0\r\n" + b"c\r\n" + b"0\r\n" + b"6\r\n"
+    data += header_bytes(TLS, 1) + b"a"
+    case.add(0, handle_of(len(shapes) % LANES, 16 + len(shapes), tag=len(shapes)), data, open_flow=True,
+             codes=(CHUNKED,) * 4 + (TLS,), idle=60)
+    return case
+
+
 def case_corners():
     """Decoding corners on every lane: digit runs, extensions, deep owed bytes, random nesting."""
     case = Case("corners", cfg_extract=0xFE, seed=114)
@@ -2121,6 +2149,7 @@ CASE_BUILDERS = [
     case_front_latency,
     case_front_nested,
     case_front_closes,
+    case_front_levels,
     case_nested_frames,
     case_nested_records,
     case_nested_chunks,

@@ -18,7 +18,7 @@ MODELS = ["models/fakeram7_64x256.sv", "models/fakeram_256x128.sv", "models/fake
 
 # Bench tests outside the signoff runs, so that a known miss hides no other failure. A name
 # lane_WORDN_... is a lane case, run on the lane testbench built at HEADER_SLOTS = N.
-TESTS = ["nested_frames", "nested_records", "nested_chunks"]
+TESTS = ["front_levels", "nested_frames", "nested_records", "nested_chunks"]
 TESTS += ["lane_nested%d_%s" % (slots, kind) for slots in (1, 2, 3) for kind in ("frames", "records", "chunks")]
 LANE_TEST = re.compile(r"lane_[a-z]+([123])_")
 

@@ -1864,7 +1864,7 @@ module pfd_cluster_tb;
           kind = "empty TLS records";
         end
         shape = $sformatf("%0d %s in front of its window", tag < 16 ? tag : tag % 8, kind);
-      end else if (case_name == "front_nested" || case_name == "front_closes") begin
+      end else if (case_name == "front_nested" || case_name == "front_closes" || case_name == "front_levels") begin
         shape = $sformatf("shape %0d", tag);
       end else begin
         continue;
@@ -2242,7 +2242,7 @@ module pfd_cluster_tb;
     drain_period = 1;
     case (test_name)
       "workload", "latency", "short", "same_flow": drain_mode = DRAIN_NOW;
-      "nested_frames", "nested_records", "nested_chunks": drain_mode = DRAIN_NOW;
+      "nested_frames", "nested_records", "nested_chunks", "front_levels": drain_mode = DRAIN_NOW;
       "split_headers": begin
         drain_mode = DRAIN_EVERY;
         drain_period = 2;
@@ -2327,6 +2327,7 @@ module pfd_cluster_tb;
         run_next_case("front_closes");
         report_latency();
       end
+      "front_levels": report_latency();
       "core_reset": begin
         run_next_case("reset_edge");
         run_next_case("reset_fill");
@@ -2400,6 +2401,10 @@ module pfd_cluster_tb;
       if (latency_max > 20) begin
         fail($sformatf("first window %0d cycles after its segment's first beat, above 20", latency_max));
       end
+    end
+    if (test_name == "front_levels" && latency_max > 20) begin
+      fail($sformatf("first window %0d cycles after a first beat with chunks open up to seven levels deep, above 20",
+                     latency_max));
     end
     if (test_name == "nested_frames" || test_name == "nested_records" || test_name == "nested_chunks") begin
       check_nested_rate();

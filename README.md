@@ -25,14 +25,18 @@ in `doc/design_review.rst`. Runs and their records are under `runs/`.
 
 ## Targets and results
 
-Not signed off. The RTL is 148f894, which adds to b0bc581 (every mend of the
-RTL defects, with the state loop of its second round) the mend of the
-first-window latency: the lane sends a held beat in the first cycle of its
-hold. That mend has been through the bench, coverage, mutants and synthesis
-only. It synthesizes to 76,376 lane cells and 44,335 extractor cells (`make
-pfd_lane-synth pfd_extractor-synth` at 3cb212a), against 76,519 and 44,352
-for b0bc581. The rows of latency, nested-unit throughput, coverage and
-mutants are measured on this RTL, and every other figure below is that of
+Not signed off. The RTL adds to 148f894 the mend of the latency behind empty
+units: scanner B folds each run of empty units at one level into one
+candidate, which the state loop passes in one step. 148f894 adds to b0bc581
+(every mend of the RTL defects, with the state loop of its second round) the
+first mend of the first-window latency: the lane sends a held beat in the
+first cycle of its hold. That mend has been through the bench, coverage,
+mutants and synthesis only, and the run mend through the bench, the lane
+bench and synthesis only. The lane synthesizes to 79,287 cells with the run
+mend and to 76,376 without it (`make pfd_lane-synth`), against 76,519 for
+b0bc581, and the extractor to 44,335 cells (at 3cb212a) against 44,352. The
+latency row is measured on this RTL, the rows of nested-unit throughput,
+coverage and mutants on 148f894, and every other figure below is that of
 b0bc581 or earlier.
 
 No layout of 148f894 has finished. Run *seventeenth route* built it from
@@ -66,7 +70,7 @@ Timing figures before the clock tree are at ideal clocks.
 |---|---|---|---|
 | Lane throughput, units at level 0 | 204.8 Gb/s | 204.8 Gb/s (`bench_lane_gbps`, workload) | fourteenth route, signoff bench |
 | Lane throughput, nested units | 204.8 Gb/s with units of at least 32/`HEADER_SLOTS` bytes at every level | missed. In the cluster at `HEADER_SLOTS` = 1, over 4,096 beats a stream, 200.5 to 201.2 Gb/s with 32-byte HTTP/2 frames in TLS records and with 32-byte TLS records in HTTP/2 frames, and 189.7 to 189.8 Gb/s with 32-byte chunks in TLS records. In the lane alone (frames, records, chunks) 194.3, 194.7 and 183.7 Gb/s at 1, 189.9, 192.0 and 181.5 at 2, and 192.9, 198.1 and 173.5 at 3 | `scripts/known_misses.py` at a07163e (RTL 148f894) |
-| First beat to first window | at most 20 cycles | 18 cycles (`bench_window_latency_cycles`), also for first beats with up to nine headers or size lines behind their first window (`held_latency`, `header_latency`). Missed at `HEADER_SLOTS` = 1 when empty units come before the first window's header: 23 cycles behind eight empty size lines, 22 behind seven and 21 behind six (`front_latency`, a listed miss) | signoff --only design,bench,coverage, d404580; `scripts/known_misses.py` at a07163e |
+| First beat to first window | at most 20 cycles | 18 cycles (`bench_window_latency_cycles`), also for first beats with up to nine headers or size lines behind their first window (`held_latency`, `header_latency`) and with up to nine empty units in front of it, at level 0 or inside a frame (`front_latency`, `front_nested`, `front_closes`). Missed when the window lies behind chunks open several levels deep: 23 cycles behind four levels with an empty size line in front of each, 22 behind seven levels alone (`front_levels`, a listed miss) | signoff --only lock,design,bench and `scripts/known_misses.py` on this RTL |
 | Back-to-back one-beat segments | half rate, 102.4 Gb/s (review R9) | 107.9 Gb/s | fourteenth route, signoff bench |
 | Core clock at placement | WNS at least -62 ps (5%) | RTL 148f894: lane -146.4 ps (TNS -82.5 ns), inside the state loop, placed without routability mode; extractor +53.6 ps. RTL b0bc581: lane -274.0 ps, extractor +84.5 ps; top +876.5 ps on the partitions' placement views | seventeenth route (148f894); fourteenth route |
 | Core clock after the tree | no negative slack at sign-off | lane -191.0 ps (TNS -180.6 ns), extractor -28.7 ps (-15.0 ps with its changed tree); top -34.7 ps | fourteenth route; sixteenth route (extractor's changed tree); fifteenth route (top) |
@@ -102,16 +106,18 @@ routed cluster (seventh route); coverage and CI. On RTL b0bc581 the
 lane and the extractor pass routing, DRC, LVS, equivalence, the rtl check,
 gate simulation, IR drop and their mutant draws.
 
-The current RTL holds six mends, each with its bench case (`edge_cuts`,
+The current RTL holds seven mends, each with its bench case (`edge_cuts`,
 `edge_counts`, `aligned_rate`, `aligned_plain`, `reset_edge`, `rate_slow`,
 `rate_stop`, `rate_prelude`, `lone_head`, `aligned_chunked`,
 `aligned_chunked_plain`, `rate_lines`, `held_latency`, `header_latency`,
-the lane bench at `HEADER_SLOTS` = 3 and its `lane_latency` case): length
+`front_latency`, `front_nested`, `front_closes`, the lane bench at
+`HEADER_SLOTS` = 3 and its `lane_latency` and `lane_front` cases): length
 cuts after a unit opens on the last byte of a beat or segment, a core reset
 of any length (the core domain holds its reset for at least three cycles),
 full rate after back-pressure and across beat boundaries, the lane's output
 widths at `HEADER_SLOTS` = 3, and a first window that no longer waits for
-the headers behind it in a held first beat.
+the headers behind it in a held first beat, nor for each empty unit of a run
+in front of it.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
@@ -173,11 +179,12 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   the lane's alone because the ingress FIFO takes up the first held cycles
   of each stream (rows `bench/nested_*` and `bench/lane_nested*`).
 * At `HEADER_SLOTS` = 1 a first window that lies wholly in its segment's
-  first beat, but behind several empty headers in that beat, misses the
-  latency limit. The loop takes one header a cycle and must reach the
-  window's header first, so eight empty chunk size lines in front of the
-  window give 23 cycles against 20, seven give 22 and six 21 (test
-  `front_latency`, row `bench/front_latency`).
+  first beat, but behind chunks open several levels deep in that beat,
+  misses the latency limit. A run of empty units at one level costs the
+  loop one cycle, but each header that opens a level costs one more, so
+  four levels of chunks with an empty size line in front of each give 23
+  cycles against 20, and seven levels of chunks alone give 22 (test
+  `front_levels`, row `bench/front_levels`).
 * The top (seventh route, RTL 3b678af) misses setup by 303.3 ps on its
   ingress skid inputs, where hold buffers pay for late skid subtrees, with
   port skew of 134.1 ps, 1,098 slew pins and a static drop of 4.05% VDD and
@@ -217,7 +224,7 @@ alone take about 25 minutes.
 |---|---|---|
 | Lock, sources, bench, coverage, mutants | `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/LEVEL`, for each level | nothing fails outside `signoff/pending` |
 | Lane at HEADER_SLOTS 1, 2 and 3 | `scripts/lane_bench.py --slots 1 2 3`, the lane alone in Verilator (specification, section *Lane testbench*) | every case that it runs passes at each value |
-| Known misses | `scripts/known_misses.py`, bench tests that signoff does not run (`front_latency`, `nested_frames`, `nested_records`, `nested_chunks`, and `lane_nested1_*` to `lane_nested3_*` on the lane alone at their own `HEADER_SLOTS`) | each failing test has its `bench/TEST` row in `signoff/pending` and gives a first figure no higher than the row's first number, and no listed test passes |
+| Known misses | `scripts/known_misses.py`, bench tests that signoff does not run (`front_levels`, `nested_frames`, `nested_records`, `nested_chunks`, and `lane_nested1_*` to `lane_nested3_*` on the lane alone at their own `HEADER_SLOTS`) | each failing test has its `bench/TEST` row in `signoff/pending` and gives a first figure no higher than the row's first number, and no listed test passes |
 | Bench faults | `scripts/bench_faults.py`: each fault of `tests/cases/faults/faults.json` put into a copy of the RTL, the cluster's bench built and the named test run (specification, section *Cases and runs*) | every listed test fails with its listed error |
 | Bad fault list | `scripts/bench_faults.py` on `tests/cases/faults_missed/faults.json`, the same fault against the `short` test | it fails, because `short` passes with the fault |
 | Lane flow | `make ci-flow` | the lane reaches global placement and the flow's own checks pass |
