@@ -199,12 +199,19 @@ first placement        none     pfd_lane        placement    -1,100            -
 
 Sign-off runs with ``--only``, which judge the bench and the sources:
 
-=======  ===========  ==================================  =================================================
-Commit   Level        Checks                              Result
-=======  ===========  ==================================  =================================================
-030b709  pfd_cluster  lock, design, bench, coverage,      PARTIAL, all passed: lane_gbps 204.8, window
-                      goals                               latency 19 cycles, one-beat segments 107.4 Gb/s
-=======  ===========  ==================================  =================================================
+=======  =============  ==================================  =================================================
+Commit   Level          Checks                              Result
+=======  =============  ==================================  =================================================
+92a4f57  pfd_lane       lock, design, bench                 PARTIAL, all passed: window latency 18 cycles,
+                                                            front_latency, front_nested and front_closes 18
+92a4f57  pfd_lane       coverage                            PARTIAL, passed: lines 99.36%, branches 99.35%
+92a4f57  pfd_lane       mutants                             PARTIAL, passed: 26 of 30 (one proved
+                                                            equivalent), control 20 of 20
+92a4f57  pfd_extractor  lock, design, bench                 PARTIAL, all passed, figures as for the lane
+92a4f57  pfd_cluster    lock, design, bench                 PARTIAL, all passed, figures as for the lane
+030b709  pfd_cluster    lock, design, bench, coverage,      PARTIAL, all passed: lane_gbps 204.8, window
+                        goals                               latency 19 cycles, one-beat segments 107.4 Gb/s
+=======  =============  ==================================  =================================================
 
 Records
 -------
@@ -366,3 +373,8 @@ Records
   clean clone of c1827cd, with the lane placed without routability mode.
   Started at 22:29 UTC on 2026-12-25; the lane places at -146.4 ps and the
   extractor at +53.6 ps (-0.4 ps after its tree). No record yet, since no level has finished.
+* *Empty unit runs*: the lane of 0c7a41e, whose scanner folds each run of
+  empty units at one level into one candidate, synthesized and timed on its
+  netlist against 450cd0f. 79,287 cells against 76,376, and the worst path
+  into the loop's state at +93.4 ps against +90.0 ps at SS with ideal
+  clocks, with many loop endpoints about 20 ps lower. Not placed.
