@@ -378,3 +378,9 @@ Records
   netlist against 450cd0f. 79,287 cells against 76,376, and the worst path
   into the loop's state at +93.4 ps against +90.0 ps at SS with ideal
   clocks, with many loop endpoints about 20 ps lower. Not placed.
+* *Nested two headers*: a second hop in each header slot for the first
+  header inside a unit that the slot opens, chunks that close with their
+  record, and level 0 opened after the last slot, on the lane of 148f894.
+  The cluster's nested cases run at 204.8 Gb/s, but the lane synthesizes to
+  100,940 cells against 76,376 and its loop to -57.4 ps against +90.0 ps
+  at SS with ideal clocks. Kept on the branch ``nested-rate``, not merged.
