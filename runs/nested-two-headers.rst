@@ -11,8 +11,9 @@ LF, the next record's header and the first size line share a beat. The
 requirement asks for full rate there, since every unit is at least 32
 bytes.
 
-We tried the mend on the lane's RTL of 450cd0f (RTL 148f894) and kept it
-on the branch ``nested-rate`` (951e91a), not on main.
+We tried the mend on the lane's RTL of 450cd0f (RTL 148f894). It is not
+merged. Its RTL, case generator and bench changes are kept as
+``runs/nested-two-headers.patch``, which applies to 450cd0f.
 
 Design tried
 ------------

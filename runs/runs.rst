@@ -383,4 +383,4 @@ Records
   record, and level 0 opened after the last slot, on the lane of 148f894.
   The cluster's nested cases run at 204.8 Gb/s, but the lane synthesizes to
   100,940 cells against 76,376 and its loop to -57.4 ps against +90.0 ps
-  at SS with ideal clocks. Kept on the branch ``nested-rate``, not merged.
+  at SS with ideal clocks. Not merged, and kept as a patch on 450cd0f.
