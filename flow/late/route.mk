@@ -70,18 +70,3 @@ ifeq ($(DESIGN_NAME),pfd_cluster)
 export PFD_STUB_CLEARANCE = 0.1
 export PRE_DETAIL_ROUTE_TCL = $(PFD_SCRIPTS)/late_pre_drt.tcl
 endif
-
-# Post-route ECO
-# Detailed routing took the lane's setup from -26.5 ps on its global routes to -79.0 ps at SS, and left
-# 79 pins over the slew limit and a hold miss at FF that only the extracted parasitics show (record
-# Post-route ECO). eco_route.tcl repairs them on the routed block in the same session, after the antenna
-# repair, and routes the changed nets again.
-# It is not switched on yet, because its reroute has not run to its end: the trial stopped it at 16.6 GB
-# a tenth into its first round. A level takes it with POST_DETAIL_ROUTE_TCL = $(PFD_SCRIPTS)/eco_route.tcl.
-# The route stage's session drops the placement and repair settings, so the ECO has its own. The margins
-# (ps, and % for slew and capacitance) cover the change from the estimates of the changed nets to their
-# routed wires.
-export PFD_ECO_CELL_PAD = $(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-export PFD_ECO_SETUP_MARGIN = 5
-export PFD_ECO_HOLD_MARGIN = 3
-export PFD_ECO_SLEW_MARGIN = 5

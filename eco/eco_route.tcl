@@ -1,3 +1,4 @@
+# Outside the flow. Runs as the route stage's POST_DETAIL_ROUTE_TCL at 8b3c748 (records Post-route ECO and Tenth route)
 # Timing and slew repair on the routed block, with its changed nets routed again
 
 # Parasitics into every corner

@@ -104,6 +104,6 @@ In the lane the `in_*` ports feed the input buffer's eight entries through one p
 
 Global route holds back 25% of each layer, with these exceptions: the lane's M3 to M5 hold back 15%, the top's M7 10% and its M6 nothing, because the links from the lanes to the extractor cross the lanes on those layers. Global route already halves M6 wherever it lies over an M5 obstruction, as over the lanes, because the M6-M7 via is wider than 0.8 of the M6 pitch. That leaves 4 of the 9 tracks in a gcell, and 10% of them would take one more. The stock timing repair after global route is skipped. Every level repairs setup, with scan_en and test_mode held at 0, and then hold in `late_post_grt.tcl`, and antennas are repaired there too. After those repairs `late_grt_slew_hold.tcl` repairs slew and capacitance with a 10% margin and runs the hold repair once more, since the slew repair sizes up hold buffers. At the extractor it then puts a hold cell of its own size (HB1xp67 to HB4xp67 in LVT or SLVT) at each input register that still misses hold, because the stock repair uses only HB4xp67 in RVT, whose delay at SS is more than most input paths keep (record *Extractor input hold at global route*). The extractor took that repair last, after its global routes read -224.8 ps on a gate that drove 51.5 fF (record *Extractor input hold*). Legalization after those repairs is tried once more without the one-site padding if it fails, because in the seventh route it left one flop of the top's skids unplaced (DPL-0036) where an earlier run of the same stage had placed it. Detailed routing runs one level at a time, on eight threads at the partitions and twelve at the top, since two partitions' routes together would need some 55 GB. Before the top's detailed route, `late_pre_drt.tcl` removes the short supply stubs that lie level with a hardened block's pin within 0.2 um of its end (16 VSS stubs at the extractor's east edge), since no pin access clears them. Every level's detailed route goes on to round 15. The first three rounds reroute the whole block, and the fourth, which reworks only the areas round the violations, took the lane from 4,005 violations to 70 and the extractor from 2,782 to 120. Both ended clean (lane after seven rounds in 67 minutes, extractor after six in 111).
 
-A post-route ECO, `eco_route.tcl`, is written to run as the hook after detailed routing and its antenna repair, in the same session. It is not switched on at any level yet. Run in a session of its own on the tenth route's lane, its reroute routed every net with a guide again over the wires already there and counted over three million violations in its first round at 35 GB (records *Post-route ECO* and *Tenth route*). It extracts the routed wires with OpenRCX (the platform's rules, with the cut resistances of its `setRC.tcl`, as sign-off does), reads the SPEF into both corners, and reads the SDC again so that the port budgets count from the routed tree. It repairs slew and capacitance, then setup at both corners with scan_en and test_mode at 0 by sizing, Vt and pin swaps alone, and then hold with the straps free. The changed cells are legalized inside an incremental global route. Every net on a cell whose size, place or connections changed loses its wires, a Vt swap alone keeping them, and a second detailed route routes those nets. The step ends with a fresh extraction and the figures in `5_pfd_eco.rpt`. The resizer cannot build buffer trees from global routes on a routed block (the guides in the database miss some pins once detailed routing has placed its access points, and `global_route` skips every net with wires), so the slew repair takes Steiner trees and setup repair does not buffer. A change to the script redoes the whole route stage.
+The flow has no post-route ECO stage. The two that were tried are kept in `eco/`, outside the flow, and run only at the commits named in their first lines. `eco_route.tcl` repaired the routed lane on its extracted parasitics as the route stage's last step (8b3c748), but its reroute routed every net with a guide again over the wires already there and counted over three million violations in its first round at 35 GB (records *Post-route ECO* and *Tenth route*). `eco_pfd_extractor.tcl` and `eco_detail_route.tcl` formed the extractor's ECO stage of the fourteenth route (f90f444), whose detailed route redid the whole block (record *Extractor ECO*).
 
 Larger adjustments did not move the lane's wire from M2 and M3 to M4 and M5. We tried them outside the flow, on the lane's database after the third route's tree, where the flow's own adjustments end with no overflow in 37 s. With M2 at 0.5 and M3 at 0.45, the gcells at the lane's north pins kept no M2 track, and global route was still over after 17 extra rounds when we stopped it. M3 alone at 0.45 ended 61 gcells over after 30 extra rounds, and M2 at 0.3 with M3 at 0.35 one gcell over, with M3 at 66% of what was left.
