@@ -2050,6 +2050,92 @@ def case_aligned_chunked_plain():
     return case
 
 
+# Runs of empty units at full rate
+
+def empty_run(code, count):
+    return header_bytes(code, 0) * count
+
+
+def empty_lines(rng, size):
+    """Empty size lines of three to five bytes (0, 00 or 000 and CR LF) that fill size bytes."""
+    data = bytearray()
+    while len(data) < size:
+        left = size - len(data)
+        choices = [width for width in (3, 4, 5) if left - width == 0 or left - width >= 3]
+        width = choices[0] if rng.random() < 0.6 else rng.choice(choices)
+        data += b"0" * (width - 2) + b"\r\n"
+    return bytes(data)
+
+
+def empty_stretch(rng, code, beats):
+    """Beats of one flow at level 0 that hold runs of empty units and take one header slot each,
+    up to a segment end. A run fills a beat to its end and goes on at byte 0 of the next, or stops
+    where a unit with a real length starts a header that runs into the next beat. Such a unit
+    fills the beat where its header ends, so that beat holds no other boundary, and its data ends
+    where the next run starts. The stretch ends in a short run that the segment end cuts off."""
+    data = bytearray()
+    if code == CHUNKED:
+        while len(data) < beats * BEAT_BYTES:
+            shape = rng.randrange(3)
+            if shape == 0:
+                data += empty_lines(rng, BEAT_BYTES)
+            elif shape == 1:
+                data += sized_chunk(rng, BEAT_BYTES, 2)
+            else:
+                # The real size line runs into the next beat and its chunk fills that beat
+                line = sized_chunk(rng, BEAT_BYTES + rng.randrange(1, 6), 4)
+                data += empty_lines(rng, 2 * BEAT_BYTES - len(line)) + line
+        return bytes(data + empty_lines(rng, 3 * rng.randrange(1, 11)))
+
+    header = UNIT_OVERHEAD[code]
+    full_run = BEAT_BYTES // header
+    while len(data) < beats * BEAT_BYTES:
+        if rng.random() < 0.5:
+            data += empty_run(code, full_run)
+        start = len(data) % BEAT_BYTES
+        run = rng.randrange(1, full_run + 1)
+        covered = BEAT_BYTES * (2 if start else 1) * rng.randrange(1, 3)
+        length = covered - start + BEAT_BYTES - header * run - header
+        data += header_bytes(code, length) + bytes(rng.randrange(256) for _ in range(length))
+        data += empty_run(code, run)
+    return bytes(data + empty_run(code, rng.randrange(1, full_run + 1)))
+
+
+def empty_segments(rng, code, beats):
+    """A flow of about beats beats in stretches of 6 to 30, each cut into segments of two to eight beats."""
+    pieces = []
+    while sum(-(-len(piece) // BEAT_BYTES) for piece in pieces) < beats:
+        data = empty_stretch(rng, code, rng.randrange(6, 31))
+        position = 0
+        while len(data) - position > 10 * BEAT_BYTES:
+            length = BEAT_BYTES * rng.randrange(2, 9)
+            pieces.append(data[position:position + length])
+            position += length
+        pieces.append(data[position:])
+    return pieces
+
+
+def case_rate_empty():
+    """Full rate with runs of empty units: on every lane three flows each of HTTP/2 frames, TLS
+    records and chunks at level 0, whose beats each take one header slot, with the flows' segments
+    in turn and no idle cycle. Handle bits [14:10] give the encoding."""
+    case = Case("rate_empty", cfg_extract=0x0E, seed=133)
+    rng = case.rng
+    for lane in range(LANES):
+        flows = []
+        for code in (H2, TLS, CHUNKED):
+            for index in range(3):
+                handle = handle_of(lane, 40 + 4 * code + index, tag=code)
+                flows.append((handle, code, empty_segments(rng, code, 160)))
+        turn = 0
+        while any(turn < len(pieces) for _, _, pieces in flows):
+            for handle, code, pieces in flows:
+                if turn < len(pieces):
+                    case.add(lane, handle, pieces[turn], open_flow=turn == 0, codes=(code,))
+            turn += 1
+    return case
+
+
 def nested_units(rng, outer, inner, unit, empty, size):
     """A flow of outer units, each carrying sixteen inner units of unit bytes with their headers,
     cut to size bytes. The first outer unit carries only empty inner units (frames or records of
@@ -2123,6 +2209,7 @@ CASE_BUILDERS = [
     case_rate_stop,
     case_rate_prelude,
     case_rate_lines,
+    case_rate_empty,
     case_reset_flows,
     case_reset_edge,
     case_reset_fill,

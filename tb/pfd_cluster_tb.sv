@@ -1902,6 +1902,7 @@ module pfd_cluster_tb;
     for (int k = 0; k < STREAMS; k++) begin
       accepted[k] = 0;
       late_beats[k] = 0;
+      ready_waits[k] = 0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       extra_drops[lane] = 0;
@@ -1926,7 +1927,8 @@ module pfd_cluster_tb;
     check_missing();
     check_counters();
     check_rotation = 1'b0;
-    if (name == "owed_rate" || name == "owed_levels" || name == "held_rate" || name == "lone_head") begin
+    if (name == "owed_rate" || name == "owed_levels" || name == "held_rate" || name == "lone_head"
+        || name == "rate_empty") begin
       check_full_rate();
     end
   endtask
@@ -1934,14 +1936,18 @@ module pfd_cluster_tb;
   // The owed and held cases keep every condition of full rate (units of at
   // least 32 bytes, segments of two beats or more, at most one window a
   // beat), so each stream must take every beat in the cycle in which it is
-  // offered. The lone_head case never fills the FIFO, so the same holds.
+  // offered. The lone_head case never fills the FIFO, so the same holds. In
+  // rate_empty every beat takes one header slot, since each run of empty
+  // units takes one.
   task automatic check_full_rate();
     for (int k = 0; k < STREAMS; k++) begin
       if (accepted[k] > 0) begin
-        $display("stream %0d: %0d beats in %0d cycles, %0d taken late", k, accepted[k],
-                 last_accept[k] - first_accept[k] + 1, late_beats[k]);
+        int cycles;
+        cycles = last_accept[k] - first_accept[k] + 1;
+        $display("stream %0d: %0d beats in %0d cycles, %0d taken late, %0d waits for ing%0d_ready, %0.1f Gb/s", k,
+                 accepted[k], cycles, late_beats[k], ready_waits[k], k, 256.0 * accepted[k] / (cycles * period_ns));
         if (late_beats[k] != 0) begin
-          fail($sformatf("stream %0d takes %0d of %0d beats late in a case held to full rate", k,
+          fail($sformatf("%s: stream %0d takes %0d of %0d beats late in a case held to full rate", case_name, k,
                          late_beats[k], accepted[k]));
         end
       end
@@ -2337,6 +2343,7 @@ module pfd_cluster_tb;
         run_next_case("rate_stop");
         run_next_case("rate_prelude");
         run_next_case("rate_lines");
+        run_next_case("rate_empty");
       end
       "deep": begin
         run_next_case("corners");
