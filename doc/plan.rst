@@ -1182,7 +1182,8 @@ replay more cases: ``latency`` goes on with ``held_latency``,
 ``aligned_chunked_plain``,
 ``contention`` with ``rotation``, ``slot_order``, ``staging_fill`` and
 ``lone_head``, ``span``
-with ``rate_slow``, ``rate_stop``, ``rate_prelude`` and ``rate_lines``, and
+with ``rate_slow``, ``rate_stop``, ``rate_prelude``, ``rate_lines`` and
+``rate_empty``, and
 ``core_reset`` with ``reset_edge`` and ``reset_fill``.
 
 ===============  ========================================================================
@@ -1278,6 +1279,23 @@ leaves the buffers full, so a single cycle that a lane loses on such a beat
 makes its stream wait, and the run fails the case as it does
 ``rate_prelude``.
 
+The ``rate_empty`` case holds runs of empty units to full rate. Each lane
+has three flows each of HTTP/2 frames, TLS records and chunks at level 0
+(handle bits [14:10] give the encoding), whose segments of two to ten beats
+take turns with no idle cycle, and credits return at once. Every beat holds
+exactly one unit boundary or one run of empty units. A run fills its beat to
+the end and goes on at byte 0 of the next beat, or it stops where the header
+of a unit with a real length starts and runs into the next beat (byte 27 for
+HTTP/2, byte 30 for TLS). That unit fills the beat where its header ends, and
+its data ends where the next run starts. The chunked flows hold beats of
+empty size lines (``0``, ``00`` or ``000`` with CR LF), 32-byte chunks at byte
+0, and beats that end in a size line of the next beat's chunk. Every few
+segments a segment ends inside a run, and no empty header is cut at a beat
+boundary. With all three
+encodings extracted (``EXTRACT`` = 0x0E) the case gives about one window in
+three beats, each within its beat. The bench fails the case if a stream takes
+any beat later than it is offered.
+
 The ``lone_head`` case makes the ingress FIFO write a lower half that has
 waited a cycle for its macro, which needs a lone word at the head of the
 FIFO while lane 0 is out of input credits. It has eight tries on stream 0,
@@ -1372,9 +1390,12 @@ that the test must print. The script copies the RTL, the bench and the
 macro models, puts the fault in, builds the bench in Verilator and runs the
 test. It fails when the text does not occur exactly once, when the bench is
 not built, and when the test passes, hangs, or fails without the listed
-error. Its one entry removes the reset of the extractor's owed beat credits
+error. One entry removes the reset of the extractor's owed beat credits
 (``credit_owed`` in each extractor lane), which ``reset_fill`` catches as two
-beats more on every stream (333 against 331). CI runs the script, and runs
+beats more on every stream (333 against 331). Three more turn off the run
+folds of scanner B, for HTTP/2 frames, for TLS records and for size lines
+(a run stops at every line end), and ``rate_empty`` in the ``span`` run
+catches each of them as beats taken late. CI runs the script, and runs
 it once more on ``tests/cases/faults_missed/faults.json``, which lists the
 same fault against the ``short`` test, whose traffic has no reset in it; that
 run must fail.
@@ -1397,6 +1418,7 @@ rate_slow              7200    7200      1440       0       0       0        0
 rate_stop              7200    7200      1440       0       0       0        0
 rate_prelude           6480    3000      1320       0       0       0        0
 rate_lines             5856    5264      792        0       0       0        0
+rate_empty             6177    2166      1090       0       0       0        0
 reset_flows            445     474       160        0       0       0        0
 reset_edge             6840    11592     32         0       0       0        0
 reset_fill             3276    52         24         0       0       0        0

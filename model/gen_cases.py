@@ -2102,7 +2102,7 @@ def empty_stretch(rng, code, beats):
 
 
 def empty_segments(rng, code, beats):
-    """A flow of about beats beats in stretches of 6 to 30, each cut into segments of two to eight beats."""
+    """A flow of about beats beats in stretches of 6 to 30, cut into segments of two to ten beats."""
     pieces = []
     while sum(-(-len(piece) // BEAT_BYTES) for piece in pieces) < beats:
         data = empty_stretch(rng, code, rng.randrange(6, 31))
