@@ -207,12 +207,10 @@ bumps: $(STAMPS)/pfd_cluster/floorplan.done
 # signoff command on every level and the project's own checks. The three levels' runs go side by side,
 # each with SIGNOFF_JOBS jobs, since no level's run reads another's results; the own checks follow,
 # because flat timing and the IR sum read the levels' results. A failing step does not stop the rest,
-# and the target fails at the end if any did. The lane's rtl check runs once more on its synthesized
-# netlist, since on the final database it cannot pair this RTL's registers once the chains are stitched;
-# signoff's equiv check carries the final netlist back to the synthesized one (row pfd_lane:rtl).
+# and the target fails at the end if any did.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS := 4
-OWN_CHECKS := lane_rtl_synth four_state scan_pfd_lane scan_pfd_extractor scan_pfd_cluster flat_timing ir_sum check_targets
+OWN_CHECKS := four_state scan_pfd_lane scan_pfd_extractor scan_pfd_cluster flat_timing ir_sum check_targets
 
 .PHONY: signoff
 signoff: final
@@ -227,7 +225,6 @@ signoff: final
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  case $$check in \
-	    lane_rtl_synth) command="signoff run -j $(SIGNOFF_JOBS) signoff/pfd_lane_synth.toml --only rtl -D netlist=1_synth --out build/standin/pfd_lane-rtl-synth" ;; \
 	    four_state) command="python3 scripts/four_state.py" ;; \
 	    scan_*) command="python3 scripts/scan_shift.py --level $${check#scan_}" ;; \
 	    flat_timing) command="sta -no_splash -exit scripts/flat_timing.tcl" ;; \

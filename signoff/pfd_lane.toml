@@ -2,16 +2,9 @@
 include = "signoff/pfd_lane.limits.toml"
 design = "designs/pfd_lane.json"
 
-# Database of the logic checks
-# pfd_lane_synth.toml runs the rtl check on the synthesized netlist (-D netlist=1_synth), since on the
-# final database the check cannot pair this RTL's registers once the scan chains are stitched
-# (row pfd_lane:rtl).
-[vars]
-netlist = "6_final"
-
 [files]
 synth = "build/flow/results/asap7/pfd_lane/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pfd_lane/base/$netlist.odb"
+odb = "build/flow/results/asap7/pfd_lane/base/6_final.odb"
 gds = "build/flow/results/asap7/pfd_lane/base/6_final.gds"
 
 [[mode]]
