@@ -13,6 +13,16 @@ its reroute, with the changed nets timed on their global routes.
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
 Run                    Commit   Level           Stage        WNS     TNS       Hold    Overflow  DRC     Area (um2)
 =====================  =======  ==============  ===========  ======  ========  ======  ========  ======  ===========
+eighteenth route       450cd0f  pfd_lane        routed       -137.2  -98,790   -10.3             0
+eighteenth route       450cd0f  pfd_lane        global rt.   -110.8  -104,991  -11.2   0
+eighteenth route       450cd0f  pfd_lane        clock tree   -167.7  -134,974  -11.4
+eighteenth route       450cd0f  pfd_lane        placement    -146.4  -82,492   -5.3                      10,703
+eighteenth route       450cd0f  pfd_extractor   routed       -39.7   -101      -15.3             0
+eighteenth route       450cd0f  pfd_extractor   global rt.   -54.3   -362      -8.6    0
+eighteenth route       450cd0f  pfd_extractor   clock tree   -0.4    -0        -28.1
+eighteenth route       450cd0f  pfd_extractor   placement    +53.6             -12.1                     7,725
+eighteenth route       450cd0f  pfd_cluster     clock tree   -30.4   -145      +8.0
+eighteenth route       450cd0f  pfd_cluster     placement    +826.5            +15.4                     5,999
 seventeenth route      c1827cd  pfd_lane        placement    -146.4  -82,492   -5.3                      10,703
 seventeenth route      c1827cd  pfd_extractor   clock tree   -0.4    -0        -28.1
 seventeenth route      c1827cd  pfd_extractor   placement    +53.6             -12.1                     7,725
@@ -372,7 +382,14 @@ Records
 * *Seventeenth route*: RTL 148f894 (the first-window latency mend) from a
   clean clone of c1827cd, with the lane placed without routability mode.
   Started at 22:29 UTC on 2026-12-25; the lane places at -146.4 ps and the
-  extractor at +53.6 ps (-0.4 ps after its tree). No record yet, since no level has finished.
+  extractor at +53.6 ps (-0.4 ps after its tree). It stopped with its
+  session at the partitions' clock trees and has no record of its own,
+  since the eighteenth route repeats it.
+* *Eighteenth route*: every level of RTL 148f894 from a clean clone of
+  450cd0f. The lane and the extractor routed with no violations and their
+  whole ``signoff`` runs (lane -137.2 ps of setup at SS inside its loop,
+  extractor -39.7 ps on 4 lane inputs and -15.3 ps of hold at FF); the top
+  placed and in its tree stage at the time of the record.
 * *Empty unit runs*: the lane of 0c7a41e, whose scanner folds each run of
   empty units at one level into one candidate, synthesized and timed on its
   netlist against 450cd0f. 79,287 cells against 76,376, and the worst path
