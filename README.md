@@ -15,7 +15,7 @@ The picture is the routed top level of run *seventh route* (RTL 3b678af),
 633.6 x 338.0 um, drawn by `scripts/layout_picture.tcl` and reduced to 600
 pixels wide with ImageMagick: four lanes along the south edge, the eight
 FIFO SRAMs above them, and the extractor on the east at full height. The
-routed lane and extractor of run *fourteenth route* (RTL b0bc581) are in
+routed lane and extractor of run *eighteenth route* (RTL 148f894) are in
 `doc/pictures/pfd_lane.png` and `doc/pictures/pfd_extractor.png`, drawn the
 same way and reduced to 360 pixels wide with 128 colours.
 
@@ -25,166 +25,132 @@ in `doc/design_review.rst`. Runs and their records are under `runs/`.
 
 ## Targets and results
 
-Not signed off. The RTL adds to 148f894 the mend of the latency behind empty
-units: scanner B folds each run of empty units at one level into one
-candidate, which the state loop passes in one step. 148f894 adds to b0bc581
-(every mend of the RTL defects, with the state loop of its second round) the
-first mend of the first-window latency: the lane sends a held beat in the
-first cycle of its hold. That mend has been through the bench, coverage,
-mutants and synthesis only, and the run mend through the bench, the lane
-bench and synthesis only. The lane synthesizes to 79,287 cells with the run
-mend and to 76,376 without it (`make pfd_lane-synth`), against 76,519 for
-b0bc581, and the extractor to 44,335 cells (at 3cb212a) against 44,352. The
-latency row is measured on this RTL, the rows of nested-unit throughput,
-coverage and mutants on 148f894, and every other figure below is that of
-b0bc581 or earlier.
+Not signed off. The RTL on main is that of 0c7a41e: RTL 148f894 (every
+mend of the length cuts, the one-edge core reset, full rate after
+back-pressure and the held first beat) with the lane's empty-unit mend,
+which folds each run of empty units at one level into one header slot
+(record *Empty unit runs*). The empty-unit mend has been through the bench,
+the lane bench, coverage, mutants and synthesis only (79,287 lane cells
+against 76,376).
 
-No layout of 148f894 has finished. Run *seventeenth route* built it from
-a clean clone of c1827cd, with the lane placed without the global placer's
-routability mode (record *Lane loop placement*), and stopped with the end
-of its session when it had reached the partitions' clock trees; its
-databases were lost with the machine. After detailed
-placement the lane read -146.4 ps of setup at SS (-274.0 ps for b0bc581
-with routability mode) and the extractor +53.6 ps, and after its tree
-the extractor read -0.4 ps of setup at SS and -28.1 ps of hold at FF. The last finished layouts of
-b0bc581 are those of run *fourteenth route* (ca1db81, and f22f90e from the
-lane's clock tree on, record *Fourteenth route*): the lane and the
-extractor are routed with no violations and have whole `signoff` runs,
-both SIGNOFF OPEN on the rows under their names in `signoff/pending`. The
-top of that run stopped in its global route. Run *fifteenth route* took
-the top again from its clock tree with the clock on M6 and M7 (c048654,
-record *Fifteenth route*). Its global route converged and its hold repair
-there ended clean, but the stage stopped at its end, first on the
-placement of four repeaters and then after a last incremental route that
-kept no routes. The full reroute that 453f604 adds for that case has not
-run. Run *sixteenth route* built b0bc581 again on a new machine and
-repeated the fourteenth route's placement and tree figures to the digit.
-Its extractor, the first with the changed tree and global route, ended its
-global route at -4.7 ps of setup and -4.6 ps of hold, and its detailed
-route was killed for memory (record *Sixteenth route*). The top's routed
-figures below are still those of run *seventh route* on RTL 3b678af, the
-last finished layout of the cluster, which carries none of the mends.
-Timing figures before the clock tree are at ideal clocks.
+The last finished layouts of the partitions are those of run *eighteenth
+route*, of RTL 148f894 from a clean clone of 450cd0f (record *Eighteenth
+route*). The lane and the extractor are routed with no violations and have
+whole `signoff` runs, with the rows under their names in `signoff/pending`.
+The extractor's RTL on main is the same as in that run, and the lane's
+differs by the empty-unit mend. The top of that run had ended its
+clock-tree stage and was in its global route when these figures were
+taken, so no top carrying the mends has been routed. The last routed top
+is that of run *seventh route*, of RTL 3b678af, which carries none of
+them, and the top's routed rows below are its figures. Timing figures
+before the clock tree are at ideal clocks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane throughput, units at level 0 | 204.8 Gb/s | 204.8 Gb/s (`bench_lane_gbps`, workload) | fourteenth route, signoff bench |
-| Lane throughput, nested units | 204.8 Gb/s with units of at least 32/`HEADER_SLOTS` bytes at every level | missed. In the cluster at `HEADER_SLOTS` = 1, over 4,096 beats a stream, 200.5 to 201.2 Gb/s with 32-byte HTTP/2 frames in TLS records and with 32-byte TLS records in HTTP/2 frames, and 189.7 to 189.8 Gb/s with 32-byte chunks in TLS records. In the lane alone (frames, records, chunks) 194.3, 194.7 and 183.7 Gb/s at 1, 189.9, 192.0 and 181.5 at 2, and 192.9, 198.1 and 173.5 at 3 | `scripts/known_misses.py` at a07163e (RTL 148f894) |
-| First beat to first window | at most 20 cycles | 18 cycles (`bench_window_latency_cycles`), also for first beats with up to nine headers or size lines behind their first window (`held_latency`, `header_latency`) and with up to nine empty units in front of it, at level 0 or inside a frame (`front_latency`, `front_nested`, `front_closes`). Missed when the window lies behind chunks open several levels deep: 23 cycles behind four levels with an empty size line in front of each, 22 behind seven levels alone (`front_levels`, a listed miss) | signoff --only lock,design,bench and `scripts/known_misses.py` on this RTL |
-| Back-to-back one-beat segments | half rate, 102.4 Gb/s (review R9) | 107.9 Gb/s | fourteenth route, signoff bench |
-| Core clock at placement | WNS at least -62 ps (5%) | RTL 148f894: lane -146.4 ps (TNS -82.5 ns), inside the state loop, placed without routability mode; extractor +53.6 ps. RTL b0bc581: lane -274.0 ps, extractor +84.5 ps; top +876.5 ps on the partitions' placement views | seventeenth route (148f894); fourteenth route |
-| Core clock after the tree | no negative slack at sign-off | lane -191.0 ps (TNS -180.6 ns), extractor -28.7 ps (-15.0 ps with its changed tree); top -34.7 ps | fourteenth route; sixteenth route (extractor's changed tree); fifteenth route (top) |
-| Hold after the tree, FF | no negative slack at sign-off | lane -22.4 ps, extractor -26.5 ps (TNS -10.2 ns; -26.3 ps with its changed tree); top -1.2 ps (TNS -1.6 ps) | fourteenth route; sixteenth route (extractor's changed tree); fifteenth route (top) |
-| Register arrival spread, SS | not specified (the own check uses 62.5 ps) | after the tree: lane 110.0 ps, extractor 144.7 ps, top 122.9 ps on the placement estimate (its clock is routed on M6 and M7, which the estimate does not take); routed: lane 110.5 ps, extractor 147.6 ps | fourteenth route; fifteenth route (top) |
-| Setup, SS, routed | no negative slack | lane -195.7 ps (1,765 endpoints, TNS -90.8 ns) inside the state loop, and -64.9 ps at 14 outputs; extractor -14.5 ps on one scan input; top -303.3 ps (353 endpoints) on the ingress skids | signoff, fourteenth route (partitions); seventh route (top) |
-| Hold, FF, routed | no negative slack | lane -26.1 ps on 621 endpoints (TNS -5.6 ns), the inputs into the input buffer; extractor -23.1 ps on 9 endpoints, worst core_rst_n into its reset register; top -24.8 ps on 48 endpoints | signoff, fourteenth route (partitions); seventh route (top) |
-| Cells, lane | 21,000 planned, 42,000 locked | 76,519 after synthesis, 84,132 placed, 92,062 routed, 69,209 by the size check's count against at most 63,000 | fourteenth route |
-| Cells, extractor | 22,000 planned, 44,000 locked | 44,352 after synthesis, 46,424 placed, 57,461 routed | fourteenth route |
+| Lane throughput, units at level 0 | 204.8 Gb/s | 204.8 Gb/s (`bench_lane_gbps`, workload), and for runs of empty units (`rate_empty`) | eighteenth route, signoff bench; `rate_empty` at 4e22fb8 |
+| Lane throughput, nested units | 204.8 Gb/s with units of at least 32/`HEADER_SLOTS` bytes at every level | missed. In the cluster at `HEADER_SLOTS` = 1, over 4,096 beats a stream, 200.5 to 201.2 Gb/s with 32-byte HTTP/2 frames in TLS records and with 32-byte TLS records in HTTP/2 frames, and 189.7 to 189.8 Gb/s with 32-byte chunks in TLS records. In the lane alone (frames, records, chunks) 194.3, 194.7 and 183.7 Gb/s at 1, 189.9, 192.0 and 181.5 at 2, and 192.9, 198.1 and 173.5 at 3. A second header per slot met it in the cluster at 100,940 lane cells and -57.4 ps of loop slack at synthesis, and is not merged | `scripts/known_misses.py` at a07163e (RTL 148f894); record *Nested two headers* |
+| First beat to first window | at most 20 cycles | 18 cycles (`bench_window_latency_cycles`), also for first beats with up to nine headers or size lines behind their first window (`held_latency`, `header_latency`) and with up to nine empty units in front of it, at level 0 or inside a frame (`front_latency`, `front_nested`, `front_closes`). Missed when the window lies behind chunks open several levels deep: 23 cycles behind four levels with an empty size line in front of each, 22 behind seven levels alone (`front_levels`, a listed miss) | signoff --only lock,design,bench and `scripts/known_misses.py` at b3832cb |
+| Back-to-back one-beat segments | half rate, 102.4 Gb/s (review R9) | 107.9 Gb/s | eighteenth route, signoff bench |
+| Core clock at placement | WNS at least -62 ps (5%) | lane -146.4 ps (TNS -82.5 ns) inside the state loop, extractor +53.6 ps, top +826.5 ps on the partitions' placement views | eighteenth route |
+| Core clock after the tree | no negative slack at sign-off | lane -167.7 ps (TNS -135.0 ns), extractor -0.4 ps, top -30.4 ps (TNS -0.14 ns) | eighteenth route |
+| Hold after the tree, FF | no negative slack at sign-off | lane -11.4 ps, extractor -28.1 ps (TNS -6.9 ns), top +8.0 ps | eighteenth route |
+| Register arrival spread, SS | not specified (the own check uses 62.5 ps) | after the tree: lane 92.1 ps, extractor 149.2 ps, top 101.7 ps (on the placement estimate, while its clock is routed on M6 and M7); routed: lane 97.2 ps, extractor 152.9 ps | eighteenth route |
+| Setup, SS, routed | no negative slack | lane -137.2 ps (3,181 of 21,413 endpoints, TNS -98.8 ns) inside the state loop, and -69.3 ps at 12 outputs; extractor -39.7 ps on 4 lane inputs; top -303.3 ps (353 endpoints) on the ingress skids (RTL 3b678af) | signoff, eighteenth route (partitions); seventh route (top) |
+| Hold, FF, routed | no negative slack | lane -10.3 ps on 4 endpoints, the inputs into the input buffer; extractor -15.3 ps on 103 endpoints (TNS -0.47 ns), a lane's input into its staging SRAM; top -24.8 ps on 48 endpoints (RTL 3b678af) | signoff, eighteenth route (partitions); seventh route (top) |
+| Cells, lane | 21,000 planned, 42,000 locked | 76,376 after synthesis, 82,196 placed, 69,000 by the size check's count against at most 63,000 | eighteenth route |
+| Cells, extractor | 22,000 planned, 44,000 locked | 44,327 after synthesis, 45,839 placed, 56,434 routed, 40,494 by the size check's count | eighteenth route |
 | Cells, top's own logic | 10,000 planned, 20,000 locked | 34,589 after synthesis, above the 30,000 that the size check allows (the four ingress FIFOs hold 56%) | third route, 4f36917 |
-| Utilization, lanes | 52% | 52.8% placed, 56.5% routed | fourteenth route |
-| Utilization, extractor | 44%, at most 48% after the strip | 42.4% placed, 45.4% routed on a core of 133.11 x 362.61 um, which is sized for 47% routed after the strip | fourteenth route |
+| Utilization, lanes | 52% | 52.2% placed | eighteenth route |
+| Utilization, extractor | 44%, at most 48% after the strip | 42.3% placed | eighteenth route |
 | Channels | at most 12 um | 9.8 to 10.4 um | fourth route (`check_targets.py`) |
-| SLVT share | at most 32% | lane 10.2% placed; lane 17.4%, extractor 7.0% and top 2.0% routed in the fourth route | fourteenth route; fourth route |
-| Mutants, all modules | 26 of 30 | lane 26, extractor 27; cluster 23 (row `pfd_cluster:mutants:all`) | signoff --only lock,design,bench,coverage,mutants at e957ebe |
-| Mutants, control logic | 14 of 20 | 20 of 20 at every level | signoff --only lock,design,bench,coverage,mutants at e957ebe |
-| Coverage | 90% of lines and branches | lane 99.3% and 99.3%, extractor 100% and 100%, cluster 99.5% and 99.5% | signoff --only lock,design,bench,coverage,mutants at e957ebe |
-| Global route | no overflow | lane 0, extractor 0; top 0 after its first full route, in a stage that did not end | fourteenth route; fifteenth route (top) |
-| Detailed route | no violations | lane 0 after 66 minutes, extractor 0 after 80; top 0 (seventh route) | fourteenth route; seventh route |
-| Static IR drop | 3% per rail, top 2%, partitions 1% | lane 0.27%, extractor 0.61% (supplies ideal at each partition's pins); top 4.05% VDD, 5.29% VSS at lane 0's pins, from the bumps | fourteenth route; seventh route (top) |
-| DRC, LVS | clean | DRC passes on 58 of 286 sampled windows of the lane and 104 of 518 of the extractor; LVS passes at both (metal and vias traced to the cells' pins, since the kit has no LVS deck) | fourteenth route |
+| SLVT share | at most 32% | lane 10.0% and extractor 6.5% placed; lane 17.4%, extractor 7.0% and top 2.0% routed in the fourth route | eighteenth route; fourth route |
+| Mutants, all modules | 26 of 30 | lane 26, extractor 27; cluster 24 (row `pfd_cluster:mutants:all`) | signoff --only lock,design,bench,coverage,mutants in the CI dry run of f07bf95 |
+| Mutants, control logic | 14 of 20 | 20 of 20 at every level | the same runs |
+| Coverage | 90% of lines and branches | lane 99.4% and 99.3%, extractor 100% and 100%, cluster 99.6% and 99.5% | the same runs |
+| Global route | no overflow | lane 0, extractor 0; top 0 after its first full route, in a stage that did not end (RTL b0bc581) | eighteenth route; fifteenth route (top) |
+| Detailed route | no violations | lane 0 after 9 rounds, extractor 0 after 8, each in 1 h 42 min; top 0 (RTL 3b678af) | eighteenth route; seventh route |
+| Static IR drop | 3% per rail, top 2%, partitions 1% | lane 0.33%, extractor 0.52% (supplies ideal at each partition's pins); top 4.05% VDD, 5.29% VSS at lane 0's pins, from the bumps (RTL 3b678af) | eighteenth route; seventh route (top) |
+| DRC, LVS | clean | DRC passes on 58 of 286 sampled windows of the lane and 104 of 518 of the extractor; LVS passes at both (metal and vias traced to the cells' pins, since the kit has no LVS deck) | eighteenth route |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference model
 and the bench's cases; the RTL of all three levels, which passes every run
 of the signoff bench and the lane bench; constraints for both modes at every
-level; the flow from the netlist to GDS at every level, with the top's tree balanced against the partitions'
-routed insertion delay; every level routed with no violations; scan shift
-through every chain of the routed lane and extractor (fourteenth route)
-and of the top (fourth route); flat timing of the
-routed cluster (seventh route); coverage and CI. On RTL b0bc581 the
-lane and the extractor pass routing, DRC, LVS, equivalence, the rtl check,
-gate simulation, IR drop and their mutant draws.
+level; the flow from the netlist to GDS at every level, with the top's tree
+balanced against the partitions' routed insertion delay; the lane and the
+extractor of RTL 148f894 routed with no violations, and every level routed
+clean in earlier runs; scan shift through every chain of the routed lane
+and extractor (eighteenth route, `scripts/scan_shift.py`: 24 and 28 checks passed) and of the top (fourth route); flat timing of the
+routed cluster (seventh route); coverage and CI. In the eighteenth route
+the lane and the extractor pass routing, DRC, LVS, equivalence, gate
+simulation, IR drop and their mutant draws, and the extractor also the rtl
+check and its clock checks. The lane fails the rtl check, on its final
+database and on its synthesized netlist alike, while its gate simulation
+of the whole bench and its equivalence of the final netlist to the
+synthesized one pass (row `pfd_lane:rtl`, cause not yet found).
 
-The current RTL holds seven mends, each with its bench case (`edge_cuts`,
-`edge_counts`, `aligned_rate`, `aligned_plain`, `reset_edge`, `rate_slow`,
-`rate_stop`, `rate_prelude`, `lone_head`, `aligned_chunked`,
-`aligned_chunked_plain`, `rate_lines`, `held_latency`, `header_latency`,
-`front_latency`, `front_nested`, `front_closes`, the lane bench at
-`HEADER_SLOTS` = 3 and its `lane_latency` and `lane_front` cases): length
-cuts after a unit opens on the last byte of a beat or segment, a core reset
-of any length (the core domain holds its reset for at least three cycles),
-full rate after back-pressure and across beat boundaries, the lane's output
-widths at `HEADER_SLOTS` = 3, and a first window that no longer waits for
-the headers behind it in a held first beat, nor for each empty unit of a run
-in front of it.
+The RTL holds these mends, each with its bench case: length cuts after a
+unit opens on the last byte of a beat or segment (`edge_cuts`,
+`edge_counts`), a core reset of any length, since the core domain holds its
+reset for at least three cycles (`reset_edge`, `reset_fill`), full rate
+after back-pressure and across beat boundaries (`rate_slow`, `rate_stop`,
+`rate_prelude`, `aligned_rate`, `aligned_plain`, `lone_head`,
+`aligned_chunked`, `aligned_chunked_plain`, `rate_lines`), the lane's output
+widths at `HEADER_SLOTS` = 3 (the lane bench at 3), a first window that does
+not wait for the headers behind it in a held first beat (`held_latency`,
+`header_latency`, `lane_latency`), and runs of empty units that take one
+header slot, in front of a first window and at full rate (`front_latency`,
+`front_nested`, `front_closes`, `lane_front`, `rate_empty`).
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-* The top has not been through a whole run on the current RTL. In run
-  *fourteenth route* its global-route stage failed with 38,451 overflowed
-  edges after a hold repair that began at -107 ps on 2,729 endpoints. The
-  cause was the skids' clock: on M4 and M5 its branches went round the FIFO
-  macros, and the skid registers came up to 157 ps later at FF on the
-  global routes than the tree had them. Run *fifteenth route* routes the
-  top's clock on M6 and M7 and allows the input ports the measured
-  lateness in the tree's hold repair (record *Fifteenth route*). Its
-  global route then converges, and the hold repair there starts from
-  -83.1 ps on 2,360 endpoints and ends clean, but the stage stopped at its
-  end, on four repeaters that its slew repair put over a partition and
-  then after a last incremental route that kept no routes (EST-0005). No
-  detailed route or sign-off of the top has run on this RTL.
-  Its rows in `signoff/pending` are those of the seventh route.
-* The lane misses setup by 195.7 ps at SS after routing, inside its state
-  loop, and reads -274.0 ps at placement against -62. The mends made the
-  loop's one-cycle path longer, and five rounds of RTL and placement work
-  (record *Loop mends at placement*) found no change that gains more than the
-  30 to 70 ps by which placements of one loop differ. The best, a one-hot
-  depth with copies of the start logic's flops, placed at -244.8 and
-  -248.2 ps and is not in the RTL. The loop's worst paths spend a third of
-  their delay in placement buffers across 170 um of the lane. The loop sits
-  at the south end of a pipeline that runs the lane's height and reaches up
-  into the candidate registers, and no macro pulls it there (record *Lane
-  loop placement*). The lane now places without the global placer's
-  routability mode, whose inflation thinned out the rows between the two:
-  three placements read -261.8, -188.8 and -199.7 ps against -274.0,
-  -302.9 and -292.6 ps with it. This has not yet been through a tree or
-  routing.
-* The lane also misses hold at its in_data inputs (-26.1 ps at FF on 621
-  endpoints), setup at 14 outputs (-64.9 ps), 11 slew pins and one clock
-  pin's slew, and its 69,209 cells exceed what the size check allows
-  (row `pfd_lane:size`). It is 56.5% full after routing against 52%.
-* The extractor misses hold on 9 endpoints (-23.1 ps at FF, core_rst_n into
-  its reset register), setup on one scan input (-14.5 ps), 14 slew pins,
-  10 clock pins' slew and the port skew of three registers on one late
-  clock leaf. A post-route ECO for exactly these mends them on the global
-  routes by estimate, but its detailed route redid the whole block (a
-  million violations at 28.7 GB before it was stopped), so it is not in the
-  flow (record *Extractor ECO*). The flow now
-  holds changes at the extractor's tree and global route that mend the
-  clock slew and the data slew on the global routes and leave setup at
-  -7.7 ps there (record *Extractor tree and slew at global route*, merged
-  at 4860289). In run *sixteenth route* the extractor's global route with them
-  ended at -4.7 ps of setup and -4.6 ps of hold at FF, but its detailed
-  route was killed for memory, so they have not been through detailed
-  routing, and the extractor's routed figures here come from the scripts
-  before them.
+* No top carrying the mends has been routed. The eighteenth route's top
+  ended its tree at -30.4 ps of setup at SS and +8.0 ps of hold at FF and
+  was in its global route when this was written. In the fifteenth route
+  (RTL b0bc581) the top's global route converged with the clock on M6 and
+  M7 and its hold repair ended clean, but the stage stopped at its end on
+  four repeaters over a partition and then after a last incremental route
+  that kept no routes (record *Fifteenth route*). The full reroute that the
+  flow now adds for that case ran at the partitions of the eighteenth route
+  and has not yet run at the top. The top's rows in `signoff/pending` are
+  those of the seventh route.
+* The lane's layout is of 148f894, not of the RTL on main. The empty-unit
+  mend adds 2,911 cells and about 30 ps on the loop's paths from the slot
+  position at synthesis (record *Empty unit runs*), and has not been
+  placed.
+* The lane misses setup by 137.2 ps at SS after routing, inside its state
+  loop (`use_saved` into `u_loop.header_q`), and reads -146.4 ps at
+  placement against -62. Five rounds of RTL and placement work found no
+  change that gains more than the 30 to 70 ps by which placements of one
+  loop differ (records *Loop mends at placement* and *Lane loop
+  placement*). It also misses setup at 12 outputs (-69.3 ps), hold at 4
+  input buffer entries (-10.3 ps at FF), 11 slew pins, one clock pin's
+  slew, the rtl check (row `pfd_lane:rtl`) and the size check with 69,000
+  cells against 63,000 (row `pfd_lane:size`).
+* The extractor misses setup on 4 lane inputs (-39.7 ps at SS), where the
+  global route's hold buffer at the port and an input hold cell add up,
+  hold at FF on 103 endpoints (-15.3 ps, a lane's input into its staging
+  SRAM) and 28 slew pins. No ECO stage is in the flow. The two that were
+  tried rerouted the whole block and are kept in `eco/`, outside the build
+  and CI: `eco_route.tcl` runs at 8b3c748 and the extractor's ECO stage at
+  f90f444 (records *Post-route ECO* and *Extractor ECO*).
 * The lane misses full rate for nested units, which the requirements ask
   for at every level (review C2). Each header slot takes one unit boundary
   and stops at every opening, so at `HEADER_SLOTS` = 1 a beat in which an
   outer and an inner header both end is held for one more cycle, and a beat
   with a chunk's closing CR LF, the next record's header and a size line
-  for two. The lane bench misses the same way at 2 and 3 with inner units
-  of 16 and 11 bytes. The cluster's figures in the table are higher than
-  the lane's alone because the ingress FIFO takes up the first held cycles
-  of each stream (rows `bench/nested_*` and `bench/lane_nested*`).
+  for two (rows `bench/nested_*` and `bench/lane_nested*`). A second hop in
+  each slot for the first header inside a unit that the slot opens runs the
+  cluster's nested cases at 204.8 Gb/s, but takes the lane from 76,376 to
+  100,940 cells and its loop at synthesis from +90.0 to -57.4 ps, and is
+  not merged (record *Nested two headers*, kept as a patch on 450cd0f).
 * At `HEADER_SLOTS` = 1 a first window that lies wholly in its segment's
   first beat, but behind chunks open several levels deep in that beat,
-  misses the latency limit. A run of empty units at one level costs the
-  loop one cycle, but each header that opens a level costs one more, so
-  four levels of chunks with an empty size line in front of each give 23
-  cycles against 20, and seven levels of chunks alone give 22 (test
-  `front_levels`, row `bench/front_levels`).
+  misses the latency limit. Each header that opens a level costs the loop
+  a cycle, so four levels of chunks with an empty size line in front of
+  each give 23 cycles against 20, and seven levels of chunks alone give 22
+  (test `front_levels`, row `bench/front_levels`).
 * The top (seventh route, RTL 3b678af) misses setup by 303.3 ps on its
   ingress skid inputs, where hold buffers pay for late skid subtrees, with
   port skew of 134.1 ps, 1,098 slew pins and a static drop of 4.05% VDD and
@@ -193,21 +159,19 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   size check allows.
 * Across the flat cluster, core_clk's skew is above the 62.5 ps that the own
   check uses (fourth route).
-* The cluster's mutant draw catches 23 of 30 against 26. Six of the seven
-  survivors, by our reading of the RTL, change no output that the
-  specification fixes, and signoff's proof gave up on each. The seventh, in
-  the extractor's arbiter, has not been read again since the latency mend
-  moved the draw (row `pfd_cluster:mutants:all`).
+* The cluster's mutant draw catches 24 of 30 against 26 (row
+  `pfd_cluster:mutants:all`). Five survivors, by our reading of the RTL,
+  change no output that the specification fixes, and signoff's proof gave
+  up on each. The sixth, #18 in the extractor's arbiter, has not been read
+  again.
 * The second revision (the 4% north strip) has no run of the top, and its
   flow is not on main.
 * In the ingress FIFO, the upper half's wait term (`hi_waited`) can never
   decide a write, since the cycle that sets it has already read the upper
   half. It is left in the RTL and listed here.
-* `make signoff` has not run to its end as one command. In run *fourteenth
-  route* its stages ran as the separate make commands named in the record.
-* The post-route ECO `flow/scripts/eco_route.tcl` is written for any level
-  but switched on at none, since its reroute on the tenth route's lane
-  routed every net again (record *Post-route ECO*).
+* `make signoff` has not run to its end as one command. In the eighteenth
+  route it ran as one command through the partitions, whose `signoff` runs
+  were started by hand, and its top was still running.
 
 ## Test
 
