@@ -401,3 +401,7 @@ Records
   The cluster's nested cases run at 204.8 Gb/s, but the lane synthesizes to
   100,940 cells against 76,376 and its loop to -57.4 ps against +90.0 ps
   at SS with ideal clocks. Not merged, and kept as a patch on 450cd0f.
+* *Nineteenth route*: the lane and the extractor of b0ba187 (RTL 0c7a41e,
+  with the empty-unit mend), started at 22:55 UTC on 2026-12-26 toward the
+  partitions' trees with ``make -j2 pfd_lane-cts pfd_extractor-cts``. No
+  figures yet.

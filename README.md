@@ -178,9 +178,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 The test command, run from the repository root, is `scripts/ci.sh`. CI runs it
 through `.ci/run`, which installs any missing system packages first. It ends
 with a line such as `15 passed, 0 failed` and exits non-zero when a step
-fails. A run of `.ci/run` from a clean copy of commit c0346bd, with only PATH
-set and an empty HOME, took 37 minutes with nothing else running and ended
-`15 passed, 0 failed`.
+fails. A run of `.ci/run` from a clean copy of commit f07bf95, with only PATH
+set and an empty HOME, took 56 minutes beside a layout run and ended
+`15 passed, 0 failed`. The later commits change documents and `signoff/pending`
+only.
 The three signoff runs go beside the flow steps, and the cluster's mutants
 alone take about 25 minutes.
 
