@@ -118,12 +118,47 @@ stage started at 21:56 UTC on the partitions' routed views.
 
 The tree stage ended at 22:23 UTC, after 27 minutes, with -30.4 ps of
 setup at SS and +8.0 ps of hold at FF, and its register arrival spread at
-SS is 101.7 ps (583.4 to 685.1 ps). Its global-route stage was running
-when this record was written.
+SS is 101.7 ps (583.4 to 685.1 ps).
+
+The global-route stage failed at 23:46 UTC, after 1 h 14 min. Its first
+global route still had overflow after 30 extra rounds (GRT-0116), and the
+layer assignment after it came to 40,840 overflowed tracks, most of them
+vertical on M5::
+
+    M4             1628325        371779           22.83%             6 /  0 / 3809
+    M5             1678579        370074           22.05%             0 / 10 / 28400
+    M6             3121487        731043           23.42%             6 /  1 / 2226
+    M7             3955955        289304            7.31%             0 /  7 / 6405
+    Total         14221405       2439401           17.15%            12 / 18 / 40840
+
+The rounds took the overflow down to two gcells by the twentieth, and
+those two stayed. Both are on the gcell row from y = 260.49 to 261.06 um,
+which holds the lanes' north pins (M5, 260.82 to 261.22 um), next to
+``u_lane3/in_data[196]`` and ``u_lane0/stat_err_chunk[0]``, with a capacity
+of zero::
+
+    violation type: Horizontal congestion
+            srcs: net:fifo_data\[964\]
+            comment: capacity:0 usage:1 overflow:1
+            bbox = (433.2000, 260.4900) - (433.7700, 261.0600) on Layer -
+
+Over a lane the top has only M6 for horizontal wires, and one of the top's
+M6 strap pairs (VSS at 260.65 um, VDD at 261.03 um) lay right over that
+row. Where an M7 strap also lies over a pin, its gcell can be left in no
+direction. The straps' offset was a fixed 0.513 um, so the pair's place
+against the lanes' edge changed with the lane's height.
+
+We routed the top's tree database (``4_cts.odb``) again in a session of our
+own, with the stage's layers and adjustments and that one M6 pair deleted.
+The global route converged with no overflow on any layer after 15 extra
+rounds, in 25 minutes. The top's grid now places its M6 pairs halfway
+between the lanes' north edge and the next pitch (``pdn_top.tcl``, offset
+6.150 um for this floorplan, pairs at 255.5 and 266.3 um).
 
 Not run
 -------
 
 The RTL on main has moved on to the empty-unit mend of the lane
 (0c7a41e), so this run's lane is not that of main. The extractor's RTL is
-the same. No ECO was run on either partition.
+the same. No ECO was run on either partition. The top was not run again
+with the new grid, so no top of this run is routed.
