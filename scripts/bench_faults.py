@@ -8,6 +8,7 @@ line that the test must print. A fault whose text is not found, a bench that is 
 that passes, hangs or fails without that error fails the check."""
 
 import argparse
+import concurrent.futures
 import hashlib
 import json
 import shutil
@@ -93,7 +94,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--faults", type=Path, default=FAULTS)
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "bench_faults")
-    parser.add_argument("--jobs", type=int, default=4, help="compile jobs")
+    parser.add_argument("--jobs", type=int, default=4, help="compile jobs of each build")
+    parser.add_argument("--workers", type=int, default=2, help="faults built side by side")
     options = parser.parse_args()
 
     try:
@@ -111,10 +113,28 @@ def main():
     out = options.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
 
+    # Faults on one tree share a build, so each tree's faults are checked in turn by one worker
+    groups = {}
+    reasons = {}
+    for index, fault in enumerate(faults):
+        if not isinstance(fault, dict):
+            reasons[index] = "not an entry"
+        elif any(not isinstance(fault.get(key), str) for key in KEYS):
+            reasons[index] = check(fault, out, design, period_ns, options.jobs)
+        else:
+            groups.setdefault(tree_key(fault), []).append(index)
+
+    def check_group(indices):
+        return {index: check(faults[index], out, design, period_ns, options.jobs) for index in indices}
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.workers)) as pool:
+        for result in pool.map(check_group, groups.values()):
+            reasons.update(result)
+
     failed = []
     for index, fault in enumerate(faults):
         name = fault.get("name", "#%d" % index) if isinstance(fault, dict) else "#%d" % index
-        reason = check(fault, out, design, period_ns, options.jobs) if isinstance(fault, dict) else "not an entry"
+        reason = reasons[index]
         if reason:
             print("FAIL    %-20s %s" % (name, reason))
             failed.append(name)

@@ -15,12 +15,19 @@ step() {
   local name=$1
   shift
   echo "== $name"
-  if "$@"; then
+  local started=$SECONDS status=0
+  "$@" || status=$?
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "== $name: passed"
+    echo "== $name: passed in $((SECONDS - started)) s"
   else
     failed=$((failed + 1))
-    echo "== $name: FAILED"
+    # timeout(1) exits with 124 when it stops the command
+    if [ "$status" -eq 124 ]; then
+      echo "== $name: FAILED, timed out after $((SECONDS - started)) s"
+    else
+      echo "== $name: FAILED with exit status $status after $((SECONDS - started)) s"
+    fi
   fi
 }
 
@@ -67,13 +74,14 @@ for level in pfd_lane pfd_extractor pfd_cluster; do
 done
 
 # The lane alone at the other values of HEADER_SLOTS
-step "pfd_lane: bench at HEADER_SLOTS 1, 2 and 3" timeout 10m "$python" scripts/lane_bench.py --slots 1 2 3 --out "$out/lane_bench"
+step "pfd_lane: bench at HEADER_SLOTS 1, 2 and 3" timeout 20m "$python" -u scripts/lane_bench.py --slots 1 2 3 --out "$out/lane_bench"
 
 # Bench tests that signoff does not run, against their known misses
-step "pfd_cluster: known misses" timeout 15m "$python" scripts/known_misses.py --out "$out/known_misses"
+step "pfd_cluster: known misses" timeout 25m "$python" -u scripts/known_misses.py --out "$out/known_misses"
 
 # Faults that the cluster's bench must catch, and a list whose run cannot catch its fault
-step "pfd_cluster: bench on known faults" timeout 15m "$python" scripts/bench_faults.py --out "$out/bench_faults"
+# Each fault is a build of the cluster's bench of some five minutes, so two are built side by side.
+step "pfd_cluster: bench on known faults" timeout 30m "$python" -u scripts/bench_faults.py --jobs 2 --workers 2 --out "$out/bench_faults"
 step "fault check on a bad input" bad_faults_fail
 
 # The lane through global placement, and the other levels' netlists

@@ -178,10 +178,13 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 The test command, run from the repository root, is `scripts/ci.sh`. CI runs it
 through `.ci/run`, which installs any missing system packages first. It ends
 with a line such as `15 passed, 0 failed` and exits non-zero when a step
-fails. A run of `.ci/run` from a clean copy of commit f07bf95, with only PATH
-set and an empty HOME, took 56 minutes beside a layout run and ended
-`15 passed, 0 failed`. The later commits change documents and `signoff/pending`
-only.
+fails, and each step's line gives its time, or its exit status and whether
+its time limit stopped it. A run of `.ci/run` from a clean copy of commit
+0236526 ended `14 passed, 1 failed` in 66 minutes beside a layout run: the
+bench faults step reached its 15-minute limit in its third build, since the
+four faults' benches were built one after another. They are now built two
+at a time under a 30-minute limit, and the step alone took 10.4 minutes
+beside two layout runs.
 The three signoff runs go beside the flow steps, and the cluster's mutants
 alone take about 25 minutes.
 
