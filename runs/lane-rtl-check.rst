@@ -108,3 +108,47 @@ Row ``pfd_lane:rtl`` was therefore taken out of ``signoff/pending``, and
 ``make signoff`` no longer runs the check on the synthesized netlist. The
 failure stays tied to RTL 3b678af and the databases built from it, and its
 cause inside the check was not looked for.
+
+On RTL 148f894 and the RTL on main
+----------------------------------
+
+The lane of 148f894 fails the check again, on its final database and on
+its synthesized netlist (run *eighteenth route*), and so does the
+synthesized lane of the RTL on main (run *nineteenth route*, 9,375 of
+10,888 registers). We read ``points.txt`` of those runs against the RTL and
+the netlist.
+
+Yosys merges registers that the RTL keeps apart. ``loop_held`` in the lane,
+``started_q`` in the loop and the five ``loop_held_copy`` flops load the
+same value, and the netlist has no flop for the first two: ``out_valid``
+and the loop read ``loop_held_copy[4]``. The check leaves both without a
+partner (``only in the RTL: loop_held``, ``only in the RTL:
+u_loop.started_q``), so every register whose next state reads them is not
+proved, which is the data path after the input buffer. Yosys also merges
+``r2_cr[31]`` into ``r2_ext_end[186]``, ``r2_hex[31]`` into ``r2_run[93]``
+and 15 bits of ``r2_ext_end`` with their twins, and folds clock-gated bits
+whose input is constant (``r3_chunk_start[172]``).
+
+We synthesized the lane again in a scratch clone with a ``keep`` on some or
+all flops and ran the check on each netlist:
+
+==========================================  ==========================  ==================
+Synthesis of the lane (RTL on main)         Registers not proved        Unpaired RTL / net
+==========================================  ==========================  ==================
+As the flow builds it                       9,375 of 10,888             228 / 11
+``loop_held`` and ``started_q`` kept        753 of 10,894               215 / 2
+The same on 148f894                         509 of 10,828               217 / 2
+Also ``r2_cr``, ``r2_hex``, ``r2_ext_end``  6,962 of 10,897             211 / 11
+Every flop kept                             220 differ, 238 undecided   0 / 0
+==========================================  ==========================  ==================
+
+With every flop kept all registers pair, and the 220 that still differ are
+all in the loop (``reach_q``, ``reach_after_q``, ``offset_q``, ``header_q``,
+``cut_q``) and ``out_desc[0]`` to ``[9]``. Keeping every flop costs 128
+flops (79,923 cells), about 140 of the kept ones have a constant input or
+twin another, and the check still fails, so nothing of this was taken into
+the flow. Whether the loop's differences lie only in states that the lane
+never reaches was not looked at, nor why the lane of b0bc581 passed. Gate
+simulation of the whole bench passes on the lane's synthesized and final
+netlists, and the equiv check proves the final netlist equal to the
+synthesized one.
