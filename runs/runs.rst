@@ -401,6 +401,13 @@ Records
   The cluster's nested cases run at 204.8 Gb/s, but the lane synthesizes to
   100,940 cells against 76,376 and its loop to -57.4 ps against +90.0 ps
   at SS with ideal clocks. Not merged, and kept as a patch on 450cd0f.
+* *Nested pairs*: for two-level programs a slot that reaches level 0 takes
+  the level-0 header and the first header inside its unit as one step, and
+  a chunk closes with its record across the line ends, on the lane of
+  0236526. Every nested case runs at full rate at ``HEADER_SLOTS`` 1 to 3,
+  but the lane synthesizes to 83,444 cells against 79,287 and its loop to
+  -50.1 ps against +93.4 ps at SS with ideal clocks. Not merged, and kept as
+  a patch on 0236526.
 * *Nineteenth route*: the lane and the extractor of b0ba187 (RTL 0c7a41e,
   with the empty-unit mend), started at 22:55 UTC on 2026-12-26 toward the
   partitions' trees with ``make -j2 pfd_lane-cts pfd_extractor-cts``. No
