@@ -6,7 +6,7 @@ WORK ?= $(CURDIR)/build/flow
 STAMPS := $(WORK)/stamps
 LEVELS := pfd_lane pfd_extractor pfd_cluster
 PARTITIONS := pfd_lane pfd_extractor
-STAGES := synth floorplan globalplace place cts route final
+STAGES := synth floorplan globalplace place cts route eco final
 
 # The platform overwrites DONT_USE_CELLS from the design's config, so it goes on the command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
@@ -20,10 +20,10 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = $(WORK)/results/asap7/$(1)/base
 reports = $(WORK)/reports/asap7/$(1)/base
 
-.PHONY: all synth floorplan place cts route final ci-flow views clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco final ci-flow views clean-flow FORCE
 all: place
 
-synth floorplan place cts route final: %: $(foreach level,$(LEVELS),$(level)-%)
+synth floorplan place cts route eco final: %: $(foreach level,$(LEVELS),$(level)-%)
 
 views: $(foreach level,$(PARTITIONS),$(level)-views)
 
@@ -40,6 +40,7 @@ SCRIPTS := flow/scripts
 LATE_CTS = flow/late.mk flow/late/cts.mk $(SCRIPTS)/late_pre_cts.tcl $(SCRIPTS)/late_post_cts.tcl $(SCRIPTS)/late_report.tcl
 # late_report.tcl is part of the clock-tree stage's inputs, so a change to it redoes every later stage too.
 LATE_ROUTE = flow/late/route.mk $(SCRIPTS)/late_pre_grt.tcl $(SCRIPTS)/late_post_grt.tcl $(SCRIPTS)/late_grt_slew_hold.tcl $(SCRIPTS)/late_pre_drt.tcl
+LATE_ECO = flow/late/eco.mk $(SCRIPTS)/eco_vt.tcl
 LATE_FINAL = flow/late/final.mk $(SCRIPTS)/late_final_report.tcl $(SCRIPTS)/late_top_layers.tcl
 view_files = $(foreach corner,$(VIEW_CORNERS),$(call results,$(1))/$(1)_$(corner).lib) $(call results,$(1))/$(1).lef
 
@@ -70,7 +71,8 @@ inputs/$(1)/globalplace := $(CONFIG) $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/flow_
 inputs/$(1)/place := $(CONFIG) $(SCRIPTS)/place_report.tcl $(STAMPS)/$(1)/globalplace.done
 inputs/$(1)/cts := $(CONFIG) $(LATE_CTS) $(STAMPS)/$(1)/place.done
 inputs/$(1)/route := $(CONFIG) $(LATE_ROUTE) $(STAMPS)/$(1)/cts.done
-inputs/$(1)/final := $(CONFIG) $(LATE_FINAL) $(STAMPS)/$(1)/route.done
+inputs/$(1)/eco := $(CONFIG) $(LATE_ECO) $(STAMPS)/$(1)/route.done
+inputs/$(1)/final := $(CONFIG) $(LATE_FINAL) $(STAMPS)/$(1)/eco.done
 inputs/$(1)/views := $(CONFIG) $(SCRIPTS)/write_views.tcl $(STAMPS)/$(1)/$(VIEW_STAGE).done
 inputs/$(1)/placeviews := $(CONFIG) $(SCRIPTS)/write_views.tcl $(STAMPS)/$(1)/place.done
 endef
@@ -157,6 +159,11 @@ $(STAMPS)/$(1)/route.done: $(STAMPS)/$(1)/route.in
 	$(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES/$(1)) do-5_1_grt
 	flock $(WORK)/route.lock $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES/$(1)) do-5_2_route
 	$(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES/$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call done,$(call results,$(1))/5_route.odb)
+
+# The ECO writes 5_route.odb again from the route stage's 5_3_fillcell.odb, so it can be run again.
+$(STAMPS)/$(1)/eco.done: $(STAMPS)/$(1)/eco.in
+	$(call orfs,$(1)) do-pfd-eco
 	$(call done,$(call results,$(1))/5_route.odb)
 
 $(STAMPS)/$(1)/final.done: $(STAMPS)/$(1)/final.in

@@ -13,7 +13,7 @@ Each level has its own `flow/LEVEL/config.mk`, and all of them include `flow/com
 | `make LEVEL-globalplace` | chains stitched, global placement and the flow checks (`3_3_place_gp.odb`) |
 | `make LEVEL-place` | repair and detailed placement (`3_place.odb`) and `3_pfd_summary.rpt` |
 | `make LEVEL-views` | `LEVEL.lef`, `LEVEL_slow.lib` and `LEVEL_fast.lib` of a partition |
-| `make LEVEL-cts`, `-route`, `-final` | clock tree, routing, and fill with GDS (`6_final.odb`, `6_final.gds`) |
+| `make LEVEL-cts`, `-route`, `-eco`, `-final` | clock tree, routing, the threshold-voltage ECO on the routed block (`5_route.odb` again, from `5_3_fillcell.odb`), and fill with GDS (`6_final.odb`, `6_final.gds`) |
 | `make synth`, `make place`, ... | the stage at every level |
 | `make ci-flow` | the lane through global placement |
 | `make signoff` | every level to GDS, the partitions' views from their routed databases, `signoff run` on each level (the three side by side, four jobs each) and the project's own checks |
@@ -107,3 +107,5 @@ Global route holds back 25% of each layer, with these exceptions: the lane's M3 
 The flow has no post-route ECO stage. The two that were tried are kept in `eco/`, outside the flow, and run only at the commits named in their first lines. `eco_route.tcl` repaired the routed lane on its extracted parasitics as the route stage's last step (8b3c748), but its reroute routed every net with a guide again over the wires already there and counted over three million violations in its first round at 35 GB (records *Post-route ECO* and *Tenth route*). `eco_pfd_extractor.tcl` and `eco_detail_route.tcl` formed the extractor's ECO stage of the fourteenth route (f90f444), whose detailed route redid the whole block (record *Extractor ECO*).
 
 Larger adjustments did not move the lane's wire from M2 and M3 to M4 and M5. We tried them outside the flow, on the lane's database after the third route's tree, where the flow's own adjustments end with no overflow in 37 s. With M2 at 0.5 and M3 at 0.45, the gcells at the lane's north pins kept no M2 track, and global route was still over after 17 extra rounds when we stopped it. M3 alone at 0.45 ended 61 gcells over after 30 extra rounds, and M2 at 0.3 with M3 at 0.35 one gcell over, with M3 at 66% of what was left.
+
+The ECO stage (`flow/scripts/eco_vt.tcl`) times the routed block on its own extraction, as sign-off does, and moves cells between the kit's L, R and SL thresholds only: a path that misses hold gets slower cells from its endpoint back, a pin over the slew limit a faster driver, and the worst setup paths faster cells. A swap stays only when its endpoint gains and the worst setup, the worst hold and the slew count get no worse. These cells keep their footprint and pins, so no wire moves and nothing is routed again. Its figures are in `reports/.../5_pfd_eco.rpt`.
