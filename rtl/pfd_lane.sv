@@ -45,8 +45,11 @@ module pfd_lane #(
   localparam int HS = HEADER_SLOTS;
 
   // Errors of one cycle: one for each header slot, and for length errors also a cut settled
-  // from the cycle before. This gives 2 bits at HEADER_SLOTS = 1 and 2, and 3 bits at 3.
+  // from the cycle before. This gives 2 bits at HEADER_SLOTS = 1 and 2, and 3 bits at 3. Chunk
+  // and overflow errors come from the slots alone and need a bit less at 1 and 3, and their
+  // ports keep the common width with the upper bit tied to 0.
   localparam int ERROR_BITS = $clog2(HS + 2);
+  localparam int SLOT_ERROR_BITS = $clog2(HS + 1);
 
   localparam int BUFFER_DEPTH = pfd_pkg::LANE_IN_CREDITS;
   localparam int QUEUE_DEPTH = 2;
@@ -276,6 +279,111 @@ module pfd_lane #(
     end
   end
 
+  // Stage fields whose codes at each byte are known keep a flop only for a bit that can change and
+  // does not always agree with a lower bit of the same byte. The other bits are tied off or wired to
+  // that lower bit's flop, because synthesis would fold or merge such flops and the netlist would then
+  // lack registers that the RTL has.
+
+  // Size line from byte q: it starts there or after one or two line ends, or nowhere (63)
+  function automatic logic [63:0] start_codes(input int q);
+    logic [63:0] codes;
+    codes = '0;
+    codes[63] = 1'b1;
+    codes[q] = 1'b1;
+    codes[q + 1] = 1'b1;
+    if (q < 31) begin
+      codes[q + 2] = 1'b1;
+    end
+    return codes;
+  endfunction
+
+  // Extension from byte i: two bytes past the first CR from there, or 0 without one
+  function automatic logic [63:0] extension_codes(input int i);
+    logic [63:0] codes;
+    codes = '0;
+    codes[0] = 1'b1;
+    for (int cr = i; cr < 32; cr++) begin
+      codes[cr + 2] = 1'b1;
+    end
+    return codes;
+  endfunction
+
+  // Lowest bit that agrees with bit b in every code, b itself if none does, or -1 if bit b is fixed
+  function automatic int twin_bit(input logic [63:0] codes, input int b);
+    logic [5:0] first;
+    logic       fixed;
+    logic       agrees;
+    first = '0;
+    for (int code = 63; code >= 0; code--) begin
+      if (codes[code]) begin
+        first = 6'(code);
+      end
+    end
+    fixed = 1'b1;
+    for (int code = 0; code < 64; code++) begin
+      if (codes[code] && (6'(code) >> b & 6'd1) != (first >> b & 6'd1)) begin
+        fixed = 1'b0;
+      end
+    end
+    if (fixed) begin
+      return -1;
+    end
+    for (int lower = 0; lower < b; lower++) begin
+      agrees = 1'b1;
+      for (int code = 0; code < 64; code++) begin
+        if (codes[code] && (6'(code) >> lower & 6'd1) != (6'(code) >> b & 6'd1)) begin
+          agrees = 1'b0;
+        end
+      end
+      if (agrees) begin
+        return lower;
+      end
+    end
+    return b;
+  endfunction
+
+  function automatic logic fixed_bit(input logic [63:0] codes, input int b);
+    for (int code = 0; code < 64; code++) begin
+      if (codes[code]) begin
+        return 1'(6'(code) >> b);
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Bits with a flop of their own, byte q at bits 6q to 6q+5
+  function automatic logic [191:0] start_own();
+    logic [191:0] own;
+    for (int place = 0; place < 192; place++) begin
+      own[place] = twin_bit(start_codes(place / 6), place % 6) == place % 6;
+    end
+    return own;
+  endfunction
+
+  function automatic logic [191:0] extension_own();
+    logic [191:0] own;
+    own = '0;
+    for (int place = 0; place < 186; place++) begin
+      own[place] = twin_bit(extension_codes(place / 6), place % 6) == place % 6;
+    end
+    return own;
+  endfunction
+
+  // Index of the flop of a place among the flops of its field
+  function automatic int flop_index(input logic [191:0] own, input int place);
+    int count;
+    count = 0;
+    for (int lower = 0; lower < place; lower++) begin
+      count += int'(own[lower]);
+    end
+    return count;
+  endfunction
+
+  localparam logic [191:0] START_OWN = start_own();
+  localparam logic [191:0] EXTENSION_OWN = extension_own();
+  localparam int START_FLOPS = flop_index(START_OWN, 192);
+  localparam int EXTENSION_FLOPS = flop_index(EXTENSION_OWN, 192);
+
   // Stage 2: byte classes
   logic [31:0]       a_hex;
   logic [31:0][3:0]  a_nibble;
@@ -311,6 +419,12 @@ module pfd_lane #(
   logic [31:0][2:0]  r2_run;
   logic [32:0][1:0]  r2_ext_kind;
   logic [32:0][5:0]  r2_ext_end;
+  logic [28:0][2:0]  r2_run_q;
+  logic [1:0][1:0]   r2_run_tail;
+  logic [30:0][1:0]  r2_ext_kind_q;
+  logic              r2_last_ext_bad;
+  logic [EXTENSION_FLOPS-1:0] a_ext_end_flops;
+  logic [EXTENSION_FLOPS-1:0] r2_ext_end_q;
 
   // A discarded beat is loaded too and never read, as r2_valid stays low
   pfd_clock_gate u_r2_gate (
@@ -333,9 +447,34 @@ module pfd_lane #(
     r2_cr <= a_cr;
     r2_lf <= a_lf;
     r2_semicolon <= a_semicolon;
-    r2_run <= a_run;
-    r2_ext_kind <= a_ext_kind;
-    r2_ext_end <= a_ext_end;
+    r2_run_q <= a_run[28:0];
+    r2_run_tail <= {a_run[30][1:0], a_run[29][1:0]};
+    r2_ext_kind_q <= a_ext_kind[30:0];
+    r2_last_ext_bad <= a_ext_kind[31][1];
+    r2_ext_end_q <= a_ext_end_flops;
+  end
+
+  // A hex run from byte i is at most 32 - i bytes long, so bit 2 is 0 from byte 29 on, and the run
+  // from byte 31 is that byte's hex flag. An extension from byte 31 is found exactly when that byte
+  // is CR, and none starts at byte 32.
+  assign r2_run = {{2'b00, r2_hex[31]}, {1'b0, r2_run_tail[1]}, {1'b0, r2_run_tail[0]}, r2_run_q};
+  assign r2_ext_kind = {2'd0, r2_last_ext_bad, r2_cr[31], r2_ext_kind_q};
+  assign r2_ext_end[32] = 6'd0;
+  assign r2_ext_end[31] = r2_cr[31] ? 6'd33 : 6'd0;
+
+  for (genvar place = 0; place < 186; place++) begin : g_ext_end
+    localparam int TWIN = twin_bit(extension_codes(place / 6), place % 6);
+
+    if (TWIN < 0) begin : g_fixed
+      assign r2_ext_end[place / 6][place % 6] = fixed_bit(extension_codes(place / 6), place % 6);
+    end else begin : g_flop
+      localparam int FLOP = flop_index(EXTENSION_OWN, 6 * (place / 6) + TWIN);
+
+      assign r2_ext_end[place / 6][place % 6] = r2_ext_end_q[FLOP];
+      if (TWIN == place % 6) begin : g_own
+        assign a_ext_end_flops[FLOP] = a_ext_end[place / 6][place % 6];
+      end
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -435,6 +574,15 @@ module pfd_lane #(
   logic [31:0][2:0]  r3_chunk_digits;
   logic [32:0]       r3_line_busy;
   logic [2:0]        r3_size_kind;
+  logic [27:0][6:0]  r3_tls_reach_q;
+  logic              r3_tls_far;
+  logic [26:0]       r3_tls_zero_q;
+  logic [29:0][6:0]  r3_http2_reach_q;
+  logic [1:0]        r3_http2_far;
+  logic [START_FLOPS-1:0] b_start_flops;
+  logic [START_FLOPS-1:0] r3_start_q;
+  logic [32:1]       r3_line_busy_q;
+  logic [1:0]        r3_size_kind_q;
   logic [5:0]        r3_size_end;
   logic [23:0]       r3_size_value;
   logic [2:0]        r3_size_digits;
@@ -459,9 +607,11 @@ module pfd_lane #(
     r3_handle <= r2_handle;
     r3_open <= r2_open;
     r3_program <= r2_program;
-    r3_tls_reach <= b_tls_reach;
-    r3_tls_zero <= b_tls_zero;
-    r3_http2_reach <= b_http2_reach;
+    r3_tls_reach_q <= b_tls_reach[27:0];
+    r3_tls_far <= b_tls_reach[28][6];
+    r3_tls_zero_q <= b_tls_zero[26:0];
+    r3_http2_reach_q <= b_http2_reach[29:0];
+    r3_http2_far <= {b_http2_reach[31][6], b_http2_reach[30][6]};
     r3_http2_zero <= b_http2_zero;
     r3_chunk_kind <= b_chunk_kind;
     r3_chunk_end <= b_chunk_end;
@@ -470,12 +620,12 @@ module pfd_lane #(
     r3_line_fits <= b_line_fits;
     r3_chunk_end_line <= b_chunk_end_line;
     r3_chunk_reach_line <= b_chunk_reach_line;
-    r3_chunk_start <= b_chunk_start;
+    r3_start_q <= b_start_flops;
     r3_chunk_size <= b_chunk_size;
     r3_chunk_phase <= b_chunk_phase;
     r3_chunk_digits <= b_chunk_digits;
-    r3_line_busy <= b_line_busy;
-    r3_size_kind <= b_size_kind;
+    r3_line_busy_q <= b_line_busy[32:1];
+    r3_size_kind_q <= b_size_kind[1:0];
     r3_size_end <= b_size_end;
     r3_size_value <= b_size_value;
     r3_size_digits <= b_size_digits;
@@ -522,6 +672,14 @@ module pfd_lane #(
   logic [31:0][2:0]  held_chunk_digits;
   logic [32:0]       held_line_busy;
   logic [2:0]        held_size_kind;
+  logic [27:0][6:0]  held_tls_reach_q;
+  logic              held_tls_far;
+  logic [26:0]       held_tls_zero_q;
+  logic [29:0][6:0]  held_http2_reach_q;
+  logic [1:0]        held_http2_far;
+  logic [START_FLOPS-1:0] held_start_q;
+  logic [32:1]       held_line_busy_q;
+  logic [1:0]        held_size_kind_q;
   logic [5:0]        held_size_end;
   logic [23:0]       held_size_value;
   logic [2:0]        held_size_digits;
@@ -574,9 +732,11 @@ module pfd_lane #(
     held_first <= r3_first;
     held_last <= r3_last;
     held_handle <= r3_handle;
-    held_tls_reach <= r3_tls_reach;
-    held_tls_zero <= r3_tls_zero;
-    held_http2_reach <= r3_http2_reach;
+    held_tls_reach_q <= r3_tls_reach_q;
+    held_tls_far <= r3_tls_far;
+    held_tls_zero_q <= r3_tls_zero_q;
+    held_http2_reach_q <= r3_http2_reach_q;
+    held_http2_far <= r3_http2_far;
     held_http2_zero <= r3_http2_zero;
     held_chunk_kind <= r3_chunk_kind;
     held_chunk_end <= r3_chunk_end;
@@ -585,12 +745,12 @@ module pfd_lane #(
     held_line_fits <= r3_line_fits;
     held_chunk_end_line <= r3_chunk_end_line;
     held_chunk_reach_line <= r3_chunk_reach_line;
-    held_chunk_start <= r3_chunk_start;
+    held_start_q <= r3_start_q;
     held_chunk_size <= r3_chunk_size;
     held_chunk_phase <= r3_chunk_phase;
     held_chunk_digits <= r3_chunk_digits;
-    held_line_busy <= r3_line_busy;
-    held_size_kind <= r3_size_kind;
+    held_line_busy_q <= r3_line_busy_q;
+    held_size_kind_q <= r3_size_kind_q;
     held_size_end <= r3_size_end;
     held_size_value <= r3_size_value;
     held_size_digits <= r3_size_digits;
@@ -600,8 +760,44 @@ module pfd_lane #(
     held_line_feed <= r3_line_feed;
   end
 
-  // loop_fresh is the inverse of loop_held in a flop of its own, which synthesis does not merge
-  // with it. It selects the narrow fields on the loop's start path, away from the wide select's tree.
+  // Headers near the end of a beat have few of their length bytes in it. A TLS header at byte 28 has
+  // only the high length byte, so it reaches 33 or is far, and one from byte 29 on has none. An
+  // HTTP/2 header at byte 30 or 31 reaches 39 or 40, or is far. Only the far flag is stored for these,
+  // and the zero flags of TLS headers at bytes 27 and 28 are those of HTTP/2 headers at 30 and 31.
+  // No size line is under way at byte 0, and one continued from the last beat is never of kind MOVE.
+  assign r3_tls_reach = {7'd36, 7'd35, 7'd34, r3_tls_far ? 7'd127 : 7'd33, r3_tls_reach_q};
+  assign r3_tls_zero = {3'b111, r3_http2_zero[31:30], r3_tls_zero_q};
+  assign r3_http2_reach = {r3_http2_far[1] ? 7'd127 : 7'd40, r3_http2_far[0] ? 7'd127 : 7'd39, r3_http2_reach_q};
+  assign r3_line_busy = {r3_line_busy_q, 1'b0};
+  assign r3_size_kind = {1'b0, r3_size_kind_q};
+
+  assign held_tls_reach = {7'd36, 7'd35, 7'd34, held_tls_far ? 7'd127 : 7'd33, held_tls_reach_q};
+  assign held_tls_zero = {3'b111, held_http2_zero[31:30], held_tls_zero_q};
+  assign held_http2_reach = {held_http2_far[1] ? 7'd127 : 7'd40, held_http2_far[0] ? 7'd127 : 7'd39, held_http2_reach_q};
+  assign held_line_busy = {held_line_busy_q, 1'b0};
+  assign held_size_kind = {1'b0, held_size_kind_q};
+
+  for (genvar place = 0; place < 192; place++) begin : g_start
+    localparam int TWIN = twin_bit(start_codes(place / 6), place % 6);
+
+    if (TWIN < 0) begin : g_fixed
+      assign r3_chunk_start[place / 6][place % 6] = fixed_bit(start_codes(place / 6), place % 6);
+      assign held_chunk_start[place / 6][place % 6] = fixed_bit(start_codes(place / 6), place % 6);
+    end else begin : g_flop
+      localparam int FLOP = flop_index(START_OWN, 6 * (place / 6) + TWIN);
+
+      assign r3_chunk_start[place / 6][place % 6] = r3_start_q[FLOP];
+      assign held_chunk_start[place / 6][place % 6] = held_start_q[FLOP];
+      if (TWIN == place % 6) begin : g_own
+        assign b_start_flops[FLOP] = b_chunk_start[place / 6][place % 6];
+      end
+    end
+  end
+
+  // loop_fresh is the inverse of loop_held in a flop of its own. It selects the narrow fields on the
+  // loop's start path, away from the wide select's tree. loop_held loads the same value as its copies
+  // below, and both flops are kept so that synthesis does not fold loop_held into one of the copies.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (reset) begin
       loop_held <= 1'b0;
@@ -807,7 +1003,7 @@ module pfd_lane #(
   logic [29:0]      saved_header;
   logic [7:0][23:0] saved_remaining;
   logic [7:0][6:0]  saved_reach;
-  logic [7:0]       saved_same;
+  logic [7:1]       saved_same;
   logic [6:0]       saved_inner;
   logic [7:0][4:0]  saved_owed;
 
@@ -869,7 +1065,7 @@ module pfd_lane #(
       saved_header <= final_header;
       saved_remaining <= final_remaining;
       saved_reach <= final_reach;
-      saved_same <= final_same;
+      saved_same <= final_same[7:1];
       saved_inner <= final_inner;
       saved_owed <= final_owed;
     end else begin
@@ -878,7 +1074,6 @@ module pfd_lane #(
       saved_depth <= stored[27:24];
       saved_skip <= stored[28] && stored[27:24] != 4'd0;
       saved_header <= stored[58:29];
-      saved_same[0] <= 1'b0;
       saved_inner <= 7'd127;
       for (int i = 0; i < 8; i++) begin
         if (4'(i + 1) == stored[27:24]) begin
@@ -899,9 +1094,9 @@ module pfd_lane #(
   // State loop
   logic [HS:0]           loop_desc_valid;
   logic [HS:0][16:0]     loop_desc;
-  logic [ERROR_BITS-1:0] loop_error_chunk;
-  logic [ERROR_BITS-1:0] loop_error_length;
-  logic [ERROR_BITS-1:0] loop_error_overflow;
+  logic [SLOT_ERROR_BITS-1:0] loop_error_chunk;
+  logic [ERROR_BITS-1:0]      loop_error_length;
+  logic [SLOT_ERROR_BITS-1:0] loop_error_overflow;
   logic [7:0]            beat_credits;
   logic [4:0]            desc_credits;
   logic                  credits_ok;
@@ -962,6 +1157,7 @@ module pfd_lane #(
     .data             (beat_data),
     .first_cycle      (loop_first_cycle),
     .use_saved        (use_saved),
+    .held             (loop_held),
     .tls_reach        (beat_tls_reach),
     .tls_zero         (beat_tls_zero),
     .http2_reach      (beat_http2_reach),
@@ -996,7 +1192,7 @@ module pfd_lane #(
     .saved_header     (saved_header),
     .saved_remaining  (saved_remaining),
     .saved_reach      (saved_reach),
-    .saved_same       (saved_same),
+    .saved_same       ({saved_same, 1'b0}),
     .saved_inner      (saved_inner),
     .saved_owed       (saved_owed),
     .done             (loop_done),
@@ -1039,9 +1235,10 @@ module pfd_lane #(
   end
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
-    logic         entry_clk;
-    logic [7:0]   flow_q;
-    logic [319:0] context_q;
+    logic             entry_clk;
+    logic [7:0]       flow_q;
+    logic [58:0]      state_q;
+    logic [7:0][28:0] levels_q;
 
     pfd_clock_gate u_gate (
       .clk        (core_clk),
@@ -1052,11 +1249,19 @@ module pfd_lane #(
 
     always_ff @(posedge entry_clk) begin
       flow_q <= write_back_flow;
-      context_q <= final_context;
+      state_q <= final_context[58:0];
+      for (int i = 0; i < 8; i++) begin
+        levels_q[i] <= final_context[64+32*i +: 29];
+      end
     end
 
+    // The padding bits of the context word are not stored
     assign queue_flow[entry] = flow_q;
-    assign queue_context[entry] = context_q;
+    assign queue_context[entry][63:0] = {5'd0, state_q};
+
+    for (genvar level = 0; level < 8; level++) begin : g_level
+      assign queue_context[entry][64+32*level +: 32] = {3'd0, levels_q[level]};
+    end
 
     always_ff @(posedge core_clk) begin
       if (reset) begin
@@ -1075,9 +1280,9 @@ module pfd_lane #(
   // out_valid comes from loop_held, a flop, and so stays off the loop's done.
   logic                  out_clk;
   logic                  segment_event;
-  logic [ERROR_BITS-1:0] chunk_event;
-  logic [ERROR_BITS-1:0] length_event;
-  logic [ERROR_BITS-1:0] overflow_event;
+  logic [SLOT_ERROR_BITS-1:0] chunk_event;
+  logic [ERROR_BITS-1:0]      length_event;
+  logic [SLOT_ERROR_BITS-1:0] overflow_event;
 
   pfd_clock_gate u_out_gate (
     .clk        (core_clk),
@@ -1124,20 +1329,26 @@ module pfd_lane #(
   // registers that take them are placed beside the loop, far from the north pins. These copies have
   // only a wire on their inputs and can be placed nearer the pins. The counters see every pulse a
   // cycle later.
+  logic [SLOT_ERROR_BITS-1:0] stat_chunk_q;
+  logic [SLOT_ERROR_BITS-1:0] stat_overflow_q;
+
   always_ff @(posedge core_clk) begin
     if (reset) begin
       stat_segment <= 1'b0;
       stat_drop <= 1'b0;
-      stat_err_chunk <= '0;
+      stat_chunk_q <= '0;
       stat_err_length <= '0;
-      stat_err_overflow <= '0;
+      stat_overflow_q <= '0;
     end else begin
       stat_segment <= segment_event;
       stat_drop <= drop_event;
-      stat_err_chunk <= chunk_event;
+      stat_chunk_q <= chunk_event;
       stat_err_length <= length_event;
-      stat_err_overflow <= overflow_event;
+      stat_overflow_q <= overflow_event;
     end
   end
+
+  assign stat_err_chunk = ERROR_BITS'(stat_chunk_q);
+  assign stat_err_overflow = ERROR_BITS'(stat_overflow_q);
 
 endmodule

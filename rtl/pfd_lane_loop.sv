@@ -18,6 +18,7 @@ module pfd_lane_loop #(
   input  logic [255:0]                data,
   input  logic                        first_cycle,
   input  logic                        use_saved,
+  input  logic                        held,
 
   input  logic [31:0][6:0]            tls_reach,
   input  logic [31:0]                 tls_zero,
@@ -61,9 +62,9 @@ module pfd_lane_loop #(
   output logic                        done,
   output logic [HEADER_SLOTS:0]       desc_valid,
   output logic [HEADER_SLOTS:0][16:0] desc,
-  output logic [$clog2(HEADER_SLOTS+2)-1:0] error_chunk,
+  output logic [$clog2(HEADER_SLOTS+1)-1:0] error_chunk,
   output logic [$clog2(HEADER_SLOTS+2)-1:0] error_length,
-  output logic [$clog2(HEADER_SLOTS+2)-1:0] error_overflow,
+  output logic [$clog2(HEADER_SLOTS+1)-1:0] error_overflow,
 
   output logic [23:0]                 context_program,
   output logic [3:0]                  context_levels,
@@ -79,6 +80,7 @@ module pfd_lane_loop #(
 
   localparam int HS = HEADER_SLOTS;
   localparam int ERROR_BITS = $clog2(HS + 2);
+  localparam int SLOT_ERROR_BITS = $clog2(HS + 1);
 
   localparam logic [2:0] ENC_HTTP2 = 3'd2;
   localparam logic [2:0] ENC_TLS = 3'd3;
@@ -115,7 +117,7 @@ module pfd_lane_loop #(
   logic               line_pending_q;
   logic [29:0]        own_header;
   logic [7:0][24:0]   base_q;
-  logic [7:0][6:0]    offset_q;
+  logic [7:0][5:0]    offset_q;
   logic [7:0]         cut_q;
   logic               pending_q;
   logic [2:0]         pending_level_q;
@@ -123,7 +125,8 @@ module pfd_lane_loop #(
   logic [7:0][6:0]    reach_after_q;
   logic               done_q;
   logic [7:0][6:0]    own_reach;
-  logic [7:0]         same_q;
+  // Level 0 has no parent, so the same-end and undecided flags have no flop for it
+  logic [7:1]         same_q;
   logic [6:0]         own_inner;
   logic [7:0][5:0]    owed_q;
   logic [HS-1:0]      fresh_q;
@@ -173,14 +176,13 @@ module pfd_lane_loop #(
   logic [5:0]         own_position;
   logic [7:0]         continuation_q;
   logic               window_q;
-  logic [16:0]        window_desc_q;
-  logic               started_q;
+  logic [10:0]        window_desc_q;
 
   // A level opened with its cut undecided keeps its own reach after the beat, and the nearer of that
   // and its parent's is taken here. Both are exact below 95 and far (127) above, so the smaller one
   // is the level's. Comparing the two flops here keeps the parent's reach after the beat, which
   // comes from the full lengths, off the compare of the undecided cut in the slot.
-  logic [7:0]         undecided_q;
+  logic [7:1]         undecided_q;
   logic [7:0][6:0]    exact_after;
 
   always_comb begin
@@ -229,7 +231,7 @@ module pfd_lane_loop #(
     logic [24:0]      parent;
     logic [6:0]       offset;
     for (int i = 0; i < 8; i++) begin
-      offset = (cut_q[i] ? 7'd0 : offset_q[i]) - {1'b0, length_shift};
+      offset = (cut_q[i] ? 7'd0 : {1'b0, offset_q[i]}) - {1'b0, length_shift};
       summed[i] = (cut_q[i] ? {18'd0, reach_q[i]} : base_q[i]) + {{18{offset[6]}}, offset};
     end
     parent = summed[pending_level_q-3'd1];
@@ -238,7 +240,7 @@ module pfd_lane_loop #(
     if (settled_cut) begin
       settled[pending_level_q] = parent;
     end
-    settled_same = same_q;
+    settled_same = {same_q, 1'b0};
     if (pending_q) begin
       settled_same[pending_level_q] = summed[pending_level_q] >= parent;
     end
@@ -320,7 +322,7 @@ module pfd_lane_loop #(
       skip_in = own_skip;
       header_in = own_header;
       reach_in = own_reach;
-      same_in = same_q;
+      same_in = {same_q, 1'b0};
       same_kept = settled_same;
       full_in = settled;
       owed_in = owed_now;
@@ -367,7 +369,7 @@ module pfd_lane_loop #(
     .skip                (own_skip),
     .reach               (own_reach),
     .inner               (own_inner),
-    .same                (same_q),
+    .same                ({same_q, 1'b0}),
     .owing               (own_owing),
     .continuation_left   (own_continuation_left),
     .continuation        (own_continuation),
@@ -936,8 +938,8 @@ module pfd_lane_loop #(
     error_overflow = '0;
     for (int k = 0; k < HS; k++) begin
       if (go && slot_done[k]) begin
-        error_chunk = error_chunk + ERROR_BITS'(slot_error_chunk[k]);
-        error_overflow = error_overflow + ERROR_BITS'(slot_error_overflow[k]);
+        error_chunk = error_chunk + SLOT_ERROR_BITS'(slot_error_chunk[k]);
+        error_overflow = error_overflow + SLOT_ERROR_BITS'(slot_error_overflow[k]);
         error_length = error_length + ERROR_BITS'(slot_error_length[k] || (slot_opened[k] && slot_cut[k]));
       end
     end
@@ -950,11 +952,11 @@ module pfd_lane_loop #(
       desc[k] = {1'b0, 3'(slot_depth[k]), slot_encoding[k], slot_window_length[k], 5'(slot_end[k])};
     end
     desc_valid[HS] = 1'b0;
-    desc[HS] = window_desc_q;
+    desc[HS] = {1'b0, window_desc_q, 5'd0};
     if (continuation_now) begin
       desc_valid[HS] = go;
       desc[HS] = {1'b1, continuation_level, codes[continuation_level], 5'(owed_in[continuation_level]), 5'd0};
-    end else if (!first_cycle && !started_q && window_q) begin
+    end else if (!first_cycle && !held && window_q) begin
       desc_valid[HS] = go;
     end
   end
@@ -971,7 +973,7 @@ module pfd_lane_loop #(
   logic [29:0]        next_header;
   logic [5:0]         next_position;
   logic [7:0][24:0]   next_base;
-  logic [7:0][6:0]    next_offset;
+  logic [7:0][5:0]    next_offset;
   logic [7:0]         next_cut;
   logic [7:0][6:0]    next_reach;
   logic [7:0][6:0]    next_reach_after;
@@ -1021,7 +1023,7 @@ module pfd_lane_loop #(
     // Levels open before this cycle
     for (int i = 0; i < 8; i++) begin
       next_base[i] = full_in[i];
-      next_offset[i] = 7'd0;
+      next_offset[i] = 6'd0;
       next_cut[i] = 1'b0;
       next_owed[i] = owed_in[i];
       next_owing_within[i] = owed_in[i] != '0;
@@ -1038,7 +1040,7 @@ module pfd_lane_loop #(
       level = 3'(slot_level);
       if (!slot_level[3]) begin
         next_base[level] = {1'b0, slot_length[k]};
-        next_offset[level] = {1'b0, slot_end[k]};
+        next_offset[level] = slot_end[k];
         next_cut[level] = slot_cut[k];
         next_same[level] = slot_same_new[k];
         next_owing_within[level] = extract[slot_encoding[k]];
@@ -1073,12 +1075,10 @@ module pfd_lane_loop #(
     if (reset) begin
       line_pending_q <= 1'b0;
       fresh_q <= '0;
-      started_q <= 1'b0;
       window_q <= 1'b0;
       continuation_q <= '0;
     end else if (go) begin
       line_pending_q <= stopped_after && after_line;
-      started_q <= !done;
       fresh_q <= slot_done & slot_opened;
       continuation_q <= continuation_rest;
       window_q <= window_next_beat && !beat_last;
@@ -1104,7 +1104,7 @@ module pfd_lane_loop #(
     position_q <= next_position;
     reach_q <= next_reach;
     reach_after_q <= next_reach_after;
-    undecided_q <= next_undecided;
+    undecided_q <= next_undecided[7:1];
     done_q <= done;
     owed_q <= next_owed;
     owing_within_q <= next_owing_within;
@@ -1116,7 +1116,7 @@ module pfd_lane_loop #(
       fresh_reach_q[k] <= slot_unit_reach[k];
       fresh_end_q[k] <= slot_end[k];
     end
-    window_desc_q <= window_next_desc;
+    window_desc_q <= window_next_desc[15:5];
   end
 
   always_ff @(posedge state_clk) begin
@@ -1137,14 +1137,14 @@ module pfd_lane_loop #(
       offset_q <= next_offset;
       cut_q <= next_cut;
       length_go_q <= 1'b1;
-      same_q <= next_same;
+      same_q <= next_same[7:1];
       pending_level_q <= next_pending_level;
     end else begin
       base_q <= settled;
       offset_q <= '0;
       cut_q <= '0;
       length_go_q <= 1'b0;
-      same_q <= settled_same;
+      same_q <= settled_same[7:1];
     end
   end
 
