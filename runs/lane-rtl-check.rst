@@ -152,3 +152,111 @@ never reaches was not looked at, nor why the lane of b0bc581 passed. Gate
 simulation of the whole bench passes on the lane's synthesized and final
 netlists, and the equiv check proves the final netlist equal to the
 synthesized one.
+
+No constant or twin register in the RTL
+---------------------------------------
+
+Here we take the cause out of the RTL instead of the flow. We read the
+flops of the lane's synthesized netlist (RTL on main, 50cd575) back
+against the RTL's register bits after Yosys's fine stage, where
+``opt_dff``, ``opt_merge`` and ``opt_clean`` have run. Of the 10,977
+register bits, 346 have no flop of their own: 218 are set to a constant,
+125 are merged into a twin (75 groups), and 3 have no load. Nothing else is
+lost later in synthesis, since the netlist has 10,631 flops.
+
+=================================================  ===========================  ======================================================
+Registers on main                                  Bits without a flop          Change
+=================================================  ===========================  ======================================================
+``loop_held``, ``u_loop.started_q``                2, merged into               ``loop_held`` is kept, and the loop reads it
+                                                   ``loop_held_copy[4]``        (port ``held``) instead of a flop of its own
+``r3_chunk_start``, ``held_chunk_start``           54 constant, 82 twins        one flop for each bit that can change and differs
+                                                                                from every lower bit of its byte
+``r3_``/``held_`` ``tls_reach``, ``http2_reach``,  64 constant, 24 twins        reach of bytes 29 to 31 tied off, bytes 28, 30 and 31
+``tls_zero``                                                                    keep a far flag, TLS zero flags of bytes 27 and 28
+                                                                                taken from the HTTP/2 ones of bytes 30 and 31
+``r3_``/``held_`` ``line_busy[0]``,                4 constant                   tied to 0
+``size_kind[2]``
+``r2_ext_end``, ``r2_ext_kind``, ``r2_run``,       20 constant, 17 twins        extension ends shared as the chunk starts; byte 31
+``r2_hex[31]``, ``r2_cr[31]``                                                   from ``r2_cr[31]``, byte 32 tied to 0; hex runs of
+                                                                                bytes 29 to 31 cut to their range, and the run at
+                                                                                byte 31 is ``r2_hex[31]``
+``g_queue[*].context_q``                           58 constant                  padding of the context word not stored
+``chunk_event[1]``, ``overflow_event[1]``,         4 constant                   slot errors ``$clog2(HEADER_SLOTS+1)`` bits wide,
+``stat_err_chunk[1]``, ``stat_err_overflow[1]``                                 ports extended with 0
+``u_loop.offset_q``                                8 constant (bit 6)           6 bits
+``u_loop.window_desc_q``                           6 constant                   11 bits (level, encoding, length)
+``saved_same[0]``, ``u_loop.same_q[0]``,           3 without load               no flop for level 0
+``u_loop.undecided_q[0]``
+=================================================  ===========================  ======================================================
+
+The chunk starts and extension ends have their values at each byte written
+as a set (``start_codes`` and ``extension_codes`` in ``pfd_lane``), and
+the bits are shared by value. That goes a little beyond what Yosys merges
+by structure. For example, bits 2 to 5 of the chunk start at byte 0 always
+agree (0, 1, 2 or 63), and Yosys merges only bits 3 to 5. Bit 0 of
+``r2_ext_kind[31]``, which always equals ``r2_cr[31]``, is taken from it
+too. The tail values and the sets hold for any ``count``, not only for the
+1 to 32 bytes that a beat carries.
+
+We synthesized the lane with the flow's own settings and ran the check on
+the synthesized netlist (a scratch copy of ``signoff/pfd_lane.toml`` with
+``odb`` at ``1_synth.odb``)::
+
+    PASS  rtl          6 of 6 items passed, 189 s
+        note: compared only with scan_en = 0, test_mode = 0
+
+=====================================  =========================  =========================
+Synthesized lane                       main (50cd575)             this RTL
+=====================================  =========================  =========================
+rtl check                              FAIL, 9,375 of 10,888      PASS, 10,601 of 10,601
+                                       registers differ           registers, 319 outputs,
+                                                                  353 macro inputs
+Register bits in the RTL               10,977                     10,601
+Flops                                  10,631                     10,601
+Cells                                  79,287                     78,850
+Worst loop slack at SS, ideal clocks   +93.4 ps                   +54.9 ps
+Loop endpoints under 100 ps            10 of 598                  301 of 598
+Worst slack at SS, ideal clocks        +20.8 ps                   +22.5 ps
+=====================================  =========================  =========================
+
+With no such register left, the loop registers that still differed when
+every flop was kept (``reach_q``, ``offset_q``, ``header_q``, ``cut_q``,
+``out_desc``) are proved as well, and the check takes 189 s instead of
+820 s. The loop slack is from OpenSTA on the synthesized netlist with the
+functional constraints, no wires and ideal clocks.
+
+The loop's slack after synthesis falls by 38.5 ps, although no loop logic
+changes. ABC maps the loop differently whenever its input changes in
+structure. A first synthesis of this RTL, whose only difference was the
+unused flop ``saved_same[0]`` that synthesis removes anyway, gave 79,083
+cells and +52.6 ps. A variant that keeps main's ``r3_`` and ``held_``
+registers and everything else of this RTL gave 79,617 cells and +75.5 ps
+(164 loop endpoints under 100 ps). Main synthesized again with two of its
+blocks swapped gave the same netlist, so the spread comes from the
+changed structure and not from the order of the source. Whether the loss
+survives placement, where placements of one loop already differ by 30 to
+70 ps, has not been measured.
+
+The function is unchanged. In a scratch testbench the lane of main and
+this lane ran side by side on the same inputs, and every output was
+compared in every cycle after reset: the lane bench's 44 cases at
+``HEADER_SLOTS`` 1, 2 and 3 and nine random runs of 200,000 cycles each
+(1.35 million beats in all) gave no differing cycle. A size line behind
+two line ends, whose start only the length error reads, is rare in them,
+and a start set that left out that case still passed every case. So the
+sets and tail values were also proved for every input of the two scanners
+(119 equalities, Yosys ``sat -prove``).
+
+The lane bench passes its 35 runs at ``HEADER_SLOTS`` 1, 2 and 3. Sign-off
+passes lock, design, bench (15 of 15) and coverage (lines 99.37%,
+branches 99.36%) for the lane, and design and bench (16 of 16) for the
+cluster, with ``bench_lane_gbps=204.8``,
+``bench_window_latency_cycles=18`` and ``bench_short_segment_gbps=107.9``.
+``scripts/known_misses.py`` passes with its 13 tests still missed and
+figures the same as main's. For 11 of the rows those figures are a little
+better than listed (``nested_frames`` waits 85 cycles against 87, for
+example), on main as well, so the rows date from an older RTL.
+
+Not run: the rtl check on a placed or routed database of this RTL, the
+rest of the lane's sign-off (mutants, gate simulation, equivalence and the
+layout checks) and the loop's timing at placement.

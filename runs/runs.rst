@@ -274,7 +274,9 @@ Records
   lane's RTL, as far as it has run.
 * *Lane rtl check*: the held-beat lane's rtl check followed stage by stage,
   which passes on the synthesized netlist and fails from the moment the scan
-  chains are stitched, and the stand-in that ``make signoff`` now runs.
+  chains are stitched, and the stand-in that ``make signoff`` now runs; later
+  the registers that synthesis folds or merges, and the RTL without them, on
+  whose synthesized netlist the check passes.
 * *Sixth route*: ``make signoff`` from a clean checkout again on a new
   machine, as far as it has run, and the detailed route that the kernel
   stopped when two levels routed side by side.

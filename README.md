@@ -85,10 +85,14 @@ and extractor (eighteenth route, `scripts/scan_shift.py`: 24 and 28 checks passe
 routed cluster (seventh route); coverage and CI. In the eighteenth route
 the lane and the extractor pass routing, DRC, LVS, equivalence, gate
 simulation, IR drop and their mutant draws, and the extractor also the rtl
-check and its clock checks. The lane fails the rtl check, on its final
-database and on its synthesized netlist alike, while its gate simulation
-of the whole bench and its equivalence of the final netlist to the
-synthesized one pass (row `pfd_lane:rtl`, cause not yet found).
+check and its clock checks. The lane of RTL 148f894 fails the rtl check,
+on its final database and on its synthesized netlist alike, while its gate
+simulation of the whole bench and its equivalence of the final netlist to
+the synthesized one pass. Synthesis folded or merged 346 register bits
+that the RTL kept apart, and the check could not pair them. The lane's RTL
+now holds no constant or twin register, and the check passes on its
+synthesized netlist; no layout of it has been built yet (row
+`pfd_lane:rtl`, record *Lane rtl check*).
 
 The RTL holds these mends, each with its bench case: length cuts after a
 unit opens on the last byte of a beat or segment (`edge_cuts`,
