@@ -202,7 +202,7 @@ We synthesized the lane with the flow's own settings and ran the check on
 the synthesized netlist (a scratch copy of ``signoff/pfd_lane.toml`` with
 ``odb`` at ``1_synth.odb``)::
 
-    PASS  rtl          6 of 6 items passed, 189 s
+    PASS  rtl          6 of 6 items passed, 180 s
         note: compared only with scan_en = 0, test_mode = 0
 
 =====================================  =========================  =========================
@@ -221,7 +221,7 @@ Worst slack at SS, ideal clocks        +20.8 ps                   +22.5 ps
 
 With no such register left, the loop registers that still differed when
 every flop was kept (``reach_q``, ``offset_q``, ``header_q``, ``cut_q``,
-``out_desc``) are proved as well, and the check takes 189 s instead of
+``out_desc``) are proved as well, and the check takes 180 s instead of
 820 s. The loop slack is from OpenSTA on the synthesized netlist with the
 functional constraints, no wires and ideal clocks.
 
