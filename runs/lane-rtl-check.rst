@@ -255,7 +255,8 @@ cluster, with ``bench_lane_gbps=204.8``,
 ``scripts/known_misses.py`` passes with its 13 tests still missed and
 figures the same as main's. For 11 of the rows those figures are a little
 better than listed (``nested_frames`` waits 85 cycles against 87, for
-example), on main as well, so the rows date from an older RTL.
+example), on main as well, so the rows date from an older RTL. The
+four-state simulation (``scripts/four_state.py``) passes its 22 checks.
 
 Not run: the rtl check on a placed or routed database of this RTL, the
 rest of the lane's sign-off (mutants, gate simulation, equivalence and the
