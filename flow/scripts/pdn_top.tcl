@@ -15,8 +15,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # M6 is the only horizontal signal layer over the lanes, and the links from lanes 0 to 2 cross the lanes
 # east of them on it. Straps at twice the M5 pitch leave it 6% more tracks for them.
 # A strap pair over the gcell row of the lanes' north pins left that row without horizontal tracks, and
-# pins under an M7 strap could not be reached (eighteenth route). The pairs are centred halfway between
-# the lanes' north edge and the next pitch.
+# pins under an M7 strap could not be reached (eighteenth route). Pairs halfway up the channel above the
+# lanes took tracks from the links there, and the top's global route kept overflow (nineteenth route).
+# So each pair ends 1 um below the lanes' north edge, 1.1 um from where a fixed offset had put it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lane_top 0
@@ -27,8 +28,10 @@ foreach inst [$block getInsts] {
 }
 set core_bottom [[$block getCoreArea] yMin]
 set m6_pitch 10.8
+set m6_clearance 1.0
+set m6_half_pair 0.336
 set m6_pair_centre 0.192
-set m6_offset [expr { fmod(($lane_top - $core_bottom) / double($dbu) + $m6_pitch / 2 - $m6_pair_centre, $m6_pitch) }]
+set m6_offset [expr { fmod(($lane_top - $core_bottom) / double($dbu) - $m6_clearance - $m6_half_pair - $m6_pair_centre, $m6_pitch) }]
 utl::info FLW 924 "M6 straps at offset [format %.3f $m6_offset] um, lanes' north edge at [expr { $lane_top / double($dbu) }] um"
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset [format %.3f $m6_offset]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
