@@ -40,7 +40,7 @@ SCRIPTS := flow/scripts
 LATE_CTS = flow/late.mk flow/late/cts.mk $(SCRIPTS)/late_pre_cts.tcl $(SCRIPTS)/late_post_cts.tcl $(SCRIPTS)/late_report.tcl
 # late_report.tcl is part of the clock-tree stage's inputs, so a change to it redoes every later stage too.
 LATE_ROUTE = flow/late/route.mk $(SCRIPTS)/late_pre_grt.tcl $(SCRIPTS)/late_post_grt.tcl $(SCRIPTS)/late_grt_slew_hold.tcl $(SCRIPTS)/late_pre_drt.tcl
-LATE_ECO = flow/late/eco.mk $(SCRIPTS)/eco_vt.tcl
+LATE_ECO = flow/late/eco.mk $(SCRIPTS)/eco_vt.tcl $(SCRIPTS)/eco_apply.tcl
 LATE_FINAL = flow/late/final.mk $(SCRIPTS)/late_final_report.tcl $(SCRIPTS)/late_top_layers.tcl
 view_files = $(foreach corner,$(VIEW_CORNERS),$(call results,$(1))/$(1)_$(corner).lib) $(call results,$(1))/$(1).lef
 

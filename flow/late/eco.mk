@@ -10,3 +10,4 @@ endif
 do-pfd-eco:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	$(OPENROAD_CMD) -no_splash $(PFD_SCRIPTS)/eco_vt.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log
+	$(OPENROAD_CMD) -no_splash $(PFD_SCRIPTS)/eco_apply.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_apply.log

@@ -1,6 +1,6 @@
 # Threshold-voltage ECO on the routed block
-# A swap between the kit's L, R and SL cells keeps the footprint, the pins and every wire, so the
-# routes stand as they are and no net is routed again.
+# A swap between the kit's L, R and SL cells with the same pin shapes keeps every wire, so the routes
+# stand as they are and no net is routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -38,7 +38,28 @@ proc pfd_vt_figures { title } {
   return $line
 }
 
-# The same cell at another threshold, or nothing when the kit has none or it is not to be used
+# Pin and metal obstruction shapes of a master. Some cells differ between thresholds there (SDFHx1 on
+# M2), and a swap of those would leave the routes short of the new pins.
+proc pfd_vt_shapes { master } {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if { $layer ne "NULL" && [$layer getType] eq "ROUTING" } {
+      lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+# The same cell at another threshold, or nothing when the kit has none, it is not to be used or its
+# pins differ
 proc pfd_vt_variant { master vt } {
   if { ![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base current] || $current eq $vt } {
     return ""
@@ -49,7 +70,8 @@ proc pfd_vt_variant { master vt } {
       return ""
     }
   }
-  if { [[ord::get_db] findMaster $name] eq "NULL" } {
+  set other [[ord::get_db] findMaster $name]
+  if { $other eq "NULL" || [pfd_vt_shapes [[ord::get_db] findMaster $master]] ne [pfd_vt_shapes $other] } {
     return ""
   }
   return $name
@@ -98,6 +120,11 @@ proc pfd_vt_no_worse { before } {
   set floor 1e-13
   return [expr { ($new_setup >= min($setup, 0.0) - $floor) && ($new_hold >= min($hold, 0.0) - $floor)
                  && $new_slew <= $slew }]
+}
+
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
 }
 
 set lines [list [pfd_vt_figures "Routed, before the ECO"]]
@@ -243,4 +270,13 @@ puts $file $worst
 close $file
 puts "$swaps cells swapped to another threshold"
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The swaps as a list for eco_apply.tcl. Extraction reorders the wires of this session's database, and
+# its GDS then lacked M2 pieces that the database held, so this database is not written.
+set file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $original $name] && [dict get $original $name] ne [[$inst getMaster] getName] } {
+    puts $file "$name [[$inst getMaster] getName]"
+  }
+}
+close $file
