@@ -93,24 +93,77 @@ Pins over the slew limit     2               0
 Cells swapped                                11
 ===========================  ==============  ==============
 
-EXTRACTOR_ECO_SIGNOFF
+The stage's first form wrote its database from the timing session. That
+session's extraction reorders the wires, and the GDS of the next final
+stage lacked 15 M2 pieces that the database held, at flops that no swap
+had touched, so LVS failed while the slew row was met::
+
+    FAIL  lvs          6 of 7 items passed, 243 s
+        fail gds/wires: 15 wires, vias or pins of the database are missing from the GDS:
+        on M2 at 56.994 27.423 um, on M2 at 56.994 30.663 um, ...
+
+The stage now writes its swaps to a list, and a second session applies
+them to the route stage's database (``eco_apply.tcl``, 54b68eb). It also
+keeps only swaps between masters with the same metal pin and obstruction
+shapes. With that form the same 11 cells were swapped, and ``signoff run
+--only lvs,drc,routing,slack,electrical`` on the new final database gave::
+
+    PASS  lvs          7 of 7 items passed, 210 s
+    FAIL  electrical   13 of 14 items passed, 659 s
+        fail pending/*: nothing fails under the pending row pfd_extractor:electrical: remove the row
+    OPEN  slack        34 of 36 items passed, 662 s
+        fail hold/func/FF: -0.000587 ns (at least 0), scan_in[8] to g_lane[0].u_lane.word_upper[11]$_DFF_P_/SI;
+        1 of 26496 endpoints miss
+
+So the slew row is met and was removed, setup stays at +6.4 ps at SS, and
+one scan input misses hold by 0.6 ps, which no swap that the stage
+accepts mends. The routing check passes, and DRC was still running when this
+record was written. No whole ``signoff`` run has been made
+on the database after the ECO stage.
 
 Top
 ---
 
-The top's floorplan has the new grid (M6 strap offset 6.150 um, pairs at
-255.5 and 266.3 um). Its placement read +786.6 ps of setup at SS and
-+15.5 ps of hold at FF (37,030 cells, 78.0% of the core). A global route of
-that placement in a session of our own, with the stage's layers and
-adjustments, converged with no overflow on any layer in 12 min 49 s.
+The top's floorplan had the grid of 228331b, whose M6 pairs sat halfway
+between the lanes' north edge and the next pitch (offset 6.150 um, pairs at
+255.5 and 266.3 um). Its placement read +786.6 ps of setup at SS and +15.5
+ps of hold at FF (37,030 cells, 78.0% of the core). A global route of that
+placement in a session of our own, with the stage's layers and
+adjustments, converged with no overflow in 12 min 49 s.
 
 The tree stage ran on the partitions' views from their trees
 (``VIEW_STAGE=cts``), since their routed views were not ready, and ended at
 -16.8 ps of setup at SS and +8.4 ps of hold at FF (9,070 registers, 587.9
 to 710.1 ps at SS). Its trial global route took 4,374 s against 1,036 s in
-the eighteenth route.
+the eighteenth route. The global-route stage, run on its own with the
+flow's settings, still had overflow after 30 extra rounds, on some 26
+gcells of one track each: in the channel above the lanes at the new pair
+(``lane_data`` links at 474.2, 266.2 um), beside FIFO 0 (49.6, 272 to 283
+um) and where lane 2's links cross lane 3 near its south edge. It then
+dropped the clock's non-default rule and started its rounds again.
+Its second rounds were still running when this record was written.
 
-TOP_GRT
+So the pair in the middle of the channel cost more than it gained. We
+routed the eighteenth route's tree database twice more in sessions of our
+own, with every M6 strap and every via to M6 taken out and the straps put
+back, once where they were and once 1.1 um lower, which puts each pair 1
+um below the lanes' north edge, inside the lanes and off the pin row:
+
+======================================  ===========  ===========
+Trial global route, eighteenth tree     As built     1.1 um lower
+======================================  ===========  ===========
+Overflowed gcells after 5 rounds        629          619
+After 10 rounds                         69           82
+After 15 rounds                         6            1
+After 25 rounds                         2            none
+======================================  ===========  ===========
+
+With the straps where they were, one of the two gcells left after 25
+rounds was again the zero-capacity one at ``u_lane3/in_data[196]``. With
+the straps 1.1 um lower the route converged with no overflow on any layer
+in 20 min 49 s. The top's grid now places its pairs that way (``pdn_top.tcl``, offset
+10.214 um for this floorplan, pairs at 259.55 and 270.35 um). No top has
+been built with it.
 
 Not run
 -------

@@ -410,7 +410,14 @@ Records
   but the lane synthesizes to 83,444 cells against 79,287 and its loop to
   -50.1 ps against +93.4 ps at SS with ideal clocks. Not merged, and kept as
   a patch on 0236526.
-* *Nineteenth route*: the lane and the extractor of b0ba187 (RTL 0c7a41e,
-  with the empty-unit mend), started at 22:55 UTC on 2026-12-26 toward the
-  partitions' trees with ``make -j2 pfd_lane-cts pfd_extractor-cts``. No
-  figures yet.
+* *Nineteenth route*: the lane and the extractor of b0ba187 (RTL 0c7a41e)
+  with the top on the partitions' tree views. The extractor routed with no
+  violations (setup met at every corner, hold -4.2 ps on 9 endpoints, 2
+  slew pins, SIGNOFF OPEN) and, after the new threshold ECO stage, -0.6 ps
+  on one scan input with the slew row met. The lane's detailed route was
+  killed for memory. The top's global route kept overflow with the M6
+  pairs halfway up the channel above the lanes, and the grid was changed
+  again after trial routes.* *Twentieth route*: the lane and the extractor of b1f40cd (the RTL on
+  main, with the lane's register change), started from a clean clone at
+  06:34 UTC on 2026-12-27 toward the partitions' trees with ``make -j2
+  pfd_lane-cts pfd_extractor-cts``. No figures yet.

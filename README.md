@@ -15,7 +15,8 @@ The picture is the routed top level of run *seventh route* (RTL 3b678af),
 633.6 x 338.0 um, drawn by `scripts/layout_picture.tcl` and reduced to 600
 pixels wide with ImageMagick: four lanes along the south edge, the eight
 FIFO SRAMs above them, and the extractor on the east at full height. The
-routed lane and extractor of run *eighteenth route* (RTL 148f894) are in
+routed lane of run *eighteenth route* (RTL 148f894) and the routed
+extractor of run *nineteenth route* after its ECO stage are in
 `doc/pictures/pfd_lane.png` and `doc/pictures/pfd_extractor.png`, drawn the
 same way and reduced to 360 pixels wide with 128 colours.
 
@@ -25,52 +26,64 @@ in `doc/design_review.rst`. Runs and their records are under `runs/`.
 
 ## Targets and results
 
-Not signed off. The RTL on main is that of 0c7a41e: RTL 148f894 (every
+Not signed off. The RTL on main is that of b1f40cd: RTL 148f894 (every
 mend of the length cuts, the one-edge core reset, full rate after
-back-pressure and the held first beat) with the lane's empty-unit mend,
-which folds each run of empty units at one level into one header slot
-(record *Empty unit runs*). The empty-unit mend has been through the bench,
-the lane bench, coverage, mutants and synthesis only (79,287 lane cells
-against 76,376).
+back-pressure and the held first beat), the lane's empty-unit mend, which
+folds each run of empty units at one level into one header slot (record
+*Empty unit runs*), and a lane without constant or twin registers, on
+whose synthesized netlist signoff's rtl check passes (record *Lane rtl
+check*). The register change keeps every output of the lane the same in
+every cycle of the lane cases and of random runs, and has been through the
+bench, the lane bench, coverage, mutants, the bench faults and synthesis
+only (78,850 lane cells, loop slack +54.9 ps at synthesis against +93.4
+ps).
 
-The last finished layouts of the partitions are those of run *eighteenth
-route*, of RTL 148f894 from a clean clone of 450cd0f (record *Eighteenth
-route*). The lane and the extractor are routed with no violations and have
-whole `signoff` runs, with the rows under their names in `signoff/pending`.
-The extractor's RTL on main is the same as in that run, and the lane's
-differs by the empty-unit mend. The top of that run had ended its
-clock-tree stage and was in its global route when these figures were
-taken, so no top carrying the mends has been routed. The last routed top
-is that of run *seventh route*, of RTL 3b678af, which carries none of
-them, and the top's routed rows below are its figures. Timing figures
-before the clock tree are at ideal clocks.
+The last finished extractor is that of run *nineteenth route* (record
+*Nineteenth route*), whose RTL is the one on main. It is routed with no
+violations and has been through the new ECO stage. Its whole `signoff` run
+before that stage ended SIGNOFF OPEN with setup met at every corner and
+hold at FF missed by 4.2 ps on 9 endpoints and slew on 2 pins. After it,
+sign-off's LVS, slack and electrical checks leave one scan input 0.6 ps
+short of hold at FF, and the slew row is met. No whole run has been made
+after the ECO stage. The nineteenth route's lane (RTL
+0c7a41e, without the register change) stopped in detailed routing, killed
+for memory, so the last finished lane is that of run *eighteenth
+route*, of RTL 148f894 (record *Eighteenth route*), with the rows under its
+name in `signoff/pending`. No top carrying the mends has been routed. The
+eighteenth route's top failed in global route on an M6 strap pair over the
+lanes' north pins. The nineteenth route's top, on a first change of the
+grid, kept overflow in its global route, and the grid was changed again
+after a trial route; no top has been built with it. The last
+routed top is that of run *seventh route*, of RTL 3b678af, which carries
+none of the mends, and the top's routed rows below are its figures. Timing
+figures before the clock tree are at ideal clocks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane throughput, units at level 0 | 204.8 Gb/s | 204.8 Gb/s (`bench_lane_gbps`, workload), and for runs of empty units (`rate_empty`) | eighteenth route, signoff bench; `rate_empty` at 4e22fb8 |
-| Lane throughput, nested units | 204.8 Gb/s with units of at least 32/`HEADER_SLOTS` bytes at every level | missed. In the cluster at `HEADER_SLOTS` = 1, over 4,096 beats a stream, 200.5 to 201.2 Gb/s with 32-byte HTTP/2 frames in TLS records and with 32-byte TLS records in HTTP/2 frames, and 189.7 to 189.8 Gb/s with 32-byte chunks in TLS records. In the lane alone (frames, records, chunks) 194.3, 194.7 and 183.7 Gb/s at 1, 189.9, 192.0 and 181.5 at 2, and 192.9, 198.1 and 173.5 at 3. A second header per slot met it in the cluster at 100,940 lane cells and -57.4 ps of loop slack at synthesis, and is not merged | `scripts/known_misses.py` at a07163e (RTL 148f894); record *Nested two headers* |
+| Lane throughput, nested units | 204.8 Gb/s with units of at least 32/`HEADER_SLOTS` bytes at every level | missed. In the cluster at `HEADER_SLOTS` = 1, over 4,096 beats a stream, 200.5 to 201.2 Gb/s with 32-byte HTTP/2 frames in TLS records and with 32-byte TLS records in HTTP/2 frames, and 189.7 to 189.8 Gb/s with 32-byte chunks in TLS records. In the lane alone (frames, records, chunks) 194.3, 194.7 and 183.7 Gb/s at 1, 189.9, 192.0 and 181.5 at 2, and 192.9, 198.1 and 173.5 at 3. A second header per slot met it in the cluster at 100,940 lane cells and -57.4 ps of loop slack at synthesis, and a level-0 pair per slot at every level at 83,444 cells and -50.1 ps (79,287 and +93.4 ps without); neither is merged | `scripts/known_misses.py` at a07163e (RTL 148f894); records *Nested two headers* and *Nested pairs* |
 | First beat to first window | at most 20 cycles | 18 cycles (`bench_window_latency_cycles`), also for first beats with up to nine headers or size lines behind their first window (`held_latency`, `header_latency`) and with up to nine empty units in front of it, at level 0 or inside a frame (`front_latency`, `front_nested`, `front_closes`). Missed when the window lies behind chunks open several levels deep: 23 cycles behind four levels with an empty size line in front of each, 22 behind seven levels alone (`front_levels`, a listed miss) | signoff --only lock,design,bench and `scripts/known_misses.py` at b3832cb |
 | Back-to-back one-beat segments | half rate, 102.4 Gb/s (review R9) | 107.9 Gb/s | eighteenth route, signoff bench |
-| Core clock at placement | WNS at least -62 ps (5%) | lane -146.4 ps (TNS -82.5 ns) inside the state loop, extractor +53.6 ps, top +826.5 ps on the partitions' placement views | eighteenth route |
-| Core clock after the tree | no negative slack at sign-off | lane -167.7 ps (TNS -135.0 ns), extractor -0.4 ps, top -30.4 ps (TNS -0.14 ns) | eighteenth route |
-| Hold after the tree, FF | no negative slack at sign-off | lane -11.4 ps, extractor -28.1 ps (TNS -6.9 ns), top +8.0 ps | eighteenth route |
+| Core clock at placement | WNS at least -62 ps (5%) | lane -203.4 ps inside the state loop (-146.4 ps for RTL 148f894 in the eighteenth route), extractor +59.0 ps, top +786.6 ps on the partitions' placement views | nineteenth route |
+| Core clock after the tree | no negative slack at sign-off | lane -128.0 ps, extractor -16.1 ps, top -16.8 ps (on the partitions' tree views) | nineteenth route |
+| Hold after the tree, FF | no negative slack at sign-off | lane -13.1 ps, extractor -30.2 ps, top +8.4 ps | nineteenth route |
 | Register arrival spread, SS | not specified (the own check uses 62.5 ps) | after the tree: lane 92.1 ps, extractor 149.2 ps, top 101.7 ps (on the placement estimate, while its clock is routed on M6 and M7); routed: lane 97.2 ps, extractor 152.9 ps | eighteenth route |
-| Setup, SS, routed | no negative slack | lane -137.2 ps (3,181 of 21,413 endpoints, TNS -98.8 ns) inside the state loop, and -69.3 ps at 12 outputs; extractor -39.7 ps on 4 lane inputs; top -303.3 ps (353 endpoints) on the ingress skids (RTL 3b678af) | signoff, eighteenth route (partitions); seventh route (top) |
-| Hold, FF, routed | no negative slack | lane -10.3 ps on 4 endpoints, the inputs into the input buffer; extractor -15.3 ps on 103 endpoints (TNS -0.47 ns), a lane's input into its staging SRAM; top -24.8 ps on 48 endpoints (RTL 3b678af) | signoff, eighteenth route (partitions); seventh route (top) |
-| Cells, lane | 21,000 planned, 42,000 locked | 76,376 after synthesis, 82,196 placed, 69,000 by the size check's count against at most 63,000 | eighteenth route |
-| Cells, extractor | 22,000 planned, 44,000 locked | 44,327 after synthesis, 45,839 placed, 56,434 routed, 40,494 by the size check's count | eighteenth route |
+| Setup, SS, routed | no negative slack | lane -137.2 ps (3,181 of 21,413 endpoints, TNS -98.8 ns) inside the state loop, and -69.3 ps at 12 outputs (RTL 148f894); extractor +6.4 ps, met at every corner; top -303.3 ps (353 endpoints) on the ingress skids (RTL 3b678af) | signoff, eighteenth route (lane), nineteenth route (extractor); seventh route (top) |
+| Hold, FF, routed | no negative slack | lane -10.3 ps on 4 endpoints, the inputs into the input buffer (RTL 148f894); extractor -0.6 ps on 1 endpoint, a scan input, after the ECO stage (-4.2 ps on 9 before it); top -24.8 ps on 48 endpoints (RTL 3b678af) | signoff, eighteenth route (lane), nineteenth route (extractor); seventh route (top) |
+| Cells, lane | 21,000 planned, 42,000 locked | 78,850 after synthesis on main, 87,109 placed for RTL 0c7a41e; 69,000 by the size check's count against at most 63,000 (RTL 148f894) | synthesis at b1f40cd; nineteenth and eighteenth routes |
+| Cells, extractor | 22,000 planned, 44,000 locked | 44,327 after synthesis, 46,334 placed, 56,687 routed, 40,494 by the size check's count | nineteenth route |
 | Cells, top's own logic | 10,000 planned, 20,000 locked | 34,589 after synthesis, above the 30,000 that the size check allows (the four ingress FIFOs hold 56%) | third route, 4f36917 |
-| Utilization, lanes | 52% | 52.2% placed | eighteenth route |
-| Utilization, extractor | 44%, at most 48% after the strip | 42.3% placed | eighteenth route |
+| Utilization, lanes | 52% | 52.7% placed | nineteenth route |
+| Utilization, extractor | 44%, at most 48% after the strip | 42.4% placed, 45.2% routed | nineteenth route |
 | Channels | at most 12 um | 9.8 to 10.4 um | fourth route (`check_targets.py`) |
-| SLVT share | at most 32% | lane 10.0% and extractor 6.5% placed; lane 17.4%, extractor 7.0% and top 2.0% routed in the fourth route | eighteenth route; fourth route |
-| Mutants, all modules | 26 of 30 | lane 26, extractor 27; cluster 24 (row `pfd_cluster:mutants:all`) | signoff --only lock,design,bench,coverage,mutants in the CI dry run of f07bf95 |
-| Mutants, control logic | 14 of 20 | 20 of 20 at every level | the same runs |
+| SLVT share | at most 32% | lane 11.1% and extractor 6.4% placed; lane 17.4%, extractor 7.0% and top 2.0% routed in the fourth route | nineteenth route; fourth route |
+| Mutants, all modules | 26 of 30 | lane 26, extractor 27; cluster 24 (row `pfd_cluster:mutants:all`) | signoff --only lock,design,bench,coverage,mutants: lane and cluster on the RTL of b1f40cd, extractor in the CI dry run of 0236526 |
+| Mutants, control logic | 14 of 20 | 20 of 20 at the lane and the extractor, 19 of 20 at the cluster | the same runs |
 | Coverage | 90% of lines and branches | lane 99.4% and 99.3%, extractor 100% and 100%, cluster 99.6% and 99.5% | the same runs |
-| Global route | no overflow | lane 0, extractor 0; top 0 after its first full route, in a stage that did not end (RTL b0bc581) | eighteenth route; fifteenth route (top) |
-| Detailed route | no violations | lane 0 after 9 rounds, extractor 0 after 8, each in 1 h 42 min; top 0 (RTL 3b678af) | eighteenth route; seventh route |
-| Static IR drop | 3% per rail, top 2%, partitions 1% | lane 0.33%, extractor 0.52% (supplies ideal at each partition's pins); top 4.05% VDD, 5.29% VSS at lane 0's pins, from the bumps (RTL 3b678af) | eighteenth route; seventh route (top) |
-| DRC, LVS | clean | DRC passes on 58 of 286 sampled windows of the lane and 104 of 518 of the extractor; LVS passes at both (metal and vias traced to the cells' pins, since the kit has no LVS deck) | eighteenth route |
+| Global route | no overflow | lane 0 and extractor 0 after their first routes; top: overflow on some 26 gcells after 30 rounds on the grid of 228331b, and none in a trial route of the eighteenth route's tree with the present grid | nineteenth route |
+| Detailed route | no violations | extractor 0 after 7 rounds in 1 h 55 min; lane 0 after 9 rounds in 1 h 42 min (RTL 148f894); top 0 (RTL 3b678af) | nineteenth route; eighteenth route; seventh route |
+| Static IR drop | 3% per rail, top 2%, partitions 1% | extractor 0.53%, lane 0.33% (RTL 148f894), with supplies ideal at each partition's pins; top 4.05% VDD, 5.29% VSS at lane 0's pins, from the bumps (RTL 3b678af) | nineteenth route; eighteenth route; seventh route (top) |
+| DRC, LVS | clean | DRC and LVS pass at the extractor (nineteenth route) and the lane (eighteenth route, 58 of 286 sampled windows); LVS traces metal and vias to the cells' pins, since the kit has no LVS deck | nineteenth route; eighteenth route |
 
 ## What is closed and what is open
 
@@ -78,14 +91,18 @@ Closed: the specification, interface and review table; the reference model
 and the bench's cases; the RTL of all three levels, which passes every run
 of the signoff bench and the lane bench; constraints for both modes at every
 level; the flow from the netlist to GDS at every level, with the top's tree
-balanced against the partitions' routed insertion delay; the lane and the
-extractor of RTL 148f894 routed with no violations, and every level routed
-clean in earlier runs; scan shift through every chain of the routed lane
-and extractor (eighteenth route, `scripts/scan_shift.py`: 24 and 28 checks passed) and of the top (fourth route); flat timing of the
-routed cluster (seventh route); coverage and CI. In the eighteenth route
-the lane and the extractor pass routing, DRC, LVS, equivalence, gate
-simulation, IR drop and their mutant draws, and the extractor also the rtl
-check and its clock checks. The lane of RTL 148f894 fails the rtl check,
+balanced against the partitions' routed insertion delay, and an ECO stage
+that moves cells between thresholds on the routed block without moving a
+wire; the extractor of the RTL on main (nineteenth route) and the lane of
+RTL 148f894 (eighteenth route) routed with no violations, and every level
+routed clean in earlier runs; scan shift through every chain of the routed lane
+and extractor (eighteenth route, `scripts/scan_shift.py`: 24 and 28 checks
+passed) and of the top (fourth route); flat timing of the routed cluster
+(seventh route); coverage and CI. In the nineteenth route the extractor
+meets setup at every corner and passes routing, DRC, LVS, IR drop, the rtl
+and equiv checks, gate simulation, its clock checks and its mutant draw. In
+the eighteenth route the lane passes routing, DRC, LVS, equivalence, gate
+simulation, IR drop and its mutant draw. The lane of RTL 148f894 fails the rtl check,
 on its final database and on its synthesized netlist alike, while its gate
 simulation of the whole bench and its equivalence of the final netlist to
 the synthesized one pass. Synthesis folded or merged 346 register bits
@@ -110,19 +127,23 @@ header slot, in front of a first window and at full rate (`front_latency`,
 Open, each with its figure in `signoff/pending` or `runs/`:
 
 * No top carrying the mends has been routed. The eighteenth route's top
-  ended its tree at -30.4 ps of setup at SS and +8.0 ps of hold at FF and
-  was in its global route when this was written. In the fifteenth route
-  (RTL b0bc581) the top's global route converged with the clock on M6 and
-  M7 and its hold repair ended clean, but the stage stopped at its end on
-  four repeaters over a partition and then after a last incremental route
-  that kept no routes (record *Fifteenth route*). The full reroute that the
-  flow now adds for that case ran at the partitions of the eighteenth route
-  and has not yet run at the top. The top's rows in `signoff/pending` are
-  those of the seventh route.
-* The lane's layout is of 148f894, not of the RTL on main. The empty-unit
-  mend adds 2,911 cells and about 30 ps on the loop's paths from the slot
-  position at synthesis (record *Empty unit runs*), and has not been
-  placed.
+  failed in global route because an M6 strap pair lay over the gcell row of
+  the lanes' north pins. The nineteenth route's top, with the pairs moved
+  halfway up the channel above the lanes, kept overflow on some 26 gcells
+  after 30 rounds in its global-route stage, on the partitions' tree views.
+  A trial global route of the eighteenth route's tree with the pairs 1.1 um
+  lower, just below the lanes' north edge, converged with no overflow, and
+  the grid now places them there. No top has been built with it (record
+  *Nineteenth route*). The top's rows in `signoff/pending` are those of the
+  seventh route.
+* No lane of the RTL on main has been laid out. The nineteenth route's lane
+  (RTL 0c7a41e, before the register change) placed at -203.4 ps of setup at
+  SS and left its global-route stage at -143.2 ps and -16.6 ps of hold at
+  FF, after its hold repair stopped on a congested incremental route
+  (GRT-0232). Its detailed route was killed for memory after 32 minutes,
+  while checks ran beside it, and was not started again. Run *twentieth
+  route* of b1f40cd, the RTL on main, was started toward the partitions'
+  trees at the end of this session.
 * The lane misses setup by 137.2 ps at SS after routing, inside its state
   loop (`use_saved` into `u_loop.header_q`), and reads -146.4 ps at
   placement against -62. Five rounds of RTL and placement work found no
@@ -132,13 +153,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   input buffer entries (-10.3 ps at FF), 11 slew pins, one clock pin's
   slew, the rtl check (row `pfd_lane:rtl`) and the size check with 69,000
   cells against 63,000 (row `pfd_lane:size`).
-* The extractor misses setup on 4 lane inputs (-39.7 ps at SS), where the
-  global route's hold buffer at the port and an input hold cell add up,
-  hold at FF on 103 endpoints (-15.3 ps, a lane's input into its staging
-  SRAM) and 28 slew pins. No ECO stage is in the flow. The two that were
-  tried rerouted the whole block and are kept in `eco/`, outside the build
-  and CI: `eco_route.tcl` runs at 8b3c748 and the extractor's ECO stage at
-  f90f444 (records *Post-route ECO* and *Extractor ECO*).
+* The extractor misses hold at FF by 0.6 ps at one scan input (`scan_in[8]`
+  into `g_lane[0].u_lane.word_upper[11]`) after the ECO stage, and its
+  record row is open, since `runs/signoff.csv` holds no signed-off figures.
+  No whole `signoff` run has been made on its database after the ECO stage.
 * The lane misses full rate for nested units, which the requirements ask
   for at every level (review C2). Each header slot takes one unit boundary
   and stops at every opening, so at `HEADER_SLOTS` = 1 a beat in which an
@@ -148,7 +166,12 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   each slot for the first header inside a unit that the slot opens runs the
   cluster's nested cases at 204.8 Gb/s, but takes the lane from 76,376 to
   100,940 cells and its loop at synthesis from +90.0 to -57.4 ps, and is
-  not merged (record *Nested two headers*, kept as a patch on 450cd0f).
+  not merged (record *Nested two headers*, kept as a patch on 450cd0f). A
+  cheaper form, in which a slot that reaches level 0 takes the level-0
+  header and the first header inside its unit as one step, runs every
+  nested case at full rate at `HEADER_SLOTS` 1 to 3 for 83,444 cells, but
+  its loop reads -50.1 ps at synthesis against +93.4 ps, and it is not
+  merged either (record *Nested pairs*, kept as a patch on 0236526).
 * At `HEADER_SLOTS` = 1 a first window that lies wholly in its segment's
   first beat, but behind chunks open several levels deep in that beat,
   misses the latency limit. Each header that opens a level costs the loop
@@ -174,8 +197,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   decide a write, since the cycle that sets it has already read the upper
   half. It is left in the RTL and listed here.
 * `make signoff` has not run to its end as one command. In the eighteenth
-  route it ran as one command through the partitions, whose `signoff` runs
-  were started by hand, and its top was still running.
+  and nineteenth routes the partitions' `signoff` runs were started by hand.
+* The ECO stage only swaps thresholds, so it cannot add a hold buffer or
+  resize a cell, and it leaves any miss that no swap of equal pins mends.
 
 ## Test
 
