@@ -117,8 +117,7 @@ shapes. With that form the same 11 cells were swapped, and ``signoff run
 
 So the slew row is met and was removed, setup stays at +6.4 ps at SS, and
 one scan input misses hold by 0.6 ps, which no swap that the stage
-accepts mends. The routing check passes, and DRC was still running when this
-record was written. No whole ``signoff`` run has been made
+accepts mends. The routing and DRC checks pass as well. No whole ``signoff`` run has been made
 on the database after the ECO stage.
 
 Top
@@ -141,7 +140,8 @@ gcells of one track each: in the channel above the lanes at the new pair
 (``lane_data`` links at 474.2, 266.2 um), beside FIFO 0 (49.6, 272 to 283
 um) and where lane 2's links cross lane 3 near its south edge. It then
 dropped the clock's non-default rule and started its rounds again.
-Its second rounds were still running when this record was written.
+It did the same once more after a second 30 rounds, and we stopped it in its
+third set of rounds, 3 h 4 min after it started.
 
 So the pair in the middle of the channel cost more than it gained. We
 routed the eighteenth route's tree database twice more in sessions of our
