@@ -43,8 +43,8 @@ The last finished extractor is that of run *nineteenth route* (record
 violations and has been through the new ECO stage. Its whole `signoff` run
 before that stage ended SIGNOFF OPEN with setup met at every corner and
 hold at FF missed by 4.2 ps on 9 endpoints and slew on 2 pins. After it,
-sign-off's LVS, slack and electrical checks leave one scan input 0.6 ps
-short of hold at FF, and the slew row is met. No whole run has been made
+sign-off's LVS, DRC, routing, slack and electrical checks pass but for one
+scan input 0.6 ps short of hold at FF, and the slew row is met. No whole run has been made
 after the ECO stage. Its outline follows the synthesized area of the lane
 of 0c7a41e, and the lane on main comes out 437 cells smaller, so `make` on
 main derives a slightly different outline and lays the extractor out
