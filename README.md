@@ -211,11 +211,13 @@ through `.ci/run`, which installs any missing system packages first. It ends
 with a line such as `15 passed, 0 failed` and exits non-zero when a step
 fails, and each step's line gives its time, or its exit status and whether
 its time limit stopped it. A run of `.ci/run` from a clean copy of commit
-0236526 ended `14 passed, 1 failed` in 66 minutes beside a layout run: the
-bench faults step reached its 15-minute limit in its third build, since the
-four faults' benches were built one after another. They are now built two
-at a time under a 30-minute limit, and the step alone took 10.4 minutes
-beside two layout runs.
+0236526 ended `14 passed, 1 failed`: the bench faults step reached its
+15-minute limit in its third build, since the four faults' benches were
+built one after another. They are now built two at a time under a
+30-minute limit. A run of `.ci/run` from a clean copy of commit 54b68eb,
+with only PATH set and an empty HOME, took 70 minutes beside a layout run
+and ended `15 passed, 0 failed`, the bench faults step in 759 s. The later
+commits change documents and `signoff/pending` only.
 The three signoff runs go beside the flow steps, and the cluster's mutants
 alone take about 25 minutes.
 
